@@ -1,0 +1,275 @@
+=============================================
+Array clutter synthesizer: interface datasheet
+=============================================
+
+The array clutter synthesizer (CSU) generates correlated radar clutter for one
+16-channel subarray. A patch generator in the central spine updates one complex
+AR(1) state for each clutter patch (128 range bins by 32 angles) once per pulse.
+Sixteen channel tiles project the patches onto their channel through a steering
+table, apply a channel gain and emit one complex sample per range bin. This
+document gives everything that can be seen at the ports, fully enough to verify
+the block from it. The implementation is described in the block specification.
+
+1. Ports
+========
+
+1.1 Block ports (``csu_top``)
+-----------------------------
+
+The block has the following ports. Widths are for ``LANES`` = 2, ``S`` = 16 scan
+chains.
+
+=================  ====  =====  ======  =============================================
+Port               Dir   Width  Clock   Description
+=================  ====  =====  ======  =============================================
+``clk``            in    1      --      Compute clock, 1.0625 GHz (0.941 ns)
+``fclk``           in    1      --      Fabric clock, 500 MHz, asynchronous to ``clk``
+``rst_n``          in    1      async   Reset, active low
+``cmd_valid``      in    1      fclk    Command word valid
+``cmd_ready``      out   1      fclk    Command word accepted when high with valid
+``cmd_data``       in    64     fclk    Command word
+``trig``           in    1      clk     Pulse trigger, sampled on every ``clk`` edge
+``ch_data``        out   512    clk     Channel k at bits 32k+31:32k; I in the upper half
+``ch_valid``       out   16     clk     Channel k sample valid, one cycle per sample
+``scan_en``        in    1      --      Scan shift enable
+``scan_in``        in    16     shift   Scan chain inputs
+``scan_out``       out   16     shift   Scan chain outputs
+=================  ====  =====  ======  =============================================
+
+1.2 Channel tile ports (``csu_tile``)
+-------------------------------------
+
+The tile is hardened once and placed sixteen times. Its ports are driven by the
+spine and are listed here for integration and for the tile's own testbench.
+
+=================  ====  =========  ===================================================
+Port               Dir   Width      Description
+=================  ====  =========  ===================================================
+``clk``            in    1          Compute clock
+``rst_n``          in    1          Synchronous reset, active low
+``x_data``         in    LANES*32   Patch state of lane L at bits 32L+31:32L, I upper
+``a_data``         in    LANES*32   Steering coefficient of lane L, same layout
+``mac_valid``      in    1          ``x_data`` and ``a_data`` carry one patch each
+``mac_first``      in    1          First slot of a range bin
+``mac_last``       in    1          Last slot of a range bin
+``gain_we``        in    1          Load ``gain_data`` into the gain register
+``gain_data``      in    38         Shift at 37:32, gain I at 31:16, gain Q at 15:0
+``ch_data``        out   32         Sample, I at 31:16, Q at 15:0
+``ch_valid``       out   1          Sample valid, one cycle
+``scan_en``        in    1          Scan shift enable
+``scan_in``        in    2          Scan chain inputs
+``scan_out``       out   2          Scan chain outputs
+=================  ====  =========  ===================================================
+
+The tile emits ``ch_valid`` exactly 14 cycles after the cycle in which
+``mac_last`` is presented at its input. ``mac_first`` restarts the accumulator;
+a slot with ``mac_valid`` low adds nothing.
+
+2. Clocks and reset
+===================
+
+``clk`` clocks everything but the write side of the command FIFO, which runs on
+``fclk``. The two clocks have no phase relation.
+
+``rst_n`` is asserted asynchronously and must be held low for at least 16
+cycles of each clock, with both clocks running. Its release is synchronized
+separately into each clock domain. During reset and until both domains are out
+of reset:
+
+- ``cmd_ready`` is low. It falls combinationally with ``rst_n``, so no word is
+  accepted on or after the first ``fclk`` edge at which ``rst_n`` is low.
+- ``ch_valid`` is low and ``ch_data`` is zero from the fourth ``clk`` edge
+  after ``rst_n`` falls.
+- ``trig`` is ignored, and the block is disarmed.
+
+After reset the pole table, gains and arm register hold zero and each lane's
+noise seed holds its default (section 4.3). The state and steering memories are
+undefined until written or cleared by an arm with clear-state.
+
+A reset seen by one domain alone (its clock running while the other is
+stopped) flushes the command FIFO on both sides: each side holds its pointers
+at zero while its own reset or the other side's synchronized reset is active,
+and ``cmd_ready`` stays low until both have ended. A packet cut by a reset is
+lost; the parser then drops words until the next header (section 3.1).
+
+3. Command stream
+=================
+
+Commands are 64-bit words on a valid/ready stream. A word is transferred on a
+rising ``fclk`` edge at which ``cmd_valid`` and ``cmd_ready`` are both high.
+``cmd_data`` must be stable while ``cmd_valid`` is high and ``cmd_ready`` low.
+Words are parsed in order as packets, each a header word followed by a payload
+of ``length`` words.
+
+3.1 Header word
+---------------
+
+The header word has the following fields.
+
+=======  ==========  ==========================================================
+Bits     Field       Description
+=======  ==========  ==========================================================
+63:48    sync        16'hC5A7. A word in header position without it is dropped
+47:40    opcode      Section 3.2
+39:24    param       Start index or pulse count, by opcode
+23:16    flags       Bit 16: clear-state (ARM only). Other bits are ignored
+15:0     length      Number of payload words that follow, 0 to 65535
+=======  ==========  ==========================================================
+
+3.2 Opcodes and payloads
+------------------------
+
+The opcodes and their payload words are listed below. An index starts at
+``param`` and increases by one for each item, wrapping at the table size.
+
+======  =======  ===================  =====================================================
+Code    Name     param                Payload word
+======  =======  ===================  =====================================================
+8'h01   STEER    start index, 9:0     Two words per steering word: bits 127:64 first,
+                                      then 63:0. A trailing odd word is discarded
+8'h02   POLE     start angle, 4:0     c_I at 23:12, c_Q at 11:0 (Q1.11, two's complement)
+8'h03   SEED     start lane           64-bit seed. Lanes at or above LANES are skipped
+8'h04   GAIN     start channel, 3:0   shift at 37:32, gain_I at 31:16, gain_Q at 15:0
+8'h05   ARM      pulse count          Ignored. flags bit 16 is clear-state
+others  --       --                   The packet is skipped by its length, with no effect
+======  =======  ===================  =====================================================
+
+A steering index is ``g*256 + r*32 + a``, where g (0 to 3) selects channels
+4g to 4g+3, r (0 to 7) is the range group (bin / 16) and a is the angle. Channel
+4g+j occupies bits 32j+31:32j of the 128-bit steering word, I in the upper half.
+Each lane holds its own copy of the table; a STEER packet writes every copy.
+
+A zero seed is replaced by that lane's default seed, since xorshift64 stays at
+zero.
+
+3.3 When configuration is applied
+---------------------------------
+
+STEER, POLE, SEED, GAIN and ARM are configuration packets. A configuration
+packet is applied only while the block is disarmed and idle:
+
+1. When its header is parsed, the parser requests the configuration and stops
+   reading the stream. Triggers are ignored from then on.
+2. The sequencer grants the request once no window is issuing and the last
+   sample of the last window has left ``ch_valid``. The grant disarms the block.
+3. The payload is applied in order. An ARM packet arms the block when its
+   header has been granted.
+4. The parser then reads the next packet.
+
+A packet of length 0 therefore disarms the block and changes nothing else. An
+unknown opcode is neither granted nor applied. Packets are applied in the order
+in which they were sent. While a packet waits for its grant, the FIFO fills and
+``cmd_ready`` falls. The FIFO holds 16 words.
+
+4. Clutter generation
+=====================
+
+4.1 Arm, trigger and window
+---------------------------
+
+An ARM packet sets the pulse count and the clear-state flag. A pulse count of
+zero takes triggers until the next configuration packet; a count of N takes N
+triggers and then disarms the block.
+
+``trig`` is sampled on every ``clk`` edge. A sample of 1 is a trigger, and each
+edge at which ``trig`` is high is a separate trigger. A trigger is taken when:
+
+- the block is armed,
+- no configuration packet is waiting for its grant, and
+- at least 2,048 cycles have passed since the last trigger taken.
+
+Any other trigger is ignored and has no other effect. Each trigger taken starts
+one window: 128 range bins, 16 cycles each, of which bin 0 comes first.
+Triggers taken exactly 2,048 cycles apart give an unbroken stream of samples.
+
+4.2 Timing of the samples
+-------------------------
+
+The edge at which a taken trigger is sampled is cycle 0. Channel k's sample of
+bin b is presented with ``ch_valid[k]`` high in the cycle after edge
+40 + 16b, so that ``ch_valid`` is high for one cycle every 16 cycles, in every
+channel at once. Between samples ``ch_data`` holds the last sample.
+
+4.3 Noise
+---------
+
+Each lane L has a 64-bit xorshift64 generator with the shifts 13, 7 and 17:
+``s ^= s << 13; s ^= s >> 7; s ^= s << 17``. Its default seed is
+64'h9E3779B97F4A7C15 plus L. For every patch of the lane it steps twice: the
+first result d1 gives the I noise and the second d2 the Q noise, and d2 is the
+new state. A draw d gives
+
+    w = d[11:0] + d[23:12] + d[35:24] + d[47:36] - 8190
+
+so that w lies in -8190 to 8190. The generator steps only for patches that are
+issued, and keeps its state from one window to the next.
+
+4.4 Patch update
+----------------
+
+Lane L processes slot s (0 to 15) of each bin, which is angle ``a = 16L + s``.
+Each patch holds a complex state x (16-bit I and Q, two's complement). The pole
+c of angle a is in signed Q1.11. Once per window each patch is updated in this
+order of bins and slots:
+
+    re = c_I*x_I - c_Q*x_Q
+    im = c_I*x_Q + c_Q*x_I
+    x_I' = sat16(floor((re + 1024) / 2048) + w_I)
+    x_Q' = sat16(floor((im + 1024) / 2048) + w_Q)
+
+where sat16 limits to -32768 to 32767. The first window after an ARM with
+clear-state uses x = 0 for every patch. The updated state x' is stored and is
+the value that the tiles use.
+
+4.5 Channel sample
+------------------
+
+Channel k forms, for each bin b, the exact complex sum over the 32 angles of
+the bin
+
+    y = sum over a of A[k, b/16, a] * x'[b, a]
+
+with 40-bit I and Q, where A is the steering coefficient. With the channel's
+gain g (16-bit I and Q) and shift n (0 to 63) it then forms
+
+    v_I = y_I*g_I - y_Q*g_Q
+    v_Q = y_I*g_Q + y_Q*g_I
+    z   = sat16(floor((v + 2^(n-1)) / 2^n))      for n > 0
+    z   = sat16(v)                               for n = 0
+
+for I and Q alike, and presents z_I at ``ch_data[32k+31:32k+16]`` and z_Q at
+``ch_data[32k+15:32k]``.
+
+5. Behaviour at limits
+======================
+
+The following cases are defined.
+
+======================================  ==================================================
+Case                                    Outcome
+======================================  ==================================================
+Trigger while disarmed                  Ignored; no samples
+Trigger less than 2,048 cycles after    Ignored; the running window is unchanged
+the last trigger taken
+Trigger while a configuration packet    Ignored
+waits or is applied
+Configuration packet during a window    Waits until the window's last sample, then
+                                        disarms the block and is applied
+Pulse count reached                     The block disarms after the last trigger taken;
+                                        that window completes
+Word without sync in header position    Dropped, until a header arrives
+Unknown opcode                          Skipped by its length
+Odd STEER length                        The last word is discarded
+Zero seed                               The lane's default seed is loaded
+Reset during a window                   Samples stop within 4 cycles; the memories'
+                                        contents are undefined
+Result beyond 16 bits                   Saturated to -32768 or 32767
+======================================  ==================================================
+
+6. Scan
+=======
+
+In shift mode (``scan_en`` = 1, both clocks at 100 MHz) every flop of the block
+is on one of the 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains
+invert where the scan flops do; the block specification lists each chain's
+length and polarity. With ``scan_en`` low, ``scan_out`` carries no function.

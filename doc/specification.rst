@@ -1,0 +1,162 @@
+======================================================
+Array clutter synthesizer: block specification
+======================================================
+
+The clutter synthesizer is hardened as two levels. ``csu_tile`` is one receive
+channel's multiply-accumulate tile, laid out once and placed sixteen times.
+``csu_top`` holds the spine: command FIFO and parser, sequencer, the patch
+generator lanes, sixteen SRAMs, the broadcast and output registers, and the
+sixteen tiles. The ports and the function seen at them are given in the
+interface datasheet; this document gives the implementation that meets them.
+
+1. Parameters
+=============
+
+The block is sized by the constants of ``csu_pkg``, listed below. ``LANES`` is
+the only sizing choice; the testbench never overrides it.
+
+==================  ======  ===============================================
+Constant            Value   Meaning
+==================  ======  ===============================================
+LANES               2       Patches per cycle, one per lane
+SLOTS               16      Cycles per range bin, ceil(32 / LANES)
+BINS                128     Range bins per window
+WINDOW              2048    Cycles per window
+TRIGGER_LATENCY     40      Trigger sampling edge to the first ``ch_valid``
+TILE_LATENCY        14      ``mac_last`` at the tile input to ``ch_valid``
+TILE_CHAINS         2       Scan chains per tile
+TOP_CHAINS          16      Scan chains of the block
+==================  ======  ===============================================
+
+2. Units
+========
+
+The units of the top level are listed below with their clock.
+
+======================  =====  =======================================================
+Unit                    Clock  Function
+======================  =====  =======================================================
+``csu_reset_sync``      each   Two-flop synchronizer of ``rst_n`` release
+``csu_sync_bits``       each   Two-flop synchronizer of a static or Gray-coded bus
+``csu_clock_gate``      each   Wrapper of the kit's integrated clock gate
+``csu_cmd_fifo``        both   16 x 64 asynchronous FIFO, Gray pointers
+``csu_cmd_parse``       clk    Packet parser, configuration writes
+``csu_seq``             clk    Arm state, trigger acceptance, slot and bin counters
+``csu_pole_table``      clk    32 poles of 24 bits, one read port per lane
+``csu_lane``            clk    Noise generator, AR(1) update, four state banks
+``csu_steer``           clk    Four steering banks of one lane copy
+``csu_sram_state``      clk    Wrapper of ``fakeram_256x64``
+``csu_sram_steer``      clk    Wrapper of ``fakeram_256x128``
+``csu_tile``            clk    Channel tile (hardened)
+``csu_top``             both   Spine registers and integration
+======================  =====  =======================================================
+
+2.1 Parser to sequencer
+-----------------------
+
+The sequencer alone owns the armed state. The parser and the sequencer meet on
+the signals below.
+
+=================  =========  ======================================================
+Signal             Direction  Description
+=================  =========  ======================================================
+``cfg_req``        to seq     A configuration packet waits or is being applied
+``cfg_grant``      to parse   Granted; held while ``cfg_req`` stays high
+``arm_we``         to seq     One cycle, while granted: arm with the fields below
+``arm_count``      to seq     16-bit pulse count, 0 for no limit
+``arm_clear``      to seq     Clear-state for the first window after the arm
+=================  =========  ======================================================
+
+``cfg_grant`` rises only in a cycle in which the sequencer is not issuing, does
+not accept a trigger, and has counted at least ``DRAIN`` cycles since the last
+slot it issued, where ``DRAIN`` covers the pipeline to the last ``ch_valid``.
+The grant clears the armed state. ``cfg_req`` falls after the last payload
+word; ``arm_we``, if any, comes while the grant is still high.
+
+2.2 Sequencer outputs
+---------------------
+
+The sequencer issues one slot per cycle while a window runs. Its registered
+outputs are listed below.
+
+=================  =====  ============================================================
+Signal             Width  Description
+=================  =====  ============================================================
+``issue_valid``    1      A slot is issued in this cycle
+``issue_bin``      7      Range bin, 0 to 127
+``issue_slot``     4      Slot within the bin, 0 to SLOTS-1
+``issue_clear``    1      This window reads every patch state as zero
+``issue_busy``     1      A window issues, or its samples have not all left
+=================  =====  ============================================================
+
+2.3 Configuration writes
+------------------------
+
+The parser writes the following, only while granted. Every write lasts one
+cycle.
+
+=================================  ===============================================
+Signals                            Destination
+=================================  ===============================================
+``steer_we``, ``steer_index[9:0]``, Both lane copies of steering bank
+``steer_wdata[127:0]``             ``steer_index[9:8]``, address ``steer_index[7:0]``
+``pole_we``, ``pole_angle[4:0]``,  Pole table
+``pole_data[23:0]``
+``seed_we[LANES-1:0]``,            The lane's noise generator; zero is replaced
+``seed_data[63:0]``                by the lane's default seed
+``gain_we[15:0]``,                 Gain register of tile k, through the spine
+``gain_data[37:0]``                registers
+=================================  ===============================================
+
+3. Pipeline
+===========
+
+Edges are counted from the ``clk`` edge that samples a taken trigger (edge 0).
+The first slot of a window passes the stages below; slot s of bin b follows
+16b + s cycles later.
+
+====  ==========================================  ===============
+Edge  Register                                    Unit
+====  ==========================================  ===============
+0     Trigger capture, west edge                  ``csu_top``
+1     Trigger retime, spine centre                ``csu_top``
+2     Issue registers                             ``csu_seq``
+3     State SRAM read                             ``csu_lane``
+4     State read register                         ``csu_lane``
+5-7   AR(1) update, three stages; x' at 7         ``csu_lane``
+8     Broadcast, spine centre                     ``csu_top``
+9     Broadcast, quarter points                   ``csu_top``
+10    Broadcast, beside each tile                 ``csu_top``
+11    Tile input register                         ``csu_tile``
+12    Complex multiply, partial products          ``csu_tile``
+13    Complex multiply, products                  ``csu_tile``
+14    Lane sum                                    ``csu_tile``
+15    Accumulator (slot 0; slot 15 at edge 30)    ``csu_tile``
+31    Hold register                               ``csu_tile``
+32-36 Gain multiply, four issues in two stages    ``csu_tile``
+37-38 Sum, round and saturate                     ``csu_tile``
+39    Tile output register                        ``csu_tile``
+40    Block output register                       ``csu_top``
+====  ==========================================  ===============
+
+The steering SRAM of the same slot is read so that ``a_data`` reaches the tile
+port with ``x_data``, after edge 10. The strobes ``mac_valid``, ``mac_first``
+and ``mac_last`` travel with ``x_data``.
+
+Each state bank is read on one parity of the cycle count and written on the
+other. A word holds the two patches of slots 2w and 2w+1; it is read for slot
+2w, and both updated states are written back to it eight cycles later with
+their own bank select and enable, so that the last words of a bank are written
+after the reads have moved on to the next bank. Windows taken 2,048 cycles
+apart keep the parity, and a window that starts later reads bank 0 while the
+last window's tail writes bank 3.
+
+4. Clock gating
+===============
+
+Every enabled register group sits behind ``csu_clock_gate``, whose test enable
+is ``scan_en``. Every gate's enable includes its domain's reset, because all
+resets are synchronous. The groups are: the whole tile outside its window
+(also open on ``gain_we`` and until its last ``ch_valid``), the tile's hold and
+gain registers, each lane, the pole table, the seeds and the parser's payload
+registers.
