@@ -63,7 +63,13 @@ Port               Dir   Width      Description
 
 The tile emits ``ch_valid`` exactly 14 cycles after the cycle in which
 ``mac_last`` is presented at its input. ``mac_first`` restarts the accumulator;
-a slot with ``mac_valid`` low adds nothing.
+a slot with ``mac_valid`` low adds nothing. ``mac_first`` and ``mac_last``
+count only with ``mac_valid`` high, and ``mac_last`` may come at most once in
+four cycles, because the gain multiplier is shared over four cycles. A gain
+write applies to every bin whose ``mac_last`` comes in the same cycle or
+later; a write between a bin's ``mac_last`` and its ``ch_valid`` is not
+allowed, and the spine never makes one. During reset ``ch_data`` and
+``ch_valid`` are zero from the first edge that samples ``rst_n`` low.
 
 2. Clocks and reset
 ===================
@@ -87,9 +93,11 @@ noise seed holds its default (section 4.3). The state and steering memories are
 undefined until written or cleared by an arm with clear-state.
 
 A reset seen by one domain alone (its clock running while the other is
-stopped) flushes the command FIFO on both sides: each side holds its pointers
-at zero while its own reset or the other side's synchronized reset is active,
-and ``cmd_ready`` stays low until both have ended. A packet cut by a reset is
+stopped) flushes the command FIFO on both sides. The side in reset raises a
+flush request that stays up until the other side has acknowledged it; the other
+side holds its pointers at zero while it sees the request, and neither side
+takes or gives a word until both have ended. ``cmd_ready`` therefore stays low
+while ``clk`` is stopped after a reset that only ``fclk`` saw. A packet cut by a reset is
 lost; the parser then drops words until the next header (section 3.1).
 
 3. Command stream
@@ -156,7 +164,9 @@ packet is applied only while the block is disarmed and idle:
    header has been granted.
 4. The parser then reads the next packet.
 
-A packet of length 0 therefore disarms the block and changes nothing else. An
+A STEER, POLE, SEED or GAIN packet of length 0 therefore disarms the block
+and changes nothing else. An ARM packet replaces the pulse count and the
+clear-state flag, whatever its length. An
 unknown opcode is neither granted nor applied. Packets are applied in the order
 in which they were sent. While a packet waits for its grant, the FIFO fills and
 ``cmd_ready`` falls. The FIFO holds 16 words.

@@ -69,7 +69,10 @@ Signal             Direction  Description
 
 ``cfg_grant`` rises only in a cycle in which the sequencer is not issuing, does
 not accept a trigger, and has counted at least ``DRAIN`` cycles since the last
-slot it issued, where ``DRAIN`` covers the pipeline to the last ``ch_valid``.
+slot it issued. ``DRAIN`` is 23 cycles: the last slot of a window whose
+trigger was sampled at edge 0 issues at edge 2049, and the last ``ch_valid``
+is high after edge 40 + 16 x 127 = 2072 and clears at 2073, so the earliest
+grant is at edge 2074.
 The grant clears the armed state. ``cfg_req`` falls after the last payload
 word; ``arm_we``, if any, comes while the grant is still high.
 
@@ -124,7 +127,8 @@ Edge  Register                                    Unit
 3     State SRAM read                             ``csu_lane``
 4     State read register                         ``csu_lane``
 5-7   AR(1) update, three stages; x' at 7         ``csu_lane``
-8     Broadcast, spine centre                     ``csu_top``
+8     Broadcast, spine centre; steering address   ``csu_top``
+9     Steering SRAM read                          ``csu_steer``
 9     Broadcast, quarter points                   ``csu_top``
 10    Broadcast, beside each tile                 ``csu_top``
 11    Tile input register                         ``csu_tile``
@@ -145,8 +149,9 @@ and ``mac_last`` travel with ``x_data``.
 
 Each state bank is read on one parity of the cycle count and written on the
 other. A word holds the two patches of slots 2w and 2w+1; it is read for slot
-2w, and both updated states are written back to it eight cycles later with
-their own bank select and enable, so that the last words of a bank are written
+2w at edge 3 + 16b + 2w, and both updated states are written back to it at
+edge 10 + 16b + 2w, seven cycles later and on the other parity, with their own
+bank select and enable, so that the last words of a bank are written
 after the reads have moved on to the next bank. Windows taken 2,048 cycles
 apart keep the parity, and a window that starts later reads bank 0 while the
 last window's tail writes bank 3.
@@ -156,7 +161,13 @@ last window's tail writes bank 3.
 
 Every enabled register group sits behind ``csu_clock_gate``, whose test enable
 is ``scan_en``. Every gate's enable includes its domain's reset, because all
-resets are synchronous. The groups are: the whole tile outside its window
-(also open on ``gain_we`` and until its last ``ch_valid``), the tile's hold and
-gain registers, each lane, the pole table, the seeds and the parser's payload
-registers.
+resets are synchronous. In the tile the gates stand side by side on
+``clk``, so every tile flop is one gate below the clock pin and the tile's
+insertion stays within its 200 ps share. Each covers one group, and together
+they are open for reset, ``gain_we`` and every cycle from the first slot to
+the last ``ch_valid``: the front registers (input to accumulator), the hold
+register, the gain stage, the output register and the gain register. At the
+top the groups are: each lane and each state bank's write-back registers, the pole
+table, the parser's payload registers, each command FIFO word, the spine's
+slot pipeline and broadcast registers (open while ``issue_busy``), and the gain
+pipeline to the tiles.

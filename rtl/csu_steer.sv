@@ -1,0 +1,83 @@
+// =============================================================================
+// csu_steer.sv : one lane's copy of the steering table
+// =============================================================================
+module csu_steer
+  import csu_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  // clock, reset
+  input  logic                     clk,          // compute clock
+  input  logic                     rst_n,        // synchronous reset
+  // slot pipeline (edge 7)
+  input  logic                     read_valid,   // a slot to read
+  input  logic [2:0]               read_group,   // its range group, bin / 16
+  input  logic [$clog2(SLOTS)-1:0] read_slot,    // its slot
+  // configuration writes
+  input  logic                     steer_we,     // write one steering word
+  input  logic [9:0]               steer_index,  // bank at 9:8, address at 7:0
+  input  logic [127:0]             steer_wdata,  // channel 4g+j at 32j+31:32j
+  // bank read data
+  output logic [4*128-1:0]         bank_data     // bank g at 128g+127:128g, after edge 9
+);
+
+  // ---------------------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------------------
+  localparam int         STEER_BANKS = 4;
+  localparam logic [5:0] ANGLE_BASE  = 6'(SLOTS * LANE);
+
+  // ---------------------------------------------------------------------------
+  // Signals
+  // ---------------------------------------------------------------------------
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0] angle;        // bit 5 marks an empty slot only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       read_e8;
+  logic [7:0] address_e8;
+
+  // ---------------------------------------------------------------------------
+  // Read address register (edge 8)
+  // ---------------------------------------------------------------------------
+
+  // An empty slot (angle 32 and up) reads a wrapped angle; its state is zero.
+  assign angle = ANGLE_BASE + 6'(read_slot);
+
+  // read enable
+  always_ff @(posedge clk) begin : read_enable
+    if (!rst_n) begin
+      read_e8 <= 1'b0;
+    end else begin
+      read_e8 <= read_valid;
+    end
+  end
+
+  // range group and angle
+  always_ff @(posedge clk) begin : read_address
+    address_e8 <= {read_group, angle[4:0]};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Banks (read at edge 9)
+  // ---------------------------------------------------------------------------
+
+  // Writes come only while the block is disarmed and drained, so they never
+  // meet a read.
+  for (genvar g = 0; g < STEER_BANKS; g++) begin : g_bank
+
+    logic write;
+
+    assign write = steer_we & (steer_index[9:8] == 2'(g));
+
+    csu_sram_steer u_sram (
+      .clk   (clk),
+      .ce    (read_e8 | write),
+      .we    (write),
+      .addr  (write ? steer_index[7:0] : address_e8),
+      .wdata (steer_wdata),
+      .rdata (bank_data[128*g +: 128])
+    );
+
+  end
+
+endmodule

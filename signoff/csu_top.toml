@@ -1,0 +1,45 @@
+# =============================================================================
+# csu_top.toml : sign-off configuration of the top level
+# =============================================================================
+include = "signoff/csu_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/csu_top/synth/csu_top.v"
+def   = "build/csu_top/final/csu_top.def"
+gds   = "build/csu_top/final/csu_top.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/csu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csu_top_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "csu_tile"
+lef  = "build/csu_tile/final/csu_tile.lef"
+gds  = "build/csu_tile/final/csu_tile.gds"
+lib  = { slow = "build/csu_tile/final/csu_tile_SS.lib", typical = "build/csu_tile/final/csu_tile_TT.lib", fast = "build/csu_tile/final/csu_tile_FF.lib" }
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
