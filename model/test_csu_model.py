@@ -1,0 +1,387 @@
+# =============================================================================
+# test_csu_model.py : known-answer tests of the reference model
+# =============================================================================
+import os
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import csu_model as m  # noqa: E402
+import gen_tile_vectors  # noqa: E402
+
+# Set CSU_MODEL_SELFCHECK=1 to run a case with a deliberately wrong expected
+# value; it must fail, which shows that the rounding test can fail.
+SELFCHECK = pytest.mark.skipif(not os.environ.get("CSU_MODEL_SELFCHECK"),
+                               reason="deliberately wrong case, run with CSU_MODEL_SELFCHECK=1")
+
+
+# -----------------------------------------------------------------------------
+# Package
+# -----------------------------------------------------------------------------
+def test_package_constants():
+    assert m.TRIGGER_LATENCY == 40
+    assert m.TILE_LATENCY == 14
+    assert m.LANES == 2
+    assert m.SLOTS == 16
+    assert m.WINDOW == 2048
+    assert m.SYNC == 0xC5A7
+    assert m.SEED_BASE == 0x9E3779B97F4A7C15
+
+
+# -----------------------------------------------------------------------------
+# Noise
+# -----------------------------------------------------------------------------
+def test_xorshift64_from_one():
+    # Published sequence of xorshift64 (13, 7, 17) from seed 1
+    state = 1
+    expected = [0x40822041, 0x100041060C011441, 0x9B1E842F6E862629]
+    for value in expected:
+        state = m.xorshift64(state)
+        assert state == value
+
+
+def test_xorshift64_first_step_by_hand():
+    # 1 ^ 1<<13 = 0x2001; ^ 0x2001>>7 = 0x2041; ^ 0x2041<<17 = 0x40822041
+    assert m.xorshift64(1) == 0x2041 ^ (0x2041 << 17)
+
+
+def test_xorshift64_stays_in_64_bits():
+    assert m.xorshift64(m.MASK64) < (1 << 64)
+
+
+def test_noise_draw():
+    # 0xDEF + 0xABC + 0x789 + 0x456 = 9354
+    assert m.noise(0x0123456789ABCDEF) == 9354 - 8190
+
+
+def test_noise_limits():
+    assert m.noise(0) == -8190
+    assert m.noise(0xFFFF_FFFF_FFFF_FFFF) == 8190
+    assert m.noise(0xFFFF_0000_0000_0000) == -8190
+
+
+def test_noise_pair_from_one():
+    # d1 = 0x40822041: 0x041 + 0x822 + 0x040 + 0x000 = 2211
+    # d2 = 0x100041060C011441: 0x441 + 0x011 + 0x60C + 0x410 = 3694
+    w_i, w_q, state = m.noise_pair(1)
+    assert (w_i, w_q) == (2211 - 8190, 3694 - 8190)
+    assert state == 0x100041060C011441
+
+
+def test_default_seed():
+    assert m.default_seed(0) == 0x9E3779B97F4A7C15
+    assert m.default_seed(1) == 0x9E3779B97F4A7C16
+
+
+# -----------------------------------------------------------------------------
+# AR(1) update
+# -----------------------------------------------------------------------------
+@pytest.mark.parametrize("product, expected", [
+    (1024, 1),          # +0.5 rounds up
+    (-1024, 0),         # -0.5 rounds up
+    (1023, 0),
+    (-1025, -1),
+    (3072, 2),          # +1.5
+    (-3072, -1),        # -1.5
+    (0, 0),
+    pytest.param(1024, 0, marks=SELFCHECK, id="wrong-round-half-down"),
+])
+def test_round_half_up(product, expected):
+    assert m.round_q11(product) == expected
+
+
+def test_ar1_half_pole():
+    # c = 0.5: re = 1024*1, im = 1024*(-1)
+    assert m.ar1_update(1024, 0, 1, -1, 0, 0) == (1, 0)
+    assert m.ar1_update(1024, 0, 3, -3, 0, 0) == (2, -1)
+
+
+def test_ar1_complex_pole():
+    # c = (0, 1024): re = -1024*x_Q, im = 1024*x_I
+    assert m.ar1_update(0, 1024, 10, 4, 5, -7) == (-2 + 5, 5 - 7)
+
+
+def test_ar1_saturates_both_ends():
+    # c = -1.0: re = 2^26 -> 32768, im = -2048*32767 -> -32767 - 8190
+    assert m.ar1_update(-2048, 0, -32768, 32767, 0, -8190) == (32767, -32768)
+    assert m.ar1_update(2047, 0, 32767, 0, 8190, 0) == (32767, 0)
+
+
+# -----------------------------------------------------------------------------
+# Gain, round and saturate
+# -----------------------------------------------------------------------------
+def test_gain_shift_zero():
+    assert m.apply_gain(3, 0, 5, 0, 0) == (15, 0)
+    assert m.apply_gain(40000, 0, 1, 0, 0) == (32767, 0)
+    assert m.apply_gain(-40000, 0, 1, 0, 0) == (-32768, 0)
+
+
+def test_gain_shift_one():
+    assert m.round_shift(3, 1) == 2
+    assert m.round_shift(-3, 1) == -1
+    assert m.round_shift(1, 1) == 1
+    assert m.round_shift(-1, 1) == 0
+
+
+def test_gain_shift_sixty_three():
+    assert m.round_shift(1 << 62, 63) == 1
+    assert m.round_shift((1 << 62) - 1, 63) == 0
+    assert m.round_shift(-(1 << 62), 63) == 0
+    assert m.round_shift(-(1 << 62) - 1, 63) == -1
+    # Largest products of a 40-bit sum and a 16-bit gain round to zero
+    assert m.apply_gain(-(1 << 39), -(1 << 39), -32768, 32767, 63) == (0, 0)
+
+
+def test_gain_complex():
+    # v_I = 100*3 + 200*2 = 700, v_Q = -200 + 600 = 400, shift 2
+    assert m.apply_gain(100, 200, 3, -2, 2) == (175, 100)
+
+
+def test_gain_saturates_at_large_shift():
+    assert m.apply_gain((1 << 39) - 1, 0, 32767, 0, 20) == (32767, 0)
+    assert m.apply_gain(-(1 << 39), 0, 32767, 0, 20) == (-32768, 0)
+
+
+def test_decode_gain():
+    assert m.decode_gain(m.gain_word(63, -1, 2)) == (63, -1, 2)
+
+
+# -----------------------------------------------------------------------------
+# Packets and parser
+# -----------------------------------------------------------------------------
+def test_header_layout():
+    assert m.header(0x05, 0x1234, 0x01, 0x0002) == 0xC5A7_05_1234_01_0002
+
+
+def test_arm_sets_count_and_clear():
+    model = m.CsuModel()
+    model.push_words(m.arm_packet(3, True))
+    assert (model.armed, model.count, model.clear) == (True, 3, True)
+
+
+def test_word_without_sync_dropped():
+    model = m.CsuModel()
+    words = [0x1234_05_0000_01_0000, 0] + m.arm_packet(0, False)
+    model.push_words(words)
+    assert model.armed
+
+
+def test_unknown_opcode_skipped_by_length():
+    model = m.CsuModel()
+    hidden_arm = m.arm_packet(0, False)[0]
+    model.push_words([m.header(0x77, 0, 0, 2), hidden_arm, hidden_arm])
+    assert not model.armed
+    model.push_words(m.pole_packet(0, [(1, 2)]))
+    assert model.poles[0] == (1, 2)
+
+
+def test_unknown_opcode_does_not_disarm():
+    model = m.CsuModel()
+    model.push_words(m.arm_packet(0, False) + [m.header(0x00, 0, 0, 0)])
+    assert model.armed
+
+
+def test_odd_steer_word_discarded():
+    model = m.CsuModel()
+    word = (0x1111_2222_3333_4444 << 64) | 0x5555_6666_7777_8888
+    model.push_words(m.steer_packet(1023, [word], odd_word=0xDEAD))
+    assert model.steer[1023] == word
+    assert model.steer[0] is None
+    model.push_words(m.pole_packet(5, [(-1, 1)]))
+    assert model.poles[5] == (-1, 1)
+
+
+def test_steer_index_wraps():
+    model = m.CsuModel()
+    model.push_words(m.steer_packet(1023, [7, 9]))
+    assert model.steer[1023] == 7
+    assert model.steer[0] == 9
+
+
+def test_pole_and_gain_wrap():
+    model = m.CsuModel()
+    model.push_words(m.pole_packet(31, [(2047, -2048), (-1, 0)]))
+    model.push_words(m.gain_packet(15, [(1, 2, 3), (4, 5, 6)]))
+    assert model.poles[31] == (2047, -2048)
+    assert model.poles[0] == (-1, 0)
+    assert model.gains[15] == (1, 2, 3)
+    assert model.gains[0] == (4, 5, 6)
+
+
+def test_zero_seed_replaced():
+    model = m.CsuModel()
+    model.push_words(m.seed_packet(0, [5, 0, 9]))
+    assert model.seeds == [5, m.default_seed(1)]
+
+
+def test_config_packet_disarms():
+    model = m.CsuModel()
+    model.push_words(m.arm_packet(0, False))
+    model.push_words(m.gain_packet(0, []))
+    assert not model.armed
+
+
+def test_partly_pushed_packet_blocks_triggers():
+    model = m.CsuModel()
+    model.push_words(m.arm_packet(0, False, payload=[1, 2]))
+    model.push_words(m.arm_packet(0, False, payload=[1, 2])[:2])
+    assert model.config_busy
+    assert model.trigger(10) == []
+    model.push_words([2])
+    assert not model.config_busy
+    assert len(model.trigger(11)) == m.BINS * m.CHANNELS
+
+
+# -----------------------------------------------------------------------------
+# Triggers and windows
+# -----------------------------------------------------------------------------
+def zero_table_model():
+    model = m.CsuModel()
+    model.push_words(m.steer_packet(0, [0] * 1024))
+    return model
+
+
+def test_trigger_spacing_and_count():
+    model = zero_table_model()
+    assert model.trigger(5) == []
+    model.push_words(m.arm_packet(2, True))
+    assert len(model.trigger(100)) == 2048
+    assert model.trigger(100 + 2047) == []
+    assert len(model.trigger(100 + 2048)) == 2048
+    assert not model.armed
+    assert model.trigger(100 + 4096) == []
+
+
+def test_config_waiting_ignores_trigger():
+    model = zero_table_model()
+    model.push_words(m.arm_packet(0, False))
+    assert model.trigger(0, config_waiting=True) == []
+    assert model.trigger(1) != []
+
+
+def test_sample_edges():
+    model = zero_table_model()
+    model.push_words(m.arm_packet(0, True))
+    window = model.trigger(1000)
+    edges = sorted({sample.edge for sample in window})
+    assert edges[0] == 1000 + 40
+    assert edges[1] - edges[0] == 16
+    assert edges[-1] == 1000 + 40 + 16 * 127
+    assert model.drain_edge() == edges[-1]
+
+
+def test_clear_window_by_hand():
+    # Lane 0 seeded with 1: bin 0, angle 0 draws w = (-5979, -4496).
+    # Channel 0 steers only angle 0 of range group 0, with A = 1 and gain 1.
+    model = zero_table_model()
+    model.push_words(m.steer_packet(0, [m.steer_word([(1, 0), (0, 0), (0, 0), (0, 0)])]))
+    model.push_words(m.seed_packet(0, [1]))
+    model.push_words(m.gain_packet(0, [(0, 1, 0), (0, 1, 0)]))
+    model.push_words(m.arm_packet(1, True))
+    window = model.trigger(0)
+    by_key = {(s.edge, s.channel): (s.i, s.q) for s in window}
+    assert by_key[(40, 0)] == (-5979, -4496)
+    assert by_key[(40, 1)] == (0, 0)
+    assert model.state[0][0] == (-5979, -4496)
+
+
+def test_steering_layout():
+    # Channel 4g + j takes bits 32j+31:32j of word g*256 + r*32 + a
+    model = m.CsuModel()
+    word = m.steer_word([(1, 2), (3, 4), (-5, 6), (7, -8)])
+    model.push_words(m.steer_packet(m.steer_index(3, 7, 31), [word]))
+    assert model.coefficient(14, 7, 31) == (-5, 6)
+    assert model.coefficient(15, 7, 31) == (7, -8)
+    assert model.coefficient(0, 7, 31) is None
+
+
+def test_undefined_state_gives_undefined_samples():
+    model = zero_table_model()
+    model.push_words(m.arm_packet(0, False))
+    window = model.trigger(0)
+    assert all(sample.i is None for sample in window)
+
+
+# -----------------------------------------------------------------------------
+# Tile model
+# -----------------------------------------------------------------------------
+def tile_bin(x_values, a_values, gain=None):
+    slots = []
+    for index, (x_data, a_data) in enumerate(zip(x_values, a_values)):
+        slots.append(m.TileIn(x_data=x_data, a_data=a_data, mac_valid=1,
+                              mac_first=int(index == 0), mac_last=int(index == len(x_values) - 1)))
+    if gain is not None:
+        slots[0].gain_we = 1
+        slots[0].gain_data = gain
+    return slots
+
+
+def test_tile_latency_and_hold():
+    lane_x = (m.pack_iq(-1, 0) << 32) | m.pack_iq(2, 3)
+    lane_a = (m.pack_iq(4, 0) << 32) | m.pack_iq(1, 1)
+    # Each slot: (2+3j)(1+1j) + (-1)(4) = (-1+5j) - 4 = -5+5j; two slots -10+10j
+    slots = [m.TileIn(rst_n=0)] + tile_bin([lane_x, lane_x], [lane_a, lane_a], gain=m.gain_word(1, 1, 0))
+    slots += [m.TileIn() for _ in range(20)]
+    out = tile_run_checked(slots)
+    last = 2
+    assert out[0].ch_valid is None
+    assert [o.ch_valid for o in out[1:]].count(1) == 1
+    assert out[last + 14].ch_valid == 1
+    assert m.unpack_iq(out[last + 14].ch_data) == (-5, 5)
+    assert out[last + 13].ch_data == 0
+    assert out[last + 15].ch_valid == 0
+    assert out[last + 20].ch_data == out[last + 14].ch_data
+
+
+def test_tile_gap_slot_adds_nothing():
+    x_data = m.pack_iq(1, 0)
+    a_data = m.pack_iq(1, 0)
+    slots = [m.TileIn(rst_n=0)] + tile_bin([x_data, x_data, x_data], [a_data] * 3, gain=m.gain_word(0, 1, 0))
+    slots[2].mac_valid = 0
+    slots += [m.TileIn() for _ in range(16)]
+    out = tile_run_checked(slots)
+    assert m.unpack_iq(out[3 + 14].ch_data) == (2, 0)
+
+
+def test_tile_reset_drops_sample():
+    x_data = m.pack_iq(1, 0)
+    slots = [m.TileIn(rst_n=0)] + tile_bin([x_data], [x_data], gain=m.gain_word(0, 1, 0))
+    slots += [m.TileIn() for _ in range(5)] + [m.TileIn(rst_n=0)] + [m.TileIn() for _ in range(20)]
+    out = tile_run_checked(slots)
+    assert all(o.ch_valid == 0 for o in out[1:])
+
+
+def test_tile_gain_write_in_flight_rejected():
+    x_data = m.pack_iq(1, 0)
+    slots = [m.TileIn(rst_n=0)] + tile_bin([x_data], [x_data]) + [m.TileIn(gain_we=1)]
+    with pytest.raises(ValueError):
+        m.tile_run(slots)
+
+
+def tile_run_checked(slots):
+    out = m.tile_run(slots)
+    assert len(out) == len(slots)
+    return out
+
+
+def test_tile_close_strobes_rejected():
+    x_data = m.pack_iq(1, 0)
+    slots = [m.TileIn(rst_n=0)] + tile_bin([x_data], [x_data]) + [m.TileIn()] * 2 + tile_bin([x_data], [x_data])
+    with pytest.raises(ValueError):
+        m.tile_run(slots)
+    slots = [m.TileIn(rst_n=0)] + tile_bin([x_data], [x_data]) + [m.TileIn()] * 3 + tile_bin([x_data], [x_data])
+    assert len(m.tile_run(slots)) == len(slots)
+
+
+# -----------------------------------------------------------------------------
+# Tile vectors
+# -----------------------------------------------------------------------------
+@pytest.mark.parametrize("name", sorted(gen_tile_vectors.RUNS))
+def test_tile_vectors_current(name):
+    text, _, samples = gen_tile_vectors.generate(name)
+    path = gen_tile_vectors.CASES / f"tile_{name}.mem"
+    assert samples > 0
+    assert path.read_text() == text, f"{path} is stale: run model/gen_tile_vectors.py"
