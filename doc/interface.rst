@@ -64,7 +64,8 @@ Port               Dir   Width      Description
 The tile emits ``ch_valid`` exactly 14 cycles after the cycle in which
 ``mac_last`` is presented at its input. ``mac_first`` restarts the accumulator;
 a slot with ``mac_valid`` low adds nothing. ``mac_first`` and ``mac_last``
-count only with ``mac_valid`` high, and ``mac_last`` may come at most once in
+count only with ``mac_valid`` high, every bin starts with ``mac_first`` (the
+accumulator holds no defined value after reset until one comes), and ``mac_last`` may come at most once in
 four cycles, because the gain multiplier is shared over four cycles. A gain
 write applies to every bin whose ``mac_last`` comes in the same cycle or
 later; a write between a bin's ``mac_last`` and its ``ch_valid`` is not

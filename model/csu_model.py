@@ -501,9 +501,12 @@ def tile_run(inputs):
     zero from cycle r + 1 and samples not yet shown are lost.  A gain write in
     cycle g applies to every bin whose mac_last is in cycle g or later.
 
+    mac_first and mac_last count only with mac_valid high; a slot with
+    mac_valid low adds nothing, whatever its strobes.
+
     Raises ValueError where the datasheet leaves the outcome open: a gain write
-    after a bin's mac_last and before its ch_valid, a strobe with mac_valid
-    low, or a bin that does not start with mac_first.
+    after a bin's mac_last and before its ch_valid, or a bin that does not
+    start with mac_first.
     """
     outputs = []
     out_valid = None
@@ -530,8 +533,6 @@ def tile_run(inputs):
                     raise ValueError(f"gain write in cycle {cycle} while the sample of cycle {emit} is in flight")
             gain = decode_gain(slot.gain_data & ((1 << 38) - 1))
 
-        if (slot.mac_first or slot.mac_last) and not slot.mac_valid:
-            raise ValueError(f"mac_first or mac_last without mac_valid in cycle {cycle}")
         if slot.mac_valid:
             product = lane_sum(slot.x_data, slot.a_data)
             if slot.mac_first:
@@ -540,7 +541,7 @@ def tile_run(inputs):
                 raise ValueError(f"bin without mac_first before cycle {cycle}")
             else:
                 accumulator = (signed(accumulator[0] + product[0], 40), signed(accumulator[1] + product[1], 40))
-        if slot.mac_last:
+        if slot.mac_valid and slot.mac_last:
             if last_strobe is not None and cycle - last_strobe < GAIN_ISSUES:
                 raise ValueError(f"mac_last in cycles {last_strobe} and {cycle}, less than {GAIN_ISSUES} apart")
             last_strobe = cycle

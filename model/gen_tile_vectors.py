@@ -190,7 +190,71 @@ def run_saturate(seed):
             x_words = [lane_word([(-32768, -32768)] * m.LANES)] * m.SLOTS
             a_words = [lane_word([(-32768 if sign > 0 else 32767, 32767 if sign > 0 else -32768)] * m.LANES)] * m.SLOTS
             add_bin(slots, bin_slots(x_words, a_words), rng)
-    return finish(slots, rng), "extreme inputs and gains at shifts 0 to 55"
+    add_saturation_edges(slots, rng, 34)
+    return finish(slots, rng), "extreme inputs and gains at shifts 0 to 55, exact saturation edges at 0 to 34"
+
+
+def exact_bin(y_i, y_q):
+    """Bin whose exact sum is (y_i, y_q), from lanes with a = (A, 0)."""
+    terms = []
+    rest_i = y_i
+    rest_q = y_q
+    while abs(rest_i) > 32767 or abs(rest_q) > 32767:
+        x_i = max(-32767, min(32767, int(rest_i / 32767)))
+        x_q = max(-32767, min(32767, int(rest_q / 32767)))
+        terms.append((32767, x_i, x_q))
+        rest_i -= 32767 * x_i
+        rest_q -= 32767 * x_q
+    terms.append((1, rest_i, rest_q))
+    if len(terms) > m.SLOTS * m.LANES:
+        raise ValueError(f"sum ({y_i}, {y_q}) needs {len(terms)} terms")
+    terms += [(0, 0, 0)] * (-len(terms) % m.LANES)
+    x_words = []
+    a_words = []
+    for index in range(0, len(terms), m.LANES):
+        lanes = terms[index:index + m.LANES]
+        x_words.append(lane_word([(x_i, x_q) for _, x_i, x_q in lanes]))
+        a_words.append(lane_word([(a_value, 0) for a_value, _, _ in lanes]))
+    return bin_slots(x_words, a_words)
+
+
+def edge_targets(shift):
+    """Products v on both sides of each saturation edge, and mid values."""
+    if shift == 0:
+        return [32767, 32768, -32768, -32769, 16384, -16385]
+    half = 1 << (shift - 1)
+    return [
+        65535 * half - 1,           # rounds to 32767
+        65535 * half,               # rounds to 32768, saturates
+        -65537 * half,              # rounds to -32768
+        -65537 * half - 1,          # rounds to -32769, saturates
+        16383 * 2 * half + half,    # rounds to 16384
+        -16385 * 2 * half,          # exactly -16385
+    ]
+
+
+def edge_sums(target, gain, channel):
+    """(y_I, y_Q) giving v = target in channel I or Q, gain (G, -1)."""
+    step = abs(gain)
+    if channel == "i":
+        # v_I = y_I*G + y_Q, with 0 <= y_Q < |G|
+        quotient = target // step
+        return (quotient if gain > 0 else -quotient), target - step * quotient
+    # v_Q = -y_I + y_Q*G, with 0 <= y_I < |G|
+    quotient = -(-target // step)
+    return step * quotient - target, (quotient if gain > 0 else -quotient)
+
+
+def add_saturation_edges(slots, rng, last_shift):
+    """Sums exactly at and next to the saturation edges, I and Q."""
+    for shift in range(last_shift + 1):
+        gain = -32768 if shift > 28 else 1 << max(0, min(14, shift - 14))
+        head = idle_slots(rng, DRAIN)
+        set_gain(head[-1], shift, gain, -1)
+        slots += head
+        for channel in ("i", "q"):
+            for target in edge_targets(shift):
+                add_bin(slots, exact_bin(*edge_sums(target, gain, channel)), rng)
 
 
 def run_round(seed):
@@ -296,7 +360,23 @@ def run_gaps(seed):
     bin_part = random_bin(rng, 16, 32768)
     set_gain(bin_part[0], 34, *random_iq(rng, 32768))
     add_bin(slots, bin_part, rng)
-    return finish(slots, rng), "gap slots, bins of 1 to 40 slots, back-to-back bins, gain writes"
+
+    # Gaps of 1 to 24 slots inside a bin, long enough to idle the pipeline,
+    # with mac_first and mac_last raised while mac_valid is low
+    for length in range(1, 25):
+        bin_part = random_bin(rng, 6, 32768)
+        for _ in range(length):
+            bin_part.insert(3, strobe_slot(rng))
+        add_bin(slots, bin_part, rng)
+        slots += [strobe_slot(rng) for _ in range(rng.randint(0, 12))]
+    return finish(slots, rng), ("gap slots, bins of 1 to 40 slots, back-to-back bins, gain writes, "
+                                "long gaps and strobes without mac_valid")
+
+
+def strobe_slot(rng):
+    """Slot with mac_valid low and random mac_first, mac_last and data."""
+    return m.TileIn(x_data=rng.getrandbits(64), a_data=rng.getrandbits(64),
+                    mac_first=rng.randint(0, 1), mac_last=rng.randint(0, 1))
 
 
 def run_reset(seed):
@@ -337,7 +417,26 @@ def run_reset(seed):
         head = idle_slots(rng, 1)
         set_gain(head[-1], 33, *random_iq(rng, 32768))
         slots += head + random_bin(rng, 16, 32768)
-    return finish(slots, rng), "resets mid-bin and mid-pipeline, a bin in the first cycle after reset"
+
+    # Resets of 1 to 3 cycles while a sample is in the gain stage or the
+    # multiply pipeline, each followed at once by a bin and a gain write
+    for length in (1, 2, 3):
+        for offset in range(m.TILE_LATENCY + 1):
+            add_bin(slots, random_bin(rng, rng.choice([1, 2, 16]), 32768), rng)
+            slots += idle_slots(rng, offset)
+            slots += reset_slots(length)
+            bin_part = random_bin(rng, rng.choice([1, 16]), 32768)
+            set_gain(bin_part[0], rng.choice([31, 33, 34]), *random_iq(rng, 32768))
+            slots += bin_part
+    # Reset of one cycle at every slot of a bin, then a bin at once
+    for position in range(1, 17):
+        slots += random_bin(rng, 16, 32768)[:position]
+        slots += reset_slots(1)
+        bin_part = random_bin(rng, 16, 32768)
+        set_gain(bin_part[0], 33, *random_iq(rng, 32768))
+        slots += bin_part
+        slots += idle_slots(rng, rng.randint(0, 3))
+    return finish(slots, rng), "resets mid-bin and mid-pipeline, short resets, a bin in the first cycle after reset"
 
 
 def run_window(seed):

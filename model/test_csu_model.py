@@ -346,6 +346,22 @@ def test_tile_gap_slot_adds_nothing():
     assert m.unpack_iq(out[3 + 14].ch_data) == (2, 0)
 
 
+def test_tile_strobes_without_valid_ignored():
+    x_data = m.pack_iq(1, 0)
+    a_data = m.pack_iq(1, 0)
+    slots = [m.TileIn(rst_n=0)] + tile_bin([x_data] * 3, [a_data] * 3, gain=m.gain_word(0, 1, 0))
+    # mac_first and mac_last with mac_valid low, inside the bin and while idle
+    slots[2].mac_valid = 0
+    slots[2].mac_first = 1
+    slots[2].mac_last = 1
+    slots += [m.TileIn(mac_last=1, mac_first=1, x_data=x_data, a_data=a_data) for _ in range(2)]
+    slots += [m.TileIn() for _ in range(16)]
+    out = tile_run_checked(slots)
+    assert [o.ch_valid for o in out[1:]].count(1) == 1
+    assert out[3 + 14].ch_valid == 1
+    assert m.unpack_iq(out[3 + 14].ch_data) == (2, 0)
+
+
 def test_tile_reset_drops_sample():
     x_data = m.pack_iq(1, 0)
     slots = [m.TileIn(rst_n=0)] + tile_bin([x_data], [x_data], gain=m.gain_word(0, 1, 0))
