@@ -23,3 +23,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# -----------------------------------------------------------------------------
+# Port budgets of the tile, derived from the top's pipeline
+# -----------------------------------------------------------------------------
+# Inputs come from a top register beside the tile: 30 ps skew, 100 ps
+# clock-to-output at SS and 20 ps of wire. Outputs go to the top's output
+# register: 30 ps skew, 30 ps setup and 20 ps of wire.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.150]
+output_ns = [-0.040, 0.080]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [-0.040, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0

@@ -1,0 +1,151 @@
+# =============================================================================
+# Makefile : synthesis, layout and checks of the clutter synthesizer
+# =============================================================================
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+
+BUILD        ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# -----------------------------------------------------------------------------
+# Kit: slow and fast corners, three threshold flavours
+# -----------------------------------------------------------------------------
+LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS   := R L SL
+VT_NAMES  := RVT LVT SLVT
+LIB_SLOW  := $(foreach vt,$(VT_NAMES), \
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+LIB_FAST  := $(foreach vt,$(VT_NAMES), \
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export LIB_FILES = $(LIB_SLOW)
+export LEF_FILES
+
+# Plain flops map to DFFHQN, whose scan twin SDFH is swapped in after the
+# floorplan: DFFHQx4 has no twin, and scan flops are left to that swap. The
+# rest is the kit's own list, which keeps congested cells out. Layout adds
+# buffers and inverters in R and L only: SLVT stays with the logic that
+# synthesis placed on late paths, so that the share holds under 28%.
+KIT_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_DONT_USE  := $(KIT_DONT_USE) DFFHQx4* SDF* ICG*
+LAYOUT_DONT_USE := $(KIT_DONT_USE) DFFHQx4* BUF*_SL INV*_SL
+export LAYOUT_DONT_USE
+
+# -----------------------------------------------------------------------------
+# Channel tile
+# -----------------------------------------------------------------------------
+TILE       := $(BUILD)/csu_tile
+TILE_FLOW  := flow/csu_tile
+TILE_RTL   := rtl/csu_pkg.sv rtl/csu_clock_gate.sv rtl/csu_tile_gain.sv rtl/csu_tile.sv
+TILE_SDC   := constraints/csu_tile_func.sdc
+TILE_LIBTCL := $(wildcard flow/lib/*.tcl) $(TILE_FLOW)/setup.tcl $(TILE_SDC)
+
+# The specification's 28 ps, plus 20 ps for the scan flops that layout swaps
+# in: SDFHx1 needs 12 to 20 ps more setup than DFFHQNx1 at the slow corner
+# (20 ps slews; L, SL and R), and 1 to 2 ps more clock-to-output.
+TILE_SYNTH_UNCERTAINTY := 48
+
+$(TILE)/synth/csu_tile.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl Makefile
+	mkdir -p $(TILE)/synth
+	SYNTH_TOP=csu_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_BLACKBOXES= SYNTH_RESETS=rst_n SYNTH_SETUP_UNCERTAINTY=$(TILE_SYNTH_UNCERTAINTY) \
+	SYNTH_LIBS="$(LIB_SLOW)" SYNTH_LEFS="$(LEF_FILES)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_OUT=$@ SYNTH_REPORTS=$(TILE)/synth \
+	$(call SYNTH_RUN,$(TILE)/synth/synth.log) || (tail -30 $(TILE)/synth/synth.log; exit 1)
+	grep -h "FLOW-040" $(TILE)/synth/synth.log || true
+
+$(TILE)/2_floorplan.odb: $(TILE)/synth/csu_tile.v $(TILE_FLOW)/floorplan.tcl $(TILE_LIBTCL)
+	BUILD_DIR=$(TILE) NETLIST=$< $(call LAYOUT_RUN,$(TILE_FLOW)/floorplan.tcl,$(TILE)/2_floorplan.log)
+	@if $(UNMATCHED_CONSTRAINTS) $(TILE)/2_floorplan.log; then echo "a constraint matches nothing"; exit 1; fi
+
+$(TILE)/3_1_slices.odb: $(TILE)/2_floorplan.odb $(TILE_FLOW)/slices.tcl $(TILE_LIBTCL)
+	BUILD_DIR=$(TILE) $(call LAYOUT_RUN,$(TILE_FLOW)/slices.tcl,$(TILE)/3_1_slices.log)
+
+$(TILE)/3_place.odb: $(TILE)/3_1_slices.odb $(TILE_FLOW)/place.tcl $(TILE_LIBTCL)
+	BUILD_DIR=$(TILE) $(call LAYOUT_RUN,$(TILE_FLOW)/place.tcl,$(TILE)/3_place.log)
+	@if $(UNMATCHED_CONSTRAINTS) $(TILE)/3_place.log; then echo "a constraint matches nothing"; exit 1; fi
+
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(TILE_FLOW)/clock.tcl $(TILE_LIBTCL)
+	BUILD_DIR=$(TILE) $(call LAYOUT_RUN,$(TILE_FLOW)/clock.tcl,$(TILE)/4_cts.log)
+
+# Abstract and timing views for the top, from the clock tree stage until the
+# tile is routed; one session a corner.
+TILE_VIEW_STAGE ?= 4_cts
+$(TILE)/csu_tile.lef $(TILE)/csu_tile_slow.lib: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/views.tcl
+	BUILD_DIR=$(TILE) VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_CORNER=slow \
+	  $(call LAYOUT_RUN,$(TILE_FLOW)/views.tcl,$(TILE)/views_slow.log)
+$(TILE)/csu_tile_fast.lib: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/views.tcl
+	BUILD_DIR=$(TILE) VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_CORNER=fast LIB_FILES="$(LIB_FAST)" \
+	  $(call LAYOUT_RUN,$(TILE_FLOW)/views.tcl,$(TILE)/views_fast.log)
+tile-views: $(TILE)/csu_tile.lef $(TILE)/csu_tile_slow.lib $(TILE)/csu_tile_fast.lib
+
+# A change round on a saved stage: make tile-eco ECO_FROM=4_cts ECO_TO=4_eco ECO_EDITS=eco/NAME.tcl
+tile-eco: $(TILE)/$(ECO_FROM).odb
+	BUILD_DIR=$(TILE) ECO_FROM=$(ECO_FROM) ECO_TO=$(ECO_TO) ECO_EDITS=$(ECO_EDITS) \
+	  $(call LAYOUT_RUN,$(TILE_FLOW)/eco.tcl,$(TILE)/$(ECO_TO).log)
+
+.PHONY: tile-synth tile-floorplan tile-slices tile-place tile-clock tile-checks tile-picture tile-eco tile-slice-fault tile-early tile-views
+tile-synth:     $(TILE)/synth/csu_tile.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-slices:    $(TILE)/3_1_slices.odb
+tile-place:     $(TILE)/3_place.odb
+tile-clock:     $(TILE)/4_cts.odb
+
+# Project checks on the placed tile: slices, utilisation, threshold share.
+# The plan covers every register of the multiply-accumulate pipeline.
+TILE_SLICE_PATTERN := ^(partial_(ii|qq|iq|qi)|product_[iq]|lane_sum_[iq]|acc_[iq])\[
+tile-checks: $(TILE)/3_place.odb
+	SLICE_DEF=$(TILE)/3_place.def SLICE_PLAN=$(TILE)/slices.tsv SLICE_PATTERN='$(TILE_SLICE_PATTERN)' \
+	  $(call VIEW_RUN,scripts/slice_check.tcl,$(TILE)/reports/slice_check.log) \
+	  || (grep -E "FAIL|slice check" $(TILE)/reports/slice_check.log; exit 1)
+	grep "slice check" $(TILE)/reports/slice_check.log
+	python3 scripts/layout_figures.py --def $(TILE)/2_floorplan.def --lef $(LEF_FILES) --utilisation 0.58
+	python3 scripts/layout_figures.py --def $(TILE)/3_place.def --lef $(LEF_FILES) --slvt-share 0.28
+
+# The slice check must fail on a layout with one register moved one column east.
+tile-slice-fault: $(TILE)/3_place.odb
+	mkdir -p $(TILE)/faults
+	perl -pe 's/^(\s*- acc_i\\\[5\\\]\S* \S+ \+ FIXED \( )(\d+)/$$1.($$2 + 1458)/e' \
+	  $(TILE)/3_place.def > $(TILE)/faults/slice_moved.def
+	! cmp -s $(TILE)/3_place.def $(TILE)/faults/slice_moved.def
+	if SLICE_DEF=$(TILE)/faults/slice_moved.def SLICE_PLAN=$(TILE)/slices.tsv SLICE_PATTERN='$(TILE_SLICE_PATTERN)' \
+	  $(call VIEW_RUN,scripts/slice_check.tcl,$(TILE)/faults/slice_moved.log); then \
+	  echo "the slice check passed a moved register"; exit 1; fi
+	grep -E "FAIL|slice check" $(TILE)/faults/slice_moved.log
+
+# Sign-off's early run on the placed tile: constraints in both modes, taps.
+tile-early: $(TILE)/3_place.odb
+	$(SIGNOFF) run signoff/csu_tile.toml --early $(TILE)/3_place.def
+
+tile-picture: $(TILE)/3_place.odb
+	PICTURE_DEF=$(TILE)/3_place.def PICTURE_PNG=runs/csu_tile_place.png \
+	  $(call VIEW_RUN,scripts/picture.tcl,$(TILE)/reports/picture.log)
+
+# -----------------------------------------------------------------------------
+# Levels together
+# -----------------------------------------------------------------------------
+.PHONY: synth floorplan place ci-flow versions
+synth:     tile-synth
+floorplan: tile-floorplan
+place:     tile-place
+
+# CI: the tile through global placement. The place step stops on an
+# unconstrained endpoint, an illegal macro or an open supply pin, and the
+# rule above on a constraint that matches nothing.
+ci-flow: tile-place tile-checks
+
+versions:
+	$(TOOL_VERSIONS)
+
+-include flow/csu_top/csu_top.mk

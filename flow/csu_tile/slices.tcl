@@ -1,0 +1,133 @@
+# =============================================================================
+# slices.tcl : bit-slice plan and fixed placement of the MAC registers
+# =============================================================================
+source [file join [file dirname [info script]] setup.tcl]
+
+flow_read_libraries
+flow_read_stage 2_floorplan
+
+# -----------------------------------------------------------------------------
+# Plan
+# -----------------------------------------------------------------------------
+# Column k holds bit k of every register of the multiply-accumulate pipeline,
+# west to east, so that each carry runs to the next column and each stage's
+# bit k sits above the one before it. A band is a group of rows for one
+# pipeline stage, south to north in pipeline order: the inputs and the
+# multipliers lie south of the first band, the hold register and the gain
+# stage north of the last. Each band has one row more than it has registers
+# in a column, for a column that the centre tap blocks in some rows.
+#
+#   band       first row  rows  registers, one row each, as {name lane width}
+set slice_bands {
+    partial    0.48       9     {{partial_ii 0 32} {partial_qq 0 32} {partial_ii 1 32} {partial_qq 1 32}
+                                 {partial_iq 0 32} {partial_qi 0 32} {partial_iq 1 32} {partial_qi 1 32}}
+    product    0.57       5     {{product_i 0 33} {product_i 1 33} {product_q 0 33} {product_q 1 33}}
+    lane_sum   0.62       3     {{lane_sum_i - 34} {lane_sum_q - 34}}
+    accumulate 0.66       3     {{acc_i - 40} {acc_q - 40}}
+}
+
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set rows  [lsort -integer -index 1 [lmap row [$block getRows] { list $row [lindex [$row getOrigin] 1] }]]
+set site  [expr {round($site_width * $unit)}]
+set pitch [expr {$slice_sites * $site}]
+set grid_x0 [expr {[$core xMin] + $endcap_sites * $site}]
+
+# Registers by their name in the RTL, without the cell's tag
+set registers [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    regsub {\$.*$} $name {} name
+    dict set registers $name $inst
+}
+
+# -----------------------------------------------------------------------------
+# Occupied sites of each row: taps and end caps
+# -----------------------------------------------------------------------------
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc slice_free_x {taken y x0 x1 width site} {
+    set spans {}
+    if {[dict exists $taken $y]} {
+        set spans [dict get $taken $y]
+    }
+    for {set x $x0} {$x + $width <= $x1} {incr x $site} {
+        set clear 1
+        foreach span $spans {
+            lassign $span a b
+            if {$x < $b && $x + $width > $a} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            return $x
+        }
+    }
+    return ""
+}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set plan [open [file join $build_dir slices.tsv] w]
+puts $plan "# register\tbit\tband\tx0_um\ty0_um\tx1_um\ty1_um"
+set placed 0
+foreach {band first band_rows groups} $slice_bands {
+    set row0 [expr {int($first * [llength $rows])}]
+    set y0 [lindex $rows $row0 1]
+    set y1 [expr {[lindex $rows [expr {$row0 + $band_rows - 1}] 1] + round($row_height * $unit)}]
+    set order [list]
+    for {set index 0} {$index < $band_rows} {incr index} {
+        lappend order $index
+    }
+    set group_index 0
+    foreach group $groups {
+        lassign $group base lane width
+        for {set bit 0} {$bit < $width} {incr bit} {
+            set name [expr {$lane eq "-" ? "$base\[$bit\]" : "$base\[[expr {$lane * $width + $bit}]\]"}]
+            if {![dict exists $registers $name]} {
+                error "slices: no register $name in the netlist"
+            }
+            set inst [dict get $registers $name]
+            set x0 [expr {$grid_x0 + $bit * $pitch}]
+            set x1 [expr {$x0 + $pitch}]
+            set cell_width [[$inst getMaster] getWidth]
+            # own row first, then the band's other rows, spare row first
+            set tries [concat [list $group_index] [lreverse [lsearch -all -inline -not $order $group_index]]]
+            set done 0
+            foreach try $tries {
+                lassign [lindex $rows [expr {$row0 + $try}]] row y
+                set x [slice_free_x $taken $y $x0 $x1 $cell_width $site]
+                if {$x eq ""} {
+                    continue
+                }
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x $y
+                $inst setPlacementStatus FIRM
+                dict lappend taken $y [list $x [expr {$x + $cell_width}]]
+                set done 1
+                break
+            }
+            if {!$done} {
+                error "slices: no room for $name in column $bit of band $band"
+            }
+            puts $plan [format "%s\t%d\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $name $bit $band \
+                [expr {double($x0) / $unit}] [expr {double($y0) / $unit}] \
+                [expr {double($x1) / $unit}] [expr {double($y1) / $unit}]]
+            incr placed
+        }
+        incr group_index
+    }
+}
+close $plan
+puts "FIGURE slices registers_fixed $placed"
+flow_save 3_1_slices

@@ -1,0 +1,137 @@
+# =============================================================================
+# common.tcl : libraries, stage databases, constraints and reports
+# =============================================================================
+
+proc flow_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "flow: $name is not set"
+    }
+    return $::env($name)
+}
+
+# -----------------------------------------------------------------------------
+# Libraries and design
+# -----------------------------------------------------------------------------
+proc flow_read_libraries {} {
+    foreach lef [flow_env LEF_FILES] {
+        read_lef $lef
+    }
+    foreach lib [flow_env LIB_FILES] {
+        read_liberty $lib
+    }
+}
+
+proc flow_read_netlist {netlist top} {
+    read_verilog $netlist
+    link_design $top
+}
+
+proc flow_read_stage {stage} {
+    read_db [file join $::build_dir $stage.odb]
+}
+
+# Layout timing: the main mode's constraints with scan_en left free, so that
+# the shift paths are timed and repaired too; wire values of the platform.
+proc flow_read_constraints {} {
+    set ::flow_scan_en_free 1
+    read_sdc $::sdc_main
+    source [file join [flow_env PLATFORM_DIR] setRC.tcl]
+    set_dont_use $::layout_dont_use
+}
+
+# Needs the tracks of the floorplan.
+proc flow_set_layers {} {
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# -----------------------------------------------------------------------------
+# Results of a stage
+# -----------------------------------------------------------------------------
+proc flow_save {stage} {
+    file mkdir $::build_dir
+    write_db      [file join $::build_dir $stage.odb]
+    write_def     [file join $::build_dir $stage.def]
+    write_verilog [file join $::build_dir $stage.v]
+}
+
+proc flow_report_file {name} {
+    set folder [file join $::build_dir reports]
+    file mkdir $folder
+    return [file join $folder $name]
+}
+
+proc flow_report_timing {stage} {
+    set file [flow_report_file $stage.timing.txt]
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $file
+    report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+    report_wns -digits 1 >> $file
+    report_tns -digits 1 >> $file
+    report_worst_slack -max -digits 1 >> $file
+    report_worst_slack -min -digits 1 >> $file
+    set wns  [worst_slack -max]
+    set tns  [total_negative_slack -max]
+    set hold [worst_slack -min]
+    puts [format "FIGURE %s setup_wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" $stage $wns $tns $hold]
+    return [list $wns $tns $hold]
+}
+
+# Cell count and area without taps and fill, as the project counts them.
+proc flow_cell_figures {} {
+    set count 0
+    set area 0.0
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} {
+            continue
+        }
+        incr count
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set unit [[$block getTech] getDbUnitsPerMicron]
+    return [list $count [expr {$area / $unit / $unit}]]
+}
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+# One tap in every row at this site of the row, fixed.
+proc flow_tap_column {master_name site} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set count 0
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        set x [expr {$x + $site * [$row getSpacing]}]
+        set inst [odb::dbInst_create $block $master "TAP_CENTRE_[$row getName]"]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr count
+    }
+    puts "flow: $count taps at site $site"
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# Port names, bits included, of the buses and single ports named.
+proc flow_ports_named {bases} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        regsub {\[[0-9]+\]$} $name {} base
+        if {$base in $bases && [$bterm getSigType] eq "SIGNAL"} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# Ports on the south and north edges; a clock placed before stays.
+proc flow_place_pins {south north} {
+    set south [lsearch -all -inline -not $south clk]
+    set_io_pin_constraint -pin_names [flow_ports_named $south] -region bottom:*
+    set_io_pin_constraint -pin_names [flow_ports_named $north] -region top:*
+    place_pins -hor_layers $::pin_hor_layer -ver_layers $::pin_ver_layer -min_distance 0.192
+}
