@@ -129,7 +129,10 @@ Bits     Field       Description
 ------------------------
 
 The opcodes and their payload words are listed below. An index starts at
-``param`` and increases by one for each item, wrapping at the table size.
+the low bits of ``param`` that the table needs (STEER 9:0, POLE 4:0, GAIN 3:0)
+and increases by one for each item, wrapping at the table size. The SEED lane
+index does not wrap: payload words for lanes at or above LANES are read and
+skipped.
 
 ======  =======  ===================  =====================================================
 Code    Name     param                Payload word
@@ -170,7 +173,8 @@ and changes nothing else. An ARM packet replaces the pulse count and the
 clear-state flag, whatever its length. An
 unknown opcode is neither granted nor applied. Packets are applied in the order
 in which they were sent. While a packet waits for its grant, the FIFO fills and
-``cmd_ready`` falls. The FIFO holds 16 words.
+``cmd_ready`` falls. Up to 17 words are taken while a packet waits: 16 in the
+FIFO and one in the parser's input register.
 
 4. Clutter generation
 =====================

@@ -667,14 +667,14 @@ def run_saturation():
     for _ in range(4):
         run.trigger(after=model.WINDOW, expect=True)
 
-    # every tile takes other gains, then shifts 20 to 35 with gains that put the
-    # samples about the saturation limit
+    # every tile takes other gains, then shifts 18 to 33 with gains that put the
+    # samples about the saturation limit (the sums lie near 2^32.5 here)
     straddle = []
     for channel in range(model.CHANNELS):
-        magnitude = 2 ** (channel + 20 - 35) * 32768 * rng.uniform(0.4, 1.6)
+        magnitude = 2 ** (channel + 0.5) * rng.uniform(0.5, 2.0)
         g_i = clamp(round(magnitude * rng.choice((1, -1))), -32768, 32767)
         g_q = clamp(round(magnitude * rng.uniform(-1, 1)), -32768, 32767)
-        straddle.append((channel + 20, g_i, g_q))
+        straddle.append((channel + 18, g_i, g_q))
     for number, (table, rotation) in enumerate(((gain_list, 5), (straddle, 0), (straddle, 4), (straddle, 8),
                                                 (straddle, 12))):
         run.phase(2 + number)
