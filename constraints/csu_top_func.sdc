@@ -1,0 +1,111 @@
+# =============================================================================
+# csu_top_func.sdc : block top level, functional mode (ps, fF)
+# =============================================================================
+# Port budgets count from the mean clock arrival at the port registers (the
+# trigger capture and the block output registers on clk, the command FIFO's
+# write side on fclk), as the interface datasheet states for every port.
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+set clock_period  941
+set fabric_period 2000
+
+# compute clock, northeast corner
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# fabric clock, command stream only
+create_clock -name fclk -period $fabric_period [get_ports fclk]
+set_clock_uncertainty -setup 28 [get_clocks fclk]
+set_clock_uncertainty -hold  8  [get_clocks fclk]
+
+# -----------------------------------------------------------------------------
+# On-chip variation
+# -----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# Functional mode holds scan shift off. The layout flow sets
+# flow_scan_en_free so that the stitched shift paths get hold repair in the
+# same run; the shift mode's constraints time them at sign-off.
+if {![info exists ::flow_scan_en_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+if {![info exists ::views_without_driver]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4.0 [all_inputs]
+set_load 4.0 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets, compute clock
+# -----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# trigger, captured at the west edge
+set_input_delay {*}$outside -max 425 [get_ports trig]
+set_input_delay {*}$outside -min 0   [get_ports trig]
+
+# channel buses, from the block output registers
+set channel_outputs [get_ports {ch_data[*] ch_valid[*]}]
+set_output_delay {*}$outside -max 375 $channel_outputs
+set_output_delay {*}$outside -min 0   $channel_outputs
+
+# Scan ports carry no function in this mode; the shift mode holds their
+# budget. They get no delay outside the block, so that their paths stay
+# constrained where the layout flow leaves scan_en free. scan_en is static,
+# so it counts from the clock's edge at the pin, not from its registers.
+set_input_delay {*}$outside 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside 0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk 0 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Port budgets, fabric clock
+# -----------------------------------------------------------------------------
+set fabric [at_mean_arrival fclk]
+
+# command stream, both directions
+set command_inputs [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay {*}$fabric -max 1000 $command_inputs
+set_input_delay {*}$fabric -min 0    $command_inputs
+set_output_delay {*}$fabric -max 1000 [get_ports cmd_ready]
+set_output_delay {*}$fabric -min 0    [get_ports cmd_ready]
+
+# -----------------------------------------------------------------------------
+# Crossings between clk and fclk
+# -----------------------------------------------------------------------------
+# The only paths between the two clocks are the command FIFO's: the Gray
+# pointers and flush handshake bits into their two-flop synchronizers, and the
+# stored words into the read side, which are read only after the synchronized
+# write pointer shows them. Each is bounded to one compute period from the
+# launching clock pin, so that a Gray code changes one bit per sample and a
+# word settles before its pointer arrives; hold has no meaning between
+# asynchronous clocks.
+set_max_delay -ignore_clock_latency $clock_period -from [get_clocks fclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clock_period -from [get_clocks clk] -to [get_clocks fclk]
+set_false_path -hold -from [get_clocks fclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks fclk]
+
+# -----------------------------------------------------------------------------
+# Reset pin
+# -----------------------------------------------------------------------------
+# rst_n is asynchronous. Its release reaches the two reset synchronizers, and
+# it also gates cmd_ready combinationally so that the port falls at once. Both
+# are bounded to one compute period from the pin, which the zero input delay
+# on the clock's edge at the pin sets as the start; hold has no meaning for
+# an asynchronous pin.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

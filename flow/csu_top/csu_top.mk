@@ -1,0 +1,99 @@
+# =============================================================================
+# csu_top.mk : block top level, synthesis to the first clock tree
+# =============================================================================
+TOP        := $(BUILD)/csu_top
+TOP_FLOW   := flow/csu_top
+TOP_RTL    := rtl/csu_pkg.sv rtl/csu_clock_gate.sv rtl/csu_reset_sync.sv rtl/csu_sync_bits.sv \
+              rtl/csu_cmd_fifo.sv rtl/csu_cmd_parse.sv rtl/csu_seq.sv rtl/csu_pole_table.sv \
+              rtl/csu_sram_state.sv rtl/csu_sram_steer.sv rtl/csu_lane.sv rtl/csu_steer.sv \
+              rtl/csu_tile_gain.sv rtl/csu_tile.sv rtl/csu_top.sv
+TOP_SDC    := constraints/csu_top_func.sdc
+TOP_LIBTCL := $(wildcard flow/lib/*.tcl) $(TOP_FLOW)/setup.tcl
+
+# SRAM views; the tile is a hardened block, read as its abstract
+SRAM_NAMES := fakeram_256x64 fakeram_256x128
+SRAM_LEFS  := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS  := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# The tile's abstract from its own flow once it exists; until then an outline
+# LEF made from the tile's floorplan, with its pins (flow/csu_top/tile_outline.tcl).
+TILE_LEF   ?= $(firstword $(wildcard $(TILE)/csu_tile.lef) $(TOP)/tile_outline/csu_tile.lef)
+TILE_LIB   ?= $(firstword $(wildcard $(TILE)/csu_tile_slow.lib) $(TOP)/tile_view/csu_tile_slow.lib)
+
+# The top's heavy steps keep to their own cores.
+$(TOP)/%: CPUS    = 9-14
+$(TOP)/%: THREADS = 6
+$(TOP)/%: PIN     = taskset -c $(CPUS)
+
+# -----------------------------------------------------------------------------
+# Synthesis, tile and SRAM wrappers' macros as black boxes
+# -----------------------------------------------------------------------------
+$(TOP)/synth/csu_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+	mkdir -p $(TOP)/synth
+	SYNTH_TOP=csu_top SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_BLACKBOXES="csu_tile" SYNTH_LIBS="$(LIB_SLOW) $(SRAM_LIBS)" SYNTH_LEFS="$(LEF_FILES)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_OUT=$@ SYNTH_REPORTS=$(TOP)/synth \
+	$(call SYNTH_RUN,$(TOP)/synth/synth.log) || (tail -30 $(TOP)/synth/synth.log; exit 1)
+
+# -----------------------------------------------------------------------------
+# Tile outline until the tile's abstract exists
+# -----------------------------------------------------------------------------
+# It reads the tile's floorplan as it stands and never rebuilds it.
+$(TOP)/tile_outline/csu_tile.lef: $(TOP_FLOW)/tile_outline.tcl
+	test -f $(TILE)/2_floorplan.odb || (echo "no tile floorplan: make tile-floorplan first"; exit 1)
+	mkdir -p $(TOP)/tile_outline
+	TILE_DB=$(TILE)/2_floorplan.odb OUT=$@ $(call LAYOUT_RUN,$(TOP_FLOW)/tile_outline.tcl,$(TOP)/tile_outline/tile_outline.log)
+
+# Slow-corner view from the tile's placed database until the tile's own flow
+# writes views; it reads the database as it stands and never rebuilds it.
+$(TOP)/tile_view/csu_tile_slow.lib: $(TOP_FLOW)/tile_view.tcl
+	test -f $(TILE)/3_place.odb || (echo "no placed tile: make tile-place first"; exit 1)
+	mkdir -p $(TOP)/tile_view
+	TILE_DB=$(TILE)/3_place.odb TILE_SDC=$(TILE_SDC) OUT=$@ \
+	  $(call LAYOUT_RUN,$(TOP_FLOW)/tile_view.tcl,$(TOP)/tile_view/tile_view.log)
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+TOP_LAYOUT_ENV = BUILD_DIR=$(TOP) TILE_LEF=$(TILE_LEF) TILE_LIB="$(TILE_LIB)" \
+                 SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)"
+
+$(TOP)/2_floorplan.odb: $(TOP)/synth/csu_top.v $(TILE_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_LIBTCL)
+	$(TOP_LAYOUT_ENV) NETLIST=$< $(call LAYOUT_RUN,$(TOP_FLOW)/floorplan.tcl,$(TOP)/2_floorplan.log) \
+	  || (grep -E "ERROR|Error" $(TOP)/2_floorplan.log | head; exit 1)
+	@if $(UNMATCHED_CONSTRAINTS) $(TOP)/2_floorplan.log; then echo "a constraint matches nothing"; exit 1; fi
+
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TILE_LIB) $(TOP_FLOW)/place.tcl $(TOP_LIBTCL)
+	$(TOP_LAYOUT_ENV) $(call LAYOUT_RUN,$(TOP_FLOW)/place.tcl,$(TOP)/3_place.log) \
+	  || (grep -E "ERROR|Error" $(TOP)/3_place.log | head; exit 1)
+	@if $(UNMATCHED_CONSTRAINTS) $(TOP)/3_place.log; then echo "a constraint matches nothing"; exit 1; fi
+
+.PHONY: top-synth top-floorplan top-place top-checks top-picture
+top-synth:     $(TOP)/synth/csu_top.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place:     $(TOP)/3_place.odb
+
+TOP_VIEW_LEFS = $(LEF_FILES) $(SRAM_LEFS) $(TILE_LEF)
+
+# Channel widths between tiles and the top's own utilisation, at the
+# floorplan (the starting figure) and after placement
+top-checks: $(TOP)/2_floorplan.odb $(TOP)/3_place.odb
+	mkdir -p $(TOP)/reports
+	python3 scripts/top_floorplan_check.py --def $(TOP)/2_floorplan.def --lef $(TOP_VIEW_LEFS) \
+	  > $(TOP)/reports/top_floorplan_2.txt || (cat $(TOP)/reports/top_floorplan_2.txt; exit 1)
+	cat $(TOP)/reports/top_floorplan_2.txt
+	python3 scripts/top_floorplan_check.py --def $(TOP)/3_place.def --lef $(TOP_VIEW_LEFS) \
+	  > $(TOP)/reports/top_floorplan_3.txt || (cat $(TOP)/reports/top_floorplan_3.txt; exit 1)
+	cat $(TOP)/reports/top_floorplan_3.txt
+
+top-picture: $(TOP)/3_place.odb
+	mkdir -p $(TOP)/reports
+	LEF_FILES="$(TOP_VIEW_LEFS)" PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=runs/csu_top_place.png \
+	  $(call VIEW_RUN,scripts/top_picture.tcl,$(TOP)/reports/picture.log)
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_FLOW)/clock.tcl $(TOP_LIBTCL)
+	$(TOP_LAYOUT_ENV) $(call LAYOUT_RUN,$(TOP_FLOW)/clock.tcl,$(TOP)/4_cts.log) \
+	  || (grep -E "ERROR|Error" $(TOP)/4_cts.log | head; exit 1)
+
+.PHONY: top-clock
+top-clock: $(TOP)/4_cts.odb

@@ -1,0 +1,273 @@
+# =============================================================================
+# floorplan.tcl : top outline, tiles, SRAM band, rows, scan swap, grid, pins
+# =============================================================================
+source [file join [file dirname [info script]] setup.tcl]
+
+top_read_libraries
+flow_read_netlist [flow_env NETLIST] $design
+flow_read_constraints
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+
+proc um {dbu} {
+    return [expr {double($dbu) / $::unit}]
+}
+
+# Round down to a grid of pitch um
+proc snap {value pitch} {
+    return [expr {floor($value / $pitch + 1e-9) * $pitch}]
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+set tile [$db findMaster $tile_master]
+set tile_width  [um [$tile getWidth]]
+set tile_height [um [$tile getHeight]]
+
+# Macro origins on a grid of 0.432 um, a whole number of sites (0.054) and
+# of M5 tracks (0.048), so that the tiles' pins stay on track.
+set grid_x      0.432
+set tile_pitch  [expr {ceil(($tile_width + $tile_channel - 0.3) / $grid_x) * $grid_x}]
+set core_width  [expr {2 * $end_width + 7 * $tile_pitch + $tile_width}]
+set core_width  [expr {ceil($core_width / $grid_x) * $grid_x}]
+set core_height [expr {2 * $strip_height + 2 * $tile_height + 2 * $spine_strip + $band_height}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+puts [format "FIGURE floorplan tile %.3f x %.3f pitch %.3f die %.3f x %.3f" \
+    $tile_width $tile_height $tile_pitch $die_width $die_height]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source [file join [flow_env PLATFORM_DIR] openRoad make_tracks.tcl]
+flow_set_layers
+
+# -----------------------------------------------------------------------------
+# Tiles
+# -----------------------------------------------------------------------------
+# North row: channels 0-7 west to east, inputs and clock on the south edge.
+# South row: channels 8-15, mirrored about the x axis so that the inputs
+# face the spine and the samples face the south edge.
+set tile_x0      [snap [expr {$core_margin + $end_width}] $grid_x]
+set south_tile_y [expr {$core_margin + $strip_height}]
+set north_tile_y [expr {$core_margin + $core_height - $strip_height - $tile_height}]
+
+set tiles [instances_of $tile_master]
+if {[llength $tiles] != 16} {
+    error "floorplan: [llength $tiles] instances of $tile_master, not 16"
+}
+foreach inst $tiles {
+    if {![regexp {u_tile_([0-9]+)$} [$inst getName] -> channel]} {
+        error "floorplan: tile [$inst getName] names no channel"
+    }
+    set column [expr {$channel % 8}]
+    set x [expr {$tile_x0 + $column * $tile_pitch}]
+    if {$channel < 8} {
+        place_macro -macro_name [$inst getName] -location [list $x $north_tile_y] -orientation R0 -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x $south_tile_y] -orientation MX -exact
+    }
+    $inst setPlacementStatus LOCKED
+}
+
+# -----------------------------------------------------------------------------
+# SRAM band
+# -----------------------------------------------------------------------------
+# The rotated macros of the first plan leave every pin without access (run
+# record "Top level: orientation trial of the SRAMs"): their M4 pins lie on a
+# horizontal edge, and the landing of any via on them overlaps the macro's M4
+# obstruction. The macros stand upright, pins on a vertical edge, each pair
+# facing one logic column.
+set band_y [expr {$south_tile_y + $tile_height + $spine_strip}]
+set band_y [expr {ceil($band_y / $row_height) * $row_height}]
+
+# state and steering banks by name: lane and bank
+set steer_banks {}
+set state_banks {}
+foreach inst [concat [instances_of $steer_master] [instances_of $state_master]] {
+    set name [$inst getName]
+    # names as synthesis writes them, brackets escaped
+    if {[regexp {g_lane\\?\[([0-9])\\?\]\.u_steer\.g_bank\\?\[([0-9])\\?\]} $name -> lane bank]} {
+        dict set steer_banks $bank $lane $inst
+    } elseif {[regexp {g_lane\\?\[([0-9])\\?\]\.u_lane\.g_bank\\?\[([0-9])\\?\]} $name -> lane bank]} {
+        dict set state_banks $bank $lane $inst
+    } else {
+        error "floorplan: SRAM $name is neither a steering nor a state bank"
+    }
+}
+if {[dict size $steer_banks] != 4 || [dict size $state_banks] != 4} {
+    error "floorplan: expected four steering and four state banks of each lane"
+}
+
+# Move a macro so that its clock pin's centre lies on an M4 track: its pins
+# are on M4 at a vertical edge, reached by M4 wires along the track.
+proc snap_pins_to_m4 {inst} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    set ys [$grid getGridY]
+    set first [lindex $ys 0]
+    set pitch [expr {[lindex $ys 1] - $first}]
+    set box [[$inst findITerm clk] getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set miss [expr {($centre - $first) % $pitch}]
+    set shift [expr {$miss == 0 ? 0 : $pitch - $miss}]
+    set location [$inst getLocation]
+    $inst setLocation [lindex $location 0] [expr {[lindex $location 1] + $shift}]
+}
+
+proc place_sram {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $::unit)}] [expr {round($y * $::unit)}]
+    snap_pins_to_m4 $inst
+    $inst setPlacementStatus LOCKED
+    set box [$inst getBBox]
+    set pin [[$inst findITerm clk] getBBox]
+    set side [expr {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax] ? "west" : "east"}]
+    puts [format "floorplan: %-44s %s at %.3f %.3f pins %s" [$inst getName] $orient [um [$box xMin]] [um [$box yMin]] $side]
+}
+
+# A group is two pairs; a pair is a mirrored macro, a logic column, an upright one.
+set pair_width  [expr {ceil((2 * $sram_column + $logic_column) / $grid_x) * $grid_x}]
+set group_width [expr {2 * $pair_width}]
+proc group_x {centre} {
+    return [snap [expr {$centre - $::group_width / 2}] $::grid_x]
+}
+proc pair_columns {x0 pair} {
+    set west [expr {$x0 + $pair * $::pair_width}]
+    set east [expr {$west + ceil(($::sram_column + $::logic_column) / 0.048) * 0.048}]
+    return [list $west $east]
+}
+
+# Centres: under tiles 0-3 and 8-11, the die's middle, under tiles 4-7 and 12-15.
+set west_centre   [expr {$tile_x0 + 1.5 * $tile_pitch + $tile_width / 2}]
+set east_centre   [expr {$tile_x0 + 5.5 * $tile_pitch + $tile_width / 2}]
+set middle_centre [expr {$die_width / 2}]
+
+# steering, west: channels 0-3 (bank 0) then 8-11 (bank 2); east: 4-7 (bank 1) then 12-15 (bank 3)
+foreach {centre banks} [list $west_centre {0 2} $east_centre {1 3}] {
+    set x0 [group_x $centre]
+    foreach bank $banks pair {0 1} {
+        lassign [pair_columns $x0 $pair] west east
+        place_sram [dict get $steer_banks $bank 0] $west $band_y MY
+        place_sram [dict get $steer_banks $bank 1] $east $band_y R0
+    }
+}
+
+# state: lane 0 on top (north), lane 1 below (south), banks 0-1 and 2-3 paired
+set x0 [group_x $middle_centre]
+set upper_y [expr {$band_y + 42.0 + $stack_gap}]
+foreach {west_bank east_bank} {0 1 2 3} pair {0 1} {
+    lassign [pair_columns $x0 $pair] west east
+    place_sram [dict get $state_banks $west_bank 0] $west $upper_y MY
+    place_sram [dict get $state_banks $west_bank 1] $west $band_y  MY
+    place_sram [dict get $state_banks $east_bank 0] $east $upper_y R0
+    place_sram [dict get $state_banks $east_bank 1] $east $band_y  R0
+}
+
+flow_check_macros
+
+# -----------------------------------------------------------------------------
+# Rows and taps
+# -----------------------------------------------------------------------------
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# The tile rows carry no cells of the top: the channels between tiles stay
+# plain, and the rows' ends are left to the spine and the output strips.
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y_low  [um [$box yMin]]
+    set y_high [um [$box yMax]]
+    foreach row_y [list $south_tile_y $north_tile_y] {
+        if {$y_low >= $row_y - $sram_halo - 1e-6 && $y_high <= $row_y + $tile_height + $sram_halo + 1e-6} {
+            odb::dbRow_destroy $row
+            incr removed
+            break
+        }
+    }
+}
+puts "floorplan: $removed row pieces beside the tiles removed"
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+# The shared swap counts the SRAMs and tiles, whose views are sequential, as
+# flops without a scan twin, and stops after it has swapped every flop. Only
+# that case is let through here: exactly as many as there are macros, the
+# first of them named.
+set macro_names [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
+}]
+if {[catch {scan_swap $scan_rule_from $scan_rule_to scan_en} message]} {
+    if {![regexp {^scan: ([0-9]+) flops have no scan twin, such as (\S+)$} $message -> count first]
+        || $count != [llength $macro_names] || $first ni $macro_names} {
+        error $message
+    }
+    global_connect
+    puts "floorplan: scan swap done; its $count macros left as they are"
+}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] pdn.tcl]
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+proc ports_named {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp $pattern [$bterm getName]] && [$bterm getSigType] eq "SIGNAL"} {
+            lappend names [$bterm getName]
+        }
+    }
+    return $names
+}
+
+# The compute clock lands at the northeast corner, on the north edge.
+set clock_x [expr {[snap [expr {$die_width - 3.0}] 0.048] + 0.012}]
+place_pin -pin_name clk -layer $pin_ver_layer -location [list $clock_x $die_height] -pin_size {0.048 0.48}
+
+# Channel k's bus and valid above (north row) or below (south row) its tile.
+for {set channel 0} {$channel < 16} {incr channel} {
+    set column [expr {$channel % 8}]
+    set x_low  [expr {$tile_x0 + $column * $tile_pitch}]
+    set x_high [expr {$x_low + $tile_width}]
+    set names [ports_named [format {^ch_valid\[%d\]$} $channel]]
+    for {set bit [expr {32 * $channel}]} {$bit < 32 * ($channel + 1)} {incr bit} {
+        lappend names "ch_data\[$bit\]"
+    }
+    set edge [expr {$channel < 8 ? "top" : "bottom"}]
+    set_io_pin_constraint -pin_names $names -region $edge:$x_low-$x_high
+}
+
+# Command stream, trigger, fabric clock, reset and scan on the west edge,
+# within the spine's height, beside the FIFO and parser.
+set west_names [ports_named {^(cmd_|trig$|fclk$|rst_n$|scan_)}]
+set_io_pin_constraint -pin_names $west_names -region left:[expr {$band_y - $spine_strip}]-[expr {$band_y + $band_height + $spine_strip}]
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 0.192
+
+# -----------------------------------------------------------------------------
+# Checks and results
+# -----------------------------------------------------------------------------
+flow_check_supplies
+lassign [flow_cell_figures] cells area
+puts [format "FIGURE floorplan cells %d area_um2 %.1f" $cells $area]
+flow_save 2_floorplan

@@ -1,0 +1,93 @@
+# =============================================================================
+# setup.tcl : block top level settings for every layout stage
+# =============================================================================
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+foreach lib {common checks scan} {
+    source [file join $flow_dir lib $lib.tcl]
+}
+
+set design          csu_top
+set build_dir       [flow_env BUILD_DIR]
+set sdc_main        constraints/csu_top_func.sdc
+set layout_dont_use [flow_env LAYOUT_DONT_USE]
+
+# -----------------------------------------------------------------------------
+# Views of the hardened tile and the SRAMs
+# -----------------------------------------------------------------------------
+set tile_master  csu_tile
+set state_master fakeram_256x64
+set steer_master fakeram_256x128
+
+proc top_read_libraries {} {
+    flow_read_libraries
+    foreach lef [concat [flow_env SRAM_LEFS] [flow_env TILE_LEF]] {
+        read_lef $lef
+    }
+    foreach lib [flow_env SRAM_LIBS] {
+        read_liberty $lib
+    }
+    # The tile's timing view, once its flow writes one
+    if {[info exists ::env(TILE_LIB)] && $::env(TILE_LIB) ne ""} {
+        read_liberty $::env(TILE_LIB)
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Outline (um)
+# -----------------------------------------------------------------------------
+# Columns: west end, eight tiles with seven plain channels, east end. Rows,
+# south to north: output strip, south tiles, spine, north tiles, output
+# strip. The spine holds one band of upright SRAMs (84 um, two state banks
+# stacked) with a logic strip above and below it for the register copies
+# beside each tile. All sizes are whole rows and M5 pitches.
+#
+# The block output registers stand in the strip between each tile and its
+# die edge, not in the spine: there the sample runs a few um from the tile's
+# output pins to the register and on to the port, while from the spine it
+# would cross the tile twice on M7 (about 85 um a bit, 528 bits) through the
+# M7 straps that feed the tiles, and eat into the 375 ps output budget. The
+# cost is a clock branch to each strip.
+set site           asap7sc7p5t
+set row_height     0.270
+set core_margin    1.080
+set end_width      14.040
+set tile_channel   8.640
+set strip_height   3.240
+set spine_strip    8.640
+set band_height    84.780
+set stack_gap      0.540
+
+# SRAM band, west to east: the steering copies of channels 0-3 and 8-11,
+# the state banks (lane 0 over lane 1), the steering copies of 4-7 and 12-15.
+# Each pair faces one logic column: the west macro of a pair is mirrored so
+# that its pins, on one long edge, face east; the east one faces west. A
+# logic column keeps rows of 14 um or more between the halos, as shorter rows
+# beside a macro get no taps.
+set sram_column    16.720
+set logic_column   18.144
+set sram_halo      2.000
+
+# -----------------------------------------------------------------------------
+# Layers and pins
+# -----------------------------------------------------------------------------
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set pin_hor_layer  M4
+set pin_ver_layer  M5
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+set scan_rule_from {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$}
+set scan_rule_to   {SDFH\1}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density 0.60

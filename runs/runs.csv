@@ -1,0 +1,21 @@
+run,level,stage,WNS,TNS,hold,overflow,DRC,area
+csu_top_trial_flat,sram trial,detailed route,,,,,831,
+csu_top_trial_upright,sram trial,detailed route,,,,,0,
+csu_top_place_1,csu_top,global placement,-740.0,-1221399.3,23.7,,,6274.3
+csu_top_place_2,csu_top,global placement,-233.9,-10260.5,30.5,,,5701.7
+csu_top_place_3,csu_top,global placement,-208.8,-9268.2,32.4,,,5458.8
+csu_top_place_4,csu_top,global placement,-951.0,-1234502.8,26.2,,,4818.2
+csu_top_place_5,csu_top,global placement,-431.7,-195892.3,29.5,,,5471.6
+csu_top_place_6,csu_top,global placement,-163.6,-1694.8,29.2,0,,5175.0
+csu_tile_synth_1,csu_tile,synthesis,2.0,,,,,1267.0
+csu_tile_place_1,csu_tile,global placement,-53.1,-823.2,14.8,,,1411.6
+csu_tile_place_2,csu_tile,global placement,-33.6,-435.1,18.9,,,1415.5
+csu_tile_cts_1,csu_tile,clock tree,27.1,0.0,11.2,,,1421.3
+csu_tile_place_3,csu_tile,global placement,-76.8,-2147.6,18.2,,,1402.2
+csu_tile_synth_2,csu_tile,synthesis,2.0,,,,,1258.3
+csu_tile_place_4,csu_tile,global placement,-25.6,-267.2,18.5,,,1402.6
+csu_tile_cts_2,csu_tile,clock tree,26.7,0.0,12.2,,,1410.6
+csu_top_place_7,csu_top,global placement,-137.8,-1402.7,27.0,0,,5188.1
+csu_top_cts_1,csu_top,clock tree,-153.3,-2320.2,-250.1,,,6150.4
+csu_top_place_8,csu_top,global placement,-133.7,-2740.7,25.2,,,5192.3
+csu_top_cts_2,csu_top,clock tree,-142.7,-2517.3,-681.2,,,6138.4
