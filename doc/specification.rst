@@ -136,7 +136,9 @@ Edge  Register                                    Unit
 13    Complex multiply, products                  ``csu_tile``
 14    Lane sum                                    ``csu_tile``
 15    Accumulator (slot 0; slot 15 at edge 30)    ``csu_tile``
-31    Hold register                               ``csu_tile``
+31    Hold register; turns over at 32-34 so that  ``csu_tile``
+      it always holds the next gain operand
+31-34 Gain operand registers, one cycle ahead    ``csu_tile``
 32-36 Gain multiply, four issues in two stages    ``csu_tile``
 37-38 Sum, round and saturate                     ``csu_tile``
 39    Tile output register                        ``csu_tile``
@@ -166,7 +168,7 @@ resets are synchronous. In the tile the gates stand side by side on
 insertion stays within its 200 ps share. Each covers one group, and together
 they are open for reset, ``gain_we`` and every cycle from the first slot to
 the last ``ch_valid``: the front registers (input to accumulator), the hold
-register, the gain stage, the output register and the gain register. At the
+register (also open for the first three gain phases), the gain stage, the output register and the gain register. At the
 top the groups are: each lane and each state bank's write-back registers, the pole
 table, the parser's payload registers, each command FIFO word, the spine's
 slot pipeline and broadcast registers (open while ``issue_busy``), and the gain

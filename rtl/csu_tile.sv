@@ -41,6 +41,9 @@ module csu_tile
   // before the gain phases; the last phase loads the output register.
   localparam int GAIN_PHASES = TILE_LATENCY - 6;
 
+  // copies of the subtract strobe, fifteen sum bits each
+  localparam int SUBTRACT_COPIES = 4;
+
   // ===========================================================================
   // Clock gates
   // ===========================================================================
@@ -69,9 +72,10 @@ module csu_tile
 
   // Each gate takes its own group straight from clk, so that every register
   // sits one gate below the tile's clock pin. The enables include the reset
-  // because every reset in the tile is synchronous.
+  // because every reset in the tile is synchronous. The operand registers
+  // stay open a cycle ahead of each of the four issues.
   assign front_enable  = ~rst_n | mac_valid | in_valid | partial_valid | product_valid | sum_valid;
-  assign hold_enable   = ~rst_n | acc_last;
+  assign hold_enable   = ~rst_n | acc_last | (|gain_phase[2:0]);
   assign gain_enable   = ~rst_n | (|gain_phase[6:0]);
   assign out_enable    = ~rst_n | gain_phase[GAIN_PHASES-1];
   assign config_enable = ~rst_n | gain_we;
@@ -175,12 +179,18 @@ module csu_tile
   // ===========================================================================
   logic [LANES*32-1:0] x_in;
   logic [LANES*32-1:0] a_in;
+  logic [LANES*32-1:0] x_cross;
+  logic [LANES*32-1:0] a_cross;
   logic                in_first;
 
   // An empty slot loads a zero patch, so that it adds nothing to the sum.
+  // The cross products take their own copies, so that no operand is shared
+  // between two multipliers.
   always_ff @(posedge clk_front) begin : input_register
     x_in     <= mac_valid ? x_data : '0;
     a_in     <= a_data;
+    x_cross  <= mac_valid ? x_data : '0;
+    a_cross  <= a_data;
     in_first <= mac_valid & mac_first;
   end
 
@@ -199,18 +209,26 @@ module csu_tile
     logic signed [SAMPLE_W-1:0] x_q;
     logic signed [SAMPLE_W-1:0] a_i;
     logic signed [SAMPLE_W-1:0] a_q;
+    logic signed [SAMPLE_W-1:0] x_cross_i;
+    logic signed [SAMPLE_W-1:0] x_cross_q;
+    logic signed [SAMPLE_W-1:0] a_cross_i;
+    logic signed [SAMPLE_W-1:0] a_cross_q;
 
     assign x_i = x_in[32*lane+16 +: 16];
     assign x_q = x_in[32*lane    +: 16];
     assign a_i = a_in[32*lane+16 +: 16];
     assign a_q = a_in[32*lane    +: 16];
+    assign x_cross_i = x_cross[32*lane+16 +: 16];
+    assign x_cross_q = x_cross[32*lane    +: 16];
+    assign a_cross_i = a_cross[32*lane+16 +: 16];
+    assign a_cross_q = a_cross[32*lane    +: 16];
 
     // four real products
     always_ff @(posedge clk_front) begin : partial_register
       partial_ii[lane] <= a_i * x_i;
       partial_qq[lane] <= a_q * x_q;
-      partial_iq[lane] <= a_i * x_q;
-      partial_qi[lane] <= a_q * x_i;
+      partial_iq[lane] <= a_cross_i * x_cross_q;
+      partial_qi[lane] <= a_cross_q * x_cross_i;
     end
 
     // exact complex product
@@ -274,15 +292,41 @@ module csu_tile
   end
 
   // ===========================================================================
-  // Hold register
+  // Hold and gain operand registers
   // ===========================================================================
-  logic [ACC_W-1:0] hold_i;
-  logic [ACC_W-1:0] hold_q;
+  logic [ACC_W-1:0]    hold_i;
+  logic [ACC_W-1:0]    hold_q;
+  logic                next_gain_q;
+  logic [SAMPLE_W-1:0] operand_gain_low;
+  logic [SAMPLE_W-1:0] operand_gain_high;
 
-  // bin sum at its last slot
+  // Issue order yI*gI, yQ*gQ, yI*gQ, yQ*gI
+  assign next_gain_q = gain_phase[0] | gain_phase[1];
+
+  // The bin sum loads at its last slot. The pair then swaps after each of
+  // the first three issues, so that hold_i holds the y operand of the issue
+  // in progress: yI, yQ, yI, yQ.
   always_ff @(posedge clk_hold) begin : hold_register
-    hold_i <= acc_i;
-    hold_q <= acc_q;
+    if (acc_last) begin
+      hold_i <= acc_i;
+      hold_q <= acc_q;
+    end else begin
+      hold_i <= hold_q;
+      hold_q <= hold_i;
+    end
+  end
+
+  // The gain register holds still from a bin's mac_last to its ch_valid, so
+  // the gain of each issue is chosen a cycle ahead. Each half of the
+  // multiplier has its own copy.
+  always_ff @(posedge clk_hold) begin : gain_operand_register
+    if (next_gain_q) begin
+      operand_gain_low  <= gain_q;
+      operand_gain_high <= gain_q;
+    end else begin
+      operand_gain_low  <= gain_i;
+      operand_gain_high <= gain_i;
+    end
   end
 
   // ===========================================================================
@@ -291,30 +335,33 @@ module csu_tile
   logic [SAMPLE_W-1:0] sample_i;
   logic [SAMPLE_W-1:0] sample_q;
 
-  logic select_y_q;
-  logic select_gain_q;
-  logic subtract;
-  logic keep_i;
+  logic [SUBTRACT_COPIES-1:0] subtract;
+  logic                       keep_i;
 
-  // issue order yI*gI, yQ*gQ, yI*gQ, yQ*gI
-  assign select_y_q    = gain_phase[1] | gain_phase[3];
-  assign select_gain_q = gain_phase[1] | gain_phase[2];
-  assign subtract      = gain_phase[3];
-  assign keep_i        = gain_phase[5];
+  // I result kept at phase 5
+  assign keep_i = gain_phase[5];
 
-  csu_tile_gain u_gain (
-    .clk_gain      (clk_gain),
-    .hold_i        (hold_i),
-    .hold_q        (hold_q),
-    .gain_i        (gain_i),
-    .gain_q        (gain_q),
-    .gain_shift    (gain_shift),
-    .select_y_q    (select_y_q),
-    .select_gain_q (select_gain_q),
-    .subtract      (subtract),
-    .keep_i        (keep_i),
-    .sample_i      (sample_i),
-    .sample_q      (sample_q)
+  // subtract copies, loaded a cycle ahead
+  always_ff @(posedge clk) begin : subtract_register
+    if (!rst_n) begin
+      subtract <= '0;
+    end else begin
+      subtract <= {SUBTRACT_COPIES{gain_phase[2]}};
+    end
+  end
+
+  csu_tile_gain #(
+    .SUBTRACT_COPIES (SUBTRACT_COPIES)
+  ) u_gain (
+    .clk_gain          (clk_gain),
+    .operand_y         (hold_i),
+    .operand_gain_low  (operand_gain_low),
+    .operand_gain_high (operand_gain_high),
+    .gain_shift        (gain_shift),
+    .subtract          (subtract),
+    .keep_i            (keep_i),
+    .sample_i          (sample_i),
+    .sample_q          (sample_q)
   );
 
   // ===========================================================================

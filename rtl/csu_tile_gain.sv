@@ -1,23 +1,22 @@
 // =============================================================================
 // csu_tile_gain.sv : time-shared complex gain, round and saturate
 // =============================================================================
-module csu_tile_gain (
+module csu_tile_gain #(
+  parameter int SUBTRACT_COPIES = 4                      // copies of the subtract strobe
+) (
   // clock
-  input  logic        clk_gain,       // gated clock, open while a sample is in the stage
+  input  logic                       clk_gain,           // gated clock, open while a sample is in the stage
   // operands
-  input  logic [39:0] hold_i,         // bin sum, I
-  input  logic [39:0] hold_q,         // bin sum, Q
-  input  logic [15:0] gain_i,         // channel gain, I
-  input  logic [15:0] gain_q,         // channel gain, Q
-  input  logic [5:0]  gain_shift,     // right shift n, 0 to 63
+  input  logic [39:0]                operand_y,          // bin sum of the issue, I or Q
+  input  logic [15:0]                operand_gain_low,   // gain of the issue, low half's copy
+  input  logic [15:0]                operand_gain_high,  // gain of the issue, high half's copy
+  input  logic [5:0]                 gain_shift,         // right shift n, 0 to 63
   // issue control
-  input  logic        select_y_q,     // multiply the Q sum
-  input  logic        select_gain_q,  // multiply by the Q gain
-  input  logic        subtract,       // form the I sum, yI*gI - yQ*gQ
-  input  logic        keep_i,         // store the rounded I result
+  input  logic [SUBTRACT_COPIES-1:0] subtract,           // form the I sum, yI*gI - yQ*gQ
+  input  logic                       keep_i,             // store the rounded I result
   // result
-  output logic [15:0] sample_i,       // rounded and saturated I
-  output logic [15:0] sample_q        // rounded and saturated Q
+  output logic [15:0]                sample_i,           // rounded and saturated I
+  output logic [15:0]                sample_q            // rounded and saturated Q
 );
 
   // ===========================================================================
@@ -32,26 +31,27 @@ module csu_tile_gain (
   localparam int PRODUCT_W = ACC_W + GAIN_W;
   localparam int SUM_W     = PRODUCT_W + 2;
   localparam int MAX_SHIFT = SUM_W - 1;
+  localparam int INVERT_W  = (SUM_W + SUBTRACT_COPIES - 1) / SUBTRACT_COPIES;
 
   // ===========================================================================
   // Multiplier, stage 1: two 20 x 16 halves
   // ===========================================================================
-  logic        [ACC_W-1:0]  operand_y;
-  logic signed [GAIN_W-1:0] operand_gain;
+  logic signed [GAIN_W-1:0] gain_low;
+  logic signed [GAIN_W-1:0] gain_high;
   logic signed [LOW_W:0]    operand_low;
   logic signed [HIGH_W-1:0] operand_high;
   logic        [PART_W-1:0] gain_part_low;
   logic        [PART_W-1:0] gain_part_high;
 
-  assign operand_y    = select_y_q ? hold_q : hold_i;
-  assign operand_gain = select_gain_q ? gain_q : gain_i;
+  assign gain_low     = operand_gain_low;
+  assign gain_high    = operand_gain_high;
   assign operand_low  = {1'b0, operand_y[LOW_W-1:0]};
   assign operand_high = operand_y[ACC_W-1:LOW_W];
 
   // The unsigned low half times a 16-bit gain fits 36 signed bits.
   always_ff @(posedge clk_gain) begin : part_register
-    gain_part_low  <= operand_low * operand_gain;
-    gain_part_high <= operand_high * operand_gain;
+    gain_part_low  <= operand_low * gain_low;
+    gain_part_high <= operand_high * gain_high;
   end
 
   // ===========================================================================
@@ -72,6 +72,7 @@ module csu_tile_gain (
   logic [5:0]       shift_clamped;
   logic [SUM_W-1:0] round_bit;
   logic [SUM_W-1:0] term_prev;
+  logic [SUM_W-1:0] term_product;
   logic [SUM_W-1:0] term_new;
   logic [SUM_W-1:0] gain_sum;
 
@@ -79,11 +80,18 @@ module csu_tile_gain (
   assign shift_clamped = (gain_shift > 6'(MAX_SHIFT)) ? 6'(MAX_SHIFT) : gain_shift;
   assign round_bit     = (shift_clamped == 6'd0) ? '0 : (SUM_W'(1) << (shift_clamped - 6'd1));
   assign term_prev     = SUM_W'($signed(gain_product_prev));
-  assign term_new    = SUM_W'($signed(gain_product)) ^ {SUM_W{subtract}};
+  assign term_product  = SUM_W'($signed(gain_product));
+
+  // new term, inverted for the subtraction, one copy per group of bits
+  always_comb begin : term_invert
+    for (int bit_index = 0; bit_index < SUM_W; bit_index++) begin
+      term_new[bit_index] = term_product[bit_index] ^ subtract[bit_index / INVERT_W];
+    end
+  end
 
   // v + 2^(n-1), subtraction by inverse and carry in
   always_ff @(posedge clk_gain) begin : sum_register
-    gain_sum <= term_prev + term_new + round_bit + SUM_W'(subtract);
+    gain_sum <= term_prev + term_new + round_bit + SUM_W'(subtract[0]);
   end
 
   // ===========================================================================
@@ -93,7 +101,10 @@ module csu_tile_gain (
   logic [SUM_W-1:0]    overflow_mask;
   logic [SAMPLE_W-1:0] shifted;
   logic                sum_negative;
-  logic                overflow;
+  logic                masked_ones;
+  logic                masked_zeros;
+  logic                overflow_high;
+  logic                overflow_low;
   logic [SAMPLE_W-1:0] saturated;
   logic [SAMPLE_W-1:0] gain_sat;
 
@@ -106,10 +117,26 @@ module csu_tile_gain (
     end
   end
 
-  assign sum_negative = gain_sum[SUM_W-1];
-  assign shifted      = SAMPLE_W'($signed(gain_sum) >>> shift_clamped);
-  assign overflow     = |((gain_sum ^ {SUM_W{sum_negative}}) & overflow_mask);
-  assign saturated    = overflow ? {sum_negative, {(SAMPLE_W-1){~sum_negative}}} : shifted;
+  // A non-empty mask holds the sign bit, so the masked bits equal the sign
+  // exactly when they are all ones or all zeros. Both reductions start at the
+  // sum register, without the sign's fan-out in front of them.
+  assign sum_negative  = gain_sum[SUM_W-1];
+  assign shifted       = SAMPLE_W'($signed(gain_sum) >>> shift_clamped);
+  assign masked_ones   = &(gain_sum | ~overflow_mask);
+  assign masked_zeros  = ~|(gain_sum & overflow_mask);
+  assign overflow_high = ~sum_negative & ~masked_zeros;
+  assign overflow_low  = sum_negative & ~masked_ones;
+
+  // saturation value or shifted sum
+  always_comb begin : saturate
+    if (overflow_high) begin
+      saturated = {1'b0, {(SAMPLE_W-1){1'b1}}};
+    end else if (overflow_low) begin
+      saturated = {1'b1, {(SAMPLE_W-1){1'b0}}};
+    end else begin
+      saturated = shifted;
+    end
+  end
 
   // rounded result, I then Q
   always_ff @(posedge clk_gain) begin : saturate_register
