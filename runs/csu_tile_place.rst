@@ -86,3 +86,31 @@ be register outputs of their own. The other failing endpoints are
 No routing, so no overflow or DRC figure. Hold is at the slow corner only.
 The clock tree run is a trial of the flow's clock step, timed on placement
 parasitics.
+
+5. Run 5: gain operands from registers
+======================================
+
+The RTL was changed at the cause found in run 4 (commit f2868b4). The hold
+register now turns over between the four issues, so that it always holds the
+next y operand, and the gain operand is registered one cycle ahead; the
+subtract control is copied four times, the saturation test reads the
+registered sum, and the multiplier inputs are copied for the cross products.
+Placement at the slow corner (``make tile-place``, 8 threads):
+
+==================  ==========  ==========
+Figure              Run 4       Run 5
+==================  ==========  ==========
+WNS / TNS (ps)      -25.6/-267  +19.2/0.0
+Hold WNS (ps)       18.5        20.2
+Placed cells        9,518       9,697
+Cell area (um2)     1,402.6     1,456.6
+Die height (um)     41.85       43.74
+SLVT share          21.8%       15.9%
+Slice check         0 faults    0 faults
+==================  ==========  ==========
+
+Without the copied multiplier inputs the run gave -5.3 ps on the
+``x_in`` to ``partial_qi`` paths for 235 fewer cells, and those paths moved
+by about 10 ps between runs with no change to their logic, so the copies
+stay. The worst path is now ``operand_gain_high[1]`` to
+``u_gain.gain_part_high[26]`` at +19.2 ps.

@@ -19,3 +19,4 @@ csu_top_place_7,csu_top,global placement,-137.8,-1402.7,27.0,0,,5188.1
 csu_top_cts_1,csu_top,clock tree,-153.3,-2320.2,-250.1,,,6150.4
 csu_top_place_8,csu_top,global placement,-133.7,-2740.7,25.2,,,5192.3
 csu_top_cts_2,csu_top,clock tree,-142.7,-2517.3,-681.2,,,6138.4
+csu_tile_place_5,csu_tile,global placement,19.2,0.0,20.2,,,1456.6
