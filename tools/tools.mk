@@ -5,7 +5,7 @@
 # runs side by side do not oversubscribe the machine.
 THREADS ?= 8
 CPUS    ?= 0-7
-PIN     := taskset -c $(CPUS)
+PIN     = taskset -c $(CPUS)
 
 # -----------------------------------------------------------------------------
 # Tools by step
@@ -25,4 +25,4 @@ UNMATCHED_CONSTRAINTS = grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothin
 # sign-off
 SIGNOFF = signoff
 
-TOOL_VERSIONS = gatesyn --version; laypnr --version; openroad -version; signoff --version
+TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; openroad -version; signoff --version
