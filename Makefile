@@ -149,3 +149,39 @@ versions:
 	$(TOOL_VERSIONS)
 
 -include flow/csu_top/csu_top.mk
+
+# -----------------------------------------------------------------------------
+# CI: equivalence, floorplan and scan targets, sign-off's early run
+# -----------------------------------------------------------------------------
+include tools/equivalence.mk
+
+# Targets of the floorplan and scan plan, against which the check below holds
+# the placed design and the flow's settings of each level.
+TILE_CHAINS      := 2
+TILE_UTILISATION := 0.58
+TOP_CHAINS       := 16
+TOP_UTILISATION  := 0.52
+TARGET_CHECK      = python3 scripts/check_targets.py
+
+.PHONY: tile-targets top-targets ci
+tile-targets: $(TILE)/3_place.odb
+	mkdir -p $(TILE)/reports
+	$(TARGET_CHECK) tile --def $(TILE)/3_place.def --floorplan-def $(TILE)/2_floorplan.def \
+	  --setup $(TILE_FLOW)/setup.tcl --lef $(LEF_FILES) --chains $(TILE_CHAINS) \
+	  --utilisation $(TILE_UTILISATION) --tolerance 0.01 > $(TILE)/reports/targets.txt; \
+	  status=$$?; cat $(TILE)/reports/targets.txt; exit $$status
+
+# The top as it stands; this never rebuilds it.
+top-targets:
+	mkdir -p $(TOP)/reports
+	$(TARGET_CHECK) top --def $(TOP)/3_place.def --floorplan-def $(TOP)/2_floorplan.def \
+	  --setup $(TOP_FLOW)/setup.tcl --lef $(TOP_VIEW_LEFS) --chains $(TOP_CHAINS) \
+	  --utilisation $(TOP_UTILISATION) --tolerance 0.02 > $(TOP)/reports/targets.txt; \
+	  status=$$?; cat $(TOP)/reports/targets.txt; exit $$status
+
+# In order: the flow through global placement, then the checks on its result.
+ci:
+	$(MAKE) ci-flow
+	$(MAKE) tile-equiv
+	$(MAKE) tile-targets
+	$(MAKE) tile-early
