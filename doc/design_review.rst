@@ -1,6 +1,6 @@
-=====================================
+======================================
 Array clutter synthesizer: plan review
-=====================================
+======================================
 
 The plan was reviewed before design work by reading it against the
 requirements: ordinary operation, limits, errors and mode changes, and the

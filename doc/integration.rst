@@ -1,6 +1,6 @@
-===============================================
+============================================
 Array clutter synthesizer: integration notes
-===============================================
+============================================
 
 The block is delivered as one hardened macro, ``csu_top``, that contains its
 sixteen channel tiles. Four copies serve the 64 channels of the scene ASIC.

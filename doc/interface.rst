@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Array clutter synthesizer: interface datasheet
-=============================================
+==============================================
 
 The array clutter synthesizer (CSU) generates correlated radar clutter for one
 16-channel subarray. A patch generator in the central spine updates one complex
@@ -85,8 +85,9 @@ of reset:
 
 - ``cmd_ready`` is low. It falls combinationally with ``rst_n``, so no word is
   accepted on or after the first ``fclk`` edge at which ``rst_n`` is low.
-- ``ch_valid`` is low and ``ch_data`` is zero from the fourth ``clk`` edge
-  after ``rst_n`` falls.
+- ``ch_valid`` is low and ``ch_data`` is zero from the sixth ``clk`` edge
+  after ``rst_n`` falls (two synchronizer stages and three stages of the
+  reset's copies along the spine).
 - ``trig`` is ignored, and the block is disarmed.
 
 After reset the pole table, gains and arm register hold zero and each lane's
@@ -276,7 +277,7 @@ Word without sync in header position    Dropped, until a header arrives
 Unknown opcode                          Skipped by its length
 Odd STEER length                        The last word is discarded
 Zero seed                               The lane's default seed is loaded
-Reset during a window                   Samples stop within 4 cycles; the memories'
+Reset during a window                   Samples stop within 6 cycles; the memories'
                                         contents are undefined
 Result beyond 16 bits                   Saturated to -32768 or 32767
 ======================================  ==================================================

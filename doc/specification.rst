@@ -1,6 +1,6 @@
-======================================================
+==============================================
 Array clutter synthesizer: block specification
-======================================================
+==============================================
 
 The clutter synthesizer is hardened as two levels. ``csu_tile`` is one receive
 channel's multiply-accumulate tile, laid out once and placed sixteen times.
@@ -98,18 +98,20 @@ Signal             Width  Description
 The parser writes the following, only while granted. Every write lasts one
 cycle.
 
-=================================  ===============================================
-Signals                            Destination
-=================================  ===============================================
-``steer_we``, ``steer_index[9:0]``, Both lane copies of steering bank
-``steer_wdata[127:0]``             ``steer_index[9:8]``, address ``steer_index[7:0]``
-``pole_we``, ``pole_angle[4:0]``,  Pole table
-``pole_data[23:0]``
-``seed_we[LANES-1:0]``,            The lane's noise generator; zero is replaced
-``seed_data[63:0]``                by the lane's default seed
-``gain_we[15:0]``,                 Gain register of tile k, through the spine
-``gain_data[37:0]``                registers
-=================================  ===============================================
+======================================  ===============================================
+Signals                                 Destination
+======================================  ===============================================
+``steer_we``, ``steer_index[9:0]``,      Both lane copies of steering bank
+``steer_wdata[127:0]``                  ``steer_index[9:8]``, address ``steer_index[7:0]``,
+                                        three edges after ``steer_we`` (staged at the
+                                        spine centre and beside each SRAM group)
+``pole_we``, ``pole_angle[4:0]``,       Pole table
+``pole_data[23:0]``                     
+``seed_we[LANES-1:0]``,                 The lane's noise generator; zero is replaced
+``seed_data[63:0]``                     by the lane's default seed
+``gain_we[15:0]``,                      Gain register of tile k, through the spine
+``gain_data[37:0]``                     registers
+======================================  ===============================================
 
 3. Pipeline
 ===========
@@ -118,32 +120,34 @@ Edges are counted from the ``clk`` edge that samples a taken trigger (edge 0).
 The first slot of a window passes the stages below; slot s of bin b follows
 16b + s cycles later.
 
-====  ==========================================  ===============
-Edge  Register                                    Unit
-====  ==========================================  ===============
-0     Trigger capture, west edge                  ``csu_top``
-1     Trigger retime, spine centre                ``csu_top``
-2     Issue registers                             ``csu_seq``
-3     State SRAM read                             ``csu_lane``
-4     State read register                         ``csu_lane``
-5-7   AR(1) update, three stages; x' at 7         ``csu_lane``
-8     Broadcast, spine centre; steering address   ``csu_top``
-9     Steering SRAM read                          ``csu_steer``
-9     Broadcast, quarter points                   ``csu_top``
-10    Broadcast, beside each tile                 ``csu_top``
-11    Tile input register                         ``csu_tile``
-12    Complex multiply, partial products          ``csu_tile``
-13    Complex multiply, products                  ``csu_tile``
-14    Lane sum                                    ``csu_tile``
-15    Accumulator (slot 0; slot 15 at edge 30)    ``csu_tile``
-31    Hold register; turns over at 32-34 so that  ``csu_tile``
-      it always holds the next gain operand
-31-34 Gain operand registers, one cycle ahead    ``csu_tile``
-32-36 Gain multiply, four issues in two stages    ``csu_tile``
-37-38 Sum, round and saturate                     ``csu_tile``
-39    Tile output register                        ``csu_tile``
-40    Block output register                       ``csu_top``
-====  ==========================================  ===============
+======  ==========================================  ===============
+Edge    Register                                    Unit
+======  ==========================================  ===============
+0       Trigger capture, west edge                  ``csu_top``
+1       Trigger retime, spine centre                ``csu_top``
+2       Issue registers                             ``csu_seq``
+3       State SRAM read                             ``csu_lane``
+4       State read register                         ``csu_lane``
+5       AR(1) partial products (pole halves)        ``csu_lane``
+6       AR(1) products and complex sums             ``csu_lane``
+7       Rounding, noise and saturation; x'          ``csu_lane``
+8       Broadcast, spine centre; steering address   ``csu_top``
+9       Steering SRAM read                          ``csu_steer``
+9       Broadcast, quarter points                   ``csu_top``
+10      Broadcast, beside each tile                 ``csu_top``
+11      Tile input register                         ``csu_tile``
+12      Complex multiply, partial products          ``csu_tile``
+13      Complex multiply, products                  ``csu_tile``
+14      Lane sum                                    ``csu_tile``
+15      Accumulator (slot 0; slot 15 at edge 30)    ``csu_tile``
+31      Hold register; turns over at 32-34 so that  ``csu_tile``
+        it always holds the next gain operand
+31-34   Gain operand registers, one cycle ahead     ``csu_tile``
+32-36   Gain multiply, four issues in two stages    ``csu_tile``
+37-38   Sum, round and saturate                     ``csu_tile``
+39      Tile output register                        ``csu_tile``
+40      Block output register                       ``csu_top``
+======  ==========================================  ===============
 
 The steering SRAM of the same slot is read so that ``a_data`` reaches the tile
 port with ``x_data``, after edge 10. The strobes ``mac_valid``, ``mac_first``
@@ -171,5 +175,5 @@ the last ``ch_valid``: the front registers (input to accumulator), the hold
 register (also open for the first three gain phases), the gain stage, the output register and the gain register. At the
 top the groups are: each lane and each state bank's write-back registers, the pole
 table, the parser's payload registers, each command FIFO word, the spine's
-slot pipeline and broadcast registers (open while ``issue_busy``), and the gain
-pipeline to the tiles.
+slot pipeline and broadcast registers (open while ``issue_busy``), the steering
+write stages, and the gain pipeline to the tiles.

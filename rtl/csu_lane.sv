@@ -135,20 +135,30 @@ module csu_lane
   logic [23:0]                 pole_e4;
 
   // AR(1) update
-  logic signed [27:0]          prod_ii_e5;
-  logic signed [27:0]          prod_qq_e5;
-  logic signed [27:0]          prod_iq_e5;
-  logic signed [27:0]          prod_qi_e5;
-  logic signed [29:0]          term_ii;
-  logic signed [29:0]          term_qq;
-  logic signed [29:0]          term_iq;
-  logic signed [29:0]          term_qi;
-  logic signed [29:0]          term_noise_i;
-  logic signed [29:0]          term_noise_q;
+  logic signed [5:0]           pole_i_high;
+  logic signed [5:0]           pole_q_high;
+  logic signed [6:0]           pole_i_low;
+  logic signed [6:0]           pole_q_low;
+  logic signed [21:0]          part_ii_high_e5;
+  logic signed [21:0]          part_ii_low_e5;
+  logic signed [21:0]          part_qq_high_e5;
+  logic signed [21:0]          part_qq_low_e5;
+  logic signed [21:0]          part_iq_high_e5;
+  logic signed [21:0]          part_iq_low_e5;
+  logic signed [21:0]          part_qi_high_e5;
+  logic signed [21:0]          part_qi_low_e5;
+  logic signed [28:0]          term_ii;
+  logic signed [28:0]          term_qq;
+  logic signed [28:0]          term_iq;
+  logic signed [28:0]          term_qi;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [29:0]          sum_i_e6;      // bits 10:0 fall to the rounding shift
-  logic signed [29:0]          sum_q_e6;
+  logic signed [28:0]          sum_i_e6;      // bits 9:0 fall to the rounding shift
+  logic signed [28:0]          sum_q_e6;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [13:0]          noise_i_e6;
+  logic signed [13:0]          noise_q_e6;
+  logic signed [18:0]          round_i;
+  logic signed [18:0]          round_q;
   logic [31:0]                 x_e7;
   logic [31:0]                 x_previous;
 
@@ -273,35 +283,55 @@ module csu_lane
   // AR(1) update (edges 5 to 7)
   // ---------------------------------------------------------------------------
 
-  // partial products
-  always_ff @(posedge clk_lane) begin : products
-    prod_ii_e5 <= $signed(pole_e4[23:12]) * $signed(x_e4[31:16]);
-    prod_qq_e5 <= $signed(pole_e4[11:0])  * $signed(x_e4[15:0]);
-    prod_iq_e5 <= $signed(pole_e4[23:12]) * $signed(x_e4[15:0]);
-    prod_qi_e5 <= $signed(pole_e4[11:0])  * $signed(x_e4[31:16]);
+  // A pole is split into a signed upper part at 11:6 and an unsigned lower
+  // part at 5:0, so that c*x = (c_high*x)*64 + c_low*x and each multiplier
+  // of edge 5 is only 6 x 16.
+  assign pole_i_high = $signed(pole_e4[23:18]);
+  assign pole_i_low  = $signed({1'b0, pole_e4[17:12]});
+  assign pole_q_high = $signed(pole_e4[11:6]);
+  assign pole_q_low  = $signed({1'b0, pole_e4[5:0]});
+
+  // partial products (edge 5)
+  always_ff @(posedge clk_lane) begin : partial_products
+    part_ii_high_e5 <= pole_i_high * $signed(x_e4[31:16]);
+    part_ii_low_e5  <= pole_i_low  * $signed(x_e4[31:16]);
+    part_qq_high_e5 <= pole_q_high * $signed(x_e4[15:0]);
+    part_qq_low_e5  <= pole_q_low  * $signed(x_e4[15:0]);
+    part_iq_high_e5 <= pole_i_high * $signed(x_e4[15:0]);
+    part_iq_low_e5  <= pole_i_low  * $signed(x_e4[15:0]);
+    part_qi_high_e5 <= pole_q_high * $signed(x_e4[31:16]);
+    part_qi_low_e5  <= pole_q_low  * $signed(x_e4[31:16]);
   end
 
-  // Noise enters at 2^11 before the shift, which equals adding it after the
-  // rounding shift.
-  assign term_ii      = $signed({{2{prod_ii_e5[27]}}, prod_ii_e5});
-  assign term_qq      = $signed({{2{prod_qq_e5[27]}}, prod_qq_e5});
-  assign term_iq      = $signed({{2{prod_iq_e5[27]}}, prod_iq_e5});
-  assign term_qi      = $signed({{2{prod_qi_e5[27]}}, prod_qi_e5});
-  assign term_noise_i = $signed({{5{noise_i_e5[13]}}, noise_i_e5, 11'd0});
-  assign term_noise_q = $signed({{5{noise_q_e5[13]}}, noise_q_e5, 11'd0});
+  // full products, 29 bits
+  assign term_ii = $signed({part_ii_high_e5[21], part_ii_high_e5, 6'd0}) + $signed({{7{part_ii_low_e5[21]}}, part_ii_low_e5});
+  assign term_qq = $signed({part_qq_high_e5[21], part_qq_high_e5, 6'd0}) + $signed({{7{part_qq_low_e5[21]}}, part_qq_low_e5});
+  assign term_iq = $signed({part_iq_high_e5[21], part_iq_high_e5, 6'd0}) + $signed({{7{part_iq_low_e5[21]}}, part_iq_low_e5});
+  assign term_qi = $signed({part_qi_high_e5[21], part_qi_high_e5, 6'd0}) + $signed({{7{part_qi_low_e5[21]}}, part_qi_low_e5});
 
-  // complex sum, rounding and noise
+  // complex sums (edge 6)
   always_ff @(posedge clk_lane) begin : complex_sum
-    sum_i_e6 <= term_ii - term_qq + 30'sd1024 + term_noise_i;
-    sum_q_e6 <= term_iq + term_qi + 30'sd1024 + term_noise_q;
+    sum_i_e6 <= term_ii - term_qq;
+    sum_q_e6 <= term_iq + term_qi;
   end
 
-  // shift and saturate
+  // noise, aligned with the sums
+  always_ff @(posedge clk_lane) begin : noise_align
+    noise_i_e6 <= noise_i_e5;
+    noise_q_e6 <= noise_q_e5;
+  end
+
+  // Adding 1024 before the shift by 11 only carries bit 10 into bit 11, and
+  // noise added after the shift equals noise added at 2^11 before it.
+  assign round_i = {sum_i_e6[28], sum_i_e6[28:11]} + {{5{noise_i_e6[13]}}, noise_i_e6} + {18'd0, sum_i_e6[10]};
+  assign round_q = {sum_q_e6[28], sum_q_e6[28:11]} + {{5{noise_q_e6[13]}}, noise_q_e6} + {18'd0, sum_q_e6[10]};
+
+  // round, noise and saturate (edge 7)
   always_ff @(posedge clk_lane) begin : saturate
     if (empty_of(slot_e6)) begin
       x_e7 <= '0;
     end else begin
-      x_e7 <= {sat16(sum_i_e6[29:11]), sat16(sum_q_e6[29:11])};
+      x_e7 <= {sat16(round_i), sat16(round_q)};
     end
     x_previous <= x_e7;
   end

@@ -7,18 +7,18 @@ module csu_steer
   parameter int LANE = 0
 ) (
   // clock, reset
-  input  logic                     clk,          // compute clock
-  input  logic                     rst_n,        // synchronous reset
+  input  logic                     clk,            // compute clock
+  input  logic                     rst_n,          // synchronous reset
   // slot pipeline (edge 7)
-  input  logic                     read_valid,   // a slot to read
-  input  logic [2:0]               read_group,   // its range group, bin / 16
-  input  logic [$clog2(SLOTS)-1:0] read_slot,    // its slot
-  // configuration writes
-  input  logic                     steer_we,     // write one steering word
-  input  logic [9:0]               steer_index,  // bank at 9:8, address at 7:0
-  input  logic [127:0]             steer_wdata,  // channel 4g+j at 32j+31:32j
+  input  logic                     read_valid,     // a slot to read
+  input  logic [2:0]               read_group,     // its range group, bin / 16
+  input  logic [$clog2(SLOTS)-1:0] read_slot,      // its slot
+  // configuration writes, staged beside the banks
+  input  logic [3:0]               write_we,       // bank g writes in this cycle
+  input  logic [4*8-1:0]           write_address,  // bank g's address at 8g+7:8g
+  input  logic [4*128-1:0]         write_data,     // bank g's word at 128g+127:128g
   // bank read data
-  output logic [4*128-1:0]         bank_data     // bank g at 128g+127:128g, after edge 9
+  output logic [4*128-1:0]         bank_data       // bank g at 128g+127:128g, after edge 9
 );
 
   // ---------------------------------------------------------------------------
@@ -62,19 +62,15 @@ module csu_steer
   // ---------------------------------------------------------------------------
 
   // Writes come only while the block is disarmed and drained, so they never
-  // meet a read.
+  // meet a read; the spine stages them (csu_top, steering write port).
   for (genvar g = 0; g < STEER_BANKS; g++) begin : g_bank
-
-    logic write;
-
-    assign write = steer_we & (steer_index[9:8] == 2'(g));
 
     csu_sram_steer u_sram (
       .clk   (clk),
-      .ce    (read_e8 | write),
-      .we    (write),
-      .addr  (write ? steer_index[7:0] : address_e8),
-      .wdata (steer_wdata),
+      .ce    (read_e8 | write_we[g]),
+      .we    (write_we[g]),
+      .addr  (write_we[g] ? write_address[8*g +: 8] : address_e8),
+      .wdata (write_data[128*g +: 128]),
       .rdata (bank_data[128*g +: 128])
     );
 

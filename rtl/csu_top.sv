@@ -30,6 +30,8 @@ module csu_top
   localparam int QUARTERS    = 4;
   localparam int QUARTER_W   = CHANNELS / QUARTERS;
   localparam int X_W         = LANES * 32;
+  localparam int STEER_BANKS = 4;
+  localparam int SRAM_GROUPS = 2;
 
   // ---------------------------------------------------------------------------
   // Signals
@@ -78,6 +80,16 @@ module csu_top
   logic [X_W-1:0]             lane_x;
   logic [4*128-1:0]           steer_bank_data [LANES];
 
+  // steering write port: spine centre, then beside each SRAM group
+  logic                       clk_steer_centre;
+  logic                       steer_centre_enable;
+  logic                       steer_centre_we;
+  logic [9:0]                 steer_centre_index;
+  logic [127:0]               steer_centre_data;
+  logic [STEER_BANKS-1:0]     steer_bank_we;
+  logic [STEER_BANKS*8-1:0]   steer_bank_address;
+  logic [STEER_BANKS*128-1:0] steer_bank_wdata;
+
   // slot pipeline, edges 3 to 7
   logic                       clk_spine;
   logic                       spine_enable;
@@ -110,6 +122,7 @@ module csu_top
   logic                       rst_centre_n;
   logic                       rst_quarter_n    [QUARTERS];
   logic                       rst_tile_n       [CHANNELS];
+  logic                       rst_output_n     [CHANNELS];
 
   // gain pipeline
   logic                       clk_gain;
@@ -262,16 +275,95 @@ module csu_top
     csu_steer #(
       .LANE (l)
     ) u_steer (
-      .clk         (clk),
-      .rst_n       (rst_clk_n),
-      .read_valid  (pipe_valid[7]),
-      .read_group  (pipe_group[7]),
-      .read_slot   (pipe_slot[7]),
-      .steer_we    (steer_we),
-      .steer_index (steer_index),
-      .steer_wdata (steer_wdata),
-      .bank_data   (steer_bank_data[l])
+      .clk           (clk),
+      .rst_n         (rst_clk_n),
+      .read_valid    (pipe_valid[7]),
+      .read_group    (pipe_group[7]),
+      .read_slot     (pipe_slot[7]),
+      .write_we      (steer_bank_we),
+      .write_address (steer_bank_address),
+      .write_data    (steer_bank_wdata),
+      .bank_data     (steer_bank_data[l])
     );
+
+  end
+
+  // ===========================================================================
+  // Steering write port
+  // ===========================================================================
+
+  // A word whose steer_we rises at edge P reaches its bank at edge P + 3
+  // instead of P + 1, through the spine centre and a register beside its SRAM
+  // group. The parser writes only while granted, after the last window has
+  // drained, so no read is in flight. The next read belongs to a window whose
+  // trigger is taken only after an ARM packet has been granted and cfg_req
+  // has fallen, after the last steer_we: its issue registers load at edge
+  // P + 1 at the earliest and the banks read seven edges later (edge 2 to
+  // edge 9 of the window), at P + 8 or later.
+  assign steer_centre_enable = ~rst_clk_n | steer_we;
+
+  csu_clock_gate u_steer_centre_gate (
+    .clk       (clk),
+    .enable    (steer_centre_enable),
+    .scan_en   (scan_en),
+    .clk_gated (clk_steer_centre)
+  );
+
+  // spine centre, write enable
+  always_ff @(posedge clk) begin : steer_centre_valid
+    if (!rst_clk_n) begin
+      steer_centre_we <= 1'b0;
+    end else begin
+      steer_centre_we <= steer_we;
+    end
+  end
+
+  // spine centre, index and word
+  always_ff @(posedge clk_steer_centre) begin : steer_centre_word
+    steer_centre_index <= steer_index;
+    steer_centre_data  <= steer_wdata;
+  end
+
+  // bank write enables, one per bank of both lane copies
+  always_ff @(posedge clk) begin : steer_bank_valid
+    if (!rst_clk_n) begin
+      steer_bank_we <= '0;
+    end else begin
+      for (int g = 0; g < STEER_BANKS; g++) begin
+        steer_bank_we[g] <= steer_centre_we & (steer_centre_index[9:8] == 2'(g));
+      end
+    end
+  end
+
+  // Banks 0 and 2 of both lane copies stand in the west SRAM group, banks 1
+  // and 3 in the east one (floorplan); each group has its own register copy.
+  for (genvar s = 0; s < SRAM_GROUPS; s++) begin : g_steer_group
+
+    logic         clk_group;
+    logic         group_enable;
+    logic [7:0]   group_address;
+    logic [127:0] group_data;
+
+    assign group_enable = ~rst_clk_n | (steer_centre_we & (steer_centre_index[8] == 1'(s)));
+
+    csu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (group_enable),
+      .scan_en   (scan_en),
+      .clk_gated (clk_group)
+    );
+
+    // beside the group, address and word
+    always_ff @(posedge clk_group) begin : steer_group_word
+      group_address <= steer_centre_index[7:0];
+      group_data    <= steer_centre_data;
+    end
+
+    // banks of the group
+    for (genvar g = s; g < STEER_BANKS; g += SRAM_GROUPS) begin : g_bank
+      assign steer_bank_address[8*g +: 8]   = group_address;
+      assign steer_bank_wdata[128*g +: 128] = group_data;
+    end
 
   end
 
@@ -388,6 +480,13 @@ module csu_top
     // beside the tile
     always_ff @(posedge clk) begin : reset_tile
       rst_tile_n[k] <= rst_quarter_n[k / QUARTER_W];
+    end
+
+    // The output registers take a copy of the same depth, placed in their
+    // strip, so that each tile and its output register enter and leave reset
+    // at the same edge.
+    always_ff @(posedge clk) begin : reset_output
+      rst_output_n[k] <= rst_quarter_n[k / QUARTER_W];
     end
 
   end
@@ -717,7 +816,7 @@ module csu_top
 
     // sample and valid; the sample holds between valids
     always_ff @(posedge clk) begin : output_register
-      if (!rst_clk_n) begin
+      if (!rst_output_n[k]) begin
         out_valid[k] <= 1'b0;
         out_data[k]  <= '0;
       end else begin

@@ -1,6 +1,6 @@
-==================================================
+============================================
 CI checks: equivalence and floorplan targets
-==================================================
+============================================
 
 CI runs ``make ci``: the tile through global placement (``ci-flow``), the
 equivalence of its placed netlist with the RTL (``tile-equiv``), the

@@ -1,6 +1,6 @@
-==================================================
+===============================================
 Channel tile: early sign-off and project checks
-==================================================
+===============================================
 
 Sign-off's early run reads the placed DEF (``csu_tile_place_4``) in both
 modes with ideal clocks, and judges the constraints and the taps.

@@ -1,6 +1,6 @@
-==================================================
+============================================
 Channel tile: synthesis and placement timing
-==================================================
+============================================
 
 The tile was synthesized at the slow corner (SS, 0.63 V, 100 C) and placed
 through global placement, scan stitching, port buffers and electrical repair.

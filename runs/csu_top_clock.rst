@@ -1,6 +1,6 @@
-===================================
+======================================
 Top level: first try of the clock plan
-===================================
+======================================
 
 The clock script (``make top-clock``) was run once on the placed top of run
 7 (``csu_top_place.rst``), ahead of the clock stage proper, to measure the

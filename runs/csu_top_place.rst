@@ -1,6 +1,6 @@
-=====================================
+========================================
 Top level: first floorplan and placement
-=====================================
+========================================
 
 The top was synthesized with the tile as a black box (21,773 cells, 7,513
 registers, 16 tiles and 16 SRAMs among them), floorplanned with the upright

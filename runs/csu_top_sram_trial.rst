@@ -1,6 +1,6 @@
-==========================================
+=========================================
 Top level: orientation trial of the SRAMs
-==========================================
+=========================================
 
 The first plan lays the spine's SRAMs flat (turned by 90 degrees), so that
 two rows of 16.72 um fit the spine and their pin edge faces the logic

@@ -38,8 +38,26 @@ lib  = { slow = "build/csu_tile/final/csu_tile_SS.lib", typical = "build/csu_til
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
+# In functional mode scan_en is held low, so the scan ports carry no function;
+# the constraints give them zero external delay.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# -----------------------------------------------------------------------------
+# Power: the sustained workload, from the first to the last window's samples
+# -----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns  = "workload_from_ns"
+to_ns    = "workload_to_ns"

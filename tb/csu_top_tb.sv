@@ -588,19 +588,19 @@ module csu_top_tb;
     end
 
     if (rst_edges != 0) begin
-      // reset acts on the clk domain: windows end, outputs clear from the fourth edge
+      // reset acts on the clk domain: windows end, outputs clear from the sixth edge
       for (int p = 0; p < PENDING; p++)
         pend_live[p] = 1'b0;
       held_data  = '0;
       probe_edge = NONE;
       for (int k = 0; k < CHANNELS; k++)
         pulse_window[k] = NONE;
-      if (rst_edges >= 4) begin
+      if (rst_edges >= 6) begin
         check_enabled = 1'b1;
         if (ch_valid !== '0)
-          fail($sformatf("reset: ch_valid expected 0000 from the fourth edge, saw %h", ch_valid));
+          fail($sformatf("reset: ch_valid expected 0000 from the sixth edge, saw %h", ch_valid));
         if (ch_data !== '0)
-          fail($sformatf("reset: ch_data expected 0 from the fourth edge, saw %h", ch_data));
+          fail($sformatf("reset: ch_data expected 0 from the sixth edge, saw %h", ch_data));
       end
     end
     else if (check_enabled) begin
