@@ -667,22 +667,23 @@ def run_saturation():
     for _ in range(4):
         run.trigger(after=model.WINDOW, expect=True)
 
-    # every tile takes other gains, then shifts 18 to 33 with gains that put the
-    # samples about the saturation limit (the sums lie near 2^32.5 here)
+    # every tile takes other gains, then each of the shifts 18 to 33 in turn with
+    # gains that put the samples about the saturation limit (the sums lie near
+    # 2^32.5 here)
     straddle = []
     for channel in range(model.CHANNELS):
         magnitude = 2 ** (channel + 0.5) * rng.uniform(0.5, 2.0)
         g_i = clamp(round(magnitude * rng.choice((1, -1))), -32768, 32767)
         g_q = clamp(round(magnitude * rng.uniform(-1, 1)), -32768, 32767)
         straddle.append((channel + 18, g_i, g_q))
-    for number, (table, rotation) in enumerate(((gain_list, 5), (straddle, 0), (straddle, 4), (straddle, 8),
-                                                (straddle, 12))):
+    tables = [(gain_list, 5)] + [(straddle, rotation) for rotation in range(model.CHANNELS)]
+    for number, (table, rotation) in enumerate(tables):
         run.phase(2 + number)
         run.settle()
         rotated = table[rotation:] + table[:rotation]
         run.configure(model.gain_packet(0, rotated) + model.arm_packet(0, False))
         run.trigger(after=model.WINDOW, exact=False, expect=True)
-    print(f"saturation: share of saturated halves in the last four windows {saturation_share(run.windows[-4:]):.2f}")
+    print(f"saturation: share of saturated halves in the last 16 windows {saturation_share(run.windows[-16:]):.2f}")
     states = set()
     for row in first.state:
         for value in row:
@@ -932,6 +933,36 @@ def run_resets():
     run.apply(words + model.arm_packet(0, True))
     run.trigger(expect=True)
     run.trigger(after=model.WINDOW, expect=True)
+
+    # fclk domain alone, clk stopped two edges after a word was stored at FIFO
+    # index 0, so that the read side still shows it when clk restarts. The word
+    # held at the pin during the flush must not reach the parser. The shown word
+    # has no sync, because the read side still passes it on: it sees the flush
+    # only two edges after the restart.
+    run.phase(7)
+    run.settle()
+    run.align(0)
+    run.drain()
+    run.wait_clk(APPLY_MARGIN)
+    shown = junk(rng, 1)
+    run.mark_words()
+    run.send(shown)
+    run.wait_words_after_mark(1)
+    run.wait_clk(2)
+    run.clocks(False, True)
+    run.wait_ps(3000)
+    run.reset_pin(0)
+    held = model.gain_packet(0, gains(rng)) + model.arm_packet(0, False)
+    run.send(held)
+    run.wait_fclk(20)
+    run.reset_pin(1)
+    run.wait_ps(20000)
+    run.clocks(True, True)
+    run.drain()
+    run.first_take()
+    run.wait_clk(APPLY_MARGIN)
+    run.apply(shown + held)
+    run.trigger(after=model.WINDOW, exact=False, expect=True)
     run.write()
 
 
