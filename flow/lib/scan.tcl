@@ -22,6 +22,8 @@ proc scan_net_of_port {block port} {
 # gives with rule_to, in place and under its own name, with its scan enable on
 # the scan_en port. The kit's scan flops have only QN, as the plain flops that
 # synthesis uses, so the function is unchanged and each chain stage inverts.
+# SRAMs and hardened blocks have sequential views but are not flops: they are
+# left as they are.
 proc scan_swap {rule_from rule_to enable_port} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
@@ -31,6 +33,9 @@ proc scan_swap {rule_from rule_to enable_port} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
+        if {[$master isBlock]} {
+            continue
+        }
         if {![regexp $rule_from $name]} {
             if {[$master isSequential] && ![string match ICG* $name] && [$inst findITerm SI] eq "NULL"} {
                 lappend left [$inst getName]
