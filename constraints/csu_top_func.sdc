@@ -29,6 +29,11 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The SRAMs have one typical view for every corner, so their arcs take 10%.
+set srams [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late  1.10 -cell_delay $srams
+
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
@@ -63,12 +68,25 @@ set channel_outputs [get_ports {ch_data[*] ch_valid[*]}]
 set_output_delay {*}$outside -max 375 $channel_outputs
 set_output_delay {*}$outside -min 0   $channel_outputs
 
-# Scan ports carry no function in this mode; the shift mode holds their
-# budget. They get no delay outside the block, so that their paths stay
-# constrained where the layout flow leaves scan_en free. scan_en is static,
-# so it counts from the clock's edge at the pin, not from its registers.
-set_input_delay {*}$outside 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[*]}]
+# Scan ports carry no function in this mode, and the shift mode holds their
+# budget. The layout flow, which leaves scan_en free, gives them a zero delay
+# outside the block, so that the shift paths are repaired with the rest.
+# With scan_en held low, scan_in reaches only SI pins that it deselects and
+# scan_out only the tiles' last scan flops: both are bounded to one period
+# at the pin, as static ports, with no hold.
+if {[info exists ::flow_scan_en_free]} {
+    set_input_delay {*}$outside 0 [get_ports {scan_in[*]}]
+    set_output_delay {*}$outside 0 [get_ports {scan_out[*]}]
+} else {
+    set_input_delay -clock clk 0 [get_ports {scan_in[*]}]
+    set_max_delay -ignore_clock_latency $clock_period -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+    set_max_delay -ignore_clock_latency $clock_period -to [get_ports {scan_out[*]}]
+    set_false_path -hold -to [get_ports {scan_out[*]}]
+}
+
+# scan_en is static, so it counts from the clock's edge at the pin, not from
+# its registers.
 set_input_delay -clock clk 0 [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
@@ -106,6 +124,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks fclk]
 # are bounded to one compute period from the pin, which the zero input delay
 # on the clock's edge at the pin sets as the start; hold has no meaning for
 # an asynchronous pin.
+# The path from rst_n to cmd_ready cannot meet this bound. The locked limit
+# allows no set_max_delay above 941 ps, and cmd_ready keeps its 1,000 ps
+# output delay on fclk, so the path is left -59 ps before any cell or wire.
+# It stays bounded at 941 ps and is listed as pending against that limit.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -30,6 +30,11 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The SRAMs have one typical view for every corner, so their arcs take 10%.
+set srams [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late  1.10 -cell_delay $srams
+
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------

@@ -20,3 +20,7 @@ csu_top_cts_1,csu_top,clock tree,-153.3,-2320.2,-250.1,,,6150.4
 csu_top_place_8,csu_top,global placement,-133.7,-2740.7,25.2,,,5192.3
 csu_top_cts_2,csu_top,clock tree,-142.7,-2517.3,-681.2,,,6138.4
 csu_tile_place_5,csu_tile,global placement,19.2,0.0,20.2,,,1456.6
+csu_top_place_9,csu_top,global placement,-133.3,-1482.9,31.0,0,,5173.2
+csu_top_place_10,csu_top,global placement,-133.6,-1776.6,27.6,0,,5552.0
+csu_top_groute_1,csu_top,global route,-133.9,-1781.1,26.7,0,,5552.0
+csu_top_cts_3,csu_top,clock tree,-133.0,-3069.8,-418.1,,,6448.5

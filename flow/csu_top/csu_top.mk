@@ -21,9 +21,12 @@ TILE_LEF   ?= $(firstword $(wildcard $(TILE)/csu_tile.lef) $(TOP)/tile_outline/c
 TILE_LIB   ?= $(firstword $(wildcard $(TILE)/csu_tile_slow.lib) $(TOP)/tile_view/csu_tile_slow.lib)
 
 # The top's heavy steps keep to their own cores.
-$(TOP)/%: CPUS    = 9-14
+$(TOP)/%: CPUS    = 8-13
 $(TOP)/%: THREADS = 6
-$(TOP)/%: PIN     = taskset -c $(CPUS)
+
+# Synthesis sizes for plain flops; the scan flops swapped in later need up to
+# 20 ps more setup, as in the tile.
+TOP_SYNTH_UNCERTAINTY := 48
 
 # -----------------------------------------------------------------------------
 # Synthesis, tile and SRAM wrappers' macros as black boxes
@@ -31,6 +34,7 @@ $(TOP)/%: PIN     = taskset -c $(CPUS)
 $(TOP)/synth/csu_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 	mkdir -p $(TOP)/synth
 	SYNTH_TOP=csu_top SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_SETUP_UNCERTAINTY=$(TOP_SYNTH_UNCERTAINTY) \
 	SYNTH_BLACKBOXES="csu_tile" SYNTH_LIBS="$(LIB_SLOW) $(SRAM_LIBS)" SYNTH_LEFS="$(LEF_FILES)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_OUT=$@ SYNTH_REPORTS=$(TOP)/synth \
 	$(call SYNTH_RUN,$(TOP)/synth/synth.log) || (tail -30 $(TOP)/synth/synth.log; exit 1)
@@ -86,14 +90,22 @@ top-checks: $(TOP)/2_floorplan.odb $(TOP)/3_place.odb
 	  > $(TOP)/reports/top_floorplan_3.txt || (cat $(TOP)/reports/top_floorplan_3.txt; exit 1)
 	cat $(TOP)/reports/top_floorplan_3.txt
 
+# Drawn at 0.25 um a pixel, where the cells show, then halved
 top-picture: $(TOP)/3_place.odb
 	mkdir -p $(TOP)/reports
-	LEF_FILES="$(TOP_VIEW_LEFS)" PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=runs/csu_top_place.png \
+	LEF_FILES="$(TOP_VIEW_LEFS)" PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=$(TOP)/reports/place_full.png \
 	  $(call VIEW_RUN,scripts/top_picture.tcl,$(TOP)/reports/picture.log)
+	python3 scripts/top_picture_small.py $(TOP)/reports/place_full.png runs/csu_top_place.png
+
+# Congestion and timing of a global route on the placed top; nothing is saved
+top-congestion: $(TOP)/3_place.odb
+	$(TOP_LAYOUT_ENV) $(call LAYOUT_RUN,$(TOP_FLOW)/congestion.tcl,$(TOP)/reports/congestion.log) \
+	  || (grep -E "ERROR|Error" $(TOP)/reports/congestion.log | head; exit 1)
+	grep -E "FIGURE|Total|GRT-9011" $(TOP)/reports/congestion.log
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_FLOW)/clock.tcl $(TOP_LIBTCL)
 	$(TOP_LAYOUT_ENV) $(call LAYOUT_RUN,$(TOP_FLOW)/clock.tcl,$(TOP)/4_cts.log) \
 	  || (grep -E "ERROR|Error" $(TOP)/4_cts.log | head; exit 1)
 
-.PHONY: top-clock
+.PHONY: top-clock top-congestion
 top-clock: $(TOP)/4_cts.odb

@@ -41,8 +41,10 @@ set tile_height [um [$tile getHeight]]
 # of M5 tracks (0.048), so that the tiles' pins stay on track.
 set grid_x      0.432
 set tile_pitch  [expr {ceil(($tile_width + $tile_channel - 0.3) / $grid_x) * $grid_x}]
-set core_width  [expr {2 * $end_width + 7 * $tile_pitch + $tile_width}]
-set core_width  [expr {ceil($core_width / $grid_x) * $grid_x}]
+set tile_x0     [expr {ceil(($core_margin + $sram_halo) / $grid_x - 1e-9) * $grid_x}]
+set east_end    [expr {$sram_halo + $trunk_column}]
+set core_width  [expr {$tile_x0 - $core_margin + 7 * $tile_pitch + $tile_width + $east_end}]
+set core_width  [expr {ceil($core_width / $grid_x - 1e-9) * $grid_x}]
 set core_height [expr {2 * $strip_height + 2 * $tile_height + 2 * $spine_strip + $band_height}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
@@ -62,7 +64,6 @@ flow_set_layers
 # North row: channels 0-7 west to east, inputs and clock on the south edge.
 # South row: channels 8-15, mirrored about the x axis so that the inputs
 # face the spine and the samples face the south edge.
-set tile_x0      [snap [expr {$core_margin + $end_width}] $grid_x]
 set south_tile_y [expr {$core_margin + $strip_height}]
 set north_tile_y [expr {$core_margin + $core_height - $strip_height - $tile_height}]
 
@@ -151,10 +152,10 @@ proc pair_columns {x0 pair} {
     return [list $west $east]
 }
 
-# Centres: under tiles 0-3 and 8-11, the die's middle, under tiles 4-7 and 12-15.
+# Centres: under tiles 0-3 and 8-11, the tile rows' middle, under tiles 4-7 and 12-15.
 set west_centre   [expr {$tile_x0 + 1.5 * $tile_pitch + $tile_width / 2}]
 set east_centre   [expr {$tile_x0 + 5.5 * $tile_pitch + $tile_width / 2}]
-set middle_centre [expr {$die_width / 2}]
+set middle_centre [expr {$tile_x0 + 3.5 * $tile_pitch + $tile_width / 2}]
 
 # steering, west: channels 0-3 (bank 0) then 8-11 (bank 2); east: 4-7 (bank 1) then 12-15 (bank 3)
 foreach {centre banks} [list $west_centre {0 2} $east_centre {1 3}] {
@@ -185,12 +186,16 @@ flow_check_macros
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # The tile rows carry no cells of the top: the channels between tiles stay
-# plain, and the rows' ends are left to the spine and the output strips.
+# plain, and only the trunk column keeps rows beside the tiles.
+set trunk_x [expr {$tile_x0 + 7 * $tile_pitch + $tile_width + $sram_halo}]
 set removed 0
 foreach row [$block getRows] {
     set box [$row getBBox]
     set y_low  [um [$box yMin]]
     set y_high [um [$box yMax]]
+    if {[um [$box xMin]] >= $trunk_x - 1e-6} {
+        continue
+    }
     foreach row_y [list $south_tile_y $north_tile_y] {
         if {$y_low >= $row_y - $sram_halo - 1e-6 && $y_high <= $row_y + $tile_height + $sram_halo + 1e-6} {
             odb::dbRow_destroy $row
@@ -207,21 +212,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # -----------------------------------------------------------------------------
 # Scan flops
 # -----------------------------------------------------------------------------
-# The shared swap counts the SRAMs and tiles, whose views are sequential, as
-# flops without a scan twin, and stops after it has swapped every flop. Only
-# that case is let through here: exactly as many as there are macros, the
-# first of them named.
-set macro_names [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
-}]
-if {[catch {scan_swap $scan_rule_from $scan_rule_to scan_en} message]} {
-    if {![regexp {^scan: ([0-9]+) flops have no scan twin, such as (\S+)$} $message -> count first]
-        || $count != [llength $macro_names] || $first ni $macro_names} {
-        error $message
-    }
-    global_connect
-    puts "floorplan: scan swap done; its $count macros left as they are"
-}
+scan_swap $scan_rule_from $scan_rule_to scan_en
 
 # -----------------------------------------------------------------------------
 # Power grid

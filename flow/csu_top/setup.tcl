@@ -41,6 +41,14 @@ proc top_read_libraries {} {
 # stacked) with a logic strip above and below it for the register copies
 # beside each tile. All sizes are whole rows and M5 pitches.
 #
+# The SRAM band sets the height, and the height sets the outline: the sizes
+# are derived in the run record "Top level: second floorplan". No tile pin
+# faces a channel and the channels hold no cells, so a channel is the two
+# tiles' keep-outs; the few wires between the spine and the output strips
+# cross in it or over the tiles on M7. The west end is one keep-out wide.
+# The east end keeps a column of rows beside the tiles for the clock trunk
+# from the northeast corner down to the spine.
+#
 # The block output registers stand in the strip between each tile and its
 # die edge, not in the spine: there the sample runs a few um from the tile's
 # output pins to the register and on to the port, while from the spine it
@@ -50,8 +58,8 @@ proc top_read_libraries {} {
 set site           asap7sc7p5t
 set row_height     0.270
 set core_margin    1.080
-set end_width      14.040
-set tile_channel   8.640
+set tile_channel   4.320
+set trunk_column   4.480
 set strip_height   3.240
 set spine_strip    8.640
 set band_height    84.780
