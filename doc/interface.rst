@@ -99,7 +99,10 @@ stopped) flushes the command FIFO on both sides. The side in reset raises a
 flush request that stays up until the other side has acknowledged it; the other
 side holds its pointers at zero while it sees the request, and neither side
 takes or gives a word until both have ended. ``cmd_ready`` therefore stays low
-while ``clk`` is stopped after a reset that only ``fclk`` saw. A packet cut by a reset is
+while ``clk`` is stopped after a reset that only ``fclk`` saw. A word that the
+read side already presented when ``clk`` stopped may still reach the parser
+after ``clk`` restarts, since the read side learns of the flush two edges
+later; the host resends whole packets after such a reset. A packet cut by a reset is
 lost; the parser then drops words until the next header (section 3.1).
 
 3. Command stream

@@ -131,6 +131,7 @@ module csu_lane
   logic [63:0]                 bank_rdata [STATE_BANKS];
   logic [63:0]                 read_word;
   logic [31:0]                 x_e4;
+  logic [31:0]                 x_cross_e4;
   logic [31:0]                 x_upper_e4;
   logic [23:0]                 pole_e4;
 
@@ -264,13 +265,16 @@ module csu_lane
 
   // state read register
   // An even slot reads the word of its pair; the odd slot takes the upper
-  // half one cycle later.
+  // half one cycle later. x_cross_e4 is a copy for the cross products, so
+  // that each state bit drives two multipliers, not four.
   always_ff @(posedge clk_lane) begin : state_read
     if (valid_e3 && !slot_e3[0]) begin
       x_e4       <= clear_e3 ? '0 : read_word[31:0];
+      x_cross_e4 <= clear_e3 ? '0 : read_word[31:0];
       x_upper_e4 <= clear_e3 ? '0 : read_word[63:32];
     end else begin
       x_e4       <= x_upper_e4;
+      x_cross_e4 <= x_upper_e4;
     end
   end
 
@@ -297,10 +301,10 @@ module csu_lane
     part_ii_low_e5  <= pole_i_low  * $signed(x_e4[31:16]);
     part_qq_high_e5 <= pole_q_high * $signed(x_e4[15:0]);
     part_qq_low_e5  <= pole_q_low  * $signed(x_e4[15:0]);
-    part_iq_high_e5 <= pole_i_high * $signed(x_e4[15:0]);
-    part_iq_low_e5  <= pole_i_low  * $signed(x_e4[15:0]);
-    part_qi_high_e5 <= pole_q_high * $signed(x_e4[31:16]);
-    part_qi_low_e5  <= pole_q_low  * $signed(x_e4[31:16]);
+    part_iq_high_e5 <= pole_i_high * $signed(x_cross_e4[15:0]);
+    part_iq_low_e5  <= pole_i_low  * $signed(x_cross_e4[15:0]);
+    part_qi_high_e5 <= pole_q_high * $signed(x_cross_e4[31:16]);
+    part_qi_low_e5  <= pole_q_low  * $signed(x_cross_e4[31:16]);
   end
 
   // full products, 29 bits
