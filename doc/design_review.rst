@@ -4,7 +4,8 @@ Array clutter synthesizer: plan review
 
 The plan was reviewed before design work by reading it against the
 requirements: ordinary operation, limits, errors and mode changes, and the
-budgets. A second reading added the cases R-1 to R-5. Each row below gives the
+budgets. A second reading added the cases R-1 to R-5, and the rows P-1 to
+P-4 are the project's own findings from its runs. Each row below gives the
 failing case, its severity, the fix adopted in the interface datasheet or the
 block specification, and the test or run that shows the fix holds. Bench runs
 are named by their ``+test`` argument.
@@ -27,8 +28,9 @@ The findings and their disposition are listed below.
      - With synchronous resets and the tile's clock gate shut outside a
        window, tile flops never see a reset edge and a gain write never loads.
      - High
-     - Every gate's enable includes its domain's reset; the tile's gate also
-       opens on ``gain_we`` and stays open until the last ``ch_valid``.
+     - Every gate's enable includes its domain's reset; the tile's gates
+       together open for reset, ``gain_we`` and every cycle up to the last
+       ``ch_valid``.
      - Bench ``dr1``; gate-level runs from random and all-ones starts.
    * - DR-2
      - During reset the FIFO takes and drops words; a truncated packet shifts
@@ -126,3 +128,33 @@ The findings and their disposition are listed below.
      - High
      - ``cmd_ready`` is also gated by the ``rst_n`` pin directly.
      - Bench ``dr2`` and ``resets``.
+   * - P-1
+     - The SRAMs lying flat in the spine, as planned, have their M4 pins inside
+       an M4 blockage: a trial found 406 pins without access and 831
+       violations that the router could not clear.
+     - High
+     - The SRAMs stand upright in one band across the spine; the band's
+       84 um height sets the spine's height.
+     - SRAM orientation trial; top floorplan attempts 1 and 2.
+   * - P-2
+     - The R-5 fix makes ``rst_n`` to ``cmd_ready`` a combinational path; the
+       specification's limits bound the asynchronous reset at 0.941 ns and
+       give ``cmd_*`` a 1.0 ns output delay, leaving -59 ps before any cell.
+     - Medium
+     - None within the limits: the path is bounded at 0.941 ns and listed as
+       open against the limit.
+     - Top placement timing (-133.6 ps).
+   * - P-3
+     - A word that the FIFO's read side already presented when ``clk``
+       stopped still reaches the parser after a reset that only ``fclk``
+       saw.
+     - Low
+     - Stated in the interface datasheet; the host resends whole packets.
+     - Bench ``resets`` (phase 7).
+   * - P-4
+     - The tile synthesizes to about 9,300 cells against its 24,000 estimate,
+       so the block is 167,000 cells against about 402,000 and the top's
+       utilisation cannot reach 52%.
+     - Medium
+     - Recorded; ``LANES`` = 3 comes nearest, and needs the plan redone.
+     - First synthesis run record.

@@ -38,16 +38,6 @@ lib  = { slow = "build/csu_tile/final/csu_tile_SS.lib", typical = "build/csu_til
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
-# In functional mode scan_en is held low, so the scan ports carry no function;
-# the constraints give them zero external delay.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4.0
-
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
