@@ -134,12 +134,17 @@ module csu_lane
   logic [31:0]                 x_cross_e4;
   logic [31:0]                 x_upper_e4;
   logic [23:0]                 pole_e4;
+  logic [23:0]                 pole_cross_e4;
 
   // AR(1) update
   logic signed [5:0]           pole_i_high;
   logic signed [5:0]           pole_q_high;
   logic signed [6:0]           pole_i_low;
   logic signed [6:0]           pole_q_low;
+  logic signed [5:0]           pole_i_high_cross;
+  logic signed [5:0]           pole_q_high_cross;
+  logic signed [6:0]           pole_i_low_cross;
+  logic signed [6:0]           pole_q_low_cross;
   logic signed [21:0]          part_ii_high_e5;
   logic signed [21:0]          part_ii_low_e5;
   logic signed [21:0]          part_qq_high_e5;
@@ -279,8 +284,11 @@ module csu_lane
   end
 
   // pole register
+  // pole_cross_e4 is a copy for the cross products, for the same reason as
+  // x_cross_e4.
   always_ff @(posedge clk_lane) begin : pole_read
-    pole_e4 <= pole;
+    pole_e4       <= pole;
+    pole_cross_e4 <= pole;
   end
 
   // ---------------------------------------------------------------------------
@@ -295,16 +303,21 @@ module csu_lane
   assign pole_q_high = $signed(pole_e4[11:6]);
   assign pole_q_low  = $signed({1'b0, pole_e4[5:0]});
 
+  assign pole_i_high_cross = $signed(pole_cross_e4[23:18]);
+  assign pole_i_low_cross  = $signed({1'b0, pole_cross_e4[17:12]});
+  assign pole_q_high_cross = $signed(pole_cross_e4[11:6]);
+  assign pole_q_low_cross  = $signed({1'b0, pole_cross_e4[5:0]});
+
   // partial products (edge 5)
   always_ff @(posedge clk_lane) begin : partial_products
     part_ii_high_e5 <= pole_i_high * $signed(x_e4[31:16]);
     part_ii_low_e5  <= pole_i_low  * $signed(x_e4[31:16]);
     part_qq_high_e5 <= pole_q_high * $signed(x_e4[15:0]);
     part_qq_low_e5  <= pole_q_low  * $signed(x_e4[15:0]);
-    part_iq_high_e5 <= pole_i_high * $signed(x_cross_e4[15:0]);
-    part_iq_low_e5  <= pole_i_low  * $signed(x_cross_e4[15:0]);
-    part_qi_high_e5 <= pole_q_high * $signed(x_cross_e4[31:16]);
-    part_qi_low_e5  <= pole_q_low  * $signed(x_cross_e4[31:16]);
+    part_iq_high_e5 <= pole_i_high_cross * $signed(x_cross_e4[15:0]);
+    part_iq_low_e5  <= pole_i_low_cross  * $signed(x_cross_e4[15:0]);
+    part_qi_high_e5 <= pole_q_high_cross * $signed(x_cross_e4[31:16]);
+    part_qi_low_e5  <= pole_q_low_cross  * $signed(x_cross_e4[31:16]);
   end
 
   // full products, 29 bits

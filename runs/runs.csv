@@ -24,3 +24,10 @@ csu_top_place_9,csu_top,global placement,-133.3,-1482.9,31.0,0,,5173.2
 csu_top_place_10,csu_top,global placement,-133.6,-1776.6,27.6,0,,5552.0
 csu_top_groute_1,csu_top,global route,-133.9,-1781.1,26.7,0,,5552.0
 csu_top_cts_3,csu_top,clock tree,-133.0,-3069.8,-418.1,,,6448.5
+csu_top_place_11,csu_top,global placement,-145.8,-735.3,26.2,,,
+csu_tile_cts_3,csu_tile,clock tree,30.1,0.0,6.3,,,1486.7
+csu_tile_groute_1,csu_tile,global route,18.4,0.0,7.3,0,,1493.2
+csu_tile_route_1,csu_tile,detailed route,32.7,0.0,3.2,0,2,1493.2
+csu_tile_route_eco_1,csu_tile,routed change round,32.7,0.0,7.8,0,2,1504.2
+csu_tile_signoff_1,csu_tile,sign-off,40.0,0.0,7.7,,2,1504.2
+csu_top_place_12,csu_top,global placement,-138.0,-138.0,26.0,,,5629.3

@@ -24,9 +24,11 @@ TILE_LIB   ?= $(firstword $(wildcard $(TILE)/csu_tile_slow.lib) $(TOP)/tile_view
 $(TOP)/%: CPUS    = 8-13
 $(TOP)/%: THREADS = 6
 
-# Synthesis sizes for plain flops; the scan flops swapped in later need up to
-# 20 ps more setup, as in the tile.
-TOP_SYNTH_UNCERTAINTY := 48
+# Synthesis sizes for plain flops, whose scan twins need up to 20 ps more
+# setup, and its layout estimate missed the 100 to 150 ps of fan-out buffers
+# that placement put on the lanes' operand registers (run csu_top_place_11),
+# so the top is synthesized with 120 ps of setup uncertainty.
+TOP_SYNTH_UNCERTAINTY := 120
 
 # -----------------------------------------------------------------------------
 # Synthesis, tile and SRAM wrappers' macros as black boxes
