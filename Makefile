@@ -27,6 +27,12 @@ LIB_FAST  := $(foreach vt,$(VT_NAMES), \
                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+LIB_TYPICAL := $(foreach vt,$(VT_NAMES), \
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 export LIB_FILES = $(LIB_SLOW)
@@ -76,8 +82,96 @@ $(TILE)/3_place.odb: $(TILE)/3_1_slices.odb $(TILE_FLOW)/place.tcl $(TILE_LIBTCL
 	BUILD_DIR=$(TILE) $(call LAYOUT_RUN,$(TILE_FLOW)/place.tcl,$(TILE)/3_place.log)
 	@if $(UNMATCHED_CONSTRAINTS) $(TILE)/3_place.log; then echo "a constraint matches nothing"; exit 1; fi
 
-$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(TILE_FLOW)/clock.tcl $(TILE_LIBTCL)
-	BUILD_DIR=$(TILE) $(call LAYOUT_RUN,$(TILE_FLOW)/clock.tcl,$(TILE)/4_cts.log)
+# From the clock tree on, every stage times and repairs the slow and fast
+# corners in one session, and starts from the stage before it.
+TILE_STAGE_TCL := $(TILE_LIBTCL) $(TILE_FLOW)/stages.tcl
+TILE_CORNERS_ENV = BUILD_DIR=$(TILE) FAST_LIB_FILES="$(LIB_FAST)" FLOW_TOOL_HOOKS=tools/layout_hooks.tcl
+
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(TILE_FLOW)/clock.tcl $(TILE_STAGE_TCL)
+	$(TILE_CORNERS_ENV) $(call LAYOUT_RUN,$(TILE_FLOW)/clock.tcl,$(TILE)/4_cts.log) \
+	  || (grep -E "ERROR|Error" $(TILE)/4_cts.log | head; exit 1)
+	@grep "^FIGURE 4_cts" $(TILE)/4_cts.log
+
+$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb $(TILE_FLOW)/groute.tcl $(TILE_STAGE_TCL)
+	$(TILE_CORNERS_ENV) $(call LAYOUT_RUN,$(TILE_FLOW)/groute.tcl,$(TILE)/5_1_grt.log) \
+	  || (grep -E "ERROR|Error" $(TILE)/5_1_grt.log | head; exit 1)
+	@grep "^FIGURE 5_1_grt" $(TILE)/5_1_grt.log
+
+$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb $(TILE_FLOW)/route.tcl $(TILE_STAGE_TCL)
+	$(TILE_CORNERS_ENV) $(call LAYOUT_RUN,$(TILE_FLOW)/route.tcl,$(TILE)/5_2_route.log) \
+	  || (grep -E "ERROR|Error" $(TILE)/5_2_route.log | head; exit 1)
+	@grep "^FIGURE 5_2_route" $(TILE)/5_2_route.log
+
+# Timing change round on the routed tile, on extracted wires
+$(TILE)/5_3_eco.odb: $(TILE)/5_2_route.odb $(TILE_FLOW)/route_eco.tcl tools/layout_hooks.tcl $(TILE_STAGE_TCL)
+	$(TILE_CORNERS_ENV) ECO_FROM=5_2_route ECO_TO=5_3_eco \
+	  $(call LAYOUT_RUN,$(TILE_FLOW)/route_eco.tcl,$(TILE)/5_3_eco.log) \
+	  || (grep -E "ERROR|Error" $(TILE)/5_3_eco.log | head; exit 1)
+	@grep "^FIGURE 5_3_eco" $(TILE)/5_3_eco.log
+
+# Final database with fill, and its sign-off copies in final/, from the last
+# routed stage.
+TILE_FINAL  := $(TILE)/final
+TILE_ROUTED ?= 5_3_eco
+$(TILE_FINAL)/csu_tile.def: $(TILE)/$(TILE_ROUTED).odb $(TILE_FLOW)/final.tcl $(TILE_STAGE_TCL)
+	$(TILE_CORNERS_ENV) FINAL_FROM=$(TILE_ROUTED) \
+	  $(call LAYOUT_RUN,$(TILE_FLOW)/final.tcl,$(TILE)/6_final.log) \
+	  || (grep -E "ERROR|Error" $(TILE)/6_final.log | head; exit 1)
+	@grep "^FIGURE 6_final" $(TILE)/6_final.log
+
+# GDS: the final DEF streamed by KLayout with the platform's layer map, each
+# standard cell an instance of the kit's layout. The technology file is a
+# run-time copy whose LEF paths count from the DEF's folder.
+TILE_GDS_CELLS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+$(TILE_FINAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(TILE_FINAL)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_FILES) --reference-dir $(TILE_FINAL)
+$(TILE_FINAL)/csu_tile.gds: $(TILE_FINAL)/csu_tile.def $(TILE_FINAL)/klayout.lyt
+	$(PIN) klayout -zz -rd design_name=csu_tile -rd in_def=$< -rd in_files="$(TILE_GDS_CELLS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TILE_FINAL)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_FINAL)/gds.log 2>&1 || (tail $(TILE_FINAL)/gds.log; exit 1)
+	grep -E "ERROR|All LEF cells|orphan" $(TILE_FINAL)/gds.log
+
+# Views of the final tile, one corner a session, from the SDC without its
+# driving cell; the abstract comes with the slow view.
+TILE_VIEW_ENV = BUILD_DIR=$(TILE) VIEW_STAGE=6_final
+$(TILE_FINAL)/csu_tile_SS.lib: $(TILE_FINAL)/csu_tile.def $(TILE_FLOW)/views.tcl
+	$(TILE_VIEW_ENV) VIEW_CORNER=SS VIEW_LIB=$@ VIEW_LEF=$(TILE_FINAL)/csu_tile.lef \
+	  $(call LAYOUT_RUN,$(TILE_FLOW)/views.tcl,$(TILE_FINAL)/views_SS.log)
+$(TILE_FINAL)/csu_tile_TT.lib: $(TILE_FINAL)/csu_tile.def $(TILE_FLOW)/views.tcl
+	$(TILE_VIEW_ENV) VIEW_CORNER=TT VIEW_LIB=$@ VIEW_LEF= LIB_FILES="$(LIB_TYPICAL)" \
+	  $(call LAYOUT_RUN,$(TILE_FLOW)/views.tcl,$(TILE_FINAL)/views_TT.log)
+$(TILE_FINAL)/csu_tile_FF.lib: $(TILE_FINAL)/csu_tile.def $(TILE_FLOW)/views.tcl
+	$(TILE_VIEW_ENV) VIEW_CORNER=FF VIEW_LIB=$@ VIEW_LEF= LIB_FILES="$(LIB_FAST)" \
+	  $(call LAYOUT_RUN,$(TILE_FLOW)/views.tcl,$(TILE_FINAL)/views_FF.log)
+TILE_FINAL_VIEWS := $(foreach corner,SS TT FF,$(TILE_FINAL)/csu_tile_$(corner).lib)
+
+# Project checks on the routed tile: every sliced register still in its
+# column, and the views in the order of their corners.
+tile-final-checks: $(TILE_FINAL)/csu_tile.def $(TILE_FINAL_VIEWS)
+	SLICE_DEF=$(TILE_FINAL)/csu_tile.def SLICE_PLAN=$(TILE)/slices.tsv SLICE_PATTERN='$(TILE_SLICE_PATTERN)' \
+	  $(call VIEW_RUN,scripts/slice_check.tcl,$(TILE_FINAL)/slice_check.log) \
+	  || (grep -E "FAIL|slice check" $(TILE_FINAL)/slice_check.log; exit 1)
+	grep "slice check" $(TILE_FINAL)/slice_check.log
+	python3 $(TILE_FLOW)/view_check.py $(foreach corner,FF TT SS,$(TILE_FINAL)/csu_tile_$(corner).lib)
+	python3 scripts/layout_figures.py --def $(TILE_FINAL)/csu_tile.def --lef $(LEF_FILES) --slvt-share 0.28
+
+# The view check must fail on views given in the wrong order.
+tile-view-fault: $(TILE_FINAL_VIEWS)
+	if python3 $(TILE_FLOW)/view_check.py $(TILE_FINAL)/csu_tile_SS.lib $(TILE_FINAL)/csu_tile_FF.lib \
+	  > $(TILE_FINAL)/view_fault.log; then echo "the view check passed a slow view as the fast one"; exit 1; fi
+	tail -1 $(TILE_FINAL)/view_fault.log
+
+tile-route-picture: $(TILE_FINAL)/csu_tile.def
+	PICTURE_DEF=$< PICTURE_PNG=runs/csu_tile_route.png PICTURE_WIDTH=400 \
+	  $(call VIEW_RUN,scripts/picture.tcl,$(TILE_FINAL)/picture.log)
+
+# Whole sign-off of the tile, both modes; TILE_SIGNOFF_ARGS=--record writes
+# its figures to runs/signoff.csv.
+TILE_SIGNOFF_ARGS ?=
+tile-signoff: $(TILE_FINAL)/csu_tile.def $(TILE_FINAL)/csu_tile.gds
+	$(PIN) $(SIGNOFF) run signoff/csu_tile.toml -j $(THREADS) --out $(BUILD)/signoff/csu_tile $(TILE_SIGNOFF_ARGS)
 
 # Abstract and timing views for the top, from the clock tree stage until the
 # tile is routed; one session a corner.
@@ -96,11 +190,19 @@ tile-eco: $(TILE)/$(ECO_FROM).odb
 	  $(call LAYOUT_RUN,$(TILE_FLOW)/eco.tcl,$(TILE)/$(ECO_TO).log)
 
 .PHONY: tile-synth tile-floorplan tile-slices tile-place tile-clock tile-checks tile-picture tile-eco tile-slice-fault tile-early tile-views
-tile-synth:     $(TILE)/synth/csu_tile.v
-tile-floorplan: $(TILE)/2_floorplan.odb
-tile-slices:    $(TILE)/3_1_slices.odb
-tile-place:     $(TILE)/3_place.odb
-tile-clock:     $(TILE)/4_cts.odb
+.PHONY: tile-groute tile-route tile-route-eco tile-final tile-gds tile-final-views tile-final-checks tile-view-fault
+.PHONY: tile-route-picture tile-signoff
+tile-synth:       $(TILE)/synth/csu_tile.v
+tile-floorplan:   $(TILE)/2_floorplan.odb
+tile-slices:      $(TILE)/3_1_slices.odb
+tile-place:       $(TILE)/3_place.odb
+tile-clock:       $(TILE)/4_cts.odb
+tile-groute:      $(TILE)/5_1_grt.odb
+tile-route:       $(TILE)/5_2_route.odb
+tile-route-eco:   $(TILE)/5_3_eco.odb
+tile-final:       $(TILE_FINAL)/csu_tile.def
+tile-gds:         $(TILE_FINAL)/csu_tile.gds
+tile-final-views: $(TILE_FINAL_VIEWS)
 
 # Project checks on the placed tile: slices, utilisation, threshold share.
 # The plan covers every register of the multiply-accumulate pipeline.
@@ -181,7 +283,30 @@ top-targets:
 
 # In order: the flow through global placement, then the checks on its result.
 ci:
+	$(MAKE) model-test
+	$(MAKE) function
 	$(MAKE) ci-flow
 	$(MAKE) tile-equiv
 	$(MAKE) tile-targets
 	$(MAKE) tile-early
+	$(MAKE) top-synth
+	$(MAKE) top-early
+
+# -----------------------------------------------------------------------------
+# Model and sign-off of the function, both levels
+# -----------------------------------------------------------------------------
+SIGNOFF_OUT ?= $(BUILD)/signoff-ci
+
+.PHONY: model-test function top-early
+model-test:
+	python3 -m pytest -q model
+
+function:
+	$(SIGNOFF) run signoff/csu_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/csu_tile
+	$(SIGNOFF) run signoff/csu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/csu_top
+
+# The top is not placed in CI: its constraints are judged on the synthesized
+# netlist, with the tile taken from its RTL ports.
+top-early: $(BUILD)/csu_top/synth/csu_top.v
+	$(SIGNOFF) run signoff/csu_top.toml --early $< --out $(SIGNOFF_OUT)/csu_top.early
+-include tools/sim.mk

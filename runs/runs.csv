@@ -31,3 +31,4 @@ csu_tile_route_1,csu_tile,detailed route,32.7,0.0,3.2,0,2,1493.2
 csu_tile_route_eco_1,csu_tile,routed change round,32.7,0.0,7.8,0,2,1504.2
 csu_tile_signoff_1,csu_tile,sign-off,40.0,0.0,7.7,,2,1504.2
 csu_top_place_12,csu_top,global placement,-138.0,-138.0,26.0,,,5629.3
+csu_tile_signoff_2,csu_tile,sign-off,37.0,0.0,7.7,,0,1491.4

@@ -1,9 +1,9 @@
 # =============================================================================
-# clock.tcl : clock tree, port budgets behind it, setup and hold repair
+# clock.tcl : clock tree, port budgets, two-corner repair
 # =============================================================================
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] stages.tcl]
 
-flow_read_libraries
+flow_read_corners
 flow_read_stage 3_place
 flow_read_constraints
 flow_set_layers
@@ -13,11 +13,12 @@ flow_set_layers
 # -----------------------------------------------------------------------------
 # The clock is routed on M5 and M6, whose resistance is a third of the
 # platform's mean clock wire, so the estimate takes M5. Every register sits
-# one clock gate below the clock pin; the tree balances the five gated
-# branches against each other.
+# one clock gate below the clock pin; the tree balances the gated branches
+# against each other. The skew bound keeps the tree from spending skew on
+# data paths: port registers must stay within 30 ps of the mean arrival.
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers -sink_clustering_enable
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers -max_skew $clock_skew_limit
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
@@ -26,12 +27,13 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_main
 estimate_parasitics -placement
+flow_report_corners 4_cts_tree
 
 # -----------------------------------------------------------------------------
-# Repair
+# Repair at both corners
 # -----------------------------------------------------------------------------
-repair_timing -setup
-repair_timing -hold -hold_margin 4
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 flow_check_placement
 
@@ -40,9 +42,10 @@ flow_check_placement
 # -----------------------------------------------------------------------------
 flow_check_constrained
 flow_check_supplies
-report_clock_skew > [flow_report_file 4_cts.skew.txt]
-report_clock_latency > [flow_report_file 4_cts.latency.txt]
+estimate_parasitics -placement
+flow_report_clock 4_cts
 flow_report_timing 4_cts
+flow_report_corners 4_cts
 lassign [flow_cell_figures] cells area
 puts [format "FIGURE 4_cts cells %d area_um2 %.1f" $cells $area]
 flow_save 4_cts

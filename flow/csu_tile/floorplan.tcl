@@ -75,7 +75,8 @@ pdngen
 # The clock enters at the middle of the spine-facing edge, on an M5 track;
 # the straps end at the core, 1.08 um inside the pin's edge.
 set clock_x [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name clk -layer $pin_ver_layer -location [list $clock_x 0] -pin_size {0.048 0.48}
+# An M5 pin is 24 nm wide, and its centre sits half its length inside the die.
+place_pin -pin_name clk -layer $pin_ver_layer -location [list $clock_x 0.24] -pin_size {0.024 0.48}
 
 flow_place_pins $south_ports $north_ports
 

@@ -135,3 +135,87 @@ proc flow_place_pins {south north} {
     set_io_pin_constraint -pin_names [flow_ports_named $north] -region top:*
     place_pins -hor_layers $::pin_hor_layer -ver_layers $::pin_ver_layer -min_distance 0.192
 }
+
+# -----------------------------------------------------------------------------
+# Corners, parasitics and figures after the tree
+# -----------------------------------------------------------------------------
+# Slow and fast corners in one session: LIB_FILES holds the slow libraries,
+# FAST_LIB_FILES the fast ones. Setup and hold are repaired at both.
+proc flow_read_corners {} {
+    define_corners slow fast
+    foreach lef [flow_env LEF_FILES] {
+        read_lef $lef
+    }
+    foreach lib [flow_env LIB_FILES] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [flow_env FAST_LIB_FILES] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# Constraints behind a built tree: port budgets count from the registers'
+# mean clock arrival, so the SDC is read again once the clock is propagated.
+proc flow_read_constraints_after_tree {} {
+    flow_read_constraints
+    set_wire_rc -clock -layer M5
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    read_sdc $::sdc_main
+}
+
+# Extracted parasitics of a routed stage, by the platform's rules, handed to
+# the timer.
+proc flow_extract {} {
+    extract_parasitics -for_timing -ext_model_file [file join [flow_env PLATFORM_DIR] rcx_patterns.rules]
+}
+
+# Worst setup and hold slack and setup TNS at every corner of the session.
+proc flow_report_corners {stage} {
+    set file [flow_report_file $stage.corners.txt]
+    set out [open $file w]
+    set figures {}
+    foreach corner [sta::corners] {
+        set name [$corner name]
+        set wns  [worst_slack -max -corner $name]
+        set tns  [total_negative_slack -max -corner $name]
+        set hold [worst_slack -min -corner $name]
+        set line [format "FIGURE %s %s setup_wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" $stage $name $wns $tns $hold]
+        puts $line
+        puts $out $line
+        lappend figures $name [list $wns $tns $hold]
+    }
+    close $out
+    foreach corner [sta::corners] {
+        set name [$corner name]
+        report_checks -path_delay max -corner $name -group_path_count 10 -digits 1 >> $file
+        report_checks -path_delay min -corner $name -group_path_count 10 -digits 1 >> $file
+    }
+    return $figures
+}
+
+# Clock insertion and skew at the registers, at every corner.
+proc flow_report_clock {stage} {
+    set file [flow_report_file $stage.clock.txt]
+    set out [open $file w]
+    foreach corner [sta::corners] {
+        set name [$corner name]
+        with_output_to_variable skew {report_clock_skew -corner $name -digits 1}
+        with_output_to_variable latency {report_clock_latency -corner $name -digits 1}
+        puts $out "corner $name\n$skew\n$latency"
+    }
+    close $out
+}
+
+# Markers in a report of the router's checker.
+proc flow_count_markers {file} {
+    set count 0
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $in
+    return $count
+}
