@@ -22,7 +22,7 @@ synthesis             9 s      8,923 cells, 1,146 registers
 floorplan, placement  8 s      9,548 cells, 0.603 placed, WNS +1.7 ps, hold +18.4 ps
 tile-checks           1 s      536 slice registers, 0 faults; 0.578 at the
                                floorplan; SLVT share 0.182
-tile-equiv            9 s      EQUIVALENT (exit 0), eqcheck 7.8 s, 354 MB
+tile-equiv            9 s      EQUIVALENT (exit 0), proof 7.8 s, 354 MB
 tile-targets          1 s      18 checks, 0 failed
 tile-early            51 s     SIGNOFF PARTIAL: lock, placement, exceptions,
                                constrained (19 items), sdc (20 items) passed
