@@ -288,6 +288,8 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) tile-equiv
 	$(MAKE) tile-targets
+	$(MAKE) tile-scan-flush
+	$(MAKE) reset-x-check
 	$(MAKE) tile-early
 	$(MAKE) top-synth
 	$(MAKE) top-early
