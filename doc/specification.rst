@@ -177,3 +177,25 @@ top the groups are: each lane and each state bank's write-back registers, the po
 table, the parser's payload registers, each command FIFO word, the spine's
 slot pipeline and broadcast registers (open while ``issue_busy``), the steering
 write stages, and the gain pipeline to the tiles.
+
+5. Scan chains
+==============
+
+Every flop is an SDFH scan flop, swapped in after the floorplan and stitched
+by location after the first global placement. The kit's scan flop has only
+an inverted output, so a chain inverts when it holds an odd number of flops.
+The chains of the current layouts are listed below; the scan flush
+simulation checks each one's length and polarity.
+
+=========  ======  =====================================================
+Level      Chains  Length and polarity
+=========  ======  =====================================================
+csu_tile   2       637 flops each, inverting
+csu_top    16      1,416 to 2,483 flops each, including both chains of
+                   the chain's tile; chain 0 carries the 1,052 ``fclk``
+                   flops first, then a lockup latch
+=========  ======  =====================================================
+
+Top chain k runs from ``scan_in[k]`` through its share of the top's own
+flops, then both chains of tile k, to ``scan_out[k]``. Every chain therefore
+ends inside a tile, which holds no synchronizer.
