@@ -15,10 +15,11 @@ SRAM_NAMES := fakeram_256x64 fakeram_256x128
 SRAM_LEFS  := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 SRAM_LIBS  := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 
-# The tile's abstract from its own flow once it exists; until then an outline
-# LEF made from the tile's floorplan, with its pins (flow/csu_top/tile_outline.tcl).
-TILE_LEF   ?= $(firstword $(wildcard $(TILE)/csu_tile.lef) $(TOP)/tile_outline/csu_tile.lef)
-TILE_LIB   ?= $(firstword $(wildcard $(TILE)/csu_tile_slow.lib) $(TOP)/tile_view/csu_tile_slow.lib)
+# The routed and signed-off tile's abstract and views (one corner a session);
+# the outline and placed-tile views below served until it was routed.
+TILE_LEF      ?= $(TILE)/final/csu_tile.lef
+TILE_LIB      ?= $(TILE)/final/csu_tile_SS.lib
+TILE_FAST_LIB ?= $(TILE)/final/csu_tile_FF.lib
 
 # The top's heavy steps keep to their own cores.
 $(TOP)/%: CPUS    = 8-13
