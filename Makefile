@@ -6,6 +6,25 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 
 BUILD        ?= build
+
+# Stages depend on the content of their sources, not on their dates: each
+# source has a hash stamp under $(STAMPS) that is rewritten only when the hash
+# changes, so a fresh checkout over a kept build folder rebuilds nothing that
+# is unchanged. $(call src,FILES) names the stamps of FILES.
+STAMPS := $(BUILD)/stamps
+src    = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# A stage's make settings, in a stamp of their own; $(1) the stamp, $(2) the text
+settings_stamp = mkdir -p $(dir $(1)); printf '%s\n' '$(2)' > $(1).new; \
+                 if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+
+.PHONY: FORCE
+FORCE:
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
@@ -55,14 +74,17 @@ TILE       := $(BUILD)/csu_tile
 TILE_FLOW  := flow/csu_tile
 TILE_RTL   := rtl/csu_pkg.sv rtl/csu_clock_gate.sv rtl/csu_tile_gain.sv rtl/csu_tile.sv
 TILE_SDC   := constraints/csu_tile_func.sdc
-TILE_LIBTCL := $(wildcard flow/lib/*.tcl) $(TILE_FLOW)/setup.tcl $(TILE_SDC)
+TILE_LIBTCL := $(call src,$(wildcard flow/lib/*.tcl) $(TILE_FLOW)/setup.tcl $(TILE_SDC))
 
 # The specification's 28 ps, plus 20 ps for the scan flops that layout swaps
 # in: SDFHx1 needs 12 to 20 ps more setup than DFFHQNx1 at the slow corner
 # (20 ps slews; L, SL and R), and 1 to 2 ps more clock-to-output.
 TILE_SYNTH_UNCERTAINTY := 48
 
-$(TILE)/synth/csu_tile.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl Makefile
+$(STAMPS)/tile_synth.settings: FORCE
+	@$(call settings_stamp,$@,$(TILE_SYNTH_UNCERTAINTY) $(SYNTH_DONT_USE) $(LIB_SLOW) $(LEF_FILES))
+
+$(TILE)/synth/csu_tile.v: $(call src,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl) $(STAMPS)/tile_synth.settings
 	mkdir -p $(TILE)/synth
 	SYNTH_TOP=csu_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_BLACKBOXES= SYNTH_RESETS=rst_n SYNTH_SETUP_UNCERTAINTY=$(TILE_SYNTH_UNCERTAINTY) \
@@ -71,39 +93,39 @@ $(TILE)/synth/csu_tile.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl Makefile
 	$(call SYNTH_RUN,$(TILE)/synth/synth.log) || (tail -30 $(TILE)/synth/synth.log; exit 1)
 	grep -h "FLOW-040" $(TILE)/synth/synth.log || true
 
-$(TILE)/2_floorplan.odb: $(TILE)/synth/csu_tile.v $(TILE_FLOW)/floorplan.tcl $(TILE_LIBTCL)
+$(TILE)/2_floorplan.odb: $(TILE)/synth/csu_tile.v $(call src,$(TILE_FLOW)/floorplan.tcl) $(TILE_LIBTCL)
 	BUILD_DIR=$(TILE) NETLIST=$< $(call LAYOUT_RUN,$(TILE_FLOW)/floorplan.tcl,$(TILE)/2_floorplan.log)
 	@if $(UNMATCHED_CONSTRAINTS) $(TILE)/2_floorplan.log; then echo "a constraint matches nothing"; exit 1; fi
 
-$(TILE)/3_1_slices.odb: $(TILE)/2_floorplan.odb $(TILE_FLOW)/slices.tcl $(TILE_LIBTCL)
+$(TILE)/3_1_slices.odb: $(TILE)/2_floorplan.odb $(call src,$(TILE_FLOW)/slices.tcl) $(TILE_LIBTCL)
 	BUILD_DIR=$(TILE) $(call LAYOUT_RUN,$(TILE_FLOW)/slices.tcl,$(TILE)/3_1_slices.log)
 
-$(TILE)/3_place.odb: $(TILE)/3_1_slices.odb $(TILE_FLOW)/place.tcl $(TILE_LIBTCL)
+$(TILE)/3_place.odb: $(TILE)/3_1_slices.odb $(call src,$(TILE_FLOW)/place.tcl) $(TILE_LIBTCL)
 	BUILD_DIR=$(TILE) $(call LAYOUT_RUN,$(TILE_FLOW)/place.tcl,$(TILE)/3_place.log)
 	@if $(UNMATCHED_CONSTRAINTS) $(TILE)/3_place.log; then echo "a constraint matches nothing"; exit 1; fi
 
 # From the clock tree on, every stage times and repairs the slow and fast
 # corners in one session, and starts from the stage before it.
-TILE_STAGE_TCL := $(TILE_LIBTCL) $(TILE_FLOW)/stages.tcl
+TILE_STAGE_TCL := $(TILE_LIBTCL) $(call src,$(TILE_FLOW)/stages.tcl)
 TILE_CORNERS_ENV = BUILD_DIR=$(TILE) FAST_LIB_FILES="$(LIB_FAST)" FLOW_TOOL_HOOKS=tools/layout_hooks.tcl
 
-$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(TILE_FLOW)/clock.tcl $(TILE_STAGE_TCL)
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(call src,$(TILE_FLOW)/clock.tcl) $(TILE_STAGE_TCL)
 	$(TILE_CORNERS_ENV) $(call LAYOUT_RUN,$(TILE_FLOW)/clock.tcl,$(TILE)/4_cts.log) \
 	  || (grep -E "ERROR|Error" $(TILE)/4_cts.log | head; exit 1)
 	@grep "^FIGURE 4_cts" $(TILE)/4_cts.log
 
-$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb $(TILE_FLOW)/groute.tcl $(TILE_STAGE_TCL)
+$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb $(call src,$(TILE_FLOW)/groute.tcl) $(TILE_STAGE_TCL)
 	$(TILE_CORNERS_ENV) $(call LAYOUT_RUN,$(TILE_FLOW)/groute.tcl,$(TILE)/5_1_grt.log) \
 	  || (grep -E "ERROR|Error" $(TILE)/5_1_grt.log | head; exit 1)
 	@grep "^FIGURE 5_1_grt" $(TILE)/5_1_grt.log
 
-$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb $(TILE_FLOW)/route.tcl $(TILE_STAGE_TCL)
+$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb $(call src,$(TILE_FLOW)/route.tcl) $(TILE_STAGE_TCL)
 	$(TILE_CORNERS_ENV) $(call LAYOUT_RUN,$(TILE_FLOW)/route.tcl,$(TILE)/5_2_route.log) \
 	  || (grep -E "ERROR|Error" $(TILE)/5_2_route.log | head; exit 1)
 	@grep "^FIGURE 5_2_route" $(TILE)/5_2_route.log
 
 # Timing change round on the routed tile, on extracted wires
-$(TILE)/5_3_eco.odb: $(TILE)/5_2_route.odb $(TILE_FLOW)/route_eco.tcl tools/layout_hooks.tcl $(TILE_STAGE_TCL)
+$(TILE)/5_3_eco.odb: $(TILE)/5_2_route.odb $(call src,$(TILE_FLOW)/route_eco.tcl tools/layout_hooks.tcl) $(TILE_STAGE_TCL)
 	$(TILE_CORNERS_ENV) ECO_FROM=5_2_route ECO_TO=5_3_eco \
 	  $(call LAYOUT_RUN,$(TILE_FLOW)/route_eco.tcl,$(TILE)/5_3_eco.log) \
 	  || (grep -E "ERROR|Error" $(TILE)/5_3_eco.log | head; exit 1)
@@ -113,7 +135,7 @@ $(TILE)/5_3_eco.odb: $(TILE)/5_2_route.odb $(TILE_FLOW)/route_eco.tcl tools/layo
 # routed stage.
 TILE_FINAL  := $(TILE)/final
 TILE_ROUTED ?= 5_3_eco
-$(TILE_FINAL)/csu_tile.def: $(TILE)/$(TILE_ROUTED).odb $(TILE_FLOW)/final.tcl $(TILE_STAGE_TCL)
+$(TILE_FINAL)/csu_tile.def: $(TILE)/$(TILE_ROUTED).odb $(call src,$(TILE_FLOW)/final.tcl) $(TILE_STAGE_TCL)
 	$(TILE_CORNERS_ENV) FINAL_FROM=$(TILE_ROUTED) \
 	  $(call LAYOUT_RUN,$(TILE_FLOW)/final.tcl,$(TILE)/6_final.log) \
 	  || (grep -E "ERROR|Error" $(TILE)/6_final.log | head; exit 1)
@@ -136,13 +158,13 @@ $(TILE_FINAL)/csu_tile.gds: $(TILE_FINAL)/csu_tile.def $(TILE_FINAL)/klayout.lyt
 # Views of the final tile, one corner a session, from the SDC without its
 # driving cell; the abstract comes with the slow view.
 TILE_VIEW_ENV = BUILD_DIR=$(TILE) VIEW_STAGE=6_final
-$(TILE_FINAL)/csu_tile_SS.lib: $(TILE_FINAL)/csu_tile.def $(TILE_FLOW)/views.tcl
+$(TILE_FINAL)/csu_tile_SS.lib: $(TILE_FINAL)/csu_tile.def $(call src,$(TILE_FLOW)/views.tcl)
 	$(TILE_VIEW_ENV) VIEW_CORNER=SS VIEW_LIB=$@ VIEW_LEF=$(TILE_FINAL)/csu_tile.lef \
 	  $(call LAYOUT_RUN,$(TILE_FLOW)/views.tcl,$(TILE_FINAL)/views_SS.log)
-$(TILE_FINAL)/csu_tile_TT.lib: $(TILE_FINAL)/csu_tile.def $(TILE_FLOW)/views.tcl
+$(TILE_FINAL)/csu_tile_TT.lib: $(TILE_FINAL)/csu_tile.def $(call src,$(TILE_FLOW)/views.tcl)
 	$(TILE_VIEW_ENV) VIEW_CORNER=TT VIEW_LIB=$@ VIEW_LEF= LIB_FILES="$(LIB_TYPICAL)" \
 	  $(call LAYOUT_RUN,$(TILE_FLOW)/views.tcl,$(TILE_FINAL)/views_TT.log)
-$(TILE_FINAL)/csu_tile_FF.lib: $(TILE_FINAL)/csu_tile.def $(TILE_FLOW)/views.tcl
+$(TILE_FINAL)/csu_tile_FF.lib: $(TILE_FINAL)/csu_tile.def $(call src,$(TILE_FLOW)/views.tcl)
 	$(TILE_VIEW_ENV) VIEW_CORNER=FF VIEW_LIB=$@ VIEW_LEF= LIB_FILES="$(LIB_FAST)" \
 	  $(call LAYOUT_RUN,$(TILE_FLOW)/views.tcl,$(TILE_FINAL)/views_FF.log)
 TILE_FINAL_VIEWS := $(foreach corner,SS TT FF,$(TILE_FINAL)/csu_tile_$(corner).lib)
@@ -176,10 +198,10 @@ tile-signoff: $(TILE_FINAL)/csu_tile.def $(TILE_FINAL)/csu_tile.gds
 # Abstract and timing views for the top, from the clock tree stage until the
 # tile is routed; one session a corner.
 TILE_VIEW_STAGE ?= 4_cts
-$(TILE)/csu_tile.lef $(TILE)/csu_tile_slow.lib: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/views.tcl
+$(TILE)/csu_tile.lef $(TILE)/csu_tile_slow.lib: $(TILE)/$(TILE_VIEW_STAGE).odb $(call src,$(TILE_FLOW)/views.tcl)
 	BUILD_DIR=$(TILE) VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_CORNER=slow \
 	  $(call LAYOUT_RUN,$(TILE_FLOW)/views.tcl,$(TILE)/views_slow.log)
-$(TILE)/csu_tile_fast.lib: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_FLOW)/views.tcl
+$(TILE)/csu_tile_fast.lib: $(TILE)/$(TILE_VIEW_STAGE).odb $(call src,$(TILE_FLOW)/views.tcl)
 	BUILD_DIR=$(TILE) VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_CORNER=fast LIB_FILES="$(LIB_FAST)" \
 	  $(call LAYOUT_RUN,$(TILE_FLOW)/views.tcl,$(TILE)/views_fast.log)
 tile-views: $(TILE)/csu_tile.lef $(TILE)/csu_tile_slow.lib $(TILE)/csu_tile_fast.lib
@@ -312,3 +334,23 @@ function:
 top-early: $(BUILD)/csu_top/synth/csu_top.v
 	$(SIGNOFF) run signoff/csu_top.toml --early $< --out $(SIGNOFF_OUT)/csu_top.early
 -include tools/sim.mk
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# GDS, LEF, Liberty per corner, netlist, SDC per mode, and the parasitics that
+# the signed-off run extracted. The top's views join once it is routed.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff tile-handoff
+handoff: tile-handoff
+
+tile-handoff: $(TILE_FINAL)/csu_tile.gds $(TILE_FINAL_VIEWS) $(BUILD)/signoff/csu_tile/report.json
+	mkdir -p $(HANDOFF)/csu_tile
+	cp $(TILE_FINAL)/csu_tile.gds $(TILE_FINAL)/csu_tile.lef $(TILE_FINAL)/csu_tile.v $(HANDOFF)/csu_tile/
+	cp $(TILE_FINAL)/csu_tile_SS.lib $(TILE_FINAL)/csu_tile_TT.lib $(TILE_FINAL)/csu_tile_FF.lib $(HANDOFF)/csu_tile/
+	cp constraints/csu_tile_func.sdc constraints/csu_tile_shift.sdc $(HANDOFF)/csu_tile/
+	for corner in SS TT FF; do cp $(BUILD)/signoff/csu_tile/parasitics/$$corner.spef $(HANDOFF)/csu_tile/csu_tile_$$corner.spef; done
+	grep -q '"verdict": *"PASS"' $(BUILD)/signoff/csu_tile/report.json || (echo "the tile's last sign-off run did not pass"; exit 1)
+$(BUILD)/signoff/csu_tile/report.json:
+	$(MAKE) tile-signoff

@@ -9,13 +9,15 @@ These notes give what chip integration needs beyond the interface datasheet.
 1. Views
 ========
 
-The hand-off views are built by ``make handoff`` and are listed below.
+The hand-off views are collected by ``make handoff`` under ``build/handoff``,
+one folder per level, and are listed below. The tile's are complete and come
+from its signed-off layout; the top's join when it is routed.
 
 ==================  =====================================================
 View                Content
 ==================  =====================================================
 GDS                 ``csu_top`` with the tiles and SRAMs as instances
-LEF                 Abstract of ``csu_top``, pins and M1-M7 obstructions
+LEF                 Abstract of each level, pins and obstructions
 Liberty             One timing view per corner (SS, TT, FF)
 Netlist             Final Verilog of each level
 SPEF                Extracted parasitics of each level
