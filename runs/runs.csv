@@ -32,3 +32,5 @@ csu_tile_route_eco_1,csu_tile,routed change round,32.7,0.0,7.8,0,2,1504.2
 csu_tile_signoff_1,csu_tile,sign-off,40.0,0.0,7.7,,2,1504.2
 csu_top_place_12,csu_top,global placement,-138.0,-138.0,26.0,,,5629.3
 csu_tile_signoff_2,csu_tile,sign-off,37.0,0.0,7.7,,0,1491.4
+csu_top_place_13,csu_top,global placement,-134.0,-134.0,27.9,,,5658.3
+csu_top_cts_4,csu_top,clock tree,-133.0,-133.0,7.0,,,6284.3

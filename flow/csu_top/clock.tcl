@@ -1,9 +1,23 @@
 # =============================================================================
-# clock.tcl : designed clock trunk, tap trees and post-tree repair
+# clock.tcl : designed clock trunk, column trees and two-corner repair
 # =============================================================================
 source [file join [file dirname [info script]] setup.tcl]
 
-top_read_libraries
+# -----------------------------------------------------------------------------
+# Slow and fast corners, the macros' views in both
+# -----------------------------------------------------------------------------
+# The SRAMs have one typical view for both corners (the constraints derate
+# it); the tile has a view of its own for each.
+define_corners slow fast
+foreach lef [concat [flow_env LEF_FILES] [flow_env SRAM_LEFS] [flow_env TILE_LEF]] {
+    read_lef $lef
+}
+foreach lib [concat [flow_env LIB_FILES] [flow_env SRAM_LIBS] [flow_env TILE_LIB]] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat [flow_env FAST_LIB_FILES] [flow_env SRAM_LIBS] [flow_env TILE_FAST_LIB]] {
+    read_liberty -corner fast $lib
+}
 flow_read_stage 3_place
 flow_read_constraints
 flow_set_layers
@@ -12,281 +26,342 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
 
-# Clock wires on M5 and up: the platform's clock value (51 ohm/um) is M2's
-set_wire_rc -clock -layer M5
+# The trunk runs on M6 and M7 (the platform's mean clock wire is M2's, 51
+# ohm/um; M6 and M7 have 12); the short leaf wires differ by a few ps.
+set_wire_rc -clock -layers {M6 M7}
 
 # -----------------------------------------------------------------------------
-# Plan (um)
+# Budget (ps, SS)
 # -----------------------------------------------------------------------------
-# clk lands at the northeast corner. A repeated trunk runs down the east end
-# into the spine and west along it to the spine's centre; from there a
-# balanced binary tree along the spine reaches eight taps, one under each
-# tile column. Every tap feeds the two tiles of its column (their clock pins
-# face the spine), the top's registers nearest it and the output strips above
-# and below the tiles. The SRAMs hang on the tap nets themselves, one leaf
-# stage ahead of the registers that drive them, for their 50 ps of hold.
-set trunk_cell  BUFx12f_ASAP7_75t_R
-set trunk_step  70.0
-set skew_limit  60
+# The tile's own tree takes 174 ps (sign-off's mean at SS); at FF its view
+# gives 85 to 91 ps on its longest path at sharp slews, taken as 95 with
+# the derate. Registers of the top should meet the tile's registers; the
+# SRAM clock pins come about 40 ps ahead of the registers that drive them,
+# for their hold.
+set tile_latency      173.9
+set tile_latency_fast 95.0
+set sram_ahead        40.0
+set balance_step      15.0
+set subtree_skew      30
+set setup_margin      0
+set hold_margin       5
 
-proc um {dbu} {
-    return [expr {double($dbu) / $::unit}]
-}
-
-proc dbu {value} {
-    return [expr {round($value * $::unit)}]
-}
-
-set serial 0
-proc new_buffer {input_net x y} {
-    global serial block db trunk_cell
-    incr serial
-    set inst [odb::dbInst_create $block [$db findMaster $trunk_cell] "clock_trunk_$serial"]
-    set output [odb::dbNet_create $block "clock_trunk_net_$serial"]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input_net
-    [$inst findITerm Y] connect $output
-    $inst setLocation [dbu $x] [dbu $y]
-    $inst setPlacementStatus PLACED
-    return $output
-}
-
-# Buffers every trunk_step along an L from (x0 y0) to (x1 y1), vertical first
-proc run_trunk {net x0 y0 x1 y1} {
-    set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
-    set steps [expr {max(1, int(ceil($length / $::trunk_step)))}]
-    for {set step 1} {$step <= $steps} {incr step} {
-        set way [expr {$length * $step / $steps}]
-        if {$way <= abs($y1 - $y0)} {
-            set x $x0
-            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $way}]
-        } else {
-            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($way - abs($y1 - $y0))}]
-            set y $y1
-        }
-        set net [new_buffer $net $x $y]
+# -----------------------------------------------------------------------------
+# Arrivals
+# -----------------------------------------------------------------------------
+# Early and late arrival of clk's rising edge at a pin, in one corner
+proc arrival_of {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        puts $text
+        error "clock: no arrival of clk at [get_full_name $pin]"
     }
-    return $net
+    return [list $early $late]
 }
 
-# -----------------------------------------------------------------------------
-# Sinks by kind
-# -----------------------------------------------------------------------------
-set clock_net [[$block findBTerm clk] getNet]
-set core [$block getCoreArea]
-set band_y 1e9
-set sram_pins {}
-set tile_pins {}
-foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master getName] eq $tile_master} {
-        lappend tile_pins $iterm
-    } elseif {[$master isBlock]} {
-        lappend sram_pins $iterm
-        set band_y [expr {min($band_y, [um [[$inst getBBox] yMin]])}]
-    }
-}
-if {[llength $tile_pins] != 16 || [llength $sram_pins] != 16} {
-    error "clock: [llength $tile_pins] tile and [llength $sram_pins] SRAM clock pins on clk, not 16 and 16"
-}
-
-# trunk height: the spine's logic strip under the SRAM band
-set trunk_y [expr {$band_y - $spine_strip / 2}]
-
-# tap x: the tile columns' clock pins, west to east
-set columns {}
-foreach iterm $tile_pins {
-    lassign [$iterm getAvgXY] found x y
-    lappend columns [um $x]
-}
-set columns [lsort -real -unique $columns]
-if {[llength $columns] != 8} {
-    error "clock: tile clock pins stand in [llength $columns] columns, not 8"
-}
-
-# -----------------------------------------------------------------------------
-# Trunk: corner to the spine's centre
-# -----------------------------------------------------------------------------
-# The SRAM clock pins leave the net until the trees are built.
-foreach iterm $sram_pins {
-    $iterm disconnect
-}
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set pin_x [um [$pin_box xMin]]
-set pin_y [um [$pin_box yMin]]
-set east_x [expr {[um [$core xMax]] - 4.0}]
-set centre_x [expr {([lindex $columns 3] + [lindex $columns 4]) / 2}]
-
-# the port drives one trunk buffer; everything else leaves the port's net
-set first [new_buffer $clock_net [expr {$pin_x - 2.0}] [expr {$pin_y - 2.0}]]
-set net [run_trunk $first $east_x [expr {$pin_y - 2.0}] $east_x $trunk_y]
-set net [run_trunk $net $east_x $trunk_y $centre_x $trunk_y]
-
-# -----------------------------------------------------------------------------
-# Balanced tree along the spine to eight taps
-# -----------------------------------------------------------------------------
-# Each node drives two children at equal distance: quarter, eighth, tap.
-proc branch {net x group} {
-    if {[llength $group] == 1} {
-        set tap [run_trunk $net $x $::trunk_y [lindex $group 0] $::trunk_y]
-        return [list $tap]
-    }
-    set half [expr {[llength $group] / 2}]
-    set taps {}
-    foreach part [list [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]] {
-        set middle [expr {([lindex $part 0] + [lindex $part end]) / 2}]
-        lappend taps {*}[branch $net $middle $part]
-    }
-    return $taps
-}
-set taps [branch $net $centre_x $columns]
-
-# -----------------------------------------------------------------------------
-# Sinks to their taps
-# -----------------------------------------------------------------------------
-# Each register, clock gate and tile clock pin on clk moves to the tap of its
-# column band; the tree builder then builds below each tap.
-proc nearest_tap {x} {
-    set best 0
-    for {set column 1} {$column < 8} {incr column} {
-        if {abs($x - [lindex $::columns $column]) < abs($x - [lindex $::columns $best])} {
-            set best $column
-        }
-    }
-    return [lindex $::taps $best]
-}
-
-foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match clock_trunk_* [$inst getName]]} {
-        continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    $iterm disconnect
-    $iterm connect [nearest_tap [um $x]]
-}
-
-# A clock gate whose registers lie under several taps is copied to each of
-# them, with the same enable, so that every gated branch starts at its own
-# tap and is built and balanced there.
-proc gate_output {inst} {
-    return [[$inst findITerm GCLK] getNet]
-}
-set copies 0
-foreach tap $taps {
-    foreach iterm [$tap getITerms] {
-        set gate [$iterm getInst]
-        if {![string match ICG* [[$gate getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
-            continue
-        }
-        set gated [gate_output $gate]
-        set by_tap [dict create]
-        foreach load [$gated getITerms] {
-            if {[$load isOutputSignal]} {
-                continue
-            }
-            lassign [$load getAvgXY] found x y
-            dict lappend by_tap [nearest_tap [um $x]] $load
-        }
-        if {[dict size $by_tap] < 2} {
-            continue
-        }
-        dict for {other loads} $by_tap {
-            if {$other eq $tap} {
-                continue
-            }
-            incr copies
-            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_tap_$copies"]
-            foreach pin {ENA SE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            [$copy findITerm CLK] connect $other
-            set net [odb::dbNet_create $block "[$gated getName]_tap_$copies"]
-            $net setSigType CLOCK
-            [$copy findITerm GCLK] connect $net
-            foreach load $loads {
-                $load disconnect
-                $load connect $net
-            }
-            lassign [[lindex $loads 0] getAvgXY] found x y
-            $copy setLocation $x $y
-            $copy setPlacementStatus PLACED
-        }
-    }
-}
-global_connect
-puts "clock: $copies clock gate copies at the taps"
-foreach tap $taps {
-    puts "clock: tap [$tap getName] drives [llength [$tap getITerms]] pins"
-}
-
-# -----------------------------------------------------------------------------
-# Trees below the taps and the fabric clock
-# -----------------------------------------------------------------------------
-detailed_placement
-# The taps, every gated net below them, and the fabric clock with its gates
-set tree_nets [lmap tap $taps {$tap getName}]
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend tree_nets [[gate_output $inst] getName]
-    }
-}
-lappend tree_nets [[[$block findBTerm fclk] getNet] getName]
-clock_tree_synthesis -clk_nets $tree_nets -max_skew $skew_limit -clone_clock_gates
-
-# SRAM clock pins on their column's tap, one leaf stage early
-foreach iterm $sram_pins {
-    set box [[$iterm getInst] getBBox]
-    $iterm connect [nearest_tap [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
-}
-set_propagated_clock [all_clocks]
-detailed_placement
-
-# -----------------------------------------------------------------------------
-# Latency and skew from the corner pin
-# -----------------------------------------------------------------------------
-estimate_parasitics -placement
-proc latency_of {pins} {
+proc span_of {pins corner {offset 0} {edge early}} {
     set low 1e9
     set high -1e9
+    set sum 0.0
     foreach pin $pins {
-        with_output_to_variable text [list report_arrival -digits 3 $pin]
-        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-            puts $text
-            error "clock: no arrival of clk at [get_full_name $pin]"
+        lassign [arrival_of $pin $corner] early late
+        if {$edge eq "late"} {
+            set early $late
         }
-        set low  [expr {min($low, $early)}]
-        set high [expr {max($high, $late)}]
+        set low  [expr {min($low, $early + $offset)}]
+        set high [expr {max($high, $late + $offset)}]
+        set sum  [expr {$sum + $late + $offset}]
     }
-    return [list $low $high]
+    return [list $low $high [expr {$sum / max(1, [llength $pins])}]]
 }
+
+# Clock pins of the registers below a net, through the tree's buffers
+proc registers_below {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {$output ne "NULL"} {
+                lappend nets [$output getNet]
+            } else {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
 proc clock_pins_of {masters} {
     set pins {}
     foreach cell [get_cells *] {
         if {[get_property $cell ref_name] ni $masters} {
             continue
         }
-        foreach pin [get_pins -of_objects $cell] {
-            if {[get_property $pin lib_pin_name] eq "clk"} {
-                lappend pins $pin
-            }
-        }
+        lappend pins [get_pins [get_full_name $cell]/clk]
     }
     return $pins
 }
-set groups [list \
-    tile_pins [clock_pins_of [list $tile_master]] \
-    srams     [clock_pins_of [list $state_master $steer_master]] \
-    registers [all_registers -clock clk -clock_pins -edge_triggered]]
-foreach {kind pins} $groups {
-    lassign [latency_of $pins] low high
-    puts [format "FIGURE 4_cts latency_%s_ps %.1f to %.1f" $kind $low $high]
+
+# Insertion at every kind of sink, and the spread over all of them, where a
+# tile's registers sit its own latency behind its pin
+proc report_insertion {stage corner tile_offset} {
+    set tiles [clock_pins_of [list $::tile_master]]
+    set srams [clock_pins_of [list $::state_master $::steer_master]]
+    set macros [list $::tile_master $::state_master $::steer_master]
+    set registers {}
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $macros} {
+            lappend registers $pin
+        }
+    }
+    set kinds [list tile_pins $tiles 0 tile_registers $tiles $tile_offset registers $registers 0 srams $srams 0]
+    set low 1e9
+    set high -1e9
+    set late_low 1e9
+    foreach {kind pins offset} $kinds {
+        lassign [span_of $pins $corner $offset] early late mean
+        set first [lindex [span_of $pins $corner $offset late] 0]
+        puts [format "FIGURE %s %s latency_%s_ps %.1f to %.1f mean %.1f earliest_late %.1f" $stage $corner $kind $early $late $mean $first]
+        if {$kind ne "tile_pins"} {
+            set low  [expr {min($low, $early)}]
+            set high [expr {max($high, $late)}]
+            set late_low [expr {min($late_low, $first)}]
+        }
+    }
+    puts [format "FIGURE %s %s skew_late_ps %.1f spread_early_to_late_ps %.1f insertion_ps %.1f" $stage $corner \
+        [expr {$high - $late_low}] [expr {$high - $low}] $high]
 }
-report_clock_skew > [flow_report_file 4_cts.skew.txt]
+
+proc report_slack {stage} {
+    foreach corner {slow fast} {
+        puts [format "FIGURE %s %s setup_wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $stage $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+}
 
 # -----------------------------------------------------------------------------
-# Repair behind the tree
+# Before: placed, ideal clocks
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_slack 3_place_ideal
+set cells_before [lindex [flow_cell_figures] 0]
+
+# -----------------------------------------------------------------------------
+# Trunk, taps and gate copies
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] trunk.tcl]
+detailed_placement
+foreach net $trunk_nets {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+
+# The trunk and taps keep double width and spacing when routed
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# -----------------------------------------------------------------------------
+# Trees below the cluster roots, and the fabric clock
+# -----------------------------------------------------------------------------
+set tree_nets [lmap net $root_nets {$net getName}]
+lappend tree_nets [[[$block findBTerm fclk] getNet] getName]
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+    -max_skew $subtree_skew -apply_ndr none -no_gate_clones
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_insertion 4_cts_tree slow $tile_latency
+
+# -----------------------------------------------------------------------------
+# Balance by hand
+# -----------------------------------------------------------------------------
+# Each cluster tree, each tile and each SRAM is measured at SS against one
+# aim: the tiles' registers, or the clusters' median if that is later; an
+# SRAM aims that much ahead of its own source registers. In the first round
+# the roots a step or more late move one stage up; in up to four more, delay
+# buffers go ahead of those a step or more early, one for each 30 ps missing.
+proc subtree_roots {} {
+    set roots {}
+    foreach net $::root_nets {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        lappend roots [list [$driver getName]/$input cluster [registers_below $net]]
+    }
+    foreach iterm $::tile_pins {
+        lappend roots [list [[$iterm getInst] getName]/clk tile {}]
+    }
+    foreach pair $::sram_drivers {
+        lassign $pair driver sram
+        lappend roots [list $driver/A sram [list [get_pins $sram/clk] [dict get $::sram_sources $sram]]]
+    }
+    return $roots
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Clock pins of the registers that drive each SRAM's inputs
+set sram_sources [dict create]
+foreach pair $sram_drivers {
+    set sram [lindex $pair 1]
+    set inputs [get_pins $sram/* -filter "direction == input"]
+    set sources {}
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+        if {[get_property $pin is_port] || ![get_property $pin is_register_clock]} {
+            continue
+        }
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master ni [list $tile_master $state_master $steer_master]} {
+            lappend sources $pin
+        }
+    }
+    dict set sram_sources $sram $sources
+    puts "clock: $sram driven by [llength $sources] registers"
+}
+
+# Roots that come a step or more late in the first round move from their
+# sub-tap to the tap ahead of it, one stage earlier.
+proc advance_root {input} {
+    set iterm [[ord::get_db_block] findITerm $input]
+    set sub_tap [$iterm getNet]
+    foreach other [$sub_tap getITerms] {
+        if {[$other isOutputSignal]} {
+            set tap [[[$other getInst] findITerm A] getNet]
+        }
+    }
+    if {[string match clock_tap_net_* [$tap getName]]} {
+        $iterm disconnect
+        $iterm connect $tap
+        return 1
+    }
+    return 0
+}
+
+set delays 0
+set advanced 0
+for {set round 1} {$round <= 5} {incr round} {
+    set means {}
+    set tile_means {}
+    set cluster_means {}
+    set sram_arrivals {}
+    foreach root [subtree_roots] {
+        lassign $root input kind pins
+        if {$kind eq "tile"} {
+            lassign [arrival_of [get_pins $input] slow] early late
+            set mean [expr {$late + $tile_latency}]
+            lappend tile_means $mean
+        } elseif {$kind eq "sram"} {
+            lassign $pins clock_pin sources
+            lassign [arrival_of $clock_pin slow] early late
+            set sources_mean {}
+            if {[llength $sources]} {
+                lassign [span_of $sources slow] early late_sources sources_mean
+            }
+            lappend sram_arrivals $input $late $sources_mean
+            continue
+        } elseif {[llength $pins]} {
+            lassign [span_of $pins slow] early late mean
+            lappend cluster_means $mean
+        } else {
+            continue
+        }
+        lappend means $input $mean
+    }
+    set tile_mean [expr {[tcl::mathop::+ {*}$tile_means] / [llength $tile_means]}]
+    # the aim is set once, so that it does not creep up with the delays
+    if {$round == 1} {
+        set aim [expr {max($tile_mean, [median $cluster_means])}]
+    }
+    # An SRAM aims its margin ahead of its own source registers, or of the aim
+    # where it has none; its figure is shifted onto the common aim.
+    foreach {input late sources_mean} $sram_arrivals {
+        set own [expr {$sources_mean eq "" ? $aim : $sources_mean}]
+        lappend means $input [expr {$late + $sram_ahead + $aim - $own}]
+    }
+    set out [open [flow_report_file 4_cts.roots_round_$round.txt] w]
+    foreach {input mean} $means {
+        puts $out [format "%-64s %7.1f" $input $mean]
+    }
+    close $out
+    set inserted 0
+    if {$round == 1} {
+        foreach {input mean} $means {
+            if {$mean - $aim >= $balance_step && ![string match u_tile_* $input]} {
+                incr advanced [advance_root $input]
+            }
+        }
+        puts "clock: $advanced late roots moved to their taps"
+        estimate_parasitics -placement
+        continue
+    }
+    foreach {input mean} $means {
+        set count [expr {int(($aim - $mean) / 30.0 + 0.5)}]
+        if {$aim - $mean < $balance_step} {
+            continue
+        }
+        for {set step 0} {$step < max(1, $count)} {incr step} {
+            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $input] -buffer_name clock_delay -net_name clock_delay_net
+            incr inserted
+        }
+    }
+    puts [format "clock: balance round %d, aim %.1f ps (tiles %.1f, cluster median %.1f, clusters %.1f to %.1f), %d delay buffers" \
+        $round $aim $tile_mean [median $cluster_means] [lindex [lsort -real $cluster_means] 0] [lindex [lsort -real $cluster_means] end] $inserted]
+    incr delays $inserted
+    if {$inserted == 0} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+estimate_parasitics -placement
+report_insertion 4_cts_balanced slow $tile_latency
+report_insertion 4_cts_balanced fast $tile_latency_fast
+report_clock_skew > [flow_report_file 4_cts.skew.txt]
+
+# How far each SRAM's clock pin comes ahead of its source registers' mean
+proc report_sram_ahead {stage corner} {
+    set low 1e9
+    set high -1e9
+    foreach pair $::sram_drivers {
+        lassign $pair driver sram
+        lassign [arrival_of [get_pins $sram/clk] $corner] early late
+        lassign [span_of [dict get $::sram_sources $sram] $corner] first last mean
+        set ahead [expr {$mean - $late}]
+        set low  [expr {min($low, $ahead)}]
+        set high [expr {max($high, $ahead)}]
+    }
+    puts [format "FIGURE %s %s sram_ahead_ps %.1f to %.1f" $stage $corner $low $high]
+}
+report_sram_ahead 4_cts_balanced slow
+report_sram_ahead 4_cts_balanced fast
+
+# -----------------------------------------------------------------------------
+# Repair behind the tree, both corners
 # -----------------------------------------------------------------------------
 # Port budgets follow the tree: the constraints are read again with the tree
 # built, so that they count from the mean arrival at the port registers.
@@ -294,11 +369,42 @@ set ::clock_tree_built 1
 read_sdc $sdc_main
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -hold
+report_slack 4_cts_tree
+report_checks -path_delay max -group_path_count 5 -format end > [flow_report_file 4_cts_tree.ends.txt]
+report_checks -path_delay min -group_path_count 5 -format end >> [flow_report_file 4_cts_tree.ends.txt]
+set cells_tree [lindex [flow_cell_figures] 0]
+repair_design
+estimate_parasitics -placement
+report_slack 4_cts_design
+set cells_design [lindex [flow_cell_figures] 0]
+repair_timing -setup -setup_margin $setup_margin
+set cells_setup [lindex [flow_cell_figures] 0]
+repair_timing -hold -hold_margin $hold_margin
+set cells_hold [lindex [flow_cell_figures] 0]
 detailed_placement
 flow_check_placement
+estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+report_slack 4_cts
 flow_report_timing 4_cts
+flow_report_corners 4_cts
+flow_report_clock 4_cts
+report_insertion 4_cts slow $tile_latency
+report_insertion 4_cts fast $tile_latency_fast
+report_sram_ahead 4_cts slow
+report_sram_ahead 4_cts fast
+puts [format "FIGURE 4_cts cells_placed %d tree %d design_repair %d setup_repair %d hold_repair %d delay_buffers %d" \
+    $cells_before $cells_tree [expr {$cells_design - $cells_tree}] [expr {$cells_setup - $cells_design}] \
+    [expr {$cells_hold - $cells_setup}] $delays]
 lassign [flow_cell_figures] cells area
 puts [format "FIGURE 4_cts cells %d area_um2 %.1f" $cells $area]
 flow_save 4_cts
+
+# Functional mode as sign-off times it, scan shift held off
+set_case_analysis 0 [get_ports scan_en]
+report_slack 4_cts_func
+report_checks -path_delay max -group_path_count 5 -format end > [flow_report_file 4_cts.func.txt]
+report_checks -path_delay min -group_path_count 5 -format end >> [flow_report_file 4_cts.func.txt]

@@ -8,7 +8,7 @@ TOP_RTL    := rtl/csu_pkg.sv rtl/csu_clock_gate.sv rtl/csu_reset_sync.sv rtl/csu
               rtl/csu_sram_state.sv rtl/csu_sram_steer.sv rtl/csu_lane.sv rtl/csu_steer.sv \
               rtl/csu_tile_gain.sv rtl/csu_tile.sv rtl/csu_top.sv
 TOP_SDC    := constraints/csu_top_func.sdc
-TOP_LIBTCL := $(wildcard flow/lib/*.tcl) $(TOP_FLOW)/setup.tcl
+TOP_LIBTCL := $(call src,$(wildcard flow/lib/*.tcl) $(TOP_FLOW)/setup.tcl)
 
 # SRAM views; the tile is a hardened block, read as its abstract
 SRAM_NAMES := fakeram_256x64 fakeram_256x128
@@ -34,7 +34,10 @@ TOP_SYNTH_UNCERTAINTY := 120
 # -----------------------------------------------------------------------------
 # Synthesis, tile and SRAM wrappers' macros as black boxes
 # -----------------------------------------------------------------------------
-$(TOP)/synth/csu_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+$(STAMPS)/top_synth.settings: FORCE
+	@$(call settings_stamp,$@,$(TOP_SYNTH_UNCERTAINTY) $(SYNTH_DONT_USE) $(LIB_SLOW) $(SRAM_LIBS) $(LEF_FILES))
+
+$(TOP)/synth/csu_top.v: $(call src,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl) $(STAMPS)/top_synth.settings
 	mkdir -p $(TOP)/synth
 	SYNTH_TOP=csu_top SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_SETUP_UNCERTAINTY=$(TOP_SYNTH_UNCERTAINTY) \
@@ -65,12 +68,12 @@ $(TOP)/tile_view/csu_tile_slow.lib: $(TOP_FLOW)/tile_view.tcl
 TOP_LAYOUT_ENV = BUILD_DIR=$(TOP) TILE_LEF=$(TILE_LEF) TILE_LIB="$(TILE_LIB)" \
                  SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)"
 
-$(TOP)/2_floorplan.odb: $(TOP)/synth/csu_top.v $(TILE_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_LIBTCL)
+$(TOP)/2_floorplan.odb: $(TOP)/synth/csu_top.v $(TILE_LEF) $(call src,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl) $(TOP_LIBTCL)
 	$(TOP_LAYOUT_ENV) NETLIST=$< $(call LAYOUT_RUN,$(TOP_FLOW)/floorplan.tcl,$(TOP)/2_floorplan.log) \
 	  || (grep -E "ERROR|Error" $(TOP)/2_floorplan.log | head; exit 1)
 	@if $(UNMATCHED_CONSTRAINTS) $(TOP)/2_floorplan.log; then echo "a constraint matches nothing"; exit 1; fi
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TILE_LIB) $(TOP_FLOW)/place.tcl $(TOP_LIBTCL)
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TILE_LIB) $(call src,$(TOP_FLOW)/place.tcl $(TOP_SDC)) $(TOP_LIBTCL)
 	$(TOP_LAYOUT_ENV) $(call LAYOUT_RUN,$(TOP_FLOW)/place.tcl,$(TOP)/3_place.log) \
 	  || (grep -E "ERROR|Error" $(TOP)/3_place.log | head; exit 1)
 	@if $(UNMATCHED_CONSTRAINTS) $(TOP)/3_place.log; then echo "a constraint matches nothing"; exit 1; fi
@@ -106,9 +109,12 @@ top-congestion: $(TOP)/3_place.odb
 	  || (grep -E "ERROR|Error" $(TOP)/reports/congestion.log | head; exit 1)
 	grep -E "FIGURE|Total|GRT-9011" $(TOP)/reports/congestion.log
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP_FLOW)/clock.tcl $(TOP_LIBTCL)
-	$(TOP_LAYOUT_ENV) $(call LAYOUT_RUN,$(TOP_FLOW)/clock.tcl,$(TOP)/4_cts.log) \
+# Trunk, column trees and repair at the slow and fast corners in one session
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call src,$(TOP_FLOW)/clock.tcl $(TOP_FLOW)/trunk.tcl) $(TOP_LIBTCL)
+	$(TOP_LAYOUT_ENV) FAST_LIB_FILES="$(LIB_FAST)" TILE_FAST_LIB=$(TILE_FAST_LIB) \
+	  $(call LAYOUT_RUN,$(TOP_FLOW)/clock.tcl,$(TOP)/4_cts.log) \
 	  || (grep -E "ERROR|Error" $(TOP)/4_cts.log | head; exit 1)
+	@grep "^FIGURE" $(TOP)/4_cts.log
 
 .PHONY: top-clock top-congestion
 top-clock: $(TOP)/4_cts.odb
