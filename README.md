@@ -10,8 +10,8 @@ channel every 16 cycles. It is built as sixteen placements of one channel tile
 sequencer, two patch-generator lanes and sixteen SRAMs.
 
 **Status: not signed off.** The channel tile is routed and its whole sign-off
-run passes (SIGNOFF PASS, run `csu_tile_signoff_2`). The top is synthesized
-and placed; its clock tree, routing and sign-off are still to come. What is
+run passes (SIGNOFF PASS, run `csu_tile_signoff_2`). The top is synthesized,
+placed and has its clock tree; its routing and sign-off are still to come. What is
 closed and open is listed in section 4.
 
 ![Top level after placement](runs/csu_top_place.png)
@@ -27,7 +27,7 @@ the records in `runs/` hold the paths and the reasoning.
 | Sample interval per channel | at most 16 cycles | 16 cycles | bench, all runs, 3ba5844 |
 | Cells in all | about 402,000 | 197,837 (16 x 10,145 routed tile + 35,517 placed top) | csu_tile_signoff_2, csu_top_place_12 |
 | Tile cells | about 24,000 (ceiling 48,000) | 9,180 synthesized, 10,145 routed | csu_tile_signoff_2 |
-| Top own cells | about 18,000 (ceiling 36,000) | 24,342 synthesized, 35,517 placed | csu_top_place_12 |
+| Top own cells | about 18,000 (ceiling 36,000) | 24,342 synthesized, 35,354 placed, 40,431 after the clock tree and hold repair | csu_top_place_13, csu_top_cts_4 |
 | Tile setup / hold slack, sign-off | no violation | +37.0 ps SS / +7.7 ps FF | csu_tile_signoff_2 |
 | Top setup slack, SS, placed | within 5% (-47 ps) | -138.0 ps, `rst_n` to `cmd_ready` only (plan review P-2); all else met | csu_top_place_12 |
 | Tile utilisation | 58% | 57.8% at the floorplan | csu_tile_signoff_2 |
@@ -35,7 +35,7 @@ the records in `runs/` hold the paths and the reasoning.
 | Channels between tiles | at most 10 um | 4.104 um | csu_top_place_12 |
 | SLVT share | at most 28% per level | tile 18.9%, top 1.2% | csu_tile_signoff_2, csu_top_place_12 |
 | Bit-slice registers in their columns | all | 536 of 536, placed and routed | csu_tile_signoff_2 |
-| Insertion delay, skew | 595 ps, 100 ps | tile alone 174 ps, 13.6 ps; top tree not built | csu_tile_signoff_2 |
+| Insertion delay, skew | 595 ps, 100 ps | 552 ps worst, 89.5 ps over all sinks (SS, tree stage, placement parasitics) | csu_top_cts_4 |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%; top not routed | csu_tile_signoff_2 |
 | Tile power, workload | no limit | 5.89 mW | csu_tile_signoff_2 |
 
