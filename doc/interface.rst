@@ -84,7 +84,9 @@ separately into each clock domain. During reset and until both domains are out
 of reset:
 
 - ``cmd_ready`` is low. It falls combinationally with ``rst_n``, so no word is
-  accepted on or after the first ``fclk`` edge at which ``rst_n`` is low.
+  accepted at an ``fclk`` edge that the fall of ``cmd_ready`` reaches in time
+  for the fabric's 1.0 ns of input delay; the path from ``rst_n`` to
+  ``cmd_ready`` is about 80 ps at the slow corner.
 - ``ch_valid`` is low and ``ch_data`` is zero from the sixth ``clk`` edge
   after ``rst_n`` falls (two synchronizer stages and three stages of the
   reset's copies along the spine).
