@@ -1,0 +1,107 @@
+=======================================
+Flat timing over both levels, first run
+=======================================
+
+Sign-off times the top with the tile's Liberty view and does not judge flat
+timing. ``scripts/flat_timing.tcl`` times the design flat: the top and all
+16 tiles from their netlists, each level with its own parasitics, one corner
+a session, functional mode, clocks propagated. It runs with ``make
+flat-timing FLAT_CORNER=SS`` (or ``FF``) and exits non-zero on a missed
+limit or a missing input.
+
+1. Inputs
+=========
+
+Both levels came from sign-off's own export and extraction of the final
+layouts. The table below names them (time of writing, first 16 hex digits of
+SHA-256).
+
+=================  ==================================================  =====  ================
+Input              File                                                Time   SHA-256
+=================  ==================================================  =====  ================
+Top netlist        ``build/signoff/csu_top/layout/final.v``            19:46  1304233882ebaa0d
+Top parasitics     ``build/signoff/csu_top/parasitics/SS.spef``        19:46  8b1ee7df8c70353e
+Tile netlist       ``build/signoff/csu_tile/layout/final.v``           18:55  b02f4874d0289b66
+Tile parasitics    ``build/signoff/csu_tile/parasitics/SS.spef``       18:55  242cddc39270200f
+Constraints        ``constraints/csu_top_func.sdc`` (as in the tree)
+=================  ==================================================  =====  ================
+
+The top's parasitics were extracted, not estimated: sign-off's export of
+``build/csu_top/final/csu_top.def`` (routed ``5_2_route``, with fill). Its
+extraction writes one SPEF for all corners, so FF.spef equals SS.spef, at
+both levels. The SS session reads the slow libraries, the FF session the
+fast ones. Both read the SRAMs' single typical view.
+
+2. Figures
+==========
+
+The figures below are from ``build/flat/SS/flat_timing.log`` and
+``build/flat/FF/flat_timing.log``, in ps. Latencies are late arrivals of the
+rising edge from the ``clk`` port, with the 5 % derate of the constraints.
+
+===================================  =========  ========  ========  ============
+Figure                               Limit      SS        FF        Verdict
+===================================  =========  ========  ========  ============
+Setup slack, whole design            >= 0       -133.2    -97.7     fail, both
+Hold slack, whole design             >= 0       +23.6     +4.5      pass
+Setup slack across a tile boundary   >= 0       +208.5    +536.3    pass
+Hold slack across a tile boundary    >= 0       +112.9    +17.8     pass
+Insertion, earliest sink             (none)     493.1     316.0
+Insertion, latest sink               <= 595     595.9     397.8     fail at SS
+Skew over all 27,588 sinks           <= 100     102.8     81.8      fail at SS
+SRAM clock pins                      (none)     493.1 to  318.0 to
+                                                551.6     365.4
+Output registers' insertion          (none)     532.2 to  346.3 to
+                                                580.9     394.9
+Output register to port, worst       <= 538     777.2     477.0     fail at SS
+===================================  =========  ========  ========  ============
+
+- The sinks are 27,572 flops on ``clk`` (rising edge) and the 16 SRAM clock
+  pins. The latest at SS is ``g_steer_group[0].group_address[3]``, a top
+  register; the earliest is the SRAM ``g_lane[0].u_lane.g_bank[0]``.
+- The setup miss at both corners is ``rst_n`` to ``cmd_ready``, the path
+  already listed as pending; no other setup path misses.
+- The worst hold path at SS is a scan hop inside ``u_tile_0``, at FF a scan
+  hop between words of the command FIFO.
+- The worst output at SS is ``ch_data[146]`` from ``out_data[4][18]``:
+  572.8 ps of insertion, 103.4 ps clock to output, then an inverter and the
+  port buffer (100.9 ps), 777.2 ps against 538. Even the earliest output
+  register (532.2 ps) leaves no room for its clock to output.
+
+3. Limits of the method
+=======================
+
+OpenSTA keeps one parasitic network a net. A net that crosses a tile
+boundary gets the network of its driver's side only: 3,352 drivers (175
+into and 35 out of each tile, and the clock pins) are reported partially
+annotated. A top driver into a tile thus misses the short stub inside the
+tile, and a tile's output driver misses the top's wire to its loads. The
+script accepts such drivers only where the missing loads lie on another
+level, and fails on any other unannotated driver with loads (143 drivers
+without parasitics are full-adder outputs that drive nothing). The boundary
+figures above are therefore somewhat optimistic; a stitched SPEF of the
+whole is not written.
+
+4. The check fails on bad inputs
+================================
+
+``make flat-timing-fault`` runs the script with a 1 ps skew limit and with a
+tile SPEF that does not exist, and passes only if both runs fail.
+At FF both failed as they should (``build/flat/faults``): the first printed
+``skew_ps 81.8 limit <= 1 FAIL`` and exited 1 (with the known ``cmd_ready``
+setup miss beside it), the second stopped at once with ``missing input
+build/flat/faults/missing.spef (FLAT_TILE_SPEF)``.
+
+A session takes about 3 minutes on two cores (4 on one), most of it in
+reading the netlists and parasitics and in the constraints' measure of the
+mean register arrival.
+
+5. Open
+=======
+
+- Insertion (595.9 ps), skew (102.8 ps) and the output registers' arrival
+  at the port (777.2 ps) miss their limits at SS on the routed top; FF
+  meets all three.
+- The estimate branch (placement parasitics on the latest stage DEF, in
+  OpenROAD) and the extraction branch (from the final DEF) are written but
+  were not run: sign-off's extraction of the routed top existed.
