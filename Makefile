@@ -354,3 +354,4 @@ tile-handoff: $(TILE_FINAL)/csu_tile.gds $(TILE_FINAL_VIEWS) $(BUILD)/signoff/cs
 	grep -q '"verdict": *"PASS"' $(BUILD)/signoff/csu_tile/report.json || (echo "the tile's last sign-off run did not pass"; exit 1)
 $(BUILD)/signoff/csu_tile/report.json:
 	$(MAKE) tile-signoff
+-include tools/flat.mk
