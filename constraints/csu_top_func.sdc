@@ -85,9 +85,11 @@ if {[info exists ::flow_scan_en_free]} {
     set_false_path -hold -to [get_ports {scan_out[*]}]
 }
 
-# scan_en is static, so it counts from the clock's edge at the pin, not from
-# its registers.
-set_input_delay -clock clk 0 [get_ports scan_en]
+# scan_en is static, but the layout flow, which leaves it free, counts it
+# from the mean register arrival like the other ports: from the clock's edge
+# at the pin it came about 520 ps ahead of its registers and took close to
+# 1,000 hold buffers that a static pin does not need.
+set_input_delay {*}$outside 0 [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
 # Port budgets, fabric clock

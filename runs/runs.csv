@@ -34,3 +34,9 @@ csu_top_place_12,csu_top,global placement,-138.0,-138.0,26.0,,,5629.3
 csu_tile_signoff_2,csu_tile,sign-off,37.0,0.0,7.7,,0,1491.4
 csu_top_place_13,csu_top,global placement,-134.0,-134.0,27.9,,,5658.3
 csu_top_cts_4,csu_top,clock tree,-133.0,-133.0,7.0,,,6284.3
+csu_top_cts_5,csu_top,clock tree,-133.2,-186.0,5.9,,,6148.4
+csu_top_place_14,csu_top,global placement,-134.4,-134.8,28.4,,,5644.3
+csu_top_cts_6,csu_top,clock tree,-134.2,-134.2,6.1,,,6152.0
+csu_top_groute_1,csu_top,global route,-134.0,-134.0,10.2,0,,6335.2
+csu_top_route_1,csu_top,detailed route,-133.3,-133.3,4.7,0,0,6335.2
+csu_top_signoff_1,csu_top,sign-off,-133.2,-133.2,-327.7,,0,6335.3

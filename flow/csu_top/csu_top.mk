@@ -1,5 +1,5 @@
 # =============================================================================
-# csu_top.mk : block top level, synthesis to the first clock tree
+# csu_top.mk : block top level, synthesis to GDS and sign-off
 # =============================================================================
 TOP        := $(BUILD)/csu_top
 TOP_FLOW   := flow/csu_top
@@ -118,3 +118,76 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call src,$(TOP_FLOW)/clock.tcl $(TOP_FLOW
 
 .PHONY: top-clock top-congestion
 top-clock: $(TOP)/4_cts.odb
+
+# -----------------------------------------------------------------------------
+# Route, fill, GDS and sign-off
+# -----------------------------------------------------------------------------
+# From the clock tree on, every stage times and repairs the slow and fast
+# corners in one session, with the tile's and SRAMs' views in both, and
+# starts from the stage before it.
+TOP_STAGE_TCL   := $(TOP_LIBTCL) $(call src,$(TOP_FLOW)/stages.tcl $(TOP_SDC))
+TOP_CORNERS_ENV  = $(TOP_LAYOUT_ENV) FAST_LIB_FILES="$(LIB_FAST)" TILE_FAST_LIB=$(TILE_FAST_LIB) \
+                   FLOW_TOOL_HOOKS=tools/layout_hooks.tcl
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call src,$(TOP_FLOW)/groute.tcl) $(TOP_STAGE_TCL)
+	$(TOP_CORNERS_ENV) $(call LAYOUT_RUN,$(TOP_FLOW)/groute.tcl,$(TOP)/5_1_grt.log) \
+	  || (grep -E "ERROR|Error" $(TOP)/5_1_grt.log | head; exit 1)
+	@grep "^FIGURE 5_1_grt" $(TOP)/5_1_grt.log
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(call src,$(TOP_FLOW)/route.tcl) $(TOP_STAGE_TCL)
+	$(TOP_CORNERS_ENV) $(call LAYOUT_RUN,$(TOP_FLOW)/route.tcl,$(TOP)/5_2_route.log) \
+	  || (grep -E "ERROR|Error" $(TOP)/5_2_route.log | head; exit 1)
+	@grep "^FIGURE 5_2_route" $(TOP)/5_2_route.log
+
+# Timing change round on the routed top, on extracted wires
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call src,$(TOP_FLOW)/route_eco.tcl tools/layout_hooks.tcl) $(TOP_STAGE_TCL)
+	$(TOP_CORNERS_ENV) ECO_FROM=5_2_route ECO_TO=5_3_eco \
+	  $(call LAYOUT_RUN,$(TOP_FLOW)/route_eco.tcl,$(TOP)/5_3_eco.log) \
+	  || (grep -E "ERROR|Error" $(TOP)/5_3_eco.log | head; exit 1)
+	@grep "^FIGURE 5_3_eco" $(TOP)/5_3_eco.log
+
+# Final database with fill, and its sign-off copies in final/, from the last
+# routed stage.
+TOP_FINAL  := $(TOP)/final
+TOP_ROUTED ?= 5_2_route
+$(TOP_FINAL)/csu_top.def: $(TOP)/$(TOP_ROUTED).odb $(call src,$(TOP_FLOW)/final.tcl) $(TOP_STAGE_TCL)
+	$(TOP_CORNERS_ENV) FINAL_FROM=$(TOP_ROUTED) \
+	  $(call LAYOUT_RUN,$(TOP_FLOW)/final.tcl,$(TOP)/6_final.log) \
+	  || (grep -E "ERROR|Error" $(TOP)/6_final.log | head; exit 1)
+	@grep "^FIGURE 6_final" $(TOP)/6_final.log
+
+# GDS: the final DEF streamed by KLayout with the platform's layer map, each
+# standard cell an instance of the kit's layout and each tile an instance of
+# the signed-off tile's GDS. The SRAMs have only their LEF in the kit: they
+# stay empty cells, black boxes to sign-off. The technology file is a
+# run-time copy whose LEF paths count from the DEF's folder.
+TOP_GDS_CELLS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+TOP_GDS_EMPTY := fakeram_256x(64|128)
+$(TOP_FINAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(TOP_FINAL)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_VIEW_LEFS) --reference-dir $(TOP_FINAL)
+$(TOP_FINAL)/csu_top.gds: $(TOP_FINAL)/csu_top.def $(TOP_FINAL)/klayout.lyt $(call src,$(TOP_FLOW)/gds_merge.py)
+	test -f $(TILE_FINAL)/csu_tile.gds || (echo "no tile GDS: make tile-gds first"; exit 1)
+	$(PIN) klayout -zz -rd design_name=csu_top -rd in_def=$< -rd in_files="$(TOP_GDS_CELLS)" \
+	  -rd block_files=$(TILE_FINAL)/csu_tile.gds -rd allow_empty='$(TOP_GDS_EMPTY)' \
+	  -rd out_file=$@ -rd tech_file=$(TOP_FINAL)/klayout.lyt \
+	  -r $(TOP_FLOW)/gds_merge.py > $(TOP_FINAL)/gds.log 2>&1 || (tail $(TOP_FINAL)/gds.log; exit 1)
+	grep -E "ERROR|black box|wrote" $(TOP_FINAL)/gds.log
+
+top-route-picture: $(TOP_FINAL)/csu_top.def
+	LEF_FILES="$(TOP_VIEW_LEFS)" PICTURE_DEF=$< PICTURE_PNG=runs/csu_top_route.png PICTURE_WIDTH=520 \
+	  $(call VIEW_RUN,scripts/picture.tcl,$(TOP_FINAL)/picture.log)
+
+# Whole sign-off of the top, both modes; TOP_SIGNOFF_ARGS=--record writes
+# its figures to runs/signoff.csv.
+TOP_SIGNOFF_ARGS ?=
+top-signoff: $(TOP_FINAL)/csu_top.def $(TOP_FINAL)/csu_top.gds
+	$(PIN) $(SIGNOFF) run signoff/csu_top.toml -j $(THREADS) --out $(BUILD)/signoff/csu_top $(TOP_SIGNOFF_ARGS)
+
+.PHONY: top-groute top-route top-route-eco top-final top-gds top-route-picture top-signoff
+top-groute:    $(TOP)/5_1_grt.odb
+top-route:     $(TOP)/5_2_route.odb
+top-route-eco: $(TOP)/5_3_eco.odb
+top-final:     $(TOP_FINAL)/csu_top.def
+top-gds:       $(TOP_FINAL)/csu_top.gds

@@ -232,9 +232,11 @@ proc ports_named {pattern} {
     return $names
 }
 
-# The compute clock lands at the northeast corner, on the north edge.
+# The compute clock lands at the northeast corner, on the north edge. An M5
+# pin is 24 nm wide, and its centre sits half its length inside the die.
 set clock_x [expr {[snap [expr {$die_width - 3.0}] 0.048] + 0.012}]
-place_pin -pin_name clk -layer $pin_ver_layer -location [list $clock_x $die_height] -pin_size {0.048 0.48}
+place_pin -pin_name clk -layer $pin_ver_layer -location [list $clock_x [expr {$die_height - 0.24}]] \
+    -pin_size {0.024 0.48}
 
 # Channel k's bus and valid above (north row) or below (south row) its tile.
 for {set channel 0} {$channel < 16} {incr channel} {

@@ -1,0 +1,145 @@
+===============================
+Top level: first whole sign-off
+===============================
+
+Sign-off ran on the routed top of run 14 (record "Top level: routing, fill
+and GDS"; final DEF and GDS under ``build/csu_top/final``) in both modes,
+at the SS, TT and FF corners (``make top-signoff``, ``-j 8``, 23 minutes).
+The tile entered as its signed-off abstract, views and GDS.
+
+1. Verdict
+==========
+
+``SIGNOFF FAIL csu_top (not signed off): 22 passed; failed: gatesim, equiv,
+rtl, structure, crossings, slack, clocks, record``. Layout, grid, IR drop,
+routing, drc, lvs, macros, levels, power, electrical and the constraints
+checks passed. The failing items are listed below.
+
+=========  ==========================  ===========================================  ==================
+Check      Item                        Cause                                        Class
+=========  ==========================  ===========================================  ==================
+slack      output_setup/func/SS,       ``rst_n`` to ``cmd_ready``, -133.2 /         constraints, on
+           TT, FF                      -110.5 / -97.7 ps: the limits leave the      the pending list
+                                       path 59 ps short before any cell             under another name
+slack      pending/setup/func/*        the pending row names ``setup/func/*``;      pending list
+                                       the item is ``output_setup/func/*``
+slack      hold/shift/SS, TT, FF       -327.7 / -278.9 / -247.0 ps, 71 ends: the    constraints or
+                                       FIFO's Gray pointers, handshakes and 64      clock tree
+                                       words (``fclk``) into ``clk`` flops' D
+                                       pins. Shift runs both clocks in phase;
+                                       ``fclk`` reaches its flops at 170 ps,
+                                       ``clk`` at 515 ps (SS means). The D pins
+                                       are deselected in shift, and the flow
+                                       never times the shift mode
+clocks     slew/func/TT, slew/shift/TT 92.8 ps (limit 60), 741 of 8,241 clock       clock tree
+                                       pins: the 16 FIFO word gates (ICGx8DC,
+                                       ``fclk``) each drive their 64 flops with
+                                       no tree below them
+structure  latch                       ``scan_lockup_fclk``, the lockup latch of    configuration
+                                       chain 0, is not listed under ``[[allow]]``
+crossings  unlisted/func               1,040 crossings with no ``[[crossing]]``     configuration
+                                       entry: reset pin to both synchronizers,
+                                       the FIFO's Gray and handshake
+                                       synchronizers, FIFO words into the parser
+equiv      macros                      16 of 4,512 tile inputs differ from the      scan insertion
+                                       synthesized netlist: each tile's
+                                       ``scan_in[0]``, which stitching after
+                                       placement moves onto the top's chain
+rtl        macros                      the same 16 tile scan inputs                 scan insertion
+rtl        registers (error)           407 of 8,240 registers' next states          open; with the
+                                       undecided, lane 0's noise and others         item above
+gatesim    22 items, synthesized and   from an all-ones start, ``ch_valid`` is      function
+           final netlists              ``ffff`` where the bench wants 0 from the
+                                       sixth edge after reset (``ch_data``
+                                       likewise); the reset reaches the output
+                                       registers through six clk stages (two
+                                       synchronizer, centre, quarter, output
+                                       reset, register)
+record     run                         ``runs/signoff.csv`` has no row for the      run record, open
+                                       top                                          until a run passes
+=========  ==========================  ===========================================  ==================
+
+The gate-level failure shows in the synthesized netlist as in the routed
+one, so it is not a layout fault.
+
+2. Figures
+==========
+
+The figures below are sign-off's own, from its extraction and its timing of
+the flat top with the tile's views.
+
+=============================  ============================================
+Figure                         Value
+=============================  ============================================
+Setup slack, func SS/TT/FF     -133.2 / -110.5 / -97.7 ps (``cmd_ready``)
+Hold slack, func SS/TT/FF      +24.0 / +14.9 / +4.5 ps
+Setup slack, shift SS          +4,892 ps
+Hold slack, shift SS/TT/FF     -327.7 / -278.9 / -247.0 ps
+Clock latency, clk (SS mean)   514.7 ps; ``fclk`` 170.1 ps
+Clock skew                     69.3 ps
+Port registers from the mean   29.8 ps (SS, clk; limit 47.1)
+Clock slew at TT               92.8 ps (limit 60)
+Power / static drop            284.5 mW (254.8 mW in macros) /
+                               1.53%, 10.7 mV (limit 2.5%)
+Cells                          24,310 synthesized; 41,001 placed
+Cell area / utilisation        6,335.3 um2 / 64.3% (cells, taps, macros)
+Wire length / router markers   526,714 um, 398,338 vias / 0
+drc                            0 markers on 212 of 1,060 windows (98,170
+                               in rules that stock blocks break)
+=============================  ============================================
+
+The flow read -133.3 ps of setup at SS and +4.7 ps of hold at FF on its own
+extraction, within 0.2 ps of sign-off.
+
+3. Worst paths
+==============
+
+The worst setup path at SS is the reset pin's gate on ``cmd_ready``, three
+cells, against a required time of -59 ps:
+
+.. code-block:: text
+
+    0.0113 v rst_n (in)
+    0.0527 v _27316_/Y (AND2x4_ASAP7_75t_SL)
+    0.0742 v cmd_ready (out)
+   -0.0590   data required time
+   -0.1332   slack (VIOLATED)
+
+The worst hold path in shift mode at SS runs from a Gray pointer bit of the
+FIFO's write side to its synchronizer's first stage:
+
+.. code-block:: text
+
+    0.1523 ^ u_cmd_fifo.wr_gray[1]$_DFFE_PP_/CLK (SDFHx4_ASAP7_75t_R)   fclk
+    0.2349 v u_cmd_fifo.u_sync_to_clk.sync_meta[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+    0.5509 ^ u_cmd_fifo.u_sync_to_clk.sync_meta[3]$_DFF_P_/CLK           clk
+    0.5626   data required time
+   -0.3277   slack (VIOLATED)
+
+The worst functional hold path at FF is a scan hop between two FIFO words,
+whose clock pins hang on their word gates with no tree (+4.5 ps).
+
+4. Trial: a hold exception in shift mode
+=========================================
+
+A copy of the shift constraints with one more line,
+``set_false_path -hold -from [get_clocks fclk] -to [get_pins */D]``, was
+judged by ``--only slack,exceptions`` on the same layout (its own output
+folder). Shift hold then read +24.0 / +14.9 / +4.5 ps at SS / TT / FF, the
+same as functional mode; the lockup latch's path to the first ``clk`` scan
+input stayed timed. The exceptions check passed with a note that the
+exception needs the project's proof or assertion. The project's shift
+constraints are unchanged.
+
+5. Next
+=======
+
+- Clock stage: build a tree below each FIFO word gate (slew), and bring the
+  hold repair to the ends that miss only (run record "Top level: routing,
+  fill and GDS", section 5).
+- Shift constraints: a hold exception from ``fclk`` to the D pins of the
+  ``clk`` flops that the FIFO feeds, which are deselected while shifting;
+  the lockup latch's path to the first ``clk`` scan input stays timed.
+- Configuration: the lockup latch under ``[[allow]]``, the crossings under
+  ``[[crossing]]``, and the tiles' scan inputs as inserted ports.
+- The reset depth to the channel outputs against the bench's sixth edge.
