@@ -107,7 +107,7 @@ module csu_top_tb;
   realtime     clk_last_rise  = 0.0;
   realtime     fclk_last_rise = 0.0;
   int unsigned cycle          = 0;
-  int unsigned rst_edges      = 1;
+  int unsigned rst_edges      = 0;
   int          phase          = 0;
   int          errors         = 0;
   logic        loaded         = 1'b0;
