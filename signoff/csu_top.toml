@@ -39,10 +39,10 @@ lib  = { slow = "build/csu_tile/final/csu_tile_SS.lib", typical = "build/csu_til
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "csu_tile/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
+reason = "scan flops are swapped in and stitched after the floorplan; stitching rewires the tiles' scan inputs, which the tiles read only while scan_en is high"
 
 # -----------------------------------------------------------------------------
 # Power: the sustained workload, from the first to the last window's samples
@@ -51,3 +51,30 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 workload = "test=workload"
 from_ns  = "workload_from_ns"
 to_ns    = "workload_to_ns"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cmd_fifo.rd_gray", "u_cmd_fifo.wr_gray", "u_cmd_fifo.rd_req", "u_cmd_fifo.rd_ack", "u_cmd_fifo.wr_req", "u_cmd_fifo.wr_ack"]
+reason = "Gray-coded FIFO pointers and the flush request and acknowledge, one bit changing at a time, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "the asynchronous reset pin, whose release is synchronized in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_fifo.g_word[*].word_q"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_fclk"]
+reason = "the lockup latch between the fclk and clk segments of scan chain 0"
