@@ -31,7 +31,7 @@ slack      hold/shift/SS, TT, FF       -327.7 / -278.9 / -247.0 ps, 71 ends: the
                                        ``clk`` at 515 ps (SS means). The D pins
                                        are deselected in shift, and the flow
                                        never times the shift mode
-clocks     slew/func/TT, slew/shift/TT 92.8 ps (limit 60), 741 of 8,241 clock       clock tree
+clocks     slew/func/TT, shift/TT      92.8 ps (limit 60), 741 of 8,241 clock       clock tree
                                        pins: the 16 FIFO word gates (ICGx8DC,
                                        ``fclk``) each drive their 64 flops with
                                        no tree below them
@@ -143,3 +143,42 @@ constraints are unchanged.
 - Configuration: the lockup latch under ``[[allow]]``, the crossings under
   ``[[crossing]]``, and the tiles' scan inputs as inserted ports.
 - The reset depth to the channel outputs against the bench's sixth edge.
+
+Second run: crossings, lockup latch, reset edges
+================================================
+
+Three faults of the first run were mended at their cause before the second
+run (``make top-signoff``, same RTL):
+
+- The scan stitch let chain 0's ``fclk`` segment end on the ``fclk`` reset
+  synchronizer's first stage, which then fed the lockup latch as well as its
+  second stage. The stitch now moves the nearest other flop to the end of any
+  segment that would end on a first stage; the top was placed and routed again
+  from placement.
+- The configuration lists the crossings (Gray pointers and flush handshake
+  into two-flop synchronizers, the reset pin, the FIFO words as qualified
+  data), allows the one lockup latch, and holds the tiles' scan inputs at 0
+  for the comparison, since stitching rewires them.
+- The top bench counted reset edges from one at power-up and from zero after
+  a later reset; from an all-ones start the gate-level runs failed one edge
+  early. It now counts from zero in both cases.
+
+.. code-block:: text
+
+    PASS  crossings    5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    fail output_setup/func/SS: -0.13322 ns, rst_n to cmd_ready       [open]
+    fail hold/shift/SS: -0.31163 ns, u_cmd_fifo.wr_gray[4] to
+         u_cmd_fifo.u_sync_to_clk.sync_meta[6]/D; 71 of 21169 ends     [open]
+    fail slew/func/TT: 90.856 ps (at most 60), 688 of 8241 pins        [open]
+    SIGNOFF OPEN csu_top (not signed off): 27 passed; open: slack, clocks, record
+
+Figures of this run: placed cells 41,804, cell area 6,361.4 um2, power
+284.4 mW, static drop 1.53%, clock latency 517.4 ps mean with 81.2 ps of skew,
+port registers within 35.5 ps of their mean, functional hold +7.5 ps at FF,
+and ``all_levels_cells`` 171,140. Every failing item is on the pending list.

@@ -69,6 +69,27 @@ proc link_chain {block flops first_net} {
 }
 
 # Up one strip of the given width and down the next, west to east
+# A chain segment must not end on a synchronizer's first stage, whose output
+# would then feed the lockup latch or a tile's scan input as well as its
+# second stage: move the nearest other flop to the end instead.
+proc end_off_first_stage {flops} {
+    set count [llength $flops]
+    if {$count < 2 || ![first_stage [lindex $flops end]]} {
+        return $flops
+    }
+    for {set index [expr {$count - 2}]} {$index >= 0} {incr index -1} {
+        if {![first_stage [lindex $flops $index]]} {
+            set moved [lindex $flops $index]
+            return [concat [lreplace $flops $index $index] [list $moved]]
+        }
+    }
+    return $flops
+}
+
+proc first_stage {inst} {
+    return [regexp {(sync_meta|rst_meta_n)} [$inst getName]]
+}
+
 proc snake_order {members strip_width} {
     set strips [dict create]
     foreach member $members {
@@ -113,14 +134,14 @@ proc top_scan_stitch {report} {
     puts $out [format "%-6s %8s %8s %-10s" chain top fclk polarity]
     for {set chain 0} {$chain < 16} {incr chain} {
         set members [expr {[dict exists $chains $chain] ? [dict get $chains $chain] : {}}]
-        set flops [snake_order $members $strip_width]
+        set flops [end_off_first_stage [snake_order $members $strip_width]]
         set tile [$block findInst "u_tile_$chain"]
         set tile_in [$tile findITerm "scan_in\[0\]"]
         set port_net [$tile_in getNet]
         $tile_in disconnect
         set lead {}
         if {$chain == 0} {
-            set lead [snake_order $fabric $strip_width]
+            set lead [end_off_first_stage [snake_order $fabric $strip_width]]
         }
         set last [link_chain $block $lead $port_net]
         if {[llength $lead]} {
