@@ -11,8 +11,9 @@ sequencer, two patch-generator lanes and sixteen SRAMs.
 
 **Status: not signed off.** The channel tile is routed and its whole sign-off
 run passes (SIGNOFF PASS, run `csu_tile_signoff_2`). The top is routed to
-GDS; its first whole sign-off run (`csu_top_signoff_1`) passes 22 checks and
-fails 8, each listed in section 4. What is closed and open is listed there.
+GDS, and its whole sign-off run gives SIGNOFF OPEN (run `csu_top_signoff_2`):
+27 checks pass, and slack, clocks and record are open, each on the pending
+list. What is closed and open is listed in section 4.
 
 ![Top level after routing](runs/csu_top_route.png)
 
@@ -25,19 +26,19 @@ the records in `runs/` hold the paths and the reasoning.
 |---|---|---|---|
 | Trigger to first sample | at most 48 cycles | 40 cycles | bench `workload`, 3ba5844 |
 | Sample interval per channel | at most 16 cycles | 16 cycles | bench, all runs, 3ba5844 |
-| Cells in all | about 402,000 | 203,319 (16 x 10,145 routed tiles + 40,999 routed top) | csu_tile_signoff_2, csu_top_signoff_1 |
+| Cells in all | about 402,000 | 204,124 placed (16 x 10,145 tiles + 41,804 top); 171,140 by sign-off's count of all levels | csu_tile_signoff_2, csu_top_signoff_2 |
 | Tile cells | about 24,000 (ceiling 48,000) | 9,180 synthesized, 10,145 routed | csu_tile_signoff_2 |
-| Top own cells | about 18,000 (ceiling 36,000) | 24,310 synthesized, 40,999 routed | csu_top_signoff_1 |
+| Top own cells | about 18,000 (ceiling 36,000) | 24,310 synthesized, 41,804 placed after routing | csu_top_signoff_2 |
 | Tile setup / hold slack, sign-off | no violation | +37.0 ps SS / +7.7 ps FF | csu_tile_signoff_2 |
-| Top setup / hold slack, sign-off | no violation | setup -133.2 ps, `rst_n` to `cmd_ready` only (plan review P-2); func hold +4.5 ps FF; shift hold -327.7 ps | csu_top_signoff_1 |
+| Top setup / hold slack, sign-off | no violation | setup -133.2 ps, `rst_n` to `cmd_ready` only (plan review P-2); func hold +7.5 ps FF; shift hold -311.6 ps | csu_top_signoff_2 |
 | Tile utilisation | 58% | 57.8% at the floorplan | csu_tile_signoff_2 |
 | Top utilisation | 52% | 35.5% at the floorplan, 37.5% placed | csu_top_place_12 |
 | Channels between tiles | at most 10 um | 4.104 um | csu_top_place_12 |
 | SLVT share | at most 28% per level | tile 18.9%, top 1.2% | csu_tile_signoff_2, csu_top_place_12 |
 | Bit-slice registers in their columns | all | 536 of 536, placed and routed | csu_tile_signoff_2 |
 | Insertion delay, skew | 595 ps, 100 ps | 595.9 ps, 102.8 ps at SS; 397.8 ps, 81.8 ps at FF (flat, both levels routed) | `runs/flat_timing.rst` |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%, top 1.53% | csu_tile_signoff_2, csu_top_signoff_1 |
-| Power, workload | no limit | tile 5.89 mW; top 284.5 mW (254.8 mW the SRAMs' stated power) | csu_tile_signoff_2, csu_top_signoff_1 |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%, top 1.53% | csu_tile_signoff_2, csu_top_signoff_2 |
+| Power, workload | no limit | tile 5.89 mW; top 284.4 mW, most of it the SRAMs' stated power | csu_tile_signoff_2, csu_top_signoff_2 |
 
 ## 2. Build and test
 
@@ -99,10 +100,10 @@ Closed:
   placement and routing; placed netlist proved equal to the RTL; scan flush
   and four-state reset checks pass.
 - `csu_top`: routed to GDS on its designed floorplan with a designed clock
-  trunk; its first whole sign-off passes lock, design, bench, coverage,
-  mutants, size, placement, macros, grid, routing, drc, lvs, power, ir,
-  corners, parasitics, electrical, sdc, constrained, exceptions and levels.
-  Flat timing over both levels, scan flush through all 16 chains.
+  trunk; its whole sign-off passes 27 checks, among them bench, coverage,
+  mutants, gatesim, equiv, rtl, crossings, structure, routing, drc, lvs, power,
+  ir, electrical, sdc, constrained and levels. Flat timing over both levels,
+  scan flush through all 16 chains.
 
 Open, each also in `signoff/pending`:
 
@@ -117,12 +118,10 @@ Open, each also in `signoff/pending`:
 - Top utilisation 37.5% against 52%: the SRAMs must stand upright (84 um),
   since lying flat their pins cannot be reached, and the tile is 40% of its
   estimate (`runs/csu_top_floorplan_2.rst`). Two of three attempts made.
-- The top's remaining sign-off failures (`runs/csu_top_signoff.rst`): shift
-  mode hold on the crossings' D pins (-327.7 ps), clock slew under the
-  command FIFO's word gates (92.8 ps against 60), and the lockup latch,
-  crossing list, gate-level reset timing and tile scan inputs, whose fixes
-  are in the configuration and bench after that run and were checked
-  separately.
+- The top's open sign-off items (`runs/csu_top_signoff.rst`): shift-mode
+  hold on the crossings' D pins (-311.6 ps), whose exception is not written
+  yet, and clock slew under the command FIFO's word gates (90.9 ps against
+  60), which need a tree below them.
 - Clock insertion 595.9 ps and skew 102.8 ps at SS, each just over its limit,
   and the output budget counted from the `clk` pin (plan review R-3), which a
   595 ps insertion plan cannot meet; the top's 40,999 cells over its 36,000
