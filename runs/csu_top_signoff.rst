@@ -182,3 +182,27 @@ Figures of this run: placed cells 41,804, cell area 6,361.4 um2, power
 284.4 mW, static drop 1.53%, clock latency 517.4 ps mean with 81.2 ps of skew,
 port registers within 35.5 ps of their mean, functional hold +7.5 ps at FF,
 and ``all_levels_cells`` 171,140. Every failing item is on the pending list.
+
+Third run: a tree under the FIFO word gates (not kept)
+=====================================================
+
+To clear the clock slew, the clock script listed the outputs of the 16
+command FIFO word gates among the nets that get a tree, and the top was
+rebuilt from the clock tree. The slew item then passed, but the run showed
+two new failures, so the change was not kept and the second run stands:
+
+.. code-block:: text
+
+    fail hold/func/FF: -0.001791 ns, out_data[15][25]/QN to
+         out_data[15][11]/SI; 1 of 21136 endpoints
+    fail port_skew/func/SS/fclk: 0.14791 ns (at most 0.1),
+         u_cmd_fifo.wr_gray[0]/CLK at 0.1812, mean 0.3291; 20 of 1044
+    fail port_skew/func/TT/fclk: 0.10303 ns; 15 of 1044
+    PASS  (slew: nothing fails under the pending row)
+
+The word trees put the FIFO's words about 150 ps after its ungated pointer
+and handshake flops, and the port budgets of ``cmd_*`` count from their
+mean. The next attempt must balance the gated and free ``fclk`` branches in
+one tree (the tree builder does not balance gated branches against free ones
+when the nets are listed), and run the routed change round for the one scan
+hop short of hold at FF. The rebuild took 4 minutes and the sign-off run 26.

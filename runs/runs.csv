@@ -41,3 +41,4 @@ csu_top_groute_1,csu_top,global route,-134.0,-134.0,10.2,0,,6335.2
 csu_top_route_1,csu_top,detailed route,-133.3,-133.3,4.7,0,0,6335.2
 csu_top_signoff_1,csu_top,sign-off,-133.2,-133.2,-327.7,,0,6335.3
 csu_top_signoff_2,csu_top,sign-off,-133.2,-133.2,-311.6,,0,6361.4
+csu_top_signoff_3,csu_top,sign-off (not kept),-133.0,-133.0,-314.5,,0,6400.7
