@@ -205,4 +205,6 @@ and handshake flops, and the port budgets of ``cmd_*`` count from their
 mean. The next attempt must balance the gated and free ``fclk`` branches in
 one tree (the tree builder does not balance gated branches against free ones
 when the nets are listed), and run the routed change round for the one scan
-hop short of hold at FF. The rebuild took 4 minutes and the sign-off run 26.
+hop short of hold at FF. The rebuild took 4 minutes; the sign-off run was
+stopped after its timing, clock and routing checks (drc and mutants were not
+reached), since its outcome was already decided.
