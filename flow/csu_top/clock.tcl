@@ -2,6 +2,7 @@
 # clock.tcl : designed clock trunk, column trees and two-corner repair
 # =============================================================================
 source [file join [file dirname [info script]] setup.tcl]
+source [flow_env FLOW_HOLD_HOOKS]
 
 # -----------------------------------------------------------------------------
 # Slow and fast corners, the macros' views in both
@@ -44,7 +45,7 @@ set sram_ahead        40.0
 set balance_step      15.0
 set subtree_skew      30
 set setup_margin      0
-set hold_margin       5
+set hold_margin       0
 
 # -----------------------------------------------------------------------------
 # Arrivals
@@ -161,6 +162,25 @@ set cells_before [lindex [flow_cell_figures] 0]
 # Trunk, taps and gate copies
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] trunk.tcl]
+
+# -----------------------------------------------------------------------------
+# Fabric clock gates
+# -----------------------------------------------------------------------------
+# Each command FIFO word gate drives its word's 64 flops with no tree below
+# it. As ICGx1 they reached 92.8 ps of slew at TT (run csu_top_signoff_1).
+# A tree below them was not balanced against the free fclk flops and put the
+# words 150 ps late, over the port skew of cmd_* (run csu_top_signoff_3), so
+# the gates are sized up instead.
+set fabric_gate_master [$db findMaster ICGx5_ASAP7_75t_R]
+set fabric_gates 0
+foreach iterm [[[$block findBTerm fclk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $fabric_gate_master
+        incr fabric_gates
+    }
+}
+puts "clock: $fabric_gates fabric clock gates sized to [$fabric_gate_master getName]"
 detailed_placement
 foreach net $trunk_nets {
     foreach iterm [$net getITerms] {
@@ -361,6 +381,13 @@ report_sram_ahead 4_cts_balanced slow
 report_sram_ahead 4_cts_balanced fast
 
 # -----------------------------------------------------------------------------
+# Scan chains by clock arrival
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] chains.tcl]
+top_scan_order [flow_report_file 4_cts.scan_order.txt]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Repair behind the tree, both corners
 # -----------------------------------------------------------------------------
 # Port budgets follow the tree: the constraints are read again with the tree
@@ -379,7 +406,7 @@ report_slack 4_cts_design
 set cells_design [lindex [flow_cell_figures] 0]
 repair_timing -setup -setup_margin $setup_margin
 set cells_setup [lindex [flow_cell_figures] 0]
-repair_timing -hold -hold_margin $hold_margin
+top_repair_hold $hold_margin
 set cells_hold [lindex [flow_cell_figures] 0]
 detailed_placement
 flow_check_placement

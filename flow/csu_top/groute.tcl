@@ -2,6 +2,7 @@
 # groute.tcl : top global route, congestion and repair on its wires
 # =============================================================================
 source [file join [file dirname [info script]] stages.tcl]
+source [flow_env FLOW_HOLD_HOOKS]
 
 top_read_corners
 flow_read_stage 4_cts
@@ -23,7 +24,7 @@ flow_report_corners 5_1_grt_before_repair
 # -----------------------------------------------------------------------------
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+top_repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [flow_report_file 5_1_grt.congestion_incremental.rpt]
 flow_check_placement

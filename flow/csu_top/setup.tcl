@@ -99,3 +99,19 @@ set scan_rule_to   {SDFH\1}
 # Placement
 # -----------------------------------------------------------------------------
 set place_density 0.60
+
+# -----------------------------------------------------------------------------
+# Hold repair
+# -----------------------------------------------------------------------------
+# Hold repair alone may take the kit's delay cells, which the layout bars
+# with the other xp cells. With buffers only, the SRAM inputs' 50 ps of hold
+# took chains of three to five BUFx2 each (run record "Top level: clock
+# gates and scan order").
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc top_repair_hold {margin} {
+    set cells [get_lib_cells $::hold_delay_cells]
+    unset_dont_use $cells
+    flow_tool_repair_hold $margin
+    set_dont_use $cells
+}

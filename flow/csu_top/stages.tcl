@@ -6,10 +6,12 @@ source [file join [file dirname [info script]] setup.tcl]
 # -----------------------------------------------------------------------------
 # Repair margins (ps)
 # -----------------------------------------------------------------------------
-# As in the clock stage: setup to the limit, hold with 5 ps in hand at both
-# corners.
+# Setup and hold to the limit at both corners. A hold margin of 5 ps sent
+# repair to every end within 5 ps, 1,286 buffers at global route for 58 ends
+# that missed, while the routed top's hold read 7.8 ps worse in the flow
+# than in sign-off (run csu_top_signoff_2).
 set setup_margin 0
-set hold_margin  5
+set hold_margin  0
 
 # -----------------------------------------------------------------------------
 # Fill
