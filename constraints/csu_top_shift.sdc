@@ -82,6 +82,21 @@ set_output_delay {*}$fabric -max 2000 [get_ports cmd_ready]
 set_output_delay {*}$fabric -min 0    [get_ports cmd_ready]
 
 # -----------------------------------------------------------------------------
+# Command FIFO crossings
+# -----------------------------------------------------------------------------
+# While shifting, every scan flop takes SI, so the D pins of the clk flops
+# that the FIFO's words, Gray pointers and flush handshake feed from fclk
+# capture nothing. fclk's tree is about 170 ps and clk's 515 ps, so hold from
+# fclk to those D pins would ask for some 300 ps of buffers on each crossing
+# (run csu_top_signoff_2), which the functional mode bounds as asynchronous.
+# Hold is not checked from fclk to the D pins of clk flops; setup keeps its
+# 10 ns. The chain's own step from fclk to clk, through the lockup latch to an
+# SI pin, stays timed in both checks. The scan target check holds the SE pin
+# of every scan flop on scan_en.
+set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks fclk] -to $clk_data_pins
+
+# -----------------------------------------------------------------------------
 # Reset pin
 # -----------------------------------------------------------------------------
 # The tester holds rst_n high while shifting, as a port of the shift clock.

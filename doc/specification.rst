@@ -182,8 +182,12 @@ write stages, and the gain pipeline to the tiles.
 ==============
 
 Every flop is an SDFH scan flop, swapped in after the floorplan and stitched
-by location after the first global placement. The kit's scan flop has only
-an inverted output, so a chain inverts when it holds an odd number of flops.
+by location after the first global placement. At the top each chain keeps
+its flops and is stitched again once the clock tree is built: the flops are
+taken group by group, a group being those on one clock net, latest clock
+first, so that a scan hop seldom goes to a flop clocked later than its own.
+The kit's scan flop has only an inverted output, so a chain inverts when it
+holds an odd number of flops.
 The chains of the current layouts are listed below; the scan flush
 simulation checks each one's length and polarity.
 
@@ -191,7 +195,7 @@ simulation checks each one's length and polarity.
 Level      Chains  Length and polarity
 =========  ======  =====================================================
 csu_tile   2       637 flops each, inverting
-csu_top    16      1,416 to 2,483 flops each, including both chains of
+csu_top    16      1,409 to 2,512 flops each, including both chains of
                    the chain's tile; chain 0 carries the 1,052 ``fclk``
                    flops first, then a lockup latch
 =========  ======  =====================================================
@@ -199,3 +203,9 @@ csu_top    16      1,416 to 2,483 flops each, including both chains of
 Top chain k runs from ``scan_in[k]`` through its share of the top's own
 flops, then both chains of tile k, to ``scan_out[k]``. Every chain therefore
 ends inside a tile, which holds no synchronizer.
+
+While shifting, every scan flop takes its scan input, so the ``D`` pins of
+the ``clk`` flops that the command FIFO feeds from ``fclk`` capture nothing.
+The shift constraints leave hold from ``fclk`` to those pins unchecked and
+keep their setup. Chain 0 passes from ``fclk`` to ``clk`` only through the
+lockup latch, whose path to the next scan input is timed in both checks.
