@@ -303,6 +303,31 @@ top-targets:
 	  --utilisation $(TOP_UTILISATION) --tolerance 0.02 > $(TOP)/reports/targets.txt; \
 	  status=$$?; cat $(TOP)/reports/targets.txt; exit $$status
 
+# -----------------------------------------------------------------------------
+# Sign-off of every level
+# -----------------------------------------------------------------------------
+# Both levels to GDS, routed ECOs included, the sign-off command at each
+# level, then the project's own checks on the final layouts and netlists.
+# make -k signoff runs every step and lists each that fails.
+FINAL_NETLISTS = TILE_SCAN_NETLIST=$(TILE_FINAL)/csu_tile.v TOP_SCAN_NETLIST=$(TOP_FINAL)/csu_top.v
+
+.PHONY: signoff signoff-tile signoff-top signoff-scan signoff-reset signoff-flat
+signoff: signoff-tile signoff-top signoff-scan signoff-reset signoff-flat
+signoff-tile:
+	$(MAKE) tile-signoff
+	$(MAKE) tile-final-checks
+signoff-top: signoff-tile
+	$(MAKE) top-signoff
+	$(MAKE) top-checks top-targets
+signoff-scan: signoff-top
+	$(MAKE) tile-scan-flush $(FINAL_NETLISTS)
+	$(MAKE) top-scan-flush $(FINAL_NETLISTS)
+signoff-reset: signoff-tile
+	$(MAKE) reset-x-check $(FINAL_NETLISTS)
+signoff-flat: signoff-top
+	$(MAKE) flat-timing FLAT_CORNER=SS
+	$(MAKE) flat-timing FLAT_CORNER=FF
+
 # In order: the flow through global placement, then the checks on its result.
 ci:
 	$(MAKE) model-test
