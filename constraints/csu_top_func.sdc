@@ -69,14 +69,16 @@ set_output_delay {*}$outside -max 375 $channel_outputs
 set_output_delay {*}$outside -min 0   $channel_outputs
 
 # Scan ports carry no function in this mode, and the shift mode holds their
-# budget. The layout flow, which leaves scan_en free, gives them a zero delay
-# outside the block, so that the shift paths are repaired with the rest.
-# With scan_en held low, scan_in reaches only SI pins that it deselects and
-# scan_out only the tiles' last scan flops: both are bounded to one period
-# at the pin, as static ports, with no hold.
+# budget. With scan_en held low, scan_in reaches only SI pins that it
+# deselects and scan_out only the tiles' last scan flops: both are bounded to
+# one period at the pin, as static ports, with no hold. The layout flow,
+# which leaves scan_en free, also gives them a zero delay outside the block,
+# so that the shift paths get hold repair with the rest.
 if {[info exists ::flow_scan_en_free]} {
     set_input_delay {*}$outside 0 [get_ports {scan_in[*]}]
     set_output_delay {*}$outside 0 [get_ports {scan_out[*]}]
+    set_max_delay -ignore_clock_latency $clock_period -from [get_ports {scan_in[*]}]
+    set_max_delay -ignore_clock_latency $clock_period -to [get_ports {scan_out[*]}]
 } else {
     set_input_delay -clock clk 0 [get_ports {scan_in[*]}]
     set_max_delay -ignore_clock_latency $clock_period -from [get_ports {scan_in[*]}]

@@ -2,7 +2,7 @@
 # clock.tcl : designed clock trunk, column trees and two-corner repair
 # =============================================================================
 source [file join [file dirname [info script]] setup.tcl]
-source [flow_env FLOW_HOLD_HOOKS]
+source [flow_env FLOW_TOP_HOOKS]
 
 # -----------------------------------------------------------------------------
 # Slow and fast corners, the macros' views in both
@@ -45,7 +45,7 @@ set sram_ahead        40.0
 set balance_step      15.0
 set subtree_skew      30
 set setup_margin      0
-set hold_margin       0
+set hold_margin       5
 
 # -----------------------------------------------------------------------------
 # Arrivals
@@ -166,21 +166,65 @@ source [file join [file dirname [info script]] trunk.tcl]
 # -----------------------------------------------------------------------------
 # Fabric clock gates
 # -----------------------------------------------------------------------------
-# Each command FIFO word gate drives its word's 64 flops with no tree below
-# it. As ICGx1 they reached 92.8 ps of slew at TT (run csu_top_signoff_1).
-# A tree below them was not balanced against the free fclk flops and put the
-# words 150 ps late, over the port skew of cmd_* (run csu_top_signoff_3), so
-# the gates are sized up instead.
-set fabric_gate_master [$db findMaster ICGx5_ASAP7_75t_R]
+# Each command FIFO word gate drives its word's 64 flops, which lie by bit
+# along the FIFO, some 50 um. One gate reached 92.8 ps of slew at TT as
+# ICGx1 and 96.7 ps as ICGx5 (runs csu_top_signoff_1 and 4), so the wire
+# decides. A tree below the gates was not balanced against the free fclk
+# flops and put the words 150 ps late, over the port skew of cmd_* (run
+# csu_top_signoff_3). Each gate is split instead: one copy for each quarter
+# of its flops by x, amid them, on the gate's enable.
+set fabric_gate_master [$db findMaster ICGx2_ASAP7_75t_R]
+set fabric_gate_parts  4
 set fabric_gates 0
+set fabric_copies 0
 foreach iterm [[[$block findBTerm fclk] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        $inst swapMaster $fabric_gate_master
-        incr fabric_gates
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    $gate swapMaster $fabric_gate_master
+    incr fabric_gates
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach load [$gated getITerms] {
+        if {[$load isInputSignal]} {
+            lappend sinks [sink_of $load]
+        }
+    }
+    set sinks [lsort -real -index 0 $sinks]
+    set size [expr {int(ceil(double([llength $sinks]) / $fabric_gate_parts))}]
+    for {set part 0} {$part < $fabric_gate_parts} {incr part} {
+        set members [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        if {![llength $members]} {
+            continue
+        }
+        if {$part == 0} {
+            set inst $gate
+        } else {
+            incr fabric_copies
+            set inst [odb::dbInst_create $block $fabric_gate_master "[$gate getName]_part_$part"]
+            foreach pin {ENA SE CLK} {
+                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_part_$part"]
+            $net setSigType CLOCK
+            [$inst findITerm GCLK] connect $net
+            foreach member $members {
+                set load [lindex $member 2]
+                $load disconnect
+                $load connect $net
+            }
+        }
+        set xs [lmap member $members {lindex $member 0}]
+        set ys [lmap member $members {lindex $member 1}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus PLACED
     }
 }
-puts "clock: $fabric_gates fabric clock gates sized to [$fabric_gate_master getName]"
+global_connect
+puts "clock: $fabric_gates fabric clock gates as [$fabric_gate_master getName], $fabric_copies copies"
 detailed_placement
 foreach net $trunk_nets {
     foreach iterm [$net getITerms] {
@@ -404,6 +448,7 @@ repair_design
 estimate_parasitics -placement
 report_slack 4_cts_design
 set cells_design [lindex [flow_cell_figures] 0]
+flow_tool_close_reachable
 repair_timing -setup -setup_margin $setup_margin
 set cells_setup [lindex [flow_cell_figures] 0]
 top_repair_hold $hold_margin

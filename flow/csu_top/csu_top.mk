@@ -73,8 +73,8 @@ $(TOP)/2_floorplan.odb: $(TOP)/synth/csu_top.v $(TILE_LEF) $(call src,$(TOP_FLOW
 	  || (grep -E "ERROR|Error" $(TOP)/2_floorplan.log | head; exit 1)
 	@if $(UNMATCHED_CONSTRAINTS) $(TOP)/2_floorplan.log; then echo "a constraint matches nothing"; exit 1; fi
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TILE_LIB) $(call src,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/chains.tcl $(TOP_SDC)) $(TOP_LIBTCL)
-	$(TOP_LAYOUT_ENV) $(call LAYOUT_RUN,$(TOP_FLOW)/place.tcl,$(TOP)/3_place.log) \
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TILE_LIB) $(call src,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/chains.tcl $(TOP_SDC) tools/layout_hooks_top.tcl) $(TOP_LIBTCL)
+	$(TOP_LAYOUT_ENV) FLOW_TOP_HOOKS=tools/layout_hooks_top.tcl $(call LAYOUT_RUN,$(TOP_FLOW)/place.tcl,$(TOP)/3_place.log) \
 	  || (grep -E "ERROR|Error" $(TOP)/3_place.log | head; exit 1)
 	@if $(UNMATCHED_CONSTRAINTS) $(TOP)/3_place.log; then echo "a constraint matches nothing"; exit 1; fi
 
@@ -110,8 +110,8 @@ top-congestion: $(TOP)/3_place.odb
 	grep -E "FIGURE|Total|GRT-9011" $(TOP)/reports/congestion.log
 
 # Trunk, column trees and repair at the slow and fast corners in one session
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call src,$(TOP_FLOW)/clock.tcl $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/chains.tcl tools/layout_hooks_hold.tcl) $(TOP_LIBTCL)
-	$(TOP_LAYOUT_ENV) FAST_LIB_FILES="$(LIB_FAST)" TILE_FAST_LIB=$(TILE_FAST_LIB) FLOW_HOLD_HOOKS=tools/layout_hooks_hold.tcl \
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(call src,$(TOP_FLOW)/clock.tcl $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/chains.tcl tools/layout_hooks_top.tcl) $(TOP_LIBTCL)
+	$(TOP_LAYOUT_ENV) FAST_LIB_FILES="$(LIB_FAST)" TILE_FAST_LIB=$(TILE_FAST_LIB) FLOW_TOP_HOOKS=tools/layout_hooks_top.tcl \
 	  $(call LAYOUT_RUN,$(TOP_FLOW)/clock.tcl,$(TOP)/4_cts.log) \
 	  || (grep -E "ERROR|Error" $(TOP)/4_cts.log | head; exit 1)
 	@grep "^FIGURE" $(TOP)/4_cts.log
@@ -127,9 +127,9 @@ top-clock: $(TOP)/4_cts.odb
 # starts from the stage before it.
 TOP_STAGE_TCL   := $(TOP_LIBTCL) $(call src,$(TOP_FLOW)/stages.tcl $(TOP_SDC))
 TOP_CORNERS_ENV  = $(TOP_LAYOUT_ENV) FAST_LIB_FILES="$(LIB_FAST)" TILE_FAST_LIB=$(TILE_FAST_LIB) \
-                   FLOW_HOLD_HOOKS=tools/layout_hooks_hold.tcl
+                   FLOW_TOP_HOOKS=tools/layout_hooks_top.tcl
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call src,$(TOP_FLOW)/groute.tcl tools/layout_hooks_hold.tcl) $(TOP_STAGE_TCL)
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(call src,$(TOP_FLOW)/groute.tcl tools/layout_hooks_top.tcl) $(TOP_STAGE_TCL)
 	$(TOP_CORNERS_ENV) $(call LAYOUT_RUN,$(TOP_FLOW)/groute.tcl,$(TOP)/5_1_grt.log) \
 	  || (grep -E "ERROR|Error" $(TOP)/5_1_grt.log | head; exit 1)
 	@grep "^FIGURE 5_1_grt" $(TOP)/5_1_grt.log
@@ -140,7 +140,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(call src,$(TOP_FLOW)/route.tcl) $(TOP
 	@grep "^FIGURE 5_2_route" $(TOP)/5_2_route.log
 
 # Timing change round on the routed top, on extracted wires
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call src,$(TOP_FLOW)/route_eco.tcl tools/layout_hooks_hold.tcl) $(TOP_STAGE_TCL)
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call src,$(TOP_FLOW)/route_eco.tcl tools/layout_hooks_top.tcl) $(TOP_STAGE_TCL)
 	$(TOP_CORNERS_ENV) ECO_FROM=5_2_route ECO_TO=5_3_eco \
 	  $(call LAYOUT_RUN,$(TOP_FLOW)/route_eco.tcl,$(TOP)/5_3_eco.log) \
 	  || (grep -E "ERROR|Error" $(TOP)/5_3_eco.log | head; exit 1)

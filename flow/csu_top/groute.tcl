@@ -2,7 +2,7 @@
 # groute.tcl : top global route, congestion and repair on its wires
 # =============================================================================
 source [file join [file dirname [info script]] stages.tcl]
-source [flow_env FLOW_HOLD_HOOKS]
+source [flow_env FLOW_TOP_HOOKS]
 
 top_read_corners
 flow_read_stage 4_cts
@@ -23,6 +23,7 @@ flow_report_corners 5_1_grt_before_repair
 # Repair on the routes, at both corners
 # -----------------------------------------------------------------------------
 global_route -start_incremental
+flow_tool_close_reachable
 repair_timing -setup -setup_margin $setup_margin
 top_repair_hold $hold_margin
 detailed_placement

@@ -2,6 +2,7 @@
 # place.tcl : top global placement, port buffers, repair and legalisation
 # =============================================================================
 source [file join [file dirname [info script]] setup.tcl]
+source [flow_env FLOW_TOP_HOOKS]
 
 top_read_libraries
 flow_read_stage 2_floorplan
@@ -40,6 +41,7 @@ buffer_ports
 set_max_fanout 24 [current_design]
 repair_design
 estimate_parasitics -placement
+flow_tool_close_reachable
 repair_timing -setup
 detailed_placement
 flow_check_placement

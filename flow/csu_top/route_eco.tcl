@@ -2,11 +2,11 @@
 # route_eco.tcl : timing change round on the routed top
 # =============================================================================
 # Environment: ECO_FROM (routed stage, such as 5_2_route), ECO_TO (stage name
-# to write), FLOW_HOLD_HOOKS (the tool's own steps). The repair works on
+# to write), FLOW_TOP_HOOKS (the tool's own steps). The repair works on
 # extracted wires at both corners, routes the nets that it changed again and
 # keeps a round only if timing gains.
 source [file join [file dirname [info script]] stages.tcl]
-source [flow_env FLOW_HOLD_HOOKS]
+source [flow_env FLOW_TOP_HOOKS]
 
 top_read_corners
 flow_read_stage [flow_env ECO_FROM]
@@ -21,6 +21,7 @@ flow_report_corners ${stage}_before
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
 set rules [file join [flow_env PLATFORM_DIR] rcx_patterns.rules]
+flow_tool_close_reachable
 flow_tool_repair_routed_missed $setup_margin $hold_margin $rules
 flow_check_placement
 detailed_route -check_only -output_drc [flow_report_file $stage.drc_check.rpt]

@@ -6,12 +6,13 @@ source [file join [file dirname [info script]] setup.tcl]
 # -----------------------------------------------------------------------------
 # Repair margins (ps)
 # -----------------------------------------------------------------------------
-# Setup and hold to the limit at both corners. A hold margin of 5 ps sent
-# repair to every end within 5 ps, 1,286 buffers at global route for 58 ends
-# that missed, while the routed top's hold read 7.8 ps worse in the flow
-# than in sign-off (run csu_top_signoff_2).
+# Setup to the limit, hold with 5 ps in hand at both corners. Only ends
+# that miss the hold margin are repaired: padding the rest took 1,286
+# buffers at global route for 58 ends that missed. With no margin, sign-off
+# found 27 SRAM and scan ends 3.5 ps short at FF that the flow had met
+# (run csu_top_signoff_4).
 set setup_margin 0
-set hold_margin  0
+set hold_margin  5
 
 # -----------------------------------------------------------------------------
 # Fill
