@@ -367,8 +367,8 @@ top-early: $(BUILD)/csu_top/synth/csu_top.v
 # the signed-off run extracted. The top's views join once it is routed.
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: handoff tile-handoff
-handoff: tile-handoff
+.PHONY: handoff tile-handoff top-handoff
+handoff: tile-handoff top-handoff
 
 tile-handoff: $(TILE_FINAL)/csu_tile.gds $(TILE_FINAL_VIEWS) $(BUILD)/signoff/csu_tile/report.json
 	mkdir -p $(HANDOFF)/csu_tile
@@ -379,4 +379,17 @@ tile-handoff: $(TILE_FINAL)/csu_tile.gds $(TILE_FINAL_VIEWS) $(BUILD)/signoff/cs
 	grep -q '"verdict": *"PASS"' $(BUILD)/signoff/csu_tile/report.json || (echo "the tile's last sign-off run did not pass"; exit 1)
 $(BUILD)/signoff/csu_tile/report.json:
 	$(MAKE) tile-signoff
+
+# The top goes with the verdict of its last sign-off run, which is written
+# beside the views; until that is PASS the block is not signed off.
+top-handoff: $(TOP_FINAL)/csu_top.gds $(TOP_FINAL_VIEWS) $(BUILD)/signoff/csu_top/report.json
+	mkdir -p $(HANDOFF)/csu_top
+	cp $(TOP_FINAL)/csu_top.gds $(TOP_FINAL)/csu_top.lef $(TOP_FINAL)/csu_top.v $(HANDOFF)/csu_top/
+	cp $(TOP_FINAL)/csu_top_SS.lib $(TOP_FINAL)/csu_top_TT.lib $(TOP_FINAL)/csu_top_FF.lib $(HANDOFF)/csu_top/
+	cp constraints/csu_top_func.sdc constraints/csu_top_shift.sdc $(HANDOFF)/csu_top/
+	for corner in SS TT FF; do cp $(BUILD)/signoff/csu_top/parasitics/$$corner.spef $(HANDOFF)/csu_top/csu_top_$$corner.spef; done
+	python3 -c "import json; print('sign-off verdict:', json.load(open('$(BUILD)/signoff/csu_top/report.json'))['verdict'])" \
+	  | tee $(HANDOFF)/csu_top/SIGNOFF.txt
+$(BUILD)/signoff/csu_top/report.json:
+	$(MAKE) top-signoff
 -include tools/flat.mk

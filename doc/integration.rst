@@ -10,8 +10,9 @@ These notes give what chip integration needs beyond the interface datasheet.
 ========
 
 The hand-off views are collected by ``make handoff`` under ``build/handoff``,
-one folder per level, and are listed below. The tile's are complete and come
-from its signed-off layout; the top's join when it is routed.
+one folder per level, and are listed below. Each comes from its level's
+final layout. The top's folder also holds the verdict of its last sign-off
+run (``SIGNOFF.txt``); the block is signed off only when that reads PASS.
 
 ==================  =====================================================
 View                Content

@@ -182,6 +182,25 @@ top-route-picture: $(TOP_FINAL)/csu_top.def
 # Whole sign-off of the top, both modes; TOP_SIGNOFF_ARGS=--record writes
 # its figures to runs/signoff.csv.
 TOP_SIGNOFF_ARGS ?=
+# Views of the final top for chip integration, one corner a session, from
+# the SDC without its driving cell, each with the tile's view of its corner;
+# the abstract comes with the slow view.
+TOP_VIEW_ENV = BUILD_DIR=$(TOP) TILE_LEF=$(TILE_LEF) SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)"
+$(TOP_FINAL)/csu_top_SS.lib: $(TOP_FINAL)/csu_top.def $(TILE)/final/csu_tile_SS.lib $(call src,$(TOP_FLOW)/views.tcl)
+	$(TOP_VIEW_ENV) TILE_LIB=$(TILE)/final/csu_tile_SS.lib VIEW_CORNER=SS VIEW_LIB=$@ VIEW_LEF=$(TOP_FINAL)/csu_top.lef \
+	  $(call LAYOUT_RUN,$(TOP_FLOW)/views.tcl,$(TOP_FINAL)/views_SS.log)
+$(TOP_FINAL)/csu_top_TT.lib: $(TOP_FINAL)/csu_top.def $(TILE)/final/csu_tile_TT.lib $(call src,$(TOP_FLOW)/views.tcl)
+	$(TOP_VIEW_ENV) TILE_LIB=$(TILE)/final/csu_tile_TT.lib VIEW_CORNER=TT VIEW_LIB=$@ LIB_FILES="$(LIB_TYPICAL)" \
+	  $(call LAYOUT_RUN,$(TOP_FLOW)/views.tcl,$(TOP_FINAL)/views_TT.log)
+$(TOP_FINAL)/csu_top_FF.lib: $(TOP_FINAL)/csu_top.def $(TILE)/final/csu_tile_FF.lib $(call src,$(TOP_FLOW)/views.tcl)
+	$(TOP_VIEW_ENV) TILE_LIB=$(TILE)/final/csu_tile_FF.lib VIEW_CORNER=FF VIEW_LIB=$@ LIB_FILES="$(LIB_FAST)" \
+	  $(call LAYOUT_RUN,$(TOP_FLOW)/views.tcl,$(TOP_FINAL)/views_FF.log)
+TOP_FINAL_VIEWS := $(foreach corner,SS TT FF,$(TOP_FINAL)/csu_top_$(corner).lib)
+
+.PHONY: top-final-views
+top-final-views: $(TOP_FINAL_VIEWS)
+	python3 $(TILE_FLOW)/view_check.py $(foreach corner,FF TT SS,$(TOP_FINAL)/csu_top_$(corner).lib)
+
 top-signoff: $(TOP_FINAL)/csu_top.def $(TOP_FINAL)/csu_top.gds
 	$(PIN) $(SIGNOFF) run signoff/csu_top.toml -j $(THREADS) --out $(BUILD)/signoff/csu_top $(TOP_SIGNOFF_ARGS)
 
