@@ -208,3 +208,48 @@ when the nets are listed), and run the routed change round for the one scan
 hop short of hold at FF. The rebuild took 4 minutes; the sign-off run was
 stopped after its timing, clock and routing checks (drc and mutants were not
 reached), since its outcome was already decided.
+
+Fourth run: word gates sized up, scan order, hold repair
+========================================================
+
+The clock, global route and routed ECO stages were rebuilt as the run
+record "Top level: clock gates and scan order" describes (word gates ICGx5,
+scan chains ordered by clock arrival, hold repair of missed ends with delay
+cells and no margin, routed ECO stage), and the shift constraints gained the
+hold exception from ``fclk`` to the ``D`` pins of ``clk`` flops. The run
+(``make top-signoff``, ``-j 8``, 25 minutes) closed shift hold and left
+these:
+
+.. code-block:: text
+
+    fail setup/func/SS: -0.019021 ns, g_lane[0].u_lane.draw_first_e3[26]/QN
+         to g_lane[0].u_lane.noise_i_e4[12]/D; 1 of 21169 endpoints
+    fail hold/func/FF: -0.003479 ns, u_seq.bin[5]/QN to
+         g_lane[0].u_lane.g_bank[2].u_sram.u_ram/ce_in; 27 of 21136
+    fail output_setup/func/SS: -0.1331 ns, rst_n to cmd_ready; 4 of 545
+         (scan_out[13], [7] and [6] up to -95.3 ps)                  [open]
+    fail slew/func/TT: 96.687 ps (at most 60),
+         u_cmd_fifo.g_word[4].word_q[48]/CLK; 755 of 8241 pins
+    SIGNOFF FAIL csu_top (not signed off): 27 passed; failed: slack, clocks
+
+Each had its cause in the flow, not the design: one word gate's net spans
+the FIFO; the hold margin of zero; setup repair stopping at the unreachable
+``rst_n`` path; and flow constraints that did not carry the scan ports'
+one-period bound. The fixes are in the clock record, section 1 and 3.
+
+Fifth run: word gates split, repair past the unreachable end
+============================================================
+
+.. code-block:: text
+
+    PASS  clocks       16 of 16 items passed
+    fail hold/func/FF: -0.001647 ns, g_lane[0].u_lane.slot_e7[1]/QN to
+         g_lane[0].u_lane.g_bank[2].wb_address[0]/D; 3 of 21188 endpoints
+    fail hold/shift/FF: the same 3 endpoints
+    fail output_setup/func/SS: -0.13305 ns, rst_n to cmd_ready; 1 of 545
+                                                                     [open]
+
+Clock slew, the lane setup path and the scan outputs closed. Three lane
+ends that the flow read at +5.1 ps at FF on its own extraction read -1.6 ps
+in sign-off, so the routed ECO stage now aims hold 10 ps past the limit on
+extracted wires (202 more cells).

@@ -20,9 +20,13 @@ flow_report_corners ${stage}_before
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
+# Hold on extracted wires aims 10 ps past the limit: three lane ends that
+# the flow read at +5.1 ps at FF read -1.6 ps in sign-off (run
+# csu_top_signoff_5).
 set rules [file join [flow_env PLATFORM_DIR] rcx_patterns.rules]
+set eco_hold_margin 10
 flow_tool_close_reachable
-flow_tool_repair_routed_missed $setup_margin $hold_margin $rules
+flow_tool_repair_routed_missed $setup_margin $eco_hold_margin $rules
 flow_check_placement
 detailed_route -check_only -output_drc [flow_report_file $stage.drc_check.rpt]
 puts "FIGURE $stage router_markers [flow_count_markers [flow_report_file $stage.drc_check.rpt]]"

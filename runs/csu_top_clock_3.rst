@@ -1,0 +1,115 @@
+=======================================
+Top level: clock gates and scan order
+=======================================
+
+The second sign-off run of the top (run record "Top level: sign-off runs")
+left clock slew under the command FIFO's word gates and shift-mode hold on
+the FIFO crossings open, and the routed top held 41,804 cells against the
+36,000 of the specification (41,729 in the flow's count of the third run,
+whose stages were the starting point here). This record follows the clock, global route and
+routed ECO stages rebuilt from the same placement (35,694 cells, ``make
+top-route-eco``), one cause at a time. Figures are the flow's own, from
+``build/csu_top/4_cts.log`` and the later stage logs, at SS and FF with
+placement or global-route wire estimates, and on extracted wires after
+routing.
+
+1. Word gates
+=============
+
+Each of the 16 word gates (ICGx1) drives its word's 64 flops with no tree
+below it, which gave 92.8 ps of slew at TT in sign-off. A tree below them
+(third sign-off run) put the words about 150 ps after the free ``fclk``
+flops and broke the port skew of ``cmd_*``. The first change sized every
+gate on ``fclk`` up to ICGx5 before the tree. The flow's placement estimate
+then showed about 30 ps at TT, but the fourth sign-off run read 96.7 ps at
+TT on 755 pins: the flops of one word lie by bit along the FIFO (50 by
+20 um, measured on the final DEF), so the net's wire decides, and the
+estimate had given that net no wire at all. Repair had also sized the gates
+up to ICGx8DC. An extraction of the final layout at TT in the flow (the
+sign-off rules, ``extract_parasitics -for_timing``) read 97.6 ps and so
+matches sign-off. That extraction, not the estimate, is the check now.
+
+The clock stage now splits each gate by place: the flops are sorted by x
+and cut into four groups of 16, and each group gets its own copy of the
+gate (same enable and test enable, on ``fclk``) at the group's centre. The
+words stay one gate below the tree that reaches the free flops. Extracted at
+TT, the worst clock slew on ``fclk`` is 25.3 ps. Before hold repair, the
+worst hold end went from -114.7 ps (a FIFO word's scan input) to -41.0 ps
+once the gates were sized up.
+
+2. Scan order
+=============
+
+The hold repair's buffers were traced to the pins that they feed (a script
+on ``4_cts.odb``). Of the 2,024 buffers after the tree, 772 chains ended on
+scan inputs, 434 on SRAM inputs, 91 on ``D`` pins: a chain stitched by
+location crosses from one leaf cluster to the next, and a hop from QN to SI
+into a flop clocked later than its own needs buffers. The clock stage now
+reads each chain back from its tile's scan input and stitches the same flops
+again, group by group (the flops on one clock net), latest clock first; among
+the groups within 10 ps of the latest one left, the nearest comes next. Scan
+inputs behind hold buffers fell from 772 to 18. Strict order by arrival gave
+longer scan wires, which the design and setup repair then buffered (478 and
+438 cells against 353 and 197 with the 10 ps choice).
+
+3. Repair settings
+==================
+
+Three settings of the repair itself cost most of what was left, or let a
+path go:
+
+- The layout bars the kit's delay cells (HB1xp67 to HB4xp67) with the other
+  xp cells. Hold repair alone may now take them; a delay cell stands for
+  three or four BUFx2 on an SRAM input.
+- The placer's repair pads ends that meet hold narrowly unless told to aim at
+  missed ends only. At global route it found 58 ends that missed (TNS
+  -30 ps) and inserted 1,286 buffers. Aimed at missed ends only it inserted
+  197. With no margin, though, the fourth sign-off run found 27 SRAM and
+  scan ends 3.5 ps short at FF that the flow had met, so the margin is back
+  at 5 ps, for missed ends only. The routed ECO stage (``5_3_eco``, now in
+  the default path) repairs on extracted wires what routing leaves.
+- With ``rst_n`` to ``cmd_ready`` as the worst end, missing by design (plan
+  review P-2), setup repair took the clock to be out of reach and stopped
+  early. The fourth sign-off run then found a lane path 19 ps short at SS.
+  Setup repair now goes on past that end and closes the rest.
+
+The fourth run also found three scan outputs up to 95 ps over their
+one-period bound: the sign-off constraints bound ``scan_in`` and
+``scan_out`` to one period from the pin, and the flow's constraints did not
+carry that bound. They do now.
+
+4. Figures
+==========
+
+The table gives the top's cells at the end of each stage. The rows up to
+"missed ends only" start from the same placement (35,694 cells); the last
+row starts from a new placement with the scan ports' bound (35,825).
+
+=================================  ==========  ==========  ==========  ==========
+Step                               Clock tree  Global rt.  Routed ECO  Hold FF
+=================================  ==========  ==========  ==========  ==========
+Third sign-off run's flow          39,881      41,729      41,729      -0.3 ps
+Word gates ICGx5                   39,619
+Scan order, strict                 39,183
+Scan order, 10 ps window           38,861
+Delay cells in hold repair         38,478      39,764
+Missed ends only, zero margin      38,055      38,172      38,270      +0.2 ps
+Split gates, margin 5 ps, reach    38,467      38,552      38,584      +5.1 ps
+=================================  ==========  ==========  ==========  ==========
+
+The hold buffers after the tree went 2,088, 1,999, 1,112, 1,156, 773, 350
+and 472 down the table. In the last row the routed ECO stage ends with
+``rst_n`` to ``cmd_ready`` as the only setup miss in the flow (TNS equal
+to WNS, -133.1 ps at SS). The clock's figures barely moved: registers
+438.8 to 561.3 ps at SS, skew 91.0 ps late to late, SRAM clock pins 14.0
+to 54.1 ps ahead of their source registers at SS and -2.8 to 26.3 ps at
+FF (row "missed ends only").
+
+5. What is left
+===============
+
+The top still holds 2,584 cells over the 36,000 of the specification. The
+placement alone gives about 35,700: repair after placement inserted 8,623
+buffers in 2,308 nets (2,260 of them long wires across the spine), and the
+tree adds about 1,500 cells. The SRAM inputs' 50 ps of hold keeps about 500 delay and
+buffer cells.
