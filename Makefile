@@ -295,10 +295,12 @@ tile-targets: $(TILE)/3_place.odb
 	  --utilisation $(TILE_UTILISATION) --tolerance 0.01 > $(TILE)/reports/targets.txt; \
 	  status=$$?; cat $(TILE)/reports/targets.txt; exit $$status
 
-# The top as it stands; this never rebuilds it.
+# The top as it stands, placed or (TOP_TARGET_DEF) final; this never
+# rebuilds it.
+TOP_TARGET_DEF ?= $(TOP)/3_place.def
 top-targets:
 	mkdir -p $(TOP)/reports
-	$(TARGET_CHECK) top --def $(TOP)/3_place.def --floorplan-def $(TOP)/2_floorplan.def \
+	$(TARGET_CHECK) top --def $(TOP_TARGET_DEF) --floorplan-def $(TOP)/2_floorplan.def \
 	  --setup $(TOP_FLOW)/setup.tcl --lef $(TOP_VIEW_LEFS) --chains $(TOP_CHAINS) \
 	  --utilisation $(TOP_UTILISATION) --tolerance 0.02 > $(TOP)/reports/targets.txt; \
 	  status=$$?; cat $(TOP)/reports/targets.txt; exit $$status
@@ -311,21 +313,29 @@ top-targets:
 # make -k signoff runs every step and lists each that fails.
 FINAL_NETLISTS = TILE_SCAN_NETLIST=$(TILE_FINAL)/csu_tile.v TOP_SCAN_NETLIST=$(TOP_FINAL)/csu_top.v
 
-.PHONY: signoff signoff-tile signoff-top signoff-scan signoff-reset signoff-flat
-signoff: signoff-tile signoff-top signoff-scan signoff-reset signoff-flat
+SIGNOFF_STEPS = signoff-tile signoff-tile-checks signoff-top signoff-top-checks signoff-top-targets \
+                signoff-tile-flush signoff-top-flush signoff-reset signoff-flat-ss signoff-flat-ff
+.PHONY: signoff $(SIGNOFF_STEPS)
+signoff: $(SIGNOFF_STEPS)
 signoff-tile:
 	$(MAKE) tile-signoff
+signoff-tile-checks: signoff-tile
 	$(MAKE) tile-final-checks
 signoff-top: signoff-tile
 	$(MAKE) top-signoff
-	$(MAKE) top-checks top-targets
-signoff-scan: signoff-top
+signoff-top-checks: signoff-top
+	$(MAKE) top-checks
+signoff-top-targets: signoff-top
+	$(MAKE) top-targets TOP_TARGET_DEF=$(TOP_FINAL)/csu_top.def
+signoff-tile-flush: signoff-tile
 	$(MAKE) tile-scan-flush $(FINAL_NETLISTS)
+signoff-top-flush: signoff-top
 	$(MAKE) top-scan-flush $(FINAL_NETLISTS)
 signoff-reset: signoff-tile
 	$(MAKE) reset-x-check $(FINAL_NETLISTS)
-signoff-flat: signoff-top
+signoff-flat-ss: signoff-top
 	$(MAKE) flat-timing FLAT_CORNER=SS
+signoff-flat-ff: signoff-top
 	$(MAKE) flat-timing FLAT_CORNER=FF
 
 # In order: the flow through global placement, then the checks on its result.
