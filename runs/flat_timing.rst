@@ -105,3 +105,32 @@ mean register arrival.
 - The estimate branch (placement parasitics on the latest stage DEF, in
   OpenROAD) and the extraction branch (from the final DEF) are written but
   were not run: sign-off's extraction of the routed top existed.
+
+Second run: the top of sign-off run 6
+=====================================
+
+The script ran again on the top of run ``csu_top_signoff_6`` (FIFO word
+gates split, scan chains ordered by clock arrival, record "Top level: clock
+gates and scan order") with the same tile, both from sign-off's export and
+extraction (``make flat-timing FLAT_CORNER=SS``, then ``FF``). Figures in ps:
+
+===================================  =========  ========  ========  ========
+Figure                               Limit      First SS  SS        FF
+===================================  =========  ========  ========  ========
+Setup slack, whole design            >= 0       -133.2    -133.0    -97.6
+Hold slack, whole design             >= 0       +23.6     +19.3     +4.5
+Setup slack across a tile boundary   >= 0       +208.5    +220.3    +531.7
+Hold slack across a tile boundary    >= 0       +112.9    +103.5    +20.8
+Insertion, earliest sink             (none)     493.1     493.8     313.3
+Insertion, latest sink               <= 595     595.9     596.9     391.9
+Skew over all 27,588 sinks           <= 100     102.8     103.1     78.6
+Output register to port, worst       <= 538     777.2     802.2     481.7
+===================================  =========  ========  ========  ========
+
+The earliest sink at SS is again the SRAM ``g_lane[0].u_lane.g_bank[0]``,
+the latest a register of the steering write group 0
+(``g_steer_group[0].group_data[96]``). The only setup miss is ``rst_n`` to
+``cmd_ready``. The extraction branch was also run once on the same final
+DEF (``FLAT_TOP_SOURCE=extract``): it read the latest sink 20 ps earlier
+(576.5 ps) and the skew 102.1 ps, so the top's own extraction and sign-off's
+differ by about 20 ps on the clock, and sign-off's figures stand.

@@ -42,3 +42,10 @@ csu_top_route_1,csu_top,detailed route,-133.3,-133.3,4.7,0,0,6335.2
 csu_top_signoff_1,csu_top,sign-off,-133.2,-133.2,-327.7,,0,6335.3
 csu_top_signoff_2,csu_top,sign-off,-133.2,-133.2,-311.6,,0,6361.4
 csu_top_signoff_3,csu_top,sign-off (not kept),-133.0,-133.0,-314.5,,0,6400.7
+csu_top_cts_7,csu_top,clock tree,-133.6,-540.9,5.3,,,6124.4
+csu_top_groute_2,csu_top,global route,-133.7,-330.7,5.2,0,,6188.4
+csu_top_route_2,csu_top,detailed route,-133.1,-136.6,-0.8,0,0,6188.4
+csu_top_eco_1,csu_top,routed ECO,-133.1,-133.1,10.1,,0,6205.4
+csu_top_signoff_4,csu_top,sign-off,-133.1,,-3.5,,0,6071.6
+csu_top_signoff_5,csu_top,sign-off,-133.0,-133.0,-1.6,,0,6190.6
+csu_top_signoff_6,csu_top,sign-off,-133.0,-133.0,4.5,,0,6205.5

@@ -11,34 +11,38 @@ sequencer, two patch-generator lanes and sixteen SRAMs.
 
 **Status: not signed off.** The channel tile is routed and its whole sign-off
 run passes (SIGNOFF PASS, run `csu_tile_signoff_2`). The top is routed to
-GDS, and its whole sign-off run gives SIGNOFF OPEN (run `csu_top_signoff_2`):
-27 checks pass, and slack, clocks and record are open, each on the pending
-list. What is closed and open is listed in section 4.
+GDS, and its whole sign-off run gives SIGNOFF OPEN (run `csu_top_signoff_6`):
+28 checks pass, and the one open item is the setup of `rst_n` to
+`cmd_ready`, where the specification's limits conflict with the requirement
+that no word is taken during reset (plan review P-2). What is closed and open
+is listed in section 4.
 
 ![Top level after routing](runs/csu_top_route.png)
 
 ## 1. Targets and measured results
 
-Figures come from the runs named; `runs/runs.csv` holds every layout run and
-the records in `runs/` hold the paths and the reasoning.
+Figures come from the runs named; `runs/runs.csv` holds every layout run,
+`runs/signoff.csv` the recorded figures of both levels' sign-off runs, and the
+records in `runs/` hold the paths and the reasoning.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Trigger to first sample | at most 48 cycles | 40 cycles | bench `workload`, 3ba5844 |
-| Sample interval per channel | at most 16 cycles | 16 cycles | bench, all runs, 3ba5844 |
-| Cells in all | about 402,000 | 204,124 placed (16 x 10,145 tiles + 41,804 top); 171,140 by sign-off's count of all levels | csu_tile_signoff_2, csu_top_signoff_2 |
-| Tile cells | about 24,000 (ceiling 48,000) | 9,180 synthesized, 10,145 routed | csu_tile_signoff_2 |
-| Top own cells | about 18,000 (ceiling 36,000) | 24,310 synthesized, 41,804 placed after routing | csu_top_signoff_2 |
+| Trigger to first sample | at most 48 cycles | 40 cycles | bench `workload`, af9fd99 |
+| Sample interval per channel | at most 16 cycles | 16 cycles | bench, all runs, af9fd99 |
+| Cells in all | about 402,000 | 199,284 placed (16 x 10,031 tiles + 38,788 top); 171,140 by sign-off's count of all levels | csu_tile_signoff_2, csu_top_signoff_6 |
+| Tile cells | about 24,000 (ceiling 48,000) | 9,180 synthesized, 10,031 placed after routing | csu_tile_signoff_2 |
+| Top own cells | about 18,000 (ceiling 36,000) | 24,310 synthesized, 38,788 placed after routing | csu_top_signoff_6 |
 | Tile setup / hold slack, sign-off | no violation | +37.0 ps SS / +7.7 ps FF | csu_tile_signoff_2 |
-| Top setup / hold slack, sign-off | no violation | setup -133.2 ps, `rst_n` to `cmd_ready` only (plan review P-2); func hold +7.5 ps FF; shift hold -311.6 ps | csu_top_signoff_2 |
+| Top setup / hold slack, sign-off | no violation | setup -133.0 ps, `rst_n` to `cmd_ready` only (plan review P-2); hold +4.5 ps FF in both modes | csu_top_signoff_6 |
+| Clock slew at TT | at most 60 ps | tile within it; top 25.2 ps | csu_tile_signoff_2, csu_top_signoff_6 |
 | Tile utilisation | 58% | 57.8% at the floorplan | csu_tile_signoff_2 |
-| Top utilisation | 52% | 35.5% at the floorplan, 37.5% placed | csu_top_place_12 |
-| Channels between tiles | at most 10 um | 4.104 um | csu_top_place_12 |
-| SLVT share | at most 28% per level | tile 18.9%, top 1.2% | csu_tile_signoff_2, csu_top_place_12 |
+| Top utilisation | 52% | 35.4% at the floorplan | csu_top_signoff_6 layout, `make top-checks` |
+| Channels between tiles | at most 10 um | 4.104 um | csu_top_signoff_6 layout |
+| SLVT share | at most 28% per level | tile 21.0% (2,103 of 10,031), top 1.9% (726 of 38,820), final layouts | csu_tile_signoff_2, csu_top_signoff_6 layouts, `scripts/layout_figures.py` |
 | Bit-slice registers in their columns | all | 536 of 536, placed and routed | csu_tile_signoff_2 |
-| Insertion delay, skew | 595 ps, 100 ps | 595.9 ps, 102.8 ps at SS; 397.8 ps, 81.8 ps at FF (flat, both levels routed) | `runs/flat_timing.rst` |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%, top 1.53% | csu_tile_signoff_2, csu_top_signoff_2 |
-| Power, workload | no limit | tile 5.89 mW; top 284.4 mW, most of it the SRAMs' stated power | csu_tile_signoff_2, csu_top_signoff_2 |
+| Insertion delay, skew | 595 ps, 100 ps | 596.9 ps, 103.1 ps at SS; 391.9 ps, 78.6 ps at FF (flat, both levels routed) | `runs/flat_timing.rst`, csu_top_signoff_6 |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.27%, top 1.53% | csu_tile_signoff_2, csu_top_signoff_6 |
+| Power, workload | no limit | tile 5.89 mW; top 284.4 mW, most of it the SRAMs' stated power | csu_tile_signoff_2, csu_top_signoff_6 |
 
 ## 2. Build and test
 
@@ -66,6 +70,18 @@ Stages, each saving a database under `build/` (a link to a cache folder):
 | Placement, scan stitch | `make tile-place` | `make top-place` |
 | Project checks | `make tile-checks tile-targets` | `make top-checks top-targets` |
 | Early sign-off | `make tile-early` | `make top-early` |
+| Clock tree (top: trunk, gate copies, scan order) | `make tile-clock` | `make top-clock` |
+| Global route, detailed route | `make tile-groute tile-route` | `make top-groute top-route` |
+| Routed ECO (timing repair on extracted wires) | `make tile-route-eco` | `make top-route-eco` |
+| Fill, final database, GDS | `make tile-gds` | `make top-gds` |
+| Views (LEF, Liberty per corner) | `make tile-final-views` | `make top-final-views` |
+| Sign-off | `make tile-signoff` | `make top-signoff` |
+
+`make -k signoff` rebuilds every level from the checkout to GDS, runs the
+sign-off command at each level and then the project's own checks on the final
+layouts (scan flush, four-state reset, floorplan and scan targets, flat
+timing at SS and FF), and names each step that fails. `make handoff` collects
+GDS, LEF, Liberty, netlists, SPEF and SDC of both levels.
 
 ## 3. Layout of the repository
 
@@ -92,18 +108,25 @@ Closed:
 - RTL of both levels at full size with `LANES` = 2, and the reference model
   (55 tests).
 - Tile testbench (8 runs) and top testbench (11 runs) pass against the model
-  bit for bit. Coverage: tile 100% of lines and branches, top 98.5% and
-  95.3%. Mutants: tile 30 of 30 and 16 of 20 in control logic, top 26 of 30
+  bit for bit. Coverage: tile 100% of lines and branches, top 98.6% and
+  95.6% (run `csu_top_signoff_6`). Mutants: tile 30 of 30 and 16 of 20 in control logic, top 26 of 30
   and 15 of 20; every survivor is answered in its run record or commit.
 - `csu_tile`: SIGNOFF PASS in both modes at SS, TT and FF (run
   `csu_tile_signoff_2`, figures in `runs/signoff.csv`); slices checked after
   placement and routing; placed netlist proved equal to the RTL; scan flush
   and four-state reset checks pass.
 - `csu_top`: routed to GDS on its designed floorplan with a designed clock
-  trunk; its whole sign-off passes 27 checks, among them bench, coverage,
-  mutants, gatesim, equiv, rtl, crossings, structure, routing, drc, lvs, power,
-  ir, electrical, sdc, constrained and levels. Flat timing over both levels,
-  scan flush through all 16 chains.
+  trunk; its whole sign-off (run `csu_top_signoff_6`, figures in
+  `runs/signoff.csv`) passes 28 checks, among them bench, coverage, mutants,
+  gatesim, equiv, rtl, crossings, structure, clocks, routing, drc, lvs,
+  power, ir, electrical, sdc, constrained, exceptions and levels; the slack
+  check is open on `rst_n` to `cmd_ready` alone. Hand-off views of both
+  levels (`make handoff`).
+- Project checks on the final layouts and netlists: scan flush through all
+  16 chains of the top and both of the tile, four-state reset check, the
+  top's floorplan and scan targets but utilisation, flat timing over both
+  levels at SS and FF (`make -k signoff` runs them all after the sign-off
+  runs).
 
 Open, each also in `signoff/pending`:
 
@@ -114,24 +137,31 @@ Open, each also in `signoff/pending`:
 - `rst_n` to `cmd_ready`: the combinational reset term that keeps the port
   from taking words in reset cannot meet the specification's limits, which
   bound the asynchronous reset at 0.941 ns and give `cmd_*` a 1.0 ns output
-  delay (plan review P-2).
-- Top utilisation 37.5% against 52%: the SRAMs must stand upright (84 um),
+  delay (plan review P-2). -133.0 ps at SS in sign-off.
+- Top utilisation 35.4% against 52%: the SRAMs must stand upright (84 um),
   since lying flat their pins cannot be reached, and the tile is 40% of its
   estimate (`runs/csu_top_floorplan_2.rst`). Two of three attempts made.
-- The top's open sign-off items (`runs/csu_top_signoff.rst`): shift-mode
-  hold on the crossings' D pins (-311.6 ps), whose exception is not written
-  yet, and clock slew under the command FIFO's word gates (90.9 ps against
-  60), which need a tree below them.
-- Clock insertion 595.9 ps and skew 102.8 ps at SS, each just over its limit,
-  and the output budget counted from the `clk` pin (plan review R-3), which a
-  595 ps insertion plan cannot meet; the top's 40,999 cells over its 36,000
-  ceiling, mostly hold buffers.
+- Clock insertion 596.9 ps and skew 103.1 ps at SS in flat timing, each just
+  over its limit, and the output budget counted from the `clk` pin (plan
+  review R-3), which a 595 ps insertion plan cannot meet.
+- The top's 38,788 cells against its ceiling of 36,000: placement alone gives
+  about 35,800, most of them buffers on the spine's long wires
+  (`runs/csu_top_clock_3.rst`, section 5).
 
-The RTL is not frozen yet.
+## 4.1 RTL freeze
+
+The RTL is frozen at commit af9fd99, the last change to `rtl/` (the lane's
+copy of the state read register for the cross products, from placed timing).
+Coverage and mutants meet their bars at both levels on it, and every later
+run in section 1 is on it. Later RTL changes need a reason from a report, a
+review or a failing test, and are listed here: none so far. Redoing the plan
+for three lanes would be such a change.
 
 ## 5. Where the figures come from
 
 Figures above are from the runs named in section 1, on the RTL of commit
-af9fd99 (top) and f2868b4 (tile); the run table and records are in `runs/`.
+af9fd99 (top) and f2868b4 (tile, whose files did not change after it); the
+top's layout and sign-off figures come from the flow of commit 5a29c75. The
+run table and records are in `runs/`.
 Figures for the top rest on the SRAMs' typical-only timing view (derated
 10%), so they are estimates.
