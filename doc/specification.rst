@@ -176,7 +176,11 @@ register (also open for the first three gain phases), the gain stage, the output
 top the groups are: each lane and each state bank's write-back registers, the pole
 table, the parser's payload registers, each command FIFO word, the spine's
 slot pipeline and broadcast registers (open while ``issue_busy``), the steering
-write stages, and the gain pipeline to the tiles.
+write stages, and the gain pipeline to the tiles. The layout copies a gate where its group is large or
+spread: each clock cluster of the spine's groups gets its own copy, and each
+command FIFO word's gate is copied once for each quarter of its 64 flops, so
+that no gate drives a long net. Every copy has the gate's enable and test
+enable.
 
 5. Scan chains
 ==============

@@ -113,3 +113,42 @@ placement alone gives about 35,700: repair after placement inserted 8,623
 buffers in 2,308 nets (2,260 of them long wires across the spine), and the
 tree adds about 1,500 cells. The SRAM inputs' 50 ps of hold keeps about 500 delay and
 buffer cells.
+
+6. Sub-taps and the flat clock figures
+======================================
+
+Flat timing of sign-off run 6 (run record "Flat timing over both levels",
+second run) put the latest sink at 596.9 ps and the skew at 103.1 ps at SS.
+The clock path of the latest register (``g_steer_group[0].group_data[96]``)
+showed why: its sub-tap drove 40 roots (64 fF, 53.6 ps of slew), and a delay
+buffer that an earlier round had put ahead of the cluster, when it was early,
+added 68.7 ps once moving other roots to the taps had made everything on that
+tap later. Two changes were tried in the balance rounds and dropped, since
+the flow's figures did not move: sizing up late gates (latest cluster 554.9
+against 553.1 ps) and making late roots' delay buffers faster (554.3 ps).
+Moving late roots to their taps in every round made it worse (606.3 ps):
+each move loads the tap.
+
+The trunk now shares each half column's roots among sub-taps of at most 16
+roots, split by y. The figures of the flow and of flat timing with the
+top's own extraction (``FLAT_TOP_SOURCE=extract``, which reads the clock
+about 20 ps earlier than sign-off's extraction) were:
+
+==========================================  ===============  ===============
+Figure (ps, SS unless marked)               One sub-tap      At most 16
+==========================================  ===============  ===============
+Largest sub-tap load (roots)                46               18
+Flow: latest register, late                 554.0            551.3
+Flow: skew late to late                     79.2             77.3
+Flow: skew late to late, FF                 54.1             50.5
+Flat, own extraction: latest sink           576.5            574.9
+Flat, own extraction: earliest sink         474.4            488.2
+Flat, own extraction: skew                  102.1            86.7
+Clock tree stage cells                      38,467           38,152
+==========================================  ===============  ===============
+
+The routed ECO stage then rebuilt the buffers on ``scan_out[6]``'s path
+from tile 6 to the west edge with small ones and left it 83.3 ps over its
+one-period bound (+161.5 ps after routing). The stage now holds the scan
+outputs' nets and buffers as routed (127 nets, 111 buffers), and ends with
+``rst_n`` to ``cmd_ready`` as its only setup miss and hold +10.1 ps at FF.

@@ -253,3 +253,47 @@ Clock slew, the lane setup path and the scan outputs closed. Three lane
 ends that the flow read at +5.1 ps at FF on its own extraction read -1.6 ps
 in sign-off, so the routed ECO stage now aims hold 10 ps past the limit on
 extracted wires (202 more cells).
+
+Sixth run: hold aimed 10 ps past the limit in the routed ECO
+============================================================
+
+.. code-block:: text
+
+    OPEN  slack        33 of 36 items passed
+        fail output_setup/func/SS: -0.13305 ns, rst_n to cmd_ready   [open]
+    PASS  clocks       16 of 16 items passed
+    SIGNOFF OPEN csu_top (not signed off): 28 passed; open: slack
+
+Hold +4.5 ps at FF in both modes, 38,788 placed cells. The run recorded its
+figures in ``runs/signoff.csv``. Flat timing on it still read insertion
+596.9 ps and skew 103.1 ps at SS, which the seventh run addresses.
+
+Seventh run: sub-taps of at most 16 roots
+=========================================
+
+The trunk now shares each half column's cluster roots among sub-taps of at
+most 16, and the routed ECO stage holds the scan outputs' paths as routed
+(record "Top level: clock gates and scan order", section 6).
+
+.. code-block:: text
+
+    OPEN  slack        33 of 36 items passed
+        fail output_setup/func/SS: -0.133616 ns, rst_n to cmd_ready  [open]
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN csu_top (not signed off): 28 passed; open: slack
+
+===========================  ===========  ===========
+Figure                       Run 6        Run 7
+===========================  ===========  ===========
+Placed cells                 38,788       38,883
+Hold slack, FF               +4.5 ps      +4.0 ps
+Clock latency (mean, SS)     514.5 ps     517.5 ps
+Clock skew (sign-off)        72.4 ps      64.2 ps
+Port registers from mean     42.1 ps      36.0 ps
+Clock slew, TT               25.2 ps      26.0 ps
+Flat insertion / skew, SS    596.9 / 103.1 ps  594.4 / 94.6 ps
+Power                        284.4 mW     284.9 mW
+===========================  ===========  ===========
+
+The run's figures replace run 6's in ``runs/signoff.csv``.

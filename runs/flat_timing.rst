@@ -134,3 +134,29 @@ the latest a register of the steering write group 0
 DEF (``FLAT_TOP_SOURCE=extract``): it read the latest sink 20 ps earlier
 (576.5 ps) and the skew 102.1 ps, so the top's own extraction and sign-off's
 differ by about 20 ps on the clock, and sign-off's figures stand.
+
+Third run: sub-taps of at most 16 roots
+=======================================
+
+On the top of run ``csu_top_signoff_7`` (record "Top level: clock gates and
+scan order", section 6), with sign-off's export and extraction as before:
+
+===================================  =========  ========  ========  ========
+Figure                               Limit      Second    SS        FF
+                                                SS
+===================================  =========  ========  ========  ========
+Setup slack, whole design            >= 0       -133.0    -133.6    -97.8
+Hold slack, whole design             >= 0       +19.3     +23.6     +4.0
+Setup slack across a tile boundary   >= 0       +220.3    +241.1    +565.9
+Hold slack across a tile boundary    >= 0       +103.5    +109.9    +20.4
+Insertion, earliest sink             (none)     493.8     499.8     315.7
+Insertion, latest sink               <= 595     596.9     594.4     397.7
+Skew over all 27,588 sinks           <= 100     103.1     94.6      82.0
+Output register to port, worst       <= 538     802.2     791.9     486.0
+===================================  =========  ========  ========  ========
+
+Insertion and skew meet their limits at both corners; insertion at SS does
+so by 0.6 ps. The SRAM clock pins lie from 504.2 to 545.2 ps at SS, no
+longer the earliest sinks. What fails is ``rst_n`` to ``cmd_ready`` and the
+output registers' arrival at the port counted from the ``clk`` pin (plan
+review R-3), both on the pending list.

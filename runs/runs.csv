@@ -49,3 +49,8 @@ csu_top_eco_1,csu_top,routed ECO,-133.1,-133.1,10.1,,0,6205.4
 csu_top_signoff_4,csu_top,sign-off,-133.1,,-3.5,,0,6071.6
 csu_top_signoff_5,csu_top,sign-off,-133.0,-133.0,-1.6,,0,6190.6
 csu_top_signoff_6,csu_top,sign-off,-133.0,-133.0,4.5,,0,6205.5
+csu_top_cts_8,csu_top,clock tree,-134.2,-363.3,5.3,,,6103.6
+csu_top_groute_3,csu_top,global route,-134.4,-299.5,5.4,0,,6194.3
+csu_top_route_3,csu_top,detailed route,-133.7,-138.2,-1.8,0,0,6194.3
+csu_top_eco_2,csu_top,routed ECO,-133.7,-133.7,10.1,,0,6209.5
+csu_top_signoff_7,csu_top,sign-off,-133.6,-133.6,4.0,,0,6209.6

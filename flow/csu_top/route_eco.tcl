@@ -20,6 +20,44 @@ flow_report_corners ${stage}_before
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
+# The scan outputs' paths run from the tiles to the west edge and meet their
+# one-period bound once routed. In one trial the round's design repair
+# rebuilt one with small buffers and left it 83 ps over, so their nets and
+# buffers are held as routed.
+proc scan_out_path {net} {
+    set held [list $net]
+    while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return $held
+        }
+        lappend held $driver
+        set net [[$driver findITerm A] getNet]
+        lappend held $net
+    }
+}
+set held_nets {}
+set held_cells {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} {
+        foreach object [scan_out_path [$bterm getNet]] {
+            if {[string match *dbNet* $object]} {
+                lappend held_nets [get_nets [$object getName]]
+            } else {
+                lappend held_cells [get_cells [$object getName]]
+            }
+        }
+    }
+}
+set_dont_touch $held_nets
+set_dont_touch $held_cells
+puts "route_eco: [llength $held_nets] scan output nets and [llength $held_cells] buffers held"
+
 # Hold on extracted wires aims 10 ps past the limit: three lane ends that
 # the flow read at +5.1 ps at FF read -1.6 ps in sign-off (run
 # csu_top_signoff_5).

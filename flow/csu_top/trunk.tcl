@@ -259,48 +259,65 @@ set root_nets {}
 set sub_taps {}
 set copies 0
 set used_gates {}
-dict for {key members} $clusters {
+# A sub-tap drives at most max_roots roots. With one sub-tap for each half
+# column, the centre columns' reached 46 roots, whose clusters came 30 ps
+# after the aim at SS and set the flat insertion and skew (run
+# csu_top_signoff_6); the roots are shared out by y among more sub-taps.
+set max_roots 16
+
+proc split_roots {members} {
+    if {[llength $members] <= $::max_roots} {
+        return [list $members]
+    }
+    set sorted [lsort -real -index 2 $members]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_roots [lrange $sorted 0 [expr {$half - 1}]]] [split_roots [lrange $sorted $half end]]]
+}
+
+dict for {key all_members} $clusters {
     lassign $key column half
-    lassign [centre_of [lmap member $members {lrange $member 1 2}]] x y
-    set sub_tap [new_cell $trunk_cell [lindex $taps $column] [lindex $columns $column] $y clock_sub_tap]
-    lappend sub_taps $sub_tap
-    foreach member $members {
-        lassign $member owner x y cluster
-        if {$owner eq "free"} {
-            set root [new_cell $root_cell $sub_tap $x $y clock_free]
-            set trunk_nets [lrange $trunk_nets 0 end-1]
-        } else {
-            set gate [$block findInst $owner]
-            set gated [[$gate findITerm GCLK] getNet]
-            if {$owner ni $used_gates} {
-                lappend used_gates $owner
-                set inst $gate
-                set root $gated
+    foreach members [split_roots $all_members] {
+        lassign [centre_of [lmap member $members {lrange $member 1 2}]] x y
+        set sub_tap [new_cell $trunk_cell [lindex $taps $column] [lindex $columns $column] $y clock_sub_tap]
+        lappend sub_taps $sub_tap
+        foreach member $members {
+            lassign $member owner x y cluster
+            if {$owner eq "free"} {
+                set root [new_cell $root_cell $sub_tap $x $y clock_free]
+                set trunk_nets [lrange $trunk_nets 0 end-1]
             } else {
-                incr copies
-                set inst [odb::dbInst_create $block [$gate getMaster] "${owner}_part_$copies"]
-                foreach pin {ENA SE} {
-                    [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                set gate [$block findInst $owner]
+                set gated [[$gate findITerm GCLK] getNet]
+                if {$owner ni $used_gates} {
+                    lappend used_gates $owner
+                    set inst $gate
+                    set root $gated
+                } else {
+                    incr copies
+                    set inst [odb::dbInst_create $block [$gate getMaster] "${owner}_part_$copies"]
+                    foreach pin {ENA SE} {
+                        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                    }
+                    set root [odb::dbNet_create $block "[$gated getName]_part_$copies"]
+                    $root setSigType CLOCK
+                    [$inst findITerm GCLK] connect $root
                 }
-                set root [odb::dbNet_create $block "[$gated getName]_part_$copies"]
-                $root setSigType CLOCK
-                [$inst findITerm GCLK] connect $root
+                [$inst findITerm CLK] connect $sub_tap
+                lassign [clear_of_macros $x $y] x y
+                $inst setLocation [dbu $x] [dbu $y]
+                $inst setPlacementStatus PLACED
             }
-            [$inst findITerm CLK] connect $sub_tap
-            lassign [clear_of_macros $x $y] x y
-            $inst setLocation [dbu $x] [dbu $y]
-            $inst setPlacementStatus PLACED
-        }
-        foreach sink $cluster {
-            set iterm [lindex $sink 2]
-            if {[$iterm getNet] ne $root} {
-                if {[$iterm getNet] ne "NULL"} {
-                    $iterm disconnect
+            foreach sink $cluster {
+                set iterm [lindex $sink 2]
+                if {[$iterm getNet] ne $root} {
+                    if {[$iterm getNet] ne "NULL"} {
+                        $iterm disconnect
+                    }
+                    $iterm connect $root
                 }
-                $iterm connect $root
             }
+            lappend root_nets $root
         }
-        lappend root_nets $root
     }
 }
 # Each SRAM clock pin gets a buffer of its own beside it, on the sub-tap of
