@@ -184,7 +184,7 @@ port registers within 35.5 ps of their mean, functional hold +7.5 ps at FF,
 and ``all_levels_cells`` 171,140. Every failing item is on the pending list.
 
 Third run: a tree under the FIFO word gates (not kept)
-=====================================================
+======================================================
 
 To clear the clock slew, the clock script listed the outputs of the 16
 command FIFO word gates among the nets that get a tree, and the top was
@@ -283,17 +283,17 @@ most 16, and the routed ECO stage holds the scan outputs' paths as routed
     PASS  drc          3 of 3 items passed
     SIGNOFF OPEN csu_top (not signed off): 28 passed; open: slack
 
-===========================  ===========  ===========
-Figure                       Run 6        Run 7
-===========================  ===========  ===========
-Placed cells                 38,788       38,883
-Hold slack, FF               +4.5 ps      +4.0 ps
-Clock latency (mean, SS)     514.5 ps     517.5 ps
-Clock skew (sign-off)        72.4 ps      64.2 ps
-Port registers from mean     42.1 ps      36.0 ps
-Clock slew, TT               25.2 ps      26.0 ps
-Flat insertion / skew, SS    596.9 / 103.1 ps  594.4 / 94.6 ps
-Power                        284.4 mW     284.9 mW
-===========================  ===========  ===========
+===========================  ==================  ==================
+Figure                       Run 6               Run 7
+===========================  ==================  ==================
+Placed cells                 38,788              38,883
+Hold slack, FF               +4.5 ps             +4.0 ps
+Clock latency (mean, SS)     514.5 ps            517.5 ps
+Clock skew (sign-off)        72.4 ps             64.2 ps
+Port registers from mean     42.1 ps             36.0 ps
+Clock slew, TT               25.2 ps             26.0 ps
+Flat insertion / skew, SS    596.9 / 103.1 ps    594.4 / 94.6 ps
+Power                        284.4 mW            284.9 mW
+===========================  ==================  ==================
 
 The run's figures replace run 6's in ``runs/signoff.csv``.
