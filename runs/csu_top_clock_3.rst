@@ -152,3 +152,43 @@ from tile 6 to the west edge with small ones and left it 83.3 ps over its
 one-period bound (+161.5 ps after routing). The stage now holds the scan
 outputs' nets and buffers as routed (127 nets, 111 buffers), and ends with
 ``rst_n`` to ``cmd_ready`` as its only setup miss and hold +10.1 ps at FF.
+
+7. Wire estimate at placement (tried, not kept)
+===============================================
+
+Slew repair after placement put 6,300 buffers (``load_slew*``) on the
+spine's long nets, estimated at the platform's mean signal wire of
+32 ohm/um, which is M2's and M3's. The routed top of run
+``csu_top_signoff_7`` has its wire on M2 to M7 at 24 ohm/um by length
+(M4 154 mm, M6 125 mm, M3 85 mm, M2 76 mm, M5 75 mm, M7 25 mm), and its long
+nets on M4 and above. A trial estimated signal wires on M4 and M5 at
+placement (about 20 ohm/um) and left the rest to the routed ECO stage:
+
+=================================  ==============  ==============
+Figure                             M2/M3 mean      M4 and M5
+=================================  ==============  ==============
+Placement: repair buffers, nets    8,623 / 2,308   6,497 / 1,975
+Placed cells                       35,825          34,091
+Pins over limits after routing     15              42
+Cells after the routed ECO         38,881          37,533
+Sign-off                           run 7, OPEN     run 9, OPEN
+Flat insertion / skew, SS (ps)     594.4 / 94.6    597.5 / 95.3
+Flat output register to port (ps)  791.9           845.1
+=================================  ==============  ==============
+
+It saved 1,350 cells but moved the clusters enough that the latest sink
+(``g_steer_group[0].group_data[96]`` again) came 2.5 ps over the insertion
+limit, and the output ports' arrival from the pin 53 ps later. The
+insertion limit is a requirement and the cell ceiling is missed either way,
+so the placement keeps the platform's mean.
+
+On the way, a sign-off run on the trial's layout (run 8, stopped once its
+timing checks had run) found ``scan_in[1]`` to the scan input of
+``bc_tile_a[2][51]`` 10 ps short of hold at SS in shift mode, which the flow
+had read as met. The port budgets count from the register nearest the mean
+clock arrival, and the constraints pick that register when they are read;
+the ECO stage read them before extraction. It now reads them again on
+extracted wires: the trial's ECO then read that end at -9.2 ps before
+repair and +33.9 ps after, and run 9 passed it. On the kept layout the
+re-read changed nothing: the ECO stage gives the same 38,881 cells and
+figures as for run 7.

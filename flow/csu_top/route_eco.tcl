@@ -14,7 +14,12 @@ flow_read_constraints_after_tree
 flow_set_layers
 set stage [flow_env ECO_TO]
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read: read again on extracted
+# wires, so that the pick is sign-off's. Picked before extraction, it left
+# a scan input's hold 10 ps short in sign-off that the flow read as met.
 flow_extract
+read_sdc $sdc_main
 flow_report_corners ${stage}_before
 
 # -----------------------------------------------------------------------------
