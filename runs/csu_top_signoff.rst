@@ -297,3 +297,26 @@ Power                        284.4 mW            284.9 mW
 ===========================  ==================  ==================
 
 The run's figures replace run 6's in ``runs/signoff.csv``.
+
+Runs 8 to 10: a wire estimate trial, and the kept layout again
+==============================================================
+
+Runs 8 and 9 judged a trial that estimated signal wires on M4 and M5 at
+placement (record "Top level: clock gates and scan order", section 7).
+Run 8 was stopped once its timing checks had shown a scan input 10 ps
+short of hold in shift mode; run 9, after the routed ECO stage read the
+constraints again on extracted wires, gave SIGNOFF OPEN with 37,535 placed
+cells, but flat timing on it put the insertion 2.5 ps over its limit, and
+the trial was not kept. Run 10 judged the kept flow (placement on the
+platform's mean wire, ECO reading the constraints again), whose layout
+matches run 7's:
+
+.. code-block:: text
+
+    OPEN  slack        33 of 36 items passed
+        fail output_setup/func/SS: -0.133616 ns, rst_n to cmd_ready  [open]
+    SIGNOFF OPEN csu_top (not signed off): 28 passed; open: slack
+
+Its figures equal run 7's to the fourth digit (38,883 placed cells, hold
++4.0 ps at FF, clock skew 64.2 ps, slew 26.0 ps, power 284.9 mW), and it
+recorded them in ``runs/signoff.csv``.

@@ -160,3 +160,8 @@ so by 0.6 ps. The SRAM clock pins lie from 504.2 to 545.2 ps at SS, no
 longer the earliest sinks. What fails is ``rst_n`` to ``cmd_ready`` and the
 output registers' arrival at the port counted from the ``clk`` pin (plan
 review R-3), both on the pending list.
+
+The same script on the top of run ``csu_top_signoff_10``, the kept layout,
+read the same figures to the tenth of a picosecond as on run 7's. On run
+9's trial layout (not kept) it read insertion 597.5 ps and skew 95.3 ps at
+SS.

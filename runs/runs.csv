@@ -61,3 +61,4 @@ csu_top_route_4,csu_top,detailed route (M4/M5 wire trial, not kept),-133.2,-327.
 csu_top_eco_3,csu_top,routed ECO (M4/M5 wire trial, not kept),-133.2,-142.0,10.1,,0,6286.7
 csu_top_signoff_8,csu_top,sign-off (stopped after timing) (M4/M5 wire trial, not kept),-133.0,,-10.0,,,
 csu_top_signoff_9,csu_top,sign-off (M4/M5 wire trial, not kept),-133.0,-133.0,5.6,,0,6286.8
+csu_top_signoff_10,csu_top,sign-off,-133.6,-133.6,4.0,,0,6209.5

@@ -11,7 +11,7 @@ sequencer, two patch-generator lanes and sixteen SRAMs.
 
 **Status: not signed off.** The channel tile is routed and its whole sign-off
 run passes (SIGNOFF PASS, run `csu_tile_signoff_2`). The top is routed to
-GDS, and its whole sign-off run gives SIGNOFF OPEN (run `csu_top_signoff_7`):
+GDS, and its whole sign-off run gives SIGNOFF OPEN (run `csu_top_signoff_10`):
 28 checks pass, and the one open item is the setup of `rst_n` to
 `cmd_ready`, where the specification's limits conflict with the requirement
 that no word is taken during reset (plan review P-2). What is closed and open
@@ -29,20 +29,20 @@ records in `runs/` hold the paths and the reasoning.
 |---|---|---|---|
 | Trigger to first sample | at most 48 cycles | 40 cycles | bench `workload`, af9fd99 |
 | Sample interval per channel | at most 16 cycles | 16 cycles | bench, all runs, af9fd99 |
-| Cells in all | about 402,000 | 199,379 placed (16 x 10,031 tiles + 38,883 top); 171,140 by sign-off's count of all levels | csu_tile_signoff_2, csu_top_signoff_7 |
+| Cells in all | about 402,000 | 199,379 placed (16 x 10,031 tiles + 38,883 top); 171,140 by sign-off's count of all levels | csu_tile_signoff_2, csu_top_signoff_10 |
 | Tile cells | about 24,000 (ceiling 48,000) | 9,180 synthesized, 10,031 placed after routing | csu_tile_signoff_2 |
-| Top own cells | about 18,000 (ceiling 36,000) | 24,310 synthesized, 38,883 placed after routing | csu_top_signoff_7 |
+| Top own cells | about 18,000 (ceiling 36,000) | 24,310 synthesized, 38,883 placed after routing | csu_top_signoff_10 |
 | Tile setup / hold slack, sign-off | no violation | +37.0 ps SS / +7.7 ps FF | csu_tile_signoff_2 |
-| Top setup / hold slack, sign-off | no violation | setup -133.6 ps, `rst_n` to `cmd_ready` only (plan review P-2); hold +4.0 ps FF in both modes | csu_top_signoff_7 |
-| Clock slew at TT | at most 60 ps | tile within it; top 26.0 ps | csu_tile_signoff_2, csu_top_signoff_7 |
+| Top setup / hold slack, sign-off | no violation | setup -133.6 ps, `rst_n` to `cmd_ready` only (plan review P-2); hold +4.0 ps FF in both modes | csu_top_signoff_10 |
+| Clock slew at TT | at most 60 ps | tile within it; top 26.0 ps | csu_tile_signoff_2, csu_top_signoff_10 |
 | Tile utilisation | 58% | 57.8% at the floorplan | csu_tile_signoff_2 |
-| Top utilisation | 52% | 35.4% at the floorplan | csu_top_signoff_7 layout, `make top-checks` |
-| Channels between tiles | at most 10 um | 4.104 um | csu_top_signoff_7 layout |
-| SLVT share | at most 28% per level | tile 21.0% (2,103 of 10,031), top 2.7% (1,047 of 38,915), final layouts | csu_tile_signoff_2, csu_top_signoff_7 layouts, `scripts/layout_figures.py` |
+| Top utilisation | 52% | 35.4% at the floorplan | csu_top_signoff_10 layout, `make top-checks` |
+| Channels between tiles | at most 10 um | 4.104 um | csu_top_signoff_10 layout |
+| SLVT share | at most 28% per level | tile 21.0% (2,103 of 10,031), top 2.7% (1,047 of 38,915), final layouts | csu_tile_signoff_2, csu_top_signoff_10 layouts, `scripts/layout_figures.py` |
 | Bit-slice registers in their columns | all | 536 of 536, placed and routed | csu_tile_signoff_2 |
-| Insertion delay, skew | 595 ps, 100 ps | 594.4 ps, 94.6 ps at SS; 397.7 ps, 82.0 ps at FF (flat, both levels routed, sign-off's parasitics) | `runs/flat_timing.rst`, csu_top_signoff_7 |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.27%, top 1.53% | csu_tile_signoff_2, csu_top_signoff_7 |
-| Power, workload | no limit | tile 5.89 mW; top 284.9 mW, most of it the SRAMs' stated power | csu_tile_signoff_2, csu_top_signoff_7 |
+| Insertion delay, skew | 595 ps, 100 ps | 594.4 ps, 94.6 ps at SS; 397.7 ps, 82.0 ps at FF (flat, both levels routed, sign-off's parasitics) | `runs/flat_timing.rst`, csu_top_signoff_10 |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.27%, top 1.53% | csu_tile_signoff_2, csu_top_signoff_10 |
+| Power, workload | no limit | tile 5.89 mW; top 284.9 mW, most of it the SRAMs' stated power | csu_tile_signoff_2, csu_top_signoff_10 |
 
 ## 2. Build and test
 
@@ -109,14 +109,14 @@ Closed:
   (55 tests).
 - Tile testbench (8 runs) and top testbench (11 runs) pass against the model
   bit for bit. Coverage: tile 100% of lines and branches, top 98.6% and
-  95.6% (run `csu_top_signoff_7`). Mutants: tile 30 of 30 and 16 of 20 in control logic, top 26 of 30
+  95.6% (run `csu_top_signoff_10`). Mutants: tile 30 of 30 and 16 of 20 in control logic, top 26 of 30
   and 15 of 20; every survivor is answered in its run record or commit.
 - `csu_tile`: SIGNOFF PASS in both modes at SS, TT and FF (run
   `csu_tile_signoff_2`, figures in `runs/signoff.csv`); slices checked after
   placement and routing; placed netlist proved equal to the RTL; scan flush
   and four-state reset checks pass.
 - `csu_top`: routed to GDS on its designed floorplan with a designed clock
-  trunk; its whole sign-off (run `csu_top_signoff_7`, figures in
+  trunk; its whole sign-off (run `csu_top_signoff_10`, figures in
   `runs/signoff.csv`) passes 28 checks, among them bench, coverage, mutants,
   gatesim, equiv, rtl, crossings, structure, clocks, routing, drc, lvs,
   power, ir, electrical, sdc, constrained, exceptions and levels; the slack
@@ -162,8 +162,8 @@ for three lanes would be such a change.
 
 Figures above are from the runs named in section 1, on the RTL of commit
 af9fd99 (top) and f2868b4 (tile, whose files did not change after it); the
-top's layout and sign-off figures come from the flow of the commit that
-records run `csu_top_signoff_7`. The
+top's layout and sign-off figures come from the flow of commit 10c73c4
+(run `csu_top_signoff_10`, the same layout as run 7). The
 run table and records are in `runs/`.
 Figures for the top rest on the SRAMs' typical-only timing view (derated
 10%), so they are estimates.
