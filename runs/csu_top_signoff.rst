@@ -320,3 +320,27 @@ matches run 7's:
 Its figures equal run 7's to the fourth digit (38,883 placed cells, hold
 +4.0 ps at FF, clock skew 64.2 ps, slew 26.0 ps, power 284.9 mW), and it
 recorded them in ``runs/signoff.csv``.
+
+A clean rebuild
+===============
+
+``make -k signoff`` ran on a clean clone of commit 17ddd08, with its own
+build folder, in 43 minutes. It rebuilt both levels from synthesis and
+reproduced the recorded results:
+
+.. code-block:: text
+
+    SIGNOFF PASS csu_tile: 27 passed
+    slice check: 536 registers, 0 faults
+    SIGNOFF OPEN csu_top (not signed off): 29 passed; open: slack
+    FIGURE 6_final cells 38881 area_um2 6209.5
+    SCAN FLUSH PASS: 2 of 2 chains / 16 of 16 chains
+    RESET X PASS (RTL and tile netlist)
+    FLAT SS  insertion_max_ps 594.4 PASS, skew_ps 94.6 PASS
+    FLAT SS FAIL: setup_slack_ps, output_port_arrival_ps
+    FLAT FF FAIL: setup_slack_ps
+
+The top's record check, which compares the run's figures with
+``runs/signoff.csv``, passed there. The steps that failed are those on the
+pending list: utilisation in ``top-checks`` and ``top-targets``, and flat
+timing's ``rst_n`` to ``cmd_ready`` and output reference (plan review R-3).
