@@ -135,7 +135,7 @@ The findings and their disposition are listed below.
      - High
      - The SRAMs stand upright in one band across the spine; the band's
        84 um height sets the spine's height.
-     - SRAM orientation trial; top floorplan attempts 1 and 2.
+     - SRAM orientation trial; top floorplan attempts 1 to 3.
    * - P-2
      - The R-5 fix makes ``rst_n`` to ``cmd_ready`` a combinational path; the
        specification's limits bound the asynchronous reset at 0.941 ns and

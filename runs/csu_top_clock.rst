@@ -3,7 +3,7 @@ Top level: first try of the clock plan
 ======================================
 
 The clock script (``make top-clock``) was run once on the placed top of run
-7 (``csu_top_place.rst``), ahead of the clock stage proper, to measure the
+7 (run record "Top level: first floorplan and placement"), ahead of the clock stage proper, to measure the
 designed trunk against the insertion budget. Figures are at the slow corner,
 with placement wire estimates and clock wires priced on M5.
 

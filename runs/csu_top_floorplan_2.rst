@@ -3,7 +3,7 @@ Top level: second floorplan
 =================================
 
 The first floorplan gave the top 30.0 % utilisation against the requirement's
-52 % (``csu_top_place.rst``). This record derives the outline again from
+52 % (run record "Top level: first floorplan and placement"). This record derives the outline again from
 what the top must hold, with the tile as it now stands (abstract of
 60.696 x 42.120 um), and measures the result. Utilisation is the top's own
 cells and SRAMs over the core less the tiles' footprints, as
@@ -13,7 +13,7 @@ cells and SRAMs over the core less the tiles' footprints, as
 ========
 
 The areas that the outline must serve are listed below (run 10 of
-``csu_top_place_2.rst``: synthesis of 23,178 cells, scan flops swapped in).
+run record "Top level: placement on the second floorplan": synthesis of 23,178 cells, scan flops swapped in).
 
 ===========================================  ============
 Item                                         Area (um2)
@@ -114,7 +114,7 @@ puts the die near 430 x 143 um: tiles about 23 um high and 49 um wide,
 1,100 um2, less than half of the present tile, whose cells (about
 1,350 um2) need about 2,300 um2 at its own 58 %. The plan reached 52 % with its SRAMs lying
 flat, two rows of 16.72 um in a spine about half as high; the orientation
-trial (``csu_top_sram_trial.rst``) found no pin access that way. With 84 um
+trial (run record "Top level: orientation trial of the SRAMs") found no pin access that way. With 84 um
 SRAMs standing upright and this tile, 52 % cannot be reached at any aspect
 ratio, and the requirement stays failed at 37.4 %.
 
@@ -122,7 +122,7 @@ ratio, and the requirement stays failed at 37.4 %.
 ==============
 
 - Detailed routing of the 4.104 um channels; global routing shows no
-  overflow (``csu_top_place_2.rst``).
+  overflow (run record "Top level: placement on the second floorplan").
 - The clock trunk in the east column: the clock stage has not been run on
   this floorplan.
 - The tile abstract is the one of 17:30 (``build/csu_top/tile_views``); a

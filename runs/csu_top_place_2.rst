@@ -4,7 +4,7 @@ Top level: placement on the second floorplan
 
 The first floorplan left the top at 30 % utilisation, with 8.4 um channels
 and 14 um ends that held no cells. The second floorplan
-(``csu_top_floorplan_2.rst``) narrows the channels to the tiles' two
+(run record "Top level: second floorplan") narrows the channels to the tiles' two
 keep-outs and the ends to what they hold, and the top was placed on it by
 the flow of run 6: placement by wire length, scan stitching, port buffers,
 then ``repair_timing`` once the cells are legal. The tile is read from a copy

@@ -62,3 +62,6 @@ csu_top_eco_3,csu_top,routed ECO (M4/M5 wire trial, not kept),-133.2,-142.0,10.1
 csu_top_signoff_8,csu_top,sign-off (stopped after timing) (M4/M5 wire trial, not kept),-133.0,,-10.0,,,
 csu_top_signoff_9,csu_top,sign-off (M4/M5 wire trial, not kept),-133.0,-133.0,5.6,,0,6286.8
 csu_top_signoff_10,csu_top,sign-off,-133.6,-133.6,4.0,,0,6209.5
+csu_top_floorplan_3,csu_top,GDS (third floorplan, first pass, not kept),-132.7,-261.1,2.2,,0,6414.1
+csu_top_floorplan_3_taps,csu_top,GDS (third floorplan, tap cap, not kept),-132.6,-167.8,10.1,,0,6429.3
+csu_top_signoff_11,csu_top,sign-off timing only (third floorplan, not kept),-132.6,-132.6,1.0,,,

@@ -36,19 +36,20 @@ records in `runs/` hold the paths and the reasoning.
 | Top setup / hold slack, sign-off | no violation | setup -133.6 ps, `rst_n` to `cmd_ready` only (plan review P-2); hold +4.0 ps FF in both modes | csu_top_signoff_10 |
 | Clock slew at TT | at most 60 ps | tile within it; top 26.0 ps | csu_tile_signoff_2, csu_top_signoff_10 |
 | Tile utilisation | 58% | 57.8% at the floorplan | csu_tile_signoff_2 |
-| Top utilisation | 52% | 35.4% at the floorplan | csu_top_signoff_10 layout, `make top-checks` |
+| Top utilisation | 52% | 35.4% at the floorplan; 39.9% on a third outline, not kept (it broke insertion and skew) | csu_top_signoff_10 layout, `make top-checks`; csu_top_signoff_11 |
 | Channels between tiles | at most 10 um | 4.104 um | csu_top_signoff_10 layout |
 | SLVT share | at most 28% per level | tile 21.0% (2,103 of 10,031), top 2.7% (1,047 of 38,915), final layouts | csu_tile_signoff_2, csu_top_signoff_10 layouts, `scripts/layout_figures.py` |
 | Bit-slice registers in their columns | all | 536 of 536, placed and routed | csu_tile_signoff_2 |
-| Insertion delay, skew | 595 ps, 100 ps | 594.4 ps, 94.6 ps at SS; 397.7 ps, 82.0 ps at FF (flat, both levels routed, sign-off's parasitics) | `runs/flat_timing.rst`, csu_top_signoff_10 |
+| Insertion delay, skew | 595 ps, 100 ps | 594.4 ps, 94.6 ps at SS; 397.7 ps, 82.0 ps at FF (flat, both levels routed, sign-off's parasitics) | run record "Flat timing over both levels, first run", csu_top_signoff_10 |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.27%, top 1.53% | csu_tile_signoff_2, csu_top_signoff_10 |
 | Power, workload | no limit | tile 5.89 mW; top 284.9 mW, most of it the SRAMs' stated power | csu_tile_signoff_2, csu_top_signoff_10 |
 
 ## 2. Build and test
 
-The project needs the installed tools named in `tools/README.rst` (synthesis,
-place and route, simulation and equivalence), OpenROAD, Verilator, Python 3 with
-pytest, and `signoff`, the project's sign-off command. Only a `signoff run`
+The project needs the installed tools for synthesis, place and route,
+simulation and equivalence that the tool notes name ("Tools: versions and
+steps", in `tools/`), OpenROAD, Verilator, Python 3 with pytest, and
+`signoff`, the project's sign-off command. Only a `signoff run`
 that ends in SIGNOFF PASS at both levels signs the block off.
 
 The test command, which `.ci/run` calls:
@@ -133,21 +134,26 @@ Open, each also in `signoff/pending`:
 - `LANES`: the first synthesis puts the block at 167,000 cells with two lanes
   and 218,000 with three, against about 402,000. Three lanes come nearest,
   but the plan's banking, latency and outline hold for two only, so the
-  design stays at two until the plan is redone (`runs/lanes_first_synthesis.rst`).
+  design stays at two until the plan is redone (run record "Run record: first
+  synthesis and LANES size").
 - `rst_n` to `cmd_ready`: the combinational reset term that keeps the port
   from taking words in reset cannot meet the specification's limits, which
   bound the asynchronous reset at 0.941 ns and give `cmd_*` a 1.0 ns output
   delay (plan review P-2). -133.0 ps at SS in sign-off.
-- Top utilisation 35.4% against 52%: the SRAMs must stand upright (84 um),
-  since lying flat their pins cannot be reached, and the tile is 40% of its
-  estimate (`runs/csu_top_floorplan_2.rst`). Two of three attempts made.
+- Top utilisation 35.4% against 52%, after three attempts: the SRAMs must
+  stand upright (84 um), since lying flat their pins cannot be reached, and
+  the tile is 40% of its estimate (run record "Top level: second floorplan",
+  section 5). The third outline, with the spine's logic strips folded into
+  the SRAM band, reached 39.9% and a die 6.5% smaller, but put the flat
+  insertion at 615.8 ps and the skew at 107.1 ps at SS and added 1,205 cells,
+  so it was not kept (run record "Top level: third floorplan (not kept)").
 - The output budget counted from the `clk` pin (plan review R-3): the output
   registers' insertion plus clock-to-port is 791.9 ps at SS in flat timing
   against 538 ps, which a 595 ps insertion plan cannot meet. Insertion
   (594.4 ps) and skew (94.6 ps) themselves meet their limits.
 - The top's 38,883 cells against its ceiling of 36,000: placement alone gives
-  about 35,800, most of them buffers on the spine's long wires
-  (`runs/csu_top_clock_3.rst`, section 5).
+  about 35,800, most of them buffers on the spine's long wires (run record
+  "Top level: clock gates and scan order", section 5).
 
 ## 4.1 RTL freeze
 
