@@ -111,7 +111,11 @@ Closed:
 - Tile testbench (8 runs) and top testbench (11 runs) pass against the model
   bit for bit. Coverage: tile 100% of lines and branches, top 98.6% and
   95.6% (run `csu_top_signoff_10`). Mutants: tile 30 of 30 and 16 of 20 in control logic, top 26 of 30
-  and 15 of 20; every survivor is answered in its run record or commit.
+  and 15 of 20. Each survivor is traced in the run record "Function
+  checks: mutant survivors": one is equivalent, one changes only timing,
+  and the rest change only when a clock gate opens, or need inputs that
+  the block is never given (a lone slot, a reset shorter than the
+  specification's); a bench at the ports cannot see them.
 - `csu_tile`: SIGNOFF PASS in both modes at SS, TT and FF (run
   `csu_tile_signoff_2`, figures in `runs/signoff.csv`); slices checked after
   placement and routing; placed netlist proved equal to the RTL; scan flush
