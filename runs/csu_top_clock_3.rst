@@ -178,7 +178,11 @@ Flat output register to port (ps)  791.9           845.1
 
 It saved 1,350 cells but moved the clusters enough that the latest sink
 (``g_steer_group[0].group_data[96]`` again) came 2.5 ps over the insertion
-limit, and the output ports' arrival from the pin 53 ps later. The
+limit, and the output ports' arrival from the pin 53 ps later. Run again with
+the tap cap of the third floorplan's run record, it gave the same 37,533
+cells and the same 597.5 ps: no tap reached the cap. That sink's clock
+comes through a gate copy whose output slews at 82 ps at SS on the top's
+extraction. The
 insertion limit is a requirement and the cell ceiling is missed either way,
 so the placement keeps the platform's mean.
 

@@ -120,3 +120,10 @@ by default, and the limit gave 10,194 buffers on 2,961 nets against 9,616 on
 - Closing the clock on this outline: the gap between estimate and extraction
   was not traced.
 - A whole sign-off run: only the timing check ran on the third layout.
+
+7. Kept from this attempt
+=========================
+
+The tap cap of section 2 stays in the clock stage. On the kept floorplan no
+tap reaches it: the flow with the cap gave the same netlist and DEF, byte
+for byte, and the same GDS but for its dates, as run ``csu_top_signoff_10``.

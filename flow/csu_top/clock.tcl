@@ -309,6 +309,11 @@ foreach pair $sram_drivers {
 
 # Roots that come a step or more late in the first round move from their
 # sub-tap to the tap ahead of it, one stage earlier.
+# A tap takes at most max_tap_loads pins, the latest roots first: each root
+# moved up loads the tap, and on a narrower spine a tap with 20 pins (80 fF)
+# made every sub-tap behind it about 25 ps late (run record "Top level:
+# third floorplan (not kept)"). On the kept floorplan no tap reaches the cap.
+set max_tap_loads 12
 proc advance_root {input} {
     set iterm [[ord::get_db_block] findITerm $input]
     set sub_tap [$iterm getNet]
@@ -317,7 +322,7 @@ proc advance_root {input} {
             set tap [[[$other getInst] findITerm A] getNet]
         }
     }
-    if {[string match clock_tap_net_* [$tap getName]]} {
+    if {[string match clock_tap_net_* [$tap getName]] && [llength [$tap getITerms]] - 1 < $::max_tap_loads} {
         $iterm disconnect
         $iterm connect $tap
         return 1
@@ -373,10 +378,14 @@ for {set round 1} {$round <= 5} {incr round} {
     close $out
     set inserted 0
     if {$round == 1} {
+        set late_roots {}
         foreach {input mean} $means {
             if {$mean - $aim >= $balance_step && ![string match u_tile_* $input]} {
-                incr advanced [advance_root $input]
+                lappend late_roots [list $input $mean]
             }
+        }
+        foreach root [lsort -real -decreasing -index 1 $late_roots] {
+            incr advanced [advance_root [lindex $root 0]]
         }
         puts "clock: $advanced late roots moved to their taps"
         estimate_parasitics -placement

@@ -173,7 +173,9 @@ for three lanes would be such a change.
 Figures above are from the runs named in section 1, on the RTL of commit
 af9fd99 (top) and f2868b4 (tile, whose files did not change after it); the
 top's layout and sign-off figures come from the flow of commit 10c73c4
-(run `csu_top_signoff_10`, the same layout as run 7). The
+(run `csu_top_signoff_10`, the same layout as run 7). The clock stage's
+cap on tap loads, added later from the third floorplan's runs, leaves that
+layout as it was: the same netlist and DEF, byte for byte. The
 run table and records are in `runs/`.
 Figures for the top rest on the SRAMs' typical-only timing view (derated
 10%), so they are estimates.
