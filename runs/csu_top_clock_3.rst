@@ -196,3 +196,32 @@ extracted wires: the trial's ECO then read that end at -9.2 ps before
 repair and +33.9 ps after, and run 9 passed it. On the kept layout the
 re-read changed nothing: the ECO stage gives the same 38,881 cells and
 figures as for run 7.
+
+8. Stronger gates (tried, not kept)
+===================================
+
+The gate copy ahead of that sink drives its cluster's first buffer at 82 ps
+of slew on the top's extraction, where the placement estimate that the
+balance rounds use sees far less. A trial made every gate of the trunk and
+every copy an ICGx2 in place of the ICGx1, on the kept placement and on the
+M4/M5 estimate. Flat timing used sign-off's parasitics of each layout (runs
+``csu_top_signoff_12`` to ``14``, the timing check only):
+
+=================================  ==============  ==============  ==============  ==============
+Figure                             Kept            ICGx2           M4/M5, cap      M4/M5, ICGx2
+=================================  ==============  ==============  ==============  ==============
+Cells after routing                38,881          38,295          37,533          38,388
+Sign-off hold, FF                  +4.0 ps         +5.6 ps         +5.6 ps         +5.8 ps
+Flat SS: latest sink (595 ps)      594.4 ps        598.7 ps        597.5 ps        586.1 ps
+Flat SS: skew (100 ps)             94.6 ps         92.7 ps         95.3 ps         100.1 ps
+Flat SS: output arrival (538 ps)   791.9 ps        788.2 ps        845.1 ps        796.5 ps
+=================================  ==============  ==============  ==============  ==============
+
+Each variant misses the insertion or the skew limit, so none is kept. The
+figures show how little margin the kept layout has: small changes to the
+tree move the latest sink by up to 10 ps either way, because the balance
+rounds judge the clusters on placement estimates: on the kept layout they
+put the latest register at 551.3 ps, the top's own extraction at 572.7 ps
+and sign-off's at 594.4 ps, most of the difference on the gated nets. Balancing on global-route
+or extracted parasitics is the step that would give the limits margin; it
+has not been built.

@@ -65,3 +65,6 @@ csu_top_signoff_10,csu_top,sign-off,-133.6,-133.6,4.0,,0,6209.5
 csu_top_floorplan_3,csu_top,GDS (third floorplan, first pass, not kept),-132.7,-261.1,2.2,,0,6414.1
 csu_top_floorplan_3_taps,csu_top,GDS (third floorplan, tap cap, not kept),-132.6,-167.8,10.1,,0,6429.3
 csu_top_signoff_11,csu_top,sign-off timing only (third floorplan, not kept),-132.6,-132.6,1.0,,,
+csu_top_signoff_12,csu_top,sign-off timing only (M4/M5 wire estimate with the tap cap, not kept),-133.0,-133.0,5.6,,0,6286.7
+csu_top_signoff_13,csu_top,sign-off timing only (gates as ICGx2, not kept),-133.3,-133.3,5.6,,0,6156.9
+csu_top_signoff_14,csu_top,sign-off timing only (M4/M5 wire estimate and gates as ICGx2, not kept),-133.3,-133.3,5.8,,0,6186.0

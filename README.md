@@ -155,6 +155,11 @@ Open, each also in `signoff/pending`:
   registers' insertion plus clock-to-port is 791.9 ps at SS in flat timing
   against 538 ps, which a 595 ps insertion plan cannot meet. Insertion
   (594.4 ps) and skew (94.6 ps) themselves meet their limits.
+- Weakness: the flat insertion limit is met by 0.6 ps. Trials of small
+  changes to the tree moved the latest sink by up to 10 ps either way,
+  since the tree is balanced on placement estimates that read it about
+  43 ps earlier than sign-off's extraction (run record "Top level: clock
+  gates and scan order", section 8).
 - The top's 38,883 cells against its ceiling of 36,000: placement alone gives
   about 35,800, most of them buffers on the spine's long wires (run record
   "Top level: clock gates and scan order", section 5).
