@@ -160,9 +160,12 @@ Open, each also in `signoff/pending`:
   since the tree is balanced on placement estimates that read it about
   43 ps earlier than sign-off's extraction (run record "Top level: clock
   gates and scan order", section 8).
-- The top's 38,883 cells against its ceiling of 36,000: placement alone gives
-  about 35,800, most of them buffers on the spine's long wires (run record
-  "Top level: clock gates and scan order", section 5).
+- The top's 38,883 cells against its ceiling of 36,000, after three
+  attempts: placement alone gives about 35,800, most of them buffers on the
+  spine's long wires (run record "Top level: clock gates and scan order",
+  section 5). Hold repair of missed ends only brought the top down from
+  41,804; estimating the long wires on M4 and M5 (37,533) and stronger clock
+  gates (38,295) each broke the flat insertion limit (sections 7 and 8).
 
 ## 4.1 RTL freeze
 
