@@ -54,17 +54,17 @@ csu_top_groute_3,csu_top,global route,-134.4,-299.5,5.4,0,,6194.3
 csu_top_route_3,csu_top,detailed route,-133.7,-138.2,-1.8,0,0,6194.3
 csu_top_eco_2,csu_top,routed ECO,-133.7,-133.7,10.1,,0,6209.5
 csu_top_signoff_7,csu_top,sign-off,-133.6,-133.6,4.0,,0,6209.6
-csu_top_place_15,csu_top,global placement (M4/M5 wire trial, not kept),-134.7,-134.7,30.7,,,5599.0
-csu_top_cts_9,csu_top,clock tree (M4/M5 wire trial, not kept),-133.9,-594.0,5.4,,,6150.2
-csu_top_groute_4,csu_top,global route (M4/M5 wire trial, not kept),-133.8,-694.6,5.3,0,,6269.3
-csu_top_route_4,csu_top,detailed route (M4/M5 wire trial, not kept),-133.2,-327.5,-4.1,0,0,6269.3
-csu_top_eco_3,csu_top,routed ECO (M4/M5 wire trial, not kept),-133.2,-142.0,10.1,,0,6286.7
-csu_top_signoff_8,csu_top,sign-off (stopped after timing) (M4/M5 wire trial, not kept),-133.0,,-10.0,,,
-csu_top_signoff_9,csu_top,sign-off (M4/M5 wire trial, not kept),-133.0,-133.0,5.6,,0,6286.8
+csu_top_place_15,csu_top,global placement (M4/M5 wire trial; not kept),-134.7,-134.7,30.7,,,5599.0
+csu_top_cts_9,csu_top,clock tree (M4/M5 wire trial; not kept),-133.9,-594.0,5.4,,,6150.2
+csu_top_groute_4,csu_top,global route (M4/M5 wire trial; not kept),-133.8,-694.6,5.3,0,,6269.3
+csu_top_route_4,csu_top,detailed route (M4/M5 wire trial; not kept),-133.2,-327.5,-4.1,0,0,6269.3
+csu_top_eco_3,csu_top,routed ECO (M4/M5 wire trial; not kept),-133.2,-142.0,10.1,,0,6286.7
+csu_top_signoff_8,csu_top,sign-off (stopped after timing) (M4/M5 wire trial; not kept),-133.0,,-10.0,,,
+csu_top_signoff_9,csu_top,sign-off (M4/M5 wire trial; not kept),-133.0,-133.0,5.6,,0,6286.8
 csu_top_signoff_10,csu_top,sign-off,-133.6,-133.6,4.0,,0,6209.5
-csu_top_floorplan_3,csu_top,GDS (third floorplan, first pass, not kept),-132.7,-261.1,2.2,,0,6414.1
-csu_top_floorplan_3_taps,csu_top,GDS (third floorplan, tap cap, not kept),-132.6,-167.8,10.1,,0,6429.3
-csu_top_signoff_11,csu_top,sign-off timing only (third floorplan, not kept),-132.6,-132.6,1.0,,,
-csu_top_signoff_12,csu_top,sign-off timing only (M4/M5 wire estimate with the tap cap, not kept),-133.0,-133.0,5.6,,0,6286.7
-csu_top_signoff_13,csu_top,sign-off timing only (gates as ICGx2, not kept),-133.3,-133.3,5.6,,0,6156.9
-csu_top_signoff_14,csu_top,sign-off timing only (M4/M5 wire estimate and gates as ICGx2, not kept),-133.3,-133.3,5.8,,0,6186.0
+csu_top_floorplan_3,csu_top,GDS (third floorplan; first pass; not kept),-132.7,-261.1,2.2,,0,6414.1
+csu_top_floorplan_3_taps,csu_top,GDS (third floorplan; tap cap; not kept),-132.6,-167.8,10.1,,0,6429.3
+csu_top_signoff_11,csu_top,sign-off timing only (third floorplan; not kept),-132.6,-132.6,1.0,,,
+csu_top_signoff_12,csu_top,sign-off timing only (M4/M5 wire estimate with the tap cap; not kept),-133.0,-133.0,5.6,,0,6286.7
+csu_top_signoff_13,csu_top,sign-off timing only (gates as ICGx2; not kept),-133.3,-133.3,5.6,,0,6156.9
+csu_top_signoff_14,csu_top,sign-off timing only (M4/M5 wire estimate and gates as ICGx2; not kept),-133.3,-133.3,5.8,,0,6186.0
