@@ -183,8 +183,10 @@ af9fd99 (top) and f2868b4 (tile, whose files did not change after it); the
 top's layout and sign-off figures come from the flow of commit 10c73c4
 (run `csu_top_signoff_10`, the same layout as run 7). The clock stage's
 cap on tap loads, added later from the third floorplan's runs, leaves that
-layout as it was: the same netlist and DEF, byte for byte. The
-run table and records are in `runs/`.
+layout as it was: the same netlist and DEF, byte for byte. Runs
+`csu_top_signoff_11` to `14` ran sign-off's timing check alone on trial
+layouts that were not kept (the third floorplan, the M4/M5 wire estimate,
+stronger clock gates). The run table and records are in `runs/`.
 Figures for the top rest on the SRAMs' typical-only timing view (derated
 10%), so they are estimates.
 
