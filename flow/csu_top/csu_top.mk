@@ -140,7 +140,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(call src,$(TOP_FLOW)/route.tcl) $(TOP
 	@grep "^FIGURE 5_2_route" $(TOP)/5_2_route.log
 
 # Timing change round on the routed top, on extracted wires
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call src,$(TOP_FLOW)/route_eco.tcl tools/layout_hooks_top.tcl) $(TOP_STAGE_TCL)
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call src,$(TOP_FLOW)/route_eco.tcl $(TOP_FLOW)/clock_eco.tcl tools/layout_hooks_top.tcl) $(TOP_STAGE_TCL)
 	$(TOP_CORNERS_ENV) ECO_FROM=5_2_route ECO_TO=5_3_eco \
 	  $(call LAYOUT_RUN,$(TOP_FLOW)/route_eco.tcl,$(TOP)/5_3_eco.log) \
 	  || (grep -E "ERROR|Error" $(TOP)/5_3_eco.log | head; exit 1)

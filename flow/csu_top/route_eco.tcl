@@ -23,6 +23,12 @@ read_sdc $sdc_main
 flow_report_corners ${stage}_before
 
 # -----------------------------------------------------------------------------
+# Clock: delay buffers out from ahead of late clusters
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] clock_eco.tcl]
+flow_report_corners ${stage}_clock
+
+# -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
 # The scan outputs' paths run from the tiles to the west edge and meet their

@@ -1,0 +1,196 @@
+# =============================================================================
+# clock_eco.tcl : delay buffers taken out ahead of late clusters, routed top
+# =============================================================================
+# Sourced by route_eco.tcl with the routed top loaded, its constraints read
+# after the tree, and its wires extracted. Times at SS, late edge, in ps.
+#
+# The balance rounds of the clock stage put delay buffers (clock_delay_*)
+# ahead of the clusters that the placement estimate read early. On extracted
+# wires some of those clusters are the latest sinks of the block, and set
+# the flat insertion delay (run record "Top level: clock gates and scan
+# order", section 8). Here a cluster whose latest register comes more than
+# one balance step after the tiles' latest register loses delay buffers
+# ahead of it, one at a time, while it stays that late and has one left.
+# The round's hold repair then mends the paths that leave those clusters.
+
+# The clock stage's budget: the tile's own tree at SS, and the step by which
+# a root counts as late or early
+set eco_tile_latency 173.9
+set eco_balance_step 15.0
+
+# Early and late arrival of clk's rising edge at a pin, at SS
+proc eco_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock_eco: no arrival of clk at [get_full_name $pin]"
+    }
+    return [list $early $late]
+}
+
+# The cell that drives a net, or NULL
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Clock pins of the registers below a net, through gates and buffers
+proc eco_registers_below {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {$output eq "NULL"} {
+                set output [$inst findITerm GCLK]
+            }
+            if {$output ne "NULL"} {
+                lappend nets [$output getNet]
+            } else {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+# -----------------------------------------------------------------------------
+# Bound: the tiles' latest register and one step
+# -----------------------------------------------------------------------------
+set eco_block [ord::get_db_block]
+set tile_latest -1e9
+foreach inst [$eco_block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+        lassign [eco_arrival [get_pins [$inst getName]/clk]] early late
+        set tile_latest [expr {max($tile_latest, $late + $eco_tile_latency)}]
+    }
+}
+set eco_bound [expr {$tile_latest + $eco_balance_step}]
+
+# -----------------------------------------------------------------------------
+# Chains of delay buffers ahead of each cluster root
+# -----------------------------------------------------------------------------
+# A root is a clock gate or a free root buffer whose clock input a delay
+# buffer drives; SRAM and tile clocks keep theirs. Each chain is listed
+# nearest the root first.
+proc eco_chains {} {
+    set chains {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_delay* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[string match ICG* [[$load getMaster] getName]] || [string match clock_free* [$load getName]]} {
+                set chain [list $inst]
+                set driver [eco_driver [[$inst findITerm A] getNet]]
+                while {$driver ne "NULL" && [string match clock_delay* [$driver getName]]} {
+                    lappend chain $driver
+                    set driver [eco_driver [[$driver findITerm A] getNet]]
+                }
+                lappend chains [list $load $chain]
+            }
+        }
+    }
+    return $chains
+}
+
+# Latest late arrival of the registers below a root
+proc eco_cluster_latest {root} {
+    set output [$root findITerm Y]
+    if {$output eq "NULL"} {
+        set output [$root findITerm GCLK]
+    }
+    set latest -1e9
+    foreach pin [eco_registers_below [$output getNet]] {
+        lassign [eco_arrival $pin] early late
+        set latest [expr {max($latest, $late)}]
+    }
+    return $latest
+}
+
+# A delay buffer out: its loads move to its input net, whose wire no longer
+# reaches them and is routed again
+proc eco_remove_buffer {buffer} {
+    set in_net  [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    set wire [$in_net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Passes: take out delay buffers ahead of late clusters, route, extract
+# -----------------------------------------------------------------------------
+# Routing a sub-tap's net again moves the other clusters on it, so the
+# clusters are measured again after each pass, up to three.
+set eco_removed 0
+set eco_latest_first -1e9
+for {set eco_pass 1} {$eco_pass <= 3} {incr eco_pass} {
+    set pass_removed 0
+    set pass_latest -1e9
+    global_route -start_incremental
+    foreach pair [eco_chains] {
+        lassign $pair root chain
+        set latest [eco_cluster_latest $root]
+        set pass_latest [expr {max($pass_latest, $latest)}]
+        set left $latest
+        set taken 0
+        foreach buffer $chain {
+            if {$left <= $eco_bound} {
+                break
+            }
+            lassign [eco_arrival [get_pins [$buffer getName]/A]] early_in late_in
+            lassign [eco_arrival [get_pins [$buffer getName]/Y]] early_out late_out
+            set left [expr {$left - ($late_out - $late_in)}]
+            eco_remove_buffer $buffer
+            incr taken
+        }
+        if {$taken} {
+            incr pass_removed $taken
+            puts [format "clock_eco: pass %d, %s at %.1f ps, %d delay buffers out, about %.1f ps now" \
+                $eco_pass [$root getName] $latest $taken $left]
+        }
+    }
+    global_route -end_incremental -congestion_report_file [flow_report_file $stage.clock_eco_$eco_pass.congestion.rpt]
+    if {$eco_pass == 1} {
+        set eco_latest_first $pass_latest
+    }
+    puts [format "FIGURE %s clock_eco_pass %d latest_with_delays_ps %.1f delay_buffers_out %d" \
+        $stage $eco_pass $pass_latest $pass_removed]
+    if {$pass_removed == 0} {
+        break
+    }
+    incr eco_removed $pass_removed
+    detailed_route -output_drc [flow_report_file $stage.clock_eco_$eco_pass.drc.rpt] -verbose 1
+    flow_extract
+}
+puts [format "FIGURE %s clock_eco tile_latest_ps %.1f bound_ps %.1f delay_buffers_out %d" \
+    $stage $tile_latest $eco_bound $eco_removed]

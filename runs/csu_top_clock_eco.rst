@@ -1,0 +1,92 @@
+==========================================
+Top level: clock ECO on the routed top
+==========================================
+
+Sign-off run ``csu_top_signoff_10`` met the flat insertion limit by 0.6 ps
+(594.4 against 595 ps at SS), and trials of small changes to the tree moved
+the latest sink by up to 10 ps either way (run record "Top level: clock
+gates and scan order", section 8). The balance rounds of the clock stage
+judge each cluster on placement estimates, and put delay buffers ahead of
+the clusters that these read early. This record adds a scripted clock ECO
+on the routed database, where the clusters are judged on extracted wires.
+
+1. What the extraction showed
+=============================
+
+On the routed top of run ``csu_top_signoff_10``, timed on the flow's own
+extraction at SS, the latest registers were one cluster behind a gate copy
+(``u_spine_gate.u_icg_part_5``: ``bc_quarter_x``, ``bc_centre_x``) at
+584.9 ps, with a delay buffer (``clock_delay14044``) ahead of its gate; the
+tiles' latest register came at 553.8 ps (pin plus the tile's 173.9 ps). Of
+the 22 clusters more than one balance step (15 ps) after that register,
+every one had a delay buffer ahead of it.
+
+2. The ECO
+==========
+
+``flow/csu_top/clock_eco.tcl``, sourced by the routed ECO stage after its
+first extraction and before its timing repair:
+
+- Bound: the tiles' latest register plus one balance step (15 ps), both as
+  the clock stage counts them.
+- Each cluster root (a clock gate or a free root buffer) that a delay buffer
+  drives is measured: the latest late arrival of its registers at SS.
+- A cluster over the bound loses delay buffers, nearest the root first, each
+  counted at its own delay from input to output, while it stays over the
+  bound and has one left. The buffer's loads move to its input net, whose
+  wire is taken up and routed again (incremental global route, then
+  detailed route).
+- The wires are extracted again and the clusters measured again, up to
+  three passes, since routing a sub-tap's net again moves the other clusters
+  on it. The stage's own repair then mends hold on the paths that leave the
+  clusters made earlier.
+
+A first version made one pass: it took 22 buffers out and put the latest
+sink at 590.2 ps in flat timing, but routing two sub-tap nets again made
+their other clusters about 20 ps later, up to 590.4 ps on the flow's
+extraction. The passes take those out as well.
+
+3. Results
+==========
+
+The kept flow, at six threads (``make top-route-eco top-gds``):
+
+====  =================================  ===============
+Pass  Latest cluster with delay buffers  Buffers out
+====  =================================  ===============
+1     585.4 ps                           22
+2     593.7 ps                           6
+3     569.7 ps                           1
+====  =================================  ===============
+
+Bound 568.8 ps. The stage then repaired hold (-6.7 ps at FF after the ECO,
++10.0 ps after repair), with no router marker and no wiring fault; the top
+ends with 38,880 cells (38,881 before).
+
+Flat timing on sign-off's parasitics of each layout (sign-off's timing check
+alone on the new layout):
+
+=================================  ===============  ===============
+Figure                             Run 10           Clock ECO
+=================================  ===============  ===============
+Latest sink, SS (limit 595 ps)     594.4 ps         585.5 ps
+Skew, SS (limit 100 ps)            94.6 ps          85.7 ps
+Latest sink, FF                    397.7 ps         396.2 ps
+Skew, FF                           82.0 ps          80.5 ps
+Output register to port, SS        791.9 ps         788.1 ps
+Sign-off hold, FF                  +4.0 ps          +3.9 ps
+Sign-off setup, SS                 rst_n to         rst_n to
+                                   cmd_ready only   cmd_ready only
+Cells                              38,881           38,880
+=================================  ===============  ===============
+
+The latest sink is now ``bc_tile_x[12][58]``, whose cluster has no delay
+buffer. The insertion margin is 9.5 ps.
+
+4. Not done
+===========
+
+- Clusters over the bound with no delay buffer ahead of them (the latest,
+  and ``out_data[7]``'s) are left as they are.
+- The clock stage's balance rounds are unchanged; the ECO mends what their
+  placement estimates got wrong.
