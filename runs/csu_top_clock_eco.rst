@@ -63,11 +63,13 @@ Bound 568.8 ps. The stage then repaired hold (-6.7 ps at FF after the ECO,
 +10.0 ps after repair), with no router marker and no wiring fault; the top
 ends with 38,880 cells (38,881 before).
 
-Flat timing on sign-off's parasitics of each layout (sign-off's timing check
-alone on the new layout):
+Flat timing on sign-off's parasitics of each layout, the new one from the
+whole sign-off run ``csu_top_signoff_15`` (SIGNOFF OPEN, 28 checks pass,
+slack open on ``rst_n`` to ``cmd_ready`` alone); the flow rebuilt at commit
+bafda2d gave the same netlist and DEF, byte for byte, as the trial:
 
 =================================  ===============  ===============
-Figure                             Run 10           Clock ECO
+Figure                             Run 10           Run 15
 =================================  ===============  ===============
 Latest sink, SS (limit 595 ps)     594.4 ps         585.5 ps
 Skew, SS (limit 100 ps)            94.6 ps          85.7 ps

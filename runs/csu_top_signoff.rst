@@ -344,3 +344,37 @@ The top's record check, which compares the run's figures with
 ``runs/signoff.csv``, passed there. The steps that failed are those on the
 pending list: utilisation in ``top-checks`` and ``top-targets``, and flat
 timing's ``rst_n`` to ``cmd_ready`` and output reference (plan review R-3).
+
+Run 15: the clock ECO
+=====================
+
+Run 15 judged the top after the clock ECO of the routed ECO stage (record
+"Top level: clock ECO on the routed top"), built at commit bafda2d:
+
+.. code-block:: text
+
+    OPEN  slack        33 of 36 items passed
+        fail output_setup/func/SS: -0.13362 ns (at least 0), rst_n to cmd_ready  [open]
+        fail output_setup/func/TT: -0.110766 ns, rst_n to cmd_ready  [open]
+        fail output_setup/func/FF: -0.097838 ns, rst_n to cmd_ready  [open]
+    SIGNOFF OPEN csu_top (not signed off): 28 passed; open: slack
+
+===========================  ==================  ==================
+Figure                       Run 10              Run 15
+===========================  ==================  ==================
+Placed cells                 38,883              38,882
+Hold slack, FF               +4.0 ps             +3.9 ps
+Clock latency (mean, SS)     517.5 ps            516.6 ps
+Clock skew (sign-off)        64.2 ps             64.0 ps
+Port registers from mean     36.0 ps             33.7 ps
+Clock slew, TT               26.0 ps             26.0 ps
+Flat insertion / skew, SS    594.4 / 94.6 ps     585.5 / 85.7 ps
+Power                        284.9 mW            284.9 mW
+IR drop                      1.53 %              1.53 %
+===========================  ==================  ==================
+
+Its figures replace run 10's in ``runs/signoff.csv``. The project's checks
+on the final layout passed as before: scan flush through 16 of 16 chains on
+the final netlists, the four-state reset check, the floorplan and scan
+targets but utilisation (33 of 34), and the views in corner order (545
+arcs).

@@ -165,3 +165,29 @@ The same script on the top of run ``csu_top_signoff_10``, the kept layout,
 read the same figures to the tenth of a picosecond as on run 7's. On run
 9's trial layout (not kept) it read insertion 597.5 ps and skew 95.3 ps at
 SS.
+
+Fourth run: the clock ECO
+=========================
+
+On the top of run ``csu_top_signoff_15`` (record "Top level: clock ECO on
+the routed top"), with sign-off's export and extraction as before:
+
+===================================  =========  ========  ========  ========
+Figure                               Limit      Third     SS        FF
+                                                SS
+===================================  =========  ========  ========  ========
+Setup slack, whole design            >= 0       -133.6    -133.6    -97.8
+Hold slack, whole design             >= 0       +23.6     +23.6     +3.9
+Setup slack across a tile boundary   >= 0       +241.1    +241.2    +565.8
+Hold slack across a tile boundary    >= 0       +109.9    +97.1     +13.1
+Insertion, earliest sink             (none)     499.8     499.8     315.7
+Insertion, latest sink               <= 595     594.4     585.5     396.2
+Skew over all 27,588 sinks           <= 100     94.6      85.7      80.5
+Output register to port, worst       <= 538     791.9     788.1     479.3
+===================================  =========  ========  ========  ========
+
+The latest sink at SS is now ``bc_tile_x[12][58]``, whose cluster has no
+delay buffer ahead of it; insertion meets its limit by 9.5 ps. The SRAM
+clock pins lie from 504.2 to 545.5 ps at SS, the output registers from
+533.7 to 583.7 ps. What fails is again ``rst_n`` to ``cmd_ready`` and the
+output reference of plan review R-3.

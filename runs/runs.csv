@@ -68,3 +68,5 @@ csu_top_signoff_11,csu_top,sign-off timing only (third floorplan; not kept),-132
 csu_top_signoff_12,csu_top,sign-off timing only (M4/M5 wire estimate with the tap cap; not kept),-133.0,-133.0,5.6,,0,6286.7
 csu_top_signoff_13,csu_top,sign-off timing only (gates as ICGx2; not kept),-133.3,-133.3,5.6,,0,6156.9
 csu_top_signoff_14,csu_top,sign-off timing only (M4/M5 wire estimate and gates as ICGx2; not kept),-133.3,-133.3,5.8,,0,6186.0
+csu_top_eco_4,csu_top,routed ECO with the clock ECO,-133.7,-133.7,10.0,,0,6209.4
+csu_top_signoff_15,csu_top,sign-off,-133.6,-133.6,3.9,,0,6209.5
