@@ -213,3 +213,115 @@ the ``clk`` flops that the command FIFO feeds from ``fclk`` capture nothing.
 The shift constraints leave hold from ``fclk`` to those pins unchecked and
 keep their setup. Chain 0 passes from ``fclk`` to ``clk`` only through the
 lockup latch, whose path to the next scan input is timed in both checks.
+
+6. Floorplan
+============
+
+The figures are those of the current layouts (runs ``csu_tile_signoff_2``
+and ``csu_top_signoff_15``); the scripts derive every size from the netlist
+and the views, in ``flow/LEVEL/setup.tcl`` and ``floorplan.tcl``.
+
+6.1 Channel tile
+----------------
+
+======================  =====================================================
+Item                    Plan
+======================  =====================================================
+Outline                 60.696 x 43.740 um die, 58.536 x 41.580 um core:
+                        40 bit-slice columns of 27 sites and two end caps
+                        wide, 154 rows high, at 58% utilisation
+Slices                  The multiply-accumulate registers of each bit fixed
+                        in their column before placement
+Pins                    Inputs, clock and scan on the spine-facing edge (the
+                        south edge of a north-row tile), ``clk`` at its
+                        middle; ``ch_data`` and ``ch_valid`` on the
+                        die-facing edge; all on M5
+Layers                  Signals M2 to M6, clock M4 to M6
+Power                   M1/M2 rails, M5 straps up and M6 straps across the
+                        tile; the M6 straps are the tile's supply pins
+======================  =====================================================
+
+6.2 Top
+-------
+
+======================  =====================================================
+Item                    Plan
+======================  =====================================================
+Outline                 525.312 x 198.180 um die, 2.65 : 1; 1.08 um margins
+Tiles                   Two rows of eight at a pitch of 64.800 um, channels
+                        0-7 north (R0), 8-15 south (mirrored about x), each
+                        with its inputs facing the spine; plain channels of
+                        4.104 um, the two tiles' keep-outs
+Spine                   A band of upright SRAMs (84 um) between two logic
+                        strips of 8.64 um: steering banks of channels 0-3 and
+                        8-11 west, state banks (lane 0 over lane 1) at the
+                        centre, steering banks of channels 4-7 and 12-15
+                        east; each SRAM pair faces one logic column
+Output strips           3.24 um above the north row and below the south row,
+                        for the block output registers beside their pins
+East end                A column beside the tiles for the clock trunk
+Pins                    ``clk`` at the northeast corner; ``ch_*`` above and
+                        below their tiles; command, trigger, ``fclk``,
+                        ``rst_n`` and scan on the west edge
+Layers                  Signals M2 to M7; power M8 and M9
+Power                   M1/M2 rails, M5/M6 straps over the spine and strips,
+                        M7 straps over the die joining the tiles' M6 straps,
+                        M8/M9 mesh with the block's supply pins on M9; M5
+                        straps over each SRAM join its M4 stripes
+======================  =====================================================
+
+The SRAMs stand upright because turned flat their pins cannot be reached
+(plan review P-1). The band's height then sets the spine's, and the top's
+utilisation is 35.4% against the 52% asked for (open, section 4 of the
+README).
+
+7. Clocking
+===========
+
+7.1 Compute clock
+-----------------
+
+``clk`` enters at the northeast corner. A trunk of BUFx24 buffers runs down
+the east end and west along the spine's middle to its centre, in three
+stages; from there a balanced tree of two levels (halves, then quarters)
+reaches a node above each pair of tile columns, so that every column sits
+behind the same stages and the same length of wire. Each column has two
+taps on its node:
+
+- a tile tap, for the two tile clock pins of its column; the tile's own
+  tree (about 174 ps at SS) takes the place of the top's lower levels;
+- a logic tap, which drives sub-taps of at most 16 roots each, and late
+  roots moved up to it, up to 12 pins in all. A root is a copy of a
+  register group's clock gate, or a buffer for free registers, standing
+  amid a cluster of at most 80 registers within 60 um; the tree builder
+  builds only below each root.
+
+Each SRAM clock pin has a buffer of its own, timed to arrive about 40 ps
+ahead of the registers that drive the SRAM's inputs, for their hold. The
+clock stage balances the roots against the tiles' registers on placement
+estimates, with delay buffers ahead of early roots and late roots moved up
+to their tap. After routing, a clock ECO takes delay buffers out again from
+ahead of clusters that extraction shows more than 15 ps after the tiles'
+latest register. The trunk and taps are routed on M4 to M7 with double
+width and spacing.
+
+=====================================  =========  ==========================
+Figure (SS)                            Limit      Current layout
+=====================================  =========  ==========================
+Insertion, ``clk`` pin to every flop   595 ps     585.5 ps (flat timing)
+and SRAM clock pin
+Skew over those sinks                  100 ps     85.7 ps (flat timing)
+Insertion inside the tile              200 ps     about 174 ps
+Clock slew at registers, TT            60 ps      26.0 ps at the top
+=====================================  =========  ==========================
+
+7.2 Fabric clock and reset
+--------------------------
+
+``fclk`` clocks only the write side of the command FIFO, beside the west
+pins. Its tree is the tree builder's; each FIFO word's clock gate is copied
+once for each quarter of the word's 64 flops, amid them. ``rst_n`` reaches
+one two-flop synchronizer for each clock (interface datasheet, section 2);
+the synchronized reset of ``clk`` is copied at the spine's centre, at the
+quarter points and beside each tile and output strip, so that every tile and
+its output registers leave reset at the same edge.
