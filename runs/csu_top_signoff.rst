@@ -378,3 +378,25 @@ on the final layout passed as before: scan flush through 16 of 16 chains on
 the final netlists, the four-state reset check, the floorplan and scan
 targets but utilisation (33 of 34), and the views in corner order (545
 arcs).
+
+A second clean rebuild
+======================
+
+``make -k signoff`` ran again on a clean clone of commit 980209c, with the
+clock ECO in the flow, in 51 minutes. Both levels' final DEF and netlists
+came out identical, byte for byte, to those of runs ``csu_tile_signoff_2``
+and ``csu_top_signoff_15``:
+
+.. code-block:: text
+
+    SIGNOFF PASS csu_tile: 27 passed
+    slice check: 536 registers, 0 faults
+    SIGNOFF OPEN csu_top (not signed off): 29 passed; open: slack
+    FIGURE 6_final cells 38880 area_um2 6209.4
+    SCAN FLUSH PASS: 2 of 2 chains / 16 of 16 chains
+    RESET X PASS (RTL and tile netlist)
+    FLAT SS  insertion_max_ps 585.5 PASS, skew_ps 85.7 PASS
+    FLAT SS FAIL: setup_slack_ps, output_port_arrival_ps
+    FLAT FF FAIL: setup_slack_ps
+
+The failing steps were again those on the pending list.

@@ -195,12 +195,12 @@ stronger clock gates). The run table and records are in `runs/`.
 Figures for the top rest on the SRAMs' typical-only timing view (derated
 10%), so they are estimates.
 
-`make -k signoff` on a clean clone of commit 17ddd08 (43 minutes) rebuilt
-both levels from their sources and gave the same results: tile SIGNOFF PASS
-(27 checks), top SIGNOFF OPEN (29 checks, the recorded figures within their
-2%, slack open on `rst_n` to `cmd_ready` alone), 38,881 top cells in the
-flow, slices 536 of 536, views in corner order, scan flush and reset checks
-passing, flat insertion 594.4 ps and skew 94.6 ps at SS. The steps that
-failed were the listed ones: the top's utilisation (`top-checks`,
-`top-targets`) and flat timing on `rst_n` to `cmd_ready` and the output
-reference of plan review R-3.
+`make -k signoff` on a clean clone of commit 980209c (51 minutes) rebuilt
+both levels from their sources and gave the same layouts, byte for byte
+(final DEF and netlist of each level), and the same results: tile SIGNOFF
+PASS (27 checks), top SIGNOFF OPEN (29 checks, the record check among them,
+slack open on `rst_n` to `cmd_ready` alone), slices 536 of 536, views in
+corner order, scan flush and reset checks passing, flat insertion 585.5 ps
+and skew 85.7 ps at SS. The steps that failed were the listed ones: the
+top's utilisation (`top-checks`, `top-targets`) and flat timing on `rst_n`
+to `cmd_ready` and the output reference of plan review R-3.
