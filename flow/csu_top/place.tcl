@@ -9,6 +9,14 @@ flow_read_stage 2_floorplan
 flow_read_constraints
 flow_set_layers
 
+# The spine's long nets are routed on M4 and above (24 ohm/um by length on
+# the routed top), not on M2 and M3, whose resistance the platform's mean
+# signal wire takes; estimated on M4 and M5, repair puts about 2,100 fewer
+# slew buffers on them. With the clock ECO of the routed stage the tree
+# still meets the insertion limit (run record "Top level: clock ECO on the
+# routed top", section 5).
+set_wire_rc -signal -layers {M4 M5}
+
 # -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
