@@ -153,8 +153,8 @@ one-period bound (+161.5 ps after routing). The stage now holds the scan
 outputs' nets and buffers as routed (127 nets, 111 buffers), and ends with
 ``rst_n`` to ``cmd_ready`` as its only setup miss and hold +10.1 ps at FF.
 
-7. Wire estimate at placement (tried, not kept)
-===============================================
+7. Wire estimate at placement (kept later)
+==========================================
 
 Slew repair after placement put 6,300 buffers (``load_slew*``) on the
 spine's long nets, estimated at the platform's mean signal wire of
@@ -180,7 +180,10 @@ It saved 1,350 cells but moved the clusters enough that the latest sink
 (``g_steer_group[0].group_data[96]`` again) came 2.5 ps over the insertion
 limit, and the output ports' arrival from the pin 53 ps later. Run again with
 the tap cap of the third floorplan's run record, it gave the same 37,533
-cells and the same 597.5 ps: no tap reached the cap. That sink's clock
+cells and the same 597.5 ps: no tap reached the cap. With the clock ECO of the
+routed stage (run record "Top level: clock ECO on the routed top", section
+5) the same placement met the limit at 587.5 ps, and it was kept from run
+``csu_top_signoff_16`` on. That sink's clock
 comes through a gate copy whose output slews at 82 ps at SS on the top's
 extraction. The
 insertion limit is a requirement and the cell ceiling is missed either way,

@@ -85,7 +85,37 @@ Cells                              38,881           38,880
 The latest sink is now ``bc_tile_x[12][58]``, whose cluster has no delay
 buffer. The insertion margin is 9.5 ps.
 
-4. Not done
+5. With the wire estimate on M4 and M5
+======================================
+
+Placement had estimated the spine's long nets on the platform's mean signal
+wire (M2 and M3). Estimating them on M4 and M5, where they are routed, cut
+the slew buffers of placement repair by about 2,100 but broke the insertion
+limit by 2.5 ps (record "Top level: clock gates and scan order", section
+7). With the clock ECO the same placement meets it. Placement then gave
+34,091 cells (6,497 buffers on 1,975 nets, against 8,623 on 2,308), the
+ECO took 27 delay buffers out in two passes (bound 572.4 ps), and the
+layout was kept, as sign-off run ``csu_top_signoff_16``:
+
+=================================  ===============  ===============
+Figure                             Run 15           Run 16
+=================================  ===============  ===============
+Cells after routing (flow)         38,880           37,547
+Latest sink, SS (limit 595 ps)     585.5 ps         587.5 ps
+Skew, SS (limit 100 ps)            85.7 ps          85.2 ps
+Latest sink, FF                    396.2 ps         396.2 ps
+Skew, FF                           80.5 ps          78.9 ps
+Output register to port, SS        788.1 ps         845.2 ps
+Sign-off hold, FF                  +3.9 ps          +6.2 ps
+=================================  ===============  ===============
+
+The output registers' arrival at their ports, counted from the ``clk`` pin
+(plan review R-3), is 57 ps later: clock to port on the worst port is
+286.4 ps against 217.0 ps, a change not traced further. The port budget
+that sign-off checks, counted from the port registers' mean arrival, still
+holds, and the R-3 figure misses its 538 ps on either layout.
+
+6. Not done
 ===========
 
 - Clusters over the bound with no delay buffer ahead of them (the latest,

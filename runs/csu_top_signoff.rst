@@ -400,3 +400,39 @@ and ``csu_top_signoff_15``:
     FLAT FF FAIL: setup_slack_ps
 
 The failing steps were again those on the pending list.
+
+Run 16: the wire estimate on M4 and M5, with the clock ECO
+==========================================================
+
+Run 16 judged the top placed with its long wires estimated on M4 and M5
+(commit 456a243; record "Top level: clock ECO on the routed top", section
+5). The flow rebuilt at that commit gave the same netlist and DEF, byte for
+byte, as the trial on a copy:
+
+.. code-block:: text
+
+    OPEN  slack        33 of 36 items passed
+        fail output_setup/func/SS: -0.133042 ns, rst_n to cmd_ready  [open]
+    SIGNOFF OPEN csu_top (not signed off): 28 passed; open: slack
+
+===========================  ==================  ==================
+Figure                       Run 15              Run 16
+===========================  ==================  ==================
+Placed cells                 38,882              37,549
+Cell area                    6,209.5 um2         6,288.7 um2
+Hold slack, FF               +3.9 ps             +6.2 ps
+Clock latency (mean, SS)     516.6 ps            519.6 ps
+Clock skew (sign-off)        64.0 ps             58.0 ps
+Port registers from mean     33.7 ps             31.9 ps
+Clock slew, TT               26.0 ps             25.3 ps
+Flat insertion / skew, SS    585.5 / 85.7 ps     587.5 / 85.2 ps
+Power                        284.9 mW            284.9 mW
+IR drop                      1.53 %              1.53 %
+===========================  ==================  ==================
+
+Its figures replace run 15's in ``runs/signoff.csv``. The project's checks
+on the final layout passed as before (scan flush 16 of 16 chains on the
+final netlists, four-state reset, floorplan and scan targets but
+utilisation, views in corner order with 545 arcs); SLVT is 728 of 37,581
+cells (1.9%). The clean rebuild above was of commit 980209c, before this
+change.

@@ -191,3 +191,26 @@ delay buffer ahead of it; insertion meets its limit by 9.5 ps. The SRAM
 clock pins lie from 504.2 to 545.5 ps at SS, the output registers from
 533.7 to 583.7 ps. What fails is again ``rst_n`` to ``cmd_ready`` and the
 output reference of plan review R-3.
+
+Fifth run: the wire estimate on M4 and M5
+=========================================
+
+On the top of run ``csu_top_signoff_16``:
+
+===================================  =========  ========  ========  ========
+Figure                               Limit      Fourth    SS        FF
+                                                SS
+===================================  =========  ========  ========  ========
+Setup slack, whole design            >= 0       -133.6    -133.0    -97.6
+Hold slack, whole design             >= 0       +23.6     +19.2     +6.2
+Setup slack across a tile boundary   >= 0       +241.2    +243.1    +557.0
+Hold slack across a tile boundary    >= 0       +97.1     +97.0     +16.6
+Insertion, earliest sink             (none)     499.8     502.2     317.4
+Insertion, latest sink               <= 595     585.5     587.5     396.2
+Skew over all 27,588 sinks           <= 100     85.7      85.2      78.9
+Output register to port, worst       <= 538     788.1     845.2     498.5
+===================================  =========  ========  ========  ========
+
+Insertion meets its limit by 7.5 ps. The output registers' arrival counted
+from the ``clk`` pin is 57 ps later than on run 15's layout; it misses the
+538 ps of plan review R-3 on both.

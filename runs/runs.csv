@@ -70,3 +70,6 @@ csu_top_signoff_13,csu_top,sign-off timing only (gates as ICGx2; not kept),-133.
 csu_top_signoff_14,csu_top,sign-off timing only (M4/M5 wire estimate and gates as ICGx2; not kept),-133.3,-133.3,5.8,,0,6186.0
 csu_top_eco_4,csu_top,routed ECO with the clock ECO,-133.7,-133.7,10.0,,0,6209.4
 csu_top_signoff_15,csu_top,sign-off,-133.6,-133.6,3.9,,0,6209.5
+csu_top_place_16,csu_top,global placement (wire estimate on M4 and M5),-134.7,-134.7,30.7,,,5599.0
+csu_top_eco_5,csu_top,routed ECO with the clock ECO (wire estimate on M4 and M5),-133.2,-133.2,10.0,,0,6288.6
+csu_top_signoff_16,csu_top,sign-off,-133.0,-133.0,6.2,,0,6288.7

@@ -17,16 +17,16 @@ csu_top,bench_sample_interval_cycles,16
 csu_top,bench_trigger_latency_cycles,40
 csu_top,bench_workload_from_ns,4379
 csu_top,bench_workload_to_ns,19821
-csu_top,cell_area_um2,6209.53
+csu_top,cell_area_um2,6288.66
 csu_top,core_area_um2,102548
 csu_top,die_area_um2,104106
 csu_top,excepted_endpoints,305
 csu_top,exceptions,13
-csu_top,hold_slack_ns,0.003939
+csu_top,hold_slack_ns,0.006223
 csu_top,max_delays_ns,0.941
 csu_top,period_ns,0.941
-csu_top,power_mw,284.861
-csu_top,setup_slack_ns,-0.133616
+csu_top,power_mw,284.875
+csu_top,setup_slack_ns,-0.133042
 csu_top,synth_cells,24310
-csu_top,timed_endpoints,43532
-csu_top,wire_length_um,537434
+csu_top,timed_endpoints,43526
+csu_top,wire_length_um,527556

@@ -11,7 +11,7 @@ sequencer, two patch-generator lanes and sixteen SRAMs.
 
 **Status: not signed off.** The channel tile is routed and its whole sign-off
 run passes (SIGNOFF PASS, run `csu_tile_signoff_2`). The top is routed to
-GDS, and its whole sign-off run gives SIGNOFF OPEN (run `csu_top_signoff_15`):
+GDS, and its whole sign-off run gives SIGNOFF OPEN (run `csu_top_signoff_16`):
 28 checks pass, and the one open item is the setup of `rst_n` to
 `cmd_ready`, where the specification's limits conflict with the requirement
 that no word is taken during reset (plan review P-2). What is closed and open
@@ -29,20 +29,20 @@ records in `runs/` hold the paths and the reasoning.
 |---|---|---|---|
 | Trigger to first sample | at most 48 cycles | 40 cycles | bench `workload`, af9fd99 |
 | Sample interval per channel | at most 16 cycles | 16 cycles | bench, all runs, af9fd99 |
-| Cells in all | about 402,000 | 199,378 placed (16 x 10,031 tiles + 38,882 top); 171,140 by sign-off's count of all levels | csu_tile_signoff_2, csu_top_signoff_15 |
+| Cells in all | about 402,000 | 198,045 placed (16 x 10,031 tiles + 37,549 top); 171,140 by sign-off's count of all levels | csu_tile_signoff_2, csu_top_signoff_16 |
 | Tile cells | about 24,000 (ceiling 48,000) | 9,180 synthesized, 10,031 placed after routing | csu_tile_signoff_2 |
-| Top own cells | about 18,000 (ceiling 36,000) | 24,310 synthesized, 38,882 placed after routing | csu_top_signoff_15 |
+| Top own cells | about 18,000 (ceiling 36,000) | 24,310 synthesized, 37,549 placed after routing | csu_top_signoff_16 |
 | Tile setup / hold slack, sign-off | no violation | +37.0 ps SS / +7.7 ps FF | csu_tile_signoff_2 |
-| Top setup / hold slack, sign-off | no violation | setup -133.6 ps, `rst_n` to `cmd_ready` only (plan review P-2); hold +3.9 ps FF in both modes | csu_top_signoff_15 |
-| Clock slew at TT | at most 60 ps | tile within it; top 26.0 ps | csu_tile_signoff_2, csu_top_signoff_15 |
+| Top setup / hold slack, sign-off | no violation | setup -133.0 ps, `rst_n` to `cmd_ready` only (plan review P-2); hold +6.2 ps FF in both modes | csu_top_signoff_16 |
+| Clock slew at TT | at most 60 ps | tile within it; top 25.3 ps | csu_tile_signoff_2, csu_top_signoff_16 |
 | Tile utilisation | 58% | 57.8% at the floorplan | csu_tile_signoff_2 |
-| Top utilisation | 52% | 35.4% at the floorplan; 39.9% on a third outline, not kept (it broke insertion and skew) | csu_top_signoff_15 layout, `make top-checks`; csu_top_signoff_11 |
-| Channels between tiles | at most 10 um | 4.104 um | csu_top_signoff_15 layout |
-| SLVT share | at most 28% per level | tile 21.0% (2,103 of 10,031), top 2.7% (1,047 of 38,914), final layouts | csu_tile_signoff_2, csu_top_signoff_15 layouts, `scripts/layout_figures.py` |
+| Top utilisation | 52% | 35.4% at the floorplan; 39.9% on a third outline, not kept (it broke insertion and skew) | csu_top_signoff_16 layout, `make top-checks`; csu_top_signoff_11 |
+| Channels between tiles | at most 10 um | 4.104 um | csu_top_signoff_16 layout |
+| SLVT share | at most 28% per level | tile 21.0% (2,103 of 10,031), top 1.9% (728 of 37,581), final layouts | csu_tile_signoff_2, csu_top_signoff_16 layouts, `scripts/layout_figures.py` |
 | Bit-slice registers in their columns | all | 536 of 536, placed and routed | csu_tile_signoff_2 |
-| Insertion delay, skew | 595 ps, 100 ps | 585.5 ps, 85.7 ps at SS; 396.2 ps, 80.5 ps at FF (flat, both levels routed, sign-off's parasitics) | run record "Flat timing over both levels, first run", csu_top_signoff_15 |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.27%, top 1.53% | csu_tile_signoff_2, csu_top_signoff_15 |
-| Power, workload | no limit | tile 5.89 mW; top 284.9 mW, most of it the SRAMs' stated power | csu_tile_signoff_2, csu_top_signoff_15 |
+| Insertion delay, skew | 595 ps, 100 ps | 587.5 ps, 85.2 ps at SS; 396.2 ps, 78.9 ps at FF (flat, both levels routed, sign-off's parasitics) | run record "Flat timing over both levels, first run", csu_top_signoff_16 |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.27%, top 1.53% | csu_tile_signoff_2, csu_top_signoff_16 |
+| Power, workload | no limit | tile 5.89 mW; top 284.9 mW, most of it the SRAMs' stated power | csu_tile_signoff_2, csu_top_signoff_16 |
 
 ## 2. Build and test
 
@@ -110,7 +110,7 @@ Closed:
   (55 tests).
 - Tile testbench (8 runs) and top testbench (11 runs) pass against the model
   bit for bit. Coverage: tile 100% of lines and branches, top 98.6% and
-  95.6% (run `csu_top_signoff_15`). Mutants: tile 30 of 30 and 16 of 20 in control logic, top 26 of 30
+  95.6% (run `csu_top_signoff_16`). Mutants: tile 30 of 30 and 16 of 20 in control logic, top 26 of 30
   and 15 of 20. Each survivor is traced in the run record "Function
   checks: mutant survivors": one is equivalent, one changes only timing,
   and the rest change only when a clock gate opens, or need inputs that
@@ -121,7 +121,7 @@ Closed:
   placement and routing; placed netlist proved equal to the RTL; scan flush
   and four-state reset checks pass.
 - `csu_top`: routed to GDS on its designed floorplan with a designed clock
-  trunk; its whole sign-off (run `csu_top_signoff_15`, figures in
+  trunk; its whole sign-off (run `csu_top_signoff_16`, figures in
   `runs/signoff.csv`) passes 28 checks, among them bench, coverage, mutants,
   gatesim, equiv, rtl, crossings, structure, clocks, routing, drc, lvs,
   power, ir, electrical, sdc, constrained, exceptions and levels; the slack
@@ -152,23 +152,26 @@ Open, each also in `signoff/pending`:
   insertion at 615.8 ps and the skew at 107.1 ps at SS and added 1,205 cells,
   so it was not kept (run record "Top level: third floorplan (not kept)").
 - The output budget counted from the `clk` pin (plan review R-3): the output
-  registers' insertion plus clock-to-port is 788.1 ps at SS in flat timing
+  registers' insertion plus clock-to-port is 845.2 ps at SS in flat timing
   against 538 ps, which a 595 ps insertion plan cannot meet. Insertion
-  (585.5 ps) and skew (85.7 ps) themselves meet their limits.
+  (587.5 ps) and skew (85.2 ps) themselves meet their limits.
 - Weakness: the clock stage balances the tree on placement estimates,
   which read it about 43 ps earlier than sign-off's extraction, and trials
   of small changes to the tree moved the latest sink by up to 10 ps either
   way (run record "Top level: clock gates and scan order", section 8). A
   clock ECO on the routed top now takes delay buffers out from ahead of the
   clusters that extraction shows late, which raised the insertion margin
-  from 0.6 to 9.5 ps (run record "Top level: clock ECO on the routed top");
-  clusters with no delay buffer ahead of them are left as they are.
-- The top's 38,882 cells against its ceiling of 36,000, after three
-  attempts: placement alone gives about 35,800, most of them buffers on the
-  spine's long wires (run record "Top level: clock gates and scan order",
-  section 5). Hold repair of missed ends only brought the top down from
-  41,804; estimating the long wires on M4 and M5 (37,533) and stronger clock
-  gates (38,295) each broke the flat insertion limit (sections 7 and 8).
+  from 0.6 to 9.5 ps, and to 7.5 ps on the placement that is now kept (run
+  record "Top level: clock ECO on the routed top"); clusters with no delay
+  buffer ahead of them are left as they are.
+- The top's 37,549 cells against its ceiling of 36,000, after three
+  attempts: most of the cells over the estimate are buffers on the spine's
+  long wires (run record "Top level: clock gates and scan order", section
+  5). Hold repair of missed ends only brought the top down from 41,804 to
+  38,883; stronger clock gates (38,295) broke the flat insertion limit; the
+  long wires estimated on M4 and M5, where they are routed, gave 37,549, and
+  meet the insertion limit with the clock ECO (run record "Top level: clock
+  ECO on the routed top", section 5).
 
 ## 4.1 RTL freeze
 
@@ -184,18 +187,20 @@ for three lanes would be such a change.
 Figures above are from the runs named in section 1, on the RTL of commit
 af9fd99 (top) and f2868b4 (tile, whose files did not change after it); the
 top's layout and sign-off figures come from the flow of commit 10c73c4
-(run `csu_top_signoff_10`, the same layout as run 7) with two later
+(run `csu_top_signoff_10`, the same layout as run 7) with three later
 changes: the clock stage's cap on tap loads, from the third floorplan's
 runs, which left that layout as it was (the same netlist and DEF, byte for
-byte), and the clock ECO in the routed ECO stage of commit bafda2d, whose
-layout sign-off run `csu_top_signoff_15` judged and recorded. Runs
-`csu_top_signoff_11` to `14` ran sign-off's timing check alone on trial
-layouts that were not kept (the third floorplan, the M4/M5 wire estimate,
-stronger clock gates). The run table and records are in `runs/`.
+byte), the clock ECO in the routed ECO stage of commit bafda2d (run
+`csu_top_signoff_15`), and the placement's wire estimate on M4 and M5 of
+commit 456a243, whose layout sign-off run `csu_top_signoff_16` judged and
+recorded. Runs `csu_top_signoff_11` to `14` ran sign-off's timing check
+alone on trial layouts that were not kept (the third floorplan, the M4/M5
+wire estimate without the clock ECO, stronger clock gates). The run table and records are in `runs/`.
 Figures for the top rest on the SRAMs' typical-only timing view (derated
 10%), so they are estimates.
 
-`make -k signoff` on a clean clone of commit 980209c (51 minutes) rebuilt
+`make -k signoff` on a clean clone of commit 980209c (51 minutes), before
+the wire estimate change, rebuilt
 both levels from their sources and gave the same layouts, byte for byte
 (final DEF and netlist of each level), and the same results: tile SIGNOFF
 PASS (27 checks), top SIGNOFF OPEN (29 checks, the record check among them,
@@ -203,4 +208,7 @@ slack open on `rst_n` to `cmd_ready` alone), slices 536 of 536, views in
 corner order, scan flush and reset checks passing, flat insertion 585.5 ps
 and skew 85.7 ps at SS. The steps that failed were the listed ones: the
 top's utilisation (`top-checks`, `top-targets`) and flat timing on `rst_n`
-to `cmd_ready` and the output reference of plan review R-3.
+to `cmd_ready` and the output reference of plan review R-3. The layout of
+run `csu_top_signoff_16` was built by the same make targets from the files
+of commit 456a243, and rebuilding it gave the same netlist and DEF as the
+trial on a copy.
