@@ -218,7 +218,7 @@ lockup latch, whose path to the next scan input is timed in both checks.
 ============
 
 The figures are those of the current layouts (runs ``csu_tile_signoff_2``
-and ``csu_top_signoff_15``); the scripts derive every size from the netlist
+and ``csu_top_signoff_16``); the scripts derive every size from the netlist
 and the views, in ``flow/LEVEL/setup.tcl`` and ``floorplan.tcl``.
 
 6.1 Channel tile
@@ -308,11 +308,11 @@ width and spacing.
 =====================================  =========  ==========================
 Figure (SS)                            Limit      Current layout
 =====================================  =========  ==========================
-Insertion, ``clk`` pin to every flop   595 ps     585.5 ps (flat timing)
+Insertion, ``clk`` pin to every flop   595 ps     587.5 ps (flat timing)
 and SRAM clock pin
-Skew over those sinks                  100 ps     85.7 ps (flat timing)
+Skew over those sinks                  100 ps     85.2 ps (flat timing)
 Insertion inside the tile              200 ps     about 174 ps
-Clock slew at registers, TT            60 ps      26.0 ps at the top
+Clock slew at registers, TT            60 ps      25.3 ps at the top
 =====================================  =========  ==========================
 
 7.2 Fabric clock and reset
