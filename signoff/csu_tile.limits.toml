@@ -1,7 +1,7 @@
 # Channel tile: the specification's limits for one hardened tile (16 placements of one layout).
 kind = "block"
 kit = "asap7"
-cells = 48000                      # ceiling: twice the tile estimate of 24,000 cells
+cells = 24000                      # twice the tile's planned 12,000 cells at three lanes (first synthesis 11,920)
 
 [limits]
 ir_drop_pct = 0.5                  # static drop per rail inside a tile; the top takes 2.5 of the 3

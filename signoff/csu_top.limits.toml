@@ -1,7 +1,7 @@
-# Top level: spine logic, 16 SRAMs and the 16 channel tiles as hardened blocks.
+# Top level: spine logic, 24 SRAMs and the 16 channel tiles as hardened blocks.
 kind = "block"
 kit = "asap7"
-cells = 36000                      # ceiling: twice the top's own estimate of 18,000 cells
+cells = 56000                      # twice the top's planned 28,000 cells of its own at three lanes (first synthesis 27,358)
 
 [limits]
 ir_drop_pct = 2.5                  # static drop per rail in the top; a tile takes 0.5 of the 3
@@ -14,7 +14,7 @@ top_supply_layer = "M9"            # M8-M9 carry power
 macro_mw = { fakeram_256x64 = 5.0, fakeram_256x128 = 9.0 }   # SRAM power taken for IR drop
 
 [timing]
-max_delay_ns = 0.941               # crossings and the asynchronous reset: one compute-clock period
+max_delay_ns = 2.0                 # rst_n to cmd_ready: one fabric period; crossings keep one compute period
 
 # Compute clock: 1.0625 GHz, setup uncertainty 28 ps, hold 8 ps.
 [[timing.clock]]
@@ -78,10 +78,10 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Throughput: one sample per channel every 16 cycles (66.4 MS/s).
+# Throughput at three lanes: one sample per channel every ceil(32/3) = 11 cycles (96.6 MS/s).
 [[goal]]
 figure = "bench_sample_interval_cycles"
-max = 16
+max = 11
 
 # Trigger to first channel sample: at most 48 cycles.
 [[goal]]
