@@ -30,9 +30,7 @@ module csu_lane
   // ---------------------------------------------------------------------------
   localparam int          SLOT_BITS     = $clog2(SLOTS);
   localparam int          STATE_BANKS   = 4;
-  localparam logic [6:0]  BANK_BINS     = 7'(BINS / STATE_BANKS);
   localparam logic [7:0]  WORDS_PER_BIN = 8'((SLOTS + 1) / 2);
-  localparam logic [5:0]  ANGLE_BASE    = 6'(SLOTS * LANE);
   localparam logic [5:0]  ANGLE_END     = 6'(ANGLES);
   localparam logic [63:0] SEED_DEFAULT  = SEED_BASE + 64'(LANE);
 
@@ -40,20 +38,30 @@ module csu_lane
   // Functions
   // ---------------------------------------------------------------------------
 
-  // state bank of a range bin
+  // Consecutive bins go to different banks. With an odd number of slots
+  // the parity of a bin's read cycles flips from bin to bin, so one bank
+  // for consecutive bins would meet the last bin's write-backs; a bank is
+  // used again only every four bins (44 cycles).
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [1:0] bank_of(input logic [6:0] bin);
-    return 2'(bin / BANK_BINS);
+    return bin[1:0];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // Two patches of one bin share a word, so SLOTS must be even for the
-  // alternating read and write cycles to hold.
+  // Slots 2w and 2w+1 of a bin share word w; the last slot of an odd
+  // count has a word of its own, whose upper half stays zero.
   function automatic logic [7:0] word_of(input logic [6:0] bin, input logic [SLOT_BITS-1:0] slot);
-    return 8'(bin % BANK_BINS) * WORDS_PER_BIN + 8'(slot >> 1);
+    return 8'(bin >> 2) * WORDS_PER_BIN + 8'(slot >> 1);
   endfunction
 
-  // angle of a slot
+  // angle of a slot, lanes interleaved
   function automatic logic [5:0] angle_of(input logic [SLOT_BITS-1:0] slot);
-    return ANGLE_BASE + 6'(slot);
+    return 6'(LANES) * 6'(slot) + 6'(LANE);
+  endfunction
+
+  // the slot that ends a word: odd, or the last of an odd count
+  function automatic logic closes_word(input logic [SLOT_BITS-1:0] slot);
+    return slot[0] | (slot == SLOT_BITS'(SLOTS - 1));
   endfunction
 
   // angles past the last are empty slots
@@ -367,10 +375,11 @@ module csu_lane
     logic [63:0] wb_data;
 
     // Reads of a word come on the even slot, from the sequencer registers. The
-    // write-back of a pair follows its odd slot's x' and carries its own bank
-    // select, so it lands after the reads have moved to the next bank.
-    assign read_select[k]  = issue_valid & ~issue_slot[0] & (bank_of(issue_bin) == 2'(k));
-    assign write_select[k] = valid_e7 & slot_e7[0] & (bank_of(bin_e7) == 2'(k));
+    // write-back of a word follows the x' of the slot that closes it and
+    // carries its own bank select, so it lands after the reads have moved on
+    // to the next bank. An empty slot neither reads nor writes.
+    assign read_select[k]  = issue_valid & ~issue_slot[0] & ~empty_of(issue_slot) & (bank_of(issue_bin) == 2'(k));
+    assign write_select[k] = valid_e7 & closes_word(slot_e7) & ~empty_of(slot_e7) & (bank_of(bin_e7) == 2'(k));
     assign bank_enable[k]  = ~rst_n | write_select[k];
 
     csu_clock_gate u_gate (
@@ -389,10 +398,14 @@ module csu_lane
       end
     end
 
-    // write-back word, both halves
+    // write-back word, both halves; a lone last slot writes a zero upper half
     always_ff @(posedge clk_bank[k]) begin : write_back_word
       wb_address <= word_of(bin_e7, slot_e7);
-      wb_data    <= {x_e7, x_previous};
+      if (slot_e7[0]) begin
+        wb_data <= {x_e7, x_previous};
+      end else begin
+        wb_data <= {32'd0, x_e7};
+      end
     end
 
     csu_sram_state u_sram (

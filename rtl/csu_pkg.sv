@@ -6,7 +6,7 @@ package csu_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  localparam int LANES      = 2;
+  localparam int LANES      = 3;
   localparam int ANGLES     = 32;
   localparam int BINS       = 128;
   localparam int CHANNELS   = 16;
@@ -18,7 +18,10 @@ package csu_pkg;
   // ---------------------------------------------------------------------------
   // Timing seen at the ports
   // ---------------------------------------------------------------------------
-  localparam int TRIGGER_LATENCY = 40;
+  // Edges from the trigger's sampling edge to the first ch_valid: 15 to the
+  // first slot's accumulator input, SLOTS - 1 more to the bin's last slot,
+  // then 10 through the hold, gain and output registers (25 + SLOTS - 1).
+  localparam int TRIGGER_LATENCY = 35;
   localparam int TILE_LATENCY    = 14;
 
   // ---------------------------------------------------------------------------

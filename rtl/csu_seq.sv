@@ -30,7 +30,7 @@ module csu_seq
   // last bin sets ch_valid at edge TRIGGER_LATENCY + WINDOW - SLOTS and clears
   // it one edge later. The drain state starts at edge 2 + WINDOW and lasts DRAIN
   // cycles, so 2 + WINDOW + DRAIN = TRIGGER_LATENCY + WINDOW - SLOTS + 1 and
-  // DRAIN = TRIGGER_LATENCY - SLOTS - 1 = 40 - 16 - 1 = 23. issue_busy thus
+  // DRAIN = TRIGGER_LATENCY - SLOTS - 1 = 35 - 11 - 1 = 23. issue_busy thus
   // covers every cycle in which a sample of the window is on ch_valid.
   localparam int DRAIN       = TRIGGER_LATENCY - SLOTS - 1;
   localparam int DRAIN_WIDTH = $clog2(DRAIN);

@@ -25,7 +25,6 @@ module csu_steer
   // Constants
   // ---------------------------------------------------------------------------
   localparam int         STEER_BANKS = 4;
-  localparam logic [5:0] ANGLE_BASE  = 6'(SLOTS * LANE);
 
   // ---------------------------------------------------------------------------
   // Signals
@@ -40,8 +39,9 @@ module csu_steer
   // Read address register (edge 8)
   // ---------------------------------------------------------------------------
 
-  // An empty slot (angle 32 and up) reads a wrapped angle; its state is zero.
-  assign angle = ANGLE_BASE + 6'(read_slot);
+  // Lanes interleave: lane L takes angle LANES * slot + L. An empty slot
+  // (angle 32) reads a wrapped angle; its state is zero.
+  assign angle = 6'(LANES) * 6'(read_slot) + 6'(LANE);
 
   // read enable
   always_ff @(posedge clk) begin : read_enable

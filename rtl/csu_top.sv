@@ -324,7 +324,7 @@ module csu_top
     steer_centre_data  <= steer_wdata;
   end
 
-  // bank write enables, one per bank of both lane copies
+  // bank write enables, one per bank, shared by every lane's copy
   always_ff @(posedge clk) begin : steer_bank_valid
     if (!rst_clk_n) begin
       steer_bank_we <= '0;
@@ -335,7 +335,7 @@ module csu_top
     end
   end
 
-  // Banks 0 and 2 of both lane copies stand in the west SRAM group, banks 1
+  // Banks 0 and 2 of every lane's copy stand in the west SRAM group, banks 1
   // and 3 in the east one (floorplan); each group has its own register copy.
   for (genvar s = 0; s < SRAM_GROUPS; s++) begin : g_steer_group
 
@@ -810,7 +810,7 @@ module csu_top
   );
 
   // ===========================================================================
-  // Block output registers (edge 40)
+  // Block output registers (edge 35)
   // ===========================================================================
   for (genvar k = 0; k < CHANNELS; k++) begin : g_output
 
