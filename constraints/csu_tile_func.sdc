@@ -4,7 +4,7 @@
 # Port budget derivation (block specification, section 3, and architecture
 # section 2). Every tile input is launched by a top register beside the tile
 # (edge 10) and every tile output is captured by the top's output register
-# (edge 40), so each budget is a short wire plus the clock skew between that
+# (edge 35), so each budget is a short wire plus the clock skew between that
 # top register and the tile's registers. Figures are slow-corner, with the 5%
 # late derate.
 #

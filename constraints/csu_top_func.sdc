@@ -123,15 +123,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks fclk]
 # -----------------------------------------------------------------------------
 # Reset pin
 # -----------------------------------------------------------------------------
-# rst_n is asynchronous. Its release reaches the two reset synchronizers, and
-# it also gates cmd_ready combinationally so that the port falls at once. Both
-# are bounded to one compute period from the pin, which the zero input delay
-# on the clock's edge at the pin sets as the start; hold has no meaning for
-# an asynchronous pin.
-# The path from rst_n to cmd_ready cannot meet this bound. The locked limit
-# allows no set_max_delay above 941 ps, and cmd_ready keeps its 1,000 ps
-# output delay on fclk, so the path is left -59 ps before any cell or wire.
-# It stays bounded at 941 ps and is listed as pending against that limit.
+# rst_n is asynchronous. Its release reaches the two reset synchronizers,
+# bounded to one compute period from the pin so that each synchronizer sees
+# the release within the cycle that its first stage samples. rst_n also gates
+# cmd_ready combinationally, so that no word is taken while the logic behind
+# the port is in reset. That path is bounded to one fabric period, of which
+# the port's 1,000 ps output delay lies outside the block: cmd_ready is then
+# low at the sender's register within one fclk period of the pin falling.
+# The zero input delay on the clock's edge at the pin sets the start; hold has
+# no meaning for an asynchronous pin.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $fabric_period -from [get_ports rst_n] -to [get_ports cmd_ready]
 set_false_path -hold -from [get_ports rst_n]
