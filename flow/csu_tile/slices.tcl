@@ -15,15 +15,15 @@ flow_read_stage 2_floorplan
 # pipeline stage, south to north in pipeline order: the inputs and the
 # multipliers lie south of the first band, the hold register and the gain
 # stage north of the last. Each band has one row more than it has registers
-# in a column, for a column that the centre tap blocks in some rows.
-#
-#   band       first row  rows  registers, one row each, as {name lane width}
-set slice_bands {
-    partial    0.48       9     {{partial_ii 0 32} {partial_qq 0 32} {partial_ii 1 32} {partial_qq 1 32}
-                                 {partial_iq 0 32} {partial_qi 0 32} {partial_iq 1 32} {partial_qi 1 32}}
-    product    0.57       5     {{product_i 0 33} {product_i 1 33} {product_q 0 33} {product_q 1 33}}
-    lane_sum   0.62       3     {{lane_sum_i - 34} {lane_sum_q - 34}}
-    accumulate 0.66       3     {{acc_i - 40} {acc_q - 40}}
+# in a column, for a column that the centre tap blocks in some rows. The
+# lane count comes from the package and the widths from the netlist.
+set slice_first {partial 0.48 product 0.57 lane_sum 0.62 accumulate 0.66}
+
+set package_file [open rtl/csu_pkg.sv]
+set package [read $package_file]
+close $package_file
+if {![regexp {localparam\s+int\s+LANES\s*=\s*([0-9]+)\s*;} $package -> lanes]} {
+    error "slices: no LANES in rtl/csu_pkg.sv"
 }
 
 set block [ord::get_db_block]
@@ -40,6 +40,46 @@ foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     regsub {\$.*$} $name {} name
     dict set registers $name $inst
+}
+
+# bits of a register array, all lanes
+proc register_bits {registers base} {
+    set count 0
+    while {[dict exists $registers "$base\[$count\]"]} {
+        incr count
+    }
+    if {$count == 0} {
+        error "slices: no register $base in the netlist"
+    }
+    return $count
+}
+
+# Rows of a band, one each as {name lane width}, lanes side by side
+set partial_width [expr {[register_bits $registers partial_ii] / $lanes}]
+set product_width [expr {[register_bits $registers product_i] / $lanes}]
+set partial_groups {}
+foreach pair {{partial_ii partial_qq} {partial_iq partial_qi}} {
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        foreach base $pair {
+            lappend partial_groups [list $base $lane $partial_width]
+        }
+    }
+}
+set product_groups {}
+foreach base {product_i product_q} {
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        lappend product_groups [list $base $lane $product_width]
+    }
+}
+set slice_bands {}
+foreach {band groups} [list \
+        partial    $partial_groups \
+        product    $product_groups \
+        lane_sum   [list [list lane_sum_i - [register_bits $registers lane_sum_i]] \
+                         [list lane_sum_q - [register_bits $registers lane_sum_q]]] \
+        accumulate [list [list acc_i - [register_bits $registers acc_i]] \
+                         [list acc_q - [register_bits $registers acc_q]]]] {
+    lappend slice_bands $band [dict get $slice_first $band] [expr {[llength $groups] + 1}] $groups
 }
 
 # -----------------------------------------------------------------------------

@@ -210,3 +210,19 @@ top-route:     $(TOP)/5_2_route.odb
 top-route-eco: $(TOP)/5_3_eco.odb
 top-final:     $(TOP_FINAL)/csu_top.def
 top-gds:       $(TOP_FINAL)/csu_top.gds
+
+# -----------------------------------------------------------------------------
+# Trunk trial on the floorplan, before any placement
+# -----------------------------------------------------------------------------
+# The trunk and tile taps alone, timed at SS on placement estimates with the
+# tile's slow view; TILE_INSERTION_PS is the tile's own insertion from its
+# sign-off. Nothing is saved.
+TILE_INSERTION_PS ?=
+.PHONY: top-trunk-trial
+top-trunk-trial: $(TOP)/2_floorplan.odb
+	test -n "$(TILE_INSERTION_PS)" || (echo "give TILE_INSERTION_PS, the tile's own insertion at SS"; exit 1)
+	mkdir -p $(TOP)/reports
+	$(TOP_LAYOUT_ENV) TILE_INSERTION_PS=$(TILE_INSERTION_PS) \
+	  $(call LAYOUT_RUN,$(TOP_FLOW)/trunk_trial.tcl,$(TOP)/reports/trunk_trial.log) \
+	  || (grep -E "ERROR|Error" $(TOP)/reports/trunk_trial.log | head; exit 1)
+	grep "^FIGURE" $(TOP)/reports/trunk_trial.log

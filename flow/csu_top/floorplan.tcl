@@ -110,9 +110,18 @@ foreach inst [concat [instances_of $steer_master] [instances_of $state_master]] 
         error "floorplan: SRAM $name is neither a steering nor a state bank"
     }
 }
-if {[dict size $steer_banks] != 4 || [dict size $state_banks] != 4} {
-    error "floorplan: expected four steering and four state banks of each lane"
+set lanes [dict size [dict get $steer_banks 0]]
+foreach {kind banks} [list steering $steer_banks state $state_banks] {
+    if {[dict size $banks] != 4} {
+        error "floorplan: [dict size $banks] $kind banks, not four"
+    }
+    dict for {bank by_lane} $banks {
+        if {[dict size $by_lane] != $lanes} {
+            error "floorplan: $kind bank $bank has [dict size $by_lane] lanes, not $lanes"
+        }
+    }
 }
+puts "floorplan: $lanes lanes, [expr {8 * $lanes}] SRAMs"
 
 # Move a macro so that its clock pin's centre lies on an M4 track: its pins
 # are on M4 at a vertical edge, reached by M4 wires along the track.
@@ -140,42 +149,54 @@ proc place_sram {inst x y orient} {
     puts [format "floorplan: %-44s %s at %.3f %.3f pins %s" [$inst getName] $orient [um [$box xMin]] [um [$box yMin]] $side]
 }
 
-# A group is two pairs; a pair is a mirrored macro, a logic column, an upright one.
+# A pair is a mirrored column, a logic column and an upright column, so that
+# both columns' pins face the logic between them.
 set pair_width  [expr {ceil((2 * $sram_column + $logic_column) / $grid_x) * $grid_x}]
-set group_width [expr {2 * $pair_width}]
-proc group_x {centre} {
-    return [snap [expr {$centre - $::group_width / 2}] $::grid_x]
-}
 proc pair_columns {x0 pair} {
     set west [expr {$x0 + $pair * $::pair_width}]
     set east [expr {$west + ceil(($::sram_column + $::logic_column) / 0.048) * 0.048}]
     return [list $west $east]
 }
 
-# Centres: under tiles 0-3 and 8-11, the tile rows' middle, under tiles 4-7 and 12-15.
-set west_centre   [expr {$tile_x0 + 1.5 * $tile_pitch + $tile_width / 2}]
-set east_centre   [expr {$tile_x0 + 5.5 * $tile_pitch + $tile_width / 2}]
-set middle_centre [expr {$tile_x0 + 3.5 * $tile_pitch + $tile_width / 2}]
-
-# steering, west: channels 0-3 (bank 0) then 8-11 (bank 2); east: 4-7 (bank 1) then 12-15 (bank 3)
-foreach {centre banks} [list $west_centre {0 2} $east_centre {1 3}] {
-    set x0 [group_x $centre]
-    foreach bank $banks pair {0 1} {
-        lassign [pair_columns $x0 $pair] west east
-        place_sram [dict get $steer_banks $bank 0] $west $band_y MY
-        place_sram [dict get $steer_banks $bank 1] $east $band_y R0
+# Columns west to east. A steering column is one 256x128; a state column is
+# two 256x64 of one lane stacked, the even bank on top. West: the steering
+# copies of channels 0-3 (bank 0) and 8-11 (bank 2); centre: the state banks,
+# each lane's four around one logic column, which holds that lane; east: the
+# steering copies of channels 4-7 (bank 1) and 12-15 (bank 3).
+set columns {}
+foreach bank {0 2} {
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        lappend columns [list [dict get $steer_banks $bank $lane]]
+    }
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    foreach bank {0 2} {
+        lappend columns [list [dict get $state_banks $bank $lane] [dict get $state_banks [expr {$bank + 1}] $lane]]
+    }
+}
+foreach bank {1 3} {
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        lappend columns [list [dict get $steer_banks $bank $lane]]
     }
 }
 
-# state: lane 0 on top (north), lane 1 below (south), banks 0-1 and 2-3 paired
-set x0 [group_x $middle_centre]
+# The band is centred on the core; the ends beside it hold the command
+# stream's logic (west) and the trunk's run down to the spine (east).
+set pairs [expr {[llength $columns] / 2}]
+set band_width [expr {$pairs * $pair_width}]
+set band_x0 [snap [expr {$core_margin + ($core_width - $band_width) / 2}] $grid_x]
+puts [format "floorplan: band of %d columns in %d pairs, %.3f um from x %.3f" \
+    [llength $columns] $pairs $band_width $band_x0]
 set upper_y [expr {$band_y + 42.0 + $stack_gap}]
-foreach {west_bank east_bank} {0 1 2 3} pair {0 1} {
-    lassign [pair_columns $x0 $pair] west east
-    place_sram [dict get $state_banks $west_bank 0] $west $upper_y MY
-    place_sram [dict get $state_banks $west_bank 1] $west $band_y  MY
-    place_sram [dict get $state_banks $east_bank 0] $east $upper_y R0
-    place_sram [dict get $state_banks $east_bank 1] $east $band_y  R0
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    foreach column [lrange $columns [expr {2 * $pair}] [expr {2 * $pair + 1}]] x [pair_columns $band_x0 $pair] orient {MY R0} {
+        if {[llength $column] == 1} {
+            place_sram [lindex $column 0] $x $band_y $orient
+        } else {
+            place_sram [lindex $column 0] $x $upper_y $orient
+            place_sram [lindex $column 1] $x $band_y  $orient
+        }
+    }
 }
 
 flow_check_macros

@@ -66,9 +66,10 @@ set band_height    84.780
 set stack_gap      0.540
 
 # SRAM band, west to east: the steering copies of channels 0-3 and 8-11,
-# the state banks (lane 0 over lane 1), the steering copies of 4-7 and 12-15.
-# Each pair faces one logic column: the west macro of a pair is mirrored so
-# that its pins, on one long edge, face east; the east one faces west. A
+# the state banks (two of a lane stacked in each column), the steering copies
+# of 4-7 and 12-15. Each pair of columns faces one logic column: the west
+# column of a pair is mirrored so that its pins, on one long edge, face east;
+# the east one faces west. A
 # logic column keeps rows of 14 um or more between the halos, as shorter rows
 # beside a macro get no taps.
 set sram_column    16.720

@@ -98,8 +98,18 @@ foreach iterm [$clock_net getITerms] {
         lappend registers $iterm
     }
 }
-if {[llength $tile_pins] != 16 || [llength $sram_pins] != 16} {
-    error "trunk: [llength $tile_pins] tile and [llength $sram_pins] SRAM clock pins on clk, not 16 and 16"
+set tile_count 0
+set sram_count 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name eq $tile_master} {
+        incr tile_count
+    } elseif {$name in [list $state_master $steer_master]} {
+        incr sram_count
+    }
+}
+if {[llength $tile_pins] != $tile_count || [llength $sram_pins] != $sram_count} {
+    error "trunk: [llength $tile_pins] tile and [llength $sram_pins] SRAM clock pins on clk, not $tile_count and $sram_count"
 }
 
 # A gate behind a gate would need a level of its own
@@ -228,6 +238,12 @@ proc sink_of {iterm} {
 foreach iterm $tile_pins {
     lassign [$iterm getAvgXY] found x y
     $iterm connect [lindex $tile_taps [column_of [um $x]]]
+}
+
+# A trunk trial on a floorplan stops here, since the registers have no
+# places yet.
+if {[info exists ::trunk_only] && $::trunk_only} {
+    return
 }
 
 # Groups of sinks by column: the free registers, then each gate's loads
