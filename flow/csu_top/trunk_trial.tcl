@@ -35,6 +35,7 @@ estimate_parasitics -placement
 set tile_insertion [flow_env TILE_INSERTION_PS]
 set low 1e9
 set high -1e9
+set late_low 1e9
 set sum 0.0
 set count 0
 foreach inst [$block getInsts] {
@@ -49,6 +50,7 @@ foreach inst [$block getInsts] {
     }
     set low  [expr {min($low, $early)}]
     set high [expr {max($high, $late)}]
+    set late_low [expr {min($late_low, $late)}]
     set sum  [expr {$sum + $late}]
     incr count
 }
@@ -57,5 +59,6 @@ set width  [expr {double([$die dx]) / $unit}]
 set height [expr {double([$die dy]) / $unit}]
 puts [format "FIGURE trunk_trial die %.3f x %.3f aspect %.2f" $width $height [expr {$width / $height}]]
 puts [format "FIGURE trunk_trial slow tile_pins_ps %.1f to %.1f mean %.1f" $low $high [expr {$sum / $count}]]
-puts [format "FIGURE trunk_trial slow tile_registers_latest_ps %.1f skew_tile_pins_ps %.1f" \
-    [expr {$high + $tile_insertion}] [expr {$high - $low}]]
+puts [format "FIGURE trunk_trial slow tile_pins_late_ps %.1f to %.1f" $late_low $high]
+puts [format "FIGURE trunk_trial slow tile_registers_latest_ps %.1f skew_tile_pins_late_ps %.1f" \
+    [expr {$high + $tile_insertion}] [expr {$high - $late_low}]]
