@@ -34,13 +34,9 @@ set_wire_rc -clock -layers {M6 M7}
 # -----------------------------------------------------------------------------
 # Budget (ps, SS)
 # -----------------------------------------------------------------------------
-# The tile's own tree takes 174 ps (sign-off's mean at SS); at FF its view
-# gives 85 to 91 ps on its longest path at sharp slews, taken as 95 with
-# the derate. Registers of the top should meet the tile's registers; the
-# SRAM clock pins come about 40 ps ahead of the registers that drive them,
-# for their hold.
-set tile_latency      173.9
-set tile_latency_fast 95.0
+# The tile's own tree is taken from setup.tcl. Registers of the top should
+# meet the tile's registers; the SRAM clock pins come about 40 ps ahead of
+# the registers that drive them, for their hold.
 set sram_ahead        40.0
 set balance_step      15.0
 set subtree_skew      30

@@ -15,7 +15,7 @@
 
 # The clock stage's budget: the tile's own tree at SS, and the step by which
 # a root counts as late or early
-set eco_tile_latency 173.9
+set eco_tile_latency $tile_latency
 set eco_balance_step 15.0
 
 # Early and late arrival of clk's rising edge at a pin, at SS

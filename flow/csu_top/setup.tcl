@@ -77,6 +77,15 @@ set logic_column   18.144
 set sram_halo      2.000
 
 # -----------------------------------------------------------------------------
+# Tile clock latency (ps)
+# -----------------------------------------------------------------------------
+# The tile's own tree: sign-off's mean clock arrival at SS, 181.2 ps at three
+# lanes. At FF sign-off reads 96.2 ps; the view's sharper slews and the
+# derate take it to about 98.6.
+set tile_latency      181.2
+set tile_latency_fast 98.6
+
+# -----------------------------------------------------------------------------
 # Layers and pins
 # -----------------------------------------------------------------------------
 set signal_layers  M2-M7
