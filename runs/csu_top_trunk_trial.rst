@@ -29,15 +29,16 @@ utilisation is that of ``scripts/top_floorplan_check.py`` on the floorplan.
 ==========
 
 The three candidates gave the following figures at SS. The RTL is that of
-commit ``13b8ea2``, and the kept candidate is that of commit ``47b7c45``.
+commit ``13b8ea2``. The trunk and taps carry the clock stage's rule of
+double width and spacing, as in the clock stage.
 
 =========  ===========  =============  ======  ===========  =========  ========  =========  ===========
 Candidate  Tile (um)    Die (um)       Aspect  Tile pins    Tile pins  Tile own  Latest     Utilisation
                                                latest (ps)  spread     (ps)      sink (ps)
 =========  ===========  =============  ======  ===========  =========  ========  =========  ===========
-27 sites   60.7 x 56.4  525.3 x 223.6  2.35    411.0        7.1        181.2     592.2      50.7 %
-29 sites   65.0 x 52.7  559.9 x 216.0  2.59    420.7        9.4        181.8     602.5      48.0 %
-31 sites   69.3 x 49.4  594.4 x 209.5  2.84    428.7        9.1        173.8     602.5      45.5 %
+27 sites   60.7 x 56.4  525.3 x 223.6  2.35    349.6        3.3        181.2     530.8      50.7 %
+29 sites   65.0 x 52.7  559.9 x 216.0  2.59    355.6        4.0        181.8     537.4      48.0 %
+31 sites   69.3 x 49.4  594.4 x 209.5  2.84    360.0        4.3        173.8     533.8      45.5 %
 =========  ===========  =============  ======  ===========  =========  ========  =========  ===========
 
 The spread is that of the tile pins' late arrivals. The trial's own lines
@@ -46,22 +47,31 @@ for the kept candidate read:
 .. code-block:: text
 
    FIGURE trunk_trial die 525.312 x 223.560 aspect 2.35
-   FIGURE trunk_trial slow tile_pins_ps 355.7 to 411.0 mean 406.5
-   FIGURE trunk_trial slow tile_pins_late_ps 403.9 to 411.0
-   FIGURE trunk_trial slow tile_registers_latest_ps 592.2 skew_tile_pins_late_ps 7.1
+   FIGURE trunk_trial slow tile_pins_ps 305.9 to 349.6 mean 347.5
+   FIGURE trunk_trial slow tile_pins_late_ps 346.3 to 349.6
+   FIGURE trunk_trial slow tile_registers_latest_ps 530.8 skew_tile_pins_late_ps 3.3
+
+The first pass of the trial left the trunk without its wire rule and read
+every candidate about 60 ps late (592.2, 602.5 and 602.5 ps for the latest
+tile register, the same order). The clock stage of the kept outline, with
+the rule, later read the tile pins at 352.2 ps on the same estimate, against
+the trial's 349.6.
 
 3. Decision
 ===========
 
-Only the 27-site tile, the two-lane width, keeps the latest sink within
-595 ps, with 2.8 ps to spare on placement estimates. It also gives the
-highest utilisation, 50.7 % against 52 %. Its aspect of 2.35 is the
-furthest from 3:1, which ranks last. The wider tiles lengthen the trunk
-by 35 and 69 um and put the latest sink 10.3 ps over the limit, as the
-plan's 0.42 ps per um foretold; they also spread the top's fixed logic
-and SRAM area over more core.
+All three candidates keep the tiles' latest register under 595 ps on
+placement estimates, which at two lanes read the tree about 43 ps earlier
+than sign-off's extraction. The 27-site tile, the two-lane width, is the
+earliest (530.8 ps, 3.0 and 6.6 ps ahead of the others) and has the
+smallest spread. It also gives the highest utilisation, 50.7 % against 52 %,
+where the wider tiles spread the top's fixed logic and SRAM area over more
+core (48.0 and 45.5 %). Its aspect of 2.35 is the furthest from 3:1, which
+ranks last. The 31-site tile has the tile's shortest own tree (173.8 ps)
+but the longest trunk, 69 um more.
 
-The 27-site tile is kept. The trial's margin is small, and the estimate is
-not sign-off's: the clock ECO on the routed top (run record "Top level:
-clock ECO on the routed top") remains the stage that holds the clusters to
-the tiles, and flat timing over both routed levels is the measure.
+The 27-site tile is kept. The latest sink of the whole block is often a top
+register rather than a tile register, so the trial ranks the outlines but
+does not give the block's insertion: the clock ECO on the routed top (run
+record "Top level: clock ECO on the routed top") holds the clusters to the
+tiles, and flat timing over both routed levels is the measure.

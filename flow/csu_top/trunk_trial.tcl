@@ -26,6 +26,12 @@ set_wire_rc -clock -layers {M6 M7}
 set trunk_only 1
 source [file join [file dirname [info script]] trunk.tcl]
 
+# the clock stage's rule on the trunk and taps
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
