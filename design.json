@@ -45,7 +45,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 4,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=dr1",
@@ -57,7 +57,8 @@
       "+test=triggers",
       "+test=framing +seed=5",
       "+test=resets +seed=2",
-      "+test=reset_phases"
+      "+test=reset_phases",
+      "+test=stream +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -156,6 +156,14 @@ def arm_packet(count, clear, payload=()):
 
 
 # -----------------------------------------------------------------------------
+# Slots (datasheet section 4.4)
+# -----------------------------------------------------------------------------
+def slot_angle(lane, slot):
+    """Angle of a lane's slot, lanes interleaved; ANGLES or more is an empty slot."""
+    return LANES * slot + lane
+
+
+# -----------------------------------------------------------------------------
 # Noise (datasheet section 4.3)
 # -----------------------------------------------------------------------------
 def default_seed(lane):
@@ -260,7 +268,7 @@ class CsuModel:
     Cycle convention.  Edges of ``clk`` are numbered.  A trigger "at cycle t" is the
     one sampled by edge t.  A sample tuple ``(e, k, I, Q)`` means that channel k
     shows ``ch_valid`` high, with I and Q, in the cycle after edge e, where
-    ``e = t + TRIGGER_LATENCY + 16*b`` for bin b.
+    ``e = t + TRIGGER_LATENCY + SLOTS*b`` for bin b.
 
     Configuration timing.  The command FIFO and the clock crossing make the cycle
     at which a packet is granted unknowable here, so the caller states it: words
@@ -412,7 +420,8 @@ class CsuModel:
         for b in range(BINS):
             for s in range(SLOTS):
                 for lane in range(LANES):
-                    angle = SLOTS * lane + s
+                    angle = slot_angle(lane, s)
+                    # empty slot: no generator step, no state access
                     if angle >= ANGLES:
                         continue
                     w_i, w_q, self.seeds[lane] = noise_pair(self.seeds[lane])

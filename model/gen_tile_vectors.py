@@ -15,6 +15,8 @@ CASES = ROOT / "tests" / "cases"
 RESET_CYCLES = 16
 MAX_CYCLES = 4096
 DRAIN = m.TILE_LATENCY + 1
+LANE_BITS = 32 * m.LANES
+LANE_DIGITS = LANE_BITS // 4
 
 
 # -----------------------------------------------------------------------------
@@ -35,8 +37,8 @@ def render_vectors(name, seed, slots, note):
     =======  =========================================================
     control  48 marker, 47:44 {rst_n, mac_valid, mac_first, mac_last},
              40 gain_we, 37:0 gain_data
-    x_data   x_data[63:0]
-    a_data   a_data[63:0]
+    x_data   x_data[LANES*32-1:0]
+    a_data   a_data[LANES*32-1:0]
     expect   36 output judged, 32 ch_valid, 31:0 ch_data
     =======  =========================================================
 
@@ -59,7 +61,7 @@ def render_vectors(name, seed, slots, note):
         else:
             expect = (1 << 36) | (out.ch_valid << 32) | out.ch_data
             samples += out.ch_valid
-        lines.append(f"{control:013x} {slot.x_data:016x} {slot.a_data:016x} {expect:010x}")
+        lines.append(f"{control:013x} {slot.x_data:0{LANE_DIGITS}x} {slot.a_data:0{LANE_DIGITS}x} {expect:010x}")
     return "\n".join(lines) + "\n", samples
 
 
@@ -96,7 +98,7 @@ def reset_slots(count=RESET_CYCLES):
 
 def idle_slots(rng, count):
     """Idle cycles with changing data that must be ignored."""
-    return [m.TileIn(x_data=rng.getrandbits(64), a_data=rng.getrandbits(64)) for _ in range(count)]
+    return [m.TileIn(x_data=rng.getrandbits(LANE_BITS), a_data=rng.getrandbits(LANE_BITS)) for _ in range(count)]
 
 
 def bin_slots(x_words, a_words, valid=None):
@@ -148,13 +150,13 @@ def finish(slots, rng):
 # Runs
 # -----------------------------------------------------------------------------
 def run_random(seed):
-    """Back-to-back 16-slot bins, random data and gains, writes between groups."""
+    """Back-to-back bins of SLOTS slots, random data and gains, writes between groups."""
     rng = random.Random(seed)
     slots = reset_slots()
     for group in range(8):
         magnitude = rng.choice([32768, 32768, 4096, 256])
         gain_magnitude = rng.choice([32768, 4096, 16])
-        shift = useful_shift(magnitude, gain_magnitude, 16) + rng.randint(-3, 3)
+        shift = useful_shift(magnitude, gain_magnitude, m.SLOTS) + rng.randint(-3, 3)
         gain = (max(0, min(63, shift)),) + random_iq(rng, gain_magnitude)
         head = idle_slots(rng, DRAIN if group else 1)
         set_gain(head[-1], *gain)
@@ -338,7 +340,7 @@ def run_gaps(seed):
     set_gain(head[-1], 37, *random_iq(rng, 32768))
     slots += head
     for index in range(90):
-        length = rng.choice([1, 2, 3, 16, 16, 17, 24, 40])
+        length = rng.choice([1, 2, 3, m.SLOTS, m.SLOTS, m.SLOTS + 1, 24, 40])
         bin_part = random_bin(rng, length, 32768)
         for slot in bin_part[1:-1]:
             if rng.random() < 0.3:
@@ -357,7 +359,7 @@ def run_gaps(seed):
     # Gain write in the same cycle as the next bin's first slot
     gap = idle_slots(rng, DRAIN)
     slots += gap
-    bin_part = random_bin(rng, 16, 32768)
+    bin_part = random_bin(rng, m.SLOTS, 32768)
     set_gain(bin_part[0], 34, *random_iq(rng, 32768))
     add_bin(slots, bin_part, rng)
 
@@ -375,7 +377,7 @@ def run_gaps(seed):
 
 def strobe_slot(rng):
     """Slot with mac_valid low and random mac_first, mac_last and data."""
-    return m.TileIn(x_data=rng.getrandbits(64), a_data=rng.getrandbits(64),
+    return m.TileIn(x_data=rng.getrandbits(LANE_BITS), a_data=rng.getrandbits(LANE_BITS),
                     mac_first=rng.randint(0, 1), mac_last=rng.randint(0, 1))
 
 
@@ -386,53 +388,53 @@ def run_reset(seed):
     head = idle_slots(rng, 1)
     set_gain(head[-1], 34, *random_iq(rng, 32768))
     slots += head
-    add_bin(slots, random_bin(rng, 16, 32768) + random_bin(rng, 16, 32768), rng)
+    add_bin(slots, random_bin(rng, m.SLOTS, 32768) + random_bin(rng, m.SLOTS, 32768), rng)
 
     # Reset in the middle of a bin
-    slots += random_bin(rng, 16, 32768)[:7]
+    slots += random_bin(rng, m.SLOTS, 32768)[:7]
     slots += reset_slots()
 
     # First cycle after reset: a bin and a gain write together
-    bin_part = random_bin(rng, 16, 32768)
+    bin_part = random_bin(rng, m.SLOTS, 32768)
     set_gain(bin_part[0], 33, *random_iq(rng, 32768))
-    slots += bin_part + random_bin(rng, 16, 32768)
+    slots += bin_part + random_bin(rng, m.SLOTS, 32768)
 
     # Reset while the last sample is in the gain stage
-    add_bin(slots, random_bin(rng, 16, 32768), rng)
+    add_bin(slots, random_bin(rng, m.SLOTS, 32768), rng)
     slots += idle_slots(rng, 6)
     slots += reset_slots()
 
     # Gain after reset is zero
-    add_bin(slots, random_bin(rng, 16, 32768), rng)
+    add_bin(slots, random_bin(rng, m.SLOTS, 32768), rng)
     slots += idle_slots(rng, DRAIN)
     head = idle_slots(rng, 1)
     set_gain(head[-1], 32, *random_iq(rng, 32768))
-    slots += head + random_bin(rng, 16, 32768)
+    slots += head + random_bin(rng, m.SLOTS, 32768)
 
     # Reset in the cycle that shows a sample, then one just before it
     for before in (0, 1, 13):
-        add_bin(slots, random_bin(rng, 16, 32768), rng)
+        add_bin(slots, random_bin(rng, m.SLOTS, 32768), rng)
         slots += idle_slots(rng, m.TILE_LATENCY - 1 - before)
         slots += reset_slots()
         head = idle_slots(rng, 1)
         set_gain(head[-1], 33, *random_iq(rng, 32768))
-        slots += head + random_bin(rng, 16, 32768)
+        slots += head + random_bin(rng, m.SLOTS, 32768)
 
     # Resets of 1 to 3 cycles while a sample is in the gain stage or the
     # multiply pipeline, each followed at once by a bin and a gain write
     for length in (1, 2, 3):
         for offset in range(m.TILE_LATENCY + 1):
-            add_bin(slots, random_bin(rng, rng.choice([1, 2, 16]), 32768), rng)
+            add_bin(slots, random_bin(rng, rng.choice([1, 2, m.SLOTS]), 32768), rng)
             slots += idle_slots(rng, offset)
             slots += reset_slots(length)
-            bin_part = random_bin(rng, rng.choice([1, 16]), 32768)
+            bin_part = random_bin(rng, rng.choice([1, m.SLOTS]), 32768)
             set_gain(bin_part[0], rng.choice([31, 33, 34]), *random_iq(rng, 32768))
             slots += bin_part
     # Reset of one cycle at every slot of a bin, then a bin at once
-    for position in range(1, 17):
-        slots += random_bin(rng, 16, 32768)[:position]
+    for position in range(1, m.SLOTS + 1):
+        slots += random_bin(rng, m.SLOTS, 32768)[:position]
         slots += reset_slots(1)
-        bin_part = random_bin(rng, 16, 32768)
+        bin_part = random_bin(rng, m.SLOTS, 32768)
         set_gain(bin_part[0], 33, *random_iq(rng, 32768))
         slots += bin_part
         slots += idle_slots(rng, rng.randint(0, 3))
@@ -463,9 +465,11 @@ def run_window(seed):
         x_words = []
         a_words = []
         for s in range(m.SLOTS):
-            angles = [m.SLOTS * lane + s for lane in range(m.LANES)]
-            x_words.append(lane_word([model.state[b][a] for a in angles]))
-            a_words.append(lane_word([model.coefficient(channel, b // 16, a) for a in angles]))
+            # An empty slot carries x = 0 with the coefficient of its wrapped
+            # angle, as the steering banks read it.
+            angles = [m.slot_angle(lane, s) for lane in range(m.LANES)]
+            x_words.append(lane_word([model.state[b][a] if a < m.ANGLES else (0, 0) for a in angles]))
+            a_words.append(lane_word([model.coefficient(channel, b // 16, a % m.ANGLES) for a in angles]))
         add_bin(slots, bin_slots(x_words, a_words), rng)
     slots = finish(slots, rng)
 

@@ -41,6 +41,8 @@ OP_WAIT_LEAST = 0x13
 OP_ALIGN = 0x14
 OP_PRESENT = 0x15
 OP_WAIT_WORDS_REL = 0x16
+OP_TRIG_PIN = 0x17
+OP_SAMPLES = 0x18
 OP_HEADER = 0xA5
 OP_END = 0xEE
 
@@ -52,6 +54,7 @@ MASK64 = (1 << 64) - 1
 FAR = 1_000_000          # stands for "some unknown time later" on the model's edge count
 APPLY_MARGIN = 120       # clk cycles from the last word taken to the packet applied
 RESET_NS = 40.0          # a reset longer than 16 cycles of each clock
+RESET_MIN_CYCLES = 16    # the minimum reset: 16 cycles of each clock
 FCLK_NS = 2.0
 
 
@@ -193,6 +196,8 @@ class Run:
         self.latency = None
         self.taken = 0
         self.ignored = 0
+        self.waited = None
+        self.window_mark = None
 
     # ---- script entries -----------------------------------------------------
     def op(self, code, a=0, b=0, c=0):
@@ -297,13 +302,44 @@ class Run:
         self.pending = []
 
     # ---- triggers -------------------------------------------------------------
-    def trigger(self, after=None, exact=True, length=1, race=False, expect=None, defined_bins=None, hold=False):
+    def wait_edge_before(self, after):
+        """Stand at the edge before the one `after` edges from the last trigger.
+
+        Clocks may then be stopped and restarted: the next trigger(after, waited=True)
+        comes at the first clk edge after this one, with the pin raised beforehand.
+        """
+        if self.since_trigger is None or self.since_trigger >= after - 1:
+            raise ValueError(f"{self.name}: exact spacing {after} after an unknown or longer wait")
+        self.op(OP_WAIT_AFTER, c=after)
+        self.waited = after
+
+    def raise_trigger_pin(self):
+        """Raise trig at once: the next clk edge, the first after a reset or a restart, samples it."""
+        self.op(OP_TRIG_PIN, c=1)
+
+    def mark_samples(self):
+        self.op(OP_SAMPLES, a=1)
+        self.window_mark = len(self.windows)
+
+    def check_samples(self):
+        """After settle: bins shown since the mark, from the windows that the model took."""
+        self.op(OP_SAMPLES, c=(len(self.windows) - self.window_mark) * model.BINS)
+
+    def trigger(self, after=None, exact=True, length=1, race=False, expect=None, defined_bins=None, hold=False,
+                waited=False):
         """One trigger (held `length` edges). `after` counts edges from the last trigger.
 
         race: a configuration packet reaches the parser about now; the block may take
         the trigger (old tables) or ignore it, and the branches follow both.
+        waited: wait_edge_before(after) has already brought the bench to the edge before.
         """
-        if after is None:
+        if waited:
+            if self.waited != after:
+                raise ValueError(f"{self.name}: trigger {after} after the last, without wait_edge_before")
+            edge = self.last_trigger + after
+            lower = None
+            self.waited = None
+        elif after is None:
             self.unknown_time()
             edge = (self.last_trigger or 0) + FAR
             lower = None
@@ -472,11 +508,90 @@ def saturation_share(windows):
     return saturated / max(1, total)
 
 
+# -----------------------------------------------------------------------------
+# Empty-slot leaks: variants of the model that the stream run must tell apart
+# -----------------------------------------------------------------------------
+EMPTY_SLOTS = [(lane, slot) for lane in range(model.LANES) for slot in range(model.SLOTS)
+               if model.slot_angle(lane, slot) >= model.ANGLES]
+
+
+class StepLeak(model.CsuModel):
+    """An empty slot that steps its lane's generator."""
+
+    def _update_patches(self, clear):
+        for b in range(model.BINS):
+            for s in range(model.SLOTS):
+                for lane in range(model.LANES):
+                    w_i, w_q, self.seeds[lane] = model.noise_pair(self.seeds[lane])
+                    angle = model.slot_angle(lane, s)
+                    if angle >= model.ANGLES:
+                        continue
+                    previous = (0, 0) if clear else self.state[b][angle]
+                    if previous is None:
+                        continue
+                    c_i, c_q = self.poles[angle]
+                    self.state[b][angle] = model.ar1_update(c_i, c_q, previous[0], previous[1], w_i, w_q)
+
+
+class ValueLeak(model.CsuModel):
+    """An empty slot that sends a non-zero x: its lane's last state run through the
+    update once more with the pole of the wrapped angle and the noise last drawn,
+    as a state read or a missing x = 0 would give."""
+
+    def _update_patches(self, clear):
+        self.leak = [[] for _ in range(model.BINS)]
+        for b in range(model.BINS):
+            last = [None] * model.LANES
+            for s in range(model.SLOTS):
+                for lane in range(model.LANES):
+                    angle = model.slot_angle(lane, s)
+                    if angle >= model.ANGLES:
+                        x_i, x_q, w_i, w_q = last[lane]
+                        c_i, c_q = self.poles[angle % model.ANGLES]
+                        self.leak[b].append((angle % model.ANGLES, model.ar1_update(c_i, c_q, x_i, x_q, w_i, w_q)))
+                        continue
+                    w_i, w_q, self.seeds[lane] = model.noise_pair(self.seeds[lane])
+                    previous = (0, 0) if clear else self.state[b][angle]
+                    if previous is None:
+                        raise ValueError("ValueLeak: undefined state")
+                    c_i, c_q = self.poles[angle]
+                    self.state[b][angle] = model.ar1_update(c_i, c_q, previous[0], previous[1], w_i, w_q)
+                    last[lane] = self.state[b][angle] + (w_i, w_q)
+
+    def channel_sum(self, channel, b):
+        total = super().channel_sum(channel, b)
+        pairs = [(self.coefficient(channel, b // model.RANGE_GROUP, angle), x) for angle, x in self.leak[b]]
+        extra = model.accumulate(pairs)
+        return total[0] + extra[0], total[1] + extra[1]
+
+
+def leak_sensitivity(words, windows):
+    """None if each leak changes some channel's sample in every bin of `windows`
+    back-to-back windows (a generator step shows from bin 1 of the first window),
+    else the first leak and bin that change nothing."""
+    variants = [model.CsuModel(), StepLeak(), ValueLeak()]
+    results = []
+    for variant in variants:
+        variant.push_words(words)
+        results.append([variant.trigger(model.WINDOW * number) for number in range(windows)])
+    for name, leaked in zip(("generator step", "non-zero x"), results[1:]):
+        for number in range(windows):
+            for b in range(model.BINS):
+                if number == 0 and b == 0 and name == "generator step":
+                    continue
+                rows = slice(b * model.CHANNELS, (b + 1) * model.CHANNELS)
+                right = [sample.as_tuple() for sample in results[0][number][rows]]
+                wrong = [sample.as_tuple() for sample in leaked[number][rows]]
+                if right == wrong:
+                    return f"{name} unseen in window {number} bin {b}"
+    return None
+
+
 # =============================================================================
 # Runs
 # =============================================================================
 def run_workload():
-    """Full configuration, unlimited arm, eight triggers exactly 2,048 cycles apart."""
+    """Full configuration, unlimited arm, eight triggers exactly one window apart."""
     run = Run("workload", 101, 80)
     run.phase(1)
     run.power_up()
@@ -615,7 +730,7 @@ def run_dr10():
     rng = run.rng
     run.phase(1)
     run.power_up()
-    words, _, _, _ = full_config(rng, seed_words=[0, 0])
+    words, _, _, _ = full_config(rng, seed_words=[0] * model.LANES)
     run.configure(words + model.arm_packet(0, True))
     for lane in range(model.LANES):
         if run.branches[0].seeds[lane] != model.default_seed(lane):
@@ -624,11 +739,11 @@ def run_dr10():
     run.trigger(after=model.WINDOW, expect=True)
     run.settle()
     run.phase(2)
-    run.configure(model.seed_packet(0, [rng.getrandbits(64) | 1, 0]) + model.arm_packet(0, True))
+    run.configure(model.seed_packet(0, [rng.getrandbits(64) | 1, 0, rng.getrandbits(64) | 1]) + model.arm_packet(0, True))
     run.trigger(after=model.WINDOW, exact=False, expect=True)
     run.settle()
     run.phase(3)
-    run.configure(model.seed_packet(1, [0]) + model.arm_packet(0, False))
+    run.configure(model.seed_packet(1, [0] * (model.LANES - 1)) + model.arm_packet(0, False))
     run.trigger(after=model.WINDOW, exact=False, expect=True)
     run.write()
 
@@ -647,9 +762,10 @@ def run_saturation():
     for _ in range(1024):
         coefficients = [(rng.choice(extremes), rng.choice(extremes)) for _ in range(4)]
         steering.append(model.steer_word(coefficients))
-    # first draw of lane 0 all ones in bits 47:0 (w = +8190), of lane 1 all zeros (w = -8190)
+    # first draw of lanes 0 and 2 all ones in bits 47:0 (w = +8190), of lane 1 all zeros (w = -8190)
     seed_list = [xorshift64_inverse((rng.getrandbits(16) << 48) | 0xFFFF_FFFF_FFFF),
-                 xorshift64_inverse((rng.getrandbits(16) << 48) | 1 << 63)]
+                 xorshift64_inverse((rng.getrandbits(16) << 48) | 1 << 63),
+                 xorshift64_inverse((rng.getrandbits(16) << 48) | 0xFFFF_FFFF_FFFF)]
     gain_list = [(0, 32767, 0), (0, -32768, 0), (1, 32767, 32767), (1, -32768, -32768),
                  (63, 32767, 0), (63, -32768, -32768), (63, 1, 0), (0, 1, 0),
                  (36, 32767, 0), (37, -32768, 12345), (38, 20000, -20000), (40, 1, 1),
@@ -663,6 +779,8 @@ def run_saturation():
         raise ValueError("saturation: lane 0 seed does not give w = +8190")
     if model.noise(model.xorshift64(first.seeds[1])) != -8190:
         raise ValueError("saturation: lane 1 seed does not give w = -8190")
+    if model.noise(model.xorshift64(first.seeds[2])) != 8190:
+        raise ValueError("saturation: lane 2 seed does not give w = +8190")
     run.trigger(expect=True)
     for _ in range(4):
         run.trigger(after=model.WINDOW, expect=True)
@@ -730,7 +848,7 @@ def run_backpressure():
 
 
 def run_triggers():
-    """Disarmed triggers, 2,047 and 2,048 spacing, pulse count, held trigger, racing packet."""
+    """Disarmed triggers, spacing one short of a window and exactly one, pulse count, held trigger, racing packet."""
     run = Run("triggers", 108, 120)
     rng = run.rng
     run.phase(1)
@@ -745,7 +863,7 @@ def run_triggers():
     run.configure(model.arm_packet(3, True))
     run.trigger(after=model.WINDOW, exact=False, expect=True)
     run.trigger(after=1000, expect=False)
-    run.trigger(after=1047, expect=False, hold=True)
+    run.trigger(after=model.WINDOW - 1 - 1000, expect=False, hold=True)
     run.trigger(after=1, expect=True)
     run.trigger(after=model.WINDOW, expect=True)
     run.trigger(after=model.WINDOW, expect=False)
@@ -798,8 +916,9 @@ def run_framing():
     words += model.pole_packet(30, pole_list[30:] + wrapped[:2])
     words += model.pole_packet(0x0FE0 | 2, wrapped[2:3])
     words += model.seed_packet(0, seed_list[:1])
-    words += model.seed_packet(1, [seed_list[1], rng.getrandbits(64)])
-    words += model.seed_packet(2, [rng.getrandbits(64)])
+    # the last word of the first packet, and all of the second, fall past the last lane
+    words += model.seed_packet(1, seed_list[1:] + [rng.getrandbits(64)])
+    words += model.seed_packet(model.LANES, [rng.getrandbits(64)])
     words += model.gain_packet(14, gain_list[14:] + gain_list[:14])
     new_steer = manifold(rng, 22000.0)
     words += model.steer_packet(5, [new_steer[5]], odd_word=model.header(model.OP_GAIN, 0, 0, 1))
@@ -999,10 +1118,168 @@ def run_reset_phases():
         run.apply(cut[1:] + restart)
         run.trigger(expect=True, defined_bins=48)
         # the next reset cuts this window before bin 48, whose steering was not reloaded
-        run.wait_clk(model.TRIGGER_LATENCY + 16 * 40)
+        run.wait_clk(model.TRIGGER_LATENCY + model.SLOTS * 40)
     run.reset_pin(0)
     run.wait_ps(int(RESET_NS * 1000))
     run.reset_pin(1)
+    run.write()
+
+
+def stream_config(rng, windows):
+    """Full configuration whose lane 2 shows any leak into its empty slot.
+
+    An empty slot that ran the update would take the pole of its wrapped angle
+    (angle 0), so that pole is set near one; lane 2's seed is drawn until each
+    leak of the model's variants changes a sample in every bin of `windows`
+    back-to-back windows. A stray access of lane 2's word 5, which holds no
+    patch, has no effect at the ports; it is seen only where it reaches a word
+    that holds one, or where its value reaches x.
+    """
+    steering = manifold(rng)
+    pole_list = poles(rng)
+    pole_list[0] = (2000, -300)
+    gain_list = gains(rng)
+    reason = None
+    for _ in range(20):
+        seed_list = seeds(rng)
+        words = (steer_packets(steering) + model.pole_packet(0, pole_list) + model.seed_packet(0, seed_list)
+                 + model.gain_packet(0, gain_list))
+        reason = leak_sensitivity(words + model.arm_packet(0, True), windows)
+        if reason is None:
+            return words, steering, pole_list, gain_list
+    raise ValueError(f"stream: no seed shows every empty-slot leak ({reason})")
+
+
+def run_stream():
+    """Minimum-length resets from the start state and in mid-traffic, back-to-back windows
+    that show any empty-slot leak, triggers one short of a window apart."""
+    run = Run("stream", 112, 200)
+    rng = run.rng
+    if EMPTY_SLOTS != [(2, 10)]:
+        raise ValueError(f"stream: empty slots {EMPTY_SLOTS}, the run is written for lane 2 slot 10")
+    back_to_back = 6
+    words, steering, pole_list, gain_list = stream_config(rng, back_to_back)
+
+    # Both clocks, minimum length, from the simulator's start state. The
+    # configuration waits at the pin and a trigger comes at the first clk edge
+    # after the release: the block is disarmed, so it is ignored.
+    run.phase(1)
+    run.reset_pin(0)
+    run.wait_fclk(RESET_MIN_CYCLES)
+    run.send(words + model.arm_packet(0, True))
+    run.reset_pin(1)
+    run.model_reset()
+    run.raise_trigger_pin()
+    run.trigger(expect=False)
+    run.drain()
+    run.first_take()
+    run.wait_clk(APPLY_MARGIN)
+    run.apply(words + model.arm_packet(0, True))
+
+    # Back-to-back windows from a cleared state, all 128 bins each. The state
+    # banks are not visible at the ports: each window's write-backs are checked
+    # through the samples of the next window, which reads them, so every word
+    # of every bank (bank = bin mod 4) is checked by the window after it.
+    run.phase(2)
+    run.mark_samples()
+    run.trigger(expect=True)
+    for _ in range(back_to_back - 1):
+        run.trigger(after=model.WINDOW, expect=True)
+
+    # Triggers one cycle short of a window apart: every second one is dropped
+    run.phase(3)
+    for number in range(7):
+        run.trigger(after=model.WINDOW - 1, expect=bool(number % 2))
+    run.settle()
+    run.check_samples()
+
+    # Triggers one and twelve cycles after a window is due, while the last
+    # one's samples drain: each is taken
+    run.phase(4)
+    run.mark_samples()
+    run.trigger(after=model.WINDOW, exact=False, expect=True)
+    run.trigger(after=model.WINDOW + 1, expect=True)
+    run.trigger(after=model.WINDOW + 12, expect=True)
+    run.settle()
+    run.check_samples()
+
+    # fclk domain alone, minimum length, with clk stopped one edge before the
+    # next window is due; a packet waits at the pin. The trigger at the first
+    # clk edge after the restart comes exactly a window after the last one
+    # and is taken; the packet follows once the flush is over. Its new poles
+    # and seeds then run on the states that the window left, without clear.
+    run.phase(5)
+    run.trigger(after=model.WINDOW, exact=False, expect=True)
+    run.wait_edge_before(model.WINDOW)
+    run.clocks(False, True)
+    run.wait_ps(2000 + rng.randrange(2000))
+    run.reset_pin(0)
+    run.wait_fclk(RESET_MIN_CYCLES)
+    update = (model.gain_packet(0, gains(rng)) + model.pole_packet(0, poles(rng)) + model.seed_packet(0, seeds(rng))
+              + model.arm_packet(0, False))
+    run.send(update)
+    run.reset_pin(1)
+    run.wait_ps(5000 + rng.randrange(2000))
+    run.raise_trigger_pin()
+    run.clocks(True, True)
+    run.trigger(after=model.WINDOW, expect=True, waited=True)
+    run.drain()
+    run.first_take()
+    run.settle()
+    run.wait_clk(APPLY_MARGIN)
+    run.apply(update)
+    run.trigger(after=model.WINDOW, exact=False, expect=True)
+
+    # clk domain alone, minimum length, fclk stopped, at a random cycle of a
+    # window. A word is offered before fclk restarts, and a trigger comes at
+    # the first clk edge after the release (ignored: the reset disarms).
+    run.phase(6)
+    run.wait_clk(100 + rng.randrange(model.WINDOW - 200))
+    run.clocks(True, False)
+    run.wait_ps(3000)
+    run.reset_pin(0)
+    run.wait_clk(RESET_MIN_CYCLES)
+    reload = steer_packets(steering) + model.pole_packet(0, pole_list) + model.gain_packet(0, gain_list)
+    reload += model.arm_packet(0, True)
+    run.send(reload)
+    run.present()
+    run.reset_pin(1)
+    run.model_reset()
+    run.raise_trigger_pin()
+    run.trigger(expect=False)
+    run.wait_ps(5000)
+    run.clocks(True, True)
+    run.drain()
+    run.first_take()
+    run.wait_clk(APPLY_MARGIN)
+    run.apply(reload)
+    run.trigger(after=model.WINDOW, exact=False, expect=True)
+    run.trigger(after=model.WINDOW, expect=True)
+
+    # Both domains, minimum length, at a random cycle of a window while a long
+    # packet waits for its grant and fills the FIFO; the next configuration
+    # waits at the pin, and a trigger comes at the first clk edge after the
+    # release (ignored).
+    run.phase(7)
+    run.wait_clk(100 + rng.randrange(600))
+    cut = steer_packets(manifold(rng, 21000.0), groups=(1,))
+    no_sync(cut[1:])
+    run.send(cut)
+    run.wait_clk(100 + rng.randrange(500))
+    run.reset_pin(0)
+    fresh, _, _, _ = full_config(rng)
+    run.send(fresh + model.arm_packet(0, True))
+    run.wait_fclk(RESET_MIN_CYCLES)
+    run.reset_pin(1)
+    run.model_reset()
+    run.raise_trigger_pin()
+    run.trigger(expect=False)
+    run.drain()
+    run.first_take()
+    run.wait_clk(APPLY_MARGIN)
+    run.apply(cut[1:] + fresh + model.arm_packet(0, True))
+    run.trigger(after=model.WINDOW, exact=False, expect=True)
+    run.trigger(after=model.WINDOW, expect=True)
     run.write()
 
 
@@ -1018,6 +1295,7 @@ RUNS = {
     "framing": run_framing,
     "resets": run_resets,
     "reset_phases": run_reset_phases,
+    "stream": run_stream,
 }
 
 

@@ -11,6 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import csu_model as m  # noqa: E402
 import gen_tile_vectors  # noqa: E402
+import gen_top_vectors  # noqa: E402
 
 # Set CSU_MODEL_SELFCHECK=1 to run a case with a deliberately wrong expected
 # value; it must fail, which shows that the rounding test can fail.
@@ -22,11 +23,11 @@ SELFCHECK = pytest.mark.skipif(not os.environ.get("CSU_MODEL_SELFCHECK"),
 # Package
 # -----------------------------------------------------------------------------
 def test_package_constants():
-    assert m.TRIGGER_LATENCY == 40
+    assert m.TRIGGER_LATENCY == 35
     assert m.TILE_LATENCY == 14
-    assert m.LANES == 2
-    assert m.SLOTS == 16
-    assert m.WINDOW == 2048
+    assert m.LANES == 3
+    assert m.SLOTS == 11
+    assert m.WINDOW == 1408
     assert m.SYNC == 0xC5A7
     assert m.SEED_BASE == 0x9E3779B97F4A7C15
 
@@ -74,6 +75,7 @@ def test_noise_pair_from_one():
 def test_default_seed():
     assert m.default_seed(0) == 0x9E3779B97F4A7C15
     assert m.default_seed(1) == 0x9E3779B97F4A7C16
+    assert m.default_seed(2) == 0x9E3779B97F4A7C17
 
 
 # -----------------------------------------------------------------------------
@@ -213,8 +215,16 @@ def test_pole_and_gain_wrap():
 
 def test_zero_seed_replaced():
     model = m.CsuModel()
-    model.push_words(m.seed_packet(0, [5, 0, 9]))
-    assert model.seeds == [5, m.default_seed(1)]
+    model.push_words(m.seed_packet(0, [5, 0, 9, 11]))
+    assert model.seeds == [5, m.default_seed(1), 9]
+
+
+def test_seed_packet_from_start_lane():
+    # lanes 1 and 2 loaded, the third word (lane 3) read and skipped
+    model = m.CsuModel()
+    model.push_words(m.seed_packet(1, [7, 8, 9]) + m.pole_packet(0, [(3, 4)]))
+    assert model.seeds == [m.default_seed(0), 7, 8]
+    assert model.poles[0] == (3, 4)
 
 
 def test_config_packet_disarms():
@@ -249,10 +259,27 @@ def test_trigger_spacing_and_count():
     assert model.trigger(5) == []
     model.push_words(m.arm_packet(2, True))
     assert len(model.trigger(100)) == 2048
-    assert model.trigger(100 + 2047) == []
-    assert len(model.trigger(100 + 2048)) == 2048
+    assert model.trigger(100 + 1407) == []
+    assert len(model.trigger(100 + 1408)) == 2048
     assert not model.armed
-    assert model.trigger(100 + 4096) == []
+    assert model.trigger(100 + 2816) == []
+
+
+def test_triggers_1407_apart_drop_every_second():
+    model = zero_table_model()
+    model.push_words(m.arm_packet(0, True))
+    taken = [bool(model.trigger(50 + 1407 * n)) for n in range(7)]
+    assert taken == [True, False, True, False, True, False, True]
+
+
+def test_triggers_1408_apart_unbroken():
+    model = zero_table_model()
+    model.push_words(m.arm_packet(0, True))
+    for n in range(4):
+        model.trigger(50 + 1408 * n)
+    edges = sorted({sample.edge for sample in model.samples})
+    assert len(edges) == 4 * 128
+    assert all(b - a == 11 for a, b in zip(edges, edges[1:]))
 
 
 def test_config_waiting_ignores_trigger():
@@ -267,9 +294,9 @@ def test_sample_edges():
     model.push_words(m.arm_packet(0, True))
     window = model.trigger(1000)
     edges = sorted({sample.edge for sample in window})
-    assert edges[0] == 1000 + 40
-    assert edges[1] - edges[0] == 16
-    assert edges[-1] == 1000 + 40 + 16 * 127
+    assert edges[0] == 1000 + 35
+    assert edges[1] - edges[0] == 11
+    assert edges[-1] == 1000 + 35 + 11 * 127
     assert model.drain_edge() == edges[-1]
 
 
@@ -283,9 +310,46 @@ def test_clear_window_by_hand():
     model.push_words(m.arm_packet(1, True))
     window = model.trigger(0)
     by_key = {(s.edge, s.channel): (s.i, s.q) for s in window}
-    assert by_key[(40, 0)] == (-5979, -4496)
-    assert by_key[(40, 1)] == (0, 0)
+    assert by_key[(35, 0)] == (-5979, -4496)
+    assert by_key[(35, 1)] == (0, 0)
     assert model.state[0][0] == (-5979, -4496)
+
+
+def test_slot_angles_interleaved():
+    # lane k takes angle 3s + k; lane 2 slot 10 would be angle 32
+    assert [m.slot_angle(k, 0) for k in range(3)] == [0, 1, 2]
+    assert [m.slot_angle(k, 10) for k in range(3)] == [30, 31, 32]
+    issued = sorted(m.slot_angle(k, s) for k in range(m.LANES) for s in range(m.SLOTS)
+                    if m.slot_angle(k, s) < m.ANGLES)
+    assert issued == list(range(m.ANGLES))
+
+
+def test_interleaved_draws_by_hand():
+    # Every lane seeded with 1: angles 0, 1 and 2 of bin 0 each take the
+    # first pair (-5979, -4496); angle 3 is lane 0's second pair.
+    model = zero_table_model()
+    model.push_words(m.seed_packet(0, [1, 1, 1]))
+    model.push_words(m.arm_packet(1, True))
+    model.trigger(0)
+    first = (2211 - 8190, 3694 - 8190)
+    assert [model.state[0][a] for a in range(3)] == [first] * 3
+    _, _, state = m.noise_pair(1)
+    w_i, w_q, _ = m.noise_pair(state)
+    assert model.state[0][3] == (w_i, w_q)
+
+
+def test_empty_slot_steps_no_generator():
+    # a window steps lanes 0 and 1 for 11 patches a bin, lane 2 for 10
+    model = zero_table_model()
+    model.push_words(m.seed_packet(0, [3, 5, 7]))
+    model.push_words(m.arm_packet(0, True))
+    model.trigger(0)
+    expected = []
+    for seed, patches in ((3, 11), (5, 11), (7, 10)):
+        for _ in range(2 * patches * m.BINS):
+            seed = m.xorshift64(seed)
+        expected.append(seed)
+    assert model.seeds == expected
 
 
 def test_steering_layout():
@@ -401,3 +465,24 @@ def test_tile_vectors_current(name):
     path = gen_tile_vectors.CASES / f"tile_{name}.mem"
     assert samples > 0
     assert path.read_text() == text, f"{path} is stale: run model/gen_tile_vectors.py"
+
+
+# -----------------------------------------------------------------------------
+# Top vectors
+# -----------------------------------------------------------------------------
+@pytest.mark.parametrize("name", sorted(gen_top_vectors.RUNS))
+def test_top_vectors_current(name, tmp_path, monkeypatch):
+    monkeypatch.setattr(gen_top_vectors, "OUT_DIR", tmp_path)
+    gen_top_vectors.RUNS[name]()
+    for kind in ("script", "words", "expect"):
+        path = gen_top_vectors.ROOT / "tests" / "cases" / f"top_{name}_{kind}.hex"
+        assert path.read_text() == (tmp_path / path.name).read_text(), \
+            f"{path} is stale: run model/gen_top_vectors.py {name}"
+
+
+def test_leak_check_reports_a_leak_that_changes_nothing(monkeypatch):
+    # a variant equal to the model must be reported as unseen
+    words = gen_top_vectors.full_config(gen_top_vectors.random.Random(5))[0] + m.arm_packet(0, True)
+    assert gen_top_vectors.leak_sensitivity(words, 1) is None
+    monkeypatch.setattr(gen_top_vectors, "ValueLeak", m.CsuModel)
+    assert gen_top_vectors.leak_sensitivity(words, 1) == "non-zero x unseen in window 0 bin 0"

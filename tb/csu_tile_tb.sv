@@ -12,6 +12,7 @@ module csu_tile_tb;
   localparam int MAX_CYCLES  = 4096;
   localparam int WORDS       = 4;
   localparam int DRAIN       = TILE_LATENCY + 4;
+  localparam int VECTOR_BITS = (LANES * 32 > 64) ? LANES * 32 : 64;
 
   // Vector word fields
   localparam int MARKER_BIT    = 48;
@@ -44,7 +45,7 @@ module csu_tile_tb;
   // ---------------------------------------------------------------------------
   // Bench state
   // ---------------------------------------------------------------------------
-  logic [63:0] vectors [0:WORDS*MAX_CYCLES-1];
+  logic [VECTOR_BITS-1:0] vectors [0:WORDS*MAX_CYCLES-1];
   string       test_name;
   string       vector_file;
   real         period_ns;
@@ -178,7 +179,7 @@ module csu_tile_tb;
   end
 
   task automatic drive(input int index);
-    logic [63:0] control;
+    logic [VECTOR_BITS-1:0] control;
     control = vectors[WORDS*index];
     rst_n     = control[RST_N_BIT];
     mac_valid = control[VALID_BIT];
@@ -210,7 +211,7 @@ module csu_tile_tb;
   // compare ch_valid and ch_data every cycle
   always @(negedge clk) begin : output_check
     int          line;
-    logic [63:0] expect_word;
+    logic [VECTOR_BITS-1:0] expect_word;
     logic        judge;
     logic        expect_valid;
     logic [31:0] expect_data;

@@ -18,6 +18,10 @@ module csu_top_tb;
   localparam int PRINT_LIMIT  = 40;
   localparam int NONE         = -1;
 
+  // required figures: one sample per ceil(32/LANES) cycles, trigger to first sample
+  localparam int INTERVAL_LIMIT = (ANGLES + LANES - 1) / LANES;
+  localparam int LATENCY_LIMIT  = 48;
+
   localparam logic [7:0] OP_BLOCK      = 8'h02;
   localparam logic [7:0] OP_DRAIN      = 8'h03;
   localparam logic [7:0] OP_WAIT_CLK   = 8'h04;
@@ -38,6 +42,8 @@ module csu_top_tb;
   localparam logic [7:0] OP_ALIGN      = 8'h14;
   localparam logic [7:0] OP_PRESENT    = 8'h15;
   localparam logic [7:0] OP_WORDS_REL  = 8'h16;
+  localparam logic [7:0] OP_TRIG_PIN   = 8'h17;
+  localparam logic [7:0] OP_SAMPLES    = 8'h18;
   localparam logic [7:0] OP_HEADER     = 8'hA5;
   localparam logic [7:0] OP_END        = 8'hEE;
 
@@ -108,6 +114,8 @@ module csu_top_tb;
   realtime     fclk_last_rise = 0.0;
   int unsigned cycle          = 0;
   int unsigned rst_edges      = 0;
+  int unsigned reset_clk      = 0;
+  int unsigned reset_fclk     = 0;
   int          phase          = 0;
   int          errors         = 0;
   logic        loaded         = 1'b0;
@@ -143,6 +151,9 @@ module csu_top_tb;
   int                     interval_max    = 0;
   int                     last_pulse   [CHANNELS];
   int                     pulse_window [CHANNELS];
+  int                     pulse_edge   [CHANNELS];
+  int unsigned            valid_cycles    = 0;
+  int unsigned            valid_mark      = 0;
   int                     probe_edge      = NONE;
   realtime                power_from_ns   = 0.0;
   realtime                power_to_ns     = 0.0;
@@ -192,6 +203,11 @@ module csu_top_tb;
     if (level) begin
       first_pending   = 1'b1;
       words_since_rst = 0;
+      $display("BENCH clk_edges=%0d: rst_n released after %0d clk and %0d fclk edges low", cycle, reset_clk, reset_fclk);
+    end
+    else begin
+      reset_clk  = 0;
+      reset_fclk = 0;
     end
     #0.01;
     if (!level && cmd_ready !== 1'b0)
@@ -246,6 +262,8 @@ module csu_top_tb;
       rst_edges <= 0;
     else if (rst_edges < 1000)
       rst_edges <= rst_edges + 1;
+    if (rst_n === 1'b0)
+      reset_clk = reset_clk + 1;
   end
 
   // ---------------------------------------------------------------------------
@@ -383,8 +401,22 @@ module csu_top_tb;
           while (int'(cycle) < target)
             @(posedge clk);
         end
+        OP_TRIG_PIN: begin
+          // trig set at once, so that the first edge to come samples it
+          trig = c[0];
+        end
+        OP_SAMPLES: begin
+          // cycles with ch_valid high since the mark
+          if (a[0])
+            valid_mark = valid_cycles;
+          else if (valid_cycles - valid_mark != c)
+            fail($sformatf("sample count since the mark: expected %0d bins, saw %0d cycles with ch_valid high",
+                           c, valid_cycles - valid_mark));
+          else
+            $display("BENCH edge=%0d: %0d bins since the mark, as expected", cycle, c);
+        end
         OP_TRIG: begin
-          // a trigger left high by the last one goes on to the next edge
+          // a trigger left high by the last one, or set by OP_TRIG_PIN, goes on to the next edge
           if (trig !== 1'b1) begin
             @(negedge clk);
             trig <= 1'b1;
@@ -479,6 +511,10 @@ module csu_top_tb;
       $display("FIGURE sample_interval_cycles %0d", interval_max);
     if (latency_seen != NONE)
       $display("FIGURE trigger_latency_cycles %0d", latency_seen);
+    if (interval_max > INTERVAL_LIMIT)
+      fail($sformatf("sample interval expected at most %0d cycles, saw %0d", INTERVAL_LIMIT, interval_max));
+    if (latency_seen > LATENCY_LIMIT)
+      fail($sformatf("trigger latency expected at most %0d cycles, saw %0d", LATENCY_LIMIT, latency_seen));
     if (errors != 0) begin
       $display("BENCH FAIL test=%s: %0d errors", test_name, errors);
       $fatal(1, "checks failed");
@@ -493,6 +529,8 @@ module csu_top_tb;
   always @(posedge fclk) begin : command_sender
     logic take;
     take = (cmd_valid === 1'b1) && (cmd_ready === 1'b1);
+    if (rst_n === 1'b0)
+      reset_fclk = reset_fclk + 1;
 
     // port checks at this edge
     if (rst_n === 1'b0 && cmd_ready !== 1'b0)
@@ -533,6 +571,9 @@ module csu_top_tb;
   // ---------------------------------------------------------------------------
   // Channel receiver and checker (clk, mid-cycle)
   // ---------------------------------------------------------------------------
+  // The state banks cannot be seen at the ports. A window's write-backs are
+  // checked through the samples of the next window taken without clear-state,
+  // which reads every word that the last one wrote.
   initial begin : checker_setup
     for (int p = 0; p < PENDING; p++) begin
       pend_live[p]    = 1'b0;
@@ -544,6 +585,7 @@ module csu_top_tb;
     for (int k = 0; k < CHANNELS; k++) begin
       last_pulse[k]   = NONE;
       pulse_window[k] = NONE;
+      pulse_edge[k]   = NONE;
     end
   end
 
@@ -556,6 +598,8 @@ module csu_top_tb;
     logic [CHANNELS*32-1:0] expect_data;
     int                     expect_window;
     int                     expect_bin;
+    int                     expect_edge;
+    logic                   follows;
     trigger_t               request;
 
     // the edge that launched what is seen now
@@ -564,6 +608,7 @@ module csu_top_tb;
     expect_data   = held_data;
     expect_window = NONE;
     expect_bin    = NONE;
+    expect_edge   = NONE;
 
     // new triggers from the stimulus
     while (trig_queue.size() != 0) begin
@@ -593,8 +638,10 @@ module csu_top_tb;
         pend_live[p] = 1'b0;
       held_data  = '0;
       probe_edge = NONE;
-      for (int k = 0; k < CHANNELS; k++)
+      for (int k = 0; k < CHANNELS; k++) begin
         pulse_window[k] = NONE;
+        pulse_edge[k]   = NONE;
+      end
       if (rst_edges >= 6) begin
         check_enabled = 1'b1;
         if (ch_valid !== '0)
@@ -627,6 +674,7 @@ module csu_top_tb;
               expect_valid  = 1'b1;
               expect_window = pend_window[p];
               expect_bin    = bin;
+              expect_edge   = pend_edge[p];
               expect_data   = expected_bin(pend_window[p], bin);
               if (bin == BINS - 1)
                 pend_live[p] = 1'b0;
@@ -643,13 +691,19 @@ module csu_top_tb;
         probe_edge = NONE;
       end
 
-      // sample interval within a window
+      // sample interval within a window, and from the last bin of a window to
+      // the first of one triggered exactly a window later
+      if (ch_valid !== '0)
+        valid_cycles++;
       for (int k = 0; k < CHANNELS; k++) begin
         if (ch_valid[k] === 1'b1) begin
-          if (expect_valid && pulse_window[k] == expect_window && expect_bin > 0 && seen - last_pulse[k] > interval_max)
+          follows = (pulse_window[k] == expect_window && expect_bin > 0)
+                    || (expect_bin == 0 && pulse_window[k] != NONE && expect_edge - pulse_edge[k] == WINDOW);
+          if (expect_valid && follows && seen - last_pulse[k] > interval_max)
             interval_max = seen - last_pulse[k];
           last_pulse[k]   = seen;
           pulse_window[k] = expect_window;
+          pulse_edge[k]   = expect_edge;
         end
       end
 
