@@ -107,6 +107,16 @@ proc flat_figure {name value relation limit {note ""}} {
         [expr {$met ? "PASS" : "FAIL"}] $note]
 }
 
+# A figure stated for integration, with no limit
+proc flat_stated {name value {note ""}} {
+    if {![string is double -strict $value]} {
+        lappend ::flat_failed $name
+        puts [format "FLAT %-3s %-28s %10s  stated       FAIL  %s" $::flat_corner $name $value "(no value) $note"]
+        return
+    }
+    puts [format "FLAT %-3s %-28s %10.1f  stated             %s" $::flat_corner $name $value $note]
+}
+
 # Worst path end of a search, or an empty string when none is found
 proc flat_worst_path {args} {
     set ends [find_timing_paths {*}$args -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
@@ -152,6 +162,22 @@ proc flat_level {name} {
     return top
 }
 
+# A pin whose net inside its tile is a port net of the tile: a net from such
+# a pin leaves the tile, and may come back into it through the top (the
+# tile's first scan chain feeds its second through the top).
+proc flat_on_port {name} {
+    set level [flat_level $name]
+    if {$level eq "top"} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq ""} {
+        return 0
+    }
+    set port [string range [get_full_name $net] [string length "$level/"] end]
+    return [expr {[llength [get_pins -quiet "$level/$port"]] > 0}]
+}
+
 # Every driver with loads has parasitics. OpenSTA keeps one network a net,
 # so a net that crosses a tile boundary carries only the side of its driver:
 # such drivers are counted and listed as partially annotated, and any other
@@ -174,7 +200,7 @@ proc flat_check_annotation {text} {
             continue
         }
         if {[regexp {^  (\S+)$} $line -> load] && $section eq "partial"} {
-            if {[flat_level $load] eq [flat_level $driver]} {
+            if {[flat_level $load] eq [flat_level $driver] && ![flat_on_port $driver] && ![flat_on_port $load]} {
                 error "flat: $driver has no parasitics to $load on its own level"
             }
             continue
@@ -218,7 +244,6 @@ proc flat_time {} {
     set srams_wanted [flat_number FLAT_SRAMS]
     set insertion_limit [flat_number FLAT_INSERTION_LIMIT]
     set skew_limit      [flat_number FLAT_SKEW_LIMIT]
-    set output_limit    [flat_number FLAT_OUTPUT_LIMIT]
 
     puts "flat: corner $::flat_corner"
     puts "flat: top netlist $top_netlist"
@@ -334,8 +359,12 @@ proc flat_time {} {
         [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
 
     # -------------------------------------------------------------------------
-    # Output registers: insertion plus clock to port
+    # Port registers: the clock latency that the neighbours must match
     # -------------------------------------------------------------------------
+    # Port budgets count from the mean clock arrival at the block's own port
+    # registers, as sign-off counts them. Those arrivals are stated for the
+    # integration notes: the output registers of ch_*, and the trigger's
+    # capture register.
     set ports [get_ports {ch_data[*] ch_valid[*]}]
     set worst ""
     set register_times {}
@@ -375,10 +404,29 @@ proc flat_time {} {
         error "flat: [llength $register_times] of [llength $ports] channel ports have a timed path"
     }
     lassign $worst arrival latency start port
+    set output_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
     puts [format "flat: output registers' insertion from %.1f to %.1f ps" \
         [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times]]
-    flat_figure output_port_arrival_ps $arrival "<=" $output_limit \
+    flat_stated output_registers_mean_ps $output_mean \
+        [format "%d port paths, %.1f to %.1f ps" [llength $register_times] \
+            [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times]]
+    flat_stated output_port_arrival_ps $arrival \
         [format "%s: insertion %.1f + clock to port %.1f (%s)" $port $latency [expr {$arrival - $latency}] $start]
+
+    set end [flat_worst_path -path_delay max -from [get_ports trig]]
+    if {$end eq ""} {
+        error "flat: no timed path from trig"
+    }
+    set trigger_pin ""
+    foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $end endpoint]]] {
+        if {[get_property $pin is_register_clock]} {
+            set trigger_pin $pin
+        }
+    }
+    if {$trigger_pin eq ""} {
+        error "flat: trig reaches no register"
+    }
+    flat_stated trigger_register_ps [flat_clock_arrival $trigger_pin] [get_full_name $trigger_pin]
 
     report_checks -path_delay max -group_path_count 3 -digits 1
     report_checks -path_delay min -group_path_count 3 -digits 1
