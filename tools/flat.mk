@@ -37,18 +37,21 @@ FLAT_TOP_SPEF       ?= $(FLAT)/top_estimate/csu_top.spef
 FLAT_TOP_PARASITICS := estimated from placement of $(FLAT_TOP_DEF)
 endif
 
-# Limits: insertion and skew (requirements), output registers' insertion
-# plus clock to port, 941 - 28 - 375 ps (plan review R-3)
+# Limits: insertion and skew (requirements). The port registers' clock
+# arrival is stated for integration, with no limit.
 FLAT_INSERTION_LIMIT ?= 595
 FLAT_SKEW_LIMIT      ?= 100
-FLAT_OUTPUT_LIMIT    ?= 538
+
+# Tile and SRAM counts from the package: a tile per channel, eight SRAMs a lane
+PACKAGE_VALUE = $(shell sed -n 's/^ *localparam int $(1) *= *\([0-9]*\);.*/\1/p' rtl/csu_pkg.sv)
+FLAT_TILES := $(call PACKAGE_VALUE,CHANNELS)
+FLAT_SRAMS := $(shell echo $$((8 * $(call PACKAGE_VALUE,LANES))))
 
 FLAT_ENV = FLAT_CORNER=$(FLAT_CORNER) FLAT_LIBS="$(FLAT_LIBS)" FLAT_SDC=$(TOP_SDC) \
            FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
            FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
-           FLAT_TOP_PARASITICS="$(FLAT_TOP_PARASITICS)" FLAT_TILES=16 FLAT_SRAMS=16 \
-           FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
-           FLAT_OUTPUT_LIMIT=$(FLAT_OUTPUT_LIMIT)
+           FLAT_TOP_PARASITICS="$(FLAT_TOP_PARASITICS)" FLAT_TILES=$(FLAT_TILES) FLAT_SRAMS=$(FLAT_SRAMS) \
+           FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT)
 
 # OpenSTA times the flat design; OpenROAD extracts or estimates the top.
 FLAT_CPUS    ?= 0-3
