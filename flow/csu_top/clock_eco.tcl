@@ -194,3 +194,82 @@ for {set eco_pass 1} {$eco_pass <= 3} {incr eco_pass} {
 }
 puts [format "FIGURE %s clock_eco tile_latest_ps %.1f bound_ps %.1f delay_buffers_out %d" \
     $stage $tile_latest $eco_bound $eco_removed]
+
+# -----------------------------------------------------------------------------
+# Late roots without delay buffers move up to their tap
+# -----------------------------------------------------------------------------
+# A cluster that is still over the bound with no delay buffer left ahead of
+# it hangs on a sub-tap; its root moves up to the tap ahead of the sub-tap,
+# one BUFx24 stage earlier, as the clock stage moves its late roots. At
+# three lanes the steering write stages and the broadcast's quarter-point
+# clusters stayed 10 to 22 ps over the bound on extraction with none left
+# (run record "Three lanes: first pass", section 3). A tap takes at most
+# the clock stage's twelve pins, the latest roots first. Moving every root
+# later than the tiles' latest register, without the balance step, moved 15
+# of 31 and filled four taps, and the clusters behind them came later, so
+# the bound stays one step after the tiles.
+set eco_tap_loads 12
+set eco_up_bound $eco_bound
+
+proc eco_root_input {root} {
+    set input [$root findITerm CLK]
+    if {$input eq "NULL"} {
+        set input [$root findITerm A]
+    }
+    return $input
+}
+
+set eco_moves {}
+foreach root [$eco_block getInsts] {
+    set master [[$root getMaster] getName]
+    if {![string match ICG* $master] && ![string match clock_free* [$root getName]]} {
+        continue
+    }
+    set input [eco_root_input $root]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+    }
+    set sub_tap [eco_driver [$input getNet]]
+    if {$sub_tap eq "NULL" || ![string match clock_sub_tap* [$sub_tap getName]]} {
+        continue
+    }
+    set latest [eco_cluster_latest $root]
+    if {$latest > $eco_up_bound} {
+        lappend eco_moves [list $latest $root $sub_tap]
+    }
+}
+
+set eco_moved 0
+global_route -start_incremental
+foreach move [lsort -real -decreasing -index 0 $eco_moves] {
+    lassign $move latest root sub_tap
+    set tap [[$sub_tap findITerm A] getNet]
+    if {![string match clock_tap_net_* [$tap getName]] || [llength [$tap getITerms]] - 1 >= $eco_tap_loads} {
+        puts [format "clock_eco: %s at %.1f ps stays, its tap is full" [$root getName] $latest]
+        continue
+    }
+    set input [eco_root_input $root]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $tap
+    foreach net [list $old $tap] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    incr eco_moved
+    puts [format "clock_eco: %s at %.1f ps moves up from %s to %s" \
+        [$root getName] $latest [$sub_tap getName] [$tap getName]]
+}
+global_route -end_incremental -congestion_report_file [flow_report_file $stage.clock_eco_up.congestion.rpt]
+if {$eco_moved} {
+    detailed_route -output_drc [flow_report_file $stage.clock_eco_up.drc.rpt] -verbose 1
+    flow_extract
+}
+set eco_after -1e9
+foreach move $eco_moves {
+    set eco_after [expr {max($eco_after, [eco_cluster_latest [lindex $move 1]])}]
+}
+puts [format "FIGURE %s clock_eco roots_over_bound %d moved_up %d latest_of_them_ps %.1f" \
+    $stage [llength $eco_moves] $eco_moved $eco_after]
