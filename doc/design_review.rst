@@ -5,7 +5,9 @@ Array clutter synthesizer: plan review
 The plan was reviewed before design work by reading it against the
 requirements: ordinary operation, limits, errors and mode changes, and the
 budgets. A second reading added the cases R-1 to R-5, and the rows P-1 to
-P-4 are the project's own findings from its runs. Each row below gives the
+P-4 are the project's own findings from its runs. The change from two lanes
+to three was reviewed in the same way before its layout, on the requirements
+and the revised plan, and added DR-12 to DR-15. Each row below gives the
 failing case, its severity, the fix adopted in the interface datasheet or the
 block specification, and the test or run that shows the fix holds. Bench runs
 are named by their ``+test`` argument.
@@ -28,36 +30,44 @@ The findings and their disposition are listed below.
      - With synchronous resets and the tile's clock gate shut outside a
        window, tile flops never see a reset edge and a gain write never loads.
      - High
-     - Every gate's enable includes its domain's reset; the tile's gates
+     - Every gate's enable includes its domain's reset, and the tile's gates
        together open for reset, ``gain_we`` and every cycle up to the last
        ``ch_valid``.
-     - Bench ``dr1``; gate-level runs from random and all-ones starts.
+     - Bench ``dr1`` and ``reset_minimum`` (resets at the minimum length),
+       and gate-level runs from random and all-ones starts.
    * - DR-2
-     - During reset the FIFO takes and drops words; a truncated packet shifts
+     - During reset the FIFO takes and drops words, so a truncated packet shifts
        the framing and a payload word is parsed as a header.
      - High
-     - ``cmd_ready`` needs both FIFO sides out of reset; headers carry a sync
+     - ``cmd_ready`` needs both FIFO sides out of reset. Headers carry a sync
        field and the parser drops words until one arrives.
      - Bench ``dr2`` and ``framing``.
    * - DR-3
-     - Table and gain writes overlap a running window; an arm queued behind
+     - Table and gain writes overlap a running window, and an arm queued behind
        table writes cannot stop pulses.
      - High
      - Configuration applies only while disarmed and drained, granted by the
-       sequencer; the host re-arms.
+       sequencer. The host re-arms.
      - Bench ``dr3``.
    * - DR-4
      - The window closed while the last bins were still in the tiles and the
        bank-change write-backs went to banks already disabled.
      - High
-     - Each write-back carries its own bank select and enable; units follow
+     - Each write-back carries its own bank select and enable, and units follow
        windows delayed by their depth.
-     - Bench ``workload`` (several pulses, all bins, bit for bit).
+     - Bench ``windows`` (consecutive windows, all bins and every bank
+       change, bit for bit) and ``workload``.
    * - DR-5
-     - LANES of 1 or 3 breaks the banking, latency and outline.
+     - LANES of 1 or 3 breaks the banking, latency and outline. At 3 an
+       11-cycle bin needs 12 accesses of one single-port bank, a third seed
+       is missing, and 24 SRAMs do not fit the outline.
      - Medium
-     - The plan holds for LANES = 2; the first synthesis decides.
-     - First synthesis of both levels (README, size table).
+     - The first synthesis chose LANES = 3. Four state banks per lane by
+       bin mod 4, the empty slot, three seeds with their own defaults, 24
+       SRAMs and a latency of 35 cycles are set in the block specification.
+       The outline follows DR-12 to DR-14.
+     - First synthesis run record. Bench ``windows``, ``empty_slot`` (a
+       pole and seed on lane 2 that would show a leak) and ``dr10``.
    * - DR-6
      - The gain stage's 40x16 product and 57-bit sum do not fit one cycle at
        the slow corner.
@@ -74,52 +84,102 @@ The findings and their disposition are listed below.
      - About 1,700 SRAM inputs need 50 ps of hold and would take some 8,500
        buffers.
      - Medium
-     - SRAM clock pins planned early; remaining buffers counted in the top.
+     - SRAM clock pins planned early, and remaining buffers counted in the top.
      - Fast-corner hold and cell count of ``csu_top`` after routing.
    * - DR-9
      - IR drop and insertion delay were not split between the levels.
      - Medium
      - 0.5% and 200 ps in a tile, 2.5% and 395 ps in the top.
-     - Sign-off ir check per level; flat timing script.
+     - Sign-off's ir check at each level and the flat timing script.
    * - DR-10
      - A zero seed locks xorshift64 at zero.
      - Medium
-     - One seed per lane; zero is replaced by the lane's default seed.
+     - One seed per lane, three at LANES = 3. Zero is replaced by the
+       lane's own default seed, so no two lanes draw the same noise.
      - Bench ``dr10``.
    * - DR-11
      - An ignored-trigger counter could not be read and would be removed.
      - Low
-     - No status counter; an ignored trigger shows as no samples.
-     - Bench ``triggers``.
-   * - R-1
-     - Triggers at the 2,048-cycle pulse period arrive before the last
-       window has drained and every second one is ignored, halving the rate.
+     - No status counter. An ignored trigger shows as no samples.
+     - Bench ``triggers`` and ``triggers_1407``.
+   * - DR-12
+     - At a 590 x 210 um outline the top reaches about 45% (31,181 um2 of
+       cells and SRAMs in 69,185 um2 of core outside the tiles). 52% needs a
+       192 um core with no row beside the 88.8 um band, which is the two-lane
+       third floorplan that measured 615.8 ps of insertion and 107.1 ps of
+       skew. A die-area goal locked before a clock trial would fix an outline
+       that fails the clock.
+     - Medium
+     - The logic strips stay unless a clock trial shows otherwise. The top's
+       utilisation is measured at each floorplan, and the die-area goal joins
+       the limits only at RTL freeze, after the first three-lane clock run.
+     - First three-lane top floorplan and clock stage with the utilisation
+       script, then flat insertion and skew on sign-off's parasitics.
+   * - DR-13
+     - The trunk (M7 at double width and spacing, BUFx24 about every 120 um)
+       costs about 0.42 ps per um. A die 60 um wider adds about 25 ps and puts
+       the latest sink near 612 ps against 595, with 7.5 ps of margin at two
+       lanes.
      - High
-     - A trigger is taken once 2,048 cycles have passed since the last one
-       taken, unless a configuration packet waits; tails overlap the next
-       window.
-     - Bench ``workload`` (triggers exactly 2,048 apart) and ``triggers``
-       (2,047 and 2,048).
+     - A trunk trial (trunk, taps and tile timing views at SS) on two or
+       three tile aspects chooses the outline before placement. Insertion and
+       skew rank first, then the top's utilisation, then the aspect nearest
+       3:1 that they allow.
+     - The trunk trial record, then flat insertion at SS after routing.
+   * - DR-14
+     - A 69 x 48 um tile starts at 59.9%, not 58%, because it puts 1.3 times
+       the two-lane cell area (58% of a 2,434 um2 core) in a 3,064 um2 core.
+     - Low
+     - The tile outline is derived from its synthesized cell area at 58%,
+       with 40 bit-slice columns, and carried into the die.
+     - The tile floorplan check on the first three-lane tile.
+   * - DR-15
+     - The specification's limit ``max_delay_ns`` is one cap for every
+       bound. Raised from 0.941 to 2.0 ns for ``rst_n`` to ``cmd_ready``, it
+       would also accept 2.0 ns on the FIFO crossings, where a word could still be settling
+       when the read side takes it (pointer synchronized by 1.0 ns, word read
+       at 1.94 ns). Left at 0.941 ns, the path that the no-transfer-in-reset
+       rule needs cannot meet it (-59 ps before any cell).
+     - Medium
+     - The cap is 2.0 ns, because that path needs it. The constraints bound
+       the crossings and ``rst_n`` to the reset synchronizers at one compute
+       period and ``rst_n`` to ``cmd_ready`` at one fabric period, each with
+       its reason.
+     - Sign-off's exceptions and slack checks at the top, and the crossing
+       bounds read at each review of the constraints.
+   * - R-1
+     - Triggers at the window period arrive before the last window has
+       drained and every second one is ignored, halving the rate.
+     - High
+     - A trigger is taken once a window's length (1,408 cycles at three
+       lanes) has passed since the last one taken, unless a configuration
+       packet waits. Tails overlap the next window.
+     - Bench ``triggers_1408`` (every trigger taken, an unbroken stream) and
+       ``triggers_1407`` (every second one dropped).
    * - R-2
      - The requirements' bit-slice placement of the tile's multiply-accumulate
        registers had no plan, step or check.
      - High
-     - A slice plan in the tile floorplan; the registers are placed and fixed
-       by script after the scan swap and before global placement; a check
+     - A slice plan in the tile floorplan. The registers are placed and fixed
+       by script after the scan swap and before global placement, with a check
        after placement and after routing.
      - Tile placement run and the slice check.
    * - R-3
      - The reference edge of the 375 ps channel output delay was undefined, and
        from the ``clk`` pin 595 ps of insertion leaves no room.
      - Medium
-     - The integration notes state the reference; the output registers' own
-       insertion plus clock-to-port is measured against 538 ps from the pin.
-     - Top timing in both modes; flat timing script.
+     - Closed. Every port budget counts from the mean clock arrival at the
+       block's own port registers, as sign-off counts it. The integration
+       notes give that latency (insertion from the ``clk`` pin to the output
+       and trigger registers) at SS and FF from flat timing, for the
+       neighbours' clocks. It is a stated figure, not a target.
+     - Sign-off's port budgets and clocks check at the top, and the flat timing
+       script's port-register latency.
    * - R-4
      - A trigger and a configuration packet meeting at the idle point could
        start a window on tables that are being written.
      - High
-     - The sequencer alone owns the armed state; the parser writes only after
+     - The sequencer alone owns the armed state, and the parser writes only after
        a grant, given when no window is active or starting.
      - Bench ``triggers`` (trigger racing a packet) and ``dr3``.
    * - R-5
@@ -127,34 +187,50 @@ The findings and their disposition are listed below.
        edges after ``rst_n`` fell, and those words were lost.
      - High
      - ``cmd_ready`` is also gated by the ``rst_n`` pin directly.
-     - Bench ``dr2`` and ``resets``.
+     - Bench ``dr2``, ``resets`` and ``reset_minimum``.
    * - P-1
      - The SRAMs lying flat in the spine, as planned, have their M4 pins inside
-       an M4 blockage: a trial found 406 pins without access and 831
+       an M4 blockage. A trial found 406 pins without access and 831
        violations that the router could not clear.
      - High
-     - The SRAMs stand upright in one band across the spine; the band's
+     - The SRAMs stand upright in one band across the spine, and the band's
        84 um height sets the spine's height.
-     - SRAM orientation trial; top floorplan attempts 1 to 3.
+     - SRAM orientation trial and top floorplan attempts 1 to 3.
    * - P-2
-     - The R-5 fix makes ``rst_n`` to ``cmd_ready`` a combinational path; the
+     - The R-5 fix makes ``rst_n`` to ``cmd_ready`` a combinational path. The
        specification's limits bound the asynchronous reset at 0.941 ns and
        give ``cmd_*`` a 1.0 ns output delay, leaving -59 ps before any cell.
      - Medium
-     - None within the limits: the path is bounded at 0.941 ns and listed as
-       open against the limit.
-     - Top placement timing (-133.6 ps).
+     - Closed by DR-15. The path is bounded to one fabric period (2.0 ns),
+       of which the 1.0 ns output delay lies outside the block. The write
+       side's own reset falls only after the second ``fclk`` edge that
+       follows the pin, so ``cmd_ready`` is low at the sender before that
+       side is in reset. The specification's limit ``max_delay_ns`` is one
+       cap for every bound, so the constraints' own 0.941 ns on the crossings and on the
+       reset synchronizers is what guards them.
+     - Sign-off's exceptions and slack checks at the top.
    * - P-3
      - A word that the FIFO's read side already presented when ``clk``
        stopped still reaches the parser after a reset that only ``fclk``
        saw.
      - Low
-     - Stated in the interface datasheet; the host resends whole packets.
+     - Stated in the interface datasheet. The host resends whole packets.
      - Bench ``resets`` (phase 7).
    * - P-4
      - The tile synthesizes to about 9,300 cells against its 24,000 estimate,
        so the block is 167,000 cells against about 402,000 and the top's
        utilisation cannot reach 52%.
      - Medium
-     - Recorded; ``LANES`` = 3 comes nearest, and needs the plan redone.
+     - ``LANES`` = 3, the nearest, with the plan redone for it (DR-5). The
+       planned size is corrected to a tile of about 12,000 cells, a top of
+       about 28,000 of its own and a block of about 220,000, and the cell
+       ceilings follow it. Nothing is cut or padded.
      - First synthesis run record.
+
+The three-lane reading also made smaller points, which were taken in. The
+beside-tile broadcast stage is kept, so that ``x_data`` and
+``a_data`` reach the tile together. Each lane keeps its own default seed, and
+the spare half of a lane's word 5 is always written as zero. The tile's own
+clock tree is measured again at three lanes. The top's cells after routing
+(about 54,000 against 56,000) and its static drop (about 2.1% against 2.5%)
+are estimates that the layout runs measure.

@@ -16,7 +16,7 @@ the block from it. The implementation is described in the block specification.
 1.1 Block ports (``csu_top``)
 -----------------------------
 
-The block has the following ports. Widths are for ``LANES`` = 2, ``S`` = 16 scan
+The block has the following ports. Widths are for ``LANES`` = 3 and 16 scan
 chains.
 
 =================  ====  =====  ======  =============================================
@@ -29,7 +29,7 @@ Port               Dir   Width  Clock   Description
 ``cmd_ready``      out   1      fclk    Command word accepted when high with valid
 ``cmd_data``       in    64     fclk    Command word
 ``trig``           in    1      clk     Pulse trigger, sampled on every ``clk`` edge
-``ch_data``        out   512    clk     Channel k at bits 32k+31:32k; I in the upper half
+``ch_data``        out   512    clk     Channel k at bits 32k+31:32k, I in the upper half
 ``ch_valid``       out   16     clk     Channel k sample valid, one cycle per sample
 ``scan_en``        in    1      --      Scan shift enable
 ``scan_in``        in    16     shift   Scan chain inputs
@@ -47,8 +47,8 @@ Port               Dir   Width      Description
 =================  ====  =========  ===================================================
 ``clk``            in    1          Compute clock
 ``rst_n``          in    1          Synchronous reset, active low
-``x_data``         in    LANES*32   Patch state of lane L at bits 32L+31:32L, I upper
-``a_data``         in    LANES*32   Steering coefficient of lane L, same layout
+``x_data``         in    96         Patch state of lane L at bits 32L+31:32L, I upper
+``a_data``         in    96         Steering coefficient of lane L, same layout
 ``mac_valid``      in    1          ``x_data`` and ``a_data`` carry one patch each
 ``mac_first``      in    1          First slot of a range bin
 ``mac_last``       in    1          Last slot of a range bin
@@ -62,13 +62,14 @@ Port               Dir   Width      Description
 =================  ====  =========  ===================================================
 
 The tile emits ``ch_valid`` exactly 14 cycles after the cycle in which
-``mac_last`` is presented at its input. ``mac_first`` restarts the accumulator;
-a slot with ``mac_valid`` low adds nothing. ``mac_first`` and ``mac_last``
+``mac_last`` is presented at its input. ``mac_first`` restarts the accumulator,
+and a slot with ``mac_valid`` low adds nothing. ``mac_first`` and ``mac_last``
 count only with ``mac_valid`` high, every bin starts with ``mac_first`` (the
 accumulator holds no defined value after reset until one comes), and ``mac_last`` may come at most once in
-four cycles, because the gain multiplier is shared over four cycles. A gain
+four cycles, because the gain multiplier is shared over four cycles. The spine
+presents one slot per cycle and a ``mac_last`` every 11 cycles. A gain
 write applies to every bin whose ``mac_last`` comes in the same cycle or
-later; a write between a bin's ``mac_last`` and its ``ch_valid`` is not
+later. A write between a bin's ``mac_last`` and its ``ch_valid`` is not
 allowed, and the spine never makes one. During reset ``ch_data`` and
 ``ch_valid`` are zero from the first edge that samples ``rst_n`` low.
 
@@ -79,17 +80,26 @@ allowed, and the spine never makes one. During reset ``ch_data`` and
 ``fclk``. The two clocks have no phase relation.
 
 ``rst_n`` is asserted asynchronously and must be held low for at least 16
-cycles of each clock, with both clocks running. Its release is synchronized
-separately into each clock domain. During reset and until both domains are out
-of reset:
+cycles of each clock with both clocks running, which is 32 ns with ``fclk`` at
+500 MHz. The longest path that the reset must clear is the command FIFO's
+flush handshake (block specification, section 7.3). Its release is
+synchronized separately into each clock domain. During reset and until both
+domains are out of reset the following hold.
 
-- ``cmd_ready`` is low. It falls combinationally with ``rst_n``, so no word is
-  accepted at an ``fclk`` edge that the fall of ``cmd_ready`` reaches in time
-  for the fabric's 1.0 ns of input delay; the path from ``rst_n`` to
-  ``cmd_ready`` is about 80 ps at the slow corner.
+- ``cmd_ready`` is low. It falls combinationally with ``rst_n``, within
+  1.0 ns at the block's pin, so that it is low at the fabric's register
+  within one ``fclk`` period of ``rst_n`` falling. The write side's own
+  reset comes through two synchronizer stages, so it is low only after the
+  second ``fclk`` edge that follows the fall, by which time ``cmd_ready`` is
+  low at the fabric. No word is therefore accepted while the logic behind the
+  port is in reset. A word that the fabric sees taken at the first ``fclk``
+  edge after the fall, before the low ``cmd_ready`` reaches it, is discarded
+  with the rest of the FIFO's contents.
 - ``ch_valid`` is low and ``ch_data`` is zero from the sixth ``clk`` edge
-  after ``rst_n`` falls (two synchronizer stages and three stages of the
-  reset's copies along the spine).
+  after ``rst_n`` falls (two synchronizer stages, three stages of the
+  reset's copies along the spine and the edge at which the registers act).
+  A fall that comes too close before an edge to be sampled by it adds one
+  edge.
 - ``trig`` is ignored, and the block is disarmed.
 
 After reset the pole table, gains and arm register hold zero and each lane's
@@ -98,14 +108,15 @@ undefined until written or cleared by an arm with clear-state.
 
 A reset seen by one domain alone (its clock running while the other is
 stopped) flushes the command FIFO on both sides. The side in reset raises a
-flush request that stays up until the other side has acknowledged it; the other
+flush request that stays up until the other side has acknowledged it. The other
 side holds its pointers at zero while it sees the request, and neither side
 takes or gives a word until both have ended. ``cmd_ready`` therefore stays low
 while ``clk`` is stopped after a reset that only ``fclk`` saw. A word that the
 read side already presented when ``clk`` stopped may still reach the parser
 after ``clk`` restarts, since the read side learns of the flush two edges
-later; the host resends whole packets after such a reset. A packet cut by a reset is
-lost; the parser then drops words until the next header (section 3.1).
+later, so the host resends whole packets after such a reset. A packet cut by a
+reset is lost, and the parser then drops words until the next header (section
+3.1).
 
 3. Command stream
 =================
@@ -137,7 +148,7 @@ Bits     Field       Description
 The opcodes and their payload words are listed below. An index starts at
 the low bits of ``param`` that the table needs (STEER 9:0, POLE 4:0, GAIN 3:0)
 and increases by one for each item, wrapping at the table size. The SEED lane
-index does not wrap: payload words for lanes at or above LANES are read and
+index does not wrap. Payload words for lanes 3 and above are read and
 skipped.
 
 ======  =======  ===================  =====================================================
@@ -146,7 +157,7 @@ Code    Name     param                Payload word
 8'h01   STEER    start index, 9:0     Two words per steering word: bits 127:64 first,
                                       then 63:0. A trailing odd word is discarded
 8'h02   POLE     start angle, 4:0     c_I at 23:12, c_Q at 11:0 (Q1.11, two's complement)
-8'h03   SEED     start lane           64-bit seed. Lanes at or above LANES are skipped
+8'h03   SEED     start lane, 0 to 2   64-bit seed of the lane. Lanes 3 and up are skipped
 8'h04   GAIN     start channel, 3:0   shift at 37:32, gain_I at 31:16, gain_Q at 15:0
 8'h05   ARM      pulse count          Ignored. flags bit 16 is clear-state
 others  --       --                   The packet is skipped by its length, with no effect
@@ -155,10 +166,11 @@ others  --       --                   The packet is skipped by its length, with 
 A steering index is ``g*256 + r*32 + a``, where g (0 to 3) selects channels
 4g to 4g+3, r (0 to 7) is the range group (bin / 16) and a is the angle. Channel
 4g+j occupies bits 32j+31:32j of the 128-bit steering word, I in the upper half.
-Each lane holds its own copy of the table; a STEER packet writes every copy.
+Each of the three lanes holds its own copy of the table, and a STEER packet
+writes all three copies at once.
 
-A zero seed is replaced by that lane's default seed, since xorshift64 stays at
-zero.
+A zero seed is replaced by that lane's own default seed (section 4.3), since
+xorshift64 stays at zero.
 
 3.3 When configuration is applied
 ---------------------------------
@@ -189,7 +201,7 @@ FIFO and one in the parser's input register.
 ---------------------------
 
 An ARM packet sets the pulse count and the clear-state flag. A pulse count of
-zero takes triggers until the next configuration packet; a count of N takes N
+zero takes triggers until the next configuration packet, and a count of N takes N
 triggers and then disarms the block.
 
 ``trig`` is sampled on every ``clk`` edge. A sample of 1 is a trigger, and each
@@ -197,41 +209,59 @@ edge at which ``trig`` is high is a separate trigger. A trigger is taken when:
 
 - the block is armed,
 - no configuration packet is waiting for its grant, and
-- at least 2,048 cycles have passed since the last trigger taken.
+- at least 1,408 cycles (128 bins of 11 cycles) have passed since the last
+  trigger taken.
 
 Any other trigger is ignored and has no other effect. Each trigger taken starts
-one window: 128 range bins, 16 cycles each, of which bin 0 comes first.
-Triggers taken exactly 2,048 cycles apart give an unbroken stream of samples.
+one window of 128 range bins, 11 cycles each, of which bin 0 comes first.
+Triggers exactly 1,408 cycles apart are all taken and give an unbroken stream
+of samples. Triggers 1,407 cycles apart are taken and ignored in turn, so every
+second one is dropped.
 
 4.2 Timing of the samples
 -------------------------
 
 The edge at which a taken trigger is sampled is cycle 0. Channel k's sample of
 bin b is presented with ``ch_valid[k]`` high in the cycle after edge
-40 + 16b, so that ``ch_valid`` is high for one cycle every 16 cycles, in every
-channel at once. Between samples ``ch_data`` holds the last sample.
+35 + 11b, so that ``ch_valid`` is high for one cycle every 11 cycles, in every
+channel at once. Each channel thus gives 96.6 MS/s at 1.0625 GHz. Between
+samples ``ch_data`` holds the last sample.
 
 4.3 Noise
 ---------
 
 Each lane L has a 64-bit xorshift64 generator with the shifts 13, 7 and 17:
-``s ^= s << 13; s ^= s >> 7; s ^= s << 17``. Its default seed is
-64'h9E3779B97F4A7C15 plus L. For every patch of the lane it steps twice: the
-first result d1 gives the I noise and the second d2 the Q noise, and d2 is the
-new state. A draw d gives
+``s ^= s << 13``, ``s ^= s >> 7``, ``s ^= s << 17``. Each lane has its own
+default seed, listed below, so that no two lanes draw the same noise.
+
+====  =====================
+Lane  Default seed
+====  =====================
+0     64'h9E3779B97F4A7C15
+1     64'h9E3779B97F4A7C16
+2     64'h9E3779B97F4A7C17
+====  =====================
+
+For every patch of the lane the generator steps twice. The first result d1
+gives the I noise and the second d2 the Q noise, and d2 is the new state. A
+draw d gives
 
     w = d[11:0] + d[23:12] + d[35:24] + d[47:36] - 8190
 
-so that w lies in -8190 to 8190. The generator steps only for patches that are
-issued, and keeps its state from one window to the next.
+so that w lies in -8190 to 8190. The generator steps only for the patches of
+the lane in the order of section 4.4, never for an empty slot, and keeps its
+state from one window to the next.
 
 4.4 Patch update
 ----------------
 
-Lane L processes slot s (0 to 15) of each bin, which is angle ``a = 16L + s``.
-Each patch holds a complex state x (16-bit I and Q, two's complement). The pole
-c of angle a is in signed Q1.11. Once per window each patch is updated in this
-order of bins and slots:
+Lane L processes slot s (0 to 10) of each bin, which is angle ``a = 3s + L``.
+Slot 10 of lane 2 would be angle 32, which does not exist, so that slot is
+empty. It updates no state, steps no generator and contributes x = 0, so it
+adds exactly zero to every channel's sum. Each patch holds a complex state x
+(16-bit I and Q, two's complement). The pole c of angle a is in signed Q1.11.
+Once per window each patch is updated, bin by bin and slot by slot within a
+bin:
 
     re = c_I*x_I - c_Q*x_Q
     im = c_I*x_Q + c_Q*x_I
@@ -269,21 +299,22 @@ The following cases are defined.
 ======================================  ==================================================
 Case                                    Outcome
 ======================================  ==================================================
-Trigger while disarmed                  Ignored; no samples
-Trigger less than 2,048 cycles after    Ignored; the running window is unchanged
+Trigger while disarmed                  Ignored, with no samples
+Trigger less than 1,408 cycles after    Ignored. The running window is unchanged
 the last trigger taken
 Trigger while a configuration packet    Ignored
 waits or is applied
 Configuration packet during a window    Waits until the window's last sample, then
                                         disarms the block and is applied
-Pulse count reached                     The block disarms after the last trigger taken;
-                                        that window completes
+Pulse count reached                     The block disarms after the last trigger taken,
+                                        and that window completes
 Word without sync in header position    Dropped, until a header arrives
 Unknown opcode                          Skipped by its length
 Odd STEER length                        The last word is discarded
 Zero seed                               The lane's default seed is loaded
-Reset during a window                   Samples stop within 6 cycles; the memories'
-                                        contents are undefined
+Reset during a window                   Samples stop from the sixth ``clk`` edge
+                                        (section 2). The memories' contents are
+                                        undefined
 Result beyond 16 bits                   Saturated to -32768 or 32767
 ======================================  ==================================================
 
@@ -292,5 +323,5 @@ Result beyond 16 bits                   Saturated to -32768 or 32767
 
 In shift mode (``scan_en`` = 1, both clocks at 100 MHz) every flop of the block
 is on one of the 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains
-invert where the scan flops do; the block specification lists each chain's
+invert where the scan flops do, and the block specification lists each chain's
 length and polarity. With ``scan_en`` low, ``scan_out`` carries no function.

@@ -4,29 +4,32 @@ Array clutter synthesizer: block specification
 
 The clutter synthesizer is hardened as two levels. ``csu_tile`` is one receive
 channel's multiply-accumulate tile, laid out once and placed sixteen times.
-``csu_top`` holds the spine: command FIFO and parser, sequencer, the patch
-generator lanes, sixteen SRAMs, the broadcast and output registers, and the
+``csu_top`` holds the spine: command FIFO and parser, sequencer, the three
+patch generator lanes, 24 SRAMs, the broadcast and output registers, and the
 sixteen tiles. The ports and the function seen at them are given in the
-interface datasheet; this document gives the implementation that meets them.
+interface datasheet. This document gives the implementation that meets them.
 
 1. Parameters
 =============
 
 The block is sized by the constants of ``csu_pkg``, listed below. ``LANES`` is
-the only sizing choice; the testbench never overrides it.
+the only sizing choice, and the testbench never overrides it.
 
 ==================  ======  ===============================================
 Constant            Value   Meaning
 ==================  ======  ===============================================
-LANES               2       Patches per cycle, one per lane
-SLOTS               16      Cycles per range bin, ceil(32 / LANES)
+LANES               3       Patches per cycle, one per lane
+SLOTS               11      Cycles per range bin, ceil(32 / LANES)
 BINS                128     Range bins per window
-WINDOW              2048    Cycles per window
-TRIGGER_LATENCY     40      Trigger sampling edge to the first ``ch_valid``
+WINDOW              1408    Cycles per window, BINS x SLOTS
+TRIGGER_LATENCY     35      Trigger sampling edge to the first ``ch_valid``
 TILE_LATENCY        14      ``mac_last`` at the tile input to ``ch_valid``
 TILE_CHAINS         2       Scan chains per tile
 TOP_CHAINS          16      Scan chains of the block
 ==================  ======  ===============================================
+
+Each channel therefore gives one sample every 11 cycles, which is 96.6 MS/s
+at 1.0625 GHz, and a window of 128 bins takes 1,408 cycles.
 
 2. Units
 ========
@@ -42,14 +45,17 @@ Unit                    Clock  Function
 ``csu_cmd_fifo``        both   16 x 64 asynchronous FIFO, Gray pointers
 ``csu_cmd_parse``       clk    Packet parser, configuration writes
 ``csu_seq``             clk    Arm state, trigger acceptance, slot and bin counters
-``csu_pole_table``      clk    32 poles of 24 bits, one read port per lane
+``csu_pole_table``      clk    32 poles of 24 bits, three read ports (one per lane)
 ``csu_lane``            clk    Noise generator, AR(1) update, four state banks
-``csu_steer``           clk    Four steering banks of one lane copy
+``csu_steer``           clk    Four steering banks, one full copy of the table
 ``csu_sram_state``      clk    Wrapper of ``fakeram_256x64``
 ``csu_sram_steer``      clk    Wrapper of ``fakeram_256x128``
 ``csu_tile``            clk    Channel tile (hardened)
 ``csu_top``             both   Spine registers and integration
 ======================  =====  =======================================================
+
+There are three instances each of ``csu_lane`` and ``csu_steer``, one per
+lane, so the block holds 12 state banks and 12 steering banks.
 
 2.1 Parser to sequencer
 -----------------------
@@ -61,20 +67,20 @@ the signals below.
 Signal             Direction  Description
 =================  =========  ======================================================
 ``cfg_req``        to seq     A configuration packet waits or is being applied
-``cfg_grant``      to parse   Granted; held while ``cfg_req`` stays high
-``arm_we``         to seq     One cycle, while granted: arm with the fields below
+``cfg_grant``      to parse   Granted, and held while ``cfg_req`` stays high
+``arm_we``         to seq     One cycle, while granted. Arms with the fields below
 ``arm_count``      to seq     16-bit pulse count, 0 for no limit
 ``arm_clear``      to seq     Clear-state for the first window after the arm
 =================  =========  ======================================================
 
 ``cfg_grant`` rises only in a cycle in which the sequencer is not issuing, does
 not accept a trigger, and has counted at least ``DRAIN`` cycles since the last
-slot it issued. ``DRAIN`` is 23 cycles: the last slot of a window whose
-trigger was sampled at edge 0 issues at edge 2049, and the last ``ch_valid``
-is high after edge 40 + 16 x 127 = 2072 and clears at 2073, so the earliest
-grant is at edge 2074.
-The grant clears the armed state. ``cfg_req`` falls after the last payload
-word; ``arm_we``, if any, comes while the grant is still high.
+slot it issued. ``DRAIN`` is ``TRIGGER_LATENCY - SLOTS - 1`` = 23 cycles. The
+last slot of a window whose trigger was sampled at edge 0 issues at edge 1409,
+and the last ``ch_valid`` is high after edge 35 + 11 x 127 = 1432 and clears
+at 1433, so the earliest grant is at edge 1434. The grant clears the armed
+state. ``cfg_req`` falls after the last payload word, and ``arm_we``, if any,
+comes while the grant is still high.
 
 2.2 Sequencer outputs
 ---------------------
@@ -87,10 +93,15 @@ Signal             Width  Description
 =================  =====  ============================================================
 ``issue_valid``    1      A slot is issued in this cycle
 ``issue_bin``      7      Range bin, 0 to 127
-``issue_slot``     4      Slot within the bin, 0 to SLOTS-1
+``issue_slot``     4      Slot within the bin, 0 to 10
 ``issue_clear``    1      This window reads every patch state as zero
 ``issue_busy``     1      A window issues, or its samples have not all left
 =================  =====  ============================================================
+
+The sequencer takes a trigger while it is idle or draining, or in the cycle
+in which the last slot of a window issues, so that the next window starts on
+the following edge without a gap. This gives the 1,408-cycle trigger rule of
+the interface datasheet, section 4.1.
 
 2.3 Configuration writes
 ------------------------
@@ -101,14 +112,14 @@ cycle.
 ======================================  ===============================================
 Signals                                 Destination
 ======================================  ===============================================
-``steer_we``, ``steer_index[9:0]``,      Both lane copies of steering bank
-``steer_wdata[127:0]``                  ``steer_index[9:8]``, address ``steer_index[7:0]``,
+``steer_we``, ``steer_index[9:0]``,     Steering bank ``steer_index[9:8]`` of all
+``steer_wdata[127:0]``                  three lane copies, address ``steer_index[7:0]``,
                                         three edges after ``steer_we`` (staged at the
                                         spine centre and beside each SRAM group)
 ``pole_we``, ``pole_angle[4:0]``,       Pole table
-``pole_data[23:0]``                     
-``seed_we[LANES-1:0]``,                 The lane's noise generator; zero is replaced
-``seed_data[63:0]``                     by the lane's default seed
+``pole_data[23:0]``
+``seed_we[2:0]``,                       The lane's noise generator. Zero is replaced
+``seed_data[63:0]``                     by the lane's own default seed
 ``gain_we[15:0]``,                      Gain register of tile k, through the spine
 ``gain_data[37:0]``                     registers
 ======================================  ===============================================
@@ -117,8 +128,8 @@ Signals                                 Destination
 ===========
 
 Edges are counted from the ``clk`` edge that samples a taken trigger (edge 0).
-The first slot of a window passes the stages below; slot s of bin b follows
-16b + s cycles later.
+The first slot of a window passes the stages below, and slot s of bin b
+follows 11b + s cycles later.
 
 ======  ==========================================  ===============
 Edge    Register                                    Unit
@@ -130,78 +141,149 @@ Edge    Register                                    Unit
 4       State read register                         ``csu_lane``
 5       AR(1) partial products (pole halves)        ``csu_lane``
 6       AR(1) products and complex sums             ``csu_lane``
-7       Rounding, noise and saturation; x'          ``csu_lane``
-8       Broadcast, spine centre; steering address   ``csu_top``
+7       Rounding, noise and saturation, x'          ``csu_lane``
+8       Broadcast, spine centre, steering address   ``csu_top``
 9       Steering SRAM read                          ``csu_steer``
 9       Broadcast, quarter points                   ``csu_top``
 10      Broadcast, beside each tile                 ``csu_top``
 11      Tile input register                         ``csu_tile``
 12      Complex multiply, partial products          ``csu_tile``
-13      Complex multiply, products                  ``csu_tile``
-14      Lane sum                                    ``csu_tile``
-15      Accumulator (slot 0; slot 15 at edge 30)    ``csu_tile``
-31      Hold register; turns over at 32-34 so that  ``csu_tile``
-        it always holds the next gain operand
-31-34   Gain operand registers, one cycle ahead     ``csu_tile``
-32-36   Gain multiply, four issues in two stages    ``csu_tile``
-37-38   Sum, round and saturate                     ``csu_tile``
-39      Tile output register                        ``csu_tile``
-40      Block output register                       ``csu_top``
+13      Complex multiply, products (33 bits)        ``csu_tile``
+14      Lane sum of three products (35 bits)        ``csu_tile``
+15      Accumulator (slot 0, slot 10 at edge 25)    ``csu_tile``
+26      Hold register, which turns over at 27-29    ``csu_tile``
+        so that it always holds the next gain
+        operand
+26-29   Gain operand registers, one cycle ahead     ``csu_tile``
+27-31   Gain multiply, four issues in two stages    ``csu_tile``
+32-33   Sum, round and saturate                     ``csu_tile``
+34      Tile output register                        ``csu_tile``
+35      Block output register                       ``csu_top``
 ======  ==========================================  ===============
 
 The steering SRAM of the same slot is read so that ``a_data`` reaches the tile
 port with ``x_data``, after edge 10. The strobes ``mac_valid``, ``mac_first``
 and ``mac_last`` travel with ``x_data``.
 
-Each state bank is read on one parity of the cycle count and written on the
-other. A word holds the two patches of slots 2w and 2w+1; it is read for slot
-2w at edge 3 + 16b + 2w, and both updated states are written back to it at
-edge 10 + 16b + 2w, seven cycles later and on the other parity, with their own
-bank select and enable, so that the last words of a bank are written
-after the reads have moved on to the next bank. Windows taken 2,048 cycles
-apart keep the parity, and a window that starts later reads bank 0 while the
-last window's tail writes bank 3.
+3.1 Trigger latency
+-------------------
+
+The latency of 35 cycles is the sum of the stages that a bin's sample waits
+for. Slot 0 of bin 0 reaches the accumulator at edge 15. The accumulator then
+takes the other ten slots of the bin, one per edge, so the bin sum is complete
+at edge 25. The hold register takes it at edge 26, and the gain stage and the
+tile output register take eight more edges, to edge 34. The block output
+register follows at edge 35, so 15 + (SLOTS - 1) + 9 + 1 = 35. The sample of
+bin b is in the block output register at edge 35 + 11b, and ``ch_valid`` is
+high in the cycle after it. The 48-cycle limit leaves 13 cycles spare. The
+tile adds 14 cycles from ``mac_last`` at its input (after edge 20) to its
+``ch_valid`` (after edge 34).
+
+3.2 Lanes and the empty slot
+----------------------------
+
+In slot s of a bin, lane k takes angle a = 3s + k, so the lanes interleave
+and the 32 angles fill slots 0 to 9 of every lane and slot 10 of lanes 0 and
+1. Slot 10 of lane 2 would be angle 32, which does not exist, and that slot is
+empty. An empty slot reads and writes no state and does not step its lane's
+generator. Its x' is forced to zero and is sent with the slot's strobes, so
+its products in every tile are exactly zero. The pole table and the steering
+banks are still read in that slot, at angle 0 (32 taken modulo 32), and
+neither value can reach a result.
+
+3.3 State banks
+---------------
+
+Each lane keeps its patch states in four ``fakeram_256x64`` banks. A word
+holds the states of two slots of one lane and bin, so an even slot reads the
+word and the next odd slot takes its upper half from the read register. The
+bank and word of a state are listed below.
+
+=====================  =============================================================
+Item                   Rule
+=====================  =============================================================
+Bank                   bin mod 4
+Word w                 (bin div 4) x 6 + slot div 2, 0 to 191
+Bits 31:0              State of slot 2w of the bin, I at 31:16
+Bits 63:32             State of slot 2w+1. In word 5 of a bin, which holds slot
+                       10 alone, this half is always written as zero
+Words in use           192 of 256 in each bank. Lane 2 never reads or writes
+                       word 5 of a bin, because its slot 10 is empty
+=====================  =============================================================
+
+A word is read for slot 2w of bin b at edge 3 + 11b + 2w. Its updated states
+are written back once the slot that closes the word has its x', at edge
+10 + 11b + 2w for a pair and at edge 19 + 11b for word 5. Each write-back
+carries its own bank select and enable. Counted from edge 11b, one bin's
+reads come at 3, 5, 7, 9, 11 and 13 and its write-backs at 10, 12, 14, 16, 18
+and 19, so they never meet in one cycle.
+
+A lane holds 128 x 6 = 768 words, so it needs at least three banks. Four
+banks selected by bin mod 4 also keep consecutive bins apart, which an 11-cycle
+bin requires. Because the bin is odd in length, the cycle parity of a bin's
+reads flips from bin to bin. A bank that held bins b and b+1 would be read by
+bin b+1 at 14, 16, 18 and 20 while bin b writes back at 14, 16 and 18. With
+four banks a bank serves one bin every 44 cycles, and a bin's accesses span
+edges 3 to 19 of its own count, so no access meets another. Because 128 is a
+multiple of four, the bank order runs on from one window to the next, and the
+same holds across windows at any spacing of 1,408 cycles or more.
+
+3.4 Steering banks
+------------------
+
+Each lane reads its own copy of the steering table from four
+``fakeram_256x128`` banks. Bank g holds channels 4g to 4g+3, channel 4g+j at
+bits 32j+31:32j with I in the upper half, at address r x 32 + a, where r is
+the range group (bin div 16) and a the angle. The four banks of a lane hold
+the whole table of 1,024 words, so the 12 banks are three full copies. A
+steering packet writes each word into bank g of all three copies in the same
+cycle. While a window runs, every bank is read in every slot by its own lane,
+at edge 9 + 11b + s, and its word feeds the four tiles of its channels.
 
 4. Clock gating
 ===============
 
 Every enabled register group sits behind ``csu_clock_gate``, whose test enable
 is ``scan_en``. Every gate's enable includes its domain's reset, because all
-resets are synchronous. In the tile the gates stand side by side on
-``clk``, so every tile flop is one gate below the clock pin and the tile's
-insertion stays within its 200 ps share. Each covers one group, and together
-they are open for reset, ``gain_we`` and every cycle from the first slot to
-the last ``ch_valid``: the front registers (input to accumulator), the hold
-register (also open for the first three gain phases), the gain stage, the output register and the gain register. At the
-top the groups are: each lane and each state bank's write-back registers, the pole
-table, the parser's payload registers, each command FIFO word, the spine's
-slot pipeline and broadcast registers (open while ``issue_busy``), the steering
-write stages, and the gain pipeline to the tiles. The layout copies a gate where its group is large or
-spread: each clock cluster of the spine's groups gets its own copy, and each
-command FIFO word's gate is copied once for each quarter of its 64 flops, so
-that no gate drives a long net. Every copy has the gate's enable and test
-enable.
+resets are synchronous. In the tile the gates stand side by side on ``clk``,
+so every tile flop is one gate below the clock pin and the tile's insertion
+stays within its 200 ps share. Each covers one group, and together they are
+open for reset, ``gain_we`` and every cycle from the first slot to the last
+``ch_valid``. The groups are the front registers (input to accumulator), the
+hold register (also open for the first three gain phases), the gain stage,
+the output register and the gain register.
+
+At the top the groups are each of the three lanes, each of the 12 state banks'
+write-back registers, the pole table, the parser's payload registers, each
+command FIFO word, the spine's slot pipeline and broadcast registers (open
+while ``issue_busy``), the steering write stages, and the gain pipeline to the
+tiles. The layout copies a gate where its group is large or spread. Each
+clock cluster of the spine's groups gets its own copy, and each command FIFO
+word's gate is copied once for each quarter of its 64 flops, so that no gate
+drives a long net. Every copy has the gate's enable and test enable.
 
 5. Scan chains
 ==============
 
 Every flop is an SDFH scan flop, swapped in after the floorplan and stitched
 by location after the first global placement. At the top each chain keeps
-its flops and is stitched again once the clock tree is built: the flops are
+its flops and is stitched again once the clock tree is built. The flops are
 taken group by group, a group being those on one clock net, latest clock
 first, so that a scan hop seldom goes to a flop clocked later than its own.
 The kit's scan flop has only an inverted output, so a chain inverts when it
-holds an odd number of flops.
-The chains of the current layouts are listed below; the scan flush
-simulation checks each one's length and polarity.
+holds an odd number of flops. The chains are listed below. Their lengths come
+from the layouts, and the scan flush simulation checks each one's length and
+polarity.
 
 =========  ======  =====================================================
 Level      Chains  Length and polarity
 =========  ======  =====================================================
-csu_tile   2       637 flops each, inverting
-csu_top    16      1,409 to 2,512 flops each, including both chains of
-                   the chain's tile; chain 0 carries the 1,052 ``fclk``
-                   flops first, then a lockup latch
+csu_tile   2       [TBD: flops per chain and polarity, from the first
+                   three-lane tile layout]
+csu_top    16      [TBD: range of flops per chain, from the first
+                   three-lane top layout], each including both chains
+                   of the chain's tile. Chain 0 carries the 1,052
+                   ``fclk`` flops first, then a lockup latch
 =========  ======  =====================================================
 
 Top chain k runs from ``scan_in[k]`` through its share of the top's own
@@ -217,63 +299,98 @@ lockup latch, whose path to the next scan input is timed in both checks.
 6. Floorplan
 ============
 
-The figures are those of the current layouts (runs ``csu_tile_signoff_2``
-and ``csu_top_signoff_16``); the scripts derive every size from the netlist
-and the views, in ``flow/LEVEL/setup.tcl`` and ``floorplan.tcl``.
+The floorplan follows the data flow. The 24 SRAMs stand in one band along the
+spine, the broadcast runs from the spine's centre to the quarter points and on
+to each tile, and every steering bank stands on the side of the block whose
+tiles it feeds. The scripts derive every size from the netlist and the views,
+in ``flow/LEVEL/setup.tcl`` and ``floorplan.tcl``. No figure of the three-lane
+layouts is given here until their runs have made it.
 
 6.1 Channel tile
 ----------------
 
+The tile's plan is listed below.
+
 ======================  =====================================================
 Item                    Plan
 ======================  =====================================================
-Outline                 60.696 x 43.740 um die, 58.536 x 41.580 um core:
-                        40 bit-slice columns of 27 sites and two end caps
-                        wide, 154 rows high, at 58% utilisation
-Slices                  The multiply-accumulate registers of each bit fixed
-                        in their column before placement
+Outline                 Derived from the synthesized cell area at 58%
+                        utilisation: 40 bit-slice columns wide, with as many
+                        rows as that area needs. The aspect is the one that
+                        the trunk trial chooses (section 7.1).
+                        [TBD: die and core size from the first three-lane
+                        tile floorplan]
+Slices                  Bit k of every partial-product, product, lane-sum
+                        and accumulator register fixed in column k before
+                        placement, one band of rows per stage
 Pins                    Inputs, clock and scan on the spine-facing edge (the
                         south edge of a north-row tile), ``clk`` at its
-                        middle; ``ch_data`` and ``ch_valid`` on the
-                        die-facing edge; all on M5
+                        middle. ``ch_data`` and ``ch_valid`` on the
+                        die-facing edge. All pins on M5
 Layers                  Signals M2 to M6, clock M4 to M6
 Power                   M1/M2 rails, M5 straps up and M6 straps across the
-                        tile; the M6 straps are the tile's supply pins
+                        tile. The M6 straps are the tile's supply pins
 ======================  =====================================================
+
+The tile's width sets the die's, so the outline is fixed only after the trunk
+trial.
 
 6.2 Top
 -------
 
+The top's plan is listed below.
+
 ======================  =====================================================
 Item                    Plan
 ======================  =====================================================
-Outline                 525.312 x 198.180 um die, 2.65 : 1; 1.08 um margins
-Tiles                   Two rows of eight at a pitch of 64.800 um, channels
-                        0-7 north (R0), 8-15 south (mirrored about x), each
-                        with its inputs facing the spine; plain channels of
-                        4.104 um, the two tiles' keep-outs
-Spine                   A band of upright SRAMs (84 um) between two logic
-                        strips of 8.64 um: steering banks of channels 0-3 and
-                        8-11 west, state banks (lane 0 over lane 1) at the
-                        centre, steering banks of channels 4-7 and 12-15
-                        east; each SRAM pair faces one logic column
-Output strips           3.24 um above the north row and below the south row,
-                        for the block output registers beside their pins
+Outline                 Two tile rows and the spine high, eight tiles wide.
+                        [TBD: die size and aspect ratio, from the outline
+                        that the trunk trial chooses]
+Tiles                   Two rows of eight, channels 0-7 north (R0) and 8-15
+                        south (mirrored about x), each with its inputs
+                        facing the spine. Plain channels of 4 to 10 um.
+                        [TBD: channel width and tile pitch]
+Spine                   One band of upright SRAMs, 84 um high, in 18
+                        columns of about 20.7 um with keep-outs (about
+                        373 um). West, the six steering banks of channels
+                        0-3 and 8-11 (banks 0 and 2 of each lane). Centre,
+                        the six stacked pairs of state banks of lanes 0 to
+                        2. East, the six steering banks of channels 4-7 and
+                        12-15 (banks 1 and 3 of each lane)
+Logic strips            One strip above and one below the band, holding the
+                        clock's nodes and the beside-tile broadcast and
+                        steering registers. [TBD: strip height]
+Spine logic             The band is shorter than the tile rows. The command
+                        FIFO, parser, trigger capture and reset
+                        synchronizers stand at its west end by their pins.
+                        The lanes, sequencer, pole table and the broadcast's
+                        centre register stand in gaps beside the state
+                        banks, and the quarter-point copies and steering
+                        registers beside the tiles that they feed
+Output strips           Above the north row and below the south row, for the
+                        block output registers beside their pins.
+                        [TBD: strip height]
 East end                A column beside the tiles for the clock trunk
-Pins                    ``clk`` at the northeast corner; ``ch_*`` above and
-                        below their tiles; command, trigger, ``fclk``,
+Pins                    ``clk`` at the northeast corner. ``ch_*`` above and
+                        below their tiles. Command, trigger, ``fclk``,
                         ``rst_n`` and scan on the west edge
-Layers                  Signals M2 to M7; power M8 and M9
+Layers                  Signals M2 to M7, power M8 and M9
 Power                   M1/M2 rails, M5/M6 straps over the spine and strips,
                         M7 straps over the die joining the tiles' M6 straps,
-                        M8/M9 mesh with the block's supply pins on M9; M5
-                        straps over each SRAM join its M4 stripes
+                        and an M8/M9 mesh with the block's supply pins on
+                        M9. M5 straps over each SRAM join its M4 stripes
 ======================  =====================================================
 
 The SRAMs stand upright because turned flat their pins cannot be reached
-(plan review P-1). The band's height then sets the spine's, and the top's
-utilisation is 35.4% against the 52% asked for (open, section 4 of the
-README).
+(plan review P-1). The band's height then sets the spine's. The 256x64 banks
+are 42 um high, so two of them stack in the height of one 256x128 bank.
+
+The top's utilisation counts its own cells and SRAMs over the core less the
+tiles' footprints. The 24 SRAMs take 25,281 um2 of it. The logic strips hold
+the clock's nodes and the registers beside the tiles, and they stay unless a
+clock trial shows that the clock meets its limits without them. The
+utilisation is measured at each floorplan.
+[TBD: top utilisation of the chosen outline, against 52%]
 
 7. Clocking
 ===========
@@ -282,46 +399,97 @@ README).
 -----------------
 
 ``clk`` enters at the northeast corner. A trunk of BUFx24 buffers runs down
-the east end and west along the spine's middle to its centre, in three
-stages; from there a balanced tree of two levels (halves, then quarters)
-reaches a node above each pair of tile columns, so that every column sits
-behind the same stages and the same length of wire. Each column has two
-taps on its node:
+the east end and west along the spine's middle to its centre. From there a
+balanced tree of two levels (halves, then quarters) reaches a node above each
+pair of tile columns, so that every column sits behind the same stages and
+the same length of wire. Each column has two taps on its node.
 
-- a tile tap, for the two tile clock pins of its column; the tile's own
-  tree (about 174 ps at SS) takes the place of the top's lower levels;
-- a logic tap, which drives sub-taps of at most 16 roots each, and late
-  roots moved up to it, up to 12 pins in all. A root is a copy of a
-  register group's clock gate, or a buffer for free registers, standing
-  amid a cluster of at most 80 registers within 60 um; the tree builder
-  builds only below each root.
+- A tile tap drives the two tile clock pins of its column. The tile's own tree
+  takes the place of the top's lower levels.
+- A logic tap drives sub-taps of at most 16 roots each, and late roots moved
+  up to it, up to 12 pins in all. A root is a copy of a register group's
+  clock gate, or a buffer for free registers, standing amid a cluster of at
+  most 80 registers within 60 um. The tree builder builds only below each
+  root.
 
-Each SRAM clock pin has a buffer of its own, timed to arrive about 40 ps
-ahead of the registers that drive the SRAM's inputs, for their hold. The
-clock stage balances the roots against the tiles' registers on placement
-estimates, with delay buffers ahead of early roots and late roots moved up
-to their tap. After routing, a clock ECO takes delay buffers out again from
+Each of the 24 SRAM clock pins has a buffer of its own, timed to arrive about
+40 ps ahead of the registers that drive the SRAM's inputs, for their hold.
+The clock stage balances the roots against the tiles' registers on placement
+estimates, with delay buffers ahead of early roots and late roots moved up to
+their tap. After routing, a clock ECO takes delay buffers out again from
 ahead of clusters that extraction shows more than 15 ps after the tiles'
-latest register. The trunk and taps are routed on M4 to M7 with double
-width and spacing.
+latest register. The trunk and taps are routed on M4 to M7 with double width
+and spacing.
+
+Insertion is the binding clock target, and the trunk's length grows with the
+die's width. The outline is therefore chosen by a trunk trial before any
+placement. The trunk, the taps and the tiles' timing views are built at SS on
+two or three tile aspects, and the outlines are ranked by insertion and skew
+first, then by the top's utilisation, and then by the aspect ratio nearest
+3:1 that those allow. The insertion limit is shared as 200 ps inside a tile
+and 395 ps from the ``clk`` pin to a tile's clock pin.
+
+The clock figures and their limits are listed below. Each clock run reports
+insertion and skew flat, over both levels routed.
 
 =====================================  =========  ==========================
-Figure (SS)                            Limit      Current layout
+Figure (SS)                            Limit      Three-lane layout
 =====================================  =========  ==========================
-Insertion, ``clk`` pin to every flop   595 ps     587.5 ps (flat timing)
+Insertion, ``clk`` pin to every flop   595 ps     [TBD: flat timing]
 and SRAM clock pin
-Skew over those sinks                  100 ps     85.2 ps (flat timing)
-Insertion inside the tile              200 ps     about 174 ps
-Clock slew at registers, TT            60 ps      25.3 ps at the top
+Skew over those sinks                  100 ps     [TBD: flat timing]
+Insertion inside the tile              200 ps     [TBD: tile clock run]
+Clock slew at registers, TT            60 ps      [TBD: top clock run]
 =====================================  =========  ==========================
 
 7.2 Fabric clock and reset
 --------------------------
 
 ``fclk`` clocks only the write side of the command FIFO, beside the west
-pins. Its tree is the tree builder's; each FIFO word's clock gate is copied
-once for each quarter of the word's 64 flops, amid them. ``rst_n`` reaches
-one two-flop synchronizer for each clock (interface datasheet, section 2);
-the synchronized reset of ``clk`` is copied at the spine's centre, at the
-quarter points and beside each tile and output strip, so that every tile and
-its output registers leave reset at the same edge.
+pins. Its tree is the tree builder's, and each FIFO word's clock gate is
+copied once for each quarter of the word's 64 flops, amid them. ``rst_n``
+reaches one two-flop synchronizer for each clock (interface datasheet,
+section 2). The synchronized reset of ``clk`` is copied at the spine's
+centre, at the quarter points and beside each tile and output strip, so that
+every tile and its output registers leave reset at the same edge.
+
+7.3 Reset length
+----------------
+
+``rst_n`` must be held low until every register that it clears has taken it
+and each side of the command FIFO has had its flush request acknowledged by
+the other side. The flush cannot complete while ``rst_n`` is low, because a
+side holds its request for as long as it is in reset. The paths are listed
+below with their worst case. A change that comes too close before an edge is
+taken one edge later, and the pin and each crossing add up to one compute
+period of wire (0.941 ns), which the constraints bound. The fabric period is
+about 2.13 compute periods.
+
+=========================================  ========================  ========
+Path                                       Edges                     Worst
+=========================================  ========================  ========
+Reset of the ``clk`` domain through two    7 ``clk``                 7.5 ns
+synchronizer stages, three spine copies
+and the acting edge
+Reset of the ``fclk`` domain through two   4 ``fclk``                8.9 ns
+synchronizer stages and the acting edge
+Read-side flush request, its crossing to   7 ``clk``, 4 ``fclk``     17.4 ns
+``fclk``, the acknowledge and its
+crossing back
+Write-side flush request, its crossing     7 ``fclk``, 4 ``clk``     20.6 ns
+to ``clk``, the acknowledge and its
+crossing back
+=========================================  ========================  ========
+
+Each synchronizer's count includes one edge for the phase of the change. A request is set
+at the fourth edge of its own clock, it crosses in at most three edges of the
+other clock, the acknowledge register takes one more, and the acknowledge
+crosses back in at most three edges. The write-side flush is the longest, at
+about 20.6 ns, which is 10.3 fabric periods or 21.9 compute periods.
+
+The specified minimum is 16 cycles of each clock with both clocks running.
+With ``fclk`` at 500 MHz that is 32 ns (34 ``clk`` cycles), which covers the
+write-side flush with about 11 ns to spare. Sixteen cycles of ``clk`` alone
+(15.1 ns) would not cover it, so the fabric clock's count binds. A reset while
+one clock is stopped must be held for 16 cycles of the running clock, and the
+flush then completes after the other clock restarts.
