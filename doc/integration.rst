@@ -36,15 +36,16 @@ output registers beside the channel pins. The output delay of 375 ps on ``ch_*``
 425 ps on ``trig`` are the neighbours' share of the cycle on that reference.
 The neighbours' capture and launch clocks must therefore arrive with the
 latency of those registers, measured from the ``clk`` pin. The latencies are
-listed below, from the flat timing of both levels routed. They are stated
-figures for integration and not limits of the block.
+listed below, from the flat timing of both levels routed on the parasitics
+of sign-off runs ``csu_tile_signoff_3`` and ``csu_top_signoff_17``. They are
+stated figures for integration and not limits of the block.
 
 =====================================  ==========================  ==========================
 Port registers, mean insertion         SS                          FF
 from the ``clk`` pin
 =====================================  ==========================  ==========================
-Block output registers (``ch_*``)      [TBD: flat timing, SS]      [TBD: flat timing, FF]
-Trigger capture register (``trig``)    [TBD: flat timing, SS]      [TBD: flat timing, FF]
+Block output registers (``ch_*``)      566.7 ps (544.0 to 591.2)   375.5 ps (358.9 to 395.0)
+Trigger capture register (``trig``)    561.0 ps                    371.1 ps
 =====================================  ==========================  ==========================
 
 The command stream counts from the mean arrival of ``fclk`` at the command

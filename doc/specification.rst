@@ -278,12 +278,11 @@ polarity.
 =========  ======  =====================================================
 Level      Chains  Length and polarity
 =========  ======  =====================================================
-csu_tile   2       [TBD: flops per chain and polarity, from the first
-                   three-lane tile layout]
-csu_top    16      [TBD: range of flops per chain, from the first
-                   three-lane top layout], each including both chains
-                   of the chain's tile. Chain 0 carries the 1,052
-                   ``fclk`` flops first, then a lockup latch
+csu_tile   2       799 flops each, inverting
+csu_top    16      191 to 1,236 of the top's own flops, then both
+                   chains of the chain's tile (1,598 flops). Chain 0
+                   carries the 1,052 ``fclk`` flops first, then a
+                   lockup latch and 276 ``clk`` flops
 =========  ======  =====================================================
 
 Top chain k runs from ``scan_in[k]`` through its share of the top's own
@@ -318,8 +317,8 @@ Outline                 Derived from the synthesized cell area at 58%
                         utilisation: 40 bit-slice columns wide, with as many
                         rows as that area needs. The aspect is the one that
                         the trunk trial chooses (section 7.1).
-                        [TBD: die and core size from the first three-lane
-                        tile floorplan]
+                        At three lanes the tile is 60.696 x 56.430 um, a
+                        core of 58.536 x 54.270 um (201 rows) at 57.9%
 Slices                  Bit k of every partial-product, product, lane-sum
                         and accumulator register fixed in column k before
                         placement, one band of rows per stage
@@ -343,23 +342,26 @@ The top's plan is listed below.
 ======================  =====================================================
 Item                    Plan
 ======================  =====================================================
-Outline                 Two tile rows and the spine high, eight tiles wide.
-                        [TBD: die size and aspect ratio, from the outline
-                        that the trunk trial chooses]
+Outline                 Two tile rows and the spine high, eight tiles wide:
+                        525.312 x 223.560 um (2.35:1), the outline that
+                        the trunk trial chose
 Tiles                   Two rows of eight, channels 0-7 north (R0) and 8-15
                         south (mirrored about x), each with its inputs
-                        facing the spine. Plain channels of 4 to 10 um.
-                        [TBD: channel width and tile pitch]
+                        facing the spine. Tile pitch 64.800 um, which
+                        leaves plain channels of 4.104 um
 Spine                   One band of upright SRAMs, 84 um high, in 18
-                        columns of about 20.7 um with keep-outs (about
-                        373 um). West, the six steering banks of channels
+                        columns in nine pairs. A pair is two columns
+                        facing one 18.144 um logic column, 51.84 um in
+                        all, so the band is 466.56 um long, centred on
+                        the core. West, the six steering banks of channels
                         0-3 and 8-11 (banks 0 and 2 of each lane). Centre,
                         the six stacked pairs of state banks of lanes 0 to
                         2. East, the six steering banks of channels 4-7 and
                         12-15 (banks 1 and 3 of each lane)
 Logic strips            One strip above and one below the band, holding the
                         clock's nodes and the beside-tile broadcast and
-                        steering registers. [TBD: strip height]
+                        steering registers, 8.64 um each (16 rows and
+                        the keep-outs of the tiles and SRAMs)
 Spine logic             The band is shorter than the tile rows. The command
                         FIFO, parser, trigger capture and reset
                         synchronizers stand at its west end by their pins.
@@ -368,8 +370,8 @@ Spine logic             The band is shorter than the tile rows. The command
                         banks, and the quarter-point copies and steering
                         registers beside the tiles that they feed
 Output strips           Above the north row and below the south row, for the
-                        block output registers beside their pins.
-                        [TBD: strip height]
+                        block output registers beside their pins,
+                        3.24 um each (12 rows)
 East end                A column beside the tiles for the clock trunk
 Pins                    ``clk`` at the northeast corner. ``ch_*`` above and
                         below their tiles. Command, trigger, ``fclk``,
@@ -389,8 +391,9 @@ The top's utilisation counts its own cells and SRAMs over the core less the
 tiles' footprints. The 24 SRAMs take 25,281 um2 of it. The logic strips hold
 the clock's nodes and the registers beside the tiles, and they stay unless a
 clock trial shows that the clock meets its limits without them. The
-utilisation is measured at each floorplan.
-[TBD: top utilisation of the chosen outline, against 52%]
+utilisation is measured at each floorplan. On the kept outline it is 50.7%
+at the floorplan (30,932 um2 of cells and SRAMs over 61,025 um2), against
+52% (run record "Top level: trunk trial of three outlines").
 
 7. Clocking
 ===========
@@ -418,7 +421,9 @@ The clock stage balances the roots against the tiles' registers on placement
 estimates, with delay buffers ahead of early roots and late roots moved up to
 their tap. After routing, a clock ECO takes delay buffers out again from
 ahead of clusters that extraction shows more than 15 ps after the tiles'
-latest register. The trunk and taps are routed on M4 to M7 with double width
+latest register. A cluster that stays that late with no delay buffer left
+has its root moved up from its sub-tap to the tap, within the tap's twelve
+pins. The trunk and taps are routed on M4 to M7 with double width
 and spacing.
 
 Insertion is the binding clock target, and the trunk's length grows with the
@@ -430,16 +435,18 @@ first, then by the top's utilisation, and then by the aspect ratio nearest
 and 395 ps from the ``clk`` pin to a tile's clock pin.
 
 The clock figures and their limits are listed below. Each clock run reports
-insertion and skew flat, over both levels routed.
+insertion and skew flat, over both levels routed. The figures are those of
+flat timing on the parasitics of sign-off runs ``csu_tile_signoff_3`` and
+``csu_top_signoff_17``, and of those runs' clocks check.
 
 =====================================  =========  ==========================
 Figure (SS)                            Limit      Three-lane layout
 =====================================  =========  ==========================
-Insertion, ``clk`` pin to every flop   595 ps     [TBD: flat timing]
+Insertion, ``clk`` pin to every flop   595 ps     594.5 ps
 and SRAM clock pin
-Skew over those sinks                  100 ps     [TBD: flat timing]
-Insertion inside the tile              200 ps     [TBD: tile clock run]
-Clock slew at registers, TT            60 ps      [TBD: top clock run]
+Skew over those sinks                  100 ps     79.3 ps
+Insertion inside the tile              200 ps     181.2 ps (mean)
+Clock slew at registers, TT            60 ps      31.2 ps top, 27.1 ps tile
 =====================================  =========  ==========================
 
 7.2 Fabric clock and reset

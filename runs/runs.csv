@@ -73,3 +73,23 @@ csu_top_signoff_15,csu_top,sign-off,-133.6,-133.6,3.9,,0,6209.5
 csu_top_place_16,csu_top,global placement (wire estimate on M4 and M5),-134.7,-134.7,30.7,,,5599.0
 csu_top_eco_5,csu_top,routed ECO with the clock ECO (wire estimate on M4 and M5),-133.2,-133.2,10.0,,0,6288.6
 csu_top_signoff_16,csu_top,sign-off,-133.0,-133.0,6.2,,0,6288.7
+csu_tile_synth_3,csu_tile,synthesis (three lanes),,,,,,1722.5
+csu_tile_place_6,csu_tile,global placement (three lanes),18.8,0.0,19.5,,,1906.6
+csu_tile_cts_4,csu_tile,clock tree (three lanes),27.6,0.0,6.1,,,1943.9
+csu_tile_groute_2,csu_tile,global route (three lanes),26.0,0.0,7.4,0,,1958.5
+csu_tile_route_2,csu_tile,detailed route (three lanes),32.6,0.0,7.4,0,0,1958.5
+csu_tile_route_eco_2,csu_tile,routed change round (three lanes),32.6,0.0,7.4,0,0,1958.5
+csu_tile_trial_29_sites,csu_tile,GDS (trunk trial; 29-site columns; not kept),27.7,0.0,6.4,,0,1959.6
+csu_tile_trial_31_sites,csu_tile,GDS (trunk trial; 31-site columns; not kept),25.7,0.0,7.1,,0,1952.5
+csu_tile_signoff_3,csu_tile,sign-off (three lanes),38.3,0.0,7.3,,0,1958.5
+csu_top_synth_3,csu_top,synthesis (three lanes),,,,,,29660.3
+csu_top_trunk_trial_1,csu_top,trunk trial on the floorplan (three outlines),,,,,,
+csu_top_place_17,csu_top,global placement (three lanes),-3.2,-3.2,29.8,,,7356.5
+csu_top_cts_10,csu_top,clock tree (three lanes),-116.9,-582.1,18.7,,,7822.2
+csu_top_groute_5,csu_top,global route (three lanes),-62.1,-206.5,5.4,0,,7931.8
+csu_top_route_5,csu_top,detailed route (three lanes),-16.1,-30.5,-1.5,0,0,7931.8
+csu_top_eco_6,csu_top,routed ECO (three lanes; delay buffers only; flat SS 604.3 ps),0.5,0.0,10.3,,0,8001.6
+csu_top_signoff_partial_1,csu_top,sign-off layout checks only (three lanes; first pass; slack failed on the old pending row),24.0,,6.8,,,8001.6
+csu_top_eco_7,csu_top,routed ECO (three lanes; roots moved up; wide bound; not kept),3.6,0.0,10.0,,0,8050.7
+csu_top_eco_8,csu_top,routed ECO (three lanes; roots moved up),2.8,0.0,10.2,,0,8014.2
+csu_top_signoff_17,csu_top,sign-off (three lanes),23.6,0.0,6.2,,0,8014.2
