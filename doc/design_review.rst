@@ -33,8 +33,8 @@ The findings and their disposition are listed below.
      - Every gate's enable includes its domain's reset, and the tile's gates
        together open for reset, ``gain_we`` and every cycle up to the last
        ``ch_valid``.
-     - Bench ``dr1`` and ``reset_minimum`` (resets at the minimum length),
-       and gate-level runs from random and all-ones starts.
+     - Bench ``dr1`` and ``stream`` (resets at the minimum length), and
+       gate-level runs from random and all-ones starts.
    * - DR-2
      - During reset the FIFO takes and drops words, so a truncated packet shifts
        the framing and a payload word is parsed as a header.
@@ -55,7 +55,7 @@ The findings and their disposition are listed below.
      - High
      - Each write-back carries its own bank select and enable, and units follow
        windows delayed by their depth.
-     - Bench ``windows`` (consecutive windows, all bins and every bank
+     - Bench ``stream`` (six consecutive windows, all bins and every bank
        change, bit for bit) and ``workload``.
    * - DR-5
      - LANES of 1 or 3 breaks the banking, latency and outline. At 3 an
@@ -66,8 +66,9 @@ The findings and their disposition are listed below.
        bin mod 4, the empty slot, three seeds with their own defaults, 24
        SRAMs and a latency of 35 cycles are set in the block specification.
        The outline follows DR-12 to DR-14.
-     - First synthesis run record. Bench ``windows``, ``empty_slot`` (a
-       pole and seed on lane 2 that would show a leak) and ``dr10``.
+     - First synthesis run record. Bench ``stream`` (consecutive windows,
+       and a pole and seed on lane 2 that would show a leak into the empty
+       slot) and ``dr10``.
    * - DR-6
      - The gain stage's 40x16 product and 57-bit sum do not fit one cycle at
        the slow corner.
@@ -101,7 +102,8 @@ The findings and their disposition are listed below.
      - An ignored-trigger counter could not be read and would be removed.
      - Low
      - No status counter. An ignored trigger shows as no samples.
-     - Bench ``triggers`` and ``triggers_1407``.
+     - Bench ``triggers`` and ``stream`` (triggers 1,407 cycles apart,
+       counted).
    * - DR-12
      - At a 590 x 210 um outline the top reaches about 45% (31,181 um2 of
        cells and SRAMs in 69,185 um2 of core outside the tiles). 52% needs a
@@ -113,8 +115,9 @@ The findings and their disposition are listed below.
      - The logic strips stay unless a clock trial shows otherwise. The top's
        utilisation is measured at each floorplan, and the die-area goal joins
        the limits only at RTL freeze, after the first three-lane clock run.
-     - First three-lane top floorplan and clock stage with the utilisation
-       script, then flat insertion and skew on sign-off's parasitics.
+     - The first three-lane floorplan kept the strips and measured 50.7%;
+       flat timing on sign-off's parasitics read 594.5 ps and 79.3 ps at SS
+       (run record "Three lanes: first pass").
    * - DR-13
      - The trunk (M7 at double width and spacing, BUFx24 about every 120 um)
        costs about 0.42 ps per um. A die 60 um wider adds about 25 ps and puts
@@ -125,14 +128,17 @@ The findings and their disposition are listed below.
        three tile aspects chooses the outline before placement. Insertion and
        skew rank first, then the top's utilisation, then the aspect nearest
        3:1 that they allow.
-     - The trunk trial record, then flat insertion at SS after routing.
+     - Run record "Top level: trunk trial of three outlines" (the
+       two-lane width kept), then flat insertion at SS after routing,
+       594.5 ps.
    * - DR-14
      - A 69 x 48 um tile starts at 59.9%, not 58%, because it puts 1.3 times
        the two-lane cell area (58% of a 2,434 um2 core) in a 3,064 um2 core.
      - Low
      - The tile outline is derived from its synthesized cell area at 58%,
        with 40 bit-slice columns, and carried into the die.
-     - The tile floorplan check on the first three-lane tile.
+     - The tile floorplan of the first three-lane tile: 57.9% at the
+       floorplan (run ``csu_tile_signoff_3``).
    * - DR-15
      - The specification's limit ``max_delay_ns`` is one cap for every
        bound. Raised from 0.941 to 2.0 ns for ``rst_n`` to ``cmd_ready``, it
@@ -145,8 +151,9 @@ The findings and their disposition are listed below.
        the crossings and ``rst_n`` to the reset synchronizers at one compute
        period and ``rst_n`` to ``cmd_ready`` at one fabric period, each with
        its reason.
-     - Sign-off's exceptions and slack checks at the top, and the crossing
-       bounds read at each review of the constraints.
+     - Sign-off's exceptions and slack checks at the top, both passing in
+       run ``csu_top_signoff_17``, and the crossing bounds read at each
+       review of the constraints.
    * - R-1
      - Triggers at the window period arrive before the last window has
        drained and every second one is ignored, halving the rate.
@@ -154,8 +161,8 @@ The findings and their disposition are listed below.
      - A trigger is taken once a window's length (1,408 cycles at three
        lanes) has passed since the last one taken, unless a configuration
        packet waits. Tails overlap the next window.
-     - Bench ``triggers_1408`` (every trigger taken, an unbroken stream) and
-       ``triggers_1407`` (every second one dropped).
+     - Bench ``stream``: triggers 1,408 cycles apart (every trigger taken,
+       an unbroken stream) and 1,407 apart (every second one dropped).
    * - R-2
      - The requirements' bit-slice placement of the tile's multiply-accumulate
        registers had no plan, step or check.
@@ -187,7 +194,8 @@ The findings and their disposition are listed below.
        edges after ``rst_n`` fell, and those words were lost.
      - High
      - ``cmd_ready`` is also gated by the ``rst_n`` pin directly.
-     - Bench ``dr2``, ``resets`` and ``reset_minimum``.
+     - Bench ``dr2``, ``resets`` and ``stream`` (each reset at its minimum
+       length, with an access on the first edge after it).
    * - P-1
      - The SRAMs lying flat in the spine, as planned, have their M4 pins inside
        an M4 blockage. A trial found 406 pins without access and 831

@@ -100,3 +100,25 @@ tile-signoff``) and signed off with ``--record``:
 The figures went to ``runs/signoff.csv``. Setup slack at SS is +37.0 ps and
 hold at FF +7.7 ps; the SRAM-free tile has no typical-only view, so no figure
 rests on an estimate.
+
+5. Third run: three lanes
+=========================
+
+Run ``csu_tile_signoff_3`` judged the tile at three lanes (RTL of commit
+13b8ea2, 27-site slice columns, 60.696 x 56.430 um) and passed every check:
+``SIGNOFF PASS csu_tile: 26 passed``. Its figures replace run 2's in
+``runs/signoff.csv``.
+
+===========================  ==================  ==================
+Figure                       Run 2 (two lanes)   Run 3 (three lanes)
+===========================  ==================  ==================
+Synthesized cells            9,180               12,133
+Placed cells                 10,031              13,250
+Setup slack, SS              +37.0 ps            +38.3 ps
+Hold slack, FF               +7.7 ps             +7.3 ps
+Clock latency (mean, SS)     174.9 ps            181.2 ps
+Clock skew                   6.7 ps              5.7 ps
+Clock slew                   26.4 ps             27.1 ps
+Power                        5.89 mW             8.43 mW
+IR drop                      0.27 %              0.35 %
+===========================  ==================  ==================

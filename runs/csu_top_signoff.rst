@@ -436,3 +436,31 @@ final netlists, four-state reset, floorplan and scan targets but
 utilisation, views in corner order with 545 arcs); SLVT is 728 of 37,581
 cells (1.9%). The clean rebuild above was of commit 980209c, before this
 change.
+
+Run 17: three lanes
+===================
+
+Run 17 judged the top at three lanes (24 SRAMs, the outline of the trunk
+trial, the clock ECO with its step that moves late roots up), on the RTL of
+commit 13b8ea2 and the flow of commit 3e6907f, with the tile of run
+``csu_tile_signoff_3``. It passed every check: ``SIGNOFF PASS csu_top: 29
+passed``, in 27 minutes. The pending row of ``rst_n`` to ``cmd_ready`` had
+gone, since that path now has its bound of one fabric period. The figures
+are in run record "Three lanes: first pass", section 4, and replace run
+16's in ``runs/signoff.csv``.
+
+===========================  ==================  ==================
+Figure                       Run 16 (two lanes)  Run 17 (three lanes)
+===========================  ==================  ==================
+Placed cells                 37,549              50,132
+Cell area                    6,288.7 um2         8,014.2 um2
+Setup slack, SS              -133.0 ps           +23.6 ps
+Hold slack, FF               +6.2 ps             +6.2 ps
+Clock latency (mean, SS)     519.6 ps            524.8 ps
+Clock skew (sign-off)        58.0 ps             73.6 ps
+Port registers from mean     31.9 ps             29.4 ps
+Clock slew, TT               25.3 ps             31.2 ps
+Flat insertion / skew, SS    587.5 / 85.2 ps     594.5 / 79.3 ps
+Power                        284.9 mW            419.7 mW
+IR drop                      1.53 %              1.68 %
+===========================  ==================  ==================
