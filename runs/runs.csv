@@ -93,3 +93,4 @@ csu_top_signoff_partial_1,csu_top,sign-off layout checks only (three lanes; firs
 csu_top_eco_7,csu_top,routed ECO (three lanes; roots moved up; wide bound; not kept),3.6,0.0,10.0,,0,8050.7
 csu_top_eco_8,csu_top,routed ECO (three lanes; roots moved up),2.8,0.0,10.2,,0,8014.2
 csu_top_signoff_17,csu_top,sign-off (three lanes),23.6,0.0,6.2,,0,8014.2
+csu_top_eco_9,csu_top,routed ECO (three lanes; a second round of delay buffers out after the moves; flat SS 597.6 ps; not kept),2.2,0.0,10.2,,0,8027.3

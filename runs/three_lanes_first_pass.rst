@@ -127,7 +127,18 @@ Top cells after routing                      49,959          50,132
 
 The margin at SS is 0.5 ps. It is a pass, not a comfortable one: the latest
 sink (``g_steer_group[1].group_data[51]``, the east steering write stage)
-was under the bound on the flow's extraction and did not move.
+was under the bound on the flow's extraction when the roots moved, and
+came 14 ps over it afterwards, with a delay buffer still ahead of it, once
+two more roots loaded its tap.
+
+A second round of the ECO was tried on a copy and not kept: after the
+moves it took delay buffers out again (27 more), which brought the east
+steering write stage under the bound, but the gain pipeline's cluster on the
+same sub-tap came later as the sub-tap's net was routed again, from 576.9
+to 583.3 ps on the flow's extraction and to 597.6 ps in flat timing at SS.
+Moving six more roots in that round made it worse (the latest of them came
+from 583.5 to 595.6 ps on the flow's extraction). The kept layout is the
+one of the single round.
 
 4. Sign-off and project checks
 ==============================
