@@ -153,8 +153,9 @@ Weaknesses:
   clock stage balances on placement estimates and the clock ECO on the
   flow's extraction, and sign-off's extraction reads the top's clusters about
   17 ps later than the flow's (run record "Three lanes: first pass",
-  section 3.2). The latest sink was under the ECO's bound on the flow's
-  extraction.
+  section 3.2). A second round of the ECO, tried on a copy, brought the
+  latest sink earlier but another cluster on the same sub-tap later
+  (597.6 ps), and was not kept.
 - A port-only bench cannot see a stray read or write of lane 2's unused word
   5, which holds no patch; the empty slot's generator step and a non-zero x
   there are both seen.
