@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: the frozen RTL's cell area (1,839.0 um2) at 58% in forty slice columns
+# gives a 60.696 x 56.430 um die (3,425.1 um2); rounded up to the next 1 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 3426

@@ -87,3 +87,9 @@ max = 11
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 48
+
+# Outline at RTL freeze: the frozen RTL's top cells (5,651.8 um2) and SRAMs (25,280.6 um2) at 52%,
+# beside sixteen tile footprints at 58%, give 115,884 um2; rounded up to the next 100 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 115900
