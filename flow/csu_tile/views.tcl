@@ -28,7 +28,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file [file join [flow_env PLATFORM_DIR] rcx_patterns.rules]
+    flow_extract
 } else {
     estimate_parasitics -placement
 }

@@ -226,3 +226,26 @@ top-trunk-trial: $(TOP)/2_floorplan.odb
 	  $(call LAYOUT_RUN,$(TOP_FLOW)/trunk_trial.tcl,$(TOP)/reports/trunk_trial.log) \
 	  || (grep -E "ERROR|Error" $(TOP)/reports/trunk_trial.log | head; exit 1)
 	grep "^FIGURE" $(TOP)/reports/trunk_trial.log
+
+# -----------------------------------------------------------------------------
+# Clock nets on the flow's extraction against sign-off's
+# -----------------------------------------------------------------------------
+# The same nets of the routed top, once on the flow's extraction and once on
+# sign-off's SPEF at SS (whose run picks the nets), then compared net by
+# net. CORRELATION_STAGE is the
+# routed stage; CORRELATION_SPEF is sign-off's extraction of that layout.
+CORRELATION_STAGE ?= 6_final
+CORRELATION_SPEF  ?= $(BUILD)/signoff/csu_top/parasitics/SS.spef
+CORRELATION_OUT   ?= $(TOP)/reports/correlation
+.PHONY: top-clock-correlation
+top-clock-correlation: $(TOP)/$(CORRELATION_STAGE).odb
+	test -f $(CORRELATION_SPEF) || (echo "no sign-off extraction at $(CORRELATION_SPEF)"; exit 1)
+	mkdir -p $(CORRELATION_OUT)
+	$(TOP_CORNERS_ENV) STAGE=$(CORRELATION_STAGE) PARASITICS=$(CORRELATION_SPEF) OUT=$(CORRELATION_OUT)/signoff.csv \
+	  $(call LAYOUT_RUN,$(TOP_FLOW)/clock_correlation.tcl,$(CORRELATION_OUT)/signoff.log) \
+	  || (grep -E "ERROR|Error" $(CORRELATION_OUT)/signoff.log | head; exit 1)
+	$(TOP_CORNERS_ENV) STAGE=$(CORRELATION_STAGE) PARASITICS=flow NETS_FROM=$(CORRELATION_OUT)/signoff.csv OUT=$(CORRELATION_OUT)/flow.csv \
+	  $(call LAYOUT_RUN,$(TOP_FLOW)/clock_correlation.tcl,$(CORRELATION_OUT)/flow.log) \
+	  || (grep -E "ERROR|Error" $(CORRELATION_OUT)/flow.log | head; exit 1)
+	python3 scripts/clock_correlation.py $(CORRELATION_OUT)/flow.csv $(CORRELATION_OUT)/signoff.csv \
+	  | tee $(CORRELATION_OUT)/compare.txt

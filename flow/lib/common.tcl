@@ -165,9 +165,43 @@ proc flow_read_constraints_after_tree {} {
 }
 
 # Extracted parasitics of a routed stage, by the platform's rules, handed to
-# the timer.
+# the timer. The layout's own extraction splits a long wire into short
+# pieces with its coupling spread along it, while sign-off's keeps one
+# resistor a wire segment with the segment's coupling at one end, which reads
+# the top's trunk later: clock arrivals came out up to 20 ps earlier in the
+# flow (run record "Closure", section 2). The stage is therefore written as
+# DEF, extracted as sign-off extracts it, with the same rules and the cut
+# resistances that the platform's settings gave the database, and read back.
 proc flow_extract {} {
-    extract_parasitics -for_timing -ext_model_file [file join [flow_env PLATFORM_DIR] rcx_patterns.rules]
+    # a folder a session, since the views of three corners run side by side
+    set folder [file join $::build_dir extract [pid]]
+    file mkdir $folder
+    set def  [file join $folder stage.def]
+    set spef [file join $folder stage.spef]
+    write_def $def
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT"} {
+            lappend cuts [$layer getName] [$layer getResistance]
+        }
+    }
+    set lefs [flow_env LEF_FILES]
+    foreach name {SRAM_LEFS TILE_LEF} {
+        if {[info exists ::env($name)]} {
+            lappend lefs {*}$::env($name)
+        }
+    }
+    set script [file join $::flow_dir lib extract_spef.tcl]
+    set start [clock milliseconds]
+    exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_CUTS=$cuts \
+        EXTRACT_RULES=[file join [flow_env PLATFORM_DIR] rcx_patterns.rules] \
+        openroad -no_splash -no_init -threads 1 -exit $script > [file join $folder extract.log] 2>@1
+    if {![file exists $spef]} {
+        error "flow_extract: no SPEF from the extraction, see [file join $folder extract.log]"
+    }
+    read_spef $spef
+    file delete $def $spef
+    puts [format "flow_extract: extracted in %.0f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
 # Worst setup and hold slack and setup TNS at every corner of the session.
