@@ -204,7 +204,7 @@ flow_check_macros
 # -----------------------------------------------------------------------------
 # Rows and taps
 # -----------------------------------------------------------------------------
-cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+cut_rows -halo_width_x $sram_halo -halo_width_y $macro_halo_y
 
 # The tile rows carry no cells of the top: the channels between tiles stay
 # plain, and only the trunk column keeps rows beside the tiles.
@@ -218,7 +218,7 @@ foreach row [$block getRows] {
         continue
     }
     foreach row_y [list $south_tile_y $north_tile_y] {
-        if {$y_low >= $row_y - $sram_halo - 1e-6 && $y_high <= $row_y + $tile_height + $sram_halo + 1e-6} {
+        if {$y_low >= $row_y - $macro_halo_y - 1e-6 && $y_high <= $row_y + $tile_height + $macro_halo_y + 1e-6} {
             odb::dbRow_destroy $row
             incr removed
             break
@@ -228,7 +228,7 @@ foreach row [$block getRows] {
 puts "floorplan: $removed row pieces beside the tiles removed"
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $sram_halo -halo_width_y $sram_halo
+    -halo_width_x $sram_halo -halo_width_y $macro_halo_y
 
 # -----------------------------------------------------------------------------
 # Scan flops

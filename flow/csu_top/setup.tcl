@@ -55,13 +55,22 @@ proc top_read_libraries {} {
 # would cross the tile twice on M7 (about 85 um a bit, 528 bits) through the
 # M7 straps that feed the tiles, and eat into the 375 ps output budget. The
 # cost is a clock branch to each strip.
+#
+# The outline at the RTL freeze: with the channels at their least of 4 um,
+# the height comes from the strips. A keep-out of 2 um above and below every
+# macro left the output strips four rows of their twelve and the spine
+# strips 17 of 32. Above and below, an SRAM has no pins and a tile has only
+# M5 pins, which the rows' cells leave free, and neither needs room for
+# buffers there, so the keep-out there is four rows: the output strips keep
+# their four rows in eight, and the spine strips gain five rows in 30.
+# The die comes to 525.312 x 220.320 um (run record "Closure", section 3).
 set site           asap7sc7p5t
 set row_height     0.270
 set core_margin    1.080
 set tile_channel   4.320
 set trunk_column   4.480
-set strip_height   3.240
-set spine_strip    8.640
+set strip_height   2.160
+set spine_strip    8.100
 set band_height    84.780
 set stack_gap      0.540
 
@@ -75,6 +84,7 @@ set stack_gap      0.540
 set sram_column    16.720
 set logic_column   18.144
 set sram_halo      2.000
+set macro_halo_y   1.080
 
 # -----------------------------------------------------------------------------
 # Tile clock latency (ps)
