@@ -302,6 +302,7 @@ top-targets:
 	mkdir -p $(TOP)/reports
 	$(TARGET_CHECK) top --def $(TOP_TARGET_DEF) --floorplan-def $(TOP)/2_floorplan.def \
 	  --setup $(TOP_FLOW)/setup.tcl --lef $(TOP_VIEW_LEFS) --chains $(TOP_CHAINS) \
+	  --tile-chains $(TILE)/reports/scan_chains.txt \
 	  --utilisation $(TOP_UTILISATION) --tolerance 0.02 > $(TOP)/reports/targets.txt; \
 	  status=$$?; cat $(TOP)/reports/targets.txt; exit $$status
 

@@ -411,8 +411,28 @@ def trace_chain(netlist, index):
             return elements, None, f"{inst}/{exit_pin} drives no net"
 
 
-def check_scan(results, layout, macros, chains, settings_chains, tile_master):
+# Each tile chain's length from the tile's chain report: "chain length ..."
+def read_tile_chains(path):
+    lengths = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for line in lines[1:]:
+        match = re.match(r"^(\d+)\s+(\d+)\s", line)
+        if not match:
+            raise InputFault(f"{path}: unreadable line {line!r}")
+        lengths[f"scan_in[{match.group(1)}]"] = int(match.group(2))
+    if not lengths:
+        raise InputFault(f"{path}: no chains")
+    return lengths
+
+
+# Longest chain, tile flops included, against the mean
+BALANCE_LIMIT = 0.05
+
+
+def check_scan(results, layout, macros, chains, settings_chains, tile_master, tile_chains=None):
     netlist = Netlist(layout, macros)
+    lengths = []
     if settings_chains is not None:
         results.check("flow setting scan_chains", settings_chains == chains, str(settings_chains), f"= {chains}")
     ports_in = sorted(n for n in layout["pins"] if re.match(r"^scan_in\[\d+\]$", n))
@@ -447,6 +467,18 @@ def check_scan(results, layout, macros, chains, settings_chains, tile_master):
                       f"scan_in[{index}] to {wanted}")
         if fault:
             Results.note(fault)
+        if tile_chains is not None:
+            unknown = [pin for _, pin in blocks if pin not in tile_chains]
+            if unknown:
+                raise InputFault(f"chain {index} enters tile chains {unknown} that the tile report lacks")
+            lengths.append(len(flops) + sum(tile_chains[pin] for _, pin in blocks))
+
+    if tile_chains is not None:
+        mean = sum(lengths) / len(lengths)
+        longest = max(lengths)
+        results.check("chain balance", longest <= (1 + BALANCE_LIMIT) * mean,
+                      f"{min(lengths)} to {longest} flops, mean {mean:.1f}, longest {100 * (longest / mean - 1):+.1f}%",
+                      f"longest within {100 * BALANCE_LIMIT:.0f}% of the mean")
 
     twice = [i for i, n in on_chain.items() if n > 1]
     missed = sorted(scan_flops - set(on_chain))
@@ -552,7 +584,8 @@ def check_top_macros(results, layout, macros, settings, tile_master):
 
 def check_keep_outs(results, layout, macros, settings):
     components = layout["components"]
-    halo = float(settings["sram_halo"])
+    halo_x = float(settings["sram_halo"])
+    halo_y = float(settings["macro_halo_y"])
     blocks = [(n, macro_box(c, macros)) for n, c in components.items()
               if macros[c[0]]["class"] == "BLOCK" and c[2] is not None]
     row_height = float(settings["row_height"])
@@ -562,28 +595,26 @@ def check_keep_outs(results, layout, macros, settings):
     cell_x = [c[0] for c in cells]
     widest = max((c[2] - c[0] for c in cells), default=0.0)
 
-    def clearance(a, b):
+    # A shape lies in a macro's keep-out when it comes nearer than the
+    # keep-out on both axes.
+    def intrudes(a, b):
         gap_x = max(b[0] - a[2], a[0] - b[2])
         gap_y = max(b[1] - a[3], a[1] - b[3])
-        return max(gap_x, gap_y)
+        return gap_x < halo_x - 1e-6 and gap_y < halo_y - 1e-6
 
-    nearest_row = min((clearance(b, r) for _, b in blocks for r in row_boxes), default=None)
+    rows_inside = sum(1 for _, b in blocks for r in row_boxes if intrudes(b, r))
     inside = []
-    nearest_cell = None
     for name, box in blocks:
-        first = bisect.bisect_left(cell_x, box[0] - halo - widest)
-        last = bisect.bisect_right(cell_x, box[2] + halo)
+        first = bisect.bisect_left(cell_x, box[0] - halo_x - widest)
+        last = bisect.bisect_right(cell_x, box[2] + halo_x)
         for cell in cells[first:last]:
-            gap = clearance(box, cell)
-            nearest_cell = gap if nearest_cell is None else min(nearest_cell, gap)
-            if gap < halo - 1e-6:
-                inside.append(f"{cell[4]} {gap:.3f} um from {name}")
-    results.check("keep-outs around macros (rows)", blocks and nearest_row is not None and nearest_row >= halo - 1e-6,
-                  f"nearest row {nearest_row:.3f} um from a macro, {len(blocks)} macros" if nearest_row is not None
-                  else "no rows", f">= {halo:.3f} um (sram_halo)")
+            if intrudes(box, cell):
+                inside.append(f"{cell[4]} in the keep-out of {name}")
+    wanted = f"{halo_x:.3f} um beside and {halo_y:.3f} um above and below (sram_halo, macro_halo_y)"
+    results.check("keep-outs around macros (rows)", blocks and row_boxes and not rows_inside,
+                  f"{rows_inside} row pieces inside, {len(blocks)} macros", f"none within {wanted}")
     results.check("keep-outs around macros (cells)", blocks and not inside,
-                  f"{len(inside)} cells inside, nearest {nearest_cell if nearest_cell is None else round(nearest_cell, 3)} um",
-                  f"none within {halo:.3f} um")
+                  f"{len(inside)} cells inside", f"none within {wanted}")
     for text in inside[:5]:
         Results.note(text)
 
@@ -641,6 +672,7 @@ def main():
     parser.add_argument("--utilisation", type=float, required=True, help="planned utilisation at the floorplan")
     parser.add_argument("--tolerance", type=float, default=0.01)
     parser.add_argument("--tile", default="csu_tile", help="master of the hardened tile")
+    parser.add_argument("--tile-chains", help="the tile's chain report, for the top's chain balance")
     args = parser.parse_args()
 
     results = Results()
@@ -668,7 +700,9 @@ def main():
             check_top_macros(results, layout, macros, settings, args.tile)
             check_keep_outs(results, layout, macros, settings)
             check_pin_edges(results, layout, top_plan(layout, macros, args.tile))
-            check_scan(results, layout, macros, args.chains, None, args.tile)
+            if not args.tile_chains:
+                raise InputFault("the top's chain balance needs the tile's chain report (--tile-chains)")
+            check_scan(results, layout, macros, args.chains, None, args.tile, read_tile_chains(args.tile_chains))
     except InputFault as fault:
         print(f"FAIL target check can't run: {fault}")
         return 2

@@ -76,5 +76,5 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 # -----------------------------------------------------------------------------
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_fclk"]
-reason = "the lockup latch between the fclk and clk segments of scan chain 0"
+names  = ["scan_lockup_fclk_*"]
+reason = "the lockup latches between the fclk and clk segments of the two scan chains that carry fclk flops"

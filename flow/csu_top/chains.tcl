@@ -5,10 +5,9 @@
 # -----------------------------------------------------------------------------
 # Stitch after the first global placement
 # -----------------------------------------------------------------------------
-# The flops are shared out by x into eight bands and by the spine's middle
-# into north and south, and each chain snakes up and down strips of 5 um.
-# The fclk flops of the command FIFO lead chain 0, and a lockup latch on
-# fclk passes their last bit to the clk flops.
+# Each chain snakes up and down strips of 5 um through its flops. A lockup
+# latch on fclk passes the last bit of an fclk segment to the clk flops.
+
 # The clock port behind a register's clock pin, through clock gates
 proc clock_root {iterm} {
     set net [$iterm getNet]
@@ -88,14 +87,20 @@ proc snake_order {members strip_width} {
     return $ordered
 }
 
+# Chains of equal length: each takes an equal share of the top's flops, so
+# that with its tile's 1,598 every chain is within a flop of the mean. The
+# fclk flops of the command FIFO make as few lead segments as fit in a share,
+# split north and south, each on the chain of the column that holds them and
+# ending in its own lockup latch. The clk flops are then cut by x into eight
+# columns, each as many flops as its two chains still take, and each column
+# by y into its south and north chain.
 proc top_scan_stitch {report} {
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
-    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
     set strip_width [expr {5 * [$block getDbUnitsPerMicron]}]
-    set band   [expr {double([$core dx]) / 8}]
-    set chains [dict create]
+    set chains 16
     set fabric {}
+    set flops {}
     foreach inst [$block getInsts] {
         if {[$inst findITerm SI] eq "NULL"} {
             continue
@@ -103,41 +108,84 @@ proc top_scan_stitch {report} {
         lassign [$inst getLocation] x y
         if {[clock_root [$inst findITerm CLK]] eq "fclk"} {
             lappend fabric [list $x $y $inst]
-            continue
+        } else {
+            lappend flops [list $x $y $inst]
         }
-        set column [expr {min(7, int(($x - [$core xMin]) / $band))}]
-        set chain [expr {$y >= $middle ? $column : $column + 8}]
-        dict lappend chains $chain [list $x $y $inst]
+    }
+    set total [expr {[llength $flops] + [llength $fabric]}]
+
+    # shares that add up to the total, the larger ones first
+    set share [expr {$total / $chains}]
+    set larger [expr {$total % $chains}]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        dict set target $chain [expr {$share + ($chain < $larger ? 1 : 0)}]
+        dict set leads $chain {}
+    }
+
+    # fclk lead segments on the column of their centre
+    set segments [expr {int(ceil(double([llength $fabric]) / $share))}]
+    if {$segments > 2} {
+        error "chains: $segments fclk segments; the plan has room for a north and a south one"
+    }
+    if {$segments} {
+        set xs [lmap member $fabric {lindex $member 0}]
+        set centre [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set column [expr {min(7, int(8.0 * ($centre - [$core xMin]) / [$core dx]))}]
+        set by_y [lsort -integer -index 1 $fabric]
+        if {$segments == 1} {
+            dict set leads $column $by_y
+        } else {
+            set half [expr {[llength $by_y] / 2}]
+            dict set leads [expr {$column + 8}] [lrange $by_y 0 [expr {$half - 1}]]
+            dict set leads $column [lrange $by_y $half end]
+        }
+    }
+    foreach chain [dict keys $leads] {
+        set room [expr {[dict get $target $chain] - [llength [dict get $leads $chain]]}]
+        if {$room < 0} {
+            error "chains: chain $chain has [llength [dict get $leads $chain]] fclk flops, over its share"
+        }
+        dict set room_of $chain $room
+    }
+
+    # clk flops by column west to east, then south and north
+    set by_x [lsort -integer -index 0 $flops]
+    set next 0
+    set members [dict create]
+    for {set column 0} {$column < 8} {incr column} {
+        set south [dict get $room_of [expr {$column + 8}]]
+        set north [dict get $room_of $column]
+        set last [expr {$next + $south + $north - 1}]
+        set by_y [lsort -integer -index 1 [lrange $by_x $next $last]]
+        dict set members [expr {$column + 8}] [lrange $by_y 0 [expr {$south - 1}]]
+        dict set members $column [lrange $by_y $south end]
+        set next [expr {$last + 1}]
     }
 
     set out [open $report w]
     puts $out [format "%-6s %8s %8s %-10s" chain top fclk polarity]
-    for {set chain 0} {$chain < 16} {incr chain} {
-        set members [expr {[dict exists $chains $chain] ? [dict get $chains $chain] : {}}]
-        set flops [end_off_first_stage [snake_order $members $strip_width]]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set chain_flops [end_off_first_stage [snake_order [dict get $members $chain] $strip_width]]
         set tile [$block findInst "u_tile_$chain"]
         set tile_in [$tile findITerm "scan_in\[0\]"]
         set port_net [$tile_in getNet]
         $tile_in disconnect
-        set lead {}
-        if {$chain == 0} {
-            set lead [end_off_first_stage [snake_order $fabric $strip_width]]
-        }
+        set lead [end_off_first_stage [snake_order [dict get $leads $chain] $strip_width]]
         set last [link_chain $block $lead $port_net]
         if {[llength $lead]} {
-            set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] scan_lockup_fclk]
+            set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] scan_lockup_fclk_$chain]
             [$latch findITerm D] connect $last
             [$latch findITerm CLK] connect [[$block findBTerm fclk] getNet]
-            set last [odb::dbNet_create $block scan_lockup_q]
+            set last [odb::dbNet_create $block scan_lockup_q_$chain]
             [$latch findITerm Q] connect $last
             lassign [[lindex $lead end] getLocation] x y
             $latch setLocation $x $y
             $latch setPlacementStatus PLACED
         }
-        set last [link_chain $block $flops $last]
+        set last [link_chain $block $chain_flops $last]
         $tile_in connect $last
-        set stages [expr {[llength $flops] + [llength $lead]}]
-        puts $out [format "%-6d %8d %8d %-10s" $chain [llength $flops] [llength $lead] \
+        set stages [expr {[llength $chain_flops] + [llength $lead]}]
+        puts $out [format "%-6d %8d %8d %-10s" $chain [llength $chain_flops] [llength $lead] \
             [expr {$stages % 2 ? "inverting" : "true"}]]
     }
     close $out
@@ -194,7 +242,7 @@ proc chain_read {block chain} {
                 set flops [linsert $flops 0 $inst]
             }
             set next [[$inst findITerm SI] getNet]
-        } elseif {[$inst getName] eq "scan_lockup_fclk"} {
+        } elseif {[string match "scan_lockup_fclk_*" [$inst getName]]} {
             set in_lead 1
             set next [[$inst findITerm D] getNet]
         } elseif {[is_buffer $inst]} {
@@ -301,7 +349,7 @@ proc top_scan_order {report} {
 
         set last [link_chain $block [end_off_first_stage [clock_order $lead $strip_width]] $first]
         if {[llength $lead]} {
-            set latch [$block findInst scan_lockup_fclk]
+            set latch [$block findInst scan_lockup_fclk_$chain]
             set latch_d [$latch findITerm D]
             lappend old [[$latch_d getNet] getName]
             $latch_d disconnect
