@@ -167,10 +167,15 @@ set centre_x [expr {([lindex $columns 3] + [lindex $columns 4]) / 2}]
 set net [new_buffer $clock_net $east_x $first_y]
 set net [run_trunk $net $east_x $first_y $centre_x $middle_y 3]
 
+# Each leaf node gets the column's tile tap and two logic taps, one for the
+# sub-taps of the north half and one for the south half.
 proc branch {net x group} {
     if {[llength $group] == 1} {
-        lappend ::tile_taps [new_cell $::trunk_cell $net [lindex $group 0] [expr {$::middle_y + 2.0}] clock_tile_tap]
-        return [list [new_cell $::trunk_cell $net [lindex $group 0] $::middle_y clock_tap]]
+        set column_x [lindex $group 0]
+        lappend ::tile_taps [new_cell $::trunk_cell $net $column_x [expr {$::middle_y + 2.0}] clock_tile_tap]
+        set south [new_cell $::trunk_cell $net $column_x [expr {$::middle_y - 2.0}] clock_tap]
+        set north [new_cell $::trunk_cell $net $column_x $::middle_y clock_tap]
+        return [list [list $south $north]]
     }
     set half [expr {[llength $group] / 2}]
     set taps {}
@@ -191,12 +196,14 @@ set taps [branch $net $centre_x $columns]
 # -----------------------------------------------------------------------------
 # Loads of each tap
 # -----------------------------------------------------------------------------
-# Each column has two taps side by side on the same trunk node: a tile tap
-# for its two tile clock pins, and a logic tap for two sub-taps, one for the
-# column's north half and one for its south half. The tile pins thus sit one
-# stage from the trunk: the tile's own tree, about 174 ps at SS, takes the
-# place of the top's sub-tap, gate and leaf levels, and the logic tap's load
-# does not reach them. A sub-tap drives one root for each cluster
+# Each column has three taps side by side on the same trunk node: a tile
+# tap for its two tile clock pins, and a logic tap for the sub-taps of each
+# half of the column. The tile pins thus sit one stage from the trunk: the
+# tile's own tree, about 181 ps at SS, takes the place of the top's sub-tap,
+# gate and leaf levels, and the logic taps' load does not reach them. With
+# one logic tap for both halves, the centre columns' taps carried up to
+# 60 fF at 103 ps of slew, and the clusters behind them set the flat
+# insertion (run record "Closure", section 4). A sub-tap drives one root for each cluster
 # of its half's registers: a copy of their clock gate, or a buffer for the
 # free ones. Gates and free roots thus stand at one depth, each cluster is
 # small and near its root, and the tree builder builds below each root alone.
@@ -294,7 +301,8 @@ dict for {key all_members} $clusters {
     lassign $key column half
     foreach members [split_roots $all_members] {
         lassign [centre_of [lmap member $members {lrange $member 1 2}]] x y
-        set sub_tap [new_cell $trunk_cell [lindex $taps $column] [lindex $columns $column] $y clock_sub_tap]
+        set tap [lindex $taps $column [expr {$half eq "north" ? 1 : 0}]]
+        set sub_tap [new_cell $trunk_cell $tap [lindex $columns $column] $y clock_sub_tap]
         lappend sub_taps $sub_tap
         foreach member $members {
             lassign $member owner x y cluster
@@ -342,10 +350,11 @@ set sram_drivers {}
 foreach iterm $sram_pins {
     lassign [sink_of $iterm] x y
     set column [column_of $x]
-    set source [lindex $taps $column]
+    set tap [lindex $taps $column [expr {$y >= $middle_y ? 1 : 0}]]
+    set source $tap
     foreach net $sub_taps {
         set driver [lindex [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}] 0]
-        if {[lindex $taps $column] eq [[$driver findITerm A] getNet] && ($y >= $middle_y) == ([um [lindex [$driver getLocation] 1]] >= $middle_y)} {
+        if {$tap eq [[$driver findITerm A] getNet]} {
             set source $net
         }
     }
@@ -357,6 +366,6 @@ foreach iterm $sram_pins {
 
 global_connect
 puts "trunk: [llength $trunk_nets] trunk, tap and sub-tap nets, [llength $gates] gates, $copies gate copies, [llength $root_nets] cluster roots"
-foreach net [concat $tile_taps $taps $sub_taps] {
+foreach net [concat $tile_taps {*}$taps $sub_taps] {
     puts "trunk: [$net getName] drives [llength [$net getITerms]] pins"
 }
