@@ -73,11 +73,14 @@ set_output_delay {*}$outside -min 0   $channel_outputs
 # deselects and scan_out only the tiles' last scan flops: both are bounded to
 # one period at the pin, as static ports, with no hold. The layout flow,
 # which leaves scan_en free, also gives them a zero delay outside the block,
-# so that the shift paths get hold repair with the rest.
+# so that the shift paths get hold repair with the rest. There the scan
+# inputs keep a period from that delay, as a register would: their bound of
+# one period from the pin, counted from the mean arrival, left the paths to
+# the east columns 326 ps, a miss that sign-off, which counts it from the
+# pin's edge, does not see.
 if {[info exists ::flow_scan_en_free]} {
     set_input_delay {*}$outside 0 [get_ports {scan_in[*]}]
     set_output_delay {*}$outside 0 [get_ports {scan_out[*]}]
-    set_max_delay -ignore_clock_latency $clock_period -from [get_ports {scan_in[*]}]
     set_max_delay -ignore_clock_latency $clock_period -to [get_ports {scan_out[*]}]
 } else {
     set_input_delay -clock clk 0 [get_ports {scan_in[*]}]

@@ -39,6 +39,8 @@ write_verilog [file join $final_dir $design.v]
 # Timing on extracted wires
 # -----------------------------------------------------------------------------
 flow_extract
+# budgets picked on the extracted wires, as sign-off picks them
+read_sdc $sdc_main
 flow_check_constrained
 flow_report_clock 6_final
 flow_report_timing 6_final

@@ -26,6 +26,8 @@ flow_report_corners ${stage}_before
 # Clock: delay buffers out from ahead of late clusters
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] clock_eco.tcl]
+# the clock change moved the mean arrival, so the budgets are picked again
+read_sdc $sdc_main
 flow_report_corners ${stage}_clock
 
 # -----------------------------------------------------------------------------
