@@ -227,6 +227,8 @@ rounds judge the clusters on placement estimates: on the kept layout they
 put the latest register at 551.3 ps, the top's own extraction at 572.7 ps
 and sign-off's at 594.4 ps, most of the difference on the gated nets. Balancing on global-route
 or extracted parasitics is the step that would give the limits margin; it
-has not been built. laypnr's ``repair_clock_tree`` on the routed kept
-layout (two rounds, rerouted and extracted) moved its latest register by
-0.1 ps and its hold at FF from +10.1 to +6.4 ps, so it is not used.
+has not been built. The layout tool's own clock tree repair on the routed
+kept layout (two rounds, rerouted and extracted) moved its latest register
+by 0.1 ps and its hold at FF from +10.1 to +6.4 ps, so it is not used. The
+command is named in the tool notes ("Tools: versions and steps",
+section 6).

@@ -110,9 +110,9 @@ of its estimate, plan review P-4).
 =============
 
 ``repair_design -max_wire_length 100`` at placement on this floorplan, to
-leave long wires that meet their slew unbuffered: laypnr sets no length limit
-by default, and the limit gave 10,194 buffers on 2,961 nets against 9,616 on
-2,704 without it. Not pursued.
+leave long wires that meet their slew unbuffered: the layout tool sets no
+length limit by default, and the limit gave 10,194 buffers on 2,961 nets
+against 9,616 on 2,704 without it. Not pursued.
 
 6. Not done
 ===========

@@ -111,8 +111,9 @@ At global route, hold repair found 28 ends below the 5 ps margin at FF
 in run 14), ending at +10.6 ps: the router's repair also pads ends that
 already meet the margin, most of them scan hops (SI pins) and SRAM data
 inputs. Trials with its option to pad only the ends that miss the margin
-(``-hold_missed_only``, a laypnr option, so it is not in the flow's
-scripts):
+(an option of the layout tool's own, so it stands in the tool notes and
+their hook file, "Tools: versions and steps", sections 3 and 6, and not in
+the flow's scripts):
 
 =================================  ===================  ===============
 Stage                              Stock repair         Ends that miss
