@@ -185,6 +185,32 @@ tile-view-fault: $(TILE_FINAL_VIEWS)
 	  > $(TILE_FINAL)/view_fault.log; then echo "the view check passed a slow view as the fast one"; exit 1; fi
 	tail -1 $(TILE_FINAL)/view_fault.log
 
+# Slice plan for the hand-off: every sliced register of the final tile with
+# its band, bit, column and placed location. It writes no table when a
+# register is missing, unplaced, not fixed or outside the column of its bit.
+SLICE_PLAN_CSV := $(BUILD)/handoff/csu_tile/slice_plan.csv
+SLICE_PLAN_ENV  = BUILD_DIR=$(TILE) SLICE_PLAN=$(TILE)/slices.tsv SLICE_PATTERN='$(TILE_SLICE_PATTERN)'
+slice-plan: $(TILE_FINAL)/csu_tile.def
+	mkdir -p $(dir $(SLICE_PLAN_CSV))
+	$(SLICE_PLAN_ENV) SLICE_DEF=$< SLICE_CSV=$(SLICE_PLAN_CSV) \
+	  $(call VIEW_RUN,scripts/slice_plan.tcl,$(TILE_FINAL)/slice_plan.log) \
+	  || (grep -E "FAIL|slice plan" $(TILE_FINAL)/slice_plan.log; exit 1)
+	grep "slice plan" $(TILE_FINAL)/slice_plan.log
+
+# The slice plan must refuse a layout with one sliced register renamed away
+# and one left unplaced.
+slice-plan-fault: $(TILE_FINAL)/csu_tile.def
+	mkdir -p $(TILE)/faults
+	perl -pe 's/acc_q\\\[7\\\](?=\$$)/spare_q\\[7\\]/g; s/^(\s*- partial_qi\\\[40\\\]\S* \S+ )\+ FIXED \( \d+ \d+ \) \S+/$$1+ UNPLACED/' \
+	  $< > $(TILE)/faults/slice_plan.def
+	grep -q '^ *- spare_q' $(TILE)/faults/slice_plan.def
+	grep -q '^ *- partial_qi.*+ UNPLACED ;' $(TILE)/faults/slice_plan.def
+	if $(SLICE_PLAN_ENV) SLICE_DEF=$(TILE)/faults/slice_plan.def SLICE_CSV=$(TILE)/faults/slice_plan.csv \
+	  $(call VIEW_RUN,scripts/slice_plan.tcl,$(TILE)/faults/slice_plan.log); then \
+	  echo "the slice plan took a missing and an unplaced register"; exit 1; fi
+	test ! -e $(TILE)/faults/slice_plan.csv
+	grep -E "FAIL|slice plan" $(TILE)/faults/slice_plan.log
+
 tile-route-picture: $(TILE_FINAL)/csu_tile.def
 	PICTURE_DEF=$< PICTURE_PNG=runs/csu_tile_route.png PICTURE_WIDTH=400 \
 	  $(call VIEW_RUN,scripts/picture.tcl,$(TILE_FINAL)/picture.log)
@@ -213,7 +239,7 @@ tile-eco: $(TILE)/$(ECO_FROM).odb
 
 .PHONY: tile-synth tile-floorplan tile-slices tile-place tile-clock tile-checks tile-picture tile-eco tile-slice-fault tile-early tile-views
 .PHONY: tile-groute tile-route tile-route-eco tile-final tile-gds tile-final-views tile-final-checks tile-view-fault
-.PHONY: tile-route-picture tile-signoff
+.PHONY: tile-route-picture tile-signoff slice-plan slice-plan-fault
 tile-synth:       $(TILE)/synth/csu_tile.v
 tile-floorplan:   $(TILE)/2_floorplan.odb
 tile-slices:      $(TILE)/3_1_slices.odb
