@@ -321,7 +321,7 @@ Outline                 Derived from the synthesized cell area at 58%
                         core of 58.536 x 54.270 um (201 rows) at 57.9%
 Slices                  Bit k of every partial-product, product, lane-sum
                         and accumulator register fixed in column k before
-                        placement, one band of rows per stage
+                        placement, one band of rows per stage (section 8)
 Pins                    Inputs, clock and scan on the spine-facing edge (the
                         south edge of a north-row tile), ``clk`` at its
                         middle. ``ch_data`` and ``ch_valid`` on the
@@ -500,3 +500,126 @@ write-side flush with about 11 ns to spare. Sixteen cycles of ``clk`` alone
 (15.1 ns) would not cover it, so the fabric clock's count binds. A reset while
 one clock is stopped must be held for 16 cycles of the running clock, and the
 flush then completes after the other clock restarts.
+
+8. Bit-slice plan
+=================
+
+The registers of the tile's multiply-accumulate pipeline are placed in
+bit-slice columns before placement, in bit order, and fixed. Every other
+cell of the tile is then placed around them. The plan is a hand-off item,
+written from the final tile layout as a table (section 8.4).
+
+8.1 Columns and bit order
+-------------------------
+
+The tile's core is 40 columns wide, each of 27 sites (1.458 um), after two
+end-cap sites at the west end. Column k spans x = 1.188 + 1.458k to
+1.188 + 1.458(k + 1) um in the tile's own coordinates, column 0 at the west.
+Column k holds bit k of every sliced register, which is the bit of weight
+2^k in the product, so each adder's carry runs from column k to column k + 1
+and bit k of each stage lies north of bit k of the stage before it. The tap
+in every row stands on the boundary between columns 19 and 20, which leaves
+26 free sites in each of those two columns.
+
+The sliced registers are listed below. A register of one lane per row is
+flattened by lane, so bit k of lane L has the index given.
+
+================================  ============  =====  =====  ============  =======
+Register                          Stage (edge)  Width  Flops  Index of bit  Columns
+================================  ============  =====  =====  ============  =======
+``partial_ii``, ``partial_qq``,   12            32     384    32L + k       0-31
+``partial_iq``, ``partial_qi``
+``product_i``, ``product_q``      13            33     198    33L + k       0-32
+``lane_sum_i``, ``lane_sum_q``    14            35     70     k             0-34
+``acc_i``, ``acc_q``              15            40     80     k             0-39
+================================  ============  =====  =====  ============  =======
+
+The stage is the pipeline edge of section 3, and the width is per lane
+(partial products and products) or per register. The 732 flops are every
+register of the pipeline from the partial products to the accumulator, which
+is the set that the check of section 8.3 holds the plan to.
+
+8.2 Bands and fixed placement
+-----------------------------
+
+A band is a group of rows for one stage, and the bands run south to north
+in pipeline order. Each register and lane has its own row in its band, and
+each band has one spare row, for a column that the centre tap blocks. A
+register that finds no room in its own row in its column goes to the spare
+row, then to the band's other rows. The bands of the 201-row tile are listed
+below, in the tile's own coordinates.
+
+==========  =========  ====  ==================  =====================================
+Band        First row  Rows  y (um)              Rows in order
+==========  =========  ====  ==================  =====================================
+partial     96         13    27.000 to 30.510    ``ii``, ``qq`` of lanes 0 to 2, then
+                                                 ``iq``, ``qi`` of lanes 0 to 2, spare
+product     114        7     31.860 to 33.750    ``product_i`` of lanes 0 to 2, then
+                                                 ``product_q``, spare
+lane_sum    124        3     34.560 to 35.370    ``lane_sum_i``, ``lane_sum_q``, spare
+accumulate  132        3     36.720 to 37.530    ``acc_i``, ``acc_q``, spare
+==========  =========  ====  ==================  =====================================
+
+The slice script runs on the floorplan, after the taps and end caps, and
+places each register at the first free site of its column in its row, in the
+row's orientation, and fixes it (DEF status ``FIXED``). No later stage moves
+a fixed cell. Every other cell is placed by timing-driven global placement
+at a density of 0.70 with the sliced registers in place, and their
+connections pull the input registers south of the first band and the hold
+register north of the last. No fence or blockage is drawn. On the final
+tile of sign-off run ``csu_tile_signoff_3`` the input registers lie at a
+median y of 12.7 um (``x_in``) and 7.2 um (``a_in``), and the hold
+registers between y = 37.5 and 43.2 um. Scan stitching, the clock tree, repair and
+routing follow as for any placed cell. In the south row of the top the tiles
+are mirrored about x, so the bands run north to south there and the columns
+keep their order.
+
+8.3 Script and check
+--------------------
+
+The plan and its check are the project files below.
+
+==================================  ===========================================================
+File                                Function
+==================================  ===========================================================
+``flow/csu_tile/slices.tcl``        Slice script, ``make tile-slices``. Takes ``LANES`` from
+                                    ``rtl/csu_pkg.sv`` and the widths from the netlist, places
+                                    and fixes the registers, and writes each register's slice
+                                    (column by band) to ``build/csu_tile/slices.tsv``
+``scripts/slice_check.tcl``         Slice check, run on the placed tile by ``make tile-checks``
+                                    and on the final tile by ``make tile-final-checks``. Fails
+                                    on a register outside its slice, not fixed, missing from
+                                    the layout, or of the pipeline but not in the plan.
+                                    ``make tile-slice-fault`` shows it failing
+``scripts/slice_plan.tcl``          Plan table of the final tile, ``make slice-plan``
+                                    (section 8.4). ``make slice-plan-fault`` shows it refusing
+                                    a layout with a register missing and one unplaced
+==================================  ===========================================================
+
+On the final tile of sign-off run ``csu_tile_signoff_3`` the slice check
+read 732 registers and 0 faults, and ``make slice-plan`` wrote 732
+registers in 40 columns.
+
+8.4 Plan table
+--------------
+
+``make slice-plan`` reads the final tile layout
+(``build/csu_tile/final/csu_tile.def``) and the slice script's plan, and
+writes ``build/handoff/csu_tile/slice_plan.csv``. Its first line names the
+generator, the layout and the layout's SHA-256. The columns are listed
+below. The script writes no table, and exits 1, when a register of the plan
+is missing from the layout, is not placed or not fixed, or does not lie
+within the column of its bit, and when a register of the pipeline is not in
+the plan. It exits 2 on a missing input.
+
+===========  ===============================================================
+Column       Content
+===========  ===============================================================
+register     Register and index, as in the RTL (``acc_i[5]``)
+band         Band of section 8.2
+bit          Bit k of the register's lane
+column       Slice column that holds the cell, read from its placed location
+x_um, y_um   Placed origin of the cell (lower left), tile coordinates
+orient       Orientation of the cell (``R0`` or ``MX``, by row)
+status       Placement status, ``FIXED``
+===========  ===============================================================
