@@ -3,9 +3,20 @@ Array clutter synthesizer: integration notes
 ============================================
 
 The block is delivered as one hardened macro, ``csu_top``, that contains its
-sixteen channel tiles and 24 SRAMs. Four copies serve the 64 channels of the
-scene ASIC. These notes give what chip integration needs beyond the interface
-datasheet.
+sixteen channel tiles and 24 SRAMs. The scene ASIC carries four copies, one
+for each 16-channel subarray, so that the four serve its 64 channels. Each
+copy is placed with its north edge towards the north upconverter block
+(channels 0-7 of its subarray), its south edge towards the south
+upconverter (channels 8-15), its west edge towards the command fabric and
+the trigger, and its northeast corner at the landing of the clock
+generator's output. These notes give what chip integration needs beyond the
+interface datasheet.
+
+Figures that follow from the final layout (outline, pin positions, clock
+latencies, strap positions, chain lengths, drop) stand in tables that name
+the run that made them. They are those of the layouts that sign-off runs
+``csu_tile_signoff_3`` and ``csu_top_signoff_17`` judged, and they will change
+when either level is laid out again (section 11).
 
 1. Views
 ========
@@ -18,27 +29,140 @@ run (``SIGNOFF.txt``), and the block is signed off only when that reads PASS.
 ==================  =====================================================
 View                Content
 ==================  =====================================================
-GDS                 ``csu_top`` with the tiles and SRAMs as instances
+GDS                 ``csu_top`` with the tiles and SRAMs as instances,
+                    and ``csu_tile``
 LEF                 Abstract of each level, pins and obstructions
 Liberty             One timing view per corner (SS, TT, FF)
 Netlist             Final Verilog of each level
-SPEF                Extracted parasitics of each level
-SDC                 Constraints of each mode
+SPEF                Extracted parasitics of each level, per corner
+SDC                 Constraints of each mode (``func``, ``shift``)
+Slice plan          ``csu_tile/slice_plan.csv``, the tile's bit-slice
+                    registers and their placed locations, written by
+                    ``make slice-plan`` (block specification, section 8.4)
 ==================  =====================================================
 
-2. Clock reference of the ports
-===============================
+The GDS of the top holds the SRAMs as instances of the kit's
+``fakeram_256x64`` and ``fakeram_256x128``, whose layouts come from the kit.
+
+2. Outline and layers
+=====================
+
+The block's outline and layers are listed below, from the abstract of the
+layout of ``csu_top_signoff_17``.
+
+==================  =====================================================
+Item                Value
+==================  =====================================================
+Outline             525.312 x 223.560 um (117,439 um2), origin at the
+                    southwest corner
+Rows                Start 1.080 um inside the outline on every side
+Signal layers       M1 to M7 inside the block, with the pins on M4 (west)
+                    and M5 (north and south)
+Power layers        M8 and M9 mesh, with the supply pins on M9 (section 5)
+Tiles               Two rows of eight ``csu_tile`` (60.696 x 56.430 um),
+                    north row unmirrored, south row mirrored about x
+==================  =====================================================
+
+3. Pins
+=======
+
+The tables below were printed by ``python3 scripts/pin_map.py --lef
+build/csu_top/final/csu_top.lef`` on the abstract of the layout of
+``csu_top_signoff_17``, and are copied here as printed. Positions are pin
+centres in um from the southwest corner, x along the north and south edges
+and y along the west edge. Every signal pin is a shape 0.024 um wide and
+0.084 um deep at the edge, except ``clk`` (0.024 x 0.480 um). No pin lies on
+the east edge.
+
+3.1 Pins by edge
+----------------
+
+The signal pins by edge and layer are listed below.
+
+=====  =====  =============  ======  ====  ==================
+Edge   Layer  Port           Dir     Pins  Position (um)
+=====  =====  =============  ======  ====  ==================
+North  M5     ``ch_data``    output  256   49.116 to 517.404
+North  M5     ``ch_valid``   output  8     51.804 to 517.596
+North  M5     ``clk``        input   1     522.300
+South  M5     ``ch_data``    output  256   49.692 to 517.596
+South  M5     ``ch_valid``   output  8     63.324 to 515.868
+West   M4     ``scan_in``    input   16    60.828 to 162.780
+West   M4     ``scan_out``   output  16    62.364 to 161.244
+West   M4     ``scan_en``    input   1     116.892
+West   M4     ``cmd_data``   input   64    132.828 to 159.516
+West   M4     ``fclk``       input   1     149.532
+West   M4     ``cmd_ready``  output  1     154.716
+West   M4     ``rst_n``      input   1     155.484
+West   M4     ``trig``       input   1     156.060
+West   M4     ``cmd_valid``  input   1     159.324
+=====  =====  =============  ======  ====  ==================
+
+3.2 Channel pins
+----------------
+
+Each channel's pins stand on its own edge above or below its tile, as
+listed below (x of the pin centres).
+
+=======  =====  ====================  ==================  ===============
+Channel  Edge   Data                  Data x (um)         ch_valid x (um)
+=======  =====  ====================  ==================  ===============
+0        North  ``ch_data[31:0]``     49.116 to 64.092    51.804
+1        North  ``ch_data[63:32]``    111.516 to 128.796  109.980
+2        North  ``ch_data[95:64]``    172.380 to 193.692  174.684
+3        North  ``ch_data[127:96]``   246.492 to 258.396  257.244
+4        North  ``ch_data[159:128]``  305.820 to 323.292  322.332
+5        North  ``ch_data[191:160]``  368.796 to 387.996  387.420
+6        North  ``ch_data[223:192]``  440.604 to 452.892  451.932
+7        North  ``ch_data[255:224]``  506.268 to 517.404  517.596
+8        South  ``ch_data[287:256]``  49.692 to 64.092    63.324
+9        South  ``ch_data[319:288]``  112.860 to 128.796  114.396
+10       South  ``ch_data[351:320]``  174.876 to 193.692  177.948
+11       South  ``ch_data[383:352]``  246.492 to 258.396  257.628
+12       South  ``ch_data[415:384]``  307.356 to 323.292  322.332
+13       South  ``ch_data[447:416]``  369.180 to 387.996  387.420
+14       South  ``ch_data[479:448]``  439.260 to 452.892  452.124
+15       South  ``ch_data[511:480]``  506.844 to 517.596  515.868
+=======  =====  ====================  ==================  ===============
+
+4. Clocks
+=========
+
+4.1 Compute clock
+-----------------
+
+``clk`` enters on M5 at the north edge, 3.0 um from the northeast corner
+(section 3.1), where the clock generator's output lands. The block's own
+tree runs from that pin to every flop and SRAM clock pin, including those
+of the tiles, so the chip drives the pin alone and adds no tree inside the
+outline. The figures below are from flat timing over both levels routed,
+on the parasitics of ``csu_tile_signoff_3`` and ``csu_top_signoff_17``
+(``make flat-timing FLAT_CORNER=SS``, then ``FF``), with the 5% derates of
+the constraints.
+
+================================  ============  ==========  =========
+Figure, from the ``clk`` pin      Limit         SS          FF
+================================  ============  ==========  =========
+Insertion, earliest sink          --            515.1 ps    331.1 ps
+Insertion, latest sink            595 ps        594.5 ps    398.2 ps
+Skew over all 34,944 sinks        100 ps        79.3 ps     67.1 ps
+================================  ============  ==========  =========
+
+The insertion at SS meets its limit by 0.5 ps.
+
+4.2 Clock reference of the ports
+--------------------------------
 
 Every port budget counts from the mean arrival of ``clk`` at the block's own
 port registers, as sign-off counts it. The port registers are top-level
 flops. They are the trigger capture register at the west edge and the block
-output registers beside the channel pins. The output delay of 375 ps on ``ch_*`` and the input delay of
-425 ps on ``trig`` are the neighbours' share of the cycle on that reference.
-The neighbours' capture and launch clocks must therefore arrive with the
-latency of those registers, measured from the ``clk`` pin. The latencies are
-listed below, from the flat timing of both levels routed on the parasitics
-of sign-off runs ``csu_tile_signoff_3`` and ``csu_top_signoff_17``. They are
-stated figures for integration and not limits of the block.
+output registers beside the channel pins. The output delay of 375 ps on
+``ch_*`` and the input delay of 425 ps on ``trig`` are the neighbours' share
+of the cycle on that reference. The neighbours' capture and launch clocks
+must therefore arrive with the latency of those registers, measured from
+the ``clk`` pin. The latencies are listed below, from the same flat timing
+as section 4.1. They are stated figures for integration and not limits of
+the block.
 
 =====================================  ==========================  ==========================
 Port registers, mean insertion         SS                          FF
@@ -48,25 +172,19 @@ Block output registers (``ch_*``)      566.7 ps (544.0 to 591.2)   375.5 ps (358
 Trigger capture register (``trig``)    561.0 ps                    371.1 ps
 =====================================  ==========================  ==========================
 
-The command stream counts from the mean arrival of ``fclk`` at the command
-FIFO's write side in the same way, with 1.0 ns of input and output delay
-outside the block.
+The worst output at SS, counted from the ``clk`` pin, leaves the block at
+795.8 ps (``ch_data[380]``, 570.1 ps of insertion and 225.6 ps from the
+register's clock pin to the port), and at FF at 486.3 ps (``ch_data[328]``).
 
-3. Power
-========
+4.3 Fabric clock
+----------------
 
-Power enters on M8 and M9 straps. The tiles are fed at their M6 pins through
-M7. The static drop is shared out as 2.5% in the top and 0.5% in a tile. The
-drop is computed with 5 mW for each of the 12 ``fakeram_256x64`` and 9 mW for
-each of the 12 ``fakeram_256x128``, 168 mW in all.
-
-4. Reset and command stream
-===========================
-
-``rst_n`` may be asserted at any time and must be held for the minimum that
-the interface datasheet, section 2, gives, with both clocks running.
-``cmd_ready`` falls combinationally with ``rst_n``, so the fabric must not
-treat a word offered during reset as taken.
+``fclk`` enters on M4 at the west edge beside the command pins and clocks
+only the write side of the command FIFO. It is asynchronous to ``clk``. The
+command stream counts from the mean arrival of ``fclk`` at the FIFO's write
+side in the same way, with 1.0 ns of input and output delay outside the
+block. Sign-off run ``csu_top_signoff_17`` read that mean arrival as
+215.7 ps at SS and 113.8 ps at FF.
 
 The constraints bound the asynchronous paths as follows. The path from
 ``rst_n`` to ``cmd_ready`` is bounded to one fabric period (2.0 ns), of which
@@ -78,3 +196,215 @@ specification's limit on a maximum-delay bound (``max_delay_ns``) is one cap
 for every bound, now 2.0 ns, so it does not guard the crossings. The
 constraints' own 0.941 ns bounds guard them, and they must be kept when the
 constraints are merged into the chip's.
+
+5. Power
+========
+
+The block has one supply, ``VDD`` and ``VSS``, and its pins are the M9
+straps of its own M8/M9 mesh. The chip connects its grid to every M9 strap.
+The straps of the layout of ``csu_top_signoff_17`` are listed below
+(centres across the strap, extent along it, in um).
+
+=====  =====  ==========  =====  =====  ================  ======  =======================
+Net    Layer  Direction   Count  Width  Centres           Pitch   Extent
+=====  =====  ==========  =====  =====  ================  ======  =======================
+VDD    M9     vertical    24     1.600  8.280 to 505.080  21.600  y 1.071 to 222.489
+VSS    M9     vertical    25     1.600  5.080 to 523.480  21.600  y 1.071 to 222.489
+VDD    M8     horizontal  10     1.600  8.280 to 202.680  21.600  x 1.664 to 522.520 (four
+                                                                  from 3.576)
+VSS    M8     horizontal  11     1.600  5.080 to 221.080  21.600  x 2.808 to 524.280
+=====  =====  ==========  =====  =====  ================  ======  =======================
+
+The M9 straps are the supply pins of the abstract, as the pin map prints
+them (section 3). The M8 straps are inside the block and are not pins, and
+are read from the final DEF's special nets. The chip connects to the M9
+straps only. Below the mesh, M7 straps cross the whole die and join the
+tiles' M6 supply pins, and M5 and M6 straps feed the spine and the SRAMs.
+
+The static drop limit of 3% per rail is shared out between the levels,
+because their drops add. Sign-off feeds each level over its supply pins on
+their top layer, so the figures below hold with every M9 strap of the top
+held at the supply along its length. The drop in the chip's grid up to the
+straps is not part of them.
+
+=========  ======  =====================================  ====================
+Level      Share   Measured, static, sustained workload   Run
+=========  ======  =====================================  ====================
+csu_top    2.5%    1.68% (11.8 mV)                        csu_top_signoff_17
+csu_tile   0.5%    0.35% (2.4 mV)                         csu_tile_signoff_3
+=========  ======  =====================================  ====================
+
+The drop counts 5 mW for each of the 12 ``fakeram_256x64`` and 9 mW for each
+of the 12 ``fakeram_256x128``, 168 mW in all, as the specification states
+the SRAMs' power. The block's power in the same run is 419.7 mW, of which
+375.9 mW is the tiles and SRAMs.
+
+6. Keep-outs and blockages
+==========================
+
+The abstract obstructs the whole outline on every routing layer, M1 to M9,
+and on the six threshold-voltage layers. The chip routes no wire across the
+block on any layer and places no cell inside it, and reaches each signal pin
+from outside the outline at the edge where the pin stands. The abstract asks
+for no halo. The block's rows end 1.080 um inside the outline, so the chip's
+own spacing rules to the outline apply as for any macro. The layout itself
+has no placement or routing blockage.
+
+7. Reset
+========
+
+``rst_n`` is asynchronous and active low. Its release is synchronized into
+each clock domain by a two-flop synchronizer (interface datasheet,
+section 2). The minimum length is set by the longest path that the reset
+must clear in each domain, as listed below (block specification,
+section 7.3).
+
+==================================  =======================  ==========================
+Domain                              Minimum low time         Longest path cleared
+==================================  =======================  ==========================
+``clk`` (compute)                   16 ``clk`` cycles        Synchronizer, three spine
+                                    (15.1 ns)                copies, 7.5 ns
+``fclk`` (fabric)                   16 ``fclk`` cycles       Synchronizer, 8.9 ns
+                                    (32 ns at 500 MHz)
+Both, with both clocks running      32 ns (the longer)       Write-side flush of the
+                                                             command FIFO, 20.6 ns
+==================================  =======================  ==========================
+
+The reset sequence is as follows.
+
+1. Start both clocks.
+2. Pull ``rst_n`` low for at least 16 cycles of each clock, 32 ns with
+   ``fclk`` at 500 MHz. ``cmd_ready`` falls combinationally within 1.0 ns of
+   the fall at the pin. ``ch_valid`` is low and ``ch_data`` zero from the
+   sixth ``clk`` edge after the fall. A reset while one clock is stopped is
+   held for 16 cycles of the running clock, and the FIFO's flush then
+   completes after the other clock restarts.
+3. Release ``rst_n``. ``cmd_ready`` stays low until both domains are out of
+   reset and the flush has ended, and then rises. The fabric waits for it
+   and needs no timer of its own.
+4. Configure and arm the block (section 8). Triggers are ignored until it is
+   armed.
+
+After reset the pole table, gains and arm register hold zero and each lane's
+seed its default. The state and steering memories are undefined until
+written, or cleared by an ARM with clear-state.
+
+8. Command stream and trigger
+=============================
+
+The command port is a 64-bit valid/ready stream on ``fclk``, behind an
+asynchronous FIFO of 16 words. A word is taken on a rising ``fclk`` edge at
+which ``cmd_valid`` and ``cmd_ready`` are both high. Words form packets of a
+header and ``length`` payload words, and the header carries the sync value
+16'hC5A7 at bits 63:48, the opcode at 47:40, a parameter at 39:24, flags at
+23:16 and the length at 15:0 (interface datasheet, section 3.1). The
+opcodes are STEER (8'h01), POLE (8'h02), SEED (8'h03), GAIN (8'h04) and ARM
+(8'h05), with the payloads of the interface datasheet, section 3.2. A
+configuration packet waits until no window runs and the last sample has
+left, then disarms the block and is applied (interface datasheet,
+section 3.3). While it waits the FIFO fills, and ``cmd_ready`` falls once
+17 words have been taken.
+
+A bring-up after reset therefore sends the steering table (STEER), the
+poles (POLE), the seeds if the defaults are not wanted (SEED), the channel
+gains (GAIN) and an ARM with clear-state (flags bit 16). From then on the
+block takes a trigger on any ``clk`` edge at which ``trig`` is high, while
+it is armed and no configuration packet waits, once at least 1,408 cycles
+have passed since the last trigger taken, and channel k's
+sample of bin b is presented with ``ch_valid[k]`` high in the cycle after
+edge 35 + 11b (interface datasheet, sections 4.1 and 4.2). Triggers exactly
+1,408 cycles apart give an unbroken stream, one sample every 11 cycles in
+every channel.
+
+9. Scan
+=======
+
+Every flop of the block, tiles included, is on one of 16 scan chains from
+``scan_in[k]`` to ``scan_out[k]``, all on the west edge with ``scan_en``
+(section 3.1). Shift mode holds ``scan_en`` at 1 and runs both clocks at
+100 MHz, in phase, with ``rst_n`` held high. The constraints of that mode
+give every port 2.0 ns of the 10 ns period outside the block. In functional
+mode ``scan_en`` must be held at 0, and ``scan_out`` carries no function.
+Every clock gate's test enable is ``scan_en``, so shifting clocks every
+flop.
+
+Chain k runs through its share of the top's own flops and then through both
+chains of tile k (799 flops each). Chain 0 carries the 1,052 ``fclk`` flops
+of the command FIFO first, then the lockup latch ``scan_lockup_fclk``, a
+latch that is transparent while ``fclk`` is low, and then its ``clk`` flops.
+It is the only chain that crosses between clocks. The kit's scan flop has
+only an inverted output, so a chain inverts when it holds an odd number of
+flops. The chains of the layout of ``csu_top_signoff_17`` are listed below,
+from the top's stitching report (``build/csu_top/reports/scan_chains.txt``).
+The scan flush simulation shifted every one of them on the final netlists
+with these lengths and polarities (run record "Three lanes: first pass",
+section 4).
+
+=====  ==========  ==========  ======  =============
+Chain  Top, clk    Top, fclk   Total   Polarity
+=====  ==========  ==========  ======  =============
+0      276         1,052       2,926   non-inverting
+1      265         0           1,863   inverting
+2      709         0           2,307   inverting
+3      1,236       0           2,834   non-inverting
+4      1,211       0           2,809   inverting
+5      688         0           2,286   non-inverting
+6      236         0           1,834   non-inverting
+7      191         0           1,789   inverting
+8      345         0           1,943   inverting
+9      412         0           2,010   non-inverting
+10     459         0           2,057   inverting
+11     1,012       0           2,610   non-inverting
+12     970         0           2,568   non-inverting
+13     569         0           2,167   inverting
+14     435         0           2,033   inverting
+15     338         0           1,936   non-inverting
+=====  ==========  ==========  ======  =============
+
+The totals count 1,598 tile flops in each chain and leave out the lockup
+latch. The chains are of unequal length, from 1,789 to 2,926 flops, so a
+full load takes 2,926 shift cycles.
+
+10. Estimates
+=============
+
+The SRAMs have one typical timing view for every corner. The constraints
+derate its arcs by 10%, early and late, in place of the 5% of every other
+cell, so every figure that rests on an SRAM arc or pin is an estimate. The
+tile holds no SRAM, and its figures are not affected.
+
+=========================================  ====================================================
+Figure                                     How it rests on the SRAMs' view
+=========================================  ====================================================
+Top setup and hold slack at SS and FF      SRAM read and write paths use the typical arcs,
+(+23.6 ps, +6.2 ps), and flat timing       derated 10%
+Insertion and skew (section 4.1)           24 of the sinks are SRAM clock pins, loaded with
+                                           the typical pin capacitance. The latest sink at FF
+                                           is one of them
+Drop and power (section 5)                 The SRAMs count their stated power, 5 or 9 mW each
+=========================================  ====================================================
+
+No port path passes through an SRAM, so the port budgets and the port
+registers' latencies (section 4.2) rest on no SRAM arc. The channel and
+trigger ports meet the top's port registers, the command ports the FIFO,
+and ``rst_n`` reaches ``cmd_ready`` through logic alone.
+
+11. Figures that follow the layout
+==================================
+
+The tables of sections 2, 3, 4, 5 and 9 are those of the layouts named in
+them, and are remade from the new layouts as follows.
+
+=========  ===========================================================================
+Section    Source
+=========  ===========================================================================
+2, 3       ``python3 scripts/pin_map.py --lef build/csu_top/final/csu_top.lef``
+4          ``make flat-timing FLAT_CORNER=SS`` and ``FF``, lines ``FLAT`` of
+           ``build/flat/CORNER/flat_timing.log``, and the ``fclk`` arrival from
+           the top's sign-off report
+5          The pin map's supply table, the final DEF's special nets for M8, and the
+           drop and power of each level's sign-off run
+9          ``build/csu_top/reports/scan_chains.txt``, and the scan flush on the final
+           netlists (``make top-scan-flush`` with ``TOP_SCAN_NETLIST`` and
+           ``TILE_SCAN_NETLIST`` set to the final netlists)
+=========  ===========================================================================
