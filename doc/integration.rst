@@ -44,7 +44,78 @@ Slice plan          ``csu_tile/slice_plan.csv``, the tile's bit-slice
 The GDS of the top holds the SRAMs as instances of the kit's
 ``fakeram_256x64`` and ``fakeram_256x128``, whose layouts come from the kit.
 
-2. Outline and layers
+2. Clocks
+=========
+
+2.1 Clock reference of the ports
+--------------------------------
+
+Every port budget counts from the mean arrival of ``clk`` at the block's own
+port registers, as sign-off counts it. The port registers are top-level
+flops. They are the trigger capture register at the west edge and the block
+output registers beside the channel pins. The output delay of 375 ps on
+``ch_*`` and the input delay of 425 ps on ``trig`` are the neighbours' share
+of the cycle on that reference. The neighbours' capture and launch clocks
+must therefore arrive with the latency of those registers, measured from
+the ``clk`` pin. The latencies are listed below, from flat timing over both
+levels routed, on the parasitics of ``csu_tile_signoff_3`` and
+``csu_top_signoff_17`` (``make flat-timing FLAT_CORNER=SS``, then ``FF``),
+with the 5% derates of the constraints. They are stated figures for
+integration and not limits of the block.
+
+=====================================  ==========================  ==========================
+Port registers, mean insertion         SS                          FF
+from the ``clk`` pin
+=====================================  ==========================  ==========================
+Block output registers (``ch_*``)      566.7 ps (544.0 to 591.2)   375.5 ps (358.9 to 395.0)
+Trigger capture register (``trig``)    561.0 ps                    371.1 ps
+=====================================  ==========================  ==========================
+
+The worst output at SS, counted from the ``clk`` pin, leaves the block at
+795.8 ps (``ch_data[380]``, 570.1 ps of insertion and 225.6 ps from the
+register's clock pin to the port), and at FF at 486.3 ps (``ch_data[328]``).
+
+2.2 Compute clock
+-----------------
+
+``clk`` enters on M5 at the north edge, 3.0 um from the northeast corner
+(section 4.1), where the clock generator's output lands. The block's own
+tree runs from that pin to every flop and SRAM clock pin, including those
+of the tiles, so the chip drives the pin alone and adds no tree inside the
+outline. The figures below are from the same flat timing as section 2.1.
+
+================================  ============  ==========  =========
+Figure, from the ``clk`` pin      Limit         SS          FF
+================================  ============  ==========  =========
+Insertion, earliest sink          --            515.1 ps    331.1 ps
+Insertion, latest sink            595 ps        594.5 ps    398.2 ps
+Skew over all 34,944 sinks        100 ps        79.3 ps     67.1 ps
+================================  ============  ==========  =========
+
+The insertion at SS meets its limit by 0.5 ps.
+
+2.3 Fabric clock
+----------------
+
+``fclk`` enters on M4 at the west edge beside the command pins and clocks
+only the write side of the command FIFO. It is asynchronous to ``clk``. The
+command stream counts from the mean arrival of ``fclk`` at the FIFO's write
+side in the same way, with 1.0 ns of input and output delay outside the
+block. Sign-off run ``csu_top_signoff_17`` read that mean arrival as
+215.7 ps at SS and 113.8 ps at FF.
+
+The constraints bound the asynchronous paths as follows. The path from
+``rst_n`` to ``cmd_ready`` is bounded to one fabric period (2.0 ns), of which
+the 1.0 ns output delay lies outside the block, so that ``cmd_ready`` is low
+at the fabric's register before the FIFO's write side enters reset. The
+command FIFO's crossings and the path from ``rst_n`` to the two reset
+synchronizers are bounded to one compute period (0.941 ns). The
+specification's limit on a maximum-delay bound (``max_delay_ns``) is one cap
+for every bound, now 2.0 ns, so it does not guard the crossings. The
+constraints' own 0.941 ns bounds guard them, and they must be kept when the
+constraints are merged into the chip's.
+
+3. Outline and layers
 =====================
 
 The block's outline and layers are listed below, from the abstract of the
@@ -63,7 +134,7 @@ Tiles               Two rows of eight ``csu_tile`` (60.696 x 56.430 um),
                     north row unmirrored, south row mirrored about x
 ==================  =====================================================
 
-3. Pins
+4. Pins
 =======
 
 The tables below were printed by ``python3 scripts/pin_map.py --lef
@@ -74,7 +145,7 @@ and y along the west edge. Every signal pin is a shape 0.024 um wide and
 0.084 um deep at the edge, except ``clk`` (0.024 x 0.480 um). No pin lies on
 the east edge.
 
-3.1 Pins by edge
+4.1 Pins by edge
 ----------------
 
 The signal pins by edge and layer are listed below.
@@ -98,7 +169,7 @@ West   M4     ``trig``       input   1     156.060
 West   M4     ``cmd_valid``  input   1     159.324
 =====  =====  =============  ======  ====  ==================
 
-3.2 Channel pins
+4.2 Channel pins
 ----------------
 
 Each channel's pins stand on its own edge above or below its tile, as
@@ -125,78 +196,6 @@ Channel  Edge   Data                  Data x (um)         ch_valid x (um)
 15       South  ``ch_data[511:480]``  506.844 to 517.596  515.868
 =======  =====  ====================  ==================  ===============
 
-4. Clocks
-=========
-
-4.1 Compute clock
------------------
-
-``clk`` enters on M5 at the north edge, 3.0 um from the northeast corner
-(section 3.1), where the clock generator's output lands. The block's own
-tree runs from that pin to every flop and SRAM clock pin, including those
-of the tiles, so the chip drives the pin alone and adds no tree inside the
-outline. The figures below are from flat timing over both levels routed,
-on the parasitics of ``csu_tile_signoff_3`` and ``csu_top_signoff_17``
-(``make flat-timing FLAT_CORNER=SS``, then ``FF``), with the 5% derates of
-the constraints.
-
-================================  ============  ==========  =========
-Figure, from the ``clk`` pin      Limit         SS          FF
-================================  ============  ==========  =========
-Insertion, earliest sink          --            515.1 ps    331.1 ps
-Insertion, latest sink            595 ps        594.5 ps    398.2 ps
-Skew over all 34,944 sinks        100 ps        79.3 ps     67.1 ps
-================================  ============  ==========  =========
-
-The insertion at SS meets its limit by 0.5 ps.
-
-4.2 Clock reference of the ports
---------------------------------
-
-Every port budget counts from the mean arrival of ``clk`` at the block's own
-port registers, as sign-off counts it. The port registers are top-level
-flops. They are the trigger capture register at the west edge and the block
-output registers beside the channel pins. The output delay of 375 ps on
-``ch_*`` and the input delay of 425 ps on ``trig`` are the neighbours' share
-of the cycle on that reference. The neighbours' capture and launch clocks
-must therefore arrive with the latency of those registers, measured from
-the ``clk`` pin. The latencies are listed below, from the same flat timing
-as section 4.1. They are stated figures for integration and not limits of
-the block.
-
-=====================================  ==========================  ==========================
-Port registers, mean insertion         SS                          FF
-from the ``clk`` pin
-=====================================  ==========================  ==========================
-Block output registers (``ch_*``)      566.7 ps (544.0 to 591.2)   375.5 ps (358.9 to 395.0)
-Trigger capture register (``trig``)    561.0 ps                    371.1 ps
-=====================================  ==========================  ==========================
-
-The worst output at SS, counted from the ``clk`` pin, leaves the block at
-795.8 ps (``ch_data[380]``, 570.1 ps of insertion and 225.6 ps from the
-register's clock pin to the port), and at FF at 486.3 ps (``ch_data[328]``).
-
-4.3 Fabric clock
-----------------
-
-``fclk`` enters on M4 at the west edge beside the command pins and clocks
-only the write side of the command FIFO. It is asynchronous to ``clk``. The
-command stream counts from the mean arrival of ``fclk`` at the FIFO's write
-side in the same way, with 1.0 ns of input and output delay outside the
-block. Sign-off run ``csu_top_signoff_17`` read that mean arrival as
-215.7 ps at SS and 113.8 ps at FF.
-
-The constraints bound the asynchronous paths as follows. The path from
-``rst_n`` to ``cmd_ready`` is bounded to one fabric period (2.0 ns), of which
-the 1.0 ns output delay lies outside the block, so that ``cmd_ready`` is low
-at the fabric's register before the FIFO's write side enters reset. The
-command FIFO's crossings and the path from ``rst_n`` to the two reset
-synchronizers are bounded to one compute period (0.941 ns). The
-specification's limit on a maximum-delay bound (``max_delay_ns``) is one cap
-for every bound, now 2.0 ns, so it does not guard the crossings. The
-constraints' own 0.941 ns bounds guard them, and they must be kept when the
-constraints are merged into the chip's.
-
 5. Power
 ========
 
@@ -216,7 +215,7 @@ VSS    M8     horizontal  11     1.600  5.080 to 221.080  21.600  x 2.808 to 524
 =====  =====  ==========  =====  =====  ================  ======  =======================
 
 The M9 straps are the supply pins of the abstract, as the pin map prints
-them (section 3). The M8 straps are inside the block and are not pins, and
+them (section 4). The M8 straps are inside the block and are not pins, and
 are read from the final DEF's special nets. The chip connects to the M9
 straps only. Below the mesh, M7 straps cross the whole die and join the
 tiles' M6 supply pins, and M5 and M6 straps feed the spine and the SRAMs.
@@ -321,7 +320,7 @@ every channel.
 
 Every flop of the block, tiles included, is on one of 16 scan chains from
 ``scan_in[k]`` to ``scan_out[k]``, all on the west edge with ``scan_en``
-(section 3.1). Shift mode holds ``scan_en`` at 1 and runs both clocks at
+(section 4.1). Shift mode holds ``scan_en`` at 1 and runs both clocks at
 100 MHz, in phase, with ``rst_n`` held high. The constraints of that mode
 give every port 2.0 ns of the 10 ns period outside the block. In functional
 mode ``scan_en`` must be held at 0, and ``scan_out`` carries no function.
@@ -378,30 +377,30 @@ Figure                                     How it rests on the SRAMs' view
 =========================================  ====================================================
 Top setup and hold slack at SS and FF      SRAM read and write paths use the typical arcs,
 (+23.6 ps, +6.2 ps), and flat timing       derated 10%
-Insertion and skew (section 4.1)           24 of the sinks are SRAM clock pins, loaded with
+Insertion and skew (section 2.2)           24 of the sinks are SRAM clock pins, loaded with
                                            the typical pin capacitance. The latest sink at FF
                                            is one of them
 Drop and power (section 5)                 The SRAMs count their stated power, 5 or 9 mW each
 =========================================  ====================================================
 
 No port path passes through an SRAM, so the port budgets and the port
-registers' latencies (section 4.2) rest on no SRAM arc. The channel and
+registers' latencies (section 2.1) rest on no SRAM arc. The channel and
 trigger ports meet the top's port registers, the command ports the FIFO,
 and ``rst_n`` reaches ``cmd_ready`` through logic alone.
 
 11. Figures that follow the layout
 ==================================
 
-The tables of sections 2, 3, 4, 5 and 9 are those of the layouts named in
+The tables of sections 2 to 5 and 9 are those of the layouts named in
 them, and are remade from the new layouts as follows.
 
 =========  ===========================================================================
 Section    Source
 =========  ===========================================================================
-2, 3       ``python3 scripts/pin_map.py --lef build/csu_top/final/csu_top.lef``
-4          ``make flat-timing FLAT_CORNER=SS`` and ``FF``, lines ``FLAT`` of
+2          ``make flat-timing FLAT_CORNER=SS`` and ``FF``, lines ``FLAT`` of
            ``build/flat/CORNER/flat_timing.log``, and the ``fclk`` arrival from
            the top's sign-off report
+3, 4       ``python3 scripts/pin_map.py --lef build/csu_top/final/csu_top.lef``
 5          The pin map's supply table, the final DEF's special nets for M8, and the
            drop and power of each level's sign-off run
 9          ``build/csu_top/reports/scan_chains.txt``, and the scan flush on the final
