@@ -34,7 +34,9 @@ GDS                 ``csu_top`` with the tiles and SRAMs as instances,
 LEF                 Abstract of each level, pins and obstructions
 Liberty             One timing view per corner (SS, TT, FF)
 Netlist             Final Verilog of each level
-SPEF                Extracted parasitics of each level, per corner
+SPEF                Extracted parasitics of each level, one file per
+                    corner. The kit has one set of RC rules, so the three
+                    files of a level are the same extraction
 SDC                 Constraints of each mode (``func``, ``shift``)
 Slice plan          ``csu_tile/slice_plan.csv``, the tile's bit-slice
                     registers and their placed locations, written by
