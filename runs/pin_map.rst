@@ -28,8 +28,8 @@ pins and 2 supply pins, with 0 faults, all on M5, ``ch_data`` and
 2. Runs on damaged abstracts
 ============================
 
-Each copy below was run once, and each run exited 1 (a fault) or 2 (an
-input that cannot be read) with no table for the fault.
+Each copy below was run once. A fault is printed beside the tables and
+the run exits 1. An input that cannot be read prints no table and exits 2.
 
 ================================  ==========================================  ====
 Copy                              Printed                                     Exit
