@@ -373,18 +373,26 @@ top-early: $(BUILD)/csu_top/synth/csu_top.v
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# GDS, LEF, Liberty per corner, netlist, SDC per mode, and the parasitics that
-# the signed-off run extracted. The top's views join once it is routed.
+# GDS, LEF, Liberty per corner, netlist, and the parasitics that the
+# signed-off run extracted; then the standalone SDC and the timing reports of
+# each level, mode and corner, their check against the layout, and last a
+# manifest of every file in the folder.
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff tile-handoff top-handoff
-handoff: tile-handoff top-handoff
+handoff:
+	$(MAKE) tile-handoff top-handoff
+	$(MAKE) handoff-timing
+	$(MAKE) handoff-check
+	$(MAKE) handoff-manifest
 
+# The mode SDCs need the sign-off helper and the flow's settings, so the
+# hand-off carries the standalone SDCs of handoff-timing in their place.
 tile-handoff: $(TILE_FINAL)/csu_tile.gds $(TILE_FINAL_VIEWS) $(BUILD)/signoff/csu_tile/report.json
 	mkdir -p $(HANDOFF)/csu_tile
 	cp $(TILE_FINAL)/csu_tile.gds $(TILE_FINAL)/csu_tile.lef $(TILE_FINAL)/csu_tile.v $(HANDOFF)/csu_tile/
 	cp $(TILE_FINAL)/csu_tile_SS.lib $(TILE_FINAL)/csu_tile_TT.lib $(TILE_FINAL)/csu_tile_FF.lib $(HANDOFF)/csu_tile/
-	cp constraints/csu_tile_func.sdc constraints/csu_tile_shift.sdc $(HANDOFF)/csu_tile/
+	rm -f $(HANDOFF)/csu_tile/csu_tile_func.sdc $(HANDOFF)/csu_tile/csu_tile_shift.sdc
 	for corner in SS TT FF; do cp $(BUILD)/signoff/csu_tile/parasitics/$$corner.spef $(HANDOFF)/csu_tile/csu_tile_$$corner.spef; done
 	grep -q '"verdict": *"PASS"' $(BUILD)/signoff/csu_tile/report.json || (echo "the tile's last sign-off run did not pass"; exit 1)
 $(BUILD)/signoff/csu_tile/report.json:
@@ -396,10 +404,113 @@ top-handoff: $(TOP_FINAL)/csu_top.gds $(TOP_FINAL_VIEWS) $(BUILD)/signoff/csu_to
 	mkdir -p $(HANDOFF)/csu_top
 	cp $(TOP_FINAL)/csu_top.gds $(TOP_FINAL)/csu_top.lef $(TOP_FINAL)/csu_top.v $(HANDOFF)/csu_top/
 	cp $(TOP_FINAL)/csu_top_SS.lib $(TOP_FINAL)/csu_top_TT.lib $(TOP_FINAL)/csu_top_FF.lib $(HANDOFF)/csu_top/
-	cp constraints/csu_top_func.sdc constraints/csu_top_shift.sdc $(HANDOFF)/csu_top/
+	rm -f $(HANDOFF)/csu_top/csu_top_func.sdc $(HANDOFF)/csu_top/csu_top_shift.sdc
 	for corner in SS TT FF; do cp $(BUILD)/signoff/csu_top/parasitics/$$corner.spef $(HANDOFF)/csu_top/csu_top_$$corner.spef; done
 	python3 -c "import json; print('sign-off verdict:', json.load(open('$(BUILD)/signoff/csu_top/report.json'))['verdict'])" \
 	  | tee $(HANDOFF)/csu_top/SIGNOFF.txt
 $(BUILD)/signoff/csu_top/report.json:
 	$(MAKE) top-signoff
+
+# Standalone SDC, reports and the layout's figures: one session of the
+# final layout for each level, mode and corner, the mode SDC read as
+# sign-off reads it. Reports at the slow and fast corners.
+HANDOFF_WORK      := $(BUILD)/handoff-work
+HANDOFF_LEVELS    := csu_tile csu_top
+HANDOFF_MODES     := func shift
+HANDOFF_CORNERS   := SS TT FF
+HANDOFF_REPORTED  := SS FF
+HANDOFF_TOLERANCE := 1.0
+HANDOFF_HELPER    := /opt/signoff/sdc.tcl
+HANDOFF_COMMIT     = $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
+HANDOFF_CPUS      ?= 0-3
+HANDOFF_THREADS   ?= 1
+HANDOFF_OPENROAD   = taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_STA        = taskset -c $(HANDOFF_CPUS) sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+
+# The kit's sequential Liberty without the when condition on the clock
+# gates' clock arcs, as sign-off reads it: with scan_en held at 1 that
+# condition turns off the gate's rising clock arc in OpenSTA, and the
+# registers behind every gate go untimed in shift mode. A run-time copy.
+$(HANDOFF_WORK)/liberty/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(dir $@)
+	awk '/^ *timing \(\) \{/ { timing = 1; kind = "" } /^ *internal_power \(\) \{/ { timing = 0 } \
+	  timing && /^ *timing_type : / { kind = $$3 } \
+	  timing && kind ~ /^combinational/ && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/ { sub(/when.*$$/, ""); timing = 0 } \
+	  { print }' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
+handoff_kit = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_WORK)/liberty/$(notdir $(lib)),$(lib)))
+HANDOFF_LIBS_SS := $(call handoff_kit,$(LIB_SLOW))
+HANDOFF_LIBS_TT := $(call handoff_kit,$(LIB_TYPICAL))
+HANDOFF_LIBS_FF := $(call handoff_kit,$(LIB_FAST))
+
+# $(1) level, $(2) mode, $(3) corner
+define HANDOFF_SESSIONS
+HANDOFF_LAYOUT_FIGURES += $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.tsv
+HANDOFF_CHECKS         += handoff-check-$(1)-$(2)-$(3)
+
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.tsv: scripts/handoff_timing.tcl constraints/$(1)_$(2).sdc \
+    $(BUILD)/$(1)/final/$(1).def $(BUILD)/signoff/$(1)/parasitics/$(3).spef $(HANDOFF_LIBS_$(3)) \
+    $(if $(filter csu_top,$(1)),$(TILE_FINAL)/csu_tile_$(3).lib $(TILE_FINAL)/csu_tile.lef)
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF)/$(1)/reports
+	HANDOFF_STEP=layout HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(3)) $(if $(filter csu_top,$(1)),$(SRAM_LIBS) $(TILE_FINAL)/csu_tile_$(3).lib)" \
+	  HANDOFF_LEFS="$(LEF_FILES) $(if $(filter csu_top,$(1)),$(SRAM_LEFS) $(TILE_FINAL)/csu_tile.lef)" \
+	  HANDOFF_DEF=$(BUILD)/$(1)/final/$(1).def HANDOFF_SPEF=$(BUILD)/signoff/$(1)/parasitics/$(3).spef \
+	  HANDOFF_DEF_SHA=$$$$(sha256sum $(BUILD)/$(1)/final/$(1).def | cut -d' ' -f1) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
+	  HANDOFF_MODE_SDC=constraints/$(1)_$(2).sdc HANDOFF_HELPER=$(HANDOFF_HELPER) \
+	  HANDOFF_SDC_OUT=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc HANDOFF_FIGURES=$$@ \
+	  HANDOFF_REPORTS=$(if $(filter $(3),$(HANDOFF_REPORTED)),$(HANDOFF)/$(1)/reports) \
+	  $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.log 2>&1 \
+	  || (grep -E "^HANDOFF|Error" $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.log; exit 1)
+	grep "^handoff:" $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.log
+
+# The same figures from the hand-off folder alone, in OpenSTA, against the
+# layout's; a missing view fails the check.
+handoff-check-$(1)-$(2)-$(3): $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.tsv $(HANDOFF_LIBS_$(3))
+	mkdir -p $(HANDOFF_WORK)/check
+	HANDOFF_STEP=check HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_FOLDER=$$(HANDOFF_FOLDER) \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(3)) $(if $(filter csu_top,$(1)),$(SRAM_LIBS))" \
+	  HANDOFF_FIGURES=$(HANDOFF_WORK)/check/$(1)_$(2)_$(3).tsv HANDOFF_REFERENCE=$$< \
+	  HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
+	  $(HANDOFF_STA) scripts/handoff_timing.tcl > $(HANDOFF_WORK)/check/$(1)_$(2)_$(3).log 2>&1; \
+	  status=$$$$?; grep "^HANDOFF" $(HANDOFF_WORK)/check/$(1)_$(2)_$(3).log; exit $$$$status
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call HANDOFF_SESSIONS,$(level),$(mode),$(corner))))))
+
+HANDOFF_FOLDER ?= $(HANDOFF)
+
+.PHONY: handoff-timing handoff-check handoff-check-fault handoff-manifest $(HANDOFF_CHECKS)
+handoff-timing: $(HANDOFF_LAYOUT_FIGURES)
+
+# Worst setup and hold of both sessions, each level, mode and corner
+handoff-check: $(HANDOFF_CHECKS)
+	grep -h "^HANDOFF TABLE" $(foreach check,$(HANDOFF_CHECKS),$(HANDOFF_WORK)/check/$(subst handoff-check-,,$(subst -,_,$(check))).log) \
+	  | tee $(HANDOFF_WORK)/agreement.txt
+
+# The check must fail on a copy of the hand-off folder without one view:
+# every file linked but the tile's slow Liberty, which the top's session needs.
+handoff-check-fault: $(HANDOFF_WORK)/csu_top_func_SS.layout.tsv
+	rm -rf $(HANDOFF_WORK)/fault
+	mkdir -p $(HANDOFF_WORK)/fault/folder
+	cd $(HANDOFF) && find . -type f | while read file; do \
+	  mkdir -p $(CURDIR)/$(HANDOFF_WORK)/fault/folder/$$(dirname $$file); \
+	  ln -s $(CURDIR)/$(HANDOFF)/$$file $(CURDIR)/$(HANDOFF_WORK)/fault/folder/$$file; done
+	rm $(HANDOFF_WORK)/fault/folder/csu_tile/csu_tile_SS.lib
+	if $(MAKE) --no-print-directory handoff-check-csu_top-func-SS HANDOFF_FOLDER=$(HANDOFF_WORK)/fault/folder \
+	  > $(HANDOFF_WORK)/fault/missing_view.log 2>&1; then echo "the check passed without a view"; exit 1; fi
+	grep "^HANDOFF ERROR: missing view" $(HANDOFF_WORK)/fault/missing_view.log
+
+# Every file in the folder with its size and SHA-256, written last
+handoff-manifest:
+	test -d $(HANDOFF)
+	{ echo "# MANIFEST.txt : every file of the hand-off, its size and SHA-256"; \
+	  echo "# Written by make handoff-manifest at commit $(HANDOFF_COMMIT)"; \
+	  echo "# bytes  sha256  path"; \
+	  cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt ! -name MANIFEST.txt.new | LC_ALL=C sort | while read file; do \
+	    printf '%s  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $${file#./}; done; \
+	} > $(HANDOFF)/MANIFEST.txt.new
+	mv $(HANDOFF)/MANIFEST.txt.new $(HANDOFF)/MANIFEST.txt
+	wc -l $(HANDOFF)/MANIFEST.txt
 -include tools/flat.mk
