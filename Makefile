@@ -448,12 +448,14 @@ HANDOFF_LIBS_FF := $(call handoff_kit,$(LIB_FAST))
 define HANDOFF_SESSIONS
 HANDOFF_LAYOUT_FIGURES += $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.tsv
 HANDOFF_CHECKS         += handoff-check-$(1)-$(2)-$(3)
+HANDOFF_CHECK_LOGS     += $(HANDOFF_WORK)/check/$(1)_$(2)_$(3).log
 
 $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.tsv: scripts/handoff_timing.tcl constraints/$(1)_$(2).sdc \
     $(BUILD)/$(1)/final/$(1).def $(BUILD)/signoff/$(1)/parasitics/$(3).spef $(HANDOFF_LIBS_$(3)) \
     $(if $(filter csu_top,$(1)),$(TILE_FINAL)/csu_tile_$(3).lib $(TILE_FINAL)/csu_tile.lef)
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF)/$(1)/reports
-	HANDOFF_STEP=layout HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	@echo "layout session $(1) $(2) $(3)"
+	@HANDOFF_STEP=layout HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(3)) $(if $(filter csu_top,$(1)),$(SRAM_LIBS) $(TILE_FINAL)/csu_tile_$(3).lib)" \
 	  HANDOFF_LEFS="$(LEF_FILES) $(if $(filter csu_top,$(1)),$(SRAM_LEFS) $(TILE_FINAL)/csu_tile.lef)" \
 	  HANDOFF_DEF=$(BUILD)/$(1)/final/$(1).def HANDOFF_SPEF=$(BUILD)/signoff/$(1)/parasitics/$(3).spef \
@@ -463,13 +465,14 @@ $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.tsv: scripts/handoff_timing.tcl constraint
 	  HANDOFF_REPORTS=$(if $(filter $(3),$(HANDOFF_REPORTED)),$(HANDOFF)/$(1)/reports) \
 	  $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl > $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.log 2>&1 \
 	  || (grep -E "^HANDOFF|Error" $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.log; exit 1)
-	grep "^handoff:" $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.log
+	@grep "^handoff:" $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.log
 
 # The same figures from the hand-off folder alone, in OpenSTA, against the
 # layout's; a missing view fails the check.
 handoff-check-$(1)-$(2)-$(3): $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.tsv $(HANDOFF_LIBS_$(3))
 	mkdir -p $(HANDOFF_WORK)/check
-	HANDOFF_STEP=check HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_FOLDER=$$(HANDOFF_FOLDER) \
+	@echo "hand-off session $(1) $(2) $(3) from $$(HANDOFF_FOLDER)"
+	@HANDOFF_STEP=check HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_FOLDER=$$(HANDOFF_FOLDER) \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(3)) $(if $(filter csu_top,$(1)),$(SRAM_LIBS))" \
 	  HANDOFF_FIGURES=$(HANDOFF_WORK)/check/$(1)_$(2)_$(3).tsv HANDOFF_REFERENCE=$$< \
 	  HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
@@ -486,8 +489,10 @@ handoff-timing: $(HANDOFF_LAYOUT_FIGURES)
 
 # Worst setup and hold of both sessions, each level, mode and corner
 handoff-check: $(HANDOFF_CHECKS)
-	grep -h "^HANDOFF TABLE" $(foreach check,$(HANDOFF_CHECKS),$(HANDOFF_WORK)/check/$(subst handoff-check-,,$(subst -,_,$(check))).log) \
-	  | tee $(HANDOFF_WORK)/agreement.txt
+	rm -f $(HANDOFF_WORK)/agreement.txt.new
+	for log in $(HANDOFF_CHECK_LOGS); do grep -h "^HANDOFF TABLE" $$log >> $(HANDOFF_WORK)/agreement.txt.new || exit 1; done
+	mv $(HANDOFF_WORK)/agreement.txt.new $(HANDOFF_WORK)/agreement.txt
+	cat $(HANDOFF_WORK)/agreement.txt
 
 # The check must fail on a copy of the hand-off folder without one view:
 # every file linked but the tile's slow Liberty, which the top's session needs.

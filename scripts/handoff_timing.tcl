@@ -49,10 +49,11 @@ proc handoff_write_text {file text} {
 # -----------------------------------------------------------------------------
 # Path groups
 # -----------------------------------------------------------------------------
-# The same groups in every session, so that each can be compared. A path is
-# placed in the most specific group that it matches: a path from an input
-# to a clock gate's enable is a gating check, and one from an input to an
-# output is a port-to-port path.
+# The same groups in every session, so that each can be compared. The timer
+# lists a path end in every group whose -from and -to it meets, so the
+# groups overlap: a gating check launched by a register is also a
+# register-to-register path, and rst_n to cmd_ready is both a port-to-port
+# path and a crossing from clk to fclk.
 set ::handoff_groups {clock_gating port_to_port port_to_register register_to_port
                       clk_to_fclk fclk_to_clk register_to_register}
 
