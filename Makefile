@@ -401,14 +401,15 @@ top-early: $(BUILD)/csu_top/synth/csu_top.v
 # Hand-off views
 # -----------------------------------------------------------------------------
 # GDS, LEF, Liberty per corner, netlist, and the parasitics that the
-# signed-off run extracted; then the standalone SDC and the timing reports of
-# each level, mode and corner, their check against the layout, and last a
-# manifest of every file in the folder.
+# signed-off run extracted; the tile's slice plan; then the standalone SDC
+# and the timing reports of each level, mode and corner, their check against
+# the layout, and last a manifest of every file in the folder.
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff tile-handoff top-handoff
 handoff:
 	$(MAKE) tile-handoff top-handoff
+	$(MAKE) slice-plan
 	$(MAKE) handoff-timing
 	$(MAKE) handoff-check
 	$(MAKE) handoff-manifest
