@@ -582,12 +582,12 @@ def check_top_macros(results, layout, macros, settings, tile_master):
         Results.note(text)
 
 
-def check_keep_outs(results, layout, macros, settings):
+def check_keep_outs(results, layout, macros, settings, tile_master):
     components = layout["components"]
     halo_x = float(settings["sram_halo"])
-    halo_y = float(settings["macro_halo_y"])
-    blocks = [(n, macro_box(c, macros)) for n, c in components.items()
-              if macros[c[0]]["class"] == "BLOCK" and c[2] is not None]
+    tile_halo_y = float(settings["tile_halo_y"])
+    blocks = [(n, macro_box(c, macros), tile_halo_y if c[0] == tile_master else halo_x)
+              for n, c in components.items() if macros[c[0]]["class"] == "BLOCK" and c[2] is not None]
     row_height = float(settings["row_height"])
     row_boxes = [(r[0], r[1], r[0] + r[2] * r[4], r[1] + row_height) for r in layout["rows"]]
     cells = sorted((c[2], c[3], c[2] + macros[c[0]]["size"][0], c[3] + macros[c[0]]["size"][1], n)
@@ -597,20 +597,21 @@ def check_keep_outs(results, layout, macros, settings):
 
     # A shape lies in a macro's keep-out when it comes nearer than the
     # keep-out on both axes.
-    def intrudes(a, b):
+    def intrudes(a, b, halo_y):
         gap_x = max(b[0] - a[2], a[0] - b[2])
         gap_y = max(b[1] - a[3], a[1] - b[3])
         return gap_x < halo_x - 1e-6 and gap_y < halo_y - 1e-6
 
-    rows_inside = sum(1 for _, b in blocks for r in row_boxes if intrudes(b, r))
+    rows_inside = sum(1 for _, b, y in blocks for r in row_boxes if intrudes(b, r, y))
     inside = []
-    for name, box in blocks:
+    for name, box, halo_y in blocks:
         first = bisect.bisect_left(cell_x, box[0] - halo_x - widest)
         last = bisect.bisect_right(cell_x, box[2] + halo_x)
         for cell in cells[first:last]:
-            if intrudes(box, cell):
+            if intrudes(box, cell, halo_y):
                 inside.append(f"{cell[4]} in the keep-out of {name}")
-    wanted = f"{halo_x:.3f} um beside and {halo_y:.3f} um above and below (sram_halo, macro_halo_y)"
+    wanted = (f"{halo_x:.3f} um beside a macro and above and below an SRAM, {tile_halo_y:.3f} um above and "
+              f"below a tile (sram_halo, tile_halo_y)")
     results.check("keep-outs around macros (rows)", blocks and row_boxes and not rows_inside,
                   f"{rows_inside} row pieces inside, {len(blocks)} macros", f"none within {wanted}")
     results.check("keep-outs around macros (cells)", blocks and not inside,
@@ -698,7 +699,7 @@ def main():
             check_scan(results, layout, macros, args.chains, int(settings["scan_chains"]), args.tile)
         else:
             check_top_macros(results, layout, macros, settings, args.tile)
-            check_keep_outs(results, layout, macros, settings)
+            check_keep_outs(results, layout, macros, settings, args.tile)
             check_pin_edges(results, layout, top_plan(layout, macros, args.tile))
             if not args.tile_chains:
                 raise InputFault("the top's chain balance needs the tile's chain report (--tile-chains)")

@@ -204,7 +204,7 @@ flow_check_macros
 # -----------------------------------------------------------------------------
 # Rows and taps
 # -----------------------------------------------------------------------------
-cut_rows -halo_width_x $sram_halo -halo_width_y $macro_halo_y
+cut_rows -halo_width_x $sram_halo -halo_width_y $tile_halo_y
 
 # The tile rows carry no cells of the top: the channels between tiles stay
 # plain, and only the trunk column keeps rows beside the tiles.
@@ -218,7 +218,7 @@ foreach row [$block getRows] {
         continue
     }
     foreach row_y [list $south_tile_y $north_tile_y] {
-        if {$y_low >= $row_y - $macro_halo_y - 1e-6 && $y_high <= $row_y + $tile_height + $macro_halo_y + 1e-6} {
+        if {$y_low >= $row_y - $tile_halo_y - 1e-6 && $y_high <= $row_y + $tile_height + $tile_halo_y + 1e-6} {
             odb::dbRow_destroy $row
             incr removed
             break
@@ -227,8 +227,31 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $removed row pieces beside the tiles removed"
 
+# Above and below an SRAM the keep-out stays the full one: the die grid's
+# straps stop at the SRAMs' own grid, so a row there has only its rails.
+set sram_boxes {}
+foreach inst [concat [instances_of $steer_master] [instances_of $state_master]] {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [expr {[um [$box xMin]] - $sram_halo}] [expr {[um [$box yMin]] - $sram_halo}] \
+                             [expr {[um [$box xMax]] + $sram_halo}] [expr {[um [$box yMax]] + $sram_halo}]]
+}
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach sram $sram_boxes {
+        lassign $sram x_low y_low x_high y_high
+        if {[um [$box xMax]] > $x_low + 1e-6 && [um [$box xMin]] < $x_high - 1e-6 &&
+            [um [$box yMax]] > $y_low + 1e-6 && [um [$box yMin]] < $y_high - 1e-6} {
+            odb::dbRow_destroy $row
+            incr removed
+            break
+        }
+    }
+}
+puts "floorplan: $removed row pieces in the SRAMs' keep-outs removed"
+
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $sram_halo -halo_width_y $macro_halo_y
+    -halo_width_x $sram_halo -halo_width_y $tile_halo_y
 
 # -----------------------------------------------------------------------------
 # Scan flops

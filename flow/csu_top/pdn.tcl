@@ -40,7 +40,7 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 # SRAMs: M5 straps across their horizontal M4 supply stripes
 # -----------------------------------------------------------------------------
 define_pdn_grid -name srams -macro -cells [list $state_master $steer_master] \
-    -halo [list $sram_halo $macro_halo_y $sram_halo $macro_halo_y] -voltage_domains CORE
+    -halo [list $sram_halo $sram_halo $sram_halo $sram_halo] -voltage_domains CORE
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

@@ -59,11 +59,12 @@ proc top_read_libraries {} {
 # The outline at the RTL freeze: with the channels at their least of 4 um,
 # the height comes from the strips. A keep-out of 2 um above and below every
 # macro left the output strips four rows of their twelve and the spine
-# strips 17 of 32. Above and below, an SRAM has no pins and a tile has only
-# M5 pins, which the rows' cells leave free, and neither needs room for
-# buffers there, so the keep-out there is four rows: the output strips keep
-# their four rows in eight, and the spine strips gain five rows in 30.
-# The die comes to 525.312 x 220.320 um (run record "Closure", section 3).
+# strips 17 of 32. Above and below, a tile has only M5 pins, which the rows'
+# cells leave free, and needs no room for buffers there, so its keep-out
+# there is four rows: the output strips keep their four rows in eight, and
+# the spine strips have 18 of 30. Above and below an SRAM it stays 2 um,
+# where the grid's straps stop (run record "Closure on the frozen RTL",
+# section 2). The die comes to 525.312 x 220.320 um.
 set site           asap7sc7p5t
 set row_height     0.270
 set core_margin    1.080
@@ -84,7 +85,7 @@ set stack_gap      0.540
 set sram_column    16.720
 set logic_column   18.144
 set sram_halo      2.000
-set macro_halo_y   1.080
+set tile_halo_y    1.080
 
 # -----------------------------------------------------------------------------
 # Tile clock latency (ps)
