@@ -253,28 +253,42 @@ if {[info exists ::trunk_only] && $::trunk_only} {
     return
 }
 
-# Groups of sinks by column: the free registers, then each gate's loads
+# The spine lies between the two rows of tile clock pins, the output strips
+# beyond the tiles. A cluster or a sub-tap that takes sinks on both sides of
+# a tile row sits in one of them and reaches the other across the tile: one
+# sub-tap in the north output strip drove roots in the spine 60 um away and
+# its clusters came 50 ps late (run record "Closure on the frozen RTL",
+# section 4). Sinks are therefore grouped by region as well.
+proc region_of {y} {
+    if {$y > [lindex $::pin_ys 0] && $y < [lindex $::pin_ys 1]} {
+        return spine
+    }
+    return strip
+}
+
+# Groups of sinks by column and region: the free registers, then each
+# gate's loads
 set groups [dict create]
 foreach iterm $registers {
     set sink [sink_of $iterm]
-    dict lappend groups [list [column_of [lindex $sink 0]] free] $sink
+    dict lappend groups [list [column_of [lindex $sink 0]] [region_of [lindex $sink 1]] free] $sink
 }
 foreach gate $gates {
     foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
         if {![$load isOutputSignal]} {
             set sink [sink_of $load]
-            dict lappend groups [list [column_of [lindex $sink 0]] [$gate getName]] $sink
+            dict lappend groups [list [column_of [lindex $sink 0]] [region_of [lindex $sink 1]] [$gate getName]] $sink
         }
     }
 }
 
-# Clusters and their roots, by column and half
+# Clusters and their roots, by column, half and region
 set clusters [dict create]
 dict for {key sinks} $groups {
-    lassign $key column owner
+    lassign $key column region owner
     foreach cluster [split_sinks $sinks] {
         lassign [centre_of $cluster] x y
-        dict lappend clusters [list $column [expr {$y >= $middle_y ? "north" : "south"}]] [list $owner $x $y $cluster]
+        dict lappend clusters [list $column [expr {$y >= $middle_y ? "north" : "south"}] $region] [list $owner $x $y $cluster]
     }
 }
 
@@ -298,7 +312,7 @@ proc split_roots {members} {
 }
 
 dict for {key all_members} $clusters {
-    lassign $key column half
+    lassign $key column half region
     foreach members [split_roots $all_members] {
         lassign [centre_of [lmap member $members {lrange $member 1 2}]] x y
         set tap [lindex $taps $column [expr {$half eq "north" ? 1 : 0}]]
@@ -354,7 +368,7 @@ foreach iterm $sram_pins {
     set source $tap
     foreach net $sub_taps {
         set driver [lindex [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}] 0]
-        if {$tap eq [[$driver findITerm A] getNet]} {
+        if {$tap eq [[$driver findITerm A] getNet] && [region_of [um [lindex [$driver getLocation] 1]]] eq "spine"} {
             set source $net
         }
     }
