@@ -48,6 +48,21 @@ proc flat_prepare {} {
     }
     read_def $def
     if {$mode eq "extract"} {
+        # Cut resistances as the platform's settings give them (kohm a cut),
+        # which sign-off's extraction also takes; left at the LEF's zero,
+        # the top's output strips read 32 ps early.
+        set settings [open [flat_file FLAT_RC_SCRIPT]]
+        set cuts 0
+        foreach line [split [read $settings] "\n"] {
+            if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
+                [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohm * 1000.0}]
+                incr cuts
+            }
+        }
+        close $settings
+        if {!$cuts} {
+            error "flat: no cut resistance in [flat_file FLAT_RC_SCRIPT]"
+        }
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file [flat_file FLAT_RC_RULES]
         write_spef $spef
