@@ -310,13 +310,21 @@ foreach pair $sram_drivers {
 # made every sub-tap behind it about 25 ps late (run record "Top level:
 # third floorplan (not kept)"). On the kept floorplan no tap reaches the cap.
 set max_tap_loads 12
+# A root in an output strip stays: its sub-tap stands beside it and drives
+# it over a short wire, while the tap would drive it over the whole way from
+# the spine, and such a root moved up came 19 ps later (run record "Closure
+# on the frozen RTL", section 4).
 proc advance_root {input} {
     set iterm [[ord::get_db_block] findITerm $input]
     set sub_tap [$iterm getNet]
     foreach other [$sub_tap getITerms] {
         if {[$other isOutputSignal]} {
-            set tap [[[$other getInst] findITerm A] getNet]
+            set driver [$other getInst]
+            set tap [[$driver findITerm A] getNet]
         }
+    }
+    if {[region_of [um [lindex [$driver getLocation] 1]]] ne "spine"} {
+        return 0
     }
     if {[string match clock_tap_net_* [$tap getName]] && [llength [$tap getITerms]] - 1 < $::max_tap_loads} {
         $iterm disconnect

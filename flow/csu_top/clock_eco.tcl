@@ -219,6 +219,25 @@ proc eco_root_input {root} {
     return $input
 }
 
+# A root in an output strip stays: its sub-tap stands beside it, and moved
+# up to the tap in the spine such a root came 19 ps later (run record
+# "Closure on the frozen RTL", section 4). The spine lies between the two
+# rows of tiles.
+set eco_spine_low -1e9
+set eco_spine_high 1e9
+set eco_die_middle [expr {([[$eco_block getDieArea] yMin] + [[$eco_block getDieArea] yMax]) / 2}]
+foreach inst [$eco_block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] < $eco_die_middle} {
+        set eco_spine_low [expr {max($eco_spine_low, [$box yMax])}]
+    } else {
+        set eco_spine_high [expr {min($eco_spine_high, [$box yMin])}]
+    }
+}
+
 set eco_moves {}
 foreach root [$eco_block getInsts] {
     set master [[$root getMaster] getName]
@@ -231,6 +250,10 @@ foreach root [$eco_block getInsts] {
     }
     set sub_tap [eco_driver [$input getNet]]
     if {$sub_tap eq "NULL" || ![string match clock_sub_tap* [$sub_tap getName]]} {
+        continue
+    }
+    set sub_tap_y [lindex [$sub_tap getLocation] 1]
+    if {$sub_tap_y < $eco_spine_low || $sub_tap_y > $eco_spine_high} {
         continue
     }
     set latest [eco_cluster_latest $root]
