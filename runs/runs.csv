@@ -94,3 +94,13 @@ csu_top_eco_7,csu_top,routed ECO (three lanes; roots moved up; wide bound; not k
 csu_top_eco_8,csu_top,routed ECO (three lanes; roots moved up),2.8,0.0,10.2,,0,8014.2
 csu_top_signoff_17,csu_top,sign-off (three lanes),23.6,0.0,6.2,,0,8014.2
 csu_top_eco_9,csu_top,routed ECO (three lanes; a second round of delay buffers out after the moves; flat SS 597.6 ps; not kept),2.2,0.0,10.2,,0,8027.3
+csu_tile_signoff_4,csu_tile,sign-off (three lanes; die-area goal; views on the flow's extraction as sign-off's),38.3,0.0,7.3,,0,1958.5
+csu_top_closure_1,csu_top,final (outline 525.312 x 220.320; chains balanced; logic taps split; flat SS 577.1 ps; flow-only scan input bound -87.2 ps; output hold -14.2 ps on the estimate's pick; not kept),-87.2,-1277.2,-14.2,0,0,8192.4
+csu_top_closure_2,csu_top,final (flow constraints as sign-off reads them; flat SS 567.4 ps; skew 68.0 ps),4.0,0.0,7.2,0,0,8139.6
+csu_top_signoff_18,csu_top,sign-off of csu_top_closure_2 (FAIL: IR 3.32% below the centre SRAMs; stale pending row),20.8,0.0,7.2,,0,8139.6
+csu_top_closure_3,csu_top,final (SRAM keep-out 2 um again; flat SS skew 123.7 ps; not kept),-31.8,-65.9,3.2,0,0,8169.8
+csu_top_signoff_19,csu_top,sign-off of csu_top_closure_3 (stopped once IR read 1.52%; layout superseded by the skew fix),,,,,,8169.8
+csu_top_closure_4,csu_top,final (sinks grouped by region; flat SS 598.7 ps on sign-off's parasitics; skew 98.2 ps; not kept),-9.8,-19.5,9.0,0,0,8266.5
+csu_top_signoff_20,csu_top,sign-off of csu_top_closure_4 (PASS; flat SS 598.7 ps over its limit),14.1,0.0,9.0,,0,8266.5
+csu_top_closure_5,csu_top,final (roots in the output strips stay on their sub-taps; flat SS 588.5 ps; skew 88.0 ps; flow-only scan_en bound -7.2 ps),-7.2,-14.9,6.8,0,0,8260.5
+csu_top_signoff_21,csu_top,sign-off (three lanes; outline within the die-area goal; balanced chains; clock on sign-off's extraction),8.4,0.0,6.8,,0,8260.5

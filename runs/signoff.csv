@@ -17,16 +17,16 @@ csu_top,bench_sample_interval_cycles,11
 csu_top,bench_trigger_latency_cycles,35
 csu_top,bench_workload_from_ns,4381
 csu_top,bench_workload_to_ns,15005
-csu_top,cell_area_um2,8014.19
-csu_top,core_area_um2,115826
-csu_top,die_area_um2,117439
-csu_top,excepted_endpoints,306
+csu_top,cell_area_um2,8260.46
+csu_top,core_area_um2,114131
+csu_top,die_area_um2,115737
+csu_top,excepted_endpoints,310
 csu_top,exceptions,14
-csu_top,hold_slack_ns,0.00617
+csu_top,hold_slack_ns,0.006782
 csu_top,max_delays_ns,2.941
 csu_top,period_ns,0.941
-csu_top,power_mw,419.738
-csu_top,setup_slack_ns,0.02364
+csu_top,power_mw,421.291
+csu_top,setup_slack_ns,0.00838
 csu_top,synth_cells,30723
-csu_top,timed_endpoints,56052
-csu_top,wire_length_um,764481
+csu_top,timed_endpoints,56062
+csu_top,wire_length_um,761789
