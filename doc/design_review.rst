@@ -5,7 +5,7 @@ Array clutter synthesizer: plan review
 The plan was reviewed before design work by reading it against the
 requirements: ordinary operation, limits, errors and mode changes, and the
 budgets. A second reading added the cases R-1 to R-5, and the rows P-1 to
-P-4 are the project's own findings from its runs. The change from two lanes
+P-6 are the project's own findings from its runs. The change from two lanes
 to three was reviewed in the same way before its layout, on the requirements
 and the revised plan, and added DR-12 to DR-15. Each row below gives the
 failing case, its severity, the fix adopted in the interface datasheet or the
@@ -234,6 +234,24 @@ The findings and their disposition are listed below.
        about 28,000 of its own and a block of about 220,000, and the cell
        ceilings follow it. Nothing is cut or padded.
      - First synthesis run record.
+   * - P-5
+     - The flow balanced the top's clock on its own extraction, which read
+       the clock up to 19.8 ps earlier than sign-off's, so the clock change
+       round aimed at figures that sign-off does not see, and the flat
+       insertion was left 0.5 ps inside its limit.
+     - Medium
+     - The flow extracts each routed stage as sign-off extracts it and
+       times that.
+     - ``make top-clock-correlation``: 72 clock nets of the routed top agree
+       to 0.00 ps (run record "Closure on the frozen RTL", section 1).
+   * - P-6
+     - The top's chains held 1,789 to 2,926 flops, so the longest set the
+       tester's shift time at 1.6 times the shortest.
+     - Low
+     - Every chain takes an equal share of the top's flops, the ``fclk``
+       flops in two lead segments with a lockup latch each.
+     - The target check's chain balance (within 5% of the mean) and the
+       scan flush simulation of every chain.
 
 The three-lane reading also made smaller points, which were taken in. The
 beside-tile broadcast stage is kept, so that ``x_data`` and

@@ -14,9 +14,12 @@ interface datasheet.
 
 Figures that follow from the final layout (outline, pin positions, clock
 latencies, strap positions, chain lengths, drop) stand in tables that name
-the run that made them. They are those of the layouts that sign-off runs
-``csu_tile_signoff_3`` and ``csu_top_signoff_17`` judged, and they will change
-when either level is laid out again (section 11).
+the run that made them, and they will change when either level is laid out
+again (section 11). The outline, pins, straps and scan chains are those of
+the top's layout of sign-off run ``csu_top_signoff_21``, with the tile's
+layout of ``csu_tile_signoff_4``, and the ``clk`` latencies of sections 2.1
+and 2.2 come from flat timing over both of them. The tile's layout is the
+same as in the earlier run ``csu_tile_signoff_3``.
 
 1. Views
 ========
@@ -60,22 +63,22 @@ output registers beside the channel pins. The output delay of 375 ps on
 of the cycle on that reference. The neighbours' capture and launch clocks
 must therefore arrive with the latency of those registers, measured from
 the ``clk`` pin. The latencies are listed below, from flat timing over both
-levels routed, on the parasitics of ``csu_tile_signoff_3`` and
-``csu_top_signoff_17`` (``make flat-timing FLAT_CORNER=SS``, then ``FF``),
-with the 5% derates of the constraints. They are stated figures for
-integration and not limits of the block.
+levels routed (``make flat-timing FLAT_CORNER=SS``, then ``FF``), with the
+5% derates of the constraints, on the parasitics of ``csu_tile_signoff_4``
+and ``csu_top_signoff_21``. They are stated figures for integration and not
+limits of the block.
 
 =====================================  ==========================  ==========================
 Port registers, mean insertion         SS                          FF
 from the ``clk`` pin
 =====================================  ==========================  ==========================
-Block output registers (``ch_*``)      566.7 ps (544.0 to 591.2)   375.5 ps (358.9 to 395.0)
-Trigger capture register (``trig``)    561.0 ps                    371.1 ps
+Block output registers (``ch_*``)      557.8 ps (535.4 to 584.0)   365.6 ps (351.5 to 390.6)
+Trigger capture register (``trig``)    570.2 ps                    368.1 ps
 =====================================  ==========================  ==========================
 
 The worst output at SS, counted from the ``clk`` pin, leaves the block at
-795.8 ps (``ch_data[380]``, 570.1 ps of insertion and 225.6 ps from the
-register's clock pin to the port), and at FF at 486.3 ps (``ch_data[328]``).
+773.0 ps (``ch_data[113]``, 573.8 ps of insertion and 199.2 ps from the
+register's clock pin to the port), and at FF at 474.4 ps (``ch_data[120]``).
 
 2.2 Compute clock
 -----------------
@@ -89,12 +92,12 @@ outline. The figures below are from the same flat timing as section 2.1.
 ================================  ============  ==========  =========
 Figure, from the ``clk`` pin      Limit         SS          FF
 ================================  ============  ==========  =========
-Insertion, earliest sink          --            515.1 ps    331.1 ps
-Insertion, latest sink            595 ps        594.5 ps    398.2 ps
-Skew over all 34,944 sinks        100 ps        79.3 ps     67.1 ps
+Insertion, earliest sink          --            500.5 ps    320.6 ps
+Insertion, latest sink            595 ps        588.5 ps    390.6 ps
+Skew over all 34,944 sinks        100 ps        88.0 ps     70.0 ps
 ================================  ============  ==========  =========
 
-The insertion at SS meets its limit by 0.5 ps.
+The insertion at SS meets its limit by 6.5 ps.
 
 2.3 Fabric clock
 ----------------
@@ -103,8 +106,8 @@ The insertion at SS meets its limit by 0.5 ps.
 only the write side of the command FIFO. It is asynchronous to ``clk``. The
 command stream counts from the mean arrival of ``fclk`` at the FIFO's write
 side in the same way, with 1.0 ns of input and output delay outside the
-block. Sign-off run ``csu_top_signoff_17`` read that mean arrival as
-215.7 ps at SS and 113.8 ps at FF.
+block. Sign-off run ``csu_top_signoff_21`` read that mean arrival as
+185.7 ps at SS and 97.7 ps at FF.
 
 The constraints bound the asynchronous paths as follows. The path from
 ``rst_n`` to ``cmd_ready`` is bounded to one fabric period (2.0 ns), of which
@@ -121,12 +124,12 @@ constraints are merged into the chip's.
 =====================
 
 The block's outline and layers are listed below, from the abstract of the
-layout of ``csu_top_signoff_17``.
+layout of ``csu_top_signoff_21``.
 
 ==================  =====================================================
 Item                Value
 ==================  =====================================================
-Outline             525.312 x 223.560 um (117,439 um2), origin at the
+Outline             525.312 x 220.320 um (115,737 um2), origin at the
                     southwest corner
 Rows                Start 1.080 um inside the outline on every side
 Signal layers       M1 to M7 inside the block, with the pins on M4 (west)
@@ -141,7 +144,7 @@ Tiles               Two rows of eight ``csu_tile`` (60.696 x 56.430 um),
 
 The tables below were printed by ``python3 scripts/pin_map.py --lef
 build/csu_top/final/csu_top.lef`` on the abstract of the layout of
-``csu_top_signoff_17``, and are copied here as printed. Positions are pin
+``csu_top_signoff_21``, and are copied here as printed. Positions are pin
 centres in um from the southwest corner, x along the north and south edges
 and y along the west edge. Every signal pin is a shape 0.024 um wide and
 0.084 um deep at the edge, except ``clk`` (0.024 x 0.480 um). No pin lies on
@@ -155,20 +158,20 @@ The signal pins by edge and layer are listed below.
 =====  =====  =============  ======  ====  ==================
 Edge   Layer  Port           Dir     Pins  Position (um)
 =====  =====  =============  ======  ====  ==================
-North  M5     ``ch_data``    output  256   49.116 to 517.404
-North  M5     ``ch_valid``   output  8     51.804 to 517.596
+North  M5     ``ch_data``    output  256   49.884 to 517.596
+North  M5     ``ch_valid``   output  8     64.092 to 515.484
 North  M5     ``clk``        input   1     522.300
-South  M5     ``ch_data``    output  256   49.692 to 517.596
-South  M5     ``ch_valid``   output  8     63.324 to 515.868
-West   M4     ``scan_in``    input   16    60.828 to 162.780
-West   M4     ``scan_out``   output  16    62.364 to 161.244
-West   M4     ``scan_en``    input   1     116.892
-West   M4     ``cmd_data``   input   64    132.828 to 159.516
-West   M4     ``fclk``       input   1     149.532
-West   M4     ``cmd_ready``  output  1     154.716
-West   M4     ``rst_n``      input   1     155.484
-West   M4     ``trig``       input   1     156.060
-West   M4     ``cmd_valid``  input   1     159.324
+South  M5     ``ch_data``    output  256   50.844 to 517.596
+South  M5     ``ch_valid``   output  8     63.132 to 515.292
+West   M4     ``scan_in``    input   16    59.676 to 158.748
+West   M4     ``scan_out``   output  16    61.212 to 160.284
+West   M4     ``scan_en``    input   1     115.548
+West   M4     ``cmd_data``   input   64    127.260 to 156.444
+West   M4     ``fclk``       input   1     142.812
+West   M4     ``cmd_valid``  input   1     151.068
+West   M4     ``rst_n``      input   1     157.020
+West   M4     ``trig``       input   1     158.172
+West   M4     ``cmd_ready``  output  1     160.476
 =====  =====  =============  ======  ====  ==================
 
 4.2 Channel pins
@@ -180,22 +183,22 @@ listed below (x of the pin centres).
 =======  =====  ====================  ==================  ===============
 Channel  Edge   Data                  Data x (um)         ch_valid x (um)
 =======  =====  ====================  ==================  ===============
-0        North  ``ch_data[31:0]``     49.116 to 64.092    51.804
-1        North  ``ch_data[63:32]``    111.516 to 128.796  109.980
-2        North  ``ch_data[95:64]``    172.380 to 193.692  174.684
-3        North  ``ch_data[127:96]``   246.492 to 258.396  257.244
-4        North  ``ch_data[159:128]``  305.820 to 323.292  322.332
-5        North  ``ch_data[191:160]``  368.796 to 387.996  387.420
-6        North  ``ch_data[223:192]``  440.604 to 452.892  451.932
-7        North  ``ch_data[255:224]``  506.268 to 517.404  517.596
-8        South  ``ch_data[287:256]``  49.692 to 64.092    63.324
-9        South  ``ch_data[319:288]``  112.860 to 128.796  114.396
-10       South  ``ch_data[351:320]``  174.876 to 193.692  177.948
-11       South  ``ch_data[383:352]``  246.492 to 258.396  257.628
-12       South  ``ch_data[415:384]``  307.356 to 323.292  322.332
-13       South  ``ch_data[447:416]``  369.180 to 387.996  387.420
-14       South  ``ch_data[479:448]``  439.260 to 452.892  452.124
-15       South  ``ch_data[511:480]``  506.844 to 517.596  515.868
+0        North  ``ch_data[31:0]``     49.884 to 63.900    64.092
+1        North  ``ch_data[63:32]``    111.900 to 128.796  113.052
+2        North  ``ch_data[95:64]``    174.684 to 193.692  178.140
+3        North  ``ch_data[127:96]``   246.492 to 258.396  257.436
+4        North  ``ch_data[159:128]``  304.476 to 323.292  322.332
+5        North  ``ch_data[191:160]``  372.444 to 387.996  387.228
+6        North  ``ch_data[223:192]``  440.220 to 452.892  440.412
+7        North  ``ch_data[255:224]``  507.612 to 517.596  515.484
+8        South  ``ch_data[287:256]``  50.844 to 64.092    63.132
+9        South  ``ch_data[319:288]``  113.820 to 128.796  116.316
+10       South  ``ch_data[351:320]``  179.292 to 193.692  175.260
+11       South  ``ch_data[383:352]``  246.876 to 258.396  257.628
+12       South  ``ch_data[415:384]``  307.164 to 323.292  322.908
+13       South  ``ch_data[447:416]``  371.868 to 387.996  371.676
+14       South  ``ch_data[479:448]``  441.180 to 452.892  442.908
+15       South  ``ch_data[511:480]``  507.228 to 517.596  515.292
 =======  =====  ====================  ==================  ===============
 
 5. Power
@@ -203,17 +206,17 @@ Channel  Edge   Data                  Data x (um)         ch_valid x (um)
 
 The block has one supply, ``VDD`` and ``VSS``, and its pins are the M9
 straps of its own M8/M9 mesh. The chip connects its grid to every M9 strap.
-The straps of the layout of ``csu_top_signoff_17`` are listed below
+The straps of the layout of ``csu_top_signoff_21`` are listed below
 (centres across the strap, extent along it, in um).
 
 =====  =====  ==========  =====  =====  ================  ======  =======================
 Net    Layer  Direction   Count  Width  Centres           Pitch   Extent
 =====  =====  ==========  =====  =====  ================  ======  =======================
-VDD    M9     vertical    24     1.600  8.280 to 505.080  21.600  y 1.071 to 222.489
-VSS    M9     vertical    25     1.600  5.080 to 523.480  21.600  y 1.071 to 222.489
+VDD    M9     vertical    24     1.600  8.280 to 505.080  21.600  y 1.071 to 219.249
+VSS    M9     vertical    25     1.600  5.080 to 523.480  21.600  y 1.071 to 219.249
 VDD    M8     horizontal  10     1.600  8.280 to 202.680  21.600  x 1.664 to 522.520 (four
                                                                   from 3.576)
-VSS    M8     horizontal  11     1.600  5.080 to 221.080  21.600  x 2.808 to 524.280
+VSS    M8     horizontal  10     1.600  5.080 to 199.480  21.600  x 2.808 to 524.280
 =====  =====  ==========  =====  =====  ================  ======  =======================
 
 The M9 straps are the supply pins of the abstract, as the pin map prints
@@ -231,14 +234,14 @@ straps is not part of them.
 =========  ======  =====================================  ====================
 Level      Share   Measured, static, sustained workload   Run
 =========  ======  =====================================  ====================
-csu_top    2.5%    1.68% (11.8 mV)                        csu_top_signoff_17
-csu_tile   0.5%    0.35% (2.4 mV)                         csu_tile_signoff_3
+csu_top    2.5%    1.53% (10.7 mV)                        csu_top_signoff_21
+csu_tile   0.5%    0.35% (2.4 mV)                         csu_tile_signoff_4
 =========  ======  =====================================  ====================
 
 The drop counts 5 mW for each of the 12 ``fakeram_256x64`` and 9 mW for each
 of the 12 ``fakeram_256x128``, 168 mW in all, as the specification states
-the SRAMs' power. The block's power in the same run is 419.7 mW, of which
-375.9 mW is the tiles and SRAMs.
+the SRAMs' power. The block's power in run ``csu_top_signoff_21`` is
+421.3 mW, of which 375.9 mW is the tiles and SRAMs.
 
 6. Keep-outs and blockages
 ==========================
@@ -329,42 +332,45 @@ mode ``scan_en`` must be held at 0, and ``scan_out`` carries no function.
 Every clock gate's test enable is ``scan_en``, so shifting clocks every
 flop.
 
-Chain k runs through its share of the top's own flops and then through both
-chains of tile k (799 flops each). Chain 0 carries the 1,052 ``fclk`` flops
-of the command FIFO first, then the lockup latch ``scan_lockup_fclk``, a
-latch that is transparent while ``fclk`` is low, and then its ``clk`` flops.
-It is the only chain that crosses between clocks. The kit's scan flop has
-only an inverted output, so a chain inverts when it holds an odd number of
-flops. The chains of the layout of ``csu_top_signoff_17`` are listed below,
-from the top's stitching report (``build/csu_top/reports/scan_chains.txt``).
-The scan flush simulation shifted every one of them on the final netlists
-with these lengths and polarities (run record "Three lanes: first pass",
-section 4).
+Chain k runs through an equal share of the top's own flops and then through
+both chains of tile k (799 flops each). The 1,052 ``fclk`` flops of the
+command FIFO are split in two lead segments of 526, at the start of chains 1
+and 9. Each segment ends in its own lockup latch (``scan_lockup_fclk_1``,
+``scan_lockup_fclk_9``), a latch that is transparent while ``fclk`` is low,
+and the chain's ``clk`` flops follow it. Chains 1 and 9 are the only chains
+that cross between clocks. The kit's scan flop has only an inverted output,
+so a chain inverts when it holds an odd number of flops. The tile's 1,598
+flops are even in number, so the top's own count sets the polarity. The
+chains of the layout of ``csu_top_signoff_21`` are listed below, from the
+top's stitching report (``build/csu_top/reports/scan_chains.txt``). The scan
+flush simulation shifted every one of them on the final netlists with these
+lengths and polarities, 2,504 or 2,505 bits a chain with no mismatch (run
+record "Closure on the frozen RTL", section 5).
 
 =====  ==========  ==========  ======  =============
 Chain  Top, clk    Top, fclk   Total   Polarity
 =====  ==========  ==========  ======  =============
-0      276         1,052       2,926   non-inverting
-1      265         0           1,863   inverting
-2      709         0           2,307   inverting
-3      1,236       0           2,834   non-inverting
-4      1,211       0           2,809   inverting
-5      688         0           2,286   non-inverting
-6      236         0           1,834   non-inverting
-7      191         0           1,789   inverting
-8      345         0           1,943   inverting
-9      412         0           2,010   non-inverting
-10     459         0           2,057   inverting
-11     1,012       0           2,610   non-inverting
-12     970         0           2,568   non-inverting
-13     569         0           2,167   inverting
-14     435         0           2,033   inverting
-15     338         0           1,936   non-inverting
+0      651         0           2,249   inverting
+1      125         526         2,249   inverting
+2      651         0           2,249   inverting
+3      651         0           2,249   inverting
+4      650         0           2,248   non-inverting
+5      650         0           2,248   non-inverting
+6      650         0           2,248   non-inverting
+7      650         0           2,248   non-inverting
+8      650         0           2,248   non-inverting
+9      124         526         2,248   non-inverting
+10     650         0           2,248   non-inverting
+11     650         0           2,248   non-inverting
+12     650         0           2,248   non-inverting
+13     650         0           2,248   non-inverting
+14     650         0           2,248   non-inverting
+15     650         0           2,248   non-inverting
 =====  ==========  ==========  ======  =============
 
 The totals count 1,598 tile flops in each chain and leave out the lockup
-latch. The chains are of unequal length, from 1,789 to 2,926 flops, so a
-full load takes 2,926 shift cycles.
+latches. Every chain holds 2,248 or 2,249 flops, so a full load takes 2,249
+shift cycles.
 
 10. Estimates
 =============
@@ -378,10 +384,11 @@ tile holds no SRAM, and its figures are not affected.
 Figure                                     How it rests on the SRAMs' view
 =========================================  ====================================================
 Top setup and hold slack at SS and FF      SRAM read and write paths use the typical arcs,
-(+23.6 ps, +6.2 ps), and flat timing       derated 10%
+(+8.4 ps, +6.8 ps in run                   derated 10%
+``csu_top_signoff_21``), and flat timing
 Insertion and skew (section 2.2)           24 of the sinks are SRAM clock pins, loaded with
-                                           the typical pin capacitance. The latest sink at FF
-                                           is one of them
+                                           the typical pin capacitance. The earliest and the
+                                           latest sink at SS are among them
 Drop and power (section 5)                 The SRAMs count their stated power, 5 or 9 mW each
 =========================================  ====================================================
 
@@ -401,7 +408,9 @@ Section    Source
 =========  ===========================================================================
 2          ``make flat-timing FLAT_CORNER=SS`` and ``FF``, lines ``FLAT`` of
            ``build/flat/CORNER/flat_timing.log``, and the ``fclk`` arrival from
-           the top's sign-off report
+           the top's sign-off report. Flat timing reads the top's sign-off
+           parasitics where they exist, and otherwise extracts the top's final
+           DEF with the same tool and rules as sign-off
 3, 4       ``python3 scripts/pin_map.py --lef build/csu_top/final/csu_top.lef``
 5          The pin map's supply table, the final DEF's special nets for M8, and the
            drop and power of each level's sign-off run

@@ -266,23 +266,30 @@ drives a long net. Every copy has the gate's enable and test enable.
 ==============
 
 Every flop is an SDFH scan flop, swapped in after the floorplan and stitched
-by location after the first global placement. At the top each chain keeps
-its flops and is stitched again once the clock tree is built. The flops are
-taken group by group, a group being those on one clock net, latest clock
-first, so that a scan hop seldom goes to a flop clocked later than its own.
-The kit's scan flop has only an inverted output, so a chain inverts when it
-holds an odd number of flops. The chains are listed below. Their lengths come
-from the layouts, and the scan flush simulation checks each one's length and
-polarity.
+by location after the first global placement. At the top each chain takes
+an equal share of the top's own flops, so that with its tile's flops every
+chain is within one flop of the others. The ``fclk`` flops of the command
+FIFO make two lead segments, north and south, on the two chains of the
+column that holds them, and each segment ends in a lockup latch. The clk
+flops are cut by x into eight columns, each as many flops as its two chains
+still take, and each column by y into its south and north chain. Each chain
+keeps its flops and is stitched again once the clock tree is built. The
+flops are then taken group by group, a group being those on one clock net,
+latest clock first, so that a scan hop seldom goes to a flop clocked later
+than its own. The kit's scan flop has only an inverted output, so a chain
+inverts when it holds an odd number of flops. The chains are listed below.
+Their lengths come from the layouts, and the scan flush simulation checks
+each one's length and polarity.
 
 =========  ======  =====================================================
 Level      Chains  Length and polarity
 =========  ======  =====================================================
 csu_tile   2       799 flops each, inverting
-csu_top    16      191 to 1,236 of the top's own flops, then both
-                   chains of the chain's tile (1,598 flops). Chain 0
-                   carries the 1,052 ``fclk`` flops first, then a
-                   lockup latch and 276 ``clk`` flops
+csu_top    16      650 or 651 of the top's own flops, then both chains
+                   of the chain's tile (1,598 flops), 2,248 or 2,249 in
+                   all. Chains 1 and 9 carry 526 ``fclk`` flops first,
+                   then a lockup latch and 125 or 124 ``clk`` flops.
+                   Chains 0 to 3 invert, 4 to 15 do not
 =========  ======  =====================================================
 
 Top chain k runs from ``scan_in[k]`` through its share of the top's own
@@ -292,8 +299,9 @@ ends inside a tile, which holds no synchronizer.
 While shifting, every scan flop takes its scan input, so the ``D`` pins of
 the ``clk`` flops that the command FIFO feeds from ``fclk`` capture nothing.
 The shift constraints leave hold from ``fclk`` to those pins unchecked and
-keep their setup. Chain 0 passes from ``fclk`` to ``clk`` only through the
-lockup latch, whose path to the next scan input is timed in both checks.
+keep their setup. Chains 1 and 9 pass from ``fclk`` to ``clk`` only
+through their lockup latches, whose paths to the next scan input are timed
+in both checks.
 
 6. Floorplan
 ============
@@ -302,8 +310,8 @@ The floorplan follows the data flow. The 24 SRAMs stand in one band along the
 spine, the broadcast runs from the spine's centre to the quarter points and on
 to each tile, and every steering bank stands on the side of the block whose
 tiles it feeds. The scripts derive every size from the netlist and the views,
-in ``flow/LEVEL/setup.tcl`` and ``floorplan.tcl``. No figure of the three-lane
-layouts is given here until their runs have made it.
+in ``flow/LEVEL/setup.tcl`` and ``floorplan.tcl``. The figures below are
+those of the layouts that the README names.
 
 6.1 Channel tile
 ----------------
@@ -343,8 +351,8 @@ The top's plan is listed below.
 Item                    Plan
 ======================  =====================================================
 Outline                 Two tile rows and the spine high, eight tiles wide:
-                        525.312 x 223.560 um (2.35:1), the outline that
-                        the trunk trial chose
+                        525.312 x 220.320 um (2.38:1, 115,737 um2), within
+                        the die-area goal of the RTL freeze
 Tiles                   Two rows of eight, channels 0-7 north (R0) and 8-15
                         south (mirrored about x), each with its inputs
                         facing the spine. Tile pitch 64.800 um, which
@@ -360,7 +368,7 @@ Spine                   One band of upright SRAMs, 84 um high, in 18
                         12-15 (banks 1 and 3 of each lane)
 Logic strips            One strip above and one below the band, holding the
                         clock's nodes and the beside-tile broadcast and
-                        steering registers, 8.64 um each (16 rows and
+                        steering registers, 8.10 um each (18 rows and
                         the keep-outs of the tiles and SRAMs)
 Spine logic             The band is shorter than the tile rows. The command
                         FIFO, parser, trigger capture and reset
@@ -371,7 +379,10 @@ Spine logic             The band is shorter than the tile rows. The command
                         registers beside the tiles that they feed
 Output strips           Above the north row and below the south row, for the
                         block output registers beside their pins,
-                        3.24 um each (12 rows)
+                        2.16 um each (4 rows and the tiles' keep-out)
+Keep-outs               2.0 um around every SRAM and beside every tile;
+                        1.08 um (four rows) above and below a tile, whose
+                        pins there are on M5
 East end                A column beside the tiles for the clock trunk
 Pins                    ``clk`` at the northeast corner. ``ch_*`` above and
                         below their tiles. Command, trigger, ``fclk``,
@@ -391,9 +402,9 @@ The top's utilisation counts its own cells and SRAMs over the core less the
 tiles' footprints. The 24 SRAMs take 25,281 um2 of it. The logic strips hold
 the clock's nodes and the registers beside the tiles, and they stay unless a
 clock trial shows that the clock meets its limits without them. The
-utilisation is measured at each floorplan. On the kept outline it is 50.7%
-at the floorplan (30,932 um2 of cells and SRAMs over 61,025 um2), against
-52% (run record "Top level: trunk trial of three outlines").
+utilisation is measured at each floorplan. On the kept outline it is 52.1%
+at the floorplan (30,932 um2 of cells and SRAMs over 59,330 um2), against
+52% (run record "Closure on the frozen RTL", section 2).
 
 7. Clocking
 ===========
@@ -405,12 +416,13 @@ at the floorplan (30,932 um2 of cells and SRAMs over 61,025 um2), against
 the east end and west along the spine's middle to its centre. From there a
 balanced tree of two levels (halves, then quarters) reaches a node above each
 pair of tile columns, so that every column sits behind the same stages and
-the same length of wire. Each column has two taps on its node.
+the same length of wire. Each column has three taps on its node.
 
 - A tile tap drives the two tile clock pins of its column. The tile's own tree
   takes the place of the top's lower levels.
-- A logic tap drives sub-taps of at most 16 roots each, and late roots moved
-  up to it, up to 12 pins in all. A root is a copy of a register group's
+- Two logic taps, one for the north half of the column and one for the south
+  half, drive sub-taps of at most 16 roots each, and late roots moved up to
+  them, up to 12 pins each. A root is a copy of a register group's
   clock gate, or a buffer for free registers, standing amid a cluster of at
   most 80 registers within 60 um. The tree builder builds only below each
   root.
@@ -436,17 +448,17 @@ and 395 ps from the ``clk`` pin to a tile's clock pin.
 
 The clock figures and their limits are listed below. Each clock run reports
 insertion and skew flat, over both levels routed. The figures are those of
-flat timing on the parasitics of sign-off runs ``csu_tile_signoff_3`` and
-``csu_top_signoff_17``, and of those runs' clocks check.
+flat timing on the parasitics of sign-off runs ``csu_tile_signoff_4`` and
+``csu_top_signoff_21``, and of those runs' clocks check.
 
 =====================================  =========  ==========================
 Figure (SS)                            Limit      Three-lane layout
 =====================================  =========  ==========================
-Insertion, ``clk`` pin to every flop   595 ps     594.5 ps
+Insertion, ``clk`` pin to every flop   595 ps     588.5 ps
 and SRAM clock pin
-Skew over those sinks                  100 ps     79.3 ps
+Skew over those sinks                  100 ps     88.0 ps
 Insertion inside the tile              200 ps     181.2 ps (mean)
-Clock slew at registers, TT            60 ps      31.2 ps top, 27.1 ps tile
+Clock slew at registers, TT            60 ps      37.3 ps top, 27.1 ps tile
 =====================================  =========  ==========================
 
 7.2 Fabric clock and reset
