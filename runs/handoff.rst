@@ -9,8 +9,8 @@ arrival and test settings of the layout flow. ``make handoff`` therefore
 writes a standalone SDC for each level, mode and corner, timing reports at
 SS and FF, a check that times the folder alone against the layout, and a
 manifest. All figures below come from the layouts of runs
-``csu_tile_signoff_3`` and ``csu_top_signoff_17`` and their sign-off
-extraction, timed at commit 1ea3054.
+``csu_tile_signoff_4`` and ``csu_top_signoff_21`` and their sign-off
+extraction, timed at commit 0ccdf23.
 
 1. Contents of the hand-off
 ===========================
@@ -66,12 +66,12 @@ Level  Clock  Corner  Reference register                    Early    Late
 tile   clk    SS      ``a_in[5]``                           166.763  195.715
 tile   clk    TT      ``partial_ii[89]``                    116.187  136.871
 tile   clk    FF      ``product_q[85]``                     88.408   103.994
-top    clk    SS      ``gain_tile_data[2][14]``             487.481  562.104
-top    clk    TT      ``bc_tile_x[15][72]``                 382.610  438.321
-top    clk    FF      ``bc_quarter_x[2][34]``               319.405  366.657
-top    fclk   SS      ``u_cmd_fifo.g_word[8].word_q[52]``   198.251  233.193
-top    fclk   TT      ``u_cmd_fifo.g_word[15].word_q[40]``  137.509  162.512
-top    fclk   FF      ``u_cmd_fifo.g_word[8].word_q[30]``   104.722  122.808
+top    clk    SS      ``g_lane[0].u_lane.draw_first_e3``    483.052  556.978
+top    clk    TT      ``u_pole_table.pole[23][16]``         375.180  434.038
+top    clk    FF      ``u_pole_table.pole[12][12]``         313.535  359.625
+top    fclk   SS      ``u_cmd_fifo.g_word[15].word_q[58]``  169.146  202.280
+top    fclk   TT      ``u_cmd_fifo.g_word[15].word_q[53]``  118.573  139.938
+top    fclk   FF      ``u_cmd_fifo.g_word[2].word_q[29]``   89.229   106.131
 =====  =====  ======  ====================================  =======  =======
 
 Sign-off reads a copy of the kit's sequential Liberty in which the clock
@@ -103,16 +103,16 @@ tile   func   FF      417.379        417.379          7.302         7.302       
 tile   shift  SS      7366.285       7366.285         22.514        22.514          0.000
 tile   shift  TT      7557.986       7557.986         13.141        13.141          0.000
 tile   shift  FF      7663.191       7663.191         7.302         7.302           0.000
-top    func   SS      23.640         23.640           15.940        15.940          0.000
-top    func   TT      251.990        251.989          13.975        13.975          0.001
-top    func   FF      309.589        309.589          6.170         6.170           0.000
-top    shift  SS      4826.899       4826.899         15.940        15.940          0.000
-top    shift  TT      4867.506       4867.506         13.975        13.975          0.000
-top    shift  FF      4890.910       4890.910         6.170         6.170           0.000
+top    func   SS      8.380          8.380            23.364        23.364          0.000
+top    func   TT      243.137        243.137          14.850        14.850          0.000
+top    func   FF      308.844        308.844          6.782         6.782           0.000
+top    shift  SS      4769.481       4769.481         23.364        23.364          0.000
+top    shift  TT      4835.512       4835.512         14.850        14.850          0.000
+top    shift  FF      4873.113       4873.113         6.782         6.782           0.000
 =====  =====  ======  =============  ===============  ============  ==============  ==================
 
 All 12 sessions passed: 592 figures of 290 items at the tile and 1,306 of
-647 at the top agree within 1 ps. The largest difference is 0.001 ps.
+647 at the top agree within 1 ps. The largest difference is 0.000 ps.
 
 4. Failing runs
 ===============
@@ -125,7 +125,7 @@ It must fail, and it did (``build/handoff-work/fault/missing_view.log``):
 
     hand-off session csu_top func SS from build/handoff-work/fault/folder
     HANDOFF ERROR: missing view in the hand-off folder: build/handoff-work/fault/folder/csu_tile/csu_tile_SS.lib (tile)
-    make[1]: *** [Makefile:484: handoff-check-csu_top-func-SS] Error 1
+    make[1]: *** [Makefile:512: handoff-check-csu_top-func-SS] Error 1
 
 The check also failed once while the generator was written, when the output
 budgets added the reference arrival instead of giving it up. The worst
@@ -153,36 +153,36 @@ summary of the top's functional setup at SS is the following.
 ::
 
     group                    worst (ps)     TNS (ps)  endpoints
-    clock_gating                 23.640        0.000        336
-    port_to_port                570.278        0.000          1
-    port_to_register            144.685        0.000       1118
-    register_to_port            149.333        0.000        545
-    clk_to_fclk                 570.278        0.000         10
-    fclk_to_clk                 471.094        0.000         72
-    register_to_register         23.640        0.000      28026
+    clock_gating                  8.380        0.000        340
+    port_to_port                542.690        0.000          1
+    port_to_register            132.239        0.000       1118
+    register_to_port            104.588        0.000        545
+    clk_to_fclk                 542.690        0.000         11
+    fclk_to_clk                 591.683        0.000         73
+    register_to_register          8.380        0.000      28031
 
 The worst path of each group, functional mode, is given below (slack in ps).
 
-=====  =========  ====================  ==========================================================================  =======
-Level  Check      Group                 Worst path                                                                  Slack
-=====  =========  ====================  ==========================================================================  =======
-top    setup, SS  clock_gating          ``u_reset_sync_clk.rst_sync_n`` to ``u_gain_gate.u_icg_part_104``           23.640
-top    setup, SS  port_to_port          ``rst_n`` to ``cmd_ready``                                                  570.278
-top    setup, SS  port_to_register      ``trig`` to ``trig_capture``                                                144.685
-top    setup, SS  register_to_port      ``u_tile_7`` to ``scan_out[7]``                                             149.333
-top    setup, SS  fclk_to_clk           ``u_cmd_fifo.g_word[12].word_q[27]`` to ``u_cmd_parse.word[27]``            471.094
-top    hold, FF   clock_gating          ``g_lane[2].u_lane.valid_e4`` to ``g_lane[2].u_lane.u_gate.u_icg_part_74``  56.722
-top    hold, FF   port_to_register      ``cmd_data[27]`` to ``u_cmd_fifo.g_word[7].word_q[27]``                     10.249
-top    hold, FF   register_to_port      ``out_data[15][15]`` to ``ch_data[495]``                                    47.977
-top    hold, FF   register_to_register  ``bc_tile_a[10][13]`` to ``rst_output_n[9]``                                6.170
-tile   setup, SS  clock_gating          ``mac_valid`` to ``u_gate_front.u_icg``                                     157.285
-tile   setup, SS  register_to_port      ``ch_data[6]`` register to ``ch_data[6]``                                   587.422
-tile   setup, SS  register_to_register  ``partial_qi[64]`` to ``product_q[98]``                                     38.256
-tile   hold, FF   clock_gating          ``gain_phase[7]`` to ``u_gate_out.u_icg``                                   55.718
-tile   hold, FF   port_to_register      ``x_data[34]`` to ``x_in[34]``                                              7.466
-tile   hold, FF   register_to_port      ``x_in[82]`` to ``scan_out[1]``                                             32.627
-tile   hold, FF   register_to_register  ``x_in[53]`` to ``a_cross[53]``                                             7.302
-=====  =========  ====================  ==========================================================================  =======
+=====  =========  ====================  =================================================================  =======
+Level  Check      Group                 Worst path                                                         Slack
+=====  =========  ====================  =================================================================  =======
+top    setup, SS  clock_gating          ``u_reset_sync_clk.rst_sync_n`` to ``u_gain_gate.u_icg_part_168``  8.380
+top    setup, SS  port_to_port          ``rst_n`` to ``cmd_ready``                                         542.690
+top    setup, SS  port_to_register      ``trig`` to ``trig_capture``                                       132.239
+top    setup, SS  register_to_port      ``u_tile_14`` to ``scan_out[14]``                                  104.588
+top    setup, SS  fclk_to_clk           ``u_cmd_fifo.g_word[6].word_q[18]`` to ``u_cmd_parse.word[18]``    591.683
+top    hold, FF   clock_gating          ``gain_tile_we[15]`` to ``u_gain_gate.u_icg_part_141``             54.253
+top    hold, FF   port_to_register      ``cmd_data[37]`` to ``u_cmd_fifo.g_word[9].word_q[37]``            12.631
+top    hold, FF   register_to_port      ``out_valid[6]`` to ``ch_valid[6]``                                47.696
+top    hold, FF   register_to_register  ``u_pole_table.pole[20][8]`` to ``u_seq.bin[5]``                   6.782
+tile   setup, SS  clock_gating          ``mac_valid`` to ``u_gate_front.u_icg``                            157.285
+tile   setup, SS  register_to_port      ``ch_data[6]`` register to ``ch_data[6]``                          587.422
+tile   setup, SS  register_to_register  ``partial_qi[64]`` to ``product_q[98]``                            38.256
+tile   hold, FF   clock_gating          ``gain_phase[7]`` to ``u_gate_out.u_icg``                          55.718
+tile   hold, FF   port_to_register      ``x_data[34]`` to ``x_in[34]``                                     7.466
+tile   hold, FF   register_to_port      ``x_in[82]`` to ``scan_out[1]``                                    32.627
+tile   hold, FF   register_to_register  ``x_in[53]`` to ``a_cross[53]``                                    7.302
+=====  =========  ====================  =================================================================  =======
 
 In functional mode the crossings have no hold paths, since they are bounded
 for setup only. The tile has one clock, so its crossing groups are empty in
