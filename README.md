@@ -9,64 +9,70 @@ channel every 11 cycles. It is built as sixteen placements of one channel tile
 (`csu_tile`) and a top (`csu_top`) that holds the command FIFO and parser, the
 sequencer, three patch-generator lanes and 24 SRAMs.
 
-**Status: signed off at both levels.** The whole sign-off runs give SIGNOFF
-PASS for `csu_tile` (run `csu_tile_signoff_3`, 26 checks) and `csu_top` (run
-`csu_top_signoff_17`, 29 checks), in both modes, and the project's own checks
-pass on the final layouts: scan flush, four-state reset, floorplan and scan
-targets, bit slices, and flat timing over both levels at SS and FF. The flat
-insertion at SS meets its 595 ps limit by 0.5 ps. What is closed and open is
-listed in section 4.
+**Status: signed off at both levels.** The whole sign-off runs
+give SIGNOFF PASS for `csu_tile` (run `csu_tile_signoff_4`, 28 checks) and
+`csu_top` (run `csu_top_signoff_21`, 29 checks), in both modes, with
+the die-area goals of the RTL freeze in the limits, and the project's own
+checks pass on the final layouts: scan flush, four-state reset, floorplan and
+scan targets, bit slices, and flat timing over both levels at SS and FF.
+A clean rebuild of the closing commit is the last step before release 1.0 (section 5). What is closed and open is listed in section 4.
 
 ![Top level after routing](runs/csu_top_route.png)
 
 ## 1. Targets and measured results
 
 All figures are of the three-lane design (`LANES` = 3), RTL frozen at commit
-13b8ea2, layouts of the flow at commit 3e6907f. `runs/runs.csv` holds
-every layout run, `runs/signoff.csv` the recorded figures of both levels'
-sign-off runs (`csu_tile_signoff_3`, `csu_top_signoff_17`), and the records in
-`runs/` hold the paths and the reasoning (chiefly "Three lanes: first pass").
+13b8ea2, layouts of the flow at commit 9f91375. `runs/runs.csv` holds every
+layout run, `runs/signoff.csv` the recorded figures of both levels' sign-off
+runs (`csu_tile_signoff_4`, `csu_top_signoff_21`), and the records in `runs/`
+hold the paths and the reasoning (chiefly "Closure on the frozen RTL" and
+"Three lanes: first pass").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Trigger to first sample | at most 48 cycles | 35 cycles | bench, every top run |
 | Sample interval per channel | at most 11 cycles | 11 cycles | bench, every top run |
-| Cells in all | about 402,000 (estimate) | 224,851 synthesized, 262,132 after routing (16 x 13,250 + 50,132); see below | csu_tile_signoff_3, csu_top_signoff_17 |
-| Tile cells | about 24,000 (estimate); ceiling 24,000 | 12,133 synthesized, 13,250 after routing | csu_tile_signoff_3 |
-| Top own cells | about 18,000 (estimate); ceiling 56,000 | 30,723 synthesized, 50,132 after routing | csu_top_signoff_17 |
-| Tile setup / hold slack | no violation | +38.3 ps SS / +7.3 ps FF, both modes | csu_tile_signoff_3 |
-| Top setup / hold slack | no violation | +23.6 ps SS / +6.2 ps FF, both modes; `rst_n` to `cmd_ready` within its bound of one fabric period | csu_top_signoff_17 |
-| Insertion delay, skew | 595 ps, 100 ps | 594.5 ps, 79.3 ps at SS; 398.2 ps, 67.1 ps at FF (flat, both levels routed) | flat timing on csu_top_signoff_17's parasitics |
-| Clock slew at TT | at most 60 ps | tile 27.1 ps, top 31.2 ps | csu_tile_signoff_3, csu_top_signoff_17 |
-| Tile utilisation | 58% | 57.9% at the floorplan | csu_tile_signoff_3 layout |
-| Top utilisation | 52% | 50.7% at the floorplan | `make top-targets` on the final layout |
+| Cells in all | about 402,000 (estimate) | 224,851 synthesized, 264,150 after routing (16 x 13,250 + 52,150); see below | csu_tile_signoff_4, csu_top_signoff_21 |
+| Tile cells | about 24,000 (estimate); ceiling 24,000 | 12,133 synthesized, 13,250 after routing | csu_tile_signoff_4 |
+| Top own cells | about 18,000 (estimate); ceiling 56,000 | 30,723 synthesized, 52,150 after routing | csu_top_signoff_21 |
+| Tile die area | goal at most 3,426 um2 | 3,425.1 um2 (60.696 x 56.430 um) | csu_tile_signoff_4 |
+| Top die area | goal at most 115,900 um2 | 115,737 um2 (525.312 x 220.320 um) | csu_top_signoff_21 |
+| Tile setup / hold slack | no violation | +38.3 ps SS / +7.3 ps FF, both modes | csu_tile_signoff_4 |
+| Top setup / hold slack | no violation | +8.4 ps SS / +6.8 ps FF, both modes; `rst_n` to `cmd_ready` within its bound of one fabric period | csu_top_signoff_21 |
+| Insertion delay, skew | 595 ps, 100 ps | 588.5 ps, 88.0 ps at SS; 390.6 ps, 70.0 ps at FF (flat, both levels routed) | flat timing, on csu_top_signoff_21's parasitics |
+| Clock margin to 595 ps at SS | aim 10 ps or more | 6.5 ps, pending (three changes tried; see section 4) | flat timing |
+| Clock slew at TT | at most 60 ps | tile 27.1 ps, top 37.3 ps | csu_tile_signoff_4, csu_top_signoff_21 |
+| Scan chains | longest within 5% of the mean | 2,248 to 2,249 flops, +0.0% | `make top-targets` on the final layout |
+| Tile utilisation | 58% | 57.9% at the floorplan | csu_tile_signoff_4 layout |
+| Top utilisation | 52% | 52.1% at the floorplan | `make top-targets` on the final layout |
 | Channels between tiles | at most 10 um | 4.104 um | `make top-targets` |
-| SLVT share | at most 28% per level | tile 18.6% (2,467 of 13,250), top 2.7% (1,365 of 50,172) | final layouts, `scripts/layout_figures.py` |
+| SLVT share | at most 28% per level | tile 18.6% (2,467 of 13,250), top 4.0% (2,109 of 52,190 with the macros) | final layouts, `scripts/layout_figures.py` |
 | Bit-slice registers in their columns | all | 732 of 732, placed and routed | `make tile-final-checks` |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.35%, top 1.68% | csu_tile_signoff_3, csu_top_signoff_17 |
-| Power, workload | no limit | tile 8.43 mW; top 419.7 mW, most of it the SRAMs' stated power | csu_tile_signoff_3, csu_top_signoff_17 |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.35%, top 1.53% | csu_tile_signoff_4, csu_top_signoff_21 |
+| Power, workload | no limit | tile 8.43 mW; top 421.3 mW, most of it the SRAMs' stated power | csu_tile_signoff_4, csu_top_signoff_21 |
+| Flow clock against sign-off's | agree within a few ps | 0.00 ps on 72 clock nets | `make top-clock-correlation` |
 
-The block is about 262,000 cells against the requirements' estimate of
-402,000, and 225,000 at synthesis against the plan's corrected 220,000. With
-`LANES` at 3, the top of the accepted range, the tile's function maps to about
-12,000 cells, half of its estimate, and the tile is 16 of the block's 17
-parts; nothing is padded or cut. The top grows most in layout, by repair
-buffers on the spine's long wires (run record "Three lanes: first pass",
-section 1).
+The block is about 264,000 cells against the requirements'
+estimate of 402,000, and 225,000 at synthesis against the plan's corrected
+220,000. With `LANES` at 3, the top of the accepted range, the tile's function
+maps to about 12,000 cells, half of its estimate, and the tile is 16 of the
+block's 17 parts; nothing is padded or cut. The top grows most in layout, by
+repair buffers on the spine's long wires (run record "Three lanes: first
+pass", section 1).
 
 The port budgets count from the mean clock arrival at the block's own port
 registers, as sign-off counts them. That latency is stated for the
 neighbours in the integration notes, section 2: the output registers' mean
-insertion is 566.7 ps at SS and 375.5 ps at FF, the trigger capture
-register's 561.0 ps and 371.1 ps.
+insertion is 557.8 ps at SS and 365.6 ps at FF, the trigger capture
+register's 570.2 ps and 368.1 ps.
 
 ## 2. Build and test
 
 The project needs the installed tools for synthesis, place and route,
 simulation and equivalence that the tool notes name ("Tools: versions and
-steps", in `tools/`), OpenROAD, Verilator, Python 3 with pytest, and
-`signoff`, the project's sign-off command. Only a `signoff run`
-that ends in SIGNOFF PASS at both levels signs the block off.
+steps", in `tools/`), OpenROAD, OpenSTA, Verilator, Python 3 with pytest and
+docutils, and `signoff`, the project's sign-off command. Only a
+`signoff run` that ends in SIGNOFF PASS at both levels signs the block off.
 
 The test command, which `.ci/run` calls:
 
@@ -75,8 +81,8 @@ The test command, which `.ci/run` calls:
 It runs the model's tests, the function checks of both levels (lock, design,
 bench, coverage, mutants), the tile's flow through global placement, the
 equivalence of the placed tile netlist to the RTL, the floorplan and scan
-target checks, and sign-off's early constraint runs on both levels. On a
-clean clone of commit 89eb206 it passed in 7.4 minutes.
+target checks, and sign-off's early constraint runs on both levels.
+On a clean clone of commit 9f91375 it passed in under 9 minutes.
 
 Stages, each saving a database under `build/` (a link to a cache folder):
 
@@ -94,13 +100,19 @@ Stages, each saving a database under `build/` (a link to a cache folder):
 | Routed ECO (top: clock ECO, then timing repair on extracted wires) | `make tile-route-eco` | `make top-route-eco` |
 | Fill, final database, GDS | `make tile-gds` | `make top-gds` |
 | Views (LEF, Liberty per corner) | `make tile-final-views` | `make top-final-views` |
+| Clock nets, flow against sign-off | | `make top-clock-correlation` |
 | Sign-off | `make tile-signoff` | `make top-signoff` |
 
 `make -k signoff` rebuilds every level from the checkout to GDS, runs the
 sign-off command at each level and then the project's own checks on the final
 layouts (scan flush, four-state reset, floorplan and scan targets, flat
-timing at SS and FF), and names each step that fails. `make handoff` collects
-GDS, LEF, Liberty, netlists, SPEF and SDC of both levels.
+timing at SS and FF), and names each step that fails. `make handoff` then
+collects both levels' GDS, LEF, Liberty at three corners, netlists and SPEF
+per corner, writes the standalone SDC of each mode and corner, the timing
+reports at SS and FF and the tile's slice plan, checks a timing session
+given only the hand-off folder against the final layout (within 1 ps), and
+writes a manifest of every file with its SHA-256 (run record "Hand-off
+views and standalone timing").
 
 ## 3. Layout of the repository
 
@@ -113,18 +125,18 @@ GDS, LEF, Liberty, netlists, SPEF and SDC of both levels.
 | `constraints/` | SDC per level and mode |
 | `flow/` | Layout scripts: shared library, and setup, floorplan, clock and ECO files per level |
 | `tools/` | Tool-specific make include, synthesis script, equivalence, tool notes |
-| `scripts/` | Project checks: slices, utilisation, SLVT share, channels, targets, flat timing |
+| `scripts/` | Project checks and hand-off: slices, slice plan, pin map, utilisation, SLVT share, targets, flat timing, clock correlation, hand-off timing |
 | `signoff/` | Sign-off configurations, the specification's limits, the pending list |
-| `doc/` | Interface datasheet, block specification, plan review, integration notes |
+| `doc/` | Interface datasheet, block specification, plan review, integration notes, release note |
 | `runs/` | Run table, run records and layout pictures |
 
 ## 4. Closed and open
 
 Closed:
 
-- Interface datasheet, block specification, plan review (DR-1 to DR-15,
-  R-1 to R-5 and the project's own P-1 to P-4; R-3 and P-2 closed at three
-  lanes) and integration notes, all at three lanes.
+- Interface datasheet, block specification (with the slice plan, section 8),
+  plan review (DR-1 to DR-15, R-1 to R-5 and the project's own P-1 to P-6)
+  and integration notes, all at three lanes and on the final layouts.
 - RTL of both levels at full size with `LANES` = 3, and the reference model
   (74 tests pass, one skipped by design).
 - Tile testbench (8 runs) and top testbench (12 runs) pass against the model
@@ -134,67 +146,77 @@ Closed:
   mid-traffic and from the simulator's start state, with an access on the
   first edge after each. Coverage: tile 100% of lines and branches, top
   99.3% and 96.7%. Mutants: tile 30 of 30 and 16 of 20 in control logic, top
-  26 of 30 and 15 of 20 (each survivor traced in run record "Three lanes: first pass", section 4: one equivalent, one timing-only, the rest clock-gate activity or inputs that the top never gives a tile).
+  26 of 30 and 15 of 20 (survivors traced in run record "Three lanes: first pass", section 4: one equivalent, one timing-only, the rest clock-gate activity or inputs that the top never gives a tile).
 - `csu_tile`: SIGNOFF PASS in both modes at SS, TT and FF (run
-  `csu_tile_signoff_3`); slices checked after placement and routing; scan
-  flush and four-state reset checks pass.
-- `csu_top`: routed to GDS on the outline that the trunk trial chose, with a
-  designed clock trunk and the clock ECO; its whole sign-off (run `csu_top_signoff_17`) passes 29 checks, among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, structure, slack, clocks, routing, drc, lvs, power, ir, electrical, sdc, constrained, exceptions, levels and goals. Hand-off views of both levels (`make handoff`).
+  `csu_tile_signoff_4`, with its die-area goal); slices checked after
+  placement and routing; scan flush and four-state reset checks pass.
+- `csu_top`: SIGNOFF PASS (run `csu_top_signoff_21`, 29 checks, among
+  them bench, coverage, mutants, gatesim, equiv, rtl, crossings, structure,
+  slack, clocks, routing, drc, lvs, power, ir, electrical, sdc, constrained,
+  exceptions, levels and goals) on the outline within its die-area goal, with
+  balanced scan chains and the clock on figures that agree with sign-off's.
 - Project checks on the final layouts and netlists: scan flush through all
   16 chains of the top and both of the tile, four-state reset check, the
-  top's 34 floorplan and scan targets, flat timing over both levels at SS and
-  FF.
+  top's 35 floorplan and scan targets, flat timing over both levels at SS and
+  FF, and the clock correlation.
+- Hand-off: `make handoff` with standalone SDC per mode and corner, its
+  timing session agreeing with the final layout's, timing reports at SS and
+  FF, the slice plan and the manifest (run record "Hand-off views and
+  standalone timing").
 
-Open: nothing is listed in `signoff/pending`.
+Open, in `signoff/pending`:
+
+- The clock margin: flat insertion at SS is 588.5 ps against the 595 ps
+  limit, 6.5 ps of margin against the aim of 10 ps. Three changes were made
+  (the logic taps split by half column, the sinks grouped by region, the
+  output strips' roots kept on their sub-taps; run record "Closure on the
+  frozen RTL", section 4). The latest sink is an SRAM clock pin whose delay
+  buffers were set on placement estimates and which the clock change round
+  does not take out; the output registers reach 584.0 ps. The limits of
+  595 ps and 100 ps (skew 88.0 ps) are met.
 
 Weaknesses:
 
-- The flat insertion at SS is 594.5 ps against 595, a margin of 0.5 ps. The
-  clock stage balances on placement estimates and the clock ECO on the
-  flow's extraction, and sign-off's extraction reads the top's clusters about
-  17 ps later than the flow's (run record "Three lanes: first pass",
-  section 3.2). A second round of the ECO, tried on a copy, brought the
-  latest sink earlier but another cluster on the same sub-tap later
-  (597.6 ps), and was not kept.
+- The routed repair rounds judge their own changes on the layout tool's
+  extraction inside each round, which reads the clock about 17 ps earlier
+  than sign-off's; every report after them, and the clock change round,
+  reads the extraction that sign-off uses (tool notes, section 7).
+- The layout flow's own constraint branch, which leaves `scan_en` free for
+  hold repair of the shift paths, reads 7.2 ps short on `scan_en` into the
+  command FIFO's flops; sign-off holds `scan_en` constant in both modes and
+  does not time those paths.
 - A port-only bench cannot see a stray read or write of lane 2's unused word
   5, which holds no patch; the empty slot's generator step and a non-zero x
   there are both seen.
-- Each top scan chain carries 191 to 1,236 of the top's own flops, so the
-  chains are of unequal length.
+- The hand-off's timing session needs the kit's sequential Liberty with the
+  clock gates' `when` condition removed, as sign-off reads it; the edit is a
+  make rule, and an integrator's timer needs the same (run record "Hand-off
+  views and standalone timing").
+- Flat timing gives a net that crosses a tile boundary the parasitics of its
+  driver's side only, so its figures across a tile boundary are somewhat
+  optimistic.
 
 ## 4.1 RTL freeze
 
 The RTL is frozen at commit 13b8ea2, the last change to `rtl/` (three lanes).
-The three-lane pass has run on it: both levels to GDS and views, a whole
-sign-off at both levels in both modes, flat timing, scan flush and the reset
-check. The frozen RTL's figures for the die-area goal, from the floorplans:
-tile cell area 1,839.0 um2 (each flop at its scan twin), top cell area
-5,651.8 um2 of its own and 25,280.6 um2 of SRAMs. Tiles at 58% and the top at
-52% give a die of about 518.4 x 223.6 um (115,884 um2) at the kept height,
-against the laid-out 525.312 x 223.560 um (117,439 um2), as derived in run
-record "Three lanes: first pass", section 5.
-Later RTL changes need a reason from a report, a review or a failing test,
-and are listed here: none so far.
+The frozen RTL's figures for the die-area goal, from the floorplans: tile
+cell area 1,839.0 um2 (each flop at its scan twin), top cell area 5,651.8 um2
+of its own and 25,280.6 um2 of SRAMs. The tile is 3,425.1 um2 against at most
+3,426; the top, laid out again on the frozen RTL, is 525.312 x 220.320 um
+(115,737 um2) against at most 115,900 (run record "Closure on the frozen
+RTL", section 2). Later RTL changes need a reason from a report, a review or
+a failing test, and are listed here: none so far.
 
 ## 5. Where the figures come from
 
 Figures above are from the runs named, on the RTL of commit 13b8ea2 and the
-layouts of the flow at commit 3e6907f (the clock ECO's step that moves late
-roots up to their tap). The sign-off runs `csu_tile_signoff_3` and
-`csu_top_signoff_17` judged and recorded those layouts, and flat timing ran
-on their parasitics. The outline was chosen by the trunk trial of run record
-"Top level: trunk trial of three outlines". Figures for the top rest on the
-SRAMs' typical-only timing view (derated 10%), so they are estimates.
+layouts of the flow at commit 9f91375. The sign-off runs `csu_tile_signoff_4`
+and `csu_top_signoff_21` judged and recorded those layouts. Flat timing ran on the parasitics of both sign-off runs (`make flat-timing`, SS and FF).
+Figures for the top rest on the SRAMs' typical-only timing view (derated
+10%), so they are estimates.
 
-The two-lane design's runs (up to `csu_top_signoff_16`) and records stay in
-`runs/` as history; no figure above comes from them.
+The two-lane design's runs (up to `csu_top_signoff_16`) and the first
+three-lane layouts (up to `csu_top_signoff_17`) stay in `runs/` as history;
+no figure above comes from them.
 
-`make -k signoff` on a clean clone of commit d01a600 (45 minutes) rebuilt
-both levels from their sources with the same layouts as the recorded runs,
-byte for byte (final DEF and netlist of each level), and ended with no
-failing step: tile SIGNOFF PASS (27 checks, the record check among them,
-which compared its figures with `runs/signoff.csv`), top SIGNOFF PASS (30
-checks, the record check among them), slices 732 of 732, views in corner
-order, scan flush of every chain, the four-state reset check, the 34
-floorplan and scan targets, and flat timing at SS (594.5 ps, 79.3 ps) and FF
-(398.2 ps, 67.1 ps). Later commits changed documents and records only.
+The clean rebuild of the closing commit is reported in section 5 once it has run.
