@@ -1,11 +1,8 @@
 ================================================
-Array clutter synthesizer: release 1.0 (draft)
+Array clutter synthesizer: release 1.0
 ================================================
 
 Release 1.0 hands the hardened array clutter synthesizer to chip integration.
-This note is a draft. Its commit and run names are those of the layouts
-signed off today, and they are replaced by those of the closure runs once
-those are recorded.
 
 1. The block
 ============
@@ -30,32 +27,37 @@ The release is made of the sources and runs listed below.
 =========================  =====================================================
 Item                       Value
 =========================  =====================================================
+Release commit             0ccdf23 (design, flow, constraints and the
+                           recorded sign-off figures); later commits change
+                           documents and records only
 RTL                        Frozen at commit 13b8ea2 (``LANES`` = 3)
-Layout flow                Commit 3e6907f
-Clean rebuild              Commit d01a600, both levels rebuilt from a clean
-                           checkout with the same final DEF and netlist of
-                           each level, byte for byte
-Tile sign-off              Run ``csu_tile_signoff_3``
-Top sign-off               Run ``csu_top_signoff_17``
-Outline                    525.312 x 223.560 um, tile 60.696 x 56.430 um
+Layout flow                Commit 9f91375
+Tile sign-off              Run ``csu_tile_signoff_4``
+Top sign-off               Run ``csu_top_signoff_21``
+Clean rebuild              ``make -k signoff`` and ``make handoff`` on a
+                           clean clone of 0ccdf23 (run record "Release 1.0:
+                           clean rebuild and manifest")
+Outline                    525.312 x 220.320 um (115,737 um2), tile 60.696 x
+                           56.430 um (3,425.1 um2)
 =========================  =====================================================
 
 3. What is signed off
 =====================
 
 Both levels passed the whole sign-off in both modes (``func`` and
-``shift``) at SS, TT and FF. The verdict lines read:
+``shift``) at SS, TT and FF, with the die-area goals of the RTL freeze in
+the limits. The verdict lines read:
 
 .. code-block:: text
 
-   SIGNOFF PASS csu_tile: 26 passed; not applicable: frozen, macros, antenna,
-     rebuilt, levels, goals, faults, record
+   SIGNOFF PASS csu_tile: 28 passed; not applicable: frozen, macros, antenna,
+     rebuilt, levels, faults
    SIGNOFF PASS csu_top: 29 passed; not applicable: frozen, antenna, rebuilt,
      faults, record
 
-The project's own checks passed on the same final layouts and netlists, as
-listed below (run record "Three lanes: first pass", section 4), and again
-on the clean rebuild of commit d01a600.
+The project's own checks on the same final layouts and netlists are listed
+below (run record "Closure on the frozen RTL", sections 7 and 9). All pass
+but the floorplan check of the top after placement (section 5).
 
 =====================================  ==================================================
 Check                                  Result
@@ -64,23 +66,24 @@ Bit slices, placed and routed          732 of 732 registers in their columns, fi
 Scan flush                             Both tile chains and all 16 top chains, each at
                                        its length and polarity
 Four-state reset                       No control output unknown after reset, on the
-                                       RTL and both netlists
-Floorplan and scan targets             34 of 34 on the final top
-Flat timing, both levels routed        Insertion 594.5 ps and skew 79.3 ps at SS
-                                       (limits 595 and 100), 398.2 ps and 67.1 ps at FF
+                                       RTL and the tile's netlist
+Floorplan and scan targets             35 of 35 on the final top, the chains within
+                                       0.1% of their mean
+Flat timing, both levels routed        Insertion 588.5 ps and skew 88.0 ps at SS
+                                       (limits 595 and 100), 390.6 ps and 70.0 ps at FF
+Clock against sign-off                 72 clock nets of the flow's extraction agree
+                                       with sign-off's to 0.00 ps
+Hand-off timing                        A timing session given only the hand-off folder
+                                       agrees with the final layout within 1 ps, every
+                                       level, mode and corner
 =====================================  ==================================================
-
-The die-area goals joined the limits after these runs. The tile's
-3,425.1 um2 meets its goal of at most 3,426 um2. The top's 117,439 um2 is
-over its goal of at most 115,900 um2 and stands in the pending list. A
-sign-off run of these layouts against today's limits would therefore end
-in SIGNOFF OPEN at the top, not in SIGNOFF PASS. No such run has been
-made.
 
 4. Hand-off contents
 ====================
 
-The hand-off holds the items below for each level, under ``build/handoff``.
+``make handoff`` writes the items below for each level under
+``build/handoff``, and the manifest lists every file with its size and
+SHA-256 (run record "Hand-off views and standalone timing").
 
 =====================  ====================================================================
 Item                   Content
@@ -92,12 +95,13 @@ Liberty                One view per corner, SS, TT and FF
 Netlists               Final Verilog of each level
 SPEF                   One file per corner. The kit has one set of RC rules, so the three
                        files of a level are the same extraction
-SDC                    One standalone file per mode, ``func`` and ``shift``
-Timing reports         Setup and hold at SS and FF of each level, both modes
+SDC                    One standalone file per mode and corner, port budgets written as
+                       numbers against the port registers' latency
+Timing reports         Setup and hold at SS and FF of each level and mode, by path group
 Slice plan             ``csu_tile/slice_plan.csv``, every bit-slice register of the tile
                        with its column, bit and placed location (block specification,
                        section 8)
-Manifest               The list of the hand-off's files
+Manifest               ``MANIFEST.txt``, every file with its size and SHA-256
 Verdict                ``csu_top/SIGNOFF.txt``, the verdict of the top's last sign-off run
 =====================  ====================================================================
 
@@ -106,29 +110,33 @@ Verdict                ``csu_top/SIGNOFF.txt``, the verdict of the top's last si
 
 The following are known and are not closed in this release.
 
-- The flat insertion at SS is 594.5 ps against 595 ps, a margin of 0.5 ps.
-  The clock stage balances on placement estimates and the clock ECO on the
-  flow's extraction, and sign-off's extraction reads the top's clusters
-  about 17 ps later than the flow's. A second round of the ECO was tried and
-  not kept (597.6 ps).
-- The top's die area is 117,439 um2 against its goal of 115,900 um2
-  (section 3).
-- The block is about 262,000 cells after routing against the requirements'
+- The flat insertion at SS is 588.5 ps against 595 ps, a margin of 6.5 ps
+  against the aim of 10 ps, after three changes to the clock. The SRAM clock
+  pins' delay buffers, set on placement estimates, and the output registers'
+  clock from the spine limit it (run record "Closure on the frozen RTL",
+  section 4). It stands in the pending list.
+- The top's utilisation after placement is 55.1% against the 52% +- 2% of
+  the project's own floorplan check, which fails on it; the starting
+  utilisation of 52% is met at the floorplan (52.1%). It stands in the
+  pending list.
+- The block is about 264,000 cells after routing against the requirements'
   estimate of 402,000. With ``LANES`` at 3, the top of its accepted range,
   the function needs no more, and nothing is padded.
 - A bench that sees only the ports cannot see a stray read or write of lane
   2's unused state word 5, which holds no patch. The empty slot's generator
   step and a non-zero state in that slot are both seen.
-- The top's scan chains carry 191 to 1,236 of the top's own flops each, so
-  they are of unequal length (1,789 to 2,926 flops with the tiles).
 - Mutants: 4 of 20 control-logic mutants of the tile survive, and 4 of 30
-  and 5 of 20 in control logic of the top. Each survivor is traced in run record "Three lanes: first pass",
-  section 4 (one equivalent, one timing only, the rest clock-gate activity
-  or inputs that the top never gives a tile).
+  and 5 of 20 in control logic of the top. Each survivor is traced in run
+  record "Three lanes: first pass", section 4.
+- The hand-off's timing session reads the kit's sequential Liberty with the
+  clock gates' ``when`` condition removed, as sign-off reads it; an
+  integrator's timer needs the same edit, which the Makefile makes at run
+  time.
+- The routed repair rounds judge their own changes on the layout tool's
+  extraction; every report after them reads sign-off's.
 - Flat timing gives a net that crosses a tile boundary the parasitics of its
   driver's side only, so the figures across a tile boundary are somewhat
-  optimistic (run record "Flat timing over both levels, first run",
-  section 3).
+  optimistic.
 
 6. Estimates
 ============
@@ -141,12 +149,12 @@ affected.
 =========================================  ==================================================
 Figure                                     Why it is an estimate
 =========================================  ==================================================
-Top setup and hold slack (+23.6 ps at SS,  SRAM read and write paths use the typical arcs
-+6.2 ps at FF) and flat timing slack
+Top setup and hold slack (+8.4 ps at SS,   SRAM read and write paths use the typical arcs
++6.8 ps at FF) and flat timing slack
 Flat insertion and skew                    24 sinks are SRAM clock pins, with the typical
-                                           pin capacitance
-Static drop (top 1.68%) and power          The SRAMs count their stated power, 5 mW for
-(top 419.7 mW)                             each 256x64 and 9 mW for each 256x128
+                                           pin capacitance; the latest sink at SS is one
+Static drop (top 1.53%) and power          The SRAMs count their stated power, 5 mW for
+(top 421.3 mW)                             each 256x64 and 9 mW for each 256x128
 =========================================  ==================================================
 
 The port budgets and the port registers' latencies rest on no SRAM arc,

@@ -311,10 +311,11 @@ csu_top_signoff_21, with ``--record``:
      faults, record
 
 Its worst setup path at SS is +8.4 ps and its worst hold at FF
-+6.8 ps. The project's own checks on the final layouts and netlists all
++6.8 ps. The project's own checks on the final layouts and netlists
 pass: the scan flush of every chain of both levels, the four-state reset
 check, the top's 35 floorplan and scan targets, the slice check, and flat
-timing at SS and FF. The flat figures on sign-off's parasitics are listed
+timing at SS and FF. The top's floorplan check after placement fails on
+utilisation (section 9). The flat figures on sign-off's parasitics are listed
 below.
 
 .. code-block:: text
@@ -365,6 +366,14 @@ Flow against sign-off, clock       up to 19.8 ps        0.00 ps
 
 9. Not run, and weaknesses
 ==========================
+
+- The project's floorplan check (``make top-checks``) fails on the top
+  after placement: 55.1% of utilisation against its 52% +- 2%. At the
+  floorplan it reads 52.1%, the requirements' starting figure; the
+  placement's repair cells add 1,731 um2 on the smaller core. It was first
+  seen on the clean rebuild, since the layout runs of this record ran the
+  target check (``make top-targets``), which holds the floorplan figure, and
+  not this one. It stands in the pending list.
 
 - The routed repair rounds still judge their changes on the layout tool's
   own extraction inside each round (tool notes, section 7).

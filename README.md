@@ -13,8 +13,11 @@ sequencer, three patch-generator lanes and 24 SRAMs.
 give SIGNOFF PASS for `csu_tile` (run `csu_tile_signoff_4`, 28 checks) and
 `csu_top` (run `csu_top_signoff_21`, 29 checks), in both modes, with
 the die-area goals of the RTL freeze in the limits, and the project's own
-checks pass on the final layouts: scan flush, four-state reset, floorplan and
-scan targets, bit slices, and flat timing over both levels at SS and FF.
+checks pass on the final layouts (scan flush, four-state reset, floorplan and
+scan targets, bit slices, and flat timing over both levels at SS and FF)
+but one: the top's utilisation after placement is 55.1% against the 52%
++- 2% that the project's check holds it to, and stands in the pending list
+with the clock margin.
 A clean rebuild of the closing commit is the last step before release 1.0 (section 5). What is closed and open is listed in section 4.
 
 ![Top level after routing](runs/csu_top_route.png)
@@ -44,7 +47,7 @@ hold the paths and the reasoning (chiefly "Closure on the frozen RTL" and
 | Clock slew at TT | at most 60 ps | tile 27.1 ps, top 37.3 ps | csu_tile_signoff_4, csu_top_signoff_21 |
 | Scan chains | longest within 5% of the mean | 2,248 to 2,249 flops, +0.0% | `make top-targets` on the final layout |
 | Tile utilisation | 58% | 57.9% at the floorplan | csu_tile_signoff_4 layout |
-| Top utilisation | 52% | 52.1% at the floorplan | `make top-targets` on the final layout |
+| Top utilisation | 52% at the start | 52.1% at the floorplan; 55.1% after placement, over the project check's 52% +- 2% (pending) | `make top-targets`, `make top-checks` |
 | Channels between tiles | at most 10 um | 4.104 um | `make top-targets` |
 | SLVT share | at most 28% per level | tile 18.6% (2,467 of 13,250), top 4.0% (2,109 of 52,190 with the macros) | final layouts, `scripts/layout_figures.py` |
 | Bit-slice registers in their columns | all | 732 of 732, placed and routed | `make tile-final-checks` |
@@ -174,6 +177,11 @@ Open, in `signoff/pending`:
   buffers were set on placement estimates and which the clock change round
   does not take out; the output registers reach 584.0 ps. The limits of
   595 ps and 100 ps (skew 88.0 ps) are met.
+- The top's utilisation after placement: 55.1% against the 52% +- 2% of
+  the project's own check (`make top-checks`, which fails on it). The
+  requirements' starting utilisation of 52% is met at the floorplan
+  (52.1%); on the smaller die of the area goal the placement's repair cells
+  (1,731 um2) take it over the tolerance.
 
 Weaknesses:
 
