@@ -9,7 +9,7 @@ channel every 11 cycles. It is built as sixteen placements of one channel tile
 (`csu_tile`) and a top (`csu_top`) that holds the command FIFO and parser, the
 sequencer, three patch-generator lanes and 24 SRAMs.
 
-**Status: signed off at both levels.** The whole sign-off runs
+**Status: signed off at both levels; release 1.0 at commit 0ccdf23.** The whole sign-off runs
 give SIGNOFF PASS for `csu_tile` (run `csu_tile_signoff_4`, 28 checks) and
 `csu_top` (run `csu_top_signoff_21`, 29 checks), in both modes, with
 the die-area goals of the RTL freeze in the limits, and the project's own
@@ -18,7 +18,9 @@ scan targets, bit slices, and flat timing over both levels at SS and FF)
 but one: the top's utilisation after placement is 55.1% against the 52%
 +- 2% that the project's check holds it to, and stands in the pending list
 with the clock margin.
-A clean rebuild of the closing commit is the last step before release 1.0 (section 5). What is closed and open is listed in section 4.
+A clean rebuild of commit 0ccdf23 gave SIGNOFF PASS at both levels with the
+same layouts, and release 1.0 is declared on it (release note in `doc/`,
+run record "Release 1.0: clean rebuild and manifest"). What is closed and open is listed in section 4.
 
 ![Top level after routing](runs/csu_top_route.png)
 
@@ -227,4 +229,17 @@ The two-lane design's runs (up to `csu_top_signoff_16`) and the first
 three-lane layouts (up to `csu_top_signoff_17`) stay in `runs/` as history;
 no figure above comes from them.
 
-The clean rebuild of the closing commit is reported in section 5 once it has run.
+`make -k signoff` on a clean clone of commit 0ccdf23 (60 minutes) rebuilt
+both levels with the same final DEF and netlist as the working build, byte
+for byte, and GDS of the same geometry. Both levels gave SIGNOFF PASS (tile
+28 checks, top 30 with the record check, which compared its figures with
+`runs/signoff.csv`), with every figure equal to those of
+`csu_tile_signoff_4` and `csu_top_signoff_21` but the RTL simulation's wall
+time. Slices (732 of 732), scan flush, the four-state reset check, the 35
+floorplan and scan targets and flat timing at SS and FF (every line equal)
+passed; the one failing step was the floorplan check after placement
+(utilisation 55.1%), which the pending list holds. `make handoff` on the
+same clone then passed its 12 timing sessions with the same agreement
+table, refused a folder without a view, and wrote a manifest equal to the
+working build's but for the GDS time stamps and the SPEF date lines. Later
+commits change documents and records only.
