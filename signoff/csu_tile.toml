@@ -45,3 +45,13 @@ input_ns  = [0.0, 2.0]
 output_ns = [-0.040, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
+
+# -----------------------------------------------------------------------------
+# Power: the run nearest the block's traffic
+# -----------------------------------------------------------------------------
+# The window run feeds the tile one channel's bins as the top issues them in
+# a window (noise and pole products with the steering coefficients, one gain
+# setting), checked against the reference model. The first run, back-to-back
+# bins of random full-scale operands, toggles far more than the block does.
+[power]
+workload = "test=window"
