@@ -170,4 +170,29 @@ foreach {band first band_rows groups} $slice_bands {
 }
 close $plan
 puts "FIGURE slices registers_fixed $placed"
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# With the outline and the slices fixed, the spare groups take free sites
+# only: sixteen on a four by four grid over the rows south and north of the
+# bands, and two in the free columns east of the partial-product and product
+# bands. About 1% of the tile's cell area.
+set core_x0 [expr {double([$core xMin]) / $unit}]
+set core_y0 [expr {double([$core yMin]) / $unit}]
+set core_w  [expr {double([$core dx]) / $unit}]
+set core_h  [expr {double([$core dy]) / $unit}]
+set spare_targets {}
+foreach fy {0.10 0.32 0.78 0.95} {
+    foreach fx {0.125 0.375 0.625 0.875} {
+        lappend spare_targets [list [expr {$core_x0 + $fx * $core_w}] [expr {$core_y0 + $fy * $core_h}]]
+    }
+}
+foreach band {partial product} {
+    set row0 [expr {int([dict get $slice_first $band] * [llength $rows])}]
+    lappend spare_targets [list [expr {$core_x0 + 0.92 * $core_w}] \
+        [expr {double([lindex $rows [expr {$row0 + 1}] 1]) / $unit}]]
+}
+set spare_groups [spare_insert $spare_targets 3.0 [file join $build_dir spares.tsv]]
+puts "FIGURE slices spare_groups $spare_groups"
 flow_save 3_1_slices

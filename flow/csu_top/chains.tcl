@@ -102,7 +102,7 @@ proc top_scan_stitch {report} {
     set fabric {}
     set flops {}
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SI] eq "NULL"} {
+        if {[$inst findITerm SI] eq "NULL" || [spare_is [$inst getName]]} {
             continue
         }
         lassign [$inst getLocation] x y

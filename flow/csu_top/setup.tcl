@@ -2,7 +2,7 @@
 # setup.tcl : block top level settings for every layout stage
 # =============================================================================
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
-foreach lib {common checks scan} {
+foreach lib {common checks scan spares} {
     source [file join $flow_dir lib $lib.tcl]
 }
 

@@ -9,11 +9,40 @@ proc flow_check_constrained {} {
         check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
             -multiple_clock -loops -generated_clocks
     }
-    set text [string trim $text]
+    set text [string trim [flow_drop_spare_clock_pins $text]]
     if {$text ne ""} {
         puts $text
         error "flow: the constraints leave paths open"
     }
+}
+
+# Spare flops (spares.tcl) have their clock pin on the tie net, so the check
+# lists them as unclocked: a group of unclocked pins goes when all of its
+# pins are spares, and stays whole otherwise.
+proc flow_drop_spare_clock_pins {text} {
+    set groups {}
+    foreach line [split $text "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[string match "Warning:*" $line] || ![llength $groups]} {
+            lappend groups [list $line]
+        } else {
+            lset groups end [concat [lindex $groups end] [list $line]]
+        }
+    }
+    set kept {}
+    foreach group $groups {
+        set header [lindex $group 0]
+        set pins [lrange $group 1 end]
+        set spares [lsearch -all -inline -regexp $pins {^\s+spare_[0-9]+_flop/CLK$}]
+        if {[string match "*unclocked register/latch pins*" $header] && [llength $pins]
+            && [llength $spares] == [llength $pins]} {
+            continue
+        }
+        lappend kept {*}$group
+    }
+    return [join $kept "\n"]
 }
 
 # Macros lie inside the core, placed and fixed, on the site grid, apart.

@@ -22,8 +22,8 @@ proc scan_net_of_port {block port} {
 # gives with rule_to, in place and under its own name, with its scan enable on
 # the scan_en port. The kit's scan flops have only QN, as the plain flops that
 # synthesis uses, so the function is unchanged and each chain stage inverts.
-# SRAMs and hardened blocks have sequential views but are not flops: they are
-# left as they are.
+# SRAMs and hardened blocks have sequential views but are not flops, and spare
+# flops stay off scan: they are left as they are.
 proc scan_swap {rule_from rule_to enable_port} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
@@ -33,7 +33,7 @@ proc scan_swap {rule_from rule_to enable_port} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
-        if {[$master isBlock]} {
+        if {[$master isBlock] || [spare_is [$inst getName]]} {
             continue
         }
         if {![regexp $rule_from $name]} {
@@ -73,7 +73,8 @@ proc scan_swap {rule_from rule_to enable_port} {
 # -----------------------------------------------------------------------------
 # Stitch after the first global placement
 # -----------------------------------------------------------------------------
-# The scan flops are shared out by x into one region per chain, of equal
+# Spare flops (spares.tcl) stay off the chains. The scan flops are shared
+# out by x into one region per chain, of equal
 # counts, west to east. Each region is cut into an even number of strips, and
 # its chain runs up the first strip, down the next and so on, so that it
 # starts and ends on the south edge, where the scan ports are.
@@ -81,7 +82,7 @@ proc scan_stitch {chains strips in_port out_port report} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SI] eq "NULL"} {
+        if {[$inst findITerm SI] eq "NULL" || [spare_is [$inst getName]]} {
             continue
         }
         lassign [$inst getLocation] x y
