@@ -10,11 +10,13 @@ is neither, or to a port: that cell's output net is the root net. Roots are
 grouped by family, the root's name with its indices stripped. For each
 family the table gives its root nets, buffers by kind, their area, and the
 routed length of the buffered trees (every net from the root through the
-buffers and inverters below it) by layer. Exits 1 when a buffer is in no
-tree or in two, or a component has no class, and 2 on input that can't be
-read.
+buffers and inverters below it) by layer. The level's routed length by
+layer is compared with sign-off's figures. Exits 1 when a buffer is in no
+tree or in two, a component has no class or a length differs from
+sign-off's by over 0.1%, and 2 on input that can't be read.
 """
 import argparse
+import json
 import re
 import sys
 
@@ -55,6 +57,7 @@ def main():
     parser.add_argument("--tsv", help="every family")
     parser.add_argument("--rst")
     parser.add_argument("--title", default="Repair buffers by root family")
+    parser.add_argument("--report", help="sign-off's report.json, whose wire lengths by layer the DEF's must match")
     args = parser.parse_args()
 
     try:
@@ -215,7 +218,31 @@ def main():
         with open(args.rst, "w") as out:
             out.write("\n".join(rst) + "\n")
 
-    all_routed = sum(sum(r.values()) for r in layout["routes"].values())
+    # -------------------------------------------------------------------------
+    # Routed lengths against sign-off's
+    # -------------------------------------------------------------------------
+    by_layer = dict.fromkeys(LAYERS, 0.0)
+    for lengths in layout["routes"].values():
+        for layer, length in lengths.items():
+            by_layer[layer] = by_layer.get(layer, 0.0) + length
+    faults = 0
+    if args.report:
+        try:
+            figures = json.load(open(args.report))["figures"]
+        except (OSError, KeyError, ValueError) as fault:
+            print(f"repair_nets: {fault}")
+            return 2
+        for layer, length in by_layer.items():
+            theirs = figures.get(f"wire_length_{layer}_um")
+            if theirs is None:
+                print(f"FAIL wire_length_{layer}_um is not in {args.report}")
+                faults += 1
+                continue
+            same = abs(length - theirs) <= 0.001 * max(theirs, 1.0)
+            faults += not same
+            print(f"{'ok' if same else 'FAIL':4s} {layer} routed {length:12.1f} um here, {theirs:12.1f} um in sign-off's report")
+
+    all_routed = sum(by_layer.values())
     total = total_of(order)
     tree_routed = sum(total["layers"].values())
     print(f"repair buffers {len(buffers)} in {total['nets']} root nets of {len(order)} families; "
@@ -223,7 +250,7 @@ def main():
     print(f"routed length of the trees {tree_routed:.0f} um of the level's {all_routed:.0f} um "
           f"({100 * tree_routed / all_routed:.1f}%); on {'/'.join(ESTIMATE_LAYERS)} "
           f"{100 * sum(total['layers'][l] for l in ESTIMATE_LAYERS) / tree_routed:.1f}%")
-    return 0
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":
