@@ -79,7 +79,8 @@ holds the kit's technology and cell LEFs, the two SRAM LEFs and
    python3 scripts/cell_classes.py --level top --def build/csu_top/3_place.def --lef $LEFS
    python3 scripts/cell_classes.py --level top --def build/csu_top/final/csu_top.def --lef $LEFS
    python3 scripts/cell_classes.py --level tile --def build/csu_tile/final/csu_tile.def --lef $LEFS
-   python3 scripts/repair_nets.py --def build/csu_top/final/csu_top.def --lef $LEFS
+   python3 scripts/repair_nets.py --def build/csu_top/final/csu_top.def --lef $LEFS \
+     --report build/signoff/csu_top/report.json
 
 Each power run's sums over all classes were compared with sign-off's
 ``power_mw``, ``internal_power_mw``, ``switching_power_mw`` and
