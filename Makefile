@@ -306,7 +306,9 @@ versions:
 include tools/equivalence.mk
 
 # Targets of the floorplan and scan plan, against which the check below holds
-# the placed design and the flow's settings of each level.
+# the placed design and the flow's settings of each level. The tile's
+# utilisation at the floorplan is read after the slices, where the netlist
+# of the floorplan first holds the spare cells.
 TILE_CHAINS      := 2
 TILE_UTILISATION := 0.58
 TOP_CHAINS       := 16
@@ -316,7 +318,7 @@ TARGET_CHECK      = python3 scripts/check_targets.py
 .PHONY: tile-targets top-targets ci
 tile-targets: $(TILE)/3_place.odb
 	mkdir -p $(TILE)/reports
-	$(TARGET_CHECK) tile --def $(TILE)/3_place.def --floorplan-def $(TILE)/2_floorplan.def \
+	$(TARGET_CHECK) tile --def $(TILE)/3_place.def --floorplan-def $(TILE)/3_1_slices.def \
 	  --setup $(TILE_FLOW)/setup.tcl --lef $(LEF_FILES) --chains $(TILE_CHAINS) \
 	  --utilisation $(TILE_UTILISATION) --tolerance 0.01 > $(TILE)/reports/targets.txt; \
 	  status=$$?; cat $(TILE)/reports/targets.txt; exit $$status

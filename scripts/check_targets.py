@@ -9,6 +9,14 @@ Reads the placed DEF, the floorplan DEF, the LEFs and the level's setup.tcl
 layers, macro orientations and the scan chains. Each check prints its figure
 and its limit. Exits 1 when a check fails and 2 when an input is missing or
 can't be read.
+
+Spare cells are the one exception to the scan plan. An instance named by the
+spare pattern (^spare_<group>_) is a spare, and a spare flop is a scan flop
+that is kept off the chains until an ECO uses it. Spare flops are not counted
+in "scan flops on a chain", and their SE pins are not counted in "scan
+enable". The check "spare flops off the chains" holds every one of them off
+every traced chain. "flops without scan" makes no exception, so a flop
+without a scan input fails it, spare or not.
 """
 import argparse
 import bisect
@@ -20,6 +28,8 @@ import sys
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 LOCKUP = re.compile(r"^DLL")
+# Spare cells for metal-only changes; their flops stay off the chains
+SPARE = re.compile(r"^spare_\d+_")
 
 # Layer and pin targets by level (Architecture, section 5: tiles M1-M6 with
 # power pins on M6; top signals M1-M7, M8-M9 power, fed at M9 pins).
@@ -340,8 +350,10 @@ class Netlist:
         return (PASS_THROUGH.match(self.master_name(inst)) is not None
                 and len(self.inputs(inst)) == 1 and len(self.outputs(inst)) == 1)
 
-    def reach(self, net, stop):
-        """Pins that net reaches through buffers and inverters; stop(inst, pin) picks them."""
+    def reach(self, net, stop, passed=None):
+        """Pins that net reaches through buffers and inverters; stop(inst, pin) picks them.
+
+        passed, a set, collects every net on the way."""
         found = []
         seen = set()
         todo = [net]
@@ -350,6 +362,8 @@ class Netlist:
             if current in seen or current is None:
                 continue
             seen.add(current)
+            if passed is not None:
+                passed.add(current)
             for inst, pin in self.layout["nets"].get(current, []):
                 if inst == "PIN":
                     found.append(("PIN", pin))
@@ -384,8 +398,10 @@ def is_chain_entry(netlist, inst, pin):
     return LOCKUP.match(netlist.master_name(inst)) is not None and pin == "D"
 
 
-def trace_chain(netlist, index):
-    """Elements of chain index from port scan_in[index]; (elements, end, fault)."""
+def trace_chain(netlist, index, passed=None):
+    """Elements of chain index from port scan_in[index]; (elements, end, fault).
+
+    passed, a set, collects every net that the chain runs on."""
     start = netlist.layout["pins"].get(f"scan_in[{index}]")
     if start is None:
         return [], None, f"no port scan_in[{index}]"
@@ -393,7 +409,7 @@ def trace_chain(netlist, index):
     elements = []
     seen = set()
     while True:
-        sinks = netlist.reach(net, lambda i, p: is_chain_entry(netlist, i, p))
+        sinks = netlist.reach(net, lambda i, p: is_chain_entry(netlist, i, p), passed)
         links = [s for s in sinks if s[0] != "PIN" or re.match(r"^scan_out\[\d+\]$", s[1])]
         if len(links) != 1:
             names = ", ".join(f"{i}/{p}" for i, p in links[:4]) or "nothing"
@@ -441,19 +457,25 @@ def check_scan(results, layout, macros, chains, settings_chains, tile_master, ti
                   f"{len(ports_in)} scan_in, {len(ports_out)} scan_out", f"{chains} each")
 
     components = layout["components"]
-    scan_flops = {i for i, c in components.items() if "SI" in macros[c[0]]["pins"] and macros[c[0]]["class"] == "CORE"}
+    all_scan_flops = {i for i, c in components.items()
+                      if "SI" in macros[c[0]]["pins"] and macros[c[0]]["class"] == "CORE"}
+    # spare flops are judged apart, by "spare flops off the chains"
+    spare_flops = {i for i in all_scan_flops if SPARE.match(i)}
+    scan_flops = all_scan_flops - spare_flops
     plain_flops = sorted(i for i, c in components.items() if macros[c[0]]["class"] == "CORE"
                          and "CLK" in macros[c[0]]["pins"] and "SI" not in macros[c[0]]["pins"]
                          and not c[0].startswith("ICG") and not LOCKUP.match(c[0]))
+    # no spare exception here: a spare flop is a scan flop too
     results.check("flops without scan", not plain_flops, str(len(plain_flops)), "0")
     for name in plain_flops[:5]:
         Results.note(f"{name} ({components[name][0]})")
 
     on_chain = {}
     tile_segments = {}
+    chain_nets = set()
     for index in range(chains):
-        elements, end, fault = trace_chain(netlist, index)
-        flops = [i for i, p in elements if i in scan_flops]
+        elements, end, fault = trace_chain(netlist, index, chain_nets)
+        flops = [i for i, p in elements if i in all_scan_flops]
         blocks = [(i, p) for i, p in elements if components[i][0] == tile_master]
         lockups = [i for i, p in elements if LOCKUP.match(components[i][0])]
         for inst in flops:
@@ -480,12 +502,27 @@ def check_scan(results, layout, macros, chains, settings_chains, tile_master, ti
                       f"{min(lengths)} to {longest} flops, mean {mean:.1f}, longest {100 * (longest / mean - 1):+.1f}%",
                       f"longest within {100 * BALANCE_LIMIT:.0f}% of the mean")
 
-    twice = [i for i, n in on_chain.items() if n > 1]
+    twice = [i for i, n in on_chain.items() if n > 1 and i in scan_flops]
     missed = sorted(scan_flops - set(on_chain))
     results.check("scan flops on a chain", not twice and not missed and scan_flops,
-                  f"{len(on_chain)} of {len(scan_flops)} once, {len(twice)} more than once", "every flop once")
+                  f"{len(scan_flops & set(on_chain))} of {len(scan_flops)} once, {len(twice)} more than once, "
+                  f"{len(spare_flops)} spare flops apart", "every flop but the spares once")
     for name in missed[:5]:
         Results.note(f"not on a chain: {name}")
+
+    # A spare flop is on a chain when a trace passes through it, or when its
+    # scan input or output sits on a net that a chain runs on (a fork that
+    # the trace itself stops at).
+    spare_on = []
+    for name in sorted(spare_flops):
+        pins = {p: netlist.net_of.get((name, p)) for p in ["SI"] + netlist.outputs(name)}
+        touched = [f"{p} on {n}" for p, n in pins.items() if n is not None and n in chain_nets]
+        if name in on_chain or touched:
+            spare_on.append(f"{name}: {', '.join(touched) or 'an element of a chain'}")
+    results.check("spare flops off the chains", not spare_on,
+                  f"{len(spare_flops)} spare flops, {len(spare_on)} on a chain", "none on a chain")
+    for text in spare_on[:5]:
+        Results.note(text)
 
     if tile_master in {c[0] for c in components.values()}:
         tiles = sorted(i for i, c in components.items() if c[0] == tile_master)
@@ -503,10 +540,13 @@ def check_scan(results, layout, macros, chains, settings_chains, tile_master, ti
         results.check("scan enable", False, "no port scan_en", "every SE pin")
         return
     reached = {(i, p) for i, p in netlist.reach(enable["net"], lambda i, p: p in ("SE", "scan_en")) if i != "PIN"}
+    # spare flops hold SE on their tie net
     wanted = {(i, p) for i, c in components.items() for p in ("SE", "scan_en")
-              if p in macros[c[0]]["pins"] and macros[c[0]]["pins"][p]["direction"] == "INPUT"}
+              if p in macros[c[0]]["pins"] and macros[c[0]]["pins"][p]["direction"] == "INPUT"
+              and i not in spare_flops}
     results.check("scan enable", wanted and wanted <= reached,
-                  f"{len(wanted & reached)} of {len(wanted)} enable pins reached from scan_en", "all")
+                  f"{len(wanted & reached)} of {len(wanted)} enable pins reached from scan_en, "
+                  f"{len(spare_flops)} spare flops apart", "all but the spares")
 
 
 # -----------------------------------------------------------------------------
