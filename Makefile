@@ -299,6 +299,7 @@ versions:
 	$(TOOL_VERSIONS)
 
 -include flow/csu_top/csu_top.mk
+include flow/spares.mk
 
 # -----------------------------------------------------------------------------
 # CI: equivalence, floorplan and scan targets, sign-off's early run
