@@ -180,9 +180,11 @@ proc spare_insert {targets reach report} {
             $inst setOrient $orient
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
+            # The kit marks the flop's clock pin USE CLOCK, so it is taken
+            # with the signal pins; left out, it would float.
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] ne "SIGNAL"} {
+                if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
                     continue
                 }
                 if {$kind eq "tie" && [$mterm getIoType] eq "OUTPUT"} {
