@@ -635,3 +635,118 @@ x_um, y_um   Placed origin of the cell (lower left), tile coordinates
 orient       Orientation of the cell (``R0`` or ``MX``, by row)
 status       Placement status, ``FIXED``
 ===========  ===============================================================
+
+9. Spare cells
+==============
+
+Both levels carry groups of spare cells for metal-only changes. A group is
+one run of nine cells side by side in a row. The cells of a group and their
+input pins are listed below. Every cell is of the RVT flavour (suffix
+``_ASAP7_75t_R``).
+
+=======  =========  =====================  =========================================
+Kind     Cell       Inputs on the tie net  Use
+=======  =========  =====================  =========================================
+tie      TIELOx1    none                   Drives the group's tie net from ``L``
+inv_a    INVx2      A                      Inverter
+inv_b    INVx2      A                      Inverter
+nand2    NAND2x1    A, B                   Two-input NAND
+nor2     NOR2x1     A, B                   Two-input NOR
+aoi21    AOI21x1    A1, A2, B              AND-OR-invert
+oai21    OAI21x1    A1, A2, B              OR-AND-invert
+mux2     AO22x1     A1, A2, B1, B2         Two-input multiplexer, with one of the
+                                           group's inverters on the select
+flop     SDFHx1     D, SI, SE, CLK         Scan flop, kept off the scan chains
+=======  =========  =====================  =========================================
+
+The kit has no two-input multiplexer cell, so the group's AO22 and one of
+its inverters make one. A group is 3.942 um wide and one row high
+(1.064 um2).
+
+9.1 Naming, ties and placement status
+-------------------------------------
+
+A spare is named ``spare_<group>_<kind>``, with the group numbered from
+``000`` in three digits, and the group's tie net ``spare_<group>_tie_lo``.
+Every input pin of the group is on its tie net, the flop's clock pin
+included, and every output pin is left open. The cells are fixed where they
+are inserted (DEF status ``FIXED``). The gates, the tie cell and the tie net
+are marked do-not-touch, so that no repair sizes, buffers or removes them.
+The flop is not marked, because the clock tree builder stops on a marked
+flop. With its clock pin on the tie net it is on no clock net, and no repair
+reaches it.
+
+9.2 Locations
+-------------
+
+In the tile the 18 groups are inserted by the slice script once the slices
+are fixed, in free sites only. Sixteen stand on a four by four grid over the
+rows south and north of the slice bands, at 10%, 32%, 78% and 95% of the
+core's height and 12.5%, 37.5%, 62.5% and 87.5% of its width. The other two
+stand in the free columns east of the partial-product and product bands
+(section 8.2), at 92% of the core's width. Each group takes the free row
+nearest to its grid point within 3 um, and in that row the free run nearest
+to it. A grid point with no room within 3 um stops the flow. The 162 cells
+take 19.16 um2, which adds 0.6 points to the tile's utilisation at the
+floorplan (section 6.1), and the floorplan check counts them.
+
+At the top, N groups are placed and fixed at the floorplan, before any
+logic is placed. They are spread over the spine near each lane, the logic
+strips beside the tiles and the west end at the command port.
+
+9.3 Scan
+--------
+
+Spare flops stay off the scan chains. The scan swap, both scan stitchers
+and the floorplan and scan check pass over every instance whose name
+matches the spare pattern (``spare_`` in the flow, ``spare_<group>_`` in
+the check). The check leaves spare flops out of its chain and scan enable
+counts and fails when a spare flop is on a chain. It still fails on an
+ordinary flop without scan, since no flop is excused from being a scan
+flop. Because the exception goes by name, an ECO that uses a spare flop
+renames it out of the pattern, and a later stitch puts it on a chain.
+
+The flow's constraint check lists a spare flop's clock pin as an unclocked
+register pin. It passes over a group of such pins only when every pin of the
+group is a spare flop's clock pin, and fails on any other.
+
+9.4 Checks and hand-off
+-----------------------
+
+The spare targets are listed below. None of them rebuilds a layout.
+
+=======================  ===============================================================
+Target                   Function
+=======================  ===============================================================
+``tile-spare-check``,    Spare check on the final layout of the level. Fails on a group
+``top-spare-check``      count other than the plan's, a group without each kind once as
+                         its planned cell, a spare not fixed, an input pin off its
+                         group's tie net, a tie net with another driver or load, or a
+                         spare output on a net with other pins. Prints the spares by
+                         kind and their share of the level's cell area. The kinds and
+                         cells are read from the flow's own table
+``tile-spare-fault``,    The spare check on a copy of the final layout with one spare
+``top-spare-fault``      removed and one spare output on ``scan_en``. Passes only when
+                         the check fails and names both faults
+``scan-spare-fault``     The floorplan and scan check on three copies of the placed
+                         tile. An ordinary flop swapped for a plain flop, an ordinary
+                         flop taken off its chain, and a spare flop put on a chain must
+                         each fail
+``spare-table``          Spare table of each level for the hand-off
+=======================  ===============================================================
+
+``make spare-table`` writes ``build/handoff/csu_tile/spare_table.csv`` and
+``build/handoff/csu_top/spare_table.csv`` from the final layouts. Its first
+line names the generator, the layout and the layout's SHA-256. It writes no
+table, and exits 1, when the layout holds no spare or an unplaced one. The
+columns are listed below.
+
+===========  ===============================================================
+Column       Content
+===========  ===============================================================
+instance     Spare instance (``spare_005_nand2``)
+kind         Kind of the table in section 9
+cell         Cell of the instance as placed
+x_um, y_um   Placed origin of the cell (lower left), level coordinates
+orientation  Orientation of the cell as in DEF (``N`` or ``FS``, by row)
+===========  ===============================================================
