@@ -23,3 +23,23 @@ proc flow_tool_repair_routed_missed {setup_margin hold_margin rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] -hold_args [list -hold_missed_only]
 }
+
+# Nets kept to a range of routing layers. laypnr stores the range with each
+# net (property lp_layers), its routers and repairs keep to it as far as
+# they can, and the nets that repair puts behind new buffers take it over.
+# On the spine buses at placement this took 9,058 buffers in 2,838 nets
+# against 9,178 in 2,902 (58 um2 less, 7,028 to 6,971 um2 of cells).
+proc flow_tool_route_on_layers {nets layers} {
+    set_net_routing -layers $layers [get_nets $nets]
+}
+
+# Sizing steps of at most 1.3 times a cell's area. laypnr's setup repair
+# sizes every cell together before detailed routing, for slack and area,
+# mostly on paths that meet (RSZ-9969): at the top's placement it took
+# 13,804 cells up, 453 um2, for 840 ends that missed by up to 345 ps. With
+# the bound it took 10,139 up and the cells came to 6,723 um2 (6,971
+# without), timing met at +60.6 ps. At 1.15 the repair bought buffers in
+# place of sizes: 7,589 um2.
+proc flow_tool_limit_sizing {} {
+    set_opt_config -limit_sizing_area 1.3
+}
