@@ -96,6 +96,16 @@ if {[info exists ::flow_scan_en_free]} {
 # 1,000 hold buffers that a static pin does not need.
 set_input_delay {*}$outside 0 [get_ports scan_en]
 
+# Sign-off holds scan_en constant in both modes (0 here, 1 in shift), so no
+# check times its tree. The layout flow, which leaves it free, bounds it to
+# one shift period (10,000 ps) less the 2,000 ps that the shift mode gives
+# every port outside the block, as the tester changes it between shifts.
+# Timed at the compute clock's period, its tree took 363 buffers of setup
+# repair at the placement of release 1.0.
+if {[info exists ::flow_scan_en_free]} {
+    set_max_delay -ignore_clock_latency 8000 -from [get_ports scan_en]
+}
+
 # -----------------------------------------------------------------------------
 # Port budgets, fabric clock
 # -----------------------------------------------------------------------------
