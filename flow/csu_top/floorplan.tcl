@@ -259,6 +259,50 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 scan_swap $scan_rule_from $scan_rule_to scan_en
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Placed and fixed before any logic: one group in each output strip beside a
+# tile and one in the spine strip that each tile faces (32), four in each
+# logic column of the SRAM band, near the lanes' state and steering banks
+# (44), and five more at the command port's end, west (5). About 1% of the
+# top's cell area.
+set spare_targets {}
+set spine_y0 [expr {$south_tile_y + $tile_height + $tile_halo_y}]
+set spine_y1 [expr {$north_tile_y - $tile_halo_y}]
+set strip_ys [list \
+    [expr {($core_margin + $south_tile_y - $tile_halo_y) / 2}] \
+    [expr {($north_tile_y + $tile_height + $tile_halo_y + $core_margin + $core_height) / 2}] \
+    [expr {($spine_y0 + $band_y - $sram_halo) / 2}] \
+    [expr {($band_y + $band_height + $sram_halo + $spine_y1) / 2}]]
+for {set column 0} {$column < 8} {incr column} {
+    set x [expr {$tile_x0 + $column * $tile_pitch + $tile_width / 2}]
+    foreach y $strip_ys {
+        lappend spare_targets [list $x $y]
+    }
+}
+# logic columns of the band: the row pieces at its middle
+set band_mid [expr {$band_y + $band_height / 2}]
+set pieces {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMin]] <= $band_mid && [um [$box yMax]] > $band_mid} {
+        lappend pieces [list [um [$box xMin]] [um [$box xMax]]]
+    }
+}
+foreach piece [lsort -real -index 0 $pieces] {
+    lassign $piece x_low x_high
+    foreach f {0.2 0.4 0.6 0.8} {
+        lappend spare_targets [list [expr {($x_low + $x_high) / 2}] [expr {$band_y + $f * $band_height}]]
+    }
+}
+set west_x [lindex [lsort -real -index 0 $pieces] 0 0]
+foreach f {0.1 0.3 0.5 0.7 0.9} {
+    lappend spare_targets [list [expr {$west_x + 4.0}] [expr {$band_y + $f * $band_height}]]
+}
+set spare_groups [spare_insert $spare_targets 4.0 [file join $build_dir spares.tsv]]
+puts "FIGURE floorplan spare_groups $spare_groups"
+
+# -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] pdn.tcl]

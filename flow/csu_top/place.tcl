@@ -36,7 +36,74 @@ global_placement -density $place_density
 # each chain's flops and orders them again by clock arrival.
 source [file join [file dirname [info script]] chains.tcl]
 top_scan_stitch [flow_report_file scan_chains.txt]
+
 global_placement -incremental -density $place_density
+
+# -----------------------------------------------------------------------------
+# Spine buses on M6 and M7
+# -----------------------------------------------------------------------------
+# The broadcast and steering buses run hundreds of um along the spine: the
+# steering groups' write data to six SRAMs each, the broadcast's centre and
+# quarter copies, the tile operand copies, the gain word to the sixteen tile
+# copies, the steering word to the two groups, and the SRAMs' read data. On
+# M6 and M7 a um of wire has 40% less resistance than on M4 and M5; the
+# routers and repairs keep these nets there (run record "Release 1.1: area
+# and power recovery", section 2).
+proc top_spine_bus_nets {} {
+    set patterns {
+        {^g_steer_group\[[0-9]+\]\.group_data}
+        {^bc_centre_x}
+        {^bc_quarter_x}
+        {^bc_tile_a}
+        {^gain_spine_data}
+        {^steer_centre_data}
+    }
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set hit 0
+        foreach pattern $patterns {
+            if {[regexp $pattern $name]} {
+                set hit 1
+                break
+            }
+        }
+        set qn [$inst findITerm QN]
+        if {!$hit || $qn eq "NULL" || [$qn getNet] eq "NULL"} {
+            continue
+        }
+        # the register's QN net and the net of the inverter that it feeds
+        set net [$qn getNet]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set reader [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match INV* [[$reader getMaster] getName]]} {
+                set out [[$reader findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::steer_master} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    if {![llength $nets]} {
+        error "place: no spine bus nets"
+    }
+    return [lsort -unique [lmap net $nets { $net getName }]]
+}
+set spine_buses [top_spine_bus_nets]
+puts "place: [llength $spine_buses] spine bus nets on M6-M7"
+flow_tool_route_on_layers $spine_buses M6-M7
 
 # -----------------------------------------------------------------------------
 # Port buffers, scan enable tree, repair
@@ -50,6 +117,7 @@ set_max_fanout 24 [current_design]
 repair_design
 estimate_parasitics -placement
 flow_tool_close_reachable
+flow_tool_limit_sizing
 repair_timing -setup
 detailed_placement
 flow_check_placement
