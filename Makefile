@@ -344,7 +344,8 @@ top-targets:
 FINAL_NETLISTS = TILE_SCAN_NETLIST=$(TILE_FINAL)/csu_tile.v TOP_SCAN_NETLIST=$(TOP_FINAL)/csu_top.v
 
 SIGNOFF_STEPS = signoff-tile signoff-tile-checks signoff-top signoff-top-checks signoff-top-targets \
-                signoff-tile-flush signoff-top-flush signoff-reset signoff-flat-ss signoff-flat-ff
+                signoff-tile-flush signoff-top-flush signoff-reset signoff-flat-ss signoff-flat-ff \
+                signoff-tile-spares signoff-top-spares
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: $(SIGNOFF_STEPS)
 signoff-tile:
@@ -367,6 +368,10 @@ signoff-flat-ss: signoff-top
 	$(MAKE) flat-timing FLAT_CORNER=SS
 signoff-flat-ff: signoff-top
 	$(MAKE) flat-timing FLAT_CORNER=FF
+signoff-tile-spares: signoff-tile
+	$(MAKE) tile-spare-check
+signoff-top-spares: signoff-top
+	$(MAKE) top-spare-check
 
 # In order: the flow through global placement, then the checks on its result.
 ci:
@@ -413,6 +418,7 @@ HANDOFF := $(BUILD)/handoff
 handoff:
 	$(MAKE) tile-handoff top-handoff
 	$(MAKE) slice-plan
+	$(MAKE) spare-table
 	$(MAKE) handoff-timing
 	$(MAKE) handoff-check
 	$(MAKE) handoff-manifest
