@@ -33,13 +33,13 @@ proc flow_tool_route_on_layers {nets layers} {
     set_net_routing -layers $layers [get_nets $nets]
 }
 
-# Sizing steps of at most 1.3 times a cell's area. laypnr's setup repair
+# Sizing steps of at most 1.2 times a cell's area. laypnr's setup repair
 # sizes every cell together before detailed routing, for slack and area,
 # mostly on paths that meet (RSZ-9969): at the top's placement it took
-# 13,804 cells up, 453 um2, for 840 ends that missed by up to 345 ps. With
-# the bound it took 10,139 up and the cells came to 6,723 um2 (6,971
-# without), timing met at +60.6 ps. At 1.15 the repair bought buffers in
-# place of sizes: 7,589 um2.
+# 13,804 cells up, 453 um2, for 840 ends that missed by up to 345 ps. Bounds
+# of 1.3 and 1.25 left the cells at 6,806 and 6,808 um2 with the flow's other
+# changes, 1.2 at 6,654 um2 with setup met (+1.6 ps at placement); SDFHx4,
+# 1.24 times an SDFHx1, is then out of a step's reach.
 proc flow_tool_limit_sizing {} {
-    set_opt_config -limit_sizing_area 1.3
+    set_opt_config -limit_sizing_area 1.2
 }
