@@ -37,6 +37,13 @@ global_placement -density $place_density
 source [file join [file dirname [info script]] chains.tcl]
 top_scan_stitch [flow_report_file scan_chains.txt]
 
+# -----------------------------------------------------------------------------
+# Registers beside what they drive
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] copies.tcl]
+top_place_reset_sync u_reset_sync_clk.
+top_place_near_loads {^g_steer_group.[0-9].\.group_(data|address)}
+
 global_placement -incremental -density $place_density
 
 # -----------------------------------------------------------------------------
@@ -110,15 +117,20 @@ flow_tool_route_on_layers $spine_buses M6-M7
 # -----------------------------------------------------------------------------
 # A buffer at every port, as sign-off asks. The fan-out limit builds the
 # scan enable's tree, which reaches every scan flop and clock gate. Setup
-# repair follows at once: the synchronized reset alone, from the west end to
-# the output strips, took 1.8 ns behind the slew buffers.
+# repair follows at once, by sizing and logic alone, in steps of at most 1.2
+# times a cell's area. Where sizing left a few ends short, its buffering
+# step bought 7,403 buffers for 11 ends that missed by up to 50 ps; the
+# stages from the clock tree on repair with buffers on the tree's timing.
+# The bound also keeps flops from SDFHx4, whose clock pin draws 2.4 times
+# an SDFHx1's power (run record "Release 1.1: area and power recovery",
+# section 2).
 buffer_ports
 set_max_fanout 24 [current_design]
 repair_design
 estimate_parasitics -placement
 flow_tool_close_reachable
 flow_tool_limit_sizing
-repair_timing -setup
+repair_timing -setup -skip_buffering
 detailed_placement
 flow_check_placement
 
