@@ -106,7 +106,7 @@ $(TILE)/3_place.odb: $(TILE)/3_1_slices.odb $(call src,$(TILE_FLOW)/place.tcl) $
 
 # From the clock tree on, every stage times and repairs the slow and fast
 # corners in one session, and starts from the stage before it.
-TILE_STAGE_TCL := $(TILE_LIBTCL) $(call src,$(TILE_FLOW)/stages.tcl)
+TILE_STAGE_TCL := $(TILE_LIBTCL) $(call src,$(TILE_FLOW)/stages.tcl tools/layout_hooks.tcl)
 TILE_CORNERS_ENV = BUILD_DIR=$(TILE) FAST_LIB_FILES="$(LIB_FAST)" FLOW_TOOL_HOOKS=tools/layout_hooks.tcl
 
 $(TILE)/4_cts.odb: $(TILE)/3_place.odb $(call src,$(TILE_FLOW)/clock.tcl) $(TILE_STAGE_TCL)

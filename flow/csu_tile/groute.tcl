@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] stages.tcl]
 flow_read_corners
 flow_read_stage 4_cts
 flow_read_constraints_after_tree
+flow_tool_price_power
 flow_set_layers
 
 # -----------------------------------------------------------------------------

@@ -11,6 +11,7 @@ source [flow_env FLOW_TOOL_HOOKS]
 flow_read_corners
 flow_read_stage [flow_env ECO_FROM]
 flow_read_constraints_after_tree
+flow_tool_price_power
 flow_set_layers
 set stage [flow_env ECO_TO]
 

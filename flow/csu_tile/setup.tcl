@@ -9,7 +9,10 @@ foreach lib {common checks scan spares} {
 set design        csu_tile
 set build_dir     [flow_env BUILD_DIR]
 set sdc_main      constraints/csu_tile_func.sdc
-set layout_dont_use [flow_env LAYOUT_DONT_USE]
+# Scan flops up to x2 and in R and L: a flop's clock pin draws its internal
+# power at every edge, and an SDFHx4 in SL draws about 3.6 times an SDFHx1
+# in R at the top's workload; sizing took 52 flops to SDFHx4 in SL.
+set layout_dont_use [concat [flow_env LAYOUT_DONT_USE] {SDFHx3_* SDFHx4_* SDFH*_SL}]
 
 # -----------------------------------------------------------------------------
 # Floorplan

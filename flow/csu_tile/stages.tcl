@@ -2,6 +2,7 @@
 # stages.tcl : channel tile settings from the clock tree on
 # =============================================================================
 source [file join [file dirname [info script]] setup.tcl]
+source [flow_env FLOW_TOOL_HOOKS]
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair margins (ps)
