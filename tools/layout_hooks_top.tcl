@@ -24,22 +24,14 @@ proc flow_tool_repair_routed_missed {setup_margin hold_margin rules} {
         -extract_args [list -ext_model_file $rules] -hold_args [list -hold_missed_only]
 }
 
-# Nets kept to a range of routing layers. laypnr stores the range with each
-# net (property lp_layers), its routers and repairs keep to it as far as
-# they can, and the nets that repair puts behind new buffers take it over.
-# On the spine buses at placement this took 9,058 buffers in 2,838 nets
-# against 9,178 in 2,902 (58 um2 less, 7,028 to 6,971 um2 of cells).
-proc flow_tool_route_on_layers {nets layers} {
-    set_net_routing -layers $layers [get_nets $nets]
-}
-
 # Sizing steps of at most 1.2 times a cell's area. laypnr's setup repair
 # sizes every cell together before detailed routing, for slack and area,
 # mostly on paths that meet (RSZ-9969): at the top's placement it took
-# 13,804 cells up, 453 um2, for 840 ends that missed by up to 345 ps. Bounds
-# of 1.3 and 1.25 left the cells at 6,806 and 6,808 um2 with the flow's other
-# changes, 1.2 at 6,654 um2 with setup met (+1.6 ps at placement); SDFHx4,
-# 1.24 times an SDFHx1, is then out of a step's reach.
+# 13,804 cells up, 453 um2, for 840 ends that missed by up to 345 ps. With
+# the flow's other changes, bounds of 1.3 and 1.25 left the cells at 6,806
+# and 6,808 um2 (in trials that also kept the spine buses to M6 and M7), and
+# 1.2 at 6,627 um2 with setup met (+1.6 ps at placement); SDFHx4, 1.24 times
+# an SDFHx1, is then out of a step's reach.
 proc flow_tool_limit_sizing {} {
     set_opt_config -limit_sizing_area 1.2
 }
