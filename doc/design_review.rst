@@ -7,7 +7,8 @@ requirements: ordinary operation, limits, errors and mode changes, and the
 budgets. A second reading added the cases R-1 to R-5, and the rows P-1 to
 P-6 are the project's own findings from its runs. The change from two lanes
 to three was reviewed in the same way before its layout, on the requirements
-and the revised plan, and added DR-12 to DR-15. Each row below gives the
+and the revised plan, and added DR-12 to DR-15; the plan of release 1.1
+(area and power recovery, spare cells) added DR-16 to DR-20. Each row below gives the
 failing case, its severity, the fix adopted in the interface datasheet or the
 block specification, and the test or run that shows the fix holds. Bench runs
 are named by their ``+test`` argument.
@@ -154,6 +155,59 @@ The findings and their disposition are listed below.
      - Sign-off's exceptions and slack checks at the top, both passing in
        run ``csu_top_signoff_17``, and the crossing bounds read at each
        review of the constraints.
+   * - DR-16
+     - A spare scan flop is taken onto a chain by both stitchers, which take
+       every cell with a scan input. Kept off the chain, it fails the scan
+       target check (every flop once), and a plain spare flop fails its
+       count of flops without scan.
+     - Medium
+     - Spare flops are scan flops kept off the chains by the spare pattern
+       in the scan swap, both stitchers and the scan check, which still
+       counts every flop without scan (specification, section 9.3).
+     - The scan target check on the placed and final layouts, and
+       ``make scan-spare-fault``: an ordinary flop without scan, an ordinary
+       flop off its chain and a spare flop on a chain each fail it.
+   * - DR-17
+     - The tile outline holds 201 rows with 3.5 um2 of headroom. Spares
+       counted by the outline rule make 203 rows and 3,457.8 um2 against the
+       3,426 um2 goal, and a spare in a sliced row pushes a bit into its
+       band's one spare row.
+     - Medium
+     - Tile spares go in after the outline and the slices are fixed, in free
+       sites only: the rows outside the slice bands and the free columns east
+       of two bands (specification, section 9.2).
+     - Sign-off's goals check on the tile (3,425.1 um2) and the slice check
+       (732 of 732), run ``csu_tile_signoff_5``.
+   * - DR-18
+     - The top's ``power_mw`` already holds each tile's own run and each
+       SRAM's Liberty power plus its stated power, so sixteen tiles plus the
+       top's own counted the tiles twice. The top's own cells are 45.4 mW,
+       and the tile's figure came from random operands.
+     - Medium
+     - The baseline is split by class from sign-off's instance table, with
+       aims per level (the top's own cells, the tile). The tile's power run
+       is the bench's window run, named in its configuration before the
+       baseline was taken.
+     - The before-and-after table of the run record "Release 1.1: area and
+       power recovery", on the same runs and corner.
+   * - DR-19
+     - The top meets the control-logic mutant bar with one survivor to spare
+       and the bench is locked for the release, so new clock-gate or enable
+       logic in the RTL could add a survivor that no test may catch.
+     - Medium
+     - No RTL change in release 1.1. A cause that only the RTL can remove is
+       recorded as a proposal for a later release.
+     - Sign-off's mutants check at both levels, with the bench equal to the
+       lock (``signoff lock``).
+   * - DR-20
+     - Halving the routed repair-buffer area does not show that the placed
+       utilisation check passes: it reads the placed layout, and with the
+       spares placement may add only about 1,020 um2 against 1,731 um2.
+     - Medium
+     - The target is the check itself: at most 32,038 um2 of cells and SRAMs
+       after placement, judged by ``make top-checks`` at each trial.
+     - ``make top-checks`` on each placement trial (run record "Release
+       1.1: area and power recovery", section 2) and on the final layout.
    * - R-1
      - Triggers at the window period arrive before the last window has
        drained and every second one is ignored, halving the rate.

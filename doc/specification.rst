@@ -690,9 +690,13 @@ to it. A grid point with no room within 3 um stops the flow. The 162 cells
 take 19.16 um2, which adds 0.6 points to the tile's utilisation at the
 floorplan (section 6.1), and the floorplan check counts them.
 
-At the top, N groups are placed and fixed at the floorplan, before any
-logic is placed. They are spread over the spine near each lane, the logic
-strips beside the tiles and the west end at the command port.
+At the top, 81 groups (86.21 um2) are placed and fixed at the floorplan,
+before any logic is placed, by the same rule with a reach of 4 um. One
+stands in each output strip beside a tile and one in the spine strip that
+each tile faces (32), four in each of the eleven logic columns of the SRAM
+band at 20%, 40%, 60% and 80% of its height, beside the lanes' state and
+steering banks (44), and five more in the west column at the command
+port's end (5).
 
 9.3 Scan
 --------

@@ -12,6 +12,8 @@
 # one balance step after the tiles' latest register loses delay buffers
 # ahead of it, one at a time, while it stays that late and has one left.
 # The round's hold repair then mends the paths that leave those clusters.
+# SRAM clock pins later than the tiles' latest register lose their delay
+# buffers in the same way, within the setup and hold that their paths keep.
 
 # The clock stage's budget: the tile's own tree at SS, and the step by which
 # a root counts as late or early
@@ -194,6 +196,97 @@ for {set eco_pass 1} {$eco_pass <= 3} {incr eco_pass} {
 }
 puts [format "FIGURE %s clock_eco tile_latest_ps %.1f bound_ps %.1f delay_buffers_out %d" \
     $stage $tile_latest $eco_bound $eco_removed]
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins: delay buffers out ahead of the late ones
+# -----------------------------------------------------------------------------
+# The balance rounds also put delay buffers ahead of each SRAM's clock driver,
+# to bring its clock pin a margin ahead of its source registers on placement
+# estimates. On extracted wires some SRAM clock pins then came after the
+# tiles' latest register and set the flat insertion: 588.5 ps at SS against
+# the 595 ps limit on release 1.0 (run record "Closure on the frozen RTL",
+# section 4). An SRAM whose clock pin comes after the tiles' latest register
+# loses delay buffers, nearest its driver first, while it stays that late,
+# while it stays no more than eco_sram_floor ps ahead of that register (so
+# that no SRAM becomes the earliest sink and widens the skew), and while the
+# paths into it keep eco_sram_setup ps of setup at SS and the paths that it
+# launches keep eco_sram_hold ps of hold at FF: an earlier SRAM clock takes
+# from both.
+set eco_sram_floor 40.0
+set eco_sram_setup 20.0
+set eco_sram_hold  20.0
+
+proc eco_worst {args} {
+    set worst 1e9
+    foreach path [find_timing_paths {*}$args -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc eco_late {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock_eco: no arrival of clk at [get_full_name $pin]"
+    }
+    return $late
+}
+
+set eco_sram_out 0
+set eco_sram_latest -1e9
+set eco_srams {}
+foreach inst [$eco_block getInsts] {
+    if {[[$inst getMaster] getName] in [list $state_master $steer_master]} {
+        lappend eco_srams $inst
+    }
+}
+global_route -start_incremental
+foreach sram $eco_srams {
+    set name [$sram getName]
+    set clock_pin [get_pins $name/clk]
+    set late [eco_late $clock_pin slow]
+    set driver [eco_driver [[$sram findITerm clk] getNet]]
+    set chain {}
+    if {$driver ne "NULL" && [$driver findITerm A] ne "NULL"} {
+        set up [eco_driver [[$driver findITerm A] getNet]]
+        while {$up ne "NULL" && [string match clock_delay* [$up getName]]} {
+            lappend chain $up
+            set up [eco_driver [[$up findITerm A] getNet]]
+        }
+    }
+    set setup [eco_worst -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] -path_delay max -scene slow]
+    set hold  [eco_worst -from $clock_pin -path_delay min -scene fast]
+    set taken 0
+    foreach buffer $chain {
+        if {$late <= $tile_latest} {
+            break
+        }
+        set step_slow [expr {[eco_late [get_pins [$buffer getName]/Y] slow] - [eco_late [get_pins [$buffer getName]/A] slow]}]
+        set step_fast [expr {[eco_late [get_pins [$buffer getName]/Y] fast] - [eco_late [get_pins [$buffer getName]/A] fast]}]
+        if {$late - $step_slow < $tile_latest - $eco_sram_floor ||
+            $setup - $step_slow < $eco_sram_setup || $hold - $step_fast < $eco_sram_hold} {
+            break
+        }
+        eco_remove_buffer $buffer
+        set late  [expr {$late - $step_slow}]
+        set setup [expr {$setup - $step_slow}]
+        set hold  [expr {$hold - $step_fast}]
+        incr taken
+    }
+    if {$taken} {
+        incr eco_sram_out $taken
+        puts [format "clock_eco: %s, %d delay buffers out, about %.1f ps now (setup %.1f, hold at FF %.1f)" \
+            $name $taken $late $setup $hold]
+    }
+    set eco_sram_latest [expr {max($eco_sram_latest, $late)}]
+}
+global_route -end_incremental -congestion_report_file [flow_report_file $stage.clock_eco_sram.congestion.rpt]
+if {$eco_sram_out} {
+    detailed_route -output_drc [flow_report_file $stage.clock_eco_sram.drc.rpt] -verbose 1
+    flow_extract
+}
+puts [format "FIGURE %s clock_eco sram_delay_buffers_out %d sram_latest_estimate_ps %.1f" \
+    $stage $eco_sram_out $eco_sram_latest]
 
 # -----------------------------------------------------------------------------
 # Late roots without delay buffers move up to their tap
