@@ -35,3 +35,14 @@ proc flow_tool_repair_routed_missed {setup_margin hold_margin rules} {
 proc flow_tool_limit_sizing {} {
     set_opt_config -limit_sizing_area 1.2
 }
+
+# Repairs that price power, as the tile's (layout_hooks.tcl): 1% of power
+# worth 3% of area, each register's clock pin priced by its clock, and a
+# vectorless power test. It ends with the session, so each stage from the
+# clock tree on sets it. With the flop bound of stages.tcl the top's own
+# cells drew 42.79 mW on the workload against 43.99 without either (run
+# record "Release 1.1: area and power recovery", section 3).
+proc flow_tool_price_power {} {
+    set_opt_config -area_per_power 3
+    set_power_test -vectorless
+}
