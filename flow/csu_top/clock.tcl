@@ -21,6 +21,7 @@ foreach lib [concat [flow_env FAST_LIB_FILES] [flow_env SRAM_LIBS] [flow_env TIL
 }
 flow_read_stage 3_place
 flow_read_constraints
+top_power_settings
 flow_set_layers
 
 set db    [ord::get_db]

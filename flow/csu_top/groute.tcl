@@ -7,6 +7,7 @@ source [flow_env FLOW_TOP_HOOKS]
 top_read_corners
 flow_read_stage 4_cts
 flow_read_constraints_after_tree
+top_power_settings
 flow_set_layers
 
 # -----------------------------------------------------------------------------

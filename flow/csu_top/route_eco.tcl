@@ -11,6 +11,7 @@ source [flow_env FLOW_TOP_HOOKS]
 top_read_corners
 flow_read_stage [flow_env ECO_FROM]
 flow_read_constraints_after_tree
+top_power_settings
 flow_set_layers
 set stage [flow_env ECO_TO]
 

@@ -122,6 +122,19 @@ set scan_rule_to   {SDFH\1}
 set place_density 0.60
 
 # -----------------------------------------------------------------------------
+# Power from the clock tree on
+# -----------------------------------------------------------------------------
+# A scan flop's clock pin draws its internal power at every edge: on the
+# 1.0 top the 1,739 SDFHx4 flops drew 5.3 mW, 36% of the registers' power,
+# about 2.4 times SDFHx1 each. From the tree on, repairs take flops up to
+# SDFHx2 in R and L only and price power (the tool's setting); placement
+# keeps its own bound of sizing steps, within which the flops reach SDFHx2.
+proc top_power_settings {} {
+    set_dont_use [get_lib_cells {*/SDFHx3_* */SDFHx4_* */SDFH*_SL}]
+    flow_tool_price_power
+}
+
+# -----------------------------------------------------------------------------
 # Hold repair
 # -----------------------------------------------------------------------------
 # Hold repair alone may take the kit's delay cells, which the layout bars
