@@ -1,32 +1,32 @@
 name,figure,value
-csu_tile,bench_tile_samples,105
-csu_tile,cell_area_um2,1958.46
+csu_tile,bench_tile_samples,128
+csu_tile,cell_area_um2,1971.39
 csu_tile,core_area_um2,3176.75
 csu_tile,die_area_um2,3425.08
 csu_tile,excepted_endpoints,0
 csu_tile,exceptions,2
-csu_tile,hold_slack_ns,0.007302
+csu_tile,hold_slack_ns,0.006589
 csu_tile,period_ns,0.941
-csu_tile,power_mw,8.42579
-csu_tile,setup_slack_ns,0.038256
+csu_tile,power_mw,8.8645
+csu_tile,setup_slack_ns,0.0345
 csu_tile,synth_cells,12133
 csu_tile,timed_endpoints,6472
-csu_tile,wire_length_um,58375.1
+csu_tile,wire_length_um,57381.1
 csu_top,bench_cycles,15980
 csu_top,bench_sample_interval_cycles,11
 csu_top,bench_trigger_latency_cycles,35
 csu_top,bench_workload_from_ns,4381
 csu_top,bench_workload_to_ns,15005
-csu_top,cell_area_um2,8260.46
+csu_top,cell_area_um2,8084.01
 csu_top,core_area_um2,114131
 csu_top,die_area_um2,115737
 csu_top,excepted_endpoints,310
 csu_top,exceptions,14
-csu_top,hold_slack_ns,0.006782
+csu_top,hold_slack_ns,0.007678
 csu_top,max_delays_ns,2.941
 csu_top,period_ns,0.941
-csu_top,power_mw,421.291
-csu_top,setup_slack_ns,0.00838
+csu_top,power_mw,425.761
+csu_top,setup_slack_ns,0.031976
 csu_top,synth_cells,30723
-csu_top,timed_endpoints,56062
-csu_top,wire_length_um,761789
+csu_top,timed_endpoints,56018
+csu_top,wire_length_um,771473
