@@ -16,10 +16,9 @@ Figures that follow from the final layout (outline, pin positions, clock
 latencies, strap positions, chain lengths, drop) stand in tables that name
 the run that made them, and they will change when either level is laid out
 again (section 11). The outline, pins, straps and scan chains are those of
-the top's layout of sign-off run ``csu_top_signoff_21``, with the tile's
-layout of ``csu_tile_signoff_4``, and the ``clk`` latencies of sections 2.1
-and 2.2 come from flat timing over both of them. The tile's layout is the
-same as in the earlier run ``csu_tile_signoff_3``.
+the top's layout of sign-off run ``csu_top_signoff_22``, with the tile's
+layout of ``csu_tile_signoff_5`` (release 1.1), and the ``clk`` latencies
+of sections 2.1 and 2.2 come from flat timing over both of them.
 
 1. Views
 ========
@@ -44,6 +43,10 @@ SDC                 Constraints of each mode (``func``, ``shift``)
 Slice plan          ``csu_tile/slice_plan.csv``, the tile's bit-slice
                     registers and their placed locations, written by
                     ``make slice-plan`` (block specification, section 8.4)
+Spare table         ``csu_tile/spare_table.csv`` and
+                    ``csu_top/spare_table.csv``, every spare cell with its
+                    kind, cell, location and orientation, written by
+                    ``make spare-table`` (section 12)
 ==================  =====================================================
 
 The GDS of the top holds the SRAMs as instances of the kit's
@@ -64,21 +67,21 @@ of the cycle on that reference. The neighbours' capture and launch clocks
 must therefore arrive with the latency of those registers, measured from
 the ``clk`` pin. The latencies are listed below, from flat timing over both
 levels routed (``make flat-timing FLAT_CORNER=SS``, then ``FF``), with the
-5% derates of the constraints, on the parasitics of ``csu_tile_signoff_4``
-and ``csu_top_signoff_21``. They are stated figures for integration and not
+5% derates of the constraints, on the parasitics of ``csu_tile_signoff_5``
+and ``csu_top_signoff_22``. They are stated figures for integration and not
 limits of the block.
 
 =====================================  ==========================  ==========================
 Port registers, mean insertion         SS                          FF
 from the ``clk`` pin
 =====================================  ==========================  ==========================
-Block output registers (``ch_*``)      557.8 ps (535.4 to 584.0)   365.6 ps (351.5 to 390.6)
-Trigger capture register (``trig``)    570.2 ps                    368.1 ps
+Block output registers (``ch_*``)      561.0 ps (546.2 to 575.5)   368.1 ps (355.4 to 381.3)
+Trigger capture register (``trig``)    553.0 ps                    366.4 ps
 =====================================  ==========================  ==========================
 
 The worst output at SS, counted from the ``clk`` pin, leaves the block at
-773.0 ps (``ch_data[113]``, 573.8 ps of insertion and 199.2 ps from the
-register's clock pin to the port), and at FF at 474.4 ps (``ch_data[120]``).
+786.0 ps (``ch_data[28]``, 572.1 ps of insertion and 213.9 ps from the
+register's clock pin to the port), and at FF at 466.4 ps (``ch_data[28]``).
 
 2.2 Compute clock
 -----------------
@@ -92,12 +95,12 @@ outline. The figures below are from the same flat timing as section 2.1.
 ================================  ============  ==========  =========
 Figure, from the ``clk`` pin      Limit         SS          FF
 ================================  ============  ==========  =========
-Insertion, earliest sink          --            500.5 ps    320.6 ps
-Insertion, latest sink            595 ps        588.5 ps    390.6 ps
-Skew over all 34,944 sinks        100 ps        88.0 ps     70.0 ps
+Insertion, earliest sink          --            510.4 ps    323.1 ps
+Insertion, latest sink            595 ps        577.6 ps    381.3 ps
+Skew over all 34,944 sinks        100 ps        67.2 ps     58.2 ps
 ================================  ============  ==========  =========
 
-The insertion at SS meets its limit by 6.5 ps.
+The insertion at SS meets its limit by 17.4 ps.
 
 2.3 Fabric clock
 ----------------
@@ -106,8 +109,8 @@ The insertion at SS meets its limit by 6.5 ps.
 only the write side of the command FIFO. It is asynchronous to ``clk``. The
 command stream counts from the mean arrival of ``fclk`` at the FIFO's write
 side in the same way, with 1.0 ns of input and output delay outside the
-block. Sign-off run ``csu_top_signoff_21`` read that mean arrival as
-185.7 ps at SS and 97.7 ps at FF.
+block. Sign-off run ``csu_top_signoff_22`` read that mean arrival as
+189.3 ps at SS and 99.1 ps at FF.
 
 The constraints bound the asynchronous paths as follows. The path from
 ``rst_n`` to ``cmd_ready`` is bounded to one fabric period (2.0 ns), of which
@@ -124,7 +127,7 @@ constraints are merged into the chip's.
 =====================
 
 The block's outline and layers are listed below, from the abstract of the
-layout of ``csu_top_signoff_21``.
+layout of ``csu_top_signoff_22``.
 
 ==================  =====================================================
 Item                Value
@@ -144,7 +147,7 @@ Tiles               Two rows of eight ``csu_tile`` (60.696 x 56.430 um),
 
 The tables below were printed by ``python3 scripts/pin_map.py --lef
 build/csu_top/final/csu_top.lef`` on the abstract of the layout of
-``csu_top_signoff_21``, and are copied here as printed. Positions are pin
+``csu_top_signoff_22``, and are copied here as printed. Positions are pin
 centres in um from the southwest corner, x along the north and south edges
 and y along the west edge. Every signal pin is a shape 0.024 um wide and
 0.084 um deep at the edge, except ``clk`` (0.024 x 0.480 um). No pin lies on
@@ -158,20 +161,20 @@ The signal pins by edge and layer are listed below.
 =====  =====  =============  ======  ====  ==================
 Edge   Layer  Port           Dir     Pins  Position (um)
 =====  =====  =============  ======  ====  ==================
-North  M5     ``ch_data``    output  256   49.884 to 517.596
-North  M5     ``ch_valid``   output  8     64.092 to 515.484
+North  M5     ``ch_data``    output  256   51.036 to 517.596
+North  M5     ``ch_valid``   output  8     63.132 to 509.916
 North  M5     ``clk``        input   1     522.300
-South  M5     ``ch_data``    output  256   50.844 to 517.596
-South  M5     ``ch_valid``   output  8     63.132 to 515.292
-West   M4     ``scan_in``    input   16    59.676 to 158.748
+South  M5     ``ch_data``    output  256   50.076 to 517.404
+South  M5     ``ch_valid``   output  8     63.132 to 517.596
+West   M4     ``scan_in``    input   16    59.676 to 160.476
 West   M4     ``scan_out``   output  16    61.212 to 160.284
 West   M4     ``scan_en``    input   1     115.548
-West   M4     ``cmd_data``   input   64    127.260 to 156.444
-West   M4     ``fclk``       input   1     142.812
-West   M4     ``cmd_valid``  input   1     151.068
-West   M4     ``rst_n``      input   1     157.020
-West   M4     ``trig``       input   1     158.172
-West   M4     ``cmd_ready``  output  1     160.476
+West   M4     ``cmd_data``   input   64    131.676 to 157.404
+West   M4     ``fclk``       input   1     151.260
+West   M4     ``cmd_valid``  input   1     152.028
+West   M4     ``rst_n``      input   1     152.988
+West   M4     ``cmd_ready``  output  1     153.372
+West   M4     ``trig``       input   1     154.716
 =====  =====  =============  ======  ====  ==================
 
 4.2 Channel pins
@@ -183,22 +186,22 @@ listed below (x of the pin centres).
 =======  =====  ====================  ==================  ===============
 Channel  Edge   Data                  Data x (um)         ch_valid x (um)
 =======  =====  ====================  ==================  ===============
-0        North  ``ch_data[31:0]``     49.884 to 63.900    64.092
-1        North  ``ch_data[63:32]``    111.900 to 128.796  113.052
-2        North  ``ch_data[95:64]``    174.684 to 193.692  178.140
-3        North  ``ch_data[127:96]``   246.492 to 258.396  257.436
-4        North  ``ch_data[159:128]``  304.476 to 323.292  322.332
-5        North  ``ch_data[191:160]``  372.444 to 387.996  387.228
-6        North  ``ch_data[223:192]``  440.220 to 452.892  440.412
-7        North  ``ch_data[255:224]``  507.612 to 517.596  515.484
-8        South  ``ch_data[287:256]``  50.844 to 64.092    63.132
-9        South  ``ch_data[319:288]``  113.820 to 128.796  116.316
-10       South  ``ch_data[351:320]``  179.292 to 193.692  175.260
-11       South  ``ch_data[383:352]``  246.876 to 258.396  257.628
-12       South  ``ch_data[415:384]``  307.164 to 323.292  322.908
-13       South  ``ch_data[447:416]``  371.868 to 387.996  371.676
-14       South  ``ch_data[479:448]``  441.180 to 452.892  442.908
-15       South  ``ch_data[511:480]``  507.228 to 517.596  515.292
+0        North  ``ch_data[31:0]``     51.036 to 64.092    63.132
+1        North  ``ch_data[63:32]``    113.052 to 128.796  110.748
+2        North  ``ch_data[95:64]``    178.332 to 193.692  174.684
+3        North  ``ch_data[127:96]``   248.220 to 258.396  257.436
+4        North  ``ch_data[159:128]``  304.092 to 323.292  322.332
+5        North  ``ch_data[191:160]``  366.876 to 387.804  387.996
+6        North  ``ch_data[223:192]``  440.220 to 452.892  440.028
+7        North  ``ch_data[255:224]``  509.724 to 517.596  509.916
+8        South  ``ch_data[287:256]``  50.076 to 64.092    63.132
+9        South  ``ch_data[319:288]``  113.820 to 128.796  115.740
+10       South  ``ch_data[351:320]``  175.260 to 193.692  176.796
+11       South  ``ch_data[383:352]``  247.644 to 258.396  257.628
+12       South  ``ch_data[415:384]``  304.668 to 323.100  323.292
+13       South  ``ch_data[447:416]``  370.524 to 387.804  387.996
+14       South  ``ch_data[479:448]``  440.796 to 452.892  451.932
+15       South  ``ch_data[511:480]``  508.188 to 517.404  517.596
 =======  =====  ====================  ==================  ===============
 
 5. Power
@@ -206,7 +209,7 @@ Channel  Edge   Data                  Data x (um)         ch_valid x (um)
 
 The block has one supply, ``VDD`` and ``VSS``, and its pins are the M9
 straps of its own M8/M9 mesh. The chip connects its grid to every M9 strap.
-The straps of the layout of ``csu_top_signoff_21`` are listed below
+The straps of the layout of ``csu_top_signoff_22`` are listed below
 (centres across the strap, extent along it, in um).
 
 =====  =====  ==========  =====  =====  ================  ======  =======================
@@ -234,14 +237,19 @@ straps is not part of them.
 =========  ======  =====================================  ====================
 Level      Share   Measured, static, sustained workload   Run
 =========  ======  =====================================  ====================
-csu_top    2.5%    1.53% (10.7 mV)                        csu_top_signoff_21
-csu_tile   0.5%    0.35% (2.4 mV)                         csu_tile_signoff_4
+csu_top    2.5%    1.66% (11.6 mV)                        csu_top_signoff_22
+csu_tile   0.5%    0.36% (2.5 mV)                         csu_tile_signoff_5
 =========  ======  =====================================  ====================
 
-The drop counts 5 mW for each of the 12 ``fakeram_256x64`` and 9 mW for each
-of the 12 ``fakeram_256x128``, 168 mW in all, as the specification states
-the SRAMs' power. The block's power in run ``csu_top_signoff_21`` is
-421.3 mW, of which 375.9 mW is the tiles and SRAMs.
+Sign-off builds the block's power from three parts, and the drop counts
+the same. Each SRAM counts twice: the power that its Liberty view gives on
+the workload (73.1 mW for the 24 SRAMs), and on top of it the power that
+the specification states for it, 5 mW for each of the 12 ``fakeram_256x64``
+and 9 mW for each of the 12 ``fakeram_256x128`` (168 mW). Each tile counts
+with the power of the tile's own sign-off run on the tile's window run
+(8.864 mW, 141.8 mW for the sixteen). The top's own cells add 42.8 mW. The
+block's power in run ``csu_top_signoff_22`` is 425.8 mW, of which
+383.0 mW is the tiles and SRAMs.
 
 6. Keep-outs and blockages
 ==========================
@@ -341,7 +349,7 @@ and the chain's ``clk`` flops follow it. Chains 1 and 9 are the only chains
 that cross between clocks. The kit's scan flop has only an inverted output,
 so a chain inverts when it holds an odd number of flops. The tile's 1,598
 flops are even in number, so the top's own count sets the polarity. The
-chains of the layout of ``csu_top_signoff_21`` are listed below, from the
+chains of the layout of ``csu_top_signoff_22`` are listed below, from the
 top's stitching report (``build/csu_top/reports/scan_chains.txt``). The scan
 flush simulation shifted every one of them on the final netlists with these
 lengths and polarities, 2,504 or 2,505 bits a chain with no mismatch (run
@@ -384,12 +392,12 @@ tile holds no SRAM, and its figures are not affected.
 Figure                                     How it rests on the SRAMs' view
 =========================================  ====================================================
 Top setup and hold slack at SS and FF      SRAM read and write paths use the typical arcs,
-(+8.4 ps, +6.8 ps in run                   derated 10%
-``csu_top_signoff_21``), and flat timing
+(+32.0 ps, +7.7 ps in run                  derated 10%
+``csu_top_signoff_22``), and flat timing
 Insertion and skew (section 2.2)           24 of the sinks are SRAM clock pins, loaded with
-                                           the typical pin capacitance. The earliest and the
-                                           latest sink at SS are among them
-Drop and power (section 5)                 The SRAMs count their stated power, 5 or 9 mW each
+                                           the typical pin capacitance
+Drop and power (section 5)                 The SRAMs count their Liberty power and their
+                                           stated power, 5 or 9 mW each
 =========================================  ====================================================
 
 No port path passes through an SRAM, so the port budgets and the port
@@ -418,3 +426,22 @@ Section    Source
            netlists (``make top-scan-flush`` with ``TOP_SCAN_NETLIST`` and
            ``TILE_SCAN_NETLIST`` set to the final netlists)
 =========  ===========================================================================
+
+12. Spare cells
+===============
+
+Each level carries groups of spare cells for metal-only changes, as the
+block specification's section 9 plans them: the tile 18 groups (162 cells,
+19.16 um2, 0.97% of its cells' area), the top 81 groups (729 cells,
+86.21 um2, 1.06%). A group is a tie-low cell, two inverters, NAND2, NOR2,
+AOI21, OAI21, AO22 and a scan flop, side by side in one row, every input on
+the group's tie net and every output open. The spare table of the hand-off
+gives each cell's name, kind, cell, location and orientation in the level's
+coordinates; in the chip a tile's spares stand at each tile's placement.
+
+A change that uses a spare reconnects its inputs from the tie net to the
+signals and its output to its load in metal only, and leaves the rest of
+the group tied. A spare flop is kept off the scan chains by its name; a
+change that uses one renames it out of the spare pattern, and the next scan
+stitch of that level puts it on a chain.
+
