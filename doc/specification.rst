@@ -435,7 +435,10 @@ their tap. After routing, a clock ECO takes delay buffers out again from
 ahead of clusters that extraction shows more than 15 ps after the tiles'
 latest register. A cluster that stays that late with no delay buffer left
 has its root moved up from its sub-tap to the tap, within the tap's twelve
-pins. The trunk and taps are routed on M4 to M7 with double width
+pins. An SRAM clock pin that comes after the tiles' latest register loses
+delay buffers ahead of its clock buffer in the same ECO, while its paths keep
+20 ps of setup at SS and of hold at FF and it stays within 40 ps of that
+register. The trunk and taps are routed on M4 to M7 with double width
 and spacing.
 
 Insertion is the binding clock target, and the trunk's length grows with the

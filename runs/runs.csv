@@ -104,3 +104,15 @@ csu_top_closure_4,csu_top,final (sinks grouped by region; flat SS 598.7 ps on si
 csu_top_signoff_20,csu_top,sign-off of csu_top_closure_4 (PASS; flat SS 598.7 ps over its limit),14.1,0.0,9.0,,0,8266.5
 csu_top_closure_5,csu_top,final (roots in the output strips stay on their sub-taps; flat SS 588.5 ps; skew 88.0 ps; flow-only scan_en bound -7.2 ps),-7.2,-14.9,6.8,0,0,8260.5
 csu_top_signoff_21,csu_top,sign-off (three lanes; outline within the die-area goal; balanced chains; clock on sign-off's extraction),8.4,0.0,6.8,,0,8260.5
+csu_tile_r11_0,csu_tile,final (release 1.1 flow with spares; window run 9.173 mW),34.7,0.0,6.1,,0,1978.1
+csu_tile_r11_B,csu_tile,final (repairs price power with a vectorless power test; window run 8.936 mW; not kept),41.5,0.0,7.3,,0,1984.6
+csu_tile_r11_D,csu_tile,final (B with scan flops bounded to x2 in R and L; window run 8.874 mW; not kept),29.2,0.0,10.0,,0,1990.9
+csu_tile_r11_F,csu_tile,final (D with 1% of power worth 3% of area; window run 8.864 mW; kept),33.8,0.0,6.0,0,0,1970.6
+csu_tile_signoff_5,csu_tile,sign-off (release 1.1: spares; power on the window run; flops bounded; repairs price power),34.5,0.0,6.6,,0,1971.4
+csu_top_r11_place_27,csu_top,placement (spine buses on M6-M7 and sizing bound 1.3 with the final tile; 55.53%; not kept),49.0,0.0,,,,7661.2
+csu_top_r11_place_49,csu_top,placement (release 1.1: reset synchronizer and write copies moved; sizing bound 1.2 without buffering; 53.79%; kept),1.6,0.0,30.7,,,6626.9
+csu_top_r11_M6,csu_top,final (spine buses held to M6-M7; 41102 router markers in the repair round; not kept),-32.3,-52.0,-27.0,,41102,8129.4
+csu_top_r11_K,csu_top,final (kept placement; SRAM delay buffers out; own cells 43.99 mW; flat SS 588.0 ps; not kept),14.6,0.0,7.7,0,0,8136.0
+csu_top_r11_P,csu_top,final (K with flops bounded and repairs that price power from the tree on; own cells 42.79 mW; flat SS 577.6 ps; kept),31.6,0.0,7.7,0,0,8080.5
+csu_top_r11_R,csu_top,final (P with the routed repair giving slack for area; not kept),-4.9,-5.9,5.9,0,0,7889.5
+csu_top_signoff_22,csu_top,sign-off (release 1.1: spares; placed utilisation 53.79%; flat SS 577.6 ps; own cells 42.79 mW),32.0,0.0,7.7,,0,8084.0
