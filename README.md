@@ -9,67 +9,77 @@ channel every 11 cycles. It is built as sixteen placements of one channel tile
 (`csu_tile`) and a top (`csu_top`) that holds the command FIFO and parser, the
 sequencer, three patch-generator lanes and 24 SRAMs.
 
-**Status: signed off at both levels; release 1.0 at commit 0ccdf23.** The whole sign-off runs
-give SIGNOFF PASS for `csu_tile` (run `csu_tile_signoff_4`, 28 checks) and
-`csu_top` (run `csu_top_signoff_21`, 29 checks), in both modes, with
-the die-area goals of the RTL freeze in the limits, and the project's own
-checks pass on the final layouts (scan flush, four-state reset, floorplan and
-scan targets, bit slices, and flat timing over both levels at SS and FF)
-but one: the top's utilisation after placement is 55.1% against the 52%
-+- 2% that the project's check holds it to, and stands in the pending list
-with the clock margin.
-A clean rebuild of commit 0ccdf23 gave SIGNOFF PASS at both levels with the
-same layouts, and release 1.0 is declared on it (release note in `doc/`,
-run record "Release 1.0: clean rebuild and manifest"). What is closed and open is listed in section 4.
+**Status: signed off at both levels; release 1.1 at commit d630d73, release 1.0 at commit 0ccdf23.**
+Release 1.1 recovers area and power at their causes in the layout, adds
+spare cells at both levels and closes the clock margin, on the RTL and
+bench of release 1.0. The whole sign-off runs give SIGNOFF PASS for
+`csu_tile` (run `csu_tile_signoff_5`) and `csu_top` (run
+`csu_top_signoff_22`), in both modes, with the die-area goals of the RTL
+freeze in the limits, and the project's own checks pass on the final
+layouts (scan flush, four-state reset, floorplan and scan targets, the
+floorplan check after placement, spare checks, bit slices, and flat timing
+over both levels at SS and FF). Two power aims of release 1.1 are missed
+and stand in the pending list (section 4). What is closed and open is
+listed in section 4.
+
+| Release | Commit | Sign-off runs | Note |
+|---|---|---|---|
+| 1.1 | d630d73 | `csu_tile_signoff_5`, `csu_top_signoff_22` | release note "Array clutter synthesizer: release 1.1" (`doc/`), run record "Release 1.1: area and power recovery" |
+| 1.0 | 0ccdf23 | `csu_tile_signoff_4`, `csu_top_signoff_21` | release note "Array clutter synthesizer: release 1.0" (`doc/`), run record "Release 1.0: clean rebuild and manifest"; buildable from its commit |
 
 ![Top level after routing](runs/csu_top_route.png)
 
 ## 1. Targets and measured results
 
 All figures are of the three-lane design (`LANES` = 3), RTL frozen at commit
-13b8ea2, layouts of the flow at commit 9f91375. `runs/runs.csv` holds every
-layout run, `runs/signoff.csv` the recorded figures of both levels' sign-off
-runs (`csu_tile_signoff_4`, `csu_top_signoff_21`), and the records in `runs/`
-hold the paths and the reasoning (chiefly "Closure on the frozen RTL" and
-"Three lanes: first pass").
+13b8ea2, layouts of the flow at the release 1.1 commit. `runs/runs.csv`
+holds every layout run, `runs/signoff.csv` the recorded figures of both
+levels' sign-off runs (`csu_tile_signoff_5`, `csu_top_signoff_22`), and the
+records in `runs/` hold the paths and the reasoning (chiefly "Release 1.1:
+area and power recovery", "Closure on the frozen RTL" and "Three lanes:
+first pass").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Trigger to first sample | at most 48 cycles | 35 cycles | bench, every top run |
 | Sample interval per channel | at most 11 cycles | 11 cycles | bench, every top run |
-| Cells in all | about 402,000 (estimate) | 224,851 synthesized, 264,150 after routing (16 x 13,250 + 52,150); see below | csu_tile_signoff_4, csu_top_signoff_21 |
-| Tile cells | about 24,000 (estimate); ceiling 24,000 | 12,133 synthesized, 13,250 after routing | csu_tile_signoff_4 |
-| Top own cells | about 18,000 (estimate); ceiling 56,000 | 30,723 synthesized, 52,150 after routing | csu_top_signoff_21 |
-| Tile die area | goal at most 3,426 um2 | 3,425.1 um2 (60.696 x 56.430 um) | csu_tile_signoff_4 |
-| Top die area | goal at most 115,900 um2 | 115,737 um2 (525.312 x 220.320 um) | csu_top_signoff_21 |
-| Tile setup / hold slack | no violation | +38.3 ps SS / +7.3 ps FF, both modes | csu_tile_signoff_4 |
-| Top setup / hold slack | no violation | +8.4 ps SS / +6.8 ps FF, both modes; `rst_n` to `cmd_ready` within its bound of one fabric period | csu_top_signoff_21 |
-| Insertion delay, skew | 595 ps, 100 ps | 588.5 ps, 88.0 ps at SS; 390.6 ps, 70.0 ps at FF (flat, both levels routed) | flat timing, on csu_top_signoff_21's parasitics |
-| Clock margin to 595 ps at SS | aim 10 ps or more | 6.5 ps, pending (three changes tried; see section 4) | flat timing |
-| Clock slew at TT | at most 60 ps | tile 27.1 ps, top 37.3 ps | csu_tile_signoff_4, csu_top_signoff_21 |
+| Cells in all | about 402,000 (estimate) | 224,851 synthesized, 269,701 after routing (16 x 13,513 + 53,493, spares included); see below | csu_tile_signoff_5, csu_top_signoff_22 |
+| Tile cells | about 24,000 (estimate); ceiling 24,000 | 12,133 synthesized, 13,513 after routing (162 spares) | csu_tile_signoff_5 |
+| Top own cells | about 18,000 (estimate); ceiling 56,000 | 30,723 synthesized, 53,493 after routing (729 spares) | csu_top_signoff_22 |
+| Tile die area | goal at most 3,426 um2 | 3,425.1 um2 (60.696 x 56.430 um) | csu_tile_signoff_5 |
+| Top die area | goal at most 115,900 um2 | 115,737 um2 (525.312 x 220.320 um) | csu_top_signoff_22 |
+| Tile setup / hold slack | no violation | +34.5 ps SS / +6.6 ps FF, both modes | csu_tile_signoff_5 |
+| Top setup / hold slack | no violation | +32.0 ps SS / +7.7 ps FF, both modes; `rst_n` to `cmd_ready` within its bound of one fabric period | csu_top_signoff_22 |
+| Insertion delay, skew | 595 ps, 100 ps | 577.6 ps, 67.2 ps at SS; 381.3 ps, 58.2 ps at FF (flat, both levels routed) | flat timing on the final layouts |
+| Clock margin to 595 ps at SS | aim 10 ps or more | 17.4 ps | flat timing |
+| Clock slew at TT | at most 60 ps | tile 26.4 ps, top 41.7 ps | csu_tile_signoff_5, csu_top_signoff_22 |
 | Scan chains | longest within 5% of the mean | 2,248 to 2,249 flops, +0.0% | `make top-targets` on the final layout |
-| Tile utilisation | 58% | 57.9% at the floorplan | csu_tile_signoff_4 layout |
-| Top utilisation | 52% at the start | 52.1% at the floorplan; 55.1% after placement, over the project check's 52% +- 2% (pending) | `make top-targets`, `make top-checks` |
+| Tile utilisation | 58% | 58.5% at the floorplan with the spares | `make tile-targets` |
+| Top utilisation | 52% at the start; project check 52% +- 2% after placement | 52.3% at the floorplan, 53.8% after placement (6,630.5 um2 of cells with the spares) | `make top-targets`, `make top-checks` |
 | Channels between tiles | at most 10 um | 4.104 um | `make top-targets` |
-| SLVT share | at most 28% per level | tile 18.6% (2,467 of 13,250), top 4.0% (2,109 of 52,190 with the macros) | final layouts, `scripts/layout_figures.py` |
+| SLVT share | at most 28% per level | tile 13.8% (1,869 of 13,513), top 4.2% (2,227 of 53,533 with the macros) | final layouts, `scripts/layout_figures.py` |
 | Bit-slice registers in their columns | all | 732 of 732, placed and routed | `make tile-final-checks` |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.35%, top 1.53% | csu_tile_signoff_4, csu_top_signoff_21 |
-| Power, workload | no limit | tile 8.43 mW; top 421.3 mW, most of it the SRAMs' stated power | csu_tile_signoff_4, csu_top_signoff_21 |
-| Flow clock against sign-off's | agree within a few ps | 0.00 ps on 72 clock nets | `make top-clock-correlation` |
+| Spare cells | about 1% of each level's cell area | tile 18 groups, 19.16 um2 (0.97%); top 81 groups, 86.21 um2 (1.06%) | `make tile-spare-check top-spare-check` |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.36%, top 1.66% | csu_tile_signoff_5, csu_top_signoff_22 |
+| Top's own power, release 1.1 aim | at least 20% under 45.36 mW (36.29 mW) | 42.79 mW, 5.7% under; pending (section 4) | csu_top_signoff_22, `scripts/power_classes.py` |
+| Tile power, release 1.1 aim | at least 5% under 9.077 mW (8.623 mW), window run | 8.864 mW, 2.3% under; pending (section 4) | csu_tile_signoff_5 |
+| Power, workload | no limit | tile 8.86 mW; block 425.8 mW, of it 383.0 mW the tiles and the SRAMs (each SRAM at its Liberty power and its stated power) | csu_tile_signoff_5, csu_top_signoff_22 |
+| Flow clock against sign-off's | agree within a few ps | 0.00 ps on 89 clock nets | `make top-clock-correlation` on csu_top_signoff_22's parasitics |
 
-The block is about 264,000 cells against the requirements'
+The block is about 270,000 cells against the requirements'
 estimate of 402,000, and 225,000 at synthesis against the plan's corrected
 220,000. With `LANES` at 3, the top of the accepted range, the tile's function
 maps to about 12,000 cells, half of its estimate, and the tile is 16 of the
 block's 17 parts; nothing is padded or cut. The top grows most in layout, by
-repair buffers on the spine's long wires (run record "Three lanes: first
-pass", section 1).
+repair buffers on the spine's long wires, now chiefly behind the clock
+tree for the clock gates' enables (run record "Release 1.1: area and power
+recovery", section 2).
 
 The port budgets count from the mean clock arrival at the block's own port
 registers, as sign-off counts them. That latency is stated for the
 neighbours in the integration notes, section 2: the output registers' mean
-insertion is 557.8 ps at SS and 365.6 ps at FF, the trigger capture
-register's 570.2 ps and 368.1 ps.
+insertion is 561.0 ps at SS and 368.1 ps at FF, the trigger capture
+register's 553.0 ps and 366.4 ps.
 
 ## 2. Build and test
 
@@ -99,7 +109,7 @@ Stages, each saving a database under `build/` (a link to a cache folder):
 | Trunk trial (trunk and tile taps on the floorplan) | | `make top-trunk-trial TILE_INSERTION_PS=...` |
 | Bit slices | `make tile-slices` | |
 | Placement, scan stitch | `make tile-place` | `make top-place` |
-| Project checks | `make tile-checks tile-targets` | `make top-checks top-targets` |
+| Project checks | `make tile-checks tile-targets`; final: `make tile-final-checks tile-spare-check` | `make top-checks top-targets`; final: `make top-spare-check` |
 | Early sign-off | `make tile-early` | `make top-early` |
 | Clock tree (top: trunk, gate copies, scan order) | `make tile-clock` | `make top-clock` |
 | Global route, detailed route | `make tile-groute tile-route` | `make top-groute top-route` |
@@ -111,11 +121,13 @@ Stages, each saving a database under `build/` (a link to a cache folder):
 
 `make -k signoff` rebuilds every level from the checkout to GDS, runs the
 sign-off command at each level and then the project's own checks on the final
-layouts (scan flush, four-state reset, floorplan and scan targets, flat
-timing at SS and FF), and names each step that fails. `make handoff` then
+layouts (scan flush, four-state reset, floorplan and scan targets, the
+floorplan check after placement, spare checks, flat timing at SS and FF),
+and names each step that fails. `make handoff` then
 collects both levels' GDS, LEF, Liberty at three corners, netlists and SPEF
 per corner, writes the standalone SDC of each mode and corner, the timing
-reports at SS and FF and the tile's slice plan, checks a timing session
+reports at SS and FF, the tile's slice plan and both levels' spare
+tables, checks a timing session
 given only the hand-off folder against the final layout (within 1 ps), and
 writes a manifest of every file with its SHA-256 (run record "Hand-off
 views and standalone timing").
@@ -131,20 +143,22 @@ views and standalone timing").
 | `constraints/` | SDC per level and mode |
 | `flow/` | Layout scripts: shared library, and setup, floorplan, clock and ECO files per level |
 | `tools/` | Tool-specific make include, synthesis script, equivalence, tool notes |
-| `scripts/` | Project checks and hand-off: slices, slice plan, pin map, utilisation, SLVT share, targets, flat timing, clock correlation, hand-off timing |
+| `scripts/` | Project checks and hand-off: slices, slice plan, pin map, utilisation, SLVT share, targets, spares and spare table, flat timing, clock correlation, hand-off timing, cells and power by class, repair buffers by net |
 | `signoff/` | Sign-off configurations, the specification's limits, the pending list |
-| `doc/` | Interface datasheet, block specification, plan review, integration notes, release note |
+| `doc/` | Interface datasheet, block specification, plan review, integration notes, release notes of 1.0 and 1.1 |
 | `runs/` | Run table, run records and layout pictures |
 
 ## 4. Closed and open
 
 Closed:
 
-- Interface datasheet, block specification (with the slice plan, section 8),
-  plan review (DR-1 to DR-15, R-1 to R-5 and the project's own P-1 to P-6)
-  and integration notes, all at three lanes and on the final layouts.
+- Interface datasheet, block specification (with the slice plan, section 8,
+  and the spare plan, section 9), plan review (DR-1 to DR-20, R-1 to R-5 and
+  the project's own P-1 to P-6) and integration notes, all at three lanes
+  and on the final layouts of release 1.1.
 - RTL of both levels at full size with `LANES` = 3, and the reference model
-  (74 tests pass, one skipped by design).
+  (74 tests pass, one skipped by design). RTL and testbenches unchanged from
+  release 1.0 (`signoff lock` passes with the bench in the lock).
 - Tile testbench (8 runs) and top testbench (12 runs) pass against the model
   bit for bit. The top's `stream` run covers triggers 1,408 and 1,407 cycles
   apart, the empty slot of lane 2, six windows back to back across every bank
@@ -154,48 +168,63 @@ Closed:
   99.3% and 96.7%. Mutants: tile 30 of 30 and 16 of 20 in control logic, top
   26 of 30 and 15 of 20 (survivors traced in run record "Three lanes: first pass", section 4: one equivalent, one timing-only, the rest clock-gate activity or inputs that the top never gives a tile).
 - `csu_tile`: SIGNOFF PASS in both modes at SS, TT and FF (run
-  `csu_tile_signoff_4`, with its die-area goal); slices checked after
+  `csu_tile_signoff_5`, with its die-area goal and its power on the bench's
+  window run, which the configuration names); slices checked after
   placement and routing; scan flush and four-state reset checks pass.
-- `csu_top`: SIGNOFF PASS (run `csu_top_signoff_21`, 29 checks, among
+- `csu_top`: SIGNOFF PASS (run `csu_top_signoff_22`, 29 checks, among
   them bench, coverage, mutants, gatesim, equiv, rtl, crossings, structure,
   slack, clocks, routing, drc, lvs, power, ir, electrical, sdc, constrained,
   exceptions, levels and goals) on the outline within its die-area goal, with
-  balanced scan chains and the clock on figures that agree with sign-off's.
+  balanced scan chains.
+- Release 1.1 (run record "Release 1.1: area and power recovery"): the 1.0
+  baseline by class with its scripts; the top's utilisation after placement
+  at 53.8% within the project check's 52% +- 2% (the row is closed at its
+  cause: the scan enable's tree, setup repair's global sizing and buffering
+  steps, the reset synchronizer and the steering write copies); spare cells
+  at both levels with their checks, faults and hand-off table; the clock
+  margin at 17.4 ps (flat insertion 577.6 ps against 595 ps, the row is
+  closed); the tile's and the top's power lower by 2.3% and 5.7%.
 - Project checks on the final layouts and netlists: scan flush through all
   16 chains of the top and both of the tile, four-state reset check, the
-  top's 35 floorplan and scan targets, flat timing over both levels at SS and
-  FF, and the clock correlation.
+  top's 36 floorplan and scan targets and the tile's 19, the floorplan check
+  after placement, the spare checks, flat timing over both levels at SS and
+  FF.
 - Hand-off: `make handoff` with standalone SDC per mode and corner, its
   timing session agreeing with the final layout's, timing reports at SS and
-  FF, the slice plan and the manifest (run record "Hand-off views and
-  standalone timing").
+  FF, the slice plan, the spare tables and the manifest.
 
 Open, in `signoff/pending`:
 
-- The clock margin: flat insertion at SS is 588.5 ps against the 595 ps
-  limit, 6.5 ps of margin against the aim of 10 ps. Three changes were made
-  (the logic taps split by half column, the sinks grouped by region, the
-  output strips' roots kept on their sub-taps; run record "Closure on the
-  frozen RTL", section 4). The latest sink is an SRAM clock pin whose delay
-  buffers were set on placement estimates and which the clock change round
-  does not take out; the output registers reach 584.0 ps. The limits of
-  595 ps and 100 ps (skew 88.0 ps) are met.
-- The top's utilisation after placement: 55.1% against the 52% +- 2% of
-  the project's own check (`make top-checks`, which fails on it). The
-  requirements' starting utilisation of 52% is met at the floorplan
-  (52.1%); on the smaller die of the area goal the placement's repair cells
-  (1,731 um2) take it over the tolerance.
+- The top's own power: 42.79 mW on the workload against the release's aim
+  of at most 36.29 mW (20% under release 1.0's 45.36 mW). Three changes
+  were tried (the placement's causes, flops bounded and repairs that price
+  power from the tree on, and a routed repair that gives slack for area,
+  which broke setup). The registers' clock pins and the clock network are
+  25.0 mW of it, set by the RTL's clocking of 10,406 flops, and the tree
+  stage's setup repair rebuffers the top for the clock gates' enables
+  (about 8,000 buffers). The RTL changes that would reach the aim are
+  proposals for a later release (run record, section 6).
+- The tile's power: 8.864 mW on the window run against the aim of at most
+  8.623 mW (5% under 9.077 mW). Three changes were tried (repairs that
+  price power, flops bounded, a stronger price); the registers and the
+  multiply-accumulate logic are 75% of it and follow the RTL's clocking and
+  the operands.
 
 Weaknesses:
 
+- The top's placed utilisation has 0.21 points (127 um2) to the check's
+  bound, and the figure moved by 938 um2 between two tiles of this release
+  whose pins and timing views differ (run record "Release 1.1", section
+  2.3): a change to the tile's layout needs `make top-checks` again.
+- Cells that placement no longer adds come back behind the clock tree:
+  the routed top has 8,084 um2 of cells against 8,260.5 in release 1.0, a
+  recovery of 3.2% without the spares.
 - The routed repair rounds judge their own changes on the layout tool's
   extraction inside each round, which reads the clock about 17 ps earlier
   than sign-off's; every report after them, and the clock change round,
   reads the extraction that sign-off uses (tool notes, section 7).
-- The layout flow's own constraint branch, which leaves `scan_en` free for
-  hold repair of the shift paths, reads 7.2 ps short on `scan_en` into the
-  command FIFO's flops; sign-off holds `scan_en` constant in both modes and
-  does not time those paths.
+- The layout flow bounds `scan_en` to 8,000 ps from the pin, where
+  sign-off holds it constant in both modes and times no path from it.
 - A port-only bench cannot see a stray read or write of lane 2's unused word
   5, which holds no patch; the empty slot's generator step and a non-zero x
   there are both seen.
