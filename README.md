@@ -97,8 +97,8 @@ It runs the model's tests, the function checks of both levels (lock, design,
 bench, coverage, mutants), the tile's flow through global placement, the
 equivalence of the placed tile netlist to the RTL, the floorplan and scan
 target checks, and sign-off's early constraint runs on both levels.
-On clean clones of commits 9f91375 and 6039ba4 it passed in under 9
-minutes each.
+On a clean clone of commit be51ae8 (release 1.1's flow, with its README)
+it passed in 8.2 minutes.
 
 Stages, each saving a database under `build/` (a link to a cache folder):
 
