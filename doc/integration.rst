@@ -352,8 +352,8 @@ flops are even in number, so the top's own count sets the polarity. The
 chains of the layout of ``csu_top_signoff_22`` are listed below, from the
 top's stitching report (``build/csu_top/reports/scan_chains.txt``). The scan
 flush simulation shifted every one of them on the final netlists with these
-lengths and polarities, 2,504 or 2,505 bits a chain with no mismatch (run
-record "Closure on the frozen RTL", section 5).
+lengths and polarities, 2,504 or 2,505 bits a chain with no mismatch (run record
+"Release 1.1: area and power recovery", section 8).
 
 =====  ==========  ==========  ======  =============
 Chain  Top, clk    Top, fclk   Total   Polarity

@@ -250,26 +250,27 @@ a failing test, and are listed here: none so far.
 ## 5. Where the figures come from
 
 Figures above are from the runs named, on the RTL of commit 13b8ea2 and the
-layouts of the flow at commit 9f91375. The sign-off runs `csu_tile_signoff_4`
-and `csu_top_signoff_21` judged and recorded those layouts. Flat timing ran on the parasitics of both sign-off runs (`make flat-timing`, SS and FF).
-Figures for the top rest on the SRAMs' typical-only timing view (derated
-10%), so they are estimates.
+layouts of the flow at the release 1.1 commit d630d73. The sign-off runs
+`csu_tile_signoff_5` and `csu_top_signoff_22` judged and recorded those
+layouts. Flat timing ran on the parasitics of both sign-off runs (`make
+flat-timing`, SS and FF). Power by class comes from
+`scripts/power_classes.py` on sign-off's instance tables, cells by class
+from `scripts/cell_classes.py` on the DEFs. Figures for the top rest on the
+SRAMs' typical-only timing view (derated 10%), so they are estimates.
+Release 1.0's figures are in its release note and run record; the two-lane
+design's runs (up to `csu_top_signoff_16`) and the first three-lane layouts
+(up to `csu_top_signoff_17`) stay in `runs/` as history.
 
-The two-lane design's runs (up to `csu_top_signoff_16`) and the first
-three-lane layouts (up to `csu_top_signoff_17`) stay in `runs/` as history;
-no figure above comes from them.
-
-`make -k signoff` on a clean clone of commit 0ccdf23 (60 minutes) rebuilt
+`make -k signoff` on a clean clone of commit d630d73 (60.8 minutes) rebuilt
 both levels with the same final DEF and netlist as the working build, byte
-for byte, and GDS of the same geometry. Both levels gave SIGNOFF PASS (tile
-28 checks, top 30 with the record check, which compared its figures with
-`runs/signoff.csv`), with every figure equal to those of
-`csu_tile_signoff_4` and `csu_top_signoff_21` but the RTL simulation's wall
-time. Slices (732 of 732), scan flush, the four-state reset check, the 35
-floorplan and scan targets and flat timing at SS and FF (every line equal)
-passed; the one failing step was the floorplan check after placement
-(utilisation 55.1%), which the pending list holds. `make handoff` on the
-same clone then passed its 12 timing sessions with the same agreement
-table, refused a folder without a view, and wrote a manifest equal to the
-working build's but for the GDS time stamps and the SPEF date lines. Later
-commits change documents and records only.
+for byte, ended with no failing step, and gave SIGNOFF PASS at both levels
+(tile 28 checks, top 30 with the record check, which compared its figures
+with `runs/signoff.csv`), every figure equal to those of
+`csu_tile_signoff_5` and `csu_top_signoff_22` but the RTL simulation's wall
+time. Slices (732 of 732), scan flush, the four-state reset check, the
+floorplan and scan targets, the floorplan check after placement (53.8%),
+the spare checks and flat timing at SS and FF (every line equal) passed.
+`make handoff` on the same clone passed its 12 timing sessions (largest
+difference 0.001 ps) and wrote the spare tables and the manifest (run
+record "Release 1.1: area and power recovery", section 8). Later commits
+change documents and records only.
