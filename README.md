@@ -18,9 +18,10 @@ bench of release 1.0. The whole sign-off runs give SIGNOFF PASS for
 freeze in the limits, and the project's own checks pass on the final
 layouts (scan flush, four-state reset, floorplan and scan targets, the
 floorplan check after placement, spare checks, bit slices, and flat timing
-over both levels at SS and FF). Two power aims of release 1.1 are missed
-and stand in the pending list (section 4). What is closed and open is
-listed in section 4.
+over both levels at SS and FF). A clean rebuild of commit d630d73 gave the
+same layouts and figures with no failing step (section 5). Two power aims
+of release 1.1 are missed and stand in the pending list; what is closed
+and open is listed in section 4.
 
 | Release | Commit | Sign-off runs | Note |
 |---|---|---|---|
@@ -105,9 +106,9 @@ Stages, each saving a database under `build/` (a link to a cache folder):
 | Stage | Tile | Top |
 |---|---|---|
 | Synthesis | `make tile-synth` | `make top-synth` |
-| Floorplan, power grid, scan swap | `make tile-floorplan` | `make top-floorplan` |
+| Floorplan, power grid, scan swap (top: spare cells) | `make tile-floorplan` | `make top-floorplan` |
 | Trunk trial (trunk and tile taps on the floorplan) | | `make top-trunk-trial TILE_INSERTION_PS=...` |
-| Bit slices | `make tile-slices` | |
+| Bit slices, then the tile's spare cells | `make tile-slices` | |
 | Placement, scan stitch | `make tile-place` | `make top-place` |
 | Project checks | `make tile-checks tile-targets`; final: `make tile-final-checks tile-spare-check` | `make top-checks top-targets`; final: `make top-spare-check` |
 | Early sign-off | `make tile-early` | `make top-early` |
