@@ -98,8 +98,8 @@ It runs the model's tests, the function checks of both levels (lock, design,
 bench, coverage, mutants), the tile's flow through global placement, the
 equivalence of the placed tile netlist to the RTL, the floorplan and scan
 target checks, and sign-off's early constraint runs on both levels.
-On a clean clone of commit be51ae8 (release 1.1's flow, with its README)
-it passed in 8.2 minutes.
+On clean clones of commits be51ae8 and f6592d4 (release 1.1's flow, with
+its records) it passed in 8.2 and 7.9 minutes.
 
 Stages, each saving a database under `build/` (a link to a cache folder):
 
