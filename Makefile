@@ -345,7 +345,11 @@ FINAL_NETLISTS = TILE_SCAN_NETLIST=$(TILE_FINAL)/csu_tile.v TOP_SCAN_NETLIST=$(T
 
 SIGNOFF_STEPS = signoff-tile signoff-tile-checks signoff-top signoff-top-checks signoff-top-targets \
                 signoff-tile-flush signoff-top-flush signoff-reset signoff-flat-ss signoff-flat-ff \
-                signoff-tile-spares signoff-top-spares
+                signoff-tile-spares signoff-top-spares $(SIGNOFF_ECO_STEPS)
+# Release 1.2: the trigger-edge ECO on release 1.1's final top, its sign-off
+# and the checks on its layout (flow/csu_top/eco_trigger_edge.mk)
+SIGNOFF_ECO_STEPS = signoff-eco signoff-eco-chains signoff-eco-targets signoff-eco-flush signoff-eco-reset \
+                    signoff-eco-flat-ss signoff-eco-flat-ff signoff-eco-spares signoff-eco-layers
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: $(SIGNOFF_STEPS)
 signoff-tile:
@@ -556,3 +560,12 @@ handoff-manifest:
 	mv $(HANDOFF)/MANIFEST.txt.new $(HANDOFF)/MANIFEST.txt
 	wc -l $(HANDOFF)/MANIFEST.txt
 -include tools/flat.mk
+
+# -----------------------------------------------------------------------------
+# Release 1.2: the trigger-edge ECO on release 1.1's final top
+# -----------------------------------------------------------------------------
+# eco.mk: the patched RTL and bench copy, its vectors, synthesis and function
+# checks; eco_trigger_edge.mk: the metal-only ECO on the final top and the
+# checks on its layout.
+-include eco/trigger_edge/eco.mk
+-include flow/csu_top/eco_trigger_edge.mk
