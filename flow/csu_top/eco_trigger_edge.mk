@@ -141,7 +141,7 @@ eco-reset: $(ECO_LAYOUT)/csu_top.def
 # -----------------------------------------------------------------------------
 # The ECO's sign-off netlist and extraction where that run exists, else an
 # extraction of the ECO DEF here; the tiles as for release 1.1.
-ECO_SIGNOFF := $(BUILD)/signoff/csu_top_trigger_edge
+ECO_SIGNOFF ?= $(BUILD)/signoff/csu_top_trigger_edge
 ECO_FLAT_ENV = FLAT=$(ECO_DIR)/flat \
   $(if $(wildcard $(ECO_SIGNOFF)/parasitics/SS.spef),FLAT_TOP_SOURCE=signoff \
     FLAT_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v FLAT_TOP_SPEF=$(ECO_SIGNOFF)/parasitics/$$corner.spef, \
@@ -197,5 +197,19 @@ signoff-eco-spares: signoff-eco
 	$(MAKE) eco-spare-check
 signoff-eco-layers: signoff-eco
 	$(MAKE) eco-layers
+
+# -----------------------------------------------------------------------------
+# Hand-off of release 1.2: what make handoff adds to the top's folder
+# -----------------------------------------------------------------------------
+# The change table (each used spare, its connections before and after, the
+# nets routed again) and the GDS layers that differ from release 1.1 (the
+# masks that change). The top's GDS, netlist, views, SPEF and the spare
+# table of what is left come from the hand-off's own steps, on the ECO's
+# layout and sign-off run.
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) eco-change-table eco-layers
+	mkdir -p $(HANDOFF)/csu_top
+	cp $(ECO_LAYOUT)/eco_changes.rst $(ECO_LAYOUT)/eco_changes.tsv $(ECO_LAYOUT)/changed_layers.txt $(HANDOFF)/csu_top/
 
 -include $(TOP_FLOW)/eco_checks.mk
