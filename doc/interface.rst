@@ -204,19 +204,43 @@ An ARM packet sets the pulse count and the clear-state flag. A pulse count of
 zero takes triggers until the next configuration packet, and a count of N takes N
 triggers and then disarms the block.
 
-``trig`` is sampled on every ``clk`` edge. A sample of 1 is a trigger, and each
-edge at which ``trig`` is high is a separate trigger. A trigger is taken when:
+``trig`` is sampled on every ``clk`` edge. From release 1.2 a trigger is a
+rising edge: an edge at which ``trig`` is sampled high after it was sampled low
+at the edge before. Releases 1.0 and 1.1 follow the level rule, in which every
+edge at which ``trig`` is sampled high is a separate trigger. The rule of each
+release is given in the following table.
+
+=======  ==================================================================
+Release  Trigger
+=======  ==================================================================
+1.0      Every edge at which ``trig`` is sampled high (level rule)
+1.1      Every edge at which ``trig`` is sampled high (level rule)
+1.2      An edge at which ``trig`` is sampled high after a low sample at the
+         edge before (rising edge)
+=======  ==================================================================
+
+A trigger is taken when:
 
 - the block is armed,
 - no configuration packet is waiting for its grant, and
 - at least 1,408 cycles (128 bins of 11 cycles) have passed since the last
   trigger taken.
 
-Any other trigger is ignored and has no other effect. Each trigger taken starts
-one window of 128 range bins, 11 cycles each, of which bin 0 comes first.
-Triggers exactly 1,408 cycles apart are all taken and give an unbroken stream
-of samples. Triggers 1,407 cycles apart are taken and ignored in turn, so every
-second one is dropped.
+Any other trigger is ignored and has no other effect. Under the rising-edge
+rule a refused edge is lost, never held over, and ``trig`` must fall and rise
+again before the next trigger. Each trigger taken starts one window of 128
+range bins, 11 cycles each, of which bin 0 comes first.
+
+Both rules take single-cycle pulses alike. Triggers exactly 1,408 cycles apart
+are all taken and give an unbroken stream of samples. Triggers 1,407 cycles
+apart are taken and ignored in turn, so every second one is dropped. The
+rules differ only where ``trig`` is high at two edges in a row. Held high,
+``trig`` starts a window every 1,408 cycles under the level rule, and one
+window under the rising-edge rule.
+
+A reset clears the register that captures ``trig``. Held high through a
+reset, ``trig`` is therefore a rising edge at the first ``clk`` edge after
+the reset ends, which the disarmed block ignores.
 
 4.2 Timing of the samples
 -------------------------
@@ -302,6 +326,17 @@ Case                                    Outcome
 Trigger while disarmed                  Ignored, with no samples
 Trigger less than 1,408 cycles after    Ignored. The running window is unchanged
 the last trigger taken
+``trig`` held high for longer than a    One window from the rising edge (release 1.2).
+window (2,125 cycles)                   Under the level rule a window starts every
+                                        1,408 cycles while it is high
+``trig`` high when the block is armed   No window until ``trig`` falls and rises
+by an ARM packet, or held high          (release 1.2). Under the level rule a window
+through a reset                         starts at the first edge at which the block
+                                        is armed
+Rising edge less than 1,408 cycles      Ignored and lost, and no window until ``trig``
+after the last trigger taken, then      falls and rises (release 1.2). Under the level
+``trig`` held high past that point      rule the first sample 1,408 cycles after the
+                                        last trigger taken is taken
 Trigger while a configuration packet    Ignored
 waits or is applied
 Configuration packet during a window    Waits until the window's last sample, then

@@ -52,6 +52,12 @@ RANGE_GROUP = 16
 FLAG_CLEAR = 1 << 0            # flags bit 16 of the header is bit 0 of the field
 CONFIG_OPCODES = (OP_STEER, OP_POLE, OP_SEED, OP_GAIN, OP_ARM)
 
+# Trigger rules (datasheet section 4.1): every high sample of trig in
+# releases 1.0 and 1.1, rising edges only from release 1.2
+RULE_LEVEL = "level"
+RULE_EDGE = "edge"
+RULES = (RULE_LEVEL, RULE_EDGE)
+
 
 # -----------------------------------------------------------------------------
 # Bit helpers
@@ -283,9 +289,17 @@ class CsuModel:
     Undefined values.  State and steering memories are undefined after reset until
     written or cleared.  A sample that depends on an undefined word has I and Q set
     to None.
+
+    Trigger rule.  ``rule`` is RULE_LEVEL (releases 1.0 and 1.1: each high sample
+    of ``trig`` is a trigger) or RULE_EDGE (release 1.2: only a high sample after
+    a low one).  Edges at which the caller gives no sample, through ``trigger``
+    or ``hold``, sampled ``trig`` low, and so did every edge before a reset.
     """
 
-    def __init__(self):
+    def __init__(self, rule=RULE_LEVEL):
+        if rule not in RULES:
+            raise ValueError(f"unknown trigger rule {rule!r}")
+        self.rule = rule
         self.reset()
 
     # -------------------------------------------------------------------------
@@ -303,6 +317,7 @@ class CsuModel:
         self.remaining = 0
         self.clear = False
         self.last_taken = None
+        self.last_high = None
         self.samples = []
         self.windows = []
         self._parse_state = "header"
@@ -387,8 +402,14 @@ class CsuModel:
             return None
         return self.last_taken + TRIGGER_LATENCY + SLOTS * (BINS - 1)
 
+    def rising(self, cycle):
+        """Whether a high sample at edge `cycle` follows a low one."""
+        return self.last_high is None or self.last_high != cycle - 1
+
     def accepts(self, cycle, config_waiting=False):
         """Whether a trigger sampled at edge `cycle` would be taken."""
+        if self.rule == RULE_EDGE and not self.rising(cycle):
+            return False
         if not self.armed or config_waiting or self.config_busy:
             return False
         if self.last_taken is not None and cycle - self.last_taken < WINDOW:
@@ -396,10 +417,14 @@ class CsuModel:
         return True
 
     def trigger(self, cycle, config_waiting=False):
-        """Trigger sampled at edge `cycle`: returns the window's samples, or []."""
+        """trig sampled high at edge `cycle`: returns the window's samples, or []."""
         if self.last_taken is not None and cycle < self.last_taken:
             raise ValueError("triggers must be given in time order")
-        if not self.accepts(cycle, config_waiting):
+        if self.last_high is not None and cycle <= self.last_high:
+            raise ValueError("samples of trig must be given in time order")
+        taken = self.accepts(cycle, config_waiting)
+        self.last_high = cycle
+        if not taken:
             return []
         self.last_taken = cycle
         if self.count != 0:
@@ -412,6 +437,28 @@ class CsuModel:
         self.windows.append((cycle, window))
         self.samples.extend(window)
         return window
+
+    def hold(self, first, last, config_waiting=False):
+        """trig sampled high at every edge from `first` to `last`: returns the windows taken.
+
+        No packet is applied within the span, so once a sample is refused for
+        the arm state or a waiting packet, every later one is too.  Under the
+        edge rule only the first sample can be a rising edge.
+        """
+        windows = []
+        cycle = first
+        while cycle <= last:
+            window = self.trigger(cycle, config_waiting)
+            if window:
+                windows.append(window)
+            if self.rule == RULE_EDGE or not self.armed or config_waiting or self.config_busy:
+                break
+            cycle += 1
+            if self.last_taken is not None:
+                cycle = max(cycle, self.last_taken + WINDOW)
+        if last >= first:
+            self.last_high = last
+        return windows
 
     # -------------------------------------------------------------------------
     # Window datapath (datasheet sections 4.3 to 4.5)

@@ -2,8 +2,15 @@
 # =============================================================================
 # gen_top_vectors.py : top-level testbench vectors from the reference model
 # =============================================================================
-"""Usage: gen_top_vectors.py [RUN ...]; every run when none is named."""
+"""Usage: gen_top_vectors.py [--rule level|edge] [--out DIR] [RUN ...]; every run when none is named.
 
+The level rule (releases 1.0 and 1.1) writes the vectors of tests/cases. The
+edge rule (release 1.2) writes the same runs with the rising-edge cases into
+another folder, and beside each run a list of its phases that says whether
+the level rule would give other windows there.
+"""
+
+import argparse
 import copy
 import math
 import random
@@ -43,6 +50,7 @@ OP_PRESENT = 0x15
 OP_WAIT_WORDS_REL = 0x16
 OP_TRIG_PIN = 0x17
 OP_SAMPLES = 0x18
+OP_TRIG_LEVEL = 0x19
 OP_HEADER = 0xA5
 OP_END = 0xEE
 
@@ -179,16 +187,25 @@ def junk(rng, count):
 # A run: bench script, command words, expected windows and model branches
 # -----------------------------------------------------------------------------
 class Run:
-    def __init__(self, name, seed, watchdog_us):
+    def __init__(self, name, seed, watchdog_us, rule=model.RULE_LEVEL):
         self.name = name
+        self.rule = rule
         self.rng = random.Random(seed)
         self.watchdog_us = watchdog_us
         self.ops = []
         self.words = []
         self.word_index = {}
         self.windows = []
-        self.branches = [model.CsuModel()]
+        self.branches = [model.CsuModel(rule)]
         self.pending = []
+        # Under the edge rule a model of the level rule follows the first
+        # branch, so that each phase can say whether release 1.1 differs there.
+        self.shadow = model.CsuModel(model.RULE_LEVEL) if rule == model.RULE_EDGE else None
+        self.phase_number = 0
+        self.case_names = {}
+        self.case_windows = {}
+        self.high_from = None
+        self.virtual = 0
         self.edge = 0
         self.last_trigger = None
         self.since_trigger = None
@@ -210,8 +227,17 @@ class Run:
         if self.since_trigger is not None:
             self.since_trigger += cycles
 
-    def phase(self, number):
+    def phase(self, number, case=None):
         self.op(OP_PHASE, c=number)
+        self.phase_number = number
+        self.case_names[number] = case
+        self.case_windows.setdefault(number, ([], []))
+
+    def log_window(self, side, window):
+        """A window taken in this phase by the run's rule (side 0) or the level rule (side 1)."""
+        if window:
+            self.case_windows.setdefault(self.phase_number, ([], []))[side].append(
+                tuple(sample.as_tuple() for sample in window))
 
     def send(self, words):
         """Queue command words at the sender (no wait)."""
@@ -275,12 +301,20 @@ class Run:
     # ---- model ----------------------------------------------------------------
     def apply(self, words):
         """The block applies these words now (every branch)."""
+        if self.high_from is not None:
+            self.flush_high()
         for branch in self.branches:
             branch.push_words(words)
+        if self.shadow is not None:
+            self.shadow.push_words(words)
 
     def model_reset(self):
+        if self.high_from is not None:
+            self.flush_high()
         for branch in self.branches:
             branch.reset()
+        if self.shadow is not None:
+            self.shadow.reset()
         self.pending = []
 
     def configure(self, words, margin=APPLY_MARGIN):
@@ -316,6 +350,40 @@ class Run:
     def raise_trigger_pin(self):
         """Raise trig at once: the next clk edge, the first after a reset or a restart, samples it."""
         self.op(OP_TRIG_PIN, c=1)
+
+    # ---- trig held at a level over unknown time -------------------------------
+    def later(self):
+        """An edge after every one named so far, and before the next trigger at an unknown time."""
+        self.virtual = max(self.virtual + 1000, (self.last_trigger or 0) + FAR // 4)
+        return self.virtual
+
+    def set_trig(self, level):
+        """Set trig at the next falling clk edge and leave it there (clk running).
+
+        While it is high, packets and resets come at edges that the model can't
+        know, so a window taken then could not be written: the run's rule must
+        refuse every sample of the span. The level rule's windows in the span
+        are only counted, to tell whether the phase differs.
+        """
+        self.op(OP_TRIG_LEVEL, c=level)
+        self.unknown_time()
+        if level and self.high_from is None:
+            self.high_from = self.later()
+        elif not level and self.high_from is not None:
+            self.flush_high()
+            self.high_from = None
+
+    def flush_high(self):
+        """Give the models the high samples from high_from up to now."""
+        end = self.later()
+        waiting = bool(self.pending)
+        for branch in self.branches:
+            if branch.hold(self.high_from, end, config_waiting=waiting):
+                raise ValueError(f"{self.name}: trig held high starts a window at an unknown edge")
+        if self.shadow is not None:
+            for window in self.shadow.hold(self.high_from, end, config_waiting=waiting):
+                self.log_window(1, window)
+        self.high_from = end + 1
 
     def mark_samples(self):
         self.op(OP_SAMPLES, a=1)
@@ -358,6 +426,10 @@ class Run:
             self.op(OP_WAIT_LEAST, c=after)
             lower = self.last_trigger + after
             edge = self.last_trigger + after + FAR
+        if self.high_from is not None:
+            raise ValueError(f"{self.name}: a trigger while set_trig holds trig high")
+        if edge <= self.virtual:
+            raise ValueError(f"{self.name}: a trigger before the end of a span of trig held high")
         self.edge = edge
 
         outcomes = []
@@ -383,6 +455,10 @@ class Run:
         self.branches += new_branches
         if len(self.branches) > 4:
             raise ValueError(f"{self.name}: too many branches")
+        if self.shadow is not None:
+            self.log_window(0, outcomes[0])
+            for window in self.shadow.hold(edge, edge + length - 1, config_waiting=waiting and not race):
+                self.log_window(1, window)
 
         flags = 0
         if taken:
@@ -452,26 +528,43 @@ class Run:
         self.op(OP_POWER_MARK, c=1 if start else 0)
 
     # ---- files ----------------------------------------------------------------
+    def generator(self):
+        if self.rule == model.RULE_LEVEL:
+            return GENERATOR
+        return f"{GENERATOR} --rule {self.rule}"
+
+    def case_lines(self):
+        """Each phase: alike or differs (release 1.1's level rule gives other windows), and its case."""
+        lines = [f"// Generated by {self.generator()} from the reference model; do not edit.",
+                 f"// Phases of run {self.name}: phase, against the level rule, case"]
+        for number in sorted(self.case_windows):
+            own, level = self.case_windows[number]
+            verdict = "alike" if own == level else "differs"
+            lines.append(f"{number} {verdict} {self.case_names.get(number) or '-'}")
+        return lines
+
     def write(self):
+        if self.high_from is not None:
+            raise ValueError(f"{self.name}: trig left high at the end of the run")
         self.op(OP_END)
         if self.latency is None:
             self.latency = model.TRIGGER_LATENCY
         header = (OP_HEADER, len(self.ops) + 2, (self.latency << 16) | len(self.windows),
                   int(self.watchdog_us))
         counts = (OP_HEADER, 0, len(self.words), 0)
-        lines = [f"// Generated by {GENERATOR} from the reference model; do not edit.",
+        lines = [f"// Generated by {self.generator()} from the reference model; do not edit.",
                  f"// Script of run {self.name}: op[95:88] a[87:64] b[63:32] c[31:0]"]
         for code, a, b, c in [header, counts] + self.ops:
             lines.append(f"{code:02x}{a:06x}{b:08x}{c:08x}")
         (OUT_DIR / f"top_{self.name}_script.hex").write_text("\n".join(lines) + "\n")
 
-        lines = [f"// Generated by {GENERATOR} from the reference model; do not edit.",
+        lines = [f"// Generated by {self.generator()} from the reference model; do not edit.",
                  f"// Command words of run {self.name}"]
         lines += [f"{w:016x}" for w in self.words]
         lines.append(f"{WORD_TRAILER | len(self.words):016x}")
         (OUT_DIR / f"top_{self.name}_words.hex").write_text("\n".join(lines) + "\n")
 
-        lines = [f"// Generated by {GENERATOR} from the reference model; do not edit.",
+        lines = [f"// Generated by {self.generator()} from the reference model; do not edit.",
                  f"// Expected ch_data of run {self.name}: one line per bin, channel 15 first"]
         for number, window in enumerate(self.windows):
             lines.append(f"// window {number}")
@@ -481,6 +574,8 @@ class Run:
             trailer |= (BIN_TRAILER | len(self.windows)) << (32 * channel)
         lines.append(f"{trailer:0128x}")
         (OUT_DIR / f"top_{self.name}_expect.hex").write_text("\n".join(lines) + "\n")
+        if self.shadow is not None:
+            (OUT_DIR / f"top_{self.name}_cases.txt").write_text("\n".join(self.case_lines()) + "\n")
         print(f"{self.name}: {len(self.ops)} ops, {len(self.words)} words, {len(self.windows)} windows, "
               f"{self.taken} triggers taken, {self.ignored} ignored")
 
@@ -590,9 +685,9 @@ def leak_sensitivity(words, windows):
 # =============================================================================
 # Runs
 # =============================================================================
-def run_workload():
+def run_workload(rule=model.RULE_LEVEL):
     """Full configuration, unlimited arm, eight triggers exactly one window apart."""
-    run = Run("workload", 101, 80)
+    run = Run("workload", 101, 80, rule)
     run.phase(1)
     run.power_up()
     words, _, _, _ = full_config(run.rng)
@@ -610,9 +705,9 @@ def run_workload():
     run.write()
 
 
-def run_dr1():
+def run_dr1(rule=model.RULE_LEVEL):
     """Gains as the first packet after reset, then the first window."""
-    run = Run("dr1", 102, 60)
+    run = Run("dr1", 102, 60, rule)
     run.phase(1)
     rng = run.rng
     steering = manifold(rng)
@@ -645,9 +740,9 @@ def run_dr1():
     run.write()
 
 
-def run_dr2():
+def run_dr2(rule=model.RULE_LEVEL):
     """Reset mid-packet with cmd_valid held high, then a full configuration."""
-    run = Run("dr2", 103, 80)
+    run = Run("dr2", 103, 80, rule)
     run.phase(1)
     run.power_up()
     words, steering, _, _ = full_config(run.rng)
@@ -676,9 +771,9 @@ def run_dr2():
     run.write()
 
 
-def run_dr3():
+def run_dr3(rule=model.RULE_LEVEL):
     """Configuration streamed while armed and pulsing."""
-    run = Run("dr3", 104, 120)
+    run = Run("dr3", 104, 120, rule)
     rng = run.rng
     run.phase(1)
     run.power_up()
@@ -724,9 +819,9 @@ def run_dr3():
     run.write()
 
 
-def run_dr10():
+def run_dr10(rule=model.RULE_LEVEL):
     """Zero seeds are replaced by the lane's default."""
-    run = Run("dr10", 110, 80)
+    run = Run("dr10", 110, 80, rule)
     rng = run.rng
     run.phase(1)
     run.power_up()
@@ -748,9 +843,9 @@ def run_dr10():
     run.write()
 
 
-def run_saturation():
+def run_saturation(rule=model.RULE_LEVEL):
     """Extreme poles, noise, steering, gains and shifts."""
-    run = Run("saturation", 106, 80)
+    run = Run("saturation", 106, 80, rule)
     rng = run.rng
     run.phase(1)
     run.power_up()
@@ -818,9 +913,9 @@ def run_saturation():
     run.write()
 
 
-def run_backpressure():
+def run_backpressure(rule=model.RULE_LEVEL):
     """A long STEER packet waits for its grant while the FIFO fills; random valid gaps."""
-    run = Run("backpressure", 107, 80)
+    run = Run("backpressure", 107, 80, rule)
     rng = run.rng
     run.phase(1)
     run.power_up()
@@ -847,10 +942,15 @@ def run_backpressure():
     run.write()
 
 
-def run_triggers():
-    """Disarmed triggers, spacing one short of a window and exactly one, pulse count, held trigger, racing packet."""
-    run = Run("triggers", 108, 120)
+def run_triggers(rule=model.RULE_LEVEL):
+    """Disarmed triggers, spacing one short of a window and exactly one, pulse count, held trigger, racing packet.
+
+    Under the edge rule the trigger held from 1,407 to 1,408 cycles is not taken,
+    and three phases follow: a 2 us pulse, and trig high as the ARM packet is granted.
+    """
+    run = Run("triggers", 108, 120, rule)
     rng = run.rng
+    edge = rule == model.RULE_EDGE
     run.phase(1)
     run.power_up()
     run.trigger(expect=False)
@@ -859,18 +959,22 @@ def run_triggers():
     run.trigger(after=3000, exact=False, expect=False)
     run.trigger(after=100, expect=False)
 
-    run.phase(2)
+    # Raised at 1,407 cycles after a trigger taken and held to 1,408: the level
+    # rule takes the sample at 1,408. The edge rule takes neither, as the
+    # rising edge falls inside the hold-off, so the count of three runs out one
+    # window later.
+    run.phase(2, "held past the hold-off")
     run.configure(model.arm_packet(3, True))
     run.trigger(after=model.WINDOW, exact=False, expect=True)
     run.trigger(after=1000, expect=False)
     run.trigger(after=model.WINDOW - 1 - 1000, expect=False, hold=True)
-    run.trigger(after=1, expect=True)
+    run.trigger(after=1, expect=not edge)
     run.trigger(after=model.WINDOW, expect=True)
-    run.trigger(after=model.WINDOW, expect=False)
+    run.trigger(after=model.WINDOW, expect=edge)
     run.trigger(after=model.WINDOW + 5, expect=False)
     run.settle()
 
-    run.phase(3)
+    run.phase(3, "held for three cycles")
     run.configure(model.arm_packet(2, False))
     run.trigger(after=model.WINDOW, exact=False, length=3, expect=True)
     run.trigger(after=model.WINDOW, expect=True)
@@ -891,12 +995,36 @@ def run_triggers():
     run.trigger(after=model.WINDOW, exact=False, expect=True)
     run.trigger(after=model.WINDOW, expect=True)
     run.converge()
+
+    if edge:
+        # A 2 us pulse starts one window. The level rule starts a second one
+        # 1,408 cycles after the first. Each phase from here starts from new
+        # seeds and cleared states, and ends once any window that the level
+        # rule would add has drained, so that a difference stays in its phase.
+        run.phase(6, "pulse held for 2,125 cycles")
+        run.settle()
+        run.configure(model.seed_packet(0, seeds(rng)) + model.arm_packet(0, True))
+        run.trigger(after=model.WINDOW, exact=False, length=2125, expect=True)
+        run.settle()
+        run.wait_clk(2 * model.WINDOW)
+
+        # trig rises while the block is disarmed and stays high as the ARM
+        # packet is granted and for three windows after: no window until it
+        # falls and rises again
+        run.phase(7, "trig high when the ARM packet is granted")
+        run.configure(model.seed_packet(0, seeds(rng)))
+        run.set_trig(1)
+        run.configure(model.arm_packet(0, True))
+        run.wait_clk(3 * model.WINDOW)
+        run.set_trig(0)
+        run.trigger(expect=True)
+        run.settle()
     run.write()
 
 
-def run_framing():
+def run_framing(rule=model.RULE_LEVEL):
     """Words without sync, unknown opcodes, odd STEER length, index wrapping."""
-    run = Run("framing", 109, 80)
+    run = Run("framing", 109, 80, rule)
     rng = run.rng
     run.phase(1)
     run.power_up()
@@ -950,9 +1078,12 @@ def run_framing():
     run.write()
 
 
-def run_resets():
-    """Reset mid-window and mid-traffic, each domain alone, minimum lengths, first access."""
-    run = Run("resets", 110, 160)
+def run_resets(rule=model.RULE_LEVEL):
+    """Reset mid-window and mid-traffic, each domain alone, minimum lengths, first access.
+
+    Under the edge rule a last phase holds trig high through a reset.
+    """
+    run = Run("resets", 110, 160, rule)
     rng = run.rng
     run.phase(1)
     run.power_up()
@@ -1082,12 +1213,32 @@ def run_resets():
     run.wait_clk(APPLY_MARGIN)
     run.apply(shown + held)
     run.trigger(after=model.WINDOW, exact=False, expect=True)
+
+    # trig rises while the block is disarmed and stays high through a reset,
+    # the new configuration and two windows after its ARM packet. The first
+    # edge after the reset samples a rising edge, as the capture register
+    # was cleared, and the disarmed block ignores it; no window starts until
+    # trig falls and rises again.
+    if rule == model.RULE_EDGE:
+        run.phase(8, "trig high through reset")
+        run.settle()
+        run.configure(model.gain_packet(0, gain_list))
+        run.set_trig(1)
+        run.reset_pin(0)
+        run.wait_ps(int(RESET_NS * 1000))
+        run.reset_pin(1)
+        run.model_reset()
+        run.configure(words + model.arm_packet(0, True))
+        run.wait_clk(2 * model.WINDOW)
+        run.set_trig(0)
+        run.trigger(expect=True)
+        run.settle()
     run.write()
 
 
-def run_reset_phases():
+def run_reset_phases(rule=model.RULE_LEVEL):
     """Reset asserted at each phase of one word's transfer from fclk to clk."""
-    run = Run("reset_phases", 111, 120)
+    run = Run("reset_phases", 111, 120, rule)
     rng = run.rng
     run.phase(1)
     run.power_up()
@@ -1150,10 +1301,13 @@ def stream_config(rng, windows):
     raise ValueError(f"stream: no seed shows every empty-slot leak ({reason})")
 
 
-def run_stream():
+def run_stream(rule=model.RULE_LEVEL):
     """Minimum-length resets from the start state and in mid-traffic, back-to-back windows
-    that show any empty-slot leak, triggers one short of a window apart."""
-    run = Run("stream", 112, 200)
+    that show any empty-slot leak, triggers one short of a window apart.
+
+    Under the edge rule a last phase sends runs of two high samples and one low.
+    """
+    run = Run("stream", 112, 200, rule)
     rng = run.rng
     if EMPTY_SLOTS != [(2, 10)]:
         raise ValueError(f"stream: empty slots {EMPTY_SLOTS}, the run is written for lane 2 slot 10")
@@ -1180,14 +1334,14 @@ def run_stream():
     # banks are not visible at the ports: each window's write-backs are checked
     # through the samples of the next window, which reads them, so every word
     # of every bank (bank = bin mod 4) is checked by the window after it.
-    run.phase(2)
+    run.phase(2, "single-cycle pulses 1,408 apart, back to back")
     run.mark_samples()
     run.trigger(expect=True)
     for _ in range(back_to_back - 1):
         run.trigger(after=model.WINDOW, expect=True)
 
     # Triggers one cycle short of a window apart: every second one is dropped
-    run.phase(3)
+    run.phase(3, "single-cycle pulses 1,407 apart")
     for number in range(7):
         run.trigger(after=model.WINDOW - 1, expect=bool(number % 2))
     run.settle()
@@ -1280,6 +1434,24 @@ def run_stream():
     run.apply(cut[1:] + fresh + model.arm_packet(0, True))
     run.trigger(after=model.WINDOW, exact=False, expect=True)
     run.trigger(after=model.WINDOW, expect=True)
+
+    # Runs of two high samples and one low, for four windows. The edge rule
+    # takes the first sample of a run, each 1,410 cycles after the last one
+    # taken (the first run to start at 1,408 or later). The level rule takes
+    # the second sample of the run that straddles the end of each hold-off.
+    if rule == model.RULE_EDGE:
+        run.phase(8, "runs of two high samples and one low")
+        run.settle()
+        run.mark_samples()
+        run.trigger(after=model.WINDOW, exact=False, length=2, expect=True)
+        first = len(run.windows)
+        spacing = 3 * ((model.WINDOW + 2) // 3)
+        for _ in range(4 * spacing // 3):
+            run.trigger(after=3, length=2)
+        run.settle()
+        run.check_samples()
+        if len(run.windows) - first != 4:
+            raise ValueError(f"stream: {len(run.windows) - first} windows from the runs, 4 expected")
     run.write()
 
 
@@ -1299,10 +1471,21 @@ RUNS = {
 }
 
 
-def main(names):
+def main(argv):
+    global OUT_DIR
+    parser = argparse.ArgumentParser(description="Top-level testbench vectors from the reference model.")
+    parser.add_argument("--rule", choices=model.RULES, default=model.RULE_LEVEL,
+                        help="trigger rule: level (releases 1.0 and 1.1, tests/cases) or edge (release 1.2)")
+    parser.add_argument("--out", type=Path, default=OUT_DIR, help="output folder")
+    parser.add_argument("runs", nargs="*", help="runs to write; all when none is named")
+    args = parser.parse_args(argv)
+    unknown = sorted(set(args.runs) - set(RUNS))
+    if unknown:
+        parser.error(f"unknown runs {', '.join(unknown)}; the runs are {', '.join(RUNS)}")
+    OUT_DIR = args.out
     OUT_DIR.mkdir(parents=True, exist_ok=True)
-    for name in names or RUNS:
-        RUNS[name]()
+    for name in args.runs or RUNS:
+        RUNS[name](args.rule)
 
 
 if __name__ == "__main__":

@@ -457,6 +457,137 @@ def test_tile_close_strobes_rejected():
 
 
 # -----------------------------------------------------------------------------
+# Trigger rules: every high sample (releases 1.0 and 1.1) or rising edges only
+# (release 1.2)
+# -----------------------------------------------------------------------------
+LEVEL = m.RULE_LEVEL
+EDGE = m.RULE_EDGE
+
+
+def armed_model(rule):
+    model = m.CsuModel(rule)
+    model.push_words(m.steer_packet(0, [0] * 1024))
+    model.push_words(m.arm_packet(0, True))
+    return model
+
+
+def taken(model):
+    return [cycle for cycle, _ in model.windows]
+
+
+def test_default_rule_is_level():
+    assert m.CsuModel().rule == LEVEL
+
+
+def test_unknown_rule_rejected():
+    with pytest.raises(ValueError):
+        m.CsuModel("toggle")
+
+
+def test_samples_out_of_order_rejected():
+    model = m.CsuModel(EDGE)
+    model.trigger(10)
+    with pytest.raises(ValueError):
+        model.trigger(10)
+
+
+@pytest.mark.parametrize("rule, expected", [
+    (LEVEL, [100, 1508]),      # the sample 1,408 cycles on is taken again
+    (EDGE, [100]),
+])
+def test_pulse_held_2125_cycles(rule, expected):
+    model = armed_model(rule)
+    model.hold(100, 100 + 2124)
+    assert taken(model) == expected
+
+
+@pytest.mark.parametrize("rule, expected", [
+    (LEVEL, [200, 1608, 3016, 4424]),   # from the first sample after the ARM packet
+    (EDGE, [4500]),                     # only once trig has fallen and risen
+])
+def test_trig_high_when_arm_packet_granted(rule, expected):
+    model = m.CsuModel(rule)
+    model.push_words(m.steer_packet(0, [0] * 1024))
+    assert model.hold(100, 199) == []
+    model.push_words(m.arm_packet(0, True))
+    model.hold(200, 200 + 3 * 1408)
+    model.trigger(4500)
+    assert taken(model) == expected
+
+
+@pytest.mark.parametrize("rule, expected", [
+    (LEVEL, [100, 1508, 2916]),
+    (EDGE, [100, 2916]),        # raised inside the hold-off, so 1,408 is no edge
+])
+def test_rising_inside_hold_off_then_held_past_it(rule, expected):
+    model = armed_model(rule)
+    model.trigger(100)
+    model.hold(100 + 1407, 100 + 1408)
+    model.trigger(100 + 2 * 1408)
+    assert taken(model) == expected
+
+
+@pytest.mark.parametrize("rule, expected", [
+    # 1,408 cycles on is the second sample of a run (1408 = 3 * 469 + 1)
+    (LEVEL, [100, 1508, 2917, 4325, 5734]),
+    # the first run to start 1,408 or more cycles on, every 1,410 cycles
+    (EDGE, [100, 1510, 2920, 4330, 5740]),
+])
+def test_runs_of_two_high_samples_and_one_low(rule, expected):
+    model = armed_model(rule)
+    for start in range(100, 100 + 5650, 3):
+        model.hold(start, start + 1)
+    assert taken(model) == expected
+
+
+@pytest.mark.parametrize("rule", [LEVEL, EDGE])
+def test_single_pulses_1408_apart_alike(rule):
+    model = armed_model(rule)
+    for number in range(4):
+        model.trigger(100 + 1408 * number)
+    assert taken(model) == [100, 1508, 2916, 4324]
+
+
+@pytest.mark.parametrize("rule", [LEVEL, EDGE])
+def test_toggling_at_every_edge_alike(rule):
+    # every high sample follows a low one, so the rules can't be told apart here
+    model = armed_model(rule)
+    for cycle in range(100, 100 + 4300, 2):
+        model.trigger(cycle)
+    assert taken(model) == [100, 1508, 2916, 4324]
+
+
+@pytest.mark.parametrize("rule, expected", [
+    (LEVEL, [401, 1809, 3300]),
+    (EDGE, [3300]),
+])
+def test_trig_high_through_reset(rule, expected):
+    model = m.CsuModel(rule)
+    model.hold(100, 200)
+    model.reset()
+    # the capture register was cleared, so the first sample after reset rises
+    assert model.rising(300)
+    assert model.hold(300, 400) == []
+    model.push_words(m.steer_packet(0, [0] * 1024) + m.arm_packet(0, True))
+    model.hold(401, 3000)
+    model.trigger(3300)
+    assert taken(model) == expected
+
+
+@pytest.mark.parametrize("rule", [LEVEL, EDGE])
+def test_hold_equals_one_sample_at_a_time(rule):
+    pattern = [(100, 2300), (2302, 2302), (2304, 2400), (4000, 9000)]
+    spans = armed_model(rule)
+    samples = armed_model(rule)
+    for first, last in pattern:
+        spans.hold(first, last)
+        for cycle in range(first, last + 1):
+            samples.trigger(cycle)
+    assert taken(spans) == taken(samples)
+    assert spans.samples == samples.samples
+
+
+# -----------------------------------------------------------------------------
 # Tile vectors
 # -----------------------------------------------------------------------------
 @pytest.mark.parametrize("name", sorted(gen_tile_vectors.RUNS))
@@ -486,3 +617,75 @@ def test_leak_check_reports_a_leak_that_changes_nothing(monkeypatch):
     assert gen_top_vectors.leak_sensitivity(words, 1) is None
     monkeypatch.setattr(gen_top_vectors, "ValueLeak", m.CsuModel)
     assert gen_top_vectors.leak_sensitivity(words, 1) == "non-zero x unseen in window 0 bin 0"
+
+
+# -----------------------------------------------------------------------------
+# Release 1.2's vectors (edge rule)
+# -----------------------------------------------------------------------------
+EDGE_CASE_RUNS = ("triggers", "resets", "stream")
+DIFFERING = {("triggers", 2): "held past the hold-off",
+             ("triggers", 6): "pulse held for 2,125 cycles",
+             ("triggers", 7): "trig high when the ARM packet is granted",
+             ("resets", 8): "trig high through reset",
+             ("stream", 8): "runs of two high samples and one low"}
+
+
+@pytest.fixture(scope="module")
+def edge_cases(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("edge")
+    saved = gen_top_vectors.OUT_DIR
+    gen_top_vectors.OUT_DIR = folder
+    try:
+        for run in gen_top_vectors.RUNS.values():
+            run(m.RULE_EDGE)
+    finally:
+        gen_top_vectors.OUT_DIR = saved
+    return folder
+
+
+def read_phases(folder, name):
+    phases = {}
+    for line in (folder / f"top_{name}_cases.txt").read_text().splitlines():
+        if line.startswith("//"):
+            continue
+        number, verdict, case = line.split(maxsplit=2)
+        phases[int(number)] = (verdict, case)
+    return phases
+
+
+@pytest.mark.parametrize("name", sorted(set(gen_top_vectors.RUNS) - set(EDGE_CASE_RUNS)))
+def test_edge_rule_leaves_other_runs_alike(edge_cases, name):
+    # only the generator's line differs from release 1.1's vectors
+    for kind in ("script", "words", "expect"):
+        level = (gen_top_vectors.ROOT / "tests" / "cases" / f"top_{name}_{kind}.hex").read_text().splitlines()
+        edge = (edge_cases / f"top_{name}_{kind}.hex").read_text().splitlines()
+        assert "--rule edge" in edge[0] and "--rule" not in level[0]
+        assert edge[1:] == level[1:]
+    assert all(verdict == "alike" for verdict, _ in read_phases(edge_cases, name).values())
+
+
+def test_edge_rule_differing_phases(edge_cases):
+    differing = {}
+    for name in EDGE_CASE_RUNS:
+        for number, (verdict, case) in read_phases(edge_cases, name).items():
+            if verdict == "differs":
+                differing[(name, number)] = case
+    assert differing == DIFFERING
+    assert read_phases(edge_cases, "stream")[2] == ("alike", "single-cycle pulses 1,408 apart, back to back")
+
+
+@pytest.mark.parametrize("name", EDGE_CASE_RUNS)
+def test_edge_rule_vectors_differ_from_release_1_1(edge_cases, name):
+    level = (gen_top_vectors.ROOT / "tests" / "cases" / f"top_{name}_script.hex").read_text().splitlines()
+    edge = (edge_cases / f"top_{name}_script.hex").read_text().splitlines()
+    assert edge[1:] != level[1:]
+    assert any(line.startswith(f"{gen_top_vectors.OP_TRIG_LEVEL:02x}") for line in edge) == (name != "stream")
+
+
+def test_edge_rule_window_counts(edge_cases):
+    # the last line of an expect file is its trailer, which counts the windows
+    counts = {}
+    for name in EDGE_CASE_RUNS:
+        trailer = (edge_cases / f"top_{name}_expect.hex").read_text().splitlines()[-1]
+        counts[name] = int(trailer[-8:], 16) & 0xFFFF
+    assert counts == {"triggers": 11, "resets": 9, "stream": 24}
