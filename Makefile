@@ -389,6 +389,9 @@ ci:
 	$(MAKE) tile-early
 	$(MAKE) top-synth
 	$(MAKE) top-early
+	$(MAKE) eco-vectors-same
+	$(MAKE) eco-function ECO_FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) eco-rule-fault
 
 # -----------------------------------------------------------------------------
 # Model and sign-off of the function, both levels

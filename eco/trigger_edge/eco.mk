@@ -104,8 +104,11 @@ eco-synth: $(EDGE_SYNTH)
 # -----------------------------------------------------------------------------
 # Sign-off of the function: the checks of the top's function target
 # -----------------------------------------------------------------------------
+# CI runs lock, design and bench alone (ECO_FUNCTION_CHECKS), to stay near
+# its time aim; the mutants take ten minutes.
+ECO_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 eco-function: eco-copy eco-vectors
-	$(EDGE_PIN) $(SIGNOFF) run $(EDGE_CONFIG) --only lock,design,bench,coverage,mutants --out $(EDGE_CHECKS)/signoff
+	$(EDGE_PIN) $(SIGNOFF) run $(EDGE_CONFIG) --only $(ECO_FUNCTION_CHECKS) --out $(EDGE_CHECKS)/signoff
 
 # -----------------------------------------------------------------------------
 # Rule fault: the patched bench and the edge rule's vectors on both RTLs
