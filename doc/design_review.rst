@@ -8,10 +8,11 @@ budgets. A second reading added the cases R-1 to R-5, and the rows P-1 to
 P-6 are the project's own findings from its runs. The change from two lanes
 to three was reviewed in the same way before its layout, on the requirements
 and the revised plan, and added DR-12 to DR-15; the plan of release 1.1
-(area and power recovery, spare cells) added DR-16 to DR-20. Each row below gives the
-failing case, its severity, the fix adopted in the interface datasheet or the
-block specification, and the test or run that shows the fix holds. Bench runs
-are named by their ``+test`` argument.
+(area and power recovery, spare cells) added DR-16 to DR-20, and the plan of
+release 1.2 (trigger on the rising edge, as a metal-only ECO) added DR-21 to
+DR-24. Each row below gives the failing case, its severity, the fix adopted
+in the interface datasheet or the block specification, and the test or run
+that shows the fix holds. Bench runs are named by their ``+test`` argument.
 
 1. Findings
 ===========
@@ -208,6 +209,72 @@ The findings and their disposition are listed below.
        after placement, judged by ``make top-checks`` at each trial.
      - ``make top-checks`` on each placement trial (run record "Release
        1.1: area and power recovery", section 2) and on the final layout.
+   * - DR-21
+     - The top bench's ``triggers`` run raises ``trig`` 1,407 cycles after a
+       taken trigger and holds it to 1,408, where release 1.1's vectors
+       expect a window. Under the rising-edge rule the edge at 1,407 is
+       refused and lost and the sample at 1,408 is no edge, so no window
+       starts and the run fails. Release 1.1's sign-off reads the same
+       vectors, so they cannot be made again in place.
+     - High
+     - The RTL and bench changes are patches applied to copies under
+       ``build/eco/trigger_edge``, and the patched bench reads vectors that
+       the model writes with the edge rule into that folder. Release 1.1's
+       vectors stay. The case becomes a rising edge inside the hold-off held
+       past it, with no window (interface datasheet, section 5).
+     - ``make eco-vectors-same``: the level rule's vectors, made again,
+       equal release 1.1's byte for byte. ``make eco-function`` on
+       ``csu_top_trigger_edge``: bench 16 of 16. ``make eco-rule-fault``:
+       ``triggers`` phase 2 fails on release 1.1's RTL. Sign-off's bench and
+       gate-simulation checks pass in the ECO configuration's run
+       ``csu_top_trigger_edge_1`` and in release 1.1's run
+       ``csu_top_signoff_22`` on its own vectors.
+   * - DR-22
+     - The top bench already has twelve runs, the most that the sign-off
+       command takes. Six new runs make eighteen and fail the design and
+       bench checks, and an extra bench does not count at a release.
+     - Medium
+     - The new cases go into phases of the existing runs ``triggers`` (2, 6
+       and 7), ``resets`` (8) and ``stream`` (8); twelve runs stay.
+     - ``make eco-function`` on ``csu_top_trigger_edge``: lock, design (14
+       of 14), bench (16 of 16), coverage and mutants pass; the same in
+       sign-off run ``csu_top_trigger_edge_1``, with 12 runs (at most 12).
+   * - DR-23
+     - Two of the planned cases cannot fail on release 1.1: ``trig``
+       toggling at every edge (every high sample follows a low one, so both
+       rules take the same triggers) and single-cycle pulses 1,408 apart. A
+       history register stuck at 0, which is release 1.1's rule, survives
+       them.
+     - Medium
+     - Only the cases that differ are held to failing on release 1.1.
+       Toggling is replaced by runs of two high samples and one low, where
+       the second could be taken (``stream`` phase 8). Single-cycle pulses
+       1,408 and 1,407 apart (``stream`` phases 2 and 3) are named as
+       alike.
+     - ``make eco-rule-fault``: on release 1.1's RTL each of the five
+       differing phases (``triggers`` 2, 6 and 7, ``resets`` 8, ``stream``
+       8) fails and every other phase passes, ``stream`` 2 and 3 included;
+       on the patched RTL every phase passes. The mutants check of the ECO
+       configuration (run ``csu_top_trigger_edge_1``) caught 26 of 30, as
+       in release 1.1, and 15 of 20 control mutants, and drew no mutant in
+       the trigger logic.
+   * - DR-24
+     - The scan flush takes each chain's length and polarity from the chain
+       report that stitching wrote at placement, which the ECO does not
+       redo. The ECO netlist has one more inverting flop on chain 1, so the
+       flush fails there (length expected 2249, seen 2250). The flush bench
+       is locked, and a patched one would change nothing, since it reads
+       the report.
+     - Medium
+     - ``make eco-chains`` traces all 16 chains again from the ECO netlist
+       into a new chain report, which the flush reads; the flush bench is
+       not edited (block specification, section 10.3).
+     - ``make eco-flush``: 16 of 16 chains on the ECO netlist.
+       ``make eco-flush-old-report``: with release 1.1's report the flush
+       fails on chain 1 (length expected 2249, seen 2250; polarity expected
+       inverting, seen true). ``make eco-chains-same``: release 1.1's final
+       netlist traces to its stitch report line for line.
+       ``make eco-chains-fault``: a netlist with a chain hop cut fails.
    * - R-1
      - Triggers at the window period arrive before the last window has
        drained and every second one is ignored, halving the rate.

@@ -20,6 +20,14 @@ the top's layout of sign-off run ``csu_top_signoff_22``, with the tile's
 layout of ``csu_tile_signoff_5`` (release 1.1), and the ``clk`` latencies
 of sections 2.1 and 2.2 come from flat timing over both of them.
 
+Release 1.2 is release 1.1 with a metal-only change on the top, which makes
+the block take a trigger only on a rising edge of ``trig`` (block
+specification, section 10). Its outline, pins, supply straps and cell
+placement are release 1.1's, and the tile is not touched. Where release 1.2
+differs (the trigger rule, the trigger capture register's clock arrival,
+scan chain 1, the spares left, the hand-off's top views), the sections
+below give both releases.
+
 1. Views
 ========
 
@@ -52,6 +60,36 @@ Spare table         ``csu_tile/spare_table.csv`` and
 The GDS of the top holds the SRAMs as instances of the kit's
 ``fakeram_256x64`` and ``fakeram_256x128``, whose layouts come from the kit.
 
+``make handoff`` hands off release 1.2, and ``make handoff
+HANDOFF_RELEASE=1.1`` hands off release 1.1 as it was. The sources of
+release 1.2's hand-off are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Files
+     - Source
+   * - ``csu_top``: GDS, LEF, netlist, Liberty at SS, TT and FF
+     - The ECO's layout (``build/eco/trigger_edge/layout``); the GDS holds
+       release 1.1's tile GDS as the tiles' cell
+   * - ``csu_top``: SPEF per corner, ``SIGNOFF.txt``
+     - Sign-off run ``csu_top_trigger_edge_1`` of the ECO's layout
+   * - ``csu_top``: SDC per mode and corner, timing reports at SS and FF
+     - Sessions of the ECO's final DEF with that run's parasitics
+       (``make handoff-timing``)
+   * - ``csu_top``: ``eco_changes.rst``, ``eco_changes.tsv``
+     - The ECO's change table: each used spare, its pins' nets before and
+       after, the nets routed again (``make eco-change-table``)
+   * - ``csu_top``: ``changed_layers.txt``
+     - The GDS layers that differ from release 1.1, the masks that change
+       (``make eco-layers``)
+   * - ``csu_top``: ``spare_table.csv``
+     - The spares left on the ECO's layout (section 12)
+   * - ``csu_tile``: every file
+     - Release 1.1's tile (``csu_tile_signoff_5``), with its slice plan and
+       spare table
+
 2. Clocks
 =========
 
@@ -65,11 +103,11 @@ output registers beside the channel pins. The output delay of 375 ps on
 ``ch_*`` and the input delay of 425 ps on ``trig`` are the neighbours' share
 of the cycle on that reference. The neighbours' capture and launch clocks
 must therefore arrive with the latency of those registers, measured from
-the ``clk`` pin. The latencies are listed below, from flat timing over both
-levels routed (``make flat-timing FLAT_CORNER=SS``, then ``FF``), with the
-5% derates of the constraints, on the parasitics of ``csu_tile_signoff_5``
-and ``csu_top_signoff_22``. They are stated figures for integration and not
-limits of the block.
+the ``clk`` pin. The latencies of release 1.1 are listed below, from flat
+timing over both levels routed (``make flat-timing FLAT_CORNER=SS``, then
+``FF``), with the 5% derates of the constraints, on the parasitics of
+``csu_tile_signoff_5`` and ``csu_top_signoff_22``. They are stated figures
+for integration and not limits of the block.
 
 =====================================  ==========================  ==========================
 Port registers, mean insertion         SS                          FF
@@ -82,6 +120,37 @@ Trigger capture register (``trig``)    553.0 ps                    366.4 ps
 The worst output at SS, counted from the ``clk`` pin, leaves the block at
 786.0 ps (``ch_data[28]``, 572.1 ps of insertion and 213.9 ps from the
 register's clock pin to the port), and at FF at 466.4 ps (``ch_data[28]``).
+
+In release 1.2 the history register's clock pin joins the clock net of the
+trigger capture register, and the input delay of ``trig`` stays 425 ps. The
+capture register's clock arrival is listed below, from flat timing with the
+ECO's layout in place of the top's (``make eco-flat-ss``, ``eco-flat-ff``).
+At SS that run extracted the ECO's final DEF with sign-off's tool and rules,
+since the ECO's sign-off parasitics did not yet exist; its extraction equals,
+but for the date line, the parasitics that the ECO's sign-off run wrote
+later. At FF the run reads that sign-off run's netlist and parasitics.
+The block output registers read the same as in release 1.1 (561.0 ps at
+SS, 368.1 ps at FF, with the same spreads), and so does the worst output
+(786.0 ps at SS, 466.4 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Trigger capture register, mean insertion from the ``clk`` pin
+     - SS
+     - FF
+   * - Release 1.1
+     - 553.0 ps
+     - 366.4 ps
+   * - Release 1.2
+     - 554.1 ps
+     - 367.0 ps
+
+The input budget of ``trig`` is unchanged, and the neighbour's launch clock
+follows the figure of the release that the chip carries: the capture
+register's clock arrives 1.1 ps later at SS and 0.6 ps later at FF in
+release 1.2 than in release 1.1.
 
 2.2 Compute clock
 -----------------
@@ -100,7 +169,11 @@ Insertion, latest sink            595 ps        577.6 ps    381.3 ps
 Skew over all 34,944 sinks        100 ps        67.2 ps     58.2 ps
 ================================  ============  ==========  =========
 
-The insertion at SS meets its limit by 17.4 ps.
+The insertion at SS meets its limit by 17.4 ps. In release 1.2 the
+history register is one more sink (34,945). Flat timing with the ECO's
+layout (section 2.1) reads the same earliest and latest insertion and skew
+as the table above at SS and at FF, with 19.2 ps of hold slack at SS and
+7.7 ps at FF.
 
 2.3 Fabric clock
 ----------------
@@ -110,7 +183,8 @@ only the write side of the command FIFO. It is asynchronous to ``clk``. The
 command stream counts from the mean arrival of ``fclk`` at the FIFO's write
 side in the same way, with 1.0 ns of input and output delay outside the
 block. Sign-off run ``csu_top_signoff_22`` read that mean arrival as
-189.3 ps at SS and 99.1 ps at FF.
+189.3 ps at SS and 99.1 ps at FF. Release 1.2's run
+``csu_top_trigger_edge_1`` reads the same.
 
 The constraints bound the asynchronous paths as follows. The path from
 ``rst_n`` to ``cmd_ready`` is bounded to one fabric period (2.0 ns), of which
@@ -127,7 +201,10 @@ constraints are merged into the chip's.
 =====================
 
 The block's outline and layers are listed below, from the abstract of the
-layout of ``csu_top_signoff_22``.
+layout of ``csu_top_signoff_22``. They hold for release 1.2: the frozen
+check of its sign-off run ``csu_top_trigger_edge_1`` read no change in
+outline, pins or base layers, and the ECO changes M1 to M7 and V1 to V6
+only, on the wires of seven nets (``make eco-layers``).
 
 ==================  =====================================================
 Item                Value
@@ -151,7 +228,7 @@ build/csu_top/final/csu_top.lef`` on the abstract of the layout of
 centres in um from the southwest corner, x along the north and south edges
 and y along the west edge. Every signal pin is a shape 0.024 um wide and
 0.084 um deep at the edge, except ``clk`` (0.024 x 0.480 um). No pin lies on
-the east edge.
+the east edge. Release 1.2 has the same pins (section 3).
 
 4.1 Pins by edge
 ----------------
@@ -228,6 +305,9 @@ are read from the final DEF's special nets. The chip connects to the M9
 straps only. Below the mesh, M7 straps cross the whole die and join the
 tiles' M6 supply pins, and M5 and M6 straps feed the spine and the SRAMs.
 
+In release 1.2 the M8 and M9 layers and their vias are unchanged in the GDS
+(``make eco-layers``), so the straps above hold for it.
+
 The static drop limit of 3% per rail is shared out between the levels,
 because their drops add. Sign-off feeds each level over its supply pins on
 their top layer, so the figures below hold with every M9 strap of the top
@@ -249,7 +329,10 @@ and 9 mW for each of the 12 ``fakeram_256x128`` (168 mW). Each tile counts
 with the power of the tile's own sign-off run on the tile's window run
 (8.864 mW, 141.8 mW for the sixteen). The top's own cells add 42.8 mW. The
 block's power in run ``csu_top_signoff_22`` is 425.8 mW, of which
-383.0 mW is the tiles and SRAMs.
+383.0 mW is the tiles and SRAMs. Release 1.2's sign-off run
+``csu_top_trigger_edge_1`` reads the same on the same workload: 1.66%
+(11.6 mV) of drop in the top, 425.8 mW, of which 383.0 mW is the tiles and
+SRAMs and 42.8 mW the top's own cells.
 
 6. Keep-outs and blockages
 ==========================
@@ -320,13 +403,32 @@ section 3.3). While it waits the FIFO fills, and ``cmd_ready`` falls once
 A bring-up after reset therefore sends the steering table (STEER), the
 poles (POLE), the seeds if the defaults are not wanted (SEED), the channel
 gains (GAIN) and an ARM with clear-state (flags bit 16). From then on the
-block takes a trigger on any ``clk`` edge at which ``trig`` is high, while
-it is armed and no configuration packet waits, once at least 1,408 cycles
-have passed since the last trigger taken, and channel k's
-sample of bin b is presented with ``ch_valid[k]`` high in the cycle after
-edge 35 + 11b (interface datasheet, sections 4.1 and 4.2). Triggers exactly
+block takes a trigger while it is armed and no configuration packet waits,
+once at least 1,408 cycles have passed since the last trigger taken, and
+channel k's sample of bin b is presented with ``ch_valid[k]`` high in the
+cycle after edge 35 + 11b (interface datasheet, sections 4.1 and 4.2). What
+counts as a trigger depends on the release, as listed below.
+
+=======  ================================================  ============================
+Release  Trigger                                           ``trig`` held high
+=======  ================================================  ============================
+1.0      Every ``clk`` edge at which ``trig`` is sampled   A window every 1,408 cycles
+         high (level rule)
+1.1      As 1.0 (level rule)                               A window every 1,408 cycles
+1.2      A ``clk`` edge at which ``trig`` is sampled high  One window
+         after a low sample at the edge before (rising
+         edge)
+=======  ================================================  ============================
+
+Single-cycle pulses are taken alike by both rules, and pulses exactly
 1,408 cycles apart give an unbroken stream, one sample every 11 cycles in
-every channel.
+every channel. Under the rising-edge rule a refused edge is lost: a rising
+edge less than 1,408 cycles after the last trigger taken gives no window
+even if ``trig`` stays high past that point, and ``trig`` high when the ARM
+packet is granted, or held through a reset, gives no window until it falls
+and rises (interface datasheet, section 5). A trigger source for release 1.2
+therefore brings ``trig`` low for at least one ``clk`` edge between
+triggers and raises it once the hold-off has passed.
 
 9. Scan
 =======
@@ -380,6 +482,24 @@ The totals count 1,598 tile flops in each chain and leave out the lockup
 latches. Every chain holds 2,248 or 2,249 flops, so a full load takes 2,249
 shift cycles.
 
+In release 1.2 the history register joins chain 1 right after the trigger
+capture register (block specification, section 10.3). The other fifteen
+chains are as above; chain 1 is listed below, from the chain report traced
+from the ECO's netlist (``make eco-chains``). The scan flush shifted all 16
+chains of the ECO's netlist with that report, chain 1 in 2,506 bits with no
+mismatch (``make eco-flush``).
+
+=====  ==========  ==========  ======  =============
+Chain  Top, clk    Top, fclk   Total   Polarity
+=====  ==========  ==========  ======  =============
+1      126         526         2,250   non-inverting
+=====  ==========  ==========  ======  =============
+
+A full load of release 1.2 takes 2,250 shift cycles. Test patterns of
+release 1.1 do not fit chain 1 of release 1.2: with release 1.1's chain
+report the flush fails there (length expected 2249, seen 2250; polarity
+expected inverting, seen true).
+
 10. Estimates
 =============
 
@@ -399,6 +519,10 @@ Insertion and skew (section 2.2)           24 of the sinks are SRAM clock pins, 
 Drop and power (section 5)                 The SRAMs count their Liberty power and their
                                            stated power, 5 or 9 mW each
 =========================================  ====================================================
+
+Release 1.2's top slack rests on the SRAMs' view in the same way. Its
+sign-off run ``csu_top_trigger_edge_1`` reads +32.0 ps of setup slack at
+SS and +7.7 ps of hold slack at FF, as release 1.1's.
 
 No port path passes through an SRAM, so the port budgets and the port
 registers' latencies (section 2.1) rest on no SRAM arc. The channel and
@@ -427,6 +551,13 @@ Section    Source
            ``TILE_SCAN_NETLIST`` set to the final netlists)
 =========  ===========================================================================
 
+Release 1.2's figures come from the ECO's targets in the same way: section 2
+from ``make eco-flat-ss`` and ``eco-flat-ff``, lines ``FLAT`` of
+``build/eco/trigger_edge/flat/CORNER/flat_timing.log`` (on the ECO's
+sign-off parasitics once they exist, and on an extraction of the ECO's DEF
+before), section 9 from ``make eco-chains`` and ``eco-flush``, and section
+12 from ``make eco-spare-check`` and the hand-off's spare table.
+
 12. Spare cells
 ===============
 
@@ -442,6 +573,16 @@ coordinates; in the chip a tile's spares stand at each tile's placement.
 A change that uses a spare reconnects its inputs from the tie net to the
 signals and its output to its load in metal only, and leaves the rest of
 the group tied. A spare flop is kept off the scan chains by its name; a
-change that uses one renames it out of the spare pattern, and the next scan
-stitch of that level puts it on a chain.
+change that uses one renames it out of the spare pattern, and connects its
+scan pins onto a chain in the same metal change, as release 1.2 does.
+
+Release 1.2 uses three cells of the top's group 11: the flop (now
+``trig_history$_DFF_P_``, on chain 1), the NAND2 and the first inverter
+(block specification, section 10.2). The top has 726 spares left in its 81
+groups: 80 groups whole, with 80 spare flops, and group 11 with its tie
+cell, second inverter, NOR2, AOI21, OAI21 and AO22, every input still on
+its tie net (``make eco-spare-check``, 10 of 10). The hand-off's spare table
+of release 1.2 lists the spares left; it names the used NAND2 and inverter
+in a comment line, and the renamed flop is no longer a spare. The tile's
+18 groups are whole.
 

@@ -831,7 +831,10 @@ chains again from the ECO netlist into a new report.
 10.4 Layers and routing
 -----------------------
 
-No cell is added, removed, moved or resized, and the fillers stay. Seven
+No cell is added, removed, moved or resized, and the fillers stay; the
+sign-off's frozen check, which matches cells by name, counts the flop's
+rename as one cell removed and one added, the same cell at the same place,
+and reads no change in the base layers. Seven
 nets change their pins: ``trig_capture``'s output net, the group's tie net,
 the clock net and scan enable net that gain the history flop, and the three
 new nets. Only those are routed again. The router moves neighbouring wires

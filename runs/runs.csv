@@ -116,3 +116,5 @@ csu_top_r11_K,csu_top,final (kept placement; SRAM delay buffers out; own cells 4
 csu_top_r11_P,csu_top,final (K with flops bounded and repairs that price power from the tree on; own cells 42.79 mW; flat SS 577.6 ps; kept),31.6,0.0,7.7,0,0,8080.5
 csu_top_r11_R,csu_top,final (P with the routed repair giving slack for area; not kept),-4.9,-5.9,5.9,0,0,7889.5
 csu_top_signoff_22,csu_top,sign-off (release 1.1: spares; placed utilisation 53.79%; flat SS 577.6 ps; own cells 42.79 mW),32.0,0.0,7.7,,0,8084.0
+csu_top_eco_trigger_edge_1,csu_top,ECO (release 1.2: trigger edge on release 1.1's final top; spare group 11; 7 nets routed again; 0 router markers),31.6,0.0,7.7,,0,8080.5
+csu_top_trigger_edge_1,csu_top,sign-off (release 1.2: frozen base layers 0 changes; nets_rerouted 7; flat SS 577.6 ps),32.0,0.0,7.7,,0,8084.0

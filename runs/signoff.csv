@@ -30,3 +30,21 @@ csu_top,setup_slack_ns,0.031976
 csu_top,synth_cells,30723
 csu_top,timed_endpoints,56018
 csu_top,wire_length_um,771473
+csu_top_trigger_edge,bench_cycles,15980
+csu_top_trigger_edge,bench_sample_interval_cycles,11
+csu_top_trigger_edge,bench_trigger_latency_cycles,35
+csu_top_trigger_edge,bench_workload_from_ns,4381
+csu_top_trigger_edge,bench_workload_to_ns,15005
+csu_top_trigger_edge,cell_area_um2,8084.01
+csu_top_trigger_edge,core_area_um2,114131
+csu_top_trigger_edge,die_area_um2,115737
+csu_top_trigger_edge,excepted_endpoints,310
+csu_top_trigger_edge,exceptions,14
+csu_top_trigger_edge,hold_slack_ns,0.007678
+csu_top_trigger_edge,max_delays_ns,2.941
+csu_top_trigger_edge,period_ns,0.941
+csu_top_trigger_edge,power_mw,425.764
+csu_top_trigger_edge,setup_slack_ns,0.031976
+csu_top_trigger_edge,synth_cells,30756
+csu_top_trigger_edge,timed_endpoints,56022
+csu_top_trigger_edge,wire_length_um,771621

@@ -35,7 +35,7 @@ reason = "a metal-only change: every cell of release 1.1 stays in its place, wit
 # check matches cells by name, so the spare flop's rename to the RTL's
 # register name alone counts as one cell removed (spare_011_flop) and one
 # added (trig_history$_DFF_P_), the same SDFHx1 at the same place; base_layers
-# reads no change (run csu_top_trigger_edge_frozen_1: cells_added 1,
+# reads no change (run csu_top_trigger_edge_1: cells_added 1,
 # cells_removed 1, cells_moved 0, cells_resized 0, nets_rerouted 7).
 [[goal]]
 figure = "cells_added"

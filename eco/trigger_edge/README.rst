@@ -1,6 +1,6 @@
-=======================================
-Release 1.2: trigger on the rising edge
-=======================================
+=================================================
+Trigger-edge ECO: patches and function checks
+=================================================
 
 Release 1.2 takes a trigger only on a rising edge of ``trig``, an edge at which
 ``trig`` is sampled high after a low sample at the edge before (interface
