@@ -66,6 +66,7 @@ EDGE_SAME_DIR       := $(EDGE_CHECKS)/level_cases
 EDGE_SAME_REFERENCE ?= tests/cases
 eco-vectors-same:
 	rm -rf $(EDGE_SAME_DIR)
+	mkdir -p $(EDGE_CHECKS)
 	$(EDGE_PIN) python3 model/gen_top_vectors.py --rule level --out $(EDGE_SAME_DIR) > $(EDGE_SAME_DIR).log
 	@status=0; count=0; \
 	for file in $(EDGE_SAME_REFERENCE)/top_*.hex; do \
