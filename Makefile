@@ -392,6 +392,7 @@ ci:
 	$(MAKE) eco-vectors-same
 	$(MAKE) eco-function ECO_FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) eco-rule-fault
+	$(MAKE) eco-trigger-mutants
 
 # -----------------------------------------------------------------------------
 # Model and sign-off of the function, both levels

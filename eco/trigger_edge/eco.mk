@@ -141,3 +141,68 @@ eco-rule-fault: eco-copy eco-vectors
 	python3 $(EDGE_SOURCE)/rule_fault.py --cases $(EDGE_CASES) --edge $(EDGE_FAULT)/edge --level $(EDGE_FAULT)/level \
 	  $(foreach entry,$(EDGE_PLUSARGS),"$(subst :, ,$(entry))") > $(EDGE_FAULT)/report.txt; \
 	  status=$$?; cat $(EDGE_FAULT)/report.txt; exit $$status
+
+# -----------------------------------------------------------------------------
+# Trigger mutants: the new logic broken three ways, each must fail the bench
+# -----------------------------------------------------------------------------
+# Sign-off's mutants check draws its mutants at random and drew none in the
+# trigger logic, so these three are made here on the patched copy: the
+# history register stuck at 0 (release 1.1's rule), the history register's
+# inversion dropped (a trigger on the second high sample), and the history
+# register fed from the pin (capture and history then always agree, and no
+# trigger is ever taken). Each copy must differ from the patched RTL, and
+# the patched bench must fail at least one of the runs that hold the new
+# cases (triggers, resets, stream) on each; a mutant that passes them all
+# fails the target.
+EDGE_MUTANTS    := $(EDGE_CHECKS)/trigger_mutants
+EDGE_MUTANT_RUNS = $(filter +test=triggers% +test=resets% +test=stream%,$(EDGE_PLUSARGS))
+EDGE_MUTANT_NAMES := history_zero inversion_dropped history_from_pin
+EDGE_MUTANT_history_zero      := s/trig_history <= trig_capture;/trig_history <= 1'b0;/
+EDGE_MUTANT_inversion_dropped := s/trig_capture \& ~trig_history/trig_capture \& trig_history/
+EDGE_MUTANT_history_from_pin  := s/trig_history <= trig_capture;/trig_history <= trig;/
+# An edit of a comment alone, which no bench can catch: eco-trigger-mutants-
+# fault runs it as the only mutant, and the target must then fail.
+EDGE_MUTANT_comment_only      := s/rising edges only/rising edges alone/
+
+# $(1) mutant name: its copy and runs, and a line PASS (caught) or FAIL
+# (survives) in the report; the rule itself fails only on a copy that the
+# edit left unchanged.
+define EDGE_MUTANT_RULE
+.PHONY: eco-trigger-mutant-$(1)
+eco-trigger-mutant-$(1): SIM_CPUS = $(EDGE_CPUS)
+eco-trigger-mutant-$(1): eco-copy eco-vectors
+	rm -rf $(EDGE_MUTANTS)/$(1)
+	mkdir -p $(EDGE_MUTANTS)/$(1)
+	sed -e "$(EDGE_MUTANT_$(1))" $(EDGE_RTL) > $(EDGE_MUTANTS)/$(1)/csu_top.sv
+	! cmp -s $(EDGE_RTL) $(EDGE_MUTANTS)/$(1)/csu_top.sv
+	printf '%s\n' $(SEQ_MODEL) $(patsubst $(EDGE_RTL),$(EDGE_MUTANTS)/$(1)/csu_top.sv,$(EDGE_TOP_RTL)) \
+	  $(SRAM_MODELS) $(EDGE_BENCH) > $(EDGE_MUTANTS)/$(1)/files.f
+	@failed=0; \
+	for entry in $(EDGE_MUTANT_RUNS); do \
+	  plusargs="$$$$(echo $$$$entry | tr ':' ' ')"; \
+	  run="$$$$(echo $$$$plusargs | sed 's/+//g; s/ /,/g')"; \
+	  mkdir -p $(EDGE_MUTANTS)/$(1)/$$$$run; \
+	  $$(call SIM_EXEC,$(EDGE_MUTANTS)/$(1)/$$$$run,$(EDGE_MUTANTS)/$(1)/files.f,csu_top_tb,$$$$plusargs +period_ns=$(EDGE_PERIOD)); \
+	  if [ "$$$$(cat $(EDGE_MUTANTS)/$(1)/$$$$run/exit)" != 0 ] && grep -q "^BENCH FAIL" $(EDGE_MUTANTS)/$(1)/$$$$run/sim.log; then \
+	    failed=$$$$((failed + 1)); \
+	    echo "mutant $(1), $$$$run: fails ($$$$(grep -m1 '^BENCH FAIL' $(EDGE_MUTANTS)/$(1)/$$$$run/sim.log | cut -c1-140))"; \
+	  else echo "mutant $(1), $$$$run: passes"; fi; \
+	done; \
+	if [ $$$$failed -gt 0 ]; then echo "PASS mutant $(1) caught by $$$$failed of $(words $(EDGE_MUTANT_RUNS)) runs" | tee -a $(EDGE_MUTANTS)/report.txt; \
+	else echo "FAIL mutant $(1) survives" | tee -a $(EDGE_MUTANTS)/report.txt; fi
+endef
+$(foreach name,$(EDGE_MUTANT_NAMES) comment_only,$(eval $(call EDGE_MUTANT_RULE,$(name))))
+
+.PHONY: eco-trigger-mutants
+eco-trigger-mutants:
+	rm -rf $(EDGE_MUTANTS)
+	mkdir -p $(EDGE_MUTANTS)
+	@test "$(words $(EDGE_MUTANT_RUNS))" = 3 || { echo "expected the runs triggers, resets and stream, found: $(EDGE_MUTANT_RUNS)"; exit 1; }
+	$(MAKE) $(addprefix eco-trigger-mutant-,$(EDGE_MUTANT_NAMES))
+	cat $(EDGE_MUTANTS)/report.txt
+	test "$$(grep -c '^PASS mutant' $(EDGE_MUTANTS)/report.txt)" = $(words $(EDGE_MUTANT_NAMES))
+
+.PHONY: eco-trigger-mutants-fault
+eco-trigger-mutants-fault:
+	! $(MAKE) eco-trigger-mutants EDGE_MUTANT_NAMES=comment_only > $(EDGE_CHECKS)/trigger_mutants_fault.log 2>&1
+	grep "^FAIL mutant comment_only survives" $(EDGE_CHECKS)/trigger_mutants_fault.log
