@@ -257,7 +257,9 @@ The findings and their disposition are listed below.
        on the patched RTL every phase passes. The mutants check of the ECO
        configuration (run ``csu_top_trigger_edge_1``) caught 26 of 30, as
        in release 1.1, and 15 of 20 control mutants, and drew no mutant in
-       the trigger logic.
+       the trigger logic; ``make eco-trigger-mutants`` makes three (history
+       stuck at 0, inversion dropped, history fed from the pin), and each
+       fails all three runs that hold the new cases.
    * - DR-24
      - The scan flush takes each chain's length and polarity from the chain
        report that stitching wrote at placement, which the ECO does not

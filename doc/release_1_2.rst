@@ -19,8 +19,9 @@ The release is made of the sources and runs listed below.
 =========================  =====================================================
 Item                       Value
 =========================  =====================================================
-Release commit             The commit that records the top's sign-off run
-                           ``csu_top_trigger_edge_1`` (not yet made)
+Release commit             3b91919, rebuilt from a clean clone by
+                           ``make -k signoff`` (run record "Release 1.2:
+                           trigger on the rising edge", section 8)
 Start                      Release 1.1's final top, as make rebuilds it (top
                            sign-off ``csu_top_signoff_22``)
 Tile                       Release 1.1's, not touched (``csu_tile_signoff_5``)
@@ -196,8 +197,9 @@ The project's checks on the ECO layout and netlist are listed below.
        +19.2 ps, on an extraction of the ECO's DEF that equals the ECO's
        sign-off parasitics but for their date line
    * - Flat timing at FF (``make eco-flat-ff``)
-     - Insertion 381.3 ps, skew 58.2 ps, hold +7.7 ps, on the ECO's
-       sign-off parasitics
+     - Insertion 381.3 ps, skew 58.2 ps, hold +7.7 ps, on an extraction
+       of the ECO's DEF; ``make -k signoff`` repeats both corners on the
+       sign-off run's parasitics
 
 6. How to build each release
 ============================
@@ -237,7 +239,9 @@ tile_power_aim      The tile draws 8.864 mW against the aim of 8.623 mW (5% unde
                     it, set by the RTL's clocking and the operands
 ==================  ==============================================================
 
-The mutants check of the ECO configuration drew no mutant in the trigger
-logic. A history register stuck at 0 is release 1.1's rule, and the
-differing cases fail on release 1.1's RTL, but no mutant of the new logic
-has been run against the bench.
+The mutants check of the ECO configuration, which draws at random, drew no
+mutant in the trigger logic. The project's ``make eco-trigger-mutants``
+makes three (the history register stuck at 0, which is release 1.1's rule,
+its inversion dropped, and the history register fed from the pin) and each
+fails all three runs that hold the new cases; these run in the project's
+four-state simulator, not in sign-off's bench.

@@ -69,10 +69,24 @@ unchanged.
 ``csu_top_trigger_edge``: all PASS, the bench 16 of 16 items, coverage
 99.30% of lines and 96.72% of branches, mutants 26 of 30 (15 of 20 in
 control logic), the same 9 survivors as release 1.1 (run record "Mutant
-survivors"). No mutant of the trigger logic was drawn. The mutant that the
-plan names, a history register stuck at 0, behaves as release 1.1's RTL, so
-the five failing phases above stand for it; the check of that mutant rests
-on them and is not sign-off's.
+survivors"). No mutant of the trigger logic was drawn, so
+``make eco-trigger-mutants`` makes three on the patched copy and runs the
+three runs that hold the new cases on each, in the project's four-state
+simulator. Each is caught by all three:
+
+==================  ==============================================  ===========================================
+Mutant              Edit                                            First failure (``triggers``)
+==================  ==============================================  ===========================================
+history_zero        ``trig_history <= 1'b0``: release 1.1's rule    phase 2, "no sample due: ch_valid expected
+                                                                    0000 saw ffff"
+inversion_dropped   ``trig_capture & trig_history``: the second     phase 2, "window 0 bin 0: ch_valid expected
+                    high sample taken                               ffff saw 0000"
+history_from_pin    ``trig_history <= trig``: no trigger ever       phase 2, "window 0 bin 0: ch_valid expected
+                    taken                                           ffff saw 0000"
+==================  ==============================================  ===========================================
+
+An edit of a comment alone survives all three runs, and the target then
+fails (``make eco-trigger-mutants-fault``).
 
 2. The ECO
 ==========
