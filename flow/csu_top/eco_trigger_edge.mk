@@ -213,3 +213,13 @@ eco-handoff:
 	cp $(ECO_LAYOUT)/eco_changes.rst $(ECO_LAYOUT)/eco_changes.tsv $(ECO_LAYOUT)/changed_layers.txt $(HANDOFF)/csu_top/
 
 -include $(TOP_FLOW)/eco_checks.mk
+
+# -----------------------------------------------------------------------------
+# Picture of the changed nets around the trigger registers and group 11
+# -----------------------------------------------------------------------------
+ECO_PICTURE_AREA ?= 134 152.5 168 160.5
+eco-picture: $(ECO_LAYOUT)/csu_top.def
+	LEF_FILES="$(TOP_VIEW_LEFS)" PICTURE_DEF=$< PICTURE_PNG=runs/csu_top_eco_trigger_edge.png PICTURE_WIDTH=900 \
+	  PICTURE_NETS=$(ECO_LAYOUT)/changed_nets.txt PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	  $(call VIEW_RUN,scripts/eco_picture.tcl,$(ECO_LAYOUT)/picture.log); status=$$?; tail -2 $(ECO_LAYOUT)/picture.log; exit $$status
+.PHONY: eco-picture
