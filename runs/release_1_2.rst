@@ -131,6 +131,13 @@ session. Against release 1.1's final DEF only the 7 nets' entries, the
 renamed component (written at its place in name order) and the net count
 differ.
 
+The picture shows the 7 nets routed again over their cells, between the
+trigger registers (west, x = 137 um) and group 11 (east, x = 162 um), from
+x = 134 to 168 um and y = 152.5 to 160.5 um (``make eco-picture``).
+
+.. image:: csu_top_eco_trigger_edge.png
+   :width: 100%
+
 3. Paths
 ========
 
