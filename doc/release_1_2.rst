@@ -197,9 +197,8 @@ The project's checks on the ECO layout and netlist are listed below.
        +19.2 ps, on an extraction of the ECO's DEF that equals the ECO's
        sign-off parasitics but for their date line
    * - Flat timing at FF (``make eco-flat-ff``)
-     - Insertion 381.3 ps, skew 58.2 ps, hold +7.7 ps, on an extraction
-       of the ECO's DEF; ``make -k signoff`` repeats both corners on the
-       sign-off run's parasitics
+     - Insertion 381.3 ps, skew 58.2 ps, hold +7.7 ps, on the ECO's
+       sign-off parasitics
 
 6. How to build each release
 ============================

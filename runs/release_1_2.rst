@@ -224,9 +224,11 @@ added and removed cell are the one flop, SDFHx1 at (164.052, 157.140) um.
        below the top identical; one instance renamed; copies with a shape on
        Active or in the tile fail (``eco-layers-fault``)
 
-The flat SS run above read an extraction of the ECO DEF made for it; it is
-the same SPEF as sign-off's, but for its date line. ``make -k signoff``
-runs the flat checks on sign-off's own parasitics (section 8).
+The flat SS run above read an extraction of the ECO DEF made for it, since
+the sign-off run's parasitics did not yet exist; it is the same SPEF as
+sign-off's, but for its date line. The FF run read the sign-off run's
+netlist and parasitics, as ``make -k signoff`` does at both corners
+(section 8).
 
 6. Before and after
 ===================
