@@ -285,5 +285,50 @@ The worst paths are release 1.1's: setup +31.976 ps at SS from
 8. Clean rebuild and release
 ============================
 
-Pending: the clean ``make -k signoff`` and ``make handoff`` of the release
-commit.
+``make -k signoff`` on a clean clone of commit 3b91919 (the build folder
+empty, 146.9 minutes with CI running beside it for 13 of them) ended with no
+failing step (exit 0). It rebuilt release 1.1 and signed it off, then
+applied the ECO, signed off ``csu_top_trigger_edge`` and ran every check of
+both releases. The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Result
+   * - Sign-off
+     - ``csu_tile`` SIGNOFF PASS (28 checks), ``csu_top`` PASS (30),
+       ``csu_top_trigger_edge`` PASS (31); each run's record check
+       compared its figures with ``runs/signoff.csv`` and passed. Every
+       figure of the three reports equals that of ``csu_tile_signoff_5``,
+       ``csu_top_signoff_22`` and ``csu_top_trigger_edge_1`` but the RTL
+       simulation's wall time
+   * - Layouts
+     - Release 1.1's final DEF and netlist of both levels, the ECO's
+       ``edit.def``, final DEF and netlist, and the patched copy's
+       synthesized netlist are byte for byte those of the working build.
+       The ECO's GDS differs only in the creation and modification dates of
+       the library and its 235 cells (1,872 bytes), as release 1.1's does
+   * - Release 1.1's checks
+     - Slices, scan flush (2 and 16 chains), four-state reset, targets (36
+       of 36), floorplan check after placement, spare checks, flat timing
+       at SS and FF, as in release 1.1's run record, section 8
+   * - Release 1.2's checks
+     - Chain report traced (16 chains) and release 1.1's traced to its
+       stitch report; targets 36 of 36; scan flush 16 of 16; RESET X PASS;
+       flat timing at SS and FF on the ECO sign-off's parasitics, every
+       line equal to section 5 (insertion 577.6 and 381.3 ps, skew 67.2 and
+       58.2 ps over 34,945 sinks); spare check 10 of 10 with group 11 used;
+       GDS layers M1 to M7 and V1 to V6, 0 base layers
+   * - ``make handoff``
+     - Exit 0 in 10.6 minutes: release 1.2's top (``SIGNOFF.txt``: release
+       1.2, ``csu_top_trigger_edge``, PASS) and release 1.1's tile; the 24
+       figures of the timing sessions from the hand-off folder agree with
+       the layout's within 0.001 ps; the change table, the changed layers,
+       the spare tables (top: 726 free in 81 groups, 2 used gates named) and
+       a manifest of 56 files
+
+Commits after 3b91919 add records, the ECO's picture and the trigger mutant
+target of CI and the picture's make target; none changes a rule that
+builds a layout, a constraint, the ECO script or a check of make signoff.
