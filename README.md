@@ -113,7 +113,9 @@ target checks, sign-off's early constraint runs on both levels, and release
 1.2's function checks on the patched copy: release 1.1's vectors made again
 byte for byte, lock, design and bench of `csu_top_trigger_edge`, the edge
 rule's differing cases failing on release 1.1's RTL, and three mutants of
-the new trigger logic, each caught.
+the new trigger logic, each caught. On a clean clone of commit be12e2c
+(release 1.2's flow, with its records) it passed in 13.0 minutes; on
+3b91919, without the trigger mutants and beside a full rebuild, in 12.9.
 
 Stages, each saving a database under `build/` (a link to a cache folder):
 
