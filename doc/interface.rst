@@ -216,7 +216,8 @@ Release  Trigger
 1.0      Every edge at which ``trig`` is sampled high (level rule)
 1.1      Every edge at which ``trig`` is sampled high (level rule)
 1.2      An edge at which ``trig`` is sampled high after a low sample at the
-         edge before (rising edge)
+         edge before (rising edge), by a metal-only change
+1.3      The rising edge, as release 1.2, held in the RTL
 =======  ==================================================================
 
 A trigger is taken when:
@@ -326,17 +327,17 @@ Case                                    Outcome
 Trigger while disarmed                  Ignored, with no samples
 Trigger less than 1,408 cycles after    Ignored. The running window is unchanged
 the last trigger taken
-``trig`` held high for longer than a    One window from the rising edge (release 1.2).
+``trig`` held high for longer than a    One window from the rising edge (release 1.2 on).
 window (2,125 cycles)                   Under the level rule a window starts every
                                         1,408 cycles while it is high
 ``trig`` high when the block is armed   No window until ``trig`` falls and rises
-by an ARM packet, or held high          (release 1.2). Under the level rule a window
-through a reset                         starts at the first edge at which the block
-                                        is armed
+by an ARM packet, or held high          (release 1.2 on). Under the level rule a
+through a reset                         window starts at the first edge at which the
+                                        block is armed
 Rising edge less than 1,408 cycles      Ignored and lost, and no window until ``trig``
-after the last trigger taken, then      falls and rises (release 1.2). Under the level
-``trig`` held high past that point      rule the first sample 1,408 cycles after the
-                                        last trigger taken is taken
+after the last trigger taken, then      falls and rises (release 1.2 on). Under the
+``trig`` held high past that point      level rule the first sample 1,408 cycles after
+                                        the last trigger taken is taken
 Trigger while a configuration packet    Ignored
 waits or is applied
 Configuration packet during a window    Waits until the window's last sample, then

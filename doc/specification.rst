@@ -758,126 +758,49 @@ x_um, y_um   Placed origin of the cell (lower left), level coordinates
 orientation  Orientation of the cell as in DEF (``N`` or ``FS``, by row)
 ===========  ===============================================================
 
-10. Release 1.2: trigger-edge ECO
-=================================
+10. Trigger rule and release 1.2's ECO
+======================================
 
-Release 1.2 takes a trigger only on a rising edge of ``trig`` (interface
-datasheet, section 4.1). It is release 1.1's final top with a metal-only
-change that uses one spare group; the RTL, bench, vectors, constraints and
-scripts of release 1.1 are unchanged, so make still rebuilds release 1.1
-byte for byte. The tile is not touched.
+From release 1.2 on, the block takes a trigger only on a rising edge of
+``trig`` (interface datasheet, section 4.1). Release 1.2 made that change
+as a metal-only ECO on release 1.1's final top; release 1.3 carries it in
+the RTL and builds the top anew on every layer.
 
 10.1 Logic
 ----------
 
 A history register ``trig_history`` takes ``trig_capture`` at every edge and
-has no reset, as the spare flop has none. The retime register takes
-``trig_capture & ~trig_history`` in place of ``trig_capture``. The latency
-stays 35 cycles: the edge at which the capture register takes the rising
-edge is cycle 0. In reset the capture register is cleared, so the history
-register holds 0 from the second edge of a reset on, and a ``trig`` held
-high through a reset is a rising edge at the first edge after it, which the
-disarmed sequencer ignores. The RTL change is the patch
-``eco/trigger_edge/rtl.patch`` of the top alone.
+has no reset. The retime register takes ``trig_capture & ~trig_history`` in
+place of ``trig_capture``. The latency stays 35 cycles: the edge at which
+the capture register takes the rising edge is cycle 0. In reset the
+capture register is cleared, so the history register holds 0 from the
+second edge of a reset on, and a ``trig`` held high through a reset is a
+rising edge at the first edge after it, which the disarmed sequencer
+ignores. The history register has no reset because release 1.2's spare
+flop had none, and ``rtl/csu_top.sv`` of release 1.3 is, byte for byte, the
+RTL against which sign-off proved release 1.2's ECO netlist, so that both
+releases have one function (run record "Release 1.3: the trigger rule in
+the RTL", section 2).
 
-10.2 Cells and connections
---------------------------
+In release 1.3 the history register is an ordinary scan flop of the top.
+Synthesis names it ``trig_history$_DFF_P_``, and the stitcher puts it on a
+chain by place like every other flop.
 
-In release 1.1's netlist ``trig_capture`` drives, from its only output
-``QN``, the retime register's D gate (a NOR2 whose other input is the reset
-term) and, as the next scan hop, the retime register's ``SI``. The kit's
-scan flop has only ``QN``, so the ECO inverts that output once more to
-recover ``trig_capture`` for the history register and a NAND2, whose output
-``~(trig_capture & ~trig_history)`` takes the place of ``QN`` at the D gate.
-The cells are those of spare group 11:
+10.2 Release 1.2: the metal-only ECO
+------------------------------------
 
-================================  ==========  ==========================================================
-Cell (after the ECO)              Type        Pins
-================================  ==========  ==========================================================
-``spare_011_inv_a``               INVx2       A: ``trig_capture/QN``; Y: ``trig_capture_q``
-``trig_history$_DFF_P_``          SDFHx1      D: ``trig_capture_q``; CLK: the clock net of
-(was ``spare_011_flop``)                      ``trig_capture``; SE: the scan enable net of
-                                              ``trig_retime``; SI: ``trig_capture/QN``;
-                                              QN: ``trig_history_n``
-``spare_011_nand2``               NAND2x1     A: ``trig_capture_q``; B: ``trig_history_n``;
-                                              Y: ``trig_edge_n``, to the D gate in place of QN
-``trig_retime$_SDFF_PP0_``        SDFHx2      SI: ``trig_history_n`` (was ``trig_capture/QN``)
-================================  ==========  ==========================================================
+Release 1.2 (commit 3b91919) is release 1.1's final top with spare group 11
+in use. The group's flop, renamed ``trig_history$_DFF_P_``, took the history
+register; its NAND2 and inverter formed the retime register's new D term.
+No cell was added, removed, moved or resized. Only the seven nets whose
+pins changed were routed again, in a scratch session that held every other
+net as fixed metal, and their wiring was spliced into the DEF. The wires
+lie on M1 to M7 and V1 to V6, and no base layer changed. The history flop
+joined chain 1 right after ``trig_capture`` (2,249 to 2,250 flops).
 
-The flop takes the RTL register's name as synthesis gives it, so that
-equivalence matches it and the spare pattern no longer covers it. The other
-six cells of group 11 and the other 80 groups stay tied.
-
-The plan named a group at the command port's end, near the capture
-register. ``trig_capture`` is placed 137 um in from the west edge, beside
-its loads, at (137.2, 156.3) um. The nearest of the five groups at the
-command port's end (group 80, at x = 4.2 um) lies 134 um from it; group 11,
-in the spine strip, lies 25 um from it and 24 um from the retime register.
-Group 11 keeps the seven nets that are routed again short and the hold of
-the new hop safe without delay cells.
-
-10.3 Scan
----------
-
-The history flop joins the chain of ``trig_capture`` right after it: its
-``SI`` takes the capture register's output and the retime register's
-``SI`` takes the history flop's output. That chain (chain 1) grows from
-2,249 to 2,250 flops, within 5% of the mean, and its polarity changes from
-inverting to true, since one more inverting flop is on it. The chain report
-that the scan flush reads was written by the stitcher at placement, which
-the ECO does not redo, so ``scripts/scan_trace.py`` traces all sixteen
-chains again from the ECO netlist into a new report.
-
-10.4 Layers and routing
------------------------
-
-No cell is added, removed, moved or resized, and the fillers stay; the
-sign-off's frozen check, which matches cells by name, counts the flop's
-rename as one cell removed and one added, the same cell at the same place,
-and reads no change in the base layers. Seven
-nets change their pins: ``trig_capture``'s output net, the group's tie net,
-the clock net and scan enable net that gain the history flop, and the three
-new nets. Only those are routed again. The router moves neighbouring wires
-to make way, so the route runs in a scratch session in which every other
-routed net is a special net whose wires and vias are copied one for one,
-which the router treats as fixed metal. The seven nets' wiring is then
-spliced into the edited DEF (``scripts/def_splice.py``), so that every other
-net's DEF entry is release 1.1's, line for line. The wires of the changed
-nets lie on M1 to M7 and their vias V1 to V6; no base layer changes.
-
-10.5 Make targets
------------------
-
-====================================  ======================================================================
-Target                                Function
-====================================  ======================================================================
-``eco-copy``, ``eco-vectors``         Patched RTL and bench copies under ``build/eco/trigger_edge``; the
-                                      model's vectors of the edge rule into that folder
-``eco-synth``                         The patched copy synthesized as the top, for the equivalence check
-``eco-layout``                        The three ECO sessions of ``flow/csu_top/eco_trigger_edge.tcl``: edit
-                                      (with the paths before), route of the changed nets alone, splice,
-                                      finish (checks, database, DEF, netlist, paths after)
-``eco-gds``, ``eco-views``            GDS with the tile's; LEF and Liberty at SS, TT and FF, a corner a
-                                      session
-``eco-chains``                        Chain report traced from the ECO netlist; ``eco-chains-same`` traces
-                                      release 1.1's final netlist, which must give its stitch report;
-                                      ``eco-chains-fault`` must fail on a netlist with a chain hop cut
-``eco-signoff``                       Sign-off of ``csu_top_trigger_edge``, with its frozen check
-``eco-flush``, ``eco-reset``          Scan flush of all 16 chains from the traced report (and
-                                      ``eco-flush-old-report``, which must fail on chain 1 with release
-                                      1.1's report); the four-state reset check on the ECO netlist
-``eco-flat-ss``, ``eco-flat-ff``      Flat timing over both levels with the new clock sink
-``eco-targets``                       The top's floorplan and scan targets on the ECO layout
-``eco-spare-check``                   The spare check with group 11 named as used; ``eco-spare-fault`` must
-                                      fail on a copy with a used input left on the tie net
-``eco-layers``                        The GDS layers that differ from release 1.1; fails on a base layer
-                                      or a changed cell; ``eco-layers-fault`` must see that fail
-``eco-change-table``                  Each used spare, its connections before and after, the nets routed
-                                      again
-``eco-function``, ``eco-rule-fault``  Sign-off's function checks on the patched copy; the edge rule's
-                                      cases run on release 1.1's RTL, where each that differs must fail
-====================================  ======================================================================
-
-``make -k signoff`` builds and signs off release 1.1, then applies the ECO
-and runs every step above that belongs to the release; ``make handoff``
-hands off release 1.2.
+The ECO's patches, script, sign-off configuration (``csu_top_trigger_edge``)
+and make targets (``eco-*``) stay at that commit, where ``make -k signoff``
+rebuilds release 1.1 and applies the ECO. Its sign-off run is
+``csu_top_trigger_edge_1``. The run record "Release 1.2: trigger on the
+rising edge" gives the cells, nets, paths and checks. In release 1.3 the
+81 spare groups of the top are all free again.

@@ -70,8 +70,8 @@ tile-spare-table:
 	$(SPARE_TABLE) --def $(TILE_FINAL)/csu_tile.def --out $(HANDOFF)/csu_tile/spare_table.csv
 
 top-spare-table:
-	$(call spare_layout,top,$(HANDOFF_DEF_csu_top))
-	$(SPARE_TABLE) --def $(HANDOFF_DEF_csu_top) --out $(HANDOFF)/csu_top/spare_table.csv
+	$(call spare_layout,top,$(TOP_FINAL)/csu_top.def)
+	$(SPARE_TABLE) --def $(TOP_FINAL)/csu_top.def --out $(HANDOFF)/csu_top/spare_table.csv
 
 # -----------------------------------------------------------------------------
 # Scan target faults around the spare exception

@@ -146,10 +146,20 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call src,$(TOP_FLOW)/route_eco.tcl $(
 	  || (grep -E "ERROR|Error" $(TOP)/5_3_eco.log | head; exit 1)
 	@grep "^FIGURE 5_3_eco" $(TOP)/5_3_eco.log
 
+# Scan output paths that the routed change round held and that miss their
+# aim on extracted wires, sized one cell at a time (no cell added or
+# removed); on a layout where all meet the aim it changes nothing.
+SCAN_OUT_AIM_PS ?= 10
+$(TOP)/5_4_scan.odb: $(TOP)/5_3_eco.odb $(call src,$(TOP_FLOW)/scan_out_eco.tcl) $(TOP_STAGE_TCL)
+	$(TOP_CORNERS_ENV) ECO_FROM=5_3_eco ECO_TO=5_4_scan SCAN_OUT_AIM_PS=$(SCAN_OUT_AIM_PS) \
+	  $(call LAYOUT_RUN,$(TOP_FLOW)/scan_out_eco.tcl,$(TOP)/5_4_scan.log) \
+	  || (grep -E "ERROR|Error" $(TOP)/5_4_scan.log | head; exit 1)
+	@grep "^FIGURE 5_4_scan" $(TOP)/5_4_scan.log
+
 # Final database with fill, and its sign-off copies in final/, from the last
 # routed stage.
 TOP_FINAL  := $(TOP)/final
-TOP_ROUTED ?= 5_3_eco
+TOP_ROUTED ?= 5_4_scan
 $(TOP_FINAL)/csu_top.def: $(TOP)/$(TOP_ROUTED).odb $(call src,$(TOP_FLOW)/final.tcl) $(TOP_STAGE_TCL)
 	$(TOP_CORNERS_ENV) FINAL_FROM=$(TOP_ROUTED) \
 	  $(call LAYOUT_RUN,$(TOP_FLOW)/final.tcl,$(TOP)/6_final.log) \
@@ -204,10 +214,11 @@ top-final-views: $(TOP_FINAL_VIEWS)
 top-signoff: $(TOP_FINAL)/csu_top.def $(TOP_FINAL)/csu_top.gds
 	$(PIN) $(SIGNOFF) run signoff/csu_top.toml -j $(THREADS) --out $(BUILD)/signoff/csu_top $(TOP_SIGNOFF_ARGS)
 
-.PHONY: top-groute top-route top-route-eco top-final top-gds top-route-picture top-signoff
+.PHONY: top-groute top-route top-route-eco top-scan-out top-final top-gds top-route-picture top-signoff
 top-groute:    $(TOP)/5_1_grt.odb
 top-route:     $(TOP)/5_2_route.odb
 top-route-eco: $(TOP)/5_3_eco.odb
+top-scan-out:  $(TOP)/5_4_scan.odb
 top-final:     $(TOP_FINAL)/csu_top.def
 top-gds:       $(TOP_FINAL)/csu_top.gds
 

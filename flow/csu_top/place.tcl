@@ -57,12 +57,18 @@ global_placement -incremental -density $place_density
 # stages from the clock tree on repair with buffers on the tree's timing.
 # The bound also keeps flops from SDFHx4, whose clock pin draws 2.4 times
 # an SDFHx1's power (run record "Release 1.1: area and power recovery",
-# section 2).
+# section 2). The placement's repair leaves an end that it cannot close by
+# sizing to the stages from the clock tree on: it does not go on past it
+# (no flow_tool_close_reachable here). The end that once needed that,
+# rst_n to cmd_ready, meets at the placement; with it, release 1.3's
+# placement closed its last two ends (-10.6 ps, SRAM write data) for 1.6%
+# of the cells' area, over the utilisation bound, where release 1.1's
+# placement met every end and the setting changed nothing (run record
+# "Release 1.3: the trigger rule in the RTL", section 4).
 buffer_ports
 set_max_fanout 24 [current_design]
 repair_design
 estimate_parasitics -placement
-flow_tool_close_reachable
 flow_tool_limit_sizing
 repair_timing -setup -skip_buffering
 detailed_placement
