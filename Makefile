@@ -345,11 +345,7 @@ FINAL_NETLISTS = TILE_SCAN_NETLIST=$(TILE_FINAL)/csu_tile.v TOP_SCAN_NETLIST=$(T
 
 SIGNOFF_STEPS = signoff-tile signoff-tile-checks signoff-top signoff-top-checks signoff-top-targets \
                 signoff-tile-flush signoff-top-flush signoff-reset signoff-flat-ss signoff-flat-ff \
-                signoff-tile-spares signoff-top-spares $(SIGNOFF_ECO_STEPS)
-# Release 1.2: the trigger-edge ECO on release 1.1's final top, its sign-off
-# and the checks on its layout (flow/csu_top/eco_trigger_edge.mk)
-SIGNOFF_ECO_STEPS = signoff-eco signoff-eco-chains signoff-eco-targets signoff-eco-flush signoff-eco-reset \
-                    signoff-eco-flat-ss signoff-eco-flat-ff signoff-eco-spares signoff-eco-layers
+                signoff-tile-spares signoff-top-spares
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: $(SIGNOFF_STEPS)
 signoff-tile:
@@ -389,10 +385,9 @@ ci:
 	$(MAKE) tile-early
 	$(MAKE) top-synth
 	$(MAKE) top-early
-	$(MAKE) eco-vectors-same
-	$(MAKE) eco-function ECO_FUNCTION_CHECKS=lock,design,bench
-	$(MAKE) eco-rule-fault
-	$(MAKE) eco-trigger-mutants
+	$(MAKE) vectors-same
+	$(MAKE) trigger-rule-fault
+	$(MAKE) trigger-mutants
 
 # -----------------------------------------------------------------------------
 # Model and sign-off of the function, both levels
@@ -420,41 +415,16 @@ top-early: $(BUILD)/csu_top/synth/csu_top.v
 # signed-off run extracted; the tile's slice plan; then the standalone SDC
 # and the timing reports of each level, mode and corner, their check against
 # the layout, and last a manifest of every file in the folder.
-#
-# Release 1.2 (the default) hands off the top of the trigger-edge ECO with
-# release 1.1's tile, the ECO's change table, the list of GDS layers that
-# differ from release 1.1 and the table of the spares left;
-# HANDOFF_RELEASE=1.1 hands off release 1.1's top as it was.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_RELEASE ?= 1.2
-ECO_DIR         ?= $(BUILD)/eco/trigger_edge
-ECO_LAYOUT      ?= $(ECO_DIR)/layout
-ECO_SIGNOFF     ?= $(BUILD)/signoff/csu_top_trigger_edge
-ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_TOP_LAYOUT  := $(TOP_FINAL)
-HANDOFF_TOP_SIGNOFF := $(BUILD)/signoff/csu_top
-HANDOFF_TOP_RUN     := top-signoff
-else ifeq ($(HANDOFF_RELEASE),1.2)
-HANDOFF_TOP_LAYOUT  := $(ECO_LAYOUT)
-HANDOFF_TOP_SIGNOFF := $(ECO_SIGNOFF)
-HANDOFF_TOP_RUN     := eco-signoff
-else
-$(error HANDOFF_RELEASE is 1.1 or 1.2, not $(HANDOFF_RELEASE))
-endif
-# Each level's final DEF and the sign-off run whose extraction goes with it
-HANDOFF_DEF_csu_tile     := $(TILE_FINAL)/csu_tile.def
-HANDOFF_SIGNOFF_csu_tile := $(BUILD)/signoff/csu_tile
-HANDOFF_DEF_csu_top      := $(HANDOFF_TOP_LAYOUT)/csu_top.def
-HANDOFF_SIGNOFF_csu_top  := $(HANDOFF_TOP_SIGNOFF)
 
 .PHONY: handoff tile-handoff top-handoff
 handoff:
 	$(MAKE) tile-handoff top-handoff
 	$(MAKE) slice-plan
 	$(MAKE) spare-table
-	$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(MAKE) eco-handoff)
 	$(MAKE) handoff-timing
 	$(MAKE) handoff-check
+	$(MAKE) handoff-port-clock
 	$(MAKE) handoff-manifest
 
 # The mode SDCs need the sign-off helper and the flow's settings, so the
@@ -471,19 +441,16 @@ $(BUILD)/signoff/csu_tile/report.json:
 
 # The top goes with the verdict of its last sign-off run, which is written
 # beside the views; until that is PASS the block is not signed off.
-HANDOFF_TOP_VIEWS := $(foreach corner,SS TT FF,$(HANDOFF_TOP_LAYOUT)/csu_top_$(corner).lib)
-top-handoff: $(HANDOFF_TOP_LAYOUT)/csu_top.gds $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP_SIGNOFF)/report.json
+top-handoff: $(TOP_FINAL)/csu_top.gds $(TOP_FINAL_VIEWS) $(BUILD)/signoff/csu_top/report.json
 	mkdir -p $(HANDOFF)/csu_top
-	cp $(HANDOFF_TOP_LAYOUT)/csu_top.gds $(HANDOFF_TOP_LAYOUT)/csu_top.lef $(HANDOFF_TOP_LAYOUT)/csu_top.v $(HANDOFF)/csu_top/
-	cp $(HANDOFF_TOP_VIEWS) $(HANDOFF)/csu_top/
+	cp $(TOP_FINAL)/csu_top.gds $(TOP_FINAL)/csu_top.lef $(TOP_FINAL)/csu_top.v $(HANDOFF)/csu_top/
+	cp $(TOP_FINAL)/csu_top_SS.lib $(TOP_FINAL)/csu_top_TT.lib $(TOP_FINAL)/csu_top_FF.lib $(HANDOFF)/csu_top/
 	rm -f $(HANDOFF)/csu_top/csu_top_func.sdc $(HANDOFF)/csu_top/csu_top_shift.sdc
-	for corner in SS TT FF; do cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/csu_top/csu_top_$$corner.spef; done
-	python3 -c "import json; r = json.load(open('$(HANDOFF_TOP_SIGNOFF)/report.json')); print('release $(HANDOFF_RELEASE), sign-off', r['name'], 'verdict:', r['verdict'])" \
+	for corner in SS TT FF; do cp $(BUILD)/signoff/csu_top/parasitics/$$corner.spef $(HANDOFF)/csu_top/csu_top_$$corner.spef; done
+	python3 -c "import json; print('sign-off verdict:', json.load(open('$(BUILD)/signoff/csu_top/report.json'))['verdict'])" \
 	  | tee $(HANDOFF)/csu_top/SIGNOFF.txt
 $(BUILD)/signoff/csu_top/report.json:
 	$(MAKE) top-signoff
-$(ECO_SIGNOFF)/report.json:
-	$(MAKE) eco-signoff
 
 # Standalone SDC, reports and the layout's figures: one session of the
 # final layout for each level, mode and corner, the mode SDC read as
@@ -525,15 +492,15 @@ HANDOFF_CHECKS         += handoff-check-$(1)-$(2)-$(3)
 HANDOFF_CHECK_LOGS     += $(HANDOFF_WORK)/check/$(1)_$(2)_$(3).log
 
 $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.tsv: scripts/handoff_timing.tcl constraints/$(1)_$(2).sdc \
-    $(HANDOFF_DEF_$(1)) $(HANDOFF_SIGNOFF_$(1))/parasitics/$(3).spef $(HANDOFF_LIBS_$(3)) \
+    $(BUILD)/$(1)/final/$(1).def $(BUILD)/signoff/$(1)/parasitics/$(3).spef $(HANDOFF_LIBS_$(3)) \
     $(if $(filter csu_top,$(1)),$(TILE_FINAL)/csu_tile_$(3).lib $(TILE_FINAL)/csu_tile.lef)
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF)/$(1)/reports
 	@echo "layout session $(1) $(2) $(3)"
 	@HANDOFF_STEP=layout HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(3)) $(if $(filter csu_top,$(1)),$(SRAM_LIBS) $(TILE_FINAL)/csu_tile_$(3).lib)" \
 	  HANDOFF_LEFS="$(LEF_FILES) $(if $(filter csu_top,$(1)),$(SRAM_LEFS) $(TILE_FINAL)/csu_tile.lef)" \
-	  HANDOFF_DEF=$(HANDOFF_DEF_$(1)) HANDOFF_SPEF=$(HANDOFF_SIGNOFF_$(1))/parasitics/$(3).spef \
-	  HANDOFF_DEF_SHA=$$$$(sha256sum $(HANDOFF_DEF_$(1)) | cut -d' ' -f1) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
+	  HANDOFF_DEF=$(BUILD)/$(1)/final/$(1).def HANDOFF_SPEF=$(BUILD)/signoff/$(1)/parasitics/$(3).spef \
+	  HANDOFF_DEF_SHA=$$$$(sha256sum $(BUILD)/$(1)/final/$(1).def | cut -d' ' -f1) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
 	  HANDOFF_MODE_SDC=constraints/$(1)_$(2).sdc HANDOFF_HELPER=$(HANDOFF_HELPER) \
 	  HANDOFF_SDC_OUT=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc HANDOFF_FIGURES=$$@ \
 	  HANDOFF_REPORTS=$(if $(filter $(3),$(HANDOFF_REPORTED)),$(HANDOFF)/$(1)/reports) \
@@ -582,6 +549,23 @@ handoff-check-fault: $(HANDOFF_WORK)/csu_top_func_SS.layout.tsv
 	grep "^HANDOFF ERROR: missing view" $(HANDOFF_WORK)/fault/missing_view.log
 
 # Every file in the folder with its size and SHA-256, written last
+# The change from release 1.2 that the chip's neighbours follow: the port
+# registers' mean clock insertion and the worst output time from the clk
+# pin at SS and FF, from flat timing on sign-off's parasitics (make -k
+# signoff runs it), beside release 1.2's (runs/release_1_2_flat.txt).
+HANDOFF_PORT_CLOCK_BEFORE := runs/release_1_2_flat.txt
+.PHONY: handoff-port-clock
+handoff-port-clock:
+	for corner in SS FF; do \
+	  test -f $(FLAT)/$$corner/flat_timing.log || { echo "no flat timing at $$corner: make flat-timing FLAT_CORNER=$$corner"; exit 1; }; \
+	  grep -q "^flat: top parasitics .*(extracted by sign-off)" $(FLAT)/$$corner/flat_timing.log \
+	    || { echo "flat timing at $$corner did not read sign-off's parasitics"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF)/csu_top
+	python3 scripts/port_clock_change.py --before-name 1.2 --before $(HANDOFF_PORT_CLOCK_BEFORE) \
+	  --after-name 1.3 --after $(FLAT)/SS/flat_timing.log $(FLAT)/FF/flat_timing.log \
+	  --csv $(HANDOFF)/csu_top/port_clock_change.csv
+
 handoff-manifest:
 	test -d $(HANDOFF)
 	{ echo "# MANIFEST.txt : every file of the hand-off, its size and SHA-256"; \
@@ -595,10 +579,6 @@ handoff-manifest:
 -include tools/flat.mk
 
 # -----------------------------------------------------------------------------
-# Release 1.2: the trigger-edge ECO on release 1.1's final top
+# Trigger rule: vectors, rule fault and trigger mutants (tools/trigger.mk)
 # -----------------------------------------------------------------------------
-# eco.mk: the patched RTL and bench copy, its vectors, synthesis and function
-# checks; eco_trigger_edge.mk: the metal-only ECO on the final top and the
-# checks on its layout.
--include eco/trigger_edge/eco.mk
--include flow/csu_top/eco_trigger_edge.mk
+include tools/trigger.mk

@@ -53,10 +53,12 @@ FLAG_CLEAR = 1 << 0            # flags bit 16 of the header is bit 0 of the fiel
 CONFIG_OPCODES = (OP_STEER, OP_POLE, OP_SEED, OP_GAIN, OP_ARM)
 
 # Trigger rules (datasheet section 4.1): every high sample of trig in
-# releases 1.0 and 1.1, rising edges only from release 1.2
+# releases 1.0 and 1.1, rising edges only from release 1.2 on. The edge rule
+# is the default; the level rule stays for the older releases.
 RULE_LEVEL = "level"
 RULE_EDGE = "edge"
 RULES = (RULE_LEVEL, RULE_EDGE)
+RULE_DEFAULT = RULE_EDGE
 
 
 # -----------------------------------------------------------------------------
@@ -290,13 +292,14 @@ class CsuModel:
     written or cleared.  A sample that depends on an undefined word has I and Q set
     to None.
 
-    Trigger rule.  ``rule`` is RULE_LEVEL (releases 1.0 and 1.1: each high sample
-    of ``trig`` is a trigger) or RULE_EDGE (release 1.2: only a high sample after
-    a low one).  Edges at which the caller gives no sample, through ``trigger``
-    or ``hold``, sampled ``trig`` low, and so did every edge before a reset.
+    Trigger rule.  ``rule`` is RULE_EDGE (the default, release 1.2 on: only a
+    high sample after a low one is a trigger) or RULE_LEVEL (releases 1.0 and
+    1.1: each high sample of ``trig`` is a trigger).  Edges at which the caller
+    gives no sample, through ``trigger`` or ``hold``, sampled ``trig`` low, and
+    so did every edge before a reset.
     """
 
-    def __init__(self, rule=RULE_LEVEL):
+    def __init__(self, rule=RULE_DEFAULT):
         if rule not in RULES:
             raise ValueError(f"unknown trigger rule {rule!r}")
         self.rule = rule

@@ -2,12 +2,22 @@
 # =============================================================================
 # gen_top_vectors.py : top-level testbench vectors from the reference model
 # =============================================================================
-"""Usage: gen_top_vectors.py [--rule level|edge] [--out DIR] [RUN ...]; every run when none is named.
+"""Usage: gen_top_vectors.py [--rule edge|level] [--out DIR] [RUN ...]; every run when none is named.
 
-The level rule (releases 1.0 and 1.1) writes the vectors of tests/cases. The
-edge rule (release 1.2) writes the same runs with the rising-edge cases into
-another folder, and beside each run a list of its phases that says whether
-the level rule would give other windows there.
+The edge rule, the default (release 1.2 on), writes the vectors of
+tests/cases: every run, with the rising-edge cases in runs triggers, resets
+and stream, and beside each run a list of its phases that says whether the
+level rule would give other windows there.
+
+The level rule (releases 1.0 and 1.1) writes the same runs without the
+rising-edge cases and without phase lists, only into a folder given by
+--out. Its files equal release 1.1's tests/cases byte for byte.
+
+Each file names its generator on its first line: "model/gen_top_vectors.py
+--rule edge" under the edge rule, as release 1.2's vectors did, and
+"model/gen_top_vectors.py" under the level rule, release 1.1's line, which
+is kept so that the files stay release 1.1's byte for byte (since release
+1.3 they are made with --rule level).
 """
 
 import argparse
@@ -187,7 +197,7 @@ def junk(rng, count):
 # A run: bench script, command words, expected windows and model branches
 # -----------------------------------------------------------------------------
 class Run:
-    def __init__(self, name, seed, watchdog_us, rule=model.RULE_LEVEL):
+    def __init__(self, name, seed, watchdog_us, rule=model.RULE_DEFAULT):
         self.name = name
         self.rule = rule
         self.rng = random.Random(seed)
@@ -529,6 +539,7 @@ class Run:
 
     # ---- files ----------------------------------------------------------------
     def generator(self):
+        """The command named on each file's first line (see the module's docstring)."""
         if self.rule == model.RULE_LEVEL:
             return GENERATOR
         return f"{GENERATOR} --rule {self.rule}"
@@ -685,7 +696,7 @@ def leak_sensitivity(words, windows):
 # =============================================================================
 # Runs
 # =============================================================================
-def run_workload(rule=model.RULE_LEVEL):
+def run_workload(rule=model.RULE_DEFAULT):
     """Full configuration, unlimited arm, eight triggers exactly one window apart."""
     run = Run("workload", 101, 80, rule)
     run.phase(1)
@@ -705,7 +716,7 @@ def run_workload(rule=model.RULE_LEVEL):
     run.write()
 
 
-def run_dr1(rule=model.RULE_LEVEL):
+def run_dr1(rule=model.RULE_DEFAULT):
     """Gains as the first packet after reset, then the first window."""
     run = Run("dr1", 102, 60, rule)
     run.phase(1)
@@ -740,7 +751,7 @@ def run_dr1(rule=model.RULE_LEVEL):
     run.write()
 
 
-def run_dr2(rule=model.RULE_LEVEL):
+def run_dr2(rule=model.RULE_DEFAULT):
     """Reset mid-packet with cmd_valid held high, then a full configuration."""
     run = Run("dr2", 103, 80, rule)
     run.phase(1)
@@ -771,7 +782,7 @@ def run_dr2(rule=model.RULE_LEVEL):
     run.write()
 
 
-def run_dr3(rule=model.RULE_LEVEL):
+def run_dr3(rule=model.RULE_DEFAULT):
     """Configuration streamed while armed and pulsing."""
     run = Run("dr3", 104, 120, rule)
     rng = run.rng
@@ -819,7 +830,7 @@ def run_dr3(rule=model.RULE_LEVEL):
     run.write()
 
 
-def run_dr10(rule=model.RULE_LEVEL):
+def run_dr10(rule=model.RULE_DEFAULT):
     """Zero seeds are replaced by the lane's default."""
     run = Run("dr10", 110, 80, rule)
     rng = run.rng
@@ -843,7 +854,7 @@ def run_dr10(rule=model.RULE_LEVEL):
     run.write()
 
 
-def run_saturation(rule=model.RULE_LEVEL):
+def run_saturation(rule=model.RULE_DEFAULT):
     """Extreme poles, noise, steering, gains and shifts."""
     run = Run("saturation", 106, 80, rule)
     rng = run.rng
@@ -913,7 +924,7 @@ def run_saturation(rule=model.RULE_LEVEL):
     run.write()
 
 
-def run_backpressure(rule=model.RULE_LEVEL):
+def run_backpressure(rule=model.RULE_DEFAULT):
     """A long STEER packet waits for its grant while the FIFO fills; random valid gaps."""
     run = Run("backpressure", 107, 80, rule)
     rng = run.rng
@@ -942,7 +953,7 @@ def run_backpressure(rule=model.RULE_LEVEL):
     run.write()
 
 
-def run_triggers(rule=model.RULE_LEVEL):
+def run_triggers(rule=model.RULE_DEFAULT):
     """Disarmed triggers, spacing one short of a window and exactly one, pulse count, held trigger, racing packet.
 
     Under the edge rule the trigger held from 1,407 to 1,408 cycles is not taken,
@@ -1022,7 +1033,7 @@ def run_triggers(rule=model.RULE_LEVEL):
     run.write()
 
 
-def run_framing(rule=model.RULE_LEVEL):
+def run_framing(rule=model.RULE_DEFAULT):
     """Words without sync, unknown opcodes, odd STEER length, index wrapping."""
     run = Run("framing", 109, 80, rule)
     rng = run.rng
@@ -1078,7 +1089,7 @@ def run_framing(rule=model.RULE_LEVEL):
     run.write()
 
 
-def run_resets(rule=model.RULE_LEVEL):
+def run_resets(rule=model.RULE_DEFAULT):
     """Reset mid-window and mid-traffic, each domain alone, minimum lengths, first access.
 
     Under the edge rule a last phase holds trig high through a reset.
@@ -1236,7 +1247,7 @@ def run_resets(rule=model.RULE_LEVEL):
     run.write()
 
 
-def run_reset_phases(rule=model.RULE_LEVEL):
+def run_reset_phases(rule=model.RULE_DEFAULT):
     """Reset asserted at each phase of one word's transfer from fclk to clk."""
     run = Run("reset_phases", 111, 120, rule)
     rng = run.rng
@@ -1301,7 +1312,7 @@ def stream_config(rng, windows):
     raise ValueError(f"stream: no seed shows every empty-slot leak ({reason})")
 
 
-def run_stream(rule=model.RULE_LEVEL):
+def run_stream(rule=model.RULE_DEFAULT):
     """Minimum-length resets from the start state and in mid-traffic, back-to-back windows
     that show any empty-slot leak, triggers one short of a window apart.
 
@@ -1474,11 +1485,18 @@ RUNS = {
 def main(argv):
     global OUT_DIR
     parser = argparse.ArgumentParser(description="Top-level testbench vectors from the reference model.")
-    parser.add_argument("--rule", choices=model.RULES, default=model.RULE_LEVEL,
-                        help="trigger rule: level (releases 1.0 and 1.1, tests/cases) or edge (release 1.2)")
-    parser.add_argument("--out", type=Path, default=OUT_DIR, help="output folder")
+    parser.add_argument("--rule", choices=model.RULES, default=model.RULE_DEFAULT,
+                        help="trigger rule: edge (the default, release 1.2 on, tests/cases) "
+                             "or level (releases 1.0 and 1.1)")
+    parser.add_argument("--out", type=Path, default=None,
+                        help="output folder; tests/cases when none is given (edge rule only)")
     parser.add_argument("runs", nargs="*", help="runs to write; all when none is named")
     args = parser.parse_args(argv)
+    if args.out is None:
+        if args.rule != model.RULE_DEFAULT:
+            parser.error(f"tests/cases holds the {model.RULE_DEFAULT} rule's vectors: "
+                         f"give --out for the {args.rule} rule")
+        args.out = OUT_DIR
     unknown = sorted(set(args.runs) - set(RUNS))
     if unknown:
         parser.error(f"unknown runs {', '.join(unknown)}; the runs are {', '.join(RUNS)}")

@@ -1,6 +1,7 @@
 # =============================================================================
 # test_csu_model.py : known-answer tests of the reference model
 # =============================================================================
+import hashlib
 import os
 import sys
 from pathlib import Path
@@ -234,32 +235,39 @@ def test_config_packet_disarms():
     assert not model.armed
 
 
-def test_partly_pushed_packet_blocks_triggers():
-    model = m.CsuModel()
+# The next trigger comes at the next edge under the level rule, and after a
+# low sample under the edge rule.
+@pytest.mark.parametrize("rule, after", [(m.RULE_LEVEL, 11), (m.RULE_EDGE, 12)])
+def test_partly_pushed_packet_blocks_triggers(rule, after):
+    model = m.CsuModel(rule)
     model.push_words(m.arm_packet(0, False, payload=[1, 2]))
     model.push_words(m.arm_packet(0, False, payload=[1, 2])[:2])
     assert model.config_busy
     assert model.trigger(10) == []
     model.push_words([2])
     assert not model.config_busy
-    assert len(model.trigger(11)) == m.BINS * m.CHANNELS
+    assert len(model.trigger(after)) == m.BINS * m.CHANNELS
 
 
 # -----------------------------------------------------------------------------
 # Triggers and windows
 # -----------------------------------------------------------------------------
-def zero_table_model():
-    model = m.CsuModel()
+def zero_table_model(rule=m.RULE_DEFAULT):
+    model = m.CsuModel(rule)
     model.push_words(m.steer_packet(0, [0] * 1024))
     return model
 
 
-def test_trigger_spacing_and_count():
-    model = zero_table_model()
+# The refused trigger comes one edge before the taken one under the level
+# rule, and two under the edge rule (a high sample just before would leave
+# 1,408 without a rising edge).
+@pytest.mark.parametrize("rule, refused", [(m.RULE_LEVEL, 1407), (m.RULE_EDGE, 1406)])
+def test_trigger_spacing_and_count(rule, refused):
+    model = zero_table_model(rule)
     assert model.trigger(5) == []
     model.push_words(m.arm_packet(2, True))
     assert len(model.trigger(100)) == 2048
-    assert model.trigger(100 + 1407) == []
+    assert model.trigger(100 + refused) == []
     assert len(model.trigger(100 + 1408)) == 2048
     assert not model.armed
     assert model.trigger(100 + 2816) == []
@@ -282,11 +290,12 @@ def test_triggers_1408_apart_unbroken():
     assert all(b - a == 11 for a, b in zip(edges, edges[1:]))
 
 
-def test_config_waiting_ignores_trigger():
-    model = zero_table_model()
+@pytest.mark.parametrize("rule, after", [(m.RULE_LEVEL, 1), (m.RULE_EDGE, 2)])
+def test_config_waiting_ignores_trigger(rule, after):
+    model = zero_table_model(rule)
     model.push_words(m.arm_packet(0, False))
     assert model.trigger(0, config_waiting=True) == []
-    assert model.trigger(1) != []
+    assert model.trigger(after) != []
 
 
 def test_sample_edges():
@@ -457,8 +466,8 @@ def test_tile_close_strobes_rejected():
 
 
 # -----------------------------------------------------------------------------
-# Trigger rules: every high sample (releases 1.0 and 1.1) or rising edges only
-# (release 1.2)
+# Trigger rules: rising edges only (release 1.2 on, the default) or every high
+# sample (releases 1.0 and 1.1)
 # -----------------------------------------------------------------------------
 LEVEL = m.RULE_LEVEL
 EDGE = m.RULE_EDGE
@@ -475,8 +484,16 @@ def taken(model):
     return [cycle for cycle, _ in model.windows]
 
 
-def test_default_rule_is_level():
-    assert m.CsuModel().rule == LEVEL
+def test_default_rule_is_edge():
+    assert m.RULE_DEFAULT == EDGE
+    assert m.CsuModel().rule == EDGE
+    assert gen_top_vectors.Run("default", 1, 1).rule == EDGE
+
+
+def test_level_rule_needs_an_output_folder():
+    # tests/cases holds the edge rule's vectors: the level rule may not write there
+    with pytest.raises(SystemExit):
+        gen_top_vectors.main(["--rule", "level"])
 
 
 def test_unknown_rule_rejected():
@@ -599,16 +616,69 @@ def test_tile_vectors_current(name):
 
 
 # -----------------------------------------------------------------------------
-# Top vectors
+# Top vectors: tests/cases holds the edge rule's output
 # -----------------------------------------------------------------------------
+CASES = gen_top_vectors.ROOT / "tests" / "cases"
+LEVEL_SUMS = Path(__file__).resolve().parent / "level_rule_vectors.sha256"
+EDGE_CASE_RUNS = ("triggers", "resets", "stream")
+DIFFERING = {("triggers", 2): "held past the hold-off",
+             ("triggers", 6): "pulse held for 2,125 cycles",
+             ("triggers", 7): "trig high when the ARM packet is granted",
+             ("resets", 8): "trig high through reset",
+             ("stream", 8): "runs of two high samples and one low"}
+
+
+def write_rule(folder, rule):
+    """Every run of the top's vectors under one rule, into `folder`."""
+    saved = gen_top_vectors.OUT_DIR
+    gen_top_vectors.OUT_DIR = folder
+    try:
+        for run in gen_top_vectors.RUNS.values():
+            run(rule)
+    finally:
+        gen_top_vectors.OUT_DIR = saved
+    return folder
+
+
+@pytest.fixture(scope="module")
+def edge_cases(tmp_path_factory):
+    return write_rule(tmp_path_factory.mktemp("edge"), m.RULE_EDGE)
+
+
+@pytest.fixture(scope="module")
+def level_cases(tmp_path_factory):
+    return write_rule(tmp_path_factory.mktemp("level"), m.RULE_LEVEL)
+
+
 @pytest.mark.parametrize("name", sorted(gen_top_vectors.RUNS))
-def test_top_vectors_current(name, tmp_path, monkeypatch):
-    monkeypatch.setattr(gen_top_vectors, "OUT_DIR", tmp_path)
-    gen_top_vectors.RUNS[name]()
-    for kind in ("script", "words", "expect"):
-        path = gen_top_vectors.ROOT / "tests" / "cases" / f"top_{name}_{kind}.hex"
-        assert path.read_text() == (tmp_path / path.name).read_text(), \
+def test_top_vectors_current(name, edge_cases):
+    for kind in ("script.hex", "words.hex", "expect.hex", "cases.txt"):
+        path = CASES / f"top_{name}_{kind}"
+        assert path.is_file(), f"{path} is missing: run model/gen_top_vectors.py {name}"
+        assert path.read_bytes() == (edge_cases / path.name).read_bytes(), \
             f"{path} is stale: run model/gen_top_vectors.py {name}"
+
+
+def test_top_vectors_no_other_files(edge_cases):
+    # tests/cases holds the edge rule's top files, no more and no fewer
+    written = sorted(path.name for path in edge_cases.iterdir())
+    assert len(written) == 4 * len(gen_top_vectors.RUNS)
+    assert sorted(path.name for path in CASES.glob("top_*")) == written
+
+
+def test_level_rule_writes_release_1_1_vectors(level_cases):
+    # release 1.1's tests/cases, byte for byte, and no other file
+    sums = {}
+    for line in LEVEL_SUMS.read_text().splitlines():
+        if line.startswith("#"):
+            continue
+        digest, name = line.split()
+        sums[name] = digest
+    assert len(sums) == 3 * len(gen_top_vectors.RUNS)
+    assert sorted(path.name for path in level_cases.iterdir()) == sorted(sums)
+    for name, digest in sums.items():
+        assert hashlib.sha256((level_cases / name).read_bytes()).hexdigest() == digest, \
+            f"{name}: the level rule no longer writes release 1.1's file"
 
 
 def test_leak_check_reports_a_leak_that_changes_nothing(monkeypatch):
@@ -620,29 +690,8 @@ def test_leak_check_reports_a_leak_that_changes_nothing(monkeypatch):
 
 
 # -----------------------------------------------------------------------------
-# Release 1.2's vectors (edge rule)
+# The edge rule's vectors against the level rule's
 # -----------------------------------------------------------------------------
-EDGE_CASE_RUNS = ("triggers", "resets", "stream")
-DIFFERING = {("triggers", 2): "held past the hold-off",
-             ("triggers", 6): "pulse held for 2,125 cycles",
-             ("triggers", 7): "trig high when the ARM packet is granted",
-             ("resets", 8): "trig high through reset",
-             ("stream", 8): "runs of two high samples and one low"}
-
-
-@pytest.fixture(scope="module")
-def edge_cases(tmp_path_factory):
-    folder = tmp_path_factory.mktemp("edge")
-    saved = gen_top_vectors.OUT_DIR
-    gen_top_vectors.OUT_DIR = folder
-    try:
-        for run in gen_top_vectors.RUNS.values():
-            run(m.RULE_EDGE)
-    finally:
-        gen_top_vectors.OUT_DIR = saved
-    return folder
-
-
 def read_phases(folder, name):
     phases = {}
     for line in (folder / f"top_{name}_cases.txt").read_text().splitlines():
@@ -654,10 +703,10 @@ def read_phases(folder, name):
 
 
 @pytest.mark.parametrize("name", sorted(set(gen_top_vectors.RUNS) - set(EDGE_CASE_RUNS)))
-def test_edge_rule_leaves_other_runs_alike(edge_cases, name):
-    # only the generator's line differs from release 1.1's vectors
+def test_edge_rule_leaves_other_runs_alike(edge_cases, level_cases, name):
+    # only the generator's line differs from the level rule's vectors
     for kind in ("script", "words", "expect"):
-        level = (gen_top_vectors.ROOT / "tests" / "cases" / f"top_{name}_{kind}.hex").read_text().splitlines()
+        level = (level_cases / f"top_{name}_{kind}.hex").read_text().splitlines()
         edge = (edge_cases / f"top_{name}_{kind}.hex").read_text().splitlines()
         assert "--rule edge" in edge[0] and "--rule" not in level[0]
         assert edge[1:] == level[1:]
@@ -675,8 +724,8 @@ def test_edge_rule_differing_phases(edge_cases):
 
 
 @pytest.mark.parametrize("name", EDGE_CASE_RUNS)
-def test_edge_rule_vectors_differ_from_release_1_1(edge_cases, name):
-    level = (gen_top_vectors.ROOT / "tests" / "cases" / f"top_{name}_script.hex").read_text().splitlines()
+def test_edge_rule_vectors_differ_from_level_rule(edge_cases, level_cases, name):
+    level = (level_cases / f"top_{name}_script.hex").read_text().splitlines()
     edge = (edge_cases / f"top_{name}_script.hex").read_text().splitlines()
     assert edge[1:] != level[1:]
     assert any(line.startswith(f"{gen_top_vectors.OP_TRIG_LEVEL:02x}") for line in edge) == (name != "stream")

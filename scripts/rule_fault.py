@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 # =============================================================================
-# rule_fault.py : release 1.2 bench runs against each trigger rule
+# rule_fault.py : top bench runs against each trigger rule
 # =============================================================================
-"""Reads the patched bench's logs from two sets of runs on the edge rule's
-vectors: one on the patched RTL, where every run must pass with no error in
-any phase, and one on release 1.1's RTL. There each phase must fail or pass
+"""Reads the top bench's logs (tb/csu_top_tb.sv) from two sets of runs on
+the vectors of tests/cases, which the model writes with the rising-edge
+rule: one on the main line's RTL, where every run must pass with no error in
+any phase, and one on a copy whose history register is stuck at 0, which is
+the level rule of releases 1.0 and 1.1. There each phase must fail or pass
 as the phase list that the model wrote beside the vectors says (differs:
 errors in that phase; alike: none), and a run must fail exactly when one of
-its phases differs. Prints one line per run and phase, then PASS or FAIL.
-Exits 1 when an item fails and 2 when a log or a phase list is missing or
-can't be read.
+its phases differs. Run by make trigger-rule-fault (tools/trigger.mk).
+Prints one line per run and phase, then PASS or FAIL. Exits 1 when an item
+fails and 2 when a log or a phase list is missing or can't be read.
 """
 import argparse
 import re
@@ -74,8 +76,9 @@ def run_name(plusargs):
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--cases", type=Path, required=True, help="folder of the vectors and phase lists")
-    parser.add_argument("--edge", type=Path, required=True, help="run folders on the patched RTL")
-    parser.add_argument("--level", type=Path, required=True, help="run folders on release 1.1's RTL")
+    parser.add_argument("--edge", type=Path, required=True, help="run folders on the main line's RTL")
+    parser.add_argument("--level", type=Path, required=True,
+                        help="run folders on the copy with the history register stuck at 0 (level rule)")
     parser.add_argument("runs", nargs="+", help="the bench's plusargs, one entry per run")
     args = parser.parse_args(argv)
 
@@ -89,17 +92,17 @@ def main(argv):
         code, last, errors, _ = read_run(args.edge / name)
         bad = [number for number, _, _ in cases if errors.get(number) != 0]
         if code != 0 or last != "BENCH PASS" or bad:
-            print(f"FAIL {name} on the patched RTL: exit {code}, last line '{last}', phases without a "
+            print(f"FAIL {name} on the main line's RTL: exit {code}, last line '{last}', phases without a "
                   f"clean count {bad}")
             failed += 1
         else:
-            print(f"PASS {name} on the patched RTL: {len(cases)} phases without error")
+            print(f"PASS {name} on the main line's RTL: {len(cases)} phases without error")
 
         code, last, errors, first = read_run(args.level / name)
         expect_fail = any(verdict == "differs" for _, verdict, _ in cases)
         for number, verdict, case in cases:
             if number not in errors:
-                print(f"FAIL {name} phase {number} on release 1.1: no error count ({case})")
+                print(f"FAIL {name} phase {number} on the level rule: no error count ({case})")
                 failed += 1
                 continue
             seen = errors[number]
@@ -107,13 +110,13 @@ def main(argv):
                 differing += 1
             if (seen > 0) == (verdict == "differs"):
                 detail = f": {first[number]}" if seen else ""
-                print(f"PASS {name} phase {number} {verdict} on release 1.1, {seen} errors ({case}){detail}")
+                print(f"PASS {name} phase {number} {verdict} on the level rule, {seen} errors ({case}){detail}")
             else:
-                print(f"FAIL {name} phase {number} {verdict} on release 1.1, {seen} errors ({case})")
+                print(f"FAIL {name} phase {number} {verdict} on the level rule, {seen} errors ({case})")
                 failed += 1
         run_failed = code != 0 or last != "BENCH PASS"
         if run_failed != expect_fail:
-            print(f"FAIL {name} on release 1.1: exit {code}, last line '{last}', "
+            print(f"FAIL {name} on the level rule: exit {code}, last line '{last}', "
                   f"{'a failure' if expect_fail else 'a pass'} expected")
             failed += 1
 
