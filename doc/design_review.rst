@@ -8,9 +8,10 @@ budgets. A second reading added the cases R-1 to R-5, and the rows P-1 to
 P-6 are the project's own findings from its runs. The change from two lanes
 to three was reviewed in the same way before its layout, on the requirements
 and the revised plan, and added DR-12 to DR-15; the plan of release 1.1
-(area and power recovery, spare cells) added DR-16 to DR-20, and the plan of
+(area and power recovery, spare cells) added DR-16 to DR-20, the plan of
 release 1.2 (trigger on the rising edge, as a metal-only ECO) added DR-21 to
-DR-24. Each row below gives the failing case, its severity, the fix adopted
+DR-24, and the plan of release 1.3 (the rule in the RTL, the top rebuilt on
+every layer) added DR-25 to DR-29. Each row below gives the failing case, its severity, the fix adopted
 in the interface datasheet or the block specification, and the test or run
 that shows the fix holds. Bench runs are named by their ``+test`` argument.
 
@@ -277,6 +278,66 @@ The findings and their disposition are listed below.
        inverting, seen true). ``make eco-chains-same``: release 1.1's final
        netlist traces to its stitch report line for line.
        ``make eco-chains-fault``: a netlist with a chain hop cut fails.
+   * - DR-25
+     - A netlist equivalence of release 1.2's ECO top against release
+       1.3's top fails on three inputs: the tiles' ``scan_in`` pins are
+       compare points and a new placement stitches other flops to them;
+       1.2's used NAND2 and inverter keep their spare names; a reset on
+       ``trig_history`` would give another next state in reset.
+     - Medium
+     - No netlist is compared across releases. ``rtl/csu_top.sv`` of 1.3 is
+       byte for byte the patched copy that proved 1.2's ECO netlist, with
+       ``trig_history`` in 1.2's form (no reset), so 1.3's rtl and equiv
+       checks prove its netlist against the same RTL.
+     - The byte comparison and SHA-256 (run record "Release 1.3: the
+       trigger rule in the RTL", section 1), equal to the SHA-256 that
+       release 1.2's sign-off report lists; rtl (7 of 7) and equiv (6 of 6)
+       in sign-off run ``RUNNAME``.
+   * - DR-26
+     - A checkout of 1.3 cannot make 1.2's ECO netlist: none is committed,
+       and the ECO's targets start from a top that 1.3 builds from its own
+       RTL; a check that needs it could not run.
+     - Low
+     - With DR-25 no check needs it. The ECO's folder, configuration and
+       make targets leave the main line; releases 1.2 and 1.1 are built
+       from their commits (README, table of releases).
+     - ``make -k signoff`` on a clean clone of release 1.3 with no failing
+       step (run record, section 10).
+   * - DR-27
+     - Survivor 92 of the plan (numbered 95 in sign-off's present draw:
+       ``in_valid`` to ``front_enable`` of tile 14) needs a lone slot,
+       which the top never issues; a new tile bench run would change
+       ``tb/csu_tile_tb.sv`` and void ``csu_tile_signoff_5``.
+     - Low
+     - The tile bench is not touched; the survivor stays traced as
+       unreachable from the top's ports (run record "Mutant survivors").
+     - ``git diff d630d73 -- tb/csu_tile_tb.sv`` is empty; the top's
+       mutants check lists the same nine survivors as release 1.1 (4, 9,
+       20, 30, 95, 97, 101, 102, 107; 26 of 30 and 15 of 20) in sign-off
+       run ``RUNNAME``; the tile's record check in the clean rebuild.
+   * - DR-28
+     - Once 1.3's bench is locked for the speed work, the commits of 1.0
+       to 1.2 fail ``signoff lock``, since their bench is 1.1's.
+     - Low
+     - The README's table of releases says that a rebuild of an older
+       release then fails only the lock check, and names the run in which
+       its lock check passed. In 1.3 the lock holds only the two limits
+       files, which every release equals.
+     - ``signoff run signoff/csu_top.toml --only lock`` on the trees of
+       0ccdf23, d630d73 and 3b91919 with the present lock: PASS, 2 of 2
+       (run record, section 10).
+   * - DR-29
+     - "No change at the pins" is wrong for clock latency: the neighbours
+       match the port registers' mean insertion, which a new placement and
+       tree move, and sign-off counts from the block's own mean and cannot
+       see it.
+     - Medium
+     - The change list gives 1.3's port-register insertion and worst
+       output times at SS and FF beside 1.2's; "unchanged" covers pin
+       places, layers and function only.
+     - Flat timing at SS and FF on 1.3; ``make handoff-port-clock``
+       (``port_clock_change.csv`` in the hand-off) and the integration
+       notes' latency table with a 1.3 row.
    * - R-1
      - Triggers at the window period arrive before the last window has
        drained and every second one is ignored, halving the rate.

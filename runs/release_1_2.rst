@@ -10,7 +10,10 @@ paths before and after (3), sign-off's frozen check (4), the project's
 checks on the ECO layout (5), the before-and-after table (6), the sign-off
 runs (7) and the clean rebuild of the release commit (8). Release 1.1's
 layouts are the start: the tile of ``csu_tile_signoff_5`` and the top of
-``csu_top_signoff_22``, as make rebuilds them.
+``csu_top_signoff_22``, as make rebuilds them. The files, make targets and
+document sections named here are those of commit 3b91919; release 1.3 moved
+the function into the RTL and took the ECO's files off the main line (run
+record "Release 1.3: the trigger rule in the RTL").
 
 1. Function
 ===========
