@@ -292,7 +292,7 @@ The findings and their disposition are listed below.
      - The byte comparison and SHA-256 (run record "Release 1.3: the
        trigger rule in the RTL", section 1), equal to the SHA-256 that
        release 1.2's sign-off report lists; rtl (7 of 7) and equiv (6 of 6)
-       in sign-off run ``RUNNAME``.
+       in sign-off run ``csu_top_signoff_23``.
    * - DR-26
      - A checkout of 1.3 cannot make 1.2's ECO netlist: none is committed,
        and the ECO's targets start from a top that 1.3 builds from its own
@@ -314,7 +314,7 @@ The findings and their disposition are listed below.
      - ``git diff d630d73 -- tb/csu_tile_tb.sv`` is empty; the top's
        mutants check lists the same nine survivors as release 1.1 (4, 9,
        20, 30, 95, 97, 101, 102, 107; 26 of 30 and 15 of 20) in sign-off
-       run ``RUNNAME``; the tile's record check in the clean rebuild.
+       run ``csu_top_signoff_23``; the tile's record check in the clean rebuild.
    * - DR-28
      - Once 1.3's bench is locked for the speed work, the commits of 1.0
        to 1.2 fail ``signoff lock``, since their bench is 1.1's.
