@@ -344,8 +344,8 @@ top-targets:
 FINAL_NETLISTS = TILE_SCAN_NETLIST=$(TILE_FINAL)/csu_tile.v TOP_SCAN_NETLIST=$(TOP_FINAL)/csu_top.v
 
 SIGNOFF_STEPS = signoff-tile signoff-tile-checks signoff-top signoff-top-checks signoff-top-targets \
-                signoff-tile-flush signoff-top-flush signoff-reset signoff-flat-ss signoff-flat-ff \
-                signoff-tile-spares signoff-top-spares
+                signoff-tile-flush signoff-top-flush signoff-reset signoff-top-reset signoff-flat-ss signoff-flat-ff \
+                signoff-tile-spares signoff-top-spares signoff-top-correlation signoff-top-slvt
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: $(SIGNOFF_STEPS)
 signoff-tile:
@@ -364,6 +364,8 @@ signoff-top-flush: signoff-top
 	$(MAKE) top-scan-flush $(FINAL_NETLISTS)
 signoff-reset: signoff-tile
 	$(MAKE) reset-x-check $(FINAL_NETLISTS)
+signoff-top-reset: signoff-top
+	$(MAKE) top-reset-x-check $(FINAL_NETLISTS)
 signoff-flat-ss: signoff-top
 	$(MAKE) flat-timing FLAT_CORNER=SS
 signoff-flat-ff: signoff-top
@@ -372,6 +374,10 @@ signoff-tile-spares: signoff-tile
 	$(MAKE) tile-spare-check
 signoff-top-spares: signoff-top
 	$(MAKE) top-spare-check
+signoff-top-correlation: signoff-top
+	$(MAKE) top-clock-correlation
+signoff-top-slvt: signoff-top
+	python3 scripts/layout_figures.py --def $(TOP_FINAL)/csu_top.def --lef $(TOP_VIEW_LEFS) --slvt-share 0.28
 
 # In order: the flow through global placement, then the checks on its result.
 ci:
