@@ -345,7 +345,7 @@ FINAL_NETLISTS = TILE_SCAN_NETLIST=$(TILE_FINAL)/csu_tile.v TOP_SCAN_NETLIST=$(T
 
 SIGNOFF_STEPS = signoff-tile signoff-tile-checks signoff-top signoff-top-checks signoff-top-targets \
                 signoff-tile-flush signoff-top-flush signoff-reset signoff-top-reset signoff-flat-ss signoff-flat-ff \
-                signoff-tile-spares signoff-top-spares signoff-top-correlation signoff-top-slvt
+                signoff-tile-spares signoff-top-spares signoff-top-correlation signoff-top-slvt signoff-top-pins
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: $(SIGNOFF_STEPS)
 signoff-tile:
@@ -376,6 +376,8 @@ signoff-top-spares: signoff-top
 	$(MAKE) top-spare-check
 signoff-top-correlation: signoff-top
 	$(MAKE) top-clock-correlation
+signoff-top-pins: signoff-top
+	$(MAKE) top-pin-check
 signoff-top-slvt: signoff-top
 	python3 scripts/layout_figures.py --def $(TOP_FINAL)/csu_top.def --lef $(TOP_VIEW_LEFS) --slvt-share 0.28
 

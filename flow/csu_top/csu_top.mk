@@ -68,8 +68,11 @@ $(TOP)/tile_view/csu_tile_slow.lib: $(TOP_FLOW)/tile_view.tcl
 TOP_LAYOUT_ENV = BUILD_DIR=$(TOP) TILE_LEF=$(TILE_LEF) TILE_LIB="$(TILE_LIB)" \
                  SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)"
 
-$(TOP)/2_floorplan.odb: $(TOP)/synth/csu_top.v $(TILE_LEF) $(call src,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl) $(TOP_LIBTCL)
-	$(TOP_LAYOUT_ENV) NETLIST=$< $(call LAYOUT_RUN,$(TOP_FLOW)/floorplan.tcl,$(TOP)/2_floorplan.log) \
+# Every signal pin at its place in the pin plan, release 1.1's
+TOP_PIN_PLAN := $(TOP_FLOW)/pin_plan.tsv
+
+$(TOP)/2_floorplan.odb: $(TOP)/synth/csu_top.v $(TILE_LEF) $(call src,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_PIN_PLAN)) $(TOP_LIBTCL)
+	$(TOP_LAYOUT_ENV) NETLIST=$< PIN_PLAN=$(TOP_PIN_PLAN) $(call LAYOUT_RUN,$(TOP_FLOW)/floorplan.tcl,$(TOP)/2_floorplan.log) \
 	  || (grep -E "ERROR|Error" $(TOP)/2_floorplan.log | head; exit 1)
 	@if $(UNMATCHED_CONSTRAINTS) $(TOP)/2_floorplan.log; then echo "a constraint matches nothing"; exit 1; fi
 
@@ -86,9 +89,11 @@ top-place:     $(TOP)/3_place.odb
 TOP_VIEW_LEFS = $(LEF_FILES) $(SRAM_LEFS) $(TILE_LEF)
 
 # Channel widths between tiles and the top's own utilisation, at the
-# floorplan (the starting figure) and after placement
+# floorplan (the starting figure) and after placement; every signal pin at
+# its planned place
 top-checks: $(TOP)/2_floorplan.odb $(TOP)/3_place.odb
 	mkdir -p $(TOP)/reports
+	python3 scripts/pin_plan.py --check --def $(TOP)/2_floorplan.def --plan $(TOP_PIN_PLAN)
 	python3 scripts/top_floorplan_check.py --def $(TOP)/2_floorplan.def --lef $(TOP_VIEW_LEFS) \
 	  > $(TOP)/reports/top_floorplan_2.txt || (cat $(TOP)/reports/top_floorplan_2.txt; exit 1)
 	cat $(TOP)/reports/top_floorplan_2.txt
@@ -213,6 +218,19 @@ top-final-views: $(TOP_FINAL_VIEWS)
 
 top-signoff: $(TOP_FINAL)/csu_top.def $(TOP_FINAL)/csu_top.gds
 	$(PIN) $(SIGNOFF) run signoff/csu_top.toml -j $(THREADS) --out $(BUILD)/signoff/csu_top $(TOP_SIGNOFF_ARGS)
+
+# Every signal pin of the final top at its planned layer, place and size;
+# the fault copy moves one pin by one track, and the check must fail on it.
+.PHONY: top-pin-check top-pin-check-fault
+top-pin-check: $(TOP_FINAL)/csu_top.def
+	python3 scripts/pin_plan.py --check --def $(TOP_FINAL)/csu_top.def --plan $(TOP_PIN_PLAN)
+top-pin-check-fault: $(TOP_FINAL)/csu_top.def
+	mkdir -p $(TOP)/reports
+	perl -pe 'if (!$$done && s/^(\s+\+ (?:PLACED|FIXED) \( 42 )(\d+)/$$1 . ($$2 + 48)/e) { $$done = 1 }' \
+	  $(TOP_FINAL)/csu_top.def > $(TOP)/reports/pin_fault.def
+	! cmp -s $(TOP_FINAL)/csu_top.def $(TOP)/reports/pin_fault.def
+	! python3 scripts/pin_plan.py --check --def $(TOP)/reports/pin_fault.def --plan $(TOP_PIN_PLAN) > $(TOP)/reports/pin_fault.txt
+	grep "^FAIL pin " $(TOP)/reports/pin_fault.txt
 
 .PHONY: top-groute top-route top-route-eco top-scan-out top-final top-gds top-route-picture top-signoff
 top-groute:    $(TOP)/5_1_grt.odb

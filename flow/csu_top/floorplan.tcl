@@ -310,40 +310,51 @@ source [file join [file dirname [info script]] pdn.tcl]
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-proc ports_named {pattern} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[regexp $pattern [$bterm getName]] && [$bterm getSigType] eq "SIGNAL"} {
-            lappend names [$bterm getName]
+# Every signal pin stands where release 1.1 placed it, from the pin plan
+# (PIN_PLAN, flow/csu_top/pin_plan.tsv, written by scripts/pin_plan.py from
+# release 1.1's final DEF): the chip's routes to the block then serve every
+# release. Release 1.1 placed them by place_pins within regions (channel
+# k's bus and valid above or below its tile, the command stream, trigger,
+# fabric clock, reset and scan on the west edge within the spine's height,
+# clk at the northeast corner on the north edge); place_pins on a new
+# netlist moves them within those regions, as release 1.3's first layout
+# showed (560 of 631 pins moved; run record "Release 1.3: the trigger rule
+# in the RTL", section 4.2). A pin of the design missing from the plan, or
+# a planned pin that the design lacks, stops the floorplan.
+set plan_file [flow_env PIN_PLAN]
+set plan [open $plan_file]
+set planned 0
+set header {}
+while {[gets $plan line] >= 0} {
+    if {[string match "#*" $line]} {
+        continue
+    }
+    set fields [split $line "\t"]
+    if {$header eq ""} {
+        set header $fields
+        if {$header ne {name layer x_um y_um width_um height_um}} {
+            error "floorplan: $plan_file has no pin plan header"
         }
+        continue
     }
-    return $names
-}
-
-# The compute clock lands at the northeast corner, on the north edge. An M5
-# pin is 24 nm wide, and its centre sits half its length inside the die.
-set clock_x [expr {[snap [expr {$die_width - 3.0}] 0.048] + 0.012}]
-place_pin -pin_name clk -layer $pin_ver_layer -location [list $clock_x [expr {$die_height - 0.24}]] \
-    -pin_size {0.024 0.48}
-
-# Channel k's bus and valid above (north row) or below (south row) its tile.
-for {set channel 0} {$channel < 16} {incr channel} {
-    set column [expr {$channel % 8}]
-    set x_low  [expr {$tile_x0 + $column * $tile_pitch}]
-    set x_high [expr {$x_low + $tile_width}]
-    set names [ports_named [format {^ch_valid\[%d\]$} $channel]]
-    for {set bit [expr {32 * $channel}]} {$bit < 32 * ($channel + 1)} {incr bit} {
-        lappend names "ch_data\[$bit\]"
+    lassign $fields name layer x y width height
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+        error "floorplan: planned pin $name is not a port of the design"
     }
-    set edge [expr {$channel < 8 ? "top" : "bottom"}]
-    set_io_pin_constraint -pin_names $names -region $edge:$x_low-$x_high
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr planned
 }
-
-# Command stream, trigger, fabric clock, reset and scan on the west edge,
-# within the spine's height, beside the FIFO and parser.
-set west_names [ports_named {^(cmd_|trig$|fclk$|rst_n$|scan_)}]
-set_io_pin_constraint -pin_names $west_names -region left:[expr {$band_y - $spine_strip}]-[expr {$band_y + $band_height + $spine_strip}]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 0.192
+close $plan
+set signals 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL"} {
+        incr signals
+    }
+}
+if {$planned != $signals} {
+    error "floorplan: $planned pins planned for $signals signal ports"
+}
+puts "floorplan: $planned signal pins placed from $plan_file"
 
 # -----------------------------------------------------------------------------
 # Checks and results

@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+# =============================================================================
+# pin_plan.py : the top's signal pins, written from a DEF and checked
+# =============================================================================
+"""Writes the signal pins of a DEF as a pin plan, or checks a DEF against one.
+
+A pin plan is a TSV with one line a signal pin: name, layer, centre x and y
+and the shape's width and height, all in um, as the DEF places them (the
+point of a pin's PLACED or FIXED statement is the centre of its shape).
+Supply pins are left out. Lines that start with '#' are comments; the
+written plan's first lines name this script, the DEF and its SHA-256.
+
+  pin_plan.py --write --def FINAL.def --source TEXT --out PLAN.tsv
+  pin_plan.py --check --def LAYOUT.def --plan PLAN.tsv
+
+--check prints one FAIL line for each pin that is missing, extra, or on
+another layer, place or size than the plan gives, and a PASS or FAIL
+summary. It exits 1 on a difference and 2 on input that can't be read or
+holds no signal pin.
+"""
+import argparse
+import hashlib
+import re
+import sys
+
+HEADER = ("name", "layer", "x_um", "y_um", "width_um", "height_um")
+PIN_START = re.compile(r"^\s*-\s+(\S+)\s+\+\s+NET\s+\S+(.*)$")
+
+
+class InputFault(Exception):
+    """Input that can't be read."""
+
+
+# -----------------------------------------------------------------------------
+# DEF
+# -----------------------------------------------------------------------------
+def read_def_pins(path):
+    """{name: (layer, x, y, width, height)} of the DEF's signal pins, in um."""
+    try:
+        with open(path, encoding="utf-8") as handle:
+            text = handle.read()
+    except OSError as error:
+        raise InputFault(f"{path}: {error.strerror}") from error
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
+    section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S)
+    if not units or not section:
+        raise InputFault(f"{path}: no UNITS or PINS section")
+    scale = float(units.group(1))
+    pins = {}
+    for entry in section.group(1).split(";\n"):
+        lines = entry.strip().splitlines()
+        if not lines:
+            continue
+        head = PIN_START.match(lines[0])
+        if not head:
+            raise InputFault(f"{path}: unparsed pin entry '{lines[0].strip()}'")
+        name, rest = head.groups()
+        body = " ".join(lines)
+        if "USE POWER" in body or "USE GROUND" in body or "+ SPECIAL" in rest:
+            continue
+        layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+        place = re.findall(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", body)
+        if len(layers) != 1 or len(place) != 1:
+            raise InputFault(f"{path}: pin {name} has {len(layers)} shapes and {len(place)} places, not one each")
+        layer, x0, y0, x1, y1 = layers[0]
+        px, py, orient = place[0]
+        if orient != "N":
+            raise InputFault(f"{path}: pin {name} has orientation {orient}, not N")
+        pins[name] = (layer, int(px) / scale, int(py) / scale,
+                      (int(x1) - int(x0)) / scale, (int(y1) - int(y0)) / scale)
+    if not pins:
+        raise InputFault(f"{path}: no signal pin")
+    return pins
+
+
+# -----------------------------------------------------------------------------
+# Plan
+# -----------------------------------------------------------------------------
+def read_plan(path):
+    """{name: (layer, x, y, width, height)} of a pin plan."""
+    pins = {}
+    try:
+        with open(path, encoding="utf-8") as handle:
+            lines = [line.rstrip("\n") for line in handle if not line.startswith("#")]
+    except OSError as error:
+        raise InputFault(f"{path}: {error.strerror}") from error
+    if not lines or tuple(lines[0].split("\t")) != HEADER:
+        raise InputFault(f"{path}: no header {' '.join(HEADER)}")
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(HEADER):
+            raise InputFault(f"{path}: unparsed line {number}: '{line}'")
+        name, layer = fields[0], fields[1]
+        try:
+            values = [float(field) for field in fields[2:]]
+        except ValueError as error:
+            raise InputFault(f"{path}: unparsed line {number}: '{line}'") from error
+        if name in pins:
+            raise InputFault(f"{path}: pin {name} twice")
+        pins[name] = (layer, *values)
+    if not pins:
+        raise InputFault(f"{path}: no pin")
+    return pins
+
+
+def write_plan(def_path, source, out_path):
+    pins = read_def_pins(def_path)
+    with open(def_path, "rb") as handle:
+        digest = hashlib.sha256(handle.read()).hexdigest()
+    with open(out_path, "w", encoding="utf-8") as out:
+        out.write("# pin plan of csu_top: signal pins as placed, centre and shape size in um\n")
+        out.write(f"# generated by scripts/pin_plan.py --write from {source}\n")
+        out.write(f"# source DEF SHA-256 {digest}\n")
+        out.write("\t".join(HEADER) + "\n")
+        for name in sorted(pins):
+            layer, x, y, width, height = pins[name]
+            out.write(f"{name}\t{layer}\t{x:.3f}\t{y:.3f}\t{width:.3f}\t{height:.3f}\n")
+    print(f"pin plan: {len(pins)} signal pins written to {out_path}")
+
+
+def check(def_path, plan_path):
+    plan = read_plan(plan_path)
+    layout = read_def_pins(def_path)
+    faults = 0
+    for name in sorted(set(plan) | set(layout)):
+        if name not in layout:
+            print(f"FAIL pin {name}: in the plan, not in {def_path}")
+            faults += 1
+        elif name not in plan:
+            print(f"FAIL pin {name}: in {def_path}, not in the plan")
+            faults += 1
+        else:
+            want, seen = plan[name], layout[name]
+            same = want[0] == seen[0] and all(abs(a - b) < 0.0005 for a, b in zip(want[1:], seen[1:]))
+            if not same:
+                print(f"FAIL pin {name}: expected {want[0]} at {want[1]:.3f} {want[2]:.3f} size "
+                      f"{want[3]:.3f} x {want[4]:.3f}, seen {seen[0]} at {seen[1]:.3f} {seen[2]:.3f} "
+                      f"size {seen[3]:.3f} x {seen[4]:.3f}")
+                faults += 1
+    if faults:
+        print(f"FAIL pin plan: {faults} of {len(plan)} pins differ from {plan_path}")
+        return 1
+    print(f"PASS pin plan: {len(plan)} of {len(plan)} signal pins at their planned layer, place and size")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    mode = parser.add_mutually_exclusive_group(required=True)
+    mode.add_argument("--write", action="store_true")
+    mode.add_argument("--check", action="store_true")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--plan")
+    parser.add_argument("--out")
+    parser.add_argument("--source", default="")
+    args = parser.parse_args()
+    try:
+        if args.write:
+            if not args.out:
+                parser.error("--write needs --out")
+            write_plan(args.def_file, args.source, args.out)
+            return 0
+        if not args.plan:
+            parser.error("--check needs --plan")
+        return check(args.def_file, args.plan)
+    except InputFault as error:
+        print(f"FAIL pin plan: {error}")
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
