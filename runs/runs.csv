@@ -119,8 +119,14 @@ csu_top_signoff_22,csu_top,sign-off (release 1.1: spares; placed utilisation 53.
 csu_top_eco_trigger_edge_1,csu_top,ECO (release 1.2: trigger edge on release 1.1's final top; spare group 11; 7 nets routed again; 0 router markers),31.6,0.0,7.7,,0,8080.5
 csu_top_trigger_edge_1,csu_top,sign-off (release 1.2: frozen base layers 0 changes; nets_rerouted 7; flat SS 577.6 ps),32.0,0.0,7.7,,0,8084.0
 csu_top_r13_place_1,csu_top,placement (release 1.3: trigger rule in the RTL; the placement's repair closed two ends of -10.6 ps past reach for 1.6% of area; 54.11%; not kept),0.9,0.0,22.6,,,6817.1
-csu_top_r13_place_2,csu_top,placement (release 1.3: no closing past reach at placement; 53.92%; kept),0.9,0.0,31.0,,,6705.5
-csu_top_r13_grt,csu_top,global route (release 1.3),11.4,0.0,5.2,0,,7979.2
-csu_top_r13_eco,csu_top,routed change round (release 1.3: scan_out[15] held at -0.6 ps),-0.6,-0.6,8.4,,0,8000.4
-csu_top_r13_final,csu_top,final (release 1.3: stage 5_4_scan sized scan_out[15]'s 10 buffers; -0.6 to +144.0 ps; kept),12.7,0.0,8.4,,0,8002.0
-csu_top_signoff_23,csu_top,sign-off (release 1.3: trigger rule in the RTL; top rebuilt; placed utilisation 53.92%; flat SS 579.5 ps; own cells 43.32 mW),12.6,0.0,8.4,,0,8005.6
+csu_top_r13_place_2,csu_top,placement (release 1.3: no closing past reach at placement; 53.92%; pins placed by place_pins; not kept),0.9,0.0,31.0,,,6705.5
+csu_top_r13_grt,csu_top,global route (release 1.3: pins placed by place_pins),11.4,0.0,5.2,0,,7979.2
+csu_top_r13_eco,csu_top,routed change round (release 1.3: pins placed by place_pins; scan_out[15] held at -0.6 ps),-0.6,-0.6,8.4,,0,8000.4
+csu_top_r13_final,csu_top,final (release 1.3: stage 5_4_scan sized scan_out[15]'s 10 buffers; -0.6 to +144.0 ps; 560 of 631 pins moved from release 1.1's places; not kept),12.7,0.0,8.4,,0,8002.0
+csu_top_signoff_23,csu_top,sign-off (release 1.3's first layout: SIGNOFF PASS; placed utilisation 53.92%; flat SS 579.5 ps; own cells 43.32 mW; 560 pins moved from release 1.1's places; not kept),12.6,0.0,8.4,,0,8005.6
+csu_top_r13_place_3,csu_top,placement (release 1.3: pins from the pin plan at release 1.1's places; 53.89%; kept),-8.2,-8.3,24.5,,,6686.4
+csu_top_r13_grt_3,csu_top,global route (release 1.3: scan_out[15] -53.3 ps on estimates; 1244 buffers inserted),-53.3,-53.3,5.3,0,,8094.4
+csu_top_r13_route_3,csu_top,detailed route (release 1.3),4.1,0.0,-7.2,,0,8094.4
+csu_top_r13_eco_3,csu_top,routed change round (release 1.3),4.1,0.0,6.4,,0,8138.1
+csu_top_r13_final_3,csu_top,final (release 1.3: stage 5_4_scan sized scan_out[7] and [15]'s 30 buffers; kept),23.7,0.0,6.4,,0,8142.2
+csu_top_signoff_24,csu_top,sign-off (release 1.3: pins at release 1.1's places; placed utilisation 53.89%; kept),23.7,0.0,6.3,,0,8145.7
