@@ -80,6 +80,35 @@ foreach inst [$eco_block getInsts] {
 }
 set eco_bound [expr {$tile_latest + $eco_balance_step}]
 
+proc eco_root_input {root} {
+    set input [$root findITerm CLK]
+    if {$input eq "NULL"} {
+        set input [$root findITerm A]
+    }
+    return $input
+}
+
+# A root in an output strip stays: its sub-tap stands beside it, and moved
+# up to the tap in the spine such a root came 19 ps later (run record
+# "Closure on the frozen RTL", section 4). The spine lies between the two
+# rows of tiles.
+set eco_spine_low -1e9
+set eco_spine_high 1e9
+set eco_die_middle [expr {([[$eco_block getDieArea] yMin] + [[$eco_block getDieArea] yMax]) / 2}]
+foreach inst [$eco_block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] < $eco_die_middle} {
+        set eco_spine_low [expr {max($eco_spine_low, [$box yMax])}]
+    } else {
+        set eco_spine_high [expr {min($eco_spine_high, [$box yMin])}]
+    }
+}
+
+
+
 # -----------------------------------------------------------------------------
 # Chains of delay buffers ahead of each cluster root
 # -----------------------------------------------------------------------------
@@ -155,7 +184,9 @@ proc eco_remove_buffer {buffer} {
 # clusters are measured again after each pass, up to three.
 set eco_removed 0
 set eco_latest_first -1e9
-for {set eco_pass 1} {$eco_pass <= 3} {incr eco_pass} {
+proc eco_delay_passes {first last} {
+    global eco_bound eco_removed eco_latest_first stage
+for {set eco_pass $first} {$eco_pass <= $last} {incr eco_pass} {
     set pass_removed 0
     set pass_latest -1e9
     global_route -start_incremental
@@ -194,6 +225,9 @@ for {set eco_pass 1} {$eco_pass <= 3} {incr eco_pass} {
     detailed_route -output_drc [flow_report_file $stage.clock_eco_$eco_pass.drc.rpt] -verbose 1
     flow_extract
 }
+}
+eco_delay_passes 1 3
+
 puts [format "FIGURE %s clock_eco tile_latest_ps %.1f bound_ps %.1f delay_buffers_out %d" \
     $stage $tile_latest $eco_bound $eco_removed]
 
@@ -304,32 +338,6 @@ puts [format "FIGURE %s clock_eco sram_delay_buffers_out %d sram_latest_estimate
 set eco_tap_loads 12
 set eco_up_bound $eco_bound
 
-proc eco_root_input {root} {
-    set input [$root findITerm CLK]
-    if {$input eq "NULL"} {
-        set input [$root findITerm A]
-    }
-    return $input
-}
-
-# A root in an output strip stays: its sub-tap stands beside it, and moved
-# up to the tap in the spine such a root came 19 ps later (run record
-# "Closure on the frozen RTL", section 4). The spine lies between the two
-# rows of tiles.
-set eco_spine_low -1e9
-set eco_spine_high 1e9
-set eco_die_middle [expr {([[$eco_block getDieArea] yMin] + [[$eco_block getDieArea] yMax]) / 2}]
-foreach inst [$eco_block getInsts] {
-    if {[[$inst getMaster] getName] ne $tile_master} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$box yMax] < $eco_die_middle} {
-        set eco_spine_low [expr {max($eco_spine_low, [$box yMax])}]
-    } else {
-        set eco_spine_high [expr {min($eco_spine_high, [$box yMin])}]
-    }
-}
 
 set eco_moves {}
 foreach root [$eco_block getInsts] {
@@ -389,3 +397,100 @@ foreach move $eco_moves {
 }
 puts [format "FIGURE %s clock_eco roots_over_bound %d moved_up %d latest_of_them_ps %.1f" \
     $stage [llength $eco_moves] $eco_moved $eco_after]
+
+# -----------------------------------------------------------------------------
+# Late roots in an output strip far from their sub-tap get one of their own
+# -----------------------------------------------------------------------------
+# A root in an output strip stays on its sub-tap, which the clock stage puts
+# beside its roots. Where one sub-tap serves roots along a whole tile, a
+# root at the far end hangs on the strip's long wire: in release 1.3 the
+# output registers of channel 12 came 38 ps after release 1.1's at FF,
+# clock_free_80 standing 66 um from its sub-tap (clock_sub_tap_77), which
+# also drove five delay buffers, and the flat insertion at SS reached 622 ps
+# (run record "Release 1.3: the trigger rule in the RTL", section 4.6). Such
+# a root, over the bound and more than eco_strip_reach from its sub-tap,
+# gets a new BUFx24 sub-tap beside it on the sub-tap's own tap net; the old
+# sub-tap keeps its other loads. laypnr's follow_edits places the new cells
+# and routes the changed nets. It runs last, since every step above routes
+# clock nets again and moves the roots on them (clock_free_80 read under the
+# bound after the passes and 616 ps after the roots moved up), and the
+# passes run once more after it, since the new sub-tap's wire loads its tap
+# and delays the tap's other clusters (a delay buffer ahead of
+# bc_tile_x[12]'s gate on the same tap stayed, and that cluster came at 612
+# ps, when no pass followed).
+set eco_strip_reach 20.0
+set eco_strip_moves {}
+foreach root [$eco_block getInsts] {
+    if {![string match clock_free* [$root getName]]} {
+        continue
+    }
+    set input [eco_root_input $root]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+    }
+    set sub_tap [eco_driver [$input getNet]]
+    if {$sub_tap eq "NULL" || ![string match clock_sub_tap* [$sub_tap getName]]} {
+        continue
+    }
+    set sub_tap_y [lindex [$sub_tap getLocation] 1]
+    if {$sub_tap_y >= $eco_spine_low && $sub_tap_y <= $eco_spine_high} {
+        continue
+    }
+    lassign [$root getLocation] root_x root_y
+    lassign [$sub_tap getLocation] sub_x sub_y
+    set reach [expr {(abs($root_x - $sub_x) + abs($root_y - $sub_y)) / double([$eco_block getDbUnitsPerMicron])}]
+    set latest [eco_cluster_latest $root]
+    if {$latest > $eco_bound && $reach > $eco_strip_reach} {
+        lappend eco_strip_moves [list $latest $root $sub_tap $reach]
+    }
+}
+
+set eco_strip_taps 0
+if {[llength $eco_strip_moves]} {
+    follow_edits
+    set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    foreach move [lsort -real -decreasing -index 0 $eco_strip_moves] {
+        lassign $move latest root sub_tap reach
+        set tap_net [[$sub_tap findITerm A] getNet]
+        set input [eco_root_input $root]
+        set old [$input getNet]
+        set name "clock_sub_tap_strip_[incr eco_strip_taps]"
+        set new [odb::dbInst_create $eco_block $master $name]
+        lassign [$root getLocation] root_x root_y
+        $new setLocation $root_x $root_y
+        $new setOrient [$root getOrient]
+        $new setPlacementStatus PLACED
+        set net [odb::dbNet_create $eco_block "${name}_net"]
+        $net setSigType CLOCK
+        if {[$old getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule [$old getNonDefaultRule]
+        }
+        [$new findITerm A] connect $tap_net
+        [$new findITerm Y] connect $net
+        $input disconnect
+        $input connect $net
+        foreach changed [list $old $tap_net] {
+            set wire [$changed getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts [format "clock_eco: %s at %.1f ps, %.1f um from %s, takes its own sub-tap %s" \
+            [$root getName] $latest $reach [$sub_tap getName] $name]
+    }
+    global_connect
+    set result [follow_edits -detailed -route_args [list -output_drc [flow_report_file $stage.clock_eco_strip.drc.rpt]]]
+    puts "clock_eco: follow_edits $result"
+    global_route -end_incremental
+    flow_extract
+}
+set eco_strip_after -1e9
+foreach move $eco_strip_moves {
+    set eco_strip_after [expr {max($eco_strip_after, [eco_cluster_latest [lindex $move 1]])}]
+}
+puts [format "FIGURE %s clock_eco strip_roots_far %d own_sub_taps %d latest_of_them_ps %.1f" \
+    $stage [llength $eco_strip_moves] $eco_strip_taps $eco_strip_after]
+
+if {$eco_strip_taps} {
+    eco_delay_passes 4 5
+}
