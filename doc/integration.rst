@@ -15,18 +15,46 @@ interface datasheet.
 Figures that follow from the final layout (outline, pin positions, clock
 latencies, strap positions, chain lengths, drop) stand in tables that name
 the run that made them, and they will change when either level is laid out
-again (section 11). The outline, pins, straps and scan chains are those of
-the top's layout of sign-off run ``csu_top_signoff_22``, with the tile's
-layout of ``csu_tile_signoff_5`` (release 1.1), and the ``clk`` latencies
-of sections 2.1 and 2.2 come from flat timing over both of them.
+again (section 11). They describe release 1.3: the outline, pins, straps
+and scan chains are those of the top's layout of sign-off run
+``csu_top_signoff_25``, with the tile's layout of ``csu_tile_signoff_5``
+(release 1.1), and the ``clk`` latencies of sections 2.1 and 2.2 come from
+flat timing over both of them.
 
-Release 1.2 is release 1.1 with a metal-only change on the top, which makes
-the block take a trigger only on a rising edge of ``trig`` (block
-specification, section 10). Its outline, pins, supply straps and cell
-placement are release 1.1's, and the tile is not touched. Where release 1.2
-differs (the trigger rule, the trigger capture register's clock arrival,
-scan chain 1, the spares left, the hand-off's top views), the sections
-below give both releases.
+Release 1.3 has release 1.2's function, a trigger only on a rising edge of
+``trig``, carried in the RTL (block specification, section 10), and its top
+is built anew from that RTL on every layer, with every signal pin placed at
+release 1.1's place by the top's pin plan; the tile is release 1.1's,
+unchanged. For an integrator the change from release 1.2 is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.3 against release 1.2
+   * - Function
+     - Unchanged (section 8)
+   * - Outline, pins and layers
+     - Unchanged: outline, rows, tile placement, supply straps, and every
+       one of the 631 signal pins at release 1.1's and 1.2's place, layer
+       and size (sections 3 to 5)
+   * - Masks
+     - Every mask of the top is new; the tile's are release 1.1's
+   * - Port registers' clock
+     - Mean insertion and worst output times at SS and FF moved, 1.3
+       beside 1.2 in section 2.1; the ``fclk`` arrival moved (section 2.3)
+   * - Flat timing
+     - Fails at SS: latest insertion 599.9 ps against 595 ps, while
+       skew (80.5 ps) and slack meet their limits; passes at FF. Release
+       1.2 passed at both (section 2.2)
+   * - Scan chains
+     - Stitched anew (section 9); test patterns of release 1.2 do not fit
+   * - Cells and power
+     - 55,064 top cells, 8,164.0 um2, 426.5 mW (release 1.2: 53,493,
+       8,084.0 um2, 425.8 mW; section 5)
+   * - Spare cells
+     - All 81 groups of the top free (section 12)
 
 1. Views
 ========
@@ -35,6 +63,7 @@ The hand-off views are collected by ``make handoff`` under ``build/handoff``,
 one folder per level, and are listed below. Each comes from its level's
 final layout. The top's folder also holds the verdict of its last sign-off
 run (``SIGNOFF.txt``), and the block is signed off only when that reads PASS.
+``MANIFEST.txt`` lists every file of the hand-off with its size and SHA-256.
 
 ==================  =====================================================
 View                Content
@@ -60,9 +89,8 @@ Spare table         ``csu_tile/spare_table.csv`` and
 The GDS of the top holds the SRAMs as instances of the kit's
 ``fakeram_256x64`` and ``fakeram_256x128``, whose layouts come from the kit.
 
-``make handoff`` hands off release 1.2, and ``make handoff
-HANDOFF_RELEASE=1.1`` hands off release 1.1 as it was. The sources of
-release 1.2's hand-off are listed below.
+``make handoff`` hands off release 1.3; older releases are handed off from
+their own commits. The sources of release 1.3's hand-off are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -71,21 +99,19 @@ release 1.2's hand-off are listed below.
    * - Files
      - Source
    * - ``csu_top``: GDS, LEF, netlist, Liberty at SS, TT and FF
-     - The ECO's layout (``build/eco/trigger_edge/layout``); the GDS holds
+     - The top's final layout (``build/csu_top/final``); the GDS holds
        release 1.1's tile GDS as the tiles' cell
    * - ``csu_top``: SPEF per corner, ``SIGNOFF.txt``
-     - Sign-off run ``csu_top_trigger_edge_1`` of the ECO's layout
+     - Sign-off run ``csu_top_signoff_25`` of that layout
    * - ``csu_top``: SDC per mode and corner, timing reports at SS and FF
-     - Sessions of the ECO's final DEF with that run's parasitics
+     - Sessions of the final DEF with that run's parasitics
        (``make handoff-timing``)
-   * - ``csu_top``: ``eco_changes.rst``, ``eco_changes.tsv``
-     - The ECO's change table: each used spare, its pins' nets before and
-       after, the nets routed again (``make eco-change-table``)
-   * - ``csu_top``: ``changed_layers.txt``
-     - The GDS layers that differ from release 1.1, the masks that change
-       (``make eco-layers``)
+   * - ``csu_top``: ``port_clock_change.csv``
+     - The port registers' mean clock insertion and worst output time at
+       SS and FF, release 1.3 beside release 1.2 (section 2.1), from flat
+       timing on sign-off's parasitics (``make handoff-port-clock``)
    * - ``csu_top``: ``spare_table.csv``
-     - The spares left on the ECO's layout (section 12)
+     - The top's spares (section 12)
    * - ``csu_tile``: every file
      - Release 1.1's tile (``csu_tile_signoff_5``), with its slice plan and
        spare table
@@ -103,54 +129,63 @@ output registers beside the channel pins. The output delay of 375 ps on
 ``ch_*`` and the input delay of 425 ps on ``trig`` are the neighbours' share
 of the cycle on that reference. The neighbours' capture and launch clocks
 must therefore arrive with the latency of those registers, measured from
-the ``clk`` pin. The latencies of release 1.1 are listed below, from flat
-timing over both levels routed (``make flat-timing FLAT_CORNER=SS``, then
-``FF``), with the 5% derates of the constraints, on the parasitics of
-``csu_tile_signoff_5`` and ``csu_top_signoff_22``. They are stated figures
-for integration and not limits of the block.
-
-=====================================  ==========================  ==========================
-Port registers, mean insertion         SS                          FF
-from the ``clk`` pin
-=====================================  ==========================  ==========================
-Block output registers (``ch_*``)      561.0 ps (546.2 to 575.5)   368.1 ps (355.4 to 381.3)
-Trigger capture register (``trig``)    553.0 ps                    366.4 ps
-=====================================  ==========================  ==========================
-
-The worst output at SS, counted from the ``clk`` pin, leaves the block at
-786.0 ps (``ch_data[28]``, 572.1 ps of insertion and 213.9 ps from the
-register's clock pin to the port), and at FF at 466.4 ps (``ch_data[28]``).
-
-In release 1.2 the history register's clock pin joins the clock net of the
-trigger capture register, and the input delay of ``trig`` stays 425 ps. The
-capture register's clock arrival is listed below, from flat timing with the
-ECO's layout in place of the top's (``make eco-flat-ss``, ``eco-flat-ff``).
-At SS that run extracted the ECO's final DEF with sign-off's tool and rules,
-since the ECO's sign-off parasitics did not yet exist; its extraction equals,
-but for the date line, the parasitics that the ECO's sign-off run wrote
-later. At FF the run reads that sign-off run's netlist and parasitics.
-The block output registers read the same as in release 1.1 (561.0 ps at
-SS, 368.1 ps at FF, with the same spreads), and so does the worst output
-(786.0 ps at SS, 466.4 ps at FF).
+the ``clk`` pin. The latencies are listed below, from flat timing over both
+levels routed (``make flat-timing FLAT_CORNER=SS``, then ``FF``), with the
+5% derates of the constraints, on the parasitics of ``csu_tile_signoff_5``
+and ``csu_top_signoff_25``, beside release 1.2's (its flat timing with the
+metal-only change in place, run record "Release 1.2: trigger on the rising
+edge"). They are stated figures for integration and not limits of the
+block. The top's new placement and clock tree moved them from release
+1.2's, and sign-off, which counts from the block's own mean, does not see
+that, so the neighbours' clocks follow the figures of the release that the
+chip carries. The input delay of ``trig`` and the output delay of ``ch_*``
+are unchanged. Release 1.3's flat timing failed at SS and passed at FF
+(section 2.2); its SS figures below are those of the failing run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 40 12 24 24
 
-   * - Trigger capture register, mean insertion from the ``clk`` pin
+   * - Figure, from the ``clk`` pin
+     - Release
      - SS
      - FF
-   * - Release 1.1
-     - 553.0 ps
-     - 366.4 ps
-   * - Release 1.2
+   * - Block output registers (``ch_*``), mean insertion
+     - 1.3
+     - 575.1 ps (559.2 to 591.1)
+     - 379.3 ps (364.2 to 397.2)
+   * -
+     - 1.2
+     - 561.0 ps (546.2 to 575.5)
+     - 368.1 ps (355.4 to 381.3)
+   * - Trigger capture register (``trig``), insertion
+     - 1.3
+     - 570.4 ps
+     - 378.3 ps
+   * -
+     - 1.2
      - 554.1 ps
      - 367.0 ps
+   * - Worst output time
+     - 1.3
+     - 801.6 ps (``ch_data[377]``)
+     - 490.6 ps (``ch_data[377]``)
+   * -
+     - 1.2
+     - 786.0 ps (``ch_data[28]``)
+     - 466.4 ps (``ch_data[28]``)
 
-The input budget of ``trig`` is unchanged, and the neighbour's launch clock
-follows the figure of the release that the chip carries: the capture
-register's clock arrives 1.1 ps later at SS and 0.6 ps later at FF in
-release 1.2 than in release 1.1.
+From release 1.2 to 1.3 the output registers' mean moved by +14.1 ps at
+SS and +11.2 ps at FF, the trigger capture register by +16.3 ps and
++11.3 ps, and the worst output by +15.6 ps and +24.2 ps. Release 1.3's
+worst output, ``ch_data[377]``, is 587.3 ps of insertion and 214.3 ps from
+the register's clock pin to the port at SS (395.4 ps and 95.3 ps at FF).
+Sign-off run ``csu_top_signoff_25`` holds the ``clk`` port registers within
+19.3 ps of their mean at SS, of the 47.05 ps allowed.
+``port_clock_change.csv`` of the hand-off gives these figures with the
+change (section 1). ``make handoff-port-clock`` writes it only from flat
+timing that ended in PASS at both corners, so it is not written while
+release 1.3's flat timing fails at SS.
 
 2.2 Compute clock
 -----------------
@@ -161,19 +196,29 @@ tree runs from that pin to every flop and SRAM clock pin, including those
 of the tiles, so the chip drives the pin alone and adds no tree inside the
 outline. The figures below are from the same flat timing as section 2.1.
 
-================================  ============  ==========  =========
-Figure, from the ``clk`` pin      Limit         SS          FF
-================================  ============  ==========  =========
-Insertion, earliest sink          --            510.4 ps    323.1 ps
-Insertion, latest sink            595 ps        577.6 ps    381.3 ps
-Skew over all 34,944 sinks        100 ps        67.2 ps     58.2 ps
-================================  ============  ==========  =========
+================================  ============  ===================  ===================
+Figure                            Limit         SS                   FF
+================================  ============  ===================  ===================
+Insertion, earliest sink          --            519.4 ps             330.0 ps
+Insertion, latest sink            595 ps        599.9 ps, FAIL       402.4 ps
+Skew over all 34,945 sinks        100 ps        80.5 ps              72.4 ps
+Setup slack                       0 ps          +25.5 ps             +324.5 ps
+Hold slack                        0 ps          +20.4 ps             +6.3 ps
+Verdict                                         FLAT SS FAIL         FLAT FF PASS
+================================  ============  ===================  ===================
 
-The insertion at SS meets its limit by 17.4 ps. In release 1.2 the
-history register is one more sink (34,945). Flat timing with the ECO's
-layout (section 2.1) reads the same earliest and latest insertion and skew
-as the table above at SS and at FF, with 19.2 ps of hold slack at SS and
-7.7 ps at FF.
+Release 1.3 misses the specification's insertion limit by 4.9 ps at SS,
+and so fails flat timing at SS; it meets the skew limit with 19.5 ps to
+spare. The latest sink at SS, and at FF, is the top's flop
+``u_pole_table.pole[5][0]``; the block output registers reach 591.1 ps
+and the SRAM clock pins 586.8 ps. The tile crossings hold with +101.9 ps
+at SS and +9.2 ps at FF (from ``u_tile_12/ch_data[0]`` to the output
+register ``out_data[12][0]``). Sign-off does not see the insertion: its
+clock checks bound the port registers' spread and the slew, not the latest
+insertion, and it times each tile by its timing view, not flat. Release
+1.2's flat timing passed at both corners (latest insertion 577.6 ps at SS,
+skew 67.2 ps, hold +7.7 ps at FF). Sign-off run ``csu_top_signoff_25``
+reads a clock slew of 35.5 ps at TT.
 
 2.3 Fabric clock
 ----------------
@@ -182,9 +227,9 @@ as the table above at SS and at FF, with 19.2 ps of hold slack at SS and
 only the write side of the command FIFO. It is asynchronous to ``clk``. The
 command stream counts from the mean arrival of ``fclk`` at the FIFO's write
 side in the same way, with 1.0 ns of input and output delay outside the
-block. Sign-off run ``csu_top_signoff_22`` read that mean arrival as
-189.3 ps at SS and 99.1 ps at FF. Release 1.2's run
-``csu_top_trigger_edge_1`` reads the same.
+block. Sign-off run ``csu_top_signoff_25`` read that mean arrival as
+186.9 ps at SS, 129.8 ps at TT and 98.3 ps at FF (release 1.2: 189.3 ps at
+SS and 99.1 ps at FF), and the fabric's clocks follow it as in section 2.1.
 
 The constraints bound the asynchronous paths as follows. The path from
 ``rst_n`` to ``cmd_ready`` is bounded to one fabric period (2.0 ns), of which
@@ -201,10 +246,7 @@ constraints are merged into the chip's.
 =====================
 
 The block's outline and layers are listed below, from the abstract of the
-layout of ``csu_top_signoff_22``. They hold for release 1.2: the frozen
-check of its sign-off run ``csu_top_trigger_edge_1`` read no change in
-outline, pins or base layers, and the ECO changes M1 to M7 and V1 to V6
-only, on the wires of seven nets (``make eco-layers``).
+layout of ``csu_top_signoff_25``. They are release 1.2's.
 
 ==================  =====================================================
 Item                Value
@@ -223,12 +265,21 @@ Tiles               Two rows of eight ``csu_tile`` (60.696 x 56.430 um),
 =======
 
 The tables below were printed by ``python3 scripts/pin_map.py --lef
-build/csu_top/final/csu_top.lef`` on the abstract of the layout of
-``csu_top_signoff_22``, and are copied here as printed. Positions are pin
-centres in um from the southwest corner, x along the north and south edges
-and y along the west edge. Every signal pin is a shape 0.024 um wide and
-0.084 um deep at the edge, except ``clk`` (0.024 x 0.480 um). No pin lies on
-the east edge. Release 1.2 has the same pins (section 3).
+build/csu_top/final/csu_top.lef`` on the top's abstract, and are copied
+here as printed. The final DEF of the layout of ``csu_top_signoff_25``
+holds every one of the abstract's 633 pins, the 631 signal pins and the
+M9 straps of ``VDD`` and ``VSS``, at the same layer, place and size.
+Positions are pin centres in um from the southwest corner, x along the
+north and south edges and y along the west edge. Every signal pin is a
+shape 0.024 um wide and 0.084 um deep at the edge, except ``clk``
+(0.024 x 0.480 um). No pin lies on the east edge.
+
+The pins stand at release 1.1's places. The floorplan places every signal
+pin from the top's pin plan (``flow/csu_top/pin_plan.tsv``, written by
+``scripts/pin_plan.py`` from release 1.1's final DEF), and ``make
+top-pin-check`` reads all 631 at their planned layer, place and size in the
+final DEF. Release 1.2's metal-only change kept every pin, so the chip's
+routes to the block are those of releases 1.1 and 1.2.
 
 4.1 Pins by edge
 ----------------
@@ -286,7 +337,7 @@ Channel  Edge   Data                  Data x (um)         ch_valid x (um)
 
 The block has one supply, ``VDD`` and ``VSS``, and its pins are the M9
 straps of its own M8/M9 mesh. The chip connects its grid to every M9 strap.
-The straps of the layout of ``csu_top_signoff_22`` are listed below
+The straps of the layout of ``csu_top_signoff_25`` are listed below
 (centres across the strap, extent along it, in um).
 
 =====  =====  ==========  =====  =====  ================  ======  =======================
@@ -304,9 +355,7 @@ them (section 4). The M8 straps are inside the block and are not pins, and
 are read from the final DEF's special nets. The chip connects to the M9
 straps only. Below the mesh, M7 straps cross the whole die and join the
 tiles' M6 supply pins, and M5 and M6 straps feed the spine and the SRAMs.
-
-In release 1.2 the M8 and M9 layers and their vias are unchanged in the GDS
-(``make eco-layers``), so the straps above hold for it.
+The straps are release 1.2's, every one at the same place.
 
 The static drop limit of 3% per rail is shared out between the levels,
 because their drops add. Sign-off feeds each level over its supply pins on
@@ -317,22 +366,20 @@ straps is not part of them.
 =========  ======  =====================================  ====================
 Level      Share   Measured, static, sustained workload   Run
 =========  ======  =====================================  ====================
-csu_top    2.5%    1.66% (11.6 mV)                        csu_top_signoff_22
+csu_top    2.5%    1.88% (13.2 mV, VDD)                   csu_top_signoff_25
 csu_tile   0.5%    0.36% (2.5 mV)                         csu_tile_signoff_5
 =========  ======  =====================================  ====================
 
 Sign-off builds the block's power from three parts, and the drop counts
 the same. Each SRAM counts twice: the power that its Liberty view gives on
-the workload (73.1 mW for the 24 SRAMs), and on top of it the power that
+the workload (73.2 mW for the 24 SRAMs), and on top of it the power that
 the specification states for it, 5 mW for each of the 12 ``fakeram_256x64``
 and 9 mW for each of the 12 ``fakeram_256x128`` (168 mW). Each tile counts
 with the power of the tile's own sign-off run on the tile's window run
-(8.864 mW, 141.8 mW for the sixteen). The top's own cells add 42.8 mW. The
-block's power in run ``csu_top_signoff_22`` is 425.8 mW, of which
-383.0 mW is the tiles and SRAMs. Release 1.2's sign-off run
-``csu_top_trigger_edge_1`` reads the same on the same workload: 1.66%
-(11.6 mV) of drop in the top, 425.8 mW, of which 383.0 mW is the tiles and
-SRAMs and 42.8 mW the top's own cells.
+(8.864 mW, 141.8 mW for the sixteen). The top's own cells add 43.5 mW. The
+block's power in run ``csu_top_signoff_25`` is 426.5 mW, of which
+383.0 mW is the tiles and SRAMs (release 1.2: 425.8 mW, the top's own cells
+42.8 mW). The top's drop on ``VSS`` is 1.59% (11.1 mV).
 
 6. Keep-outs and blockages
 ==========================
@@ -418,6 +465,7 @@ Release  Trigger                                           ``trig`` held high
 1.2      A ``clk`` edge at which ``trig`` is sampled high  One window
          after a low sample at the edge before (rising
          edge)
+1.3      As 1.2 (rising edge)                              One window
 =======  ================================================  ============================
 
 Single-cycle pulses are taken alike by both rules, and pulses exactly
@@ -426,9 +474,9 @@ every channel. Under the rising-edge rule a refused edge is lost: a rising
 edge less than 1,408 cycles after the last trigger taken gives no window
 even if ``trig`` stays high past that point, and ``trig`` high when the ARM
 packet is granted, or held through a reset, gives no window until it falls
-and rises (interface datasheet, section 5). A trigger source for release 1.2
-therefore brings ``trig`` low for at least one ``clk`` edge between
-triggers and raises it once the hold-off has passed.
+and rises (interface datasheet, section 5). A trigger source for release
+1.2 or 1.3 therefore brings ``trig`` low for at least one ``clk`` edge
+between triggers and raises it once the hold-off has passed.
 
 9. Scan
 =======
@@ -451,11 +499,11 @@ and the chain's ``clk`` flops follow it. Chains 1 and 9 are the only chains
 that cross between clocks. The kit's scan flop has only an inverted output,
 so a chain inverts when it holds an odd number of flops. The tile's 1,598
 flops are even in number, so the top's own count sets the polarity. The
-chains of the layout of ``csu_top_signoff_22`` are listed below, from the
+chains of the layout of ``csu_top_signoff_25`` are listed below, from the
 top's stitching report (``build/csu_top/reports/scan_chains.txt``). The scan
 flush simulation shifted every one of them on the final netlists with these
 lengths and polarities, 2,504 or 2,505 bits a chain with no mismatch (run record
-"Release 1.1: area and power recovery", section 8).
+"Release 1.3: the trigger rule in the RTL", section 7).
 
 =====  ==========  ==========  ======  =============
 Chain  Top, clk    Top, fclk   Total   Polarity
@@ -464,7 +512,7 @@ Chain  Top, clk    Top, fclk   Total   Polarity
 1      125         526         2,249   inverting
 2      651         0           2,249   inverting
 3      651         0           2,249   inverting
-4      650         0           2,248   non-inverting
+4      651         0           2,249   inverting
 5      650         0           2,248   non-inverting
 6      650         0           2,248   non-inverting
 7      650         0           2,248   non-inverting
@@ -482,23 +530,10 @@ The totals count 1,598 tile flops in each chain and leave out the lockup
 latches. Every chain holds 2,248 or 2,249 flops, so a full load takes 2,249
 shift cycles.
 
-In release 1.2 the history register joins chain 1 right after the trigger
-capture register (block specification, section 10.3). The other fifteen
-chains are as above; chain 1 is listed below, from the chain report traced
-from the ECO's netlist (``make eco-chains``). The scan flush shifted all 16
-chains of the ECO's netlist with that report, chain 1 in 2,506 bits with no
-mismatch (``make eco-flush``).
-
-=====  ==========  ==========  ======  =============
-Chain  Top, clk    Top, fclk   Total   Polarity
-=====  ==========  ==========  ======  =============
-1      126         526         2,250   non-inverting
-=====  ==========  ==========  ======  =============
-
-A full load of release 1.2 takes 2,250 shift cycles. Test patterns of
-release 1.1 do not fit chain 1 of release 1.2: with release 1.1's chain
-report the flush fails there (length expected 2249, seen 2250; polarity
-expected inverting, seen true).
+The history register of the trigger rule is an ordinary scan flop of the
+top, stitched by place like the others (block specification, section 10.1).
+Test patterns are made for the chains of the release that the chip
+carries; those of release 1.2 or 1.1 do not fit release 1.3's chains.
 
 10. Estimates
 =============
@@ -512,17 +547,22 @@ tile holds no SRAM, and its figures are not affected.
 Figure                                     How it rests on the SRAMs' view
 =========================================  ====================================================
 Top setup and hold slack at SS and FF      SRAM read and write paths use the typical arcs,
-(+32.0 ps, +7.7 ps in run                  derated 10%
-``csu_top_signoff_22``), and flat timing
+(+25.5 ps, +6.3 ps in run                  derated 10%
+``csu_top_signoff_25``), and flat timing
 Insertion and skew (section 2.2)           24 of the sinks are SRAM clock pins, loaded with
                                            the typical pin capacitance
 Drop and power (section 5)                 The SRAMs count their Liberty power and their
                                            stated power, 5 or 9 mW each
 =========================================  ====================================================
 
-Release 1.2's top slack rests on the SRAMs' view in the same way. Its
-sign-off run ``csu_top_trigger_edge_1`` reads +32.0 ps of setup slack at
-SS and +7.7 ps of hold slack at FF, as release 1.1's.
+The top's worst setup path at SS (+25.5 ps, from ``u_seq.slot[2]`` to
+the address pin ``addr_in[6]`` of the SRAM of
+``g_lane[2].u_lane.g_bank[2]``) ends at an SRAM pin, so its slack rests
+on the SRAM's typical setup arc and is an estimate; flat timing reads the
+same path and slack. Its worst hold path at FF (+6.3 ps, from
+``g_lane[1].u_lane.x_previous[12]`` to ``g_bank[0].wb_data[12]``) runs
+between the top's flops and passes no SRAM. Its worst output at SS, from
+a tile's scan output to ``scan_out[6]``, has +43.3 ps.
 
 No port path passes through an SRAM, so the port budgets and the port
 registers' latencies (section 2.1) rest on no SRAM arc. The channel and
@@ -540,10 +580,14 @@ Section    Source
 =========  ===========================================================================
 2          ``make flat-timing FLAT_CORNER=SS`` and ``FF``, lines ``FLAT`` of
            ``build/flat/CORNER/flat_timing.log``, and the ``fclk`` arrival from
-           the top's sign-off report. Flat timing reads the top's sign-off
-           parasitics where they exist, and otherwise extracts the top's final
-           DEF with the same tool and rules as sign-off
-3, 4       ``python3 scripts/pin_map.py --lef build/csu_top/final/csu_top.lef``
+           the clocks check of the top's sign-off report. Flat timing reads the
+           top's sign-off parasitics where they exist, and otherwise extracts the
+           top's final DEF with the same tool and rules as sign-off. Release 1.2's
+           figures of section 2.1 are its flat timing's lines, kept in the
+           repository as its runs printed them; ``make handoff-port-clock``
+           tables both releases
+3, 4       ``python3 scripts/pin_map.py --lef build/csu_top/final/csu_top.lef``, and
+           ``make top-pin-check`` for the pin plan
 5          The pin map's supply table, the final DEF's special nets for M8, and the
            drop and power of each level's sign-off run
 9          ``build/csu_top/reports/scan_chains.txt``, and the scan flush on the final
@@ -551,38 +595,27 @@ Section    Source
            ``TILE_SCAN_NETLIST`` set to the final netlists)
 =========  ===========================================================================
 
-Release 1.2's figures come from the ECO's targets in the same way: section 2
-from ``make eco-flat-ss`` and ``eco-flat-ff``, lines ``FLAT`` of
-``build/eco/trigger_edge/flat/CORNER/flat_timing.log`` (on the ECO's
-sign-off parasitics once they exist, and on an extraction of the ECO's DEF
-before), section 9 from ``make eco-chains`` and ``eco-flush``, and section
-12 from ``make eco-spare-check`` and the hand-off's spare table.
-
 12. Spare cells
 ===============
 
 Each level carries groups of spare cells for metal-only changes, as the
 block specification's section 9 plans them: the tile 18 groups (162 cells,
 19.16 um2, 0.97% of its cells' area), the top 81 groups (729 cells,
-86.21 um2, 1.06%). A group is a tie-low cell, two inverters, NAND2, NOR2,
-AOI21, OAI21, AO22 and a scan flop, side by side in one row, every input on
-the group's tie net and every output open. The spare table of the hand-off
-gives each cell's name, kind, cell, location and orientation in the level's
-coordinates; in the chip a tile's spares stand at each tile's placement.
+86.21 um2, 1.06% of the 8,164.0 um2 of its 55,064 cells). A group is a
+tie-low cell, two inverters, NAND2, NOR2, AOI21, OAI21, AO22 and a scan
+flop, side by side in one row, every input on the group's tie net and every
+output open.
+The spare table of the hand-off gives each cell's name, kind, cell,
+location and orientation in the level's coordinates; in the chip a tile's
+spares stand at each tile's placement.
 
 A change that uses a spare reconnects its inputs from the tie net to the
 signals and its output to its load in metal only, and leaves the rest of
 the group tied. A spare flop is kept off the scan chains by its name; a
 change that uses one renames it out of the spare pattern, and connects its
-scan pins onto a chain in the same metal change, as release 1.2 does.
+scan pins onto a chain in the same metal change, as release 1.2's change
+did (block specification, section 10.2).
 
-Release 1.2 uses three cells of the top's group 11: the flop (now
-``trig_history$_DFF_P_``, on chain 1), the NAND2 and the first inverter
-(block specification, section 10.2). The top has 726 spares left in its 81
-groups: 80 groups whole, with 80 spare flops, and group 11 with its tie
-cell, second inverter, NOR2, AOI21, OAI21 and AO22, every input still on
-its tie net (``make eco-spare-check``, 10 of 10). The hand-off's spare table
-of release 1.2 lists the spares left; it names the used NAND2 and inverter
-in a comment line, and the renamed flop is no longer a spare. The tile's
-18 groups are whole.
-
+In release 1.3 every group of both levels is whole and free, with every
+input on its tie net (``make top-spare-check`` and ``make
+tile-spare-check``, 7 of 7 items each).

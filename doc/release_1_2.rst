@@ -12,9 +12,9 @@ cell placement of the top, the base layers, the outline and the pins are
 those of release 1.1.
 
 This note's sections of other documents and its make targets are those of
-commit 3b91919, where the ECO's files and targets stand; release 1.3 carries
-the same function in the RTL (release note "Array clutter synthesizer:
-release 1.3").
+commit 3b91919, where the ECO's files and targets stand; the main line now
+carries the same function in the RTL (run record "Release 1.3: the trigger
+rule in the RTL").
 
 1. Source and runs
 ==================

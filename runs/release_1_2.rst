@@ -11,7 +11,7 @@ checks on the ECO layout (5), the before-and-after table (6), the sign-off
 runs (7) and the clean rebuild of the release commit (8). Release 1.1's
 layouts are the start: the tile of ``csu_tile_signoff_5`` and the top of
 ``csu_top_signoff_22``, as make rebuilds them. The files, make targets and
-document sections named here are those of commit 3b91919; release 1.3 moved
+document sections named here are those of commit 3b91919; the main line has since moved
 the function into the RTL and took the ECO's files off the main line (run
 record "Release 1.3: the trigger rule in the RTL").
 

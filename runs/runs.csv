@@ -130,3 +130,8 @@ csu_top_r13_route_3,csu_top,detailed route (release 1.3),4.1,0.0,-7.2,,0,8094.4
 csu_top_r13_eco_3,csu_top,routed change round (release 1.3),4.1,0.0,6.4,,0,8138.1
 csu_top_r13_final_3,csu_top,final (release 1.3: stage 5_4_scan sized scan_out[7] and [15]'s 30 buffers; kept),23.7,0.0,6.4,,0,8142.2
 csu_top_signoff_24,csu_top,sign-off (release 1.3: pins at release 1.1's places; placed utilisation 53.89%; kept),23.7,0.0,6.3,,0,8145.7
+csu_top_r13_clock_1,csu_top,final (release 1.3: output-strip root given its own sub-tap after every clock step; flat SS on an extraction 612.2 ps FAIL; FF hold +3.6 ps; not kept),25.0,0.0,6.3,,0,8142.3
+csu_top_r13_clock_2,csu_top,routed change round (release 1.3: the same step before the delay-buffer passes; no root qualified; stopped),,,,,,
+csu_top_r13_clock_3,csu_top,final (release 1.3: the step last then two delay-buffer passes; flat SS on an extraction 599.9 ps FAIL; FF hold +6.3 ps; commit da9b566),25.5,0.0,6.3,,0,8160.4
+csu_top_r13_clock_4,csu_top,final (release 1.3: as 3 with a third pass and a second round of moves up; flat SS on an extraction 599.6 ps FAIL; FF hold -1.5 ps FAIL; not kept),22.3,0.0,6.5,,0,8159.8
+csu_top_signoff_25,csu_top,sign-off (release 1.3 at da9b566 on a clean clone: clock change version 3; flat SS insertion 599.9 ps FAIL; recorded),25.5,0.0,6.3,,0,8164.0

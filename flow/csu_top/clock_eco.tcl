@@ -410,7 +410,7 @@ puts [format "FIGURE %s clock_eco roots_over_bound %d moved_up %d latest_of_them
 # (run record "Release 1.3: the trigger rule in the RTL", section 4.6). Such
 # a root, over the bound and more than eco_strip_reach from its sub-tap,
 # gets a new BUFx24 sub-tap beside it on the sub-tap's own tap net; the old
-# sub-tap keeps its other loads. laypnr's follow_edits places the new cells
+# sub-tap keeps its other loads. The layout tool's follow_edits places the new cells
 # and routes the changed nets. It runs last, since every step above routes
 # clock nets again and moves the roots on them (clock_free_80 read under the
 # bound after the passes and 616 ps after the roots moved up), and the
