@@ -124,7 +124,7 @@ on both levels, and the trigger rule's own checks: the vectors made again
 by both rules (the edge rule's equal to `tests/cases`, the level rule's to
 release 1.1's), the differing cases failing on the level rule, and three
 mutants of the trigger logic, each caught. On a clean clone of commit
-c8eec18 it passed in 15.3 minutes, beside a whole sign-off run of the top.
+da9b566 it passed in 11.9 minutes.
 
 Stages, each saving a database under `build/` (a link to a cache folder):
 
@@ -152,7 +152,8 @@ GDS (the tile as release 1.1, the top from its RTL), runs the sign-off
 command at each level and then the project's own checks on the final
 layouts (scan flush, four-state reset, floorplan and scan targets, the
 floorplan check after placement, spare checks, flat timing at SS and FF),
-and names each step that fails. `make handoff` then hands off release 1.3:
+and names each step that fails. `make handoff` then hands off release 1.3,
+once its flat timing passes at both corners (it does not yet at SS):
 the top's GDS, LEF, Liberty at three corners, netlist and SPEF per corner,
 release 1.1's tile with its views, the standalone SDC of each mode and
 corner, the timing reports at SS and FF, the tile's slice plan, both
