@@ -124,7 +124,8 @@ on both levels, and the trigger rule's own checks: the vectors made again
 by both rules (the edge rule's equal to `tests/cases`, the level rule's to
 release 1.1's), the differing cases failing on the level rule, and three
 mutants of the trigger logic, each caught. On a clean clone of commit
-da9b566 it passed in 11.9 minutes.
+da9b566 it passed in 11.9 minutes, and of 3d76b68 (release 1.3's records)
+in 11.0.
 
 Stages, each saving a database under `build/` (a link to a cache folder):
 
