@@ -39,7 +39,19 @@ set_wire_rc -clock -layers {M6 M7}
 # meet the tile's registers; the SRAM clock pins come about 40 ps ahead of
 # the registers that drive them, for their hold.
 set sram_ahead        40.0
+# The SRAMs are the earliest sinks, and the skew limit counts from them: an
+# SRAM whose source clusters come early stays within sram_lead of the aim,
+# about where the tiles' earliest registers come (47 ps before it). With
+# every SRAM 40 ps ahead of its sources and those sources up to a delay
+# step early, the earliest SRAM came 109 ps before the latest register in
+# flat timing at SS, over the limit of 100 ps (run record "Release 1.3: the
+# trigger rule in the RTL", section 4.7).
+set sram_lead         50.0
 set balance_step      15.0
+# A BUFx4 delay buffer ahead of a root adds 33.7 to 35.0 ps at SS on
+# placement estimates (roots with two and three of them, release 1.3's
+# balance rounds); the rounds count in that step.
+set delay_step        34.5
 set subtree_skew      30
 set setup_margin      0
 set hold_margin       5
@@ -257,7 +269,19 @@ report_insertion 4_cts_tree slow $tile_latency
 # aim: the tiles' registers, or the clusters' median if that is later; an
 # SRAM aims that much ahead of its own source registers. In the first round
 # the roots a step or more late move one stage up; in up to four more, delay
-# buffers go ahead of those a step or more early, one for each 30 ps missing.
+# buffers go ahead of the early roots, as many whole buffers as fit in the
+# time they are early, and a root that the delay buffers made a step or more
+# late loses the one nearest it. The insertion limit binds and the skew has
+# room, so a root is never pushed past the aim. An SRAM, which comes well
+# before the latest registers, takes the number nearest its aim, so that it
+# does not come early enough to widen the skew (whole buffers alone put the
+# SRAM clock pins up to 70 ps ahead of their source registers, against an
+# aim of 40), and loses one only where that leaves it less than a step
+# early (else the next round puts it back). Counted at 30 ps a buffer and
+# rounded, the buffers overshot: roots 77 ps early got three and came 25 ps
+# late (rounded at 34.5 ps, up to 17 ps late), the routed clock round could
+# not bring every such cluster back, and one set the flat insertion at SS
+# (run record "Release 1.3: the trigger rule in the RTL", section 4.7).
 proc subtree_roots {} {
     set roots {}
     foreach net $::root_nets {
@@ -335,7 +359,34 @@ proc advance_root {input} {
     return 0
 }
 
+# The delay buffer that drives a root's input, if any, taken out: the
+# root goes back on the buffer's input net
+proc remove_delay_ahead {input} {
+    set iterm [[ord::get_db_block] findITerm $input]
+    set net [$iterm getNet]
+    set buffer NULL
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set buffer [$other getInst]
+        }
+    }
+    if {$buffer eq "NULL" || ![string match clock_delay* [$buffer getName]]} {
+        return 0
+    }
+    set in_net [[$buffer findITerm A] getNet]
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} {
+            $other disconnect
+            $other connect $in_net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    return 1
+}
+
 set delays 0
+set removed 0
 set advanced 0
 for {set round 1} {$round <= 5} {incr round} {
     set means {}
@@ -371,10 +422,12 @@ for {set round 1} {$round <= 5} {incr round} {
         set aim [expr {max($tile_mean, [median $cluster_means])}]
     }
     # An SRAM aims its margin ahead of its own source registers, or of the aim
-    # where it has none; its figure is shifted onto the common aim.
+    # where it has none, but no more than sram_lead ahead of the aim; its
+    # figure is shifted onto the common aim.
     foreach {input late sources_mean} $sram_arrivals {
         set own [expr {$sources_mean eq "" ? $aim : $sources_mean}]
-        lappend means $input [expr {$late + $sram_ahead + $aim - $own}]
+        set target [expr {max($own - $sram_ahead, $aim - $sram_lead)}]
+        lappend means $input [expr {$late + $aim - $target}]
     }
     set out [open [flow_report_file 4_cts.roots_round_$round.txt] w]
     foreach {input mean} $means {
@@ -382,6 +435,7 @@ for {set round 1} {$round <= 5} {incr round} {
     }
     close $out
     set inserted 0
+    set taken 0
     if {$round == 1} {
         set late_roots {}
         foreach {input mean} $means {
@@ -396,20 +450,28 @@ for {set round 1} {$round <= 5} {incr round} {
         estimate_parasitics -placement
         continue
     }
+    set sram_inputs [lmap {input late sources_mean} $sram_arrivals {set input}]
     foreach {input mean} $means {
-        set count [expr {int(($aim - $mean) / 30.0 + 0.5)}]
-        if {$aim - $mean < $balance_step} {
-            continue
+        set early [expr {$aim - $mean}]
+        if {$input in $sram_inputs} {
+            set count [expr {$early >= $balance_step ? int($early / $delay_step + 0.5) : 0}]
+        } else {
+            set count [expr {int($early / $delay_step)}]
         }
-        for {set step 0} {$step < max(1, $count)} {incr step} {
-            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $input] -buffer_name clock_delay -net_name clock_delay_net
-            incr inserted
+        if {$count > 0} {
+            for {set step 0} {$step < $count} {incr step} {
+                insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $input] -buffer_name clock_delay -net_name clock_delay_net
+                incr inserted
+            }
+        } elseif {-$early >= $balance_step && ($input ni $sram_inputs || $delay_step + $early < $balance_step)} {
+            incr taken [remove_delay_ahead $input]
         }
     }
-    puts [format "clock: balance round %d, aim %.1f ps (tiles %.1f, cluster median %.1f, clusters %.1f to %.1f), %d delay buffers" \
-        $round $aim $tile_mean [median $cluster_means] [lindex [lsort -real $cluster_means] 0] [lindex [lsort -real $cluster_means] end] $inserted]
-    incr delays $inserted
-    if {$inserted == 0} {
+    puts [format "clock: balance round %d, aim %.1f ps (tiles %.1f, cluster median %.1f, clusters %.1f to %.1f), %d delay buffers in, %d out" \
+        $round $aim $tile_mean [median $cluster_means] [lindex [lsort -real $cluster_means] 0] [lindex [lsort -real $cluster_means] end] $inserted $taken]
+    incr delays [expr {$inserted - $taken}]
+    incr removed $taken
+    if {$inserted == 0 && $taken == 0} {
         break
     }
     detailed_placement
