@@ -292,7 +292,7 @@ The findings and their disposition are listed below.
      - The byte comparison and SHA-256 (run record "Release 1.3: the
        trigger rule in the RTL", section 1), equal to the SHA-256 that
        release 1.2's sign-off report lists; rtl (7 of 7) and equiv (6 of 6)
-       in sign-off run ``csu_top_signoff_25``.
+       in sign-off run ``csu_top_signoff_26``.
    * - DR-26
      - A checkout of 1.3 cannot make 1.2's ECO netlist: none is committed,
        and the ECO's targets start from a top that 1.3 builds from its own
@@ -301,11 +301,11 @@ The findings and their disposition are listed below.
      - With DR-25 no check needs it. The ECO's folder, configuration and
        make targets leave the main line; releases 1.2 and 1.1 are built
        from their commits (README, table of releases).
-     - ``make -k signoff`` on a clean clone of commit da9b566 (run record
+     - ``make -k signoff`` on a clean clone of commit c5d86fd (run record
        "Release 1.3: the trigger rule in the RTL", section 10) ran every
-       step; each passed but flat timing at SS, whose clock insertion misses
-       its limit (pending, section 4.6 of that record), so release 1.3 is
-       not yet declared.
+       step with none failing, and ``make handoff`` handed release 1.3
+       off; the earlier clean rebuild of da9b566 failed flat timing at SS
+       alone (sections 4.6 and 4.7 of that record).
    * - DR-27
      - Survivor 92 of the plan (numbered 95 in sign-off's present draw:
        ``in_valid`` to ``front_enable`` of tile 14) needs a lone slot,
@@ -317,7 +317,7 @@ The findings and their disposition are listed below.
      - ``git diff d630d73 -- tb/csu_tile_tb.sv`` is empty; the top's
        mutants check lists the same nine survivors as release 1.1 (4, 9,
        20, 30, 95, 97, 101, 102, 107; 26 of 30 and 15 of 20) in sign-off
-       run ``csu_top_signoff_25``; the tile's record check in the clean rebuild.
+       run ``csu_top_signoff_26``; the tile's record check in the clean rebuild.
    * - DR-28
      - Once 1.3's bench is locked for the speed work, the commits of 1.0
        to 1.2 fail ``signoff lock``, since their bench is 1.1's.
@@ -340,8 +340,9 @@ The findings and their disposition are listed below.
        places, layers and function only.
      - Flat timing at SS and FF on 1.3 and the integration notes' latency
        table with a 1.3 row. ``make handoff-port-clock`` writes
-       ``port_clock_change.csv`` in the hand-off, and refuses while flat
-       timing fails, as it does on release 1.3's layout at da9b566.
+       ``port_clock_change.csv`` in the hand-off of release 1.3 (commit
+       c5d86fd), and refused the layout of da9b566, whose flat timing
+       failed at SS.
    * - R-1
      - Triggers at the window period arrive before the last window has
        drained and every second one is ignored, halving the rate.

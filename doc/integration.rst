@@ -17,7 +17,7 @@ latencies, strap positions, chain lengths, drop) stand in tables that name
 the run that made them, and they will change when either level is laid out
 again (section 11). They describe release 1.3: the outline, pins, straps
 and scan chains are those of the top's layout of sign-off run
-``csu_top_signoff_25``, with the tile's layout of ``csu_tile_signoff_5``
+``csu_top_signoff_26``, with the tile's layout of ``csu_tile_signoff_5``
 (release 1.1), and the ``clk`` latencies of sections 2.1 and 2.2 come from
 flat timing over both of them.
 
@@ -45,13 +45,13 @@ unchanged. For an integrator the change from release 1.2 is as follows.
      - Mean insertion and worst output times at SS and FF moved, 1.3
        beside 1.2 in section 2.1; the ``fclk`` arrival moved (section 2.3)
    * - Flat timing
-     - Fails at SS: latest insertion 599.9 ps against 595 ps, while
-       skew (80.5 ps) and slack meet their limits; passes at FF. Release
-       1.2 passed at both (section 2.2)
+     - Passes at SS and FF: latest insertion 581.9 ps at SS against 595
+       ps, skew 82.5 ps against 100 ps (release 1.2: 577.6 and 67.2 ps;
+       section 2.2)
    * - Scan chains
      - Stitched anew (section 9); test patterns of release 1.2 do not fit
    * - Cells and power
-     - 55,064 top cells, 8,164.0 um2, 426.5 mW (release 1.2: 53,493,
+     - 53,064 top cells, 7,973.0 um2, 425.4 mW (release 1.2: 53,493,
        8,084.0 um2, 425.8 mW; section 5)
    * - Spare cells
      - All 81 groups of the top free (section 12)
@@ -102,7 +102,7 @@ their own commits. The sources of release 1.3's hand-off are listed below.
      - The top's final layout (``build/csu_top/final``); the GDS holds
        release 1.1's tile GDS as the tiles' cell
    * - ``csu_top``: SPEF per corner, ``SIGNOFF.txt``
-     - Sign-off run ``csu_top_signoff_25`` of that layout
+     - Sign-off run ``csu_top_signoff_26`` of that layout
    * - ``csu_top``: SDC per mode and corner, timing reports at SS and FF
      - Sessions of the final DEF with that run's parasitics
        (``make handoff-timing``)
@@ -132,15 +132,15 @@ must therefore arrive with the latency of those registers, measured from
 the ``clk`` pin. The latencies are listed below, from flat timing over both
 levels routed (``make flat-timing FLAT_CORNER=SS``, then ``FF``), with the
 5% derates of the constraints, on the parasitics of ``csu_tile_signoff_5``
-and ``csu_top_signoff_25``, beside release 1.2's (its flat timing with the
+and ``csu_top_signoff_26``, beside release 1.2's (its flat timing with the
 metal-only change in place, run record "Release 1.2: trigger on the rising
 edge"). They are stated figures for integration and not limits of the
 block. The top's new placement and clock tree moved them from release
 1.2's, and sign-off, which counts from the block's own mean, does not see
 that, so the neighbours' clocks follow the figures of the release that the
 chip carries. The input delay of ``trig`` and the output delay of ``ch_*``
-are unchanged. Release 1.3's flat timing failed at SS and passed at FF
-(section 2.2); its SS figures below are those of the failing run.
+are unchanged. Release 1.3's flat timing passed at both corners (section
+2.2).
 
 .. list-table::
    :header-rows: 1
@@ -152,40 +152,39 @@ are unchanged. Release 1.3's flat timing failed at SS and passed at FF
      - FF
    * - Block output registers (``ch_*``), mean insertion
      - 1.3
-     - 575.1 ps (559.2 to 591.1)
-     - 379.3 ps (364.2 to 397.2)
+     - 548.2 ps (528.2 to 581.9)
+     - 361.4 ps (345.0 to 393.1)
    * -
      - 1.2
      - 561.0 ps (546.2 to 575.5)
      - 368.1 ps (355.4 to 381.3)
    * - Trigger capture register (``trig``), insertion
      - 1.3
-     - 570.4 ps
-     - 378.3 ps
+     - 564.1 ps
+     - 372.7 ps
    * -
      - 1.2
      - 554.1 ps
      - 367.0 ps
    * - Worst output time
      - 1.3
-     - 801.6 ps (``ch_data[377]``)
-     - 490.6 ps (``ch_data[377]``)
+     - 793.8 ps (``ch_data[92]``)
+     - 487.8 ps (``ch_data[92]``)
    * -
      - 1.2
      - 786.0 ps (``ch_data[28]``)
      - 466.4 ps (``ch_data[28]``)
 
-From release 1.2 to 1.3 the output registers' mean moved by +14.1 ps at
-SS and +11.2 ps at FF, the trigger capture register by +16.3 ps and
-+11.3 ps, and the worst output by +15.6 ps and +24.2 ps. Release 1.3's
-worst output, ``ch_data[377]``, is 587.3 ps of insertion and 214.3 ps from
-the register's clock pin to the port at SS (395.4 ps and 95.3 ps at FF).
-Sign-off run ``csu_top_signoff_25`` holds the ``clk`` port registers within
-19.3 ps of their mean at SS, of the 47.05 ps allowed.
+From release 1.2 to 1.3 the output registers' mean moved by -12.8 ps at
+SS and -6.7 ps at FF, the trigger capture register by +10.0 ps and
++5.7 ps, and the worst output by +7.8 ps and +21.4 ps. Release 1.3's
+worst output, ``ch_data[92]``, is 581.9 ps of insertion and 211.9 ps from
+the register's clock pin to the port at SS (393.1 ps and 94.6 ps at FF).
+Sign-off run ``csu_top_signoff_26`` holds the ``clk`` port registers within
+34.1 ps of their mean at SS, of the 47.05 ps allowed.
 ``port_clock_change.csv`` of the hand-off gives these figures with the
-change (section 1). ``make handoff-port-clock`` writes it only from flat
-timing that ended in PASS at both corners, so it is not written while
-release 1.3's flat timing fails at SS.
+change (section 1); ``make handoff-port-clock`` writes it only from flat
+timing that ended in PASS at both corners.
 
 2.2 Compute clock
 -----------------
@@ -199,26 +198,30 @@ outline. The figures below are from the same flat timing as section 2.1.
 ================================  ============  ===================  ===================
 Figure                            Limit         SS                   FF
 ================================  ============  ===================  ===================
-Insertion, earliest sink          --            519.4 ps             330.0 ps
-Insertion, latest sink            595 ps        599.9 ps, FAIL       402.4 ps
-Skew over all 34,945 sinks        100 ps        80.5 ps              72.4 ps
-Setup slack                       0 ps          +25.5 ps             +324.5 ps
-Hold slack                        0 ps          +20.4 ps             +6.3 ps
-Verdict                                         FLAT SS FAIL         FLAT FF PASS
+Insertion, earliest sink          --            499.5 ps             321.0 ps
+Insertion, latest sink            595 ps        581.9 ps             393.1 ps
+Skew over all 34,945 sinks        100 ps        82.5 ps              72.1 ps
+Setup slack                       0 ps          +15.1 ps             +334.7 ps
+Hold slack                        0 ps          +20.4 ps             +1.4 ps
+Verdict                                         FLAT SS PASS         FLAT FF PASS
 ================================  ============  ===================  ===================
 
-Release 1.3 misses the specification's insertion limit by 4.9 ps at SS,
-and so fails flat timing at SS; it meets the skew limit with 19.5 ps to
-spare. The latest sink at SS, and at FF, is the top's flop
-``u_pole_table.pole[5][0]``; the block output registers reach 591.1 ps
-and the SRAM clock pins 586.8 ps. The tile crossings hold with +101.9 ps
-at SS and +9.2 ps at FF (from ``u_tile_12/ch_data[0]`` to the output
-register ``out_data[12][0]``). Sign-off does not see the insertion: its
-clock checks bound the port registers' spread and the slew, not the latest
-insertion, and it times each tile by its timing view, not flat. Release
-1.2's flat timing passed at both corners (latest insertion 577.6 ps at SS,
-skew 67.2 ps, hold +7.7 ps at FF). Sign-off run ``csu_top_signoff_25``
-reads a clock slew of 35.5 ps at TT.
+Release 1.3 meets the specification's insertion limit with 13.1 ps to
+spare at SS (the margin aim is 10 ps) and the skew limit with 17.5 ps.
+The latest sink at both corners is the block output register
+``out_data[2][28]``; the earliest at SS is the SRAM clock pin of
+``g_lane[2].u_lane.g_bank[1]`` (499.5 ps; the SRAM clock pins run from
+499.5 to 546.3 ps), at FF a tile's flop. The tile crossings hold with
++113.0 ps at SS and +19.4 ps at FF (from ``u_tile_12/ch_data[0]`` to the
+output register ``out_data[12][0]``). Sign-off does not see the
+insertion: its clock checks bound the port registers' spread and the
+slew, not the latest insertion, and it times each tile by its timing
+view, not flat. Release 1.2's flat timing read a latest insertion of
+577.6 ps at SS, skew 67.2 ps, hold +7.7 ps at FF; release 1.3's first
+rebuild, at da9b566, 599.9 ps at SS, over the limit, and it was not
+released (run record "Release 1.3: the trigger rule in the RTL", sections
+4.6 and 4.7). Sign-off run ``csu_top_signoff_26`` reads a clock slew of
+34.8 ps at TT.
 
 2.3 Fabric clock
 ----------------
@@ -227,8 +230,8 @@ reads a clock slew of 35.5 ps at TT.
 only the write side of the command FIFO. It is asynchronous to ``clk``. The
 command stream counts from the mean arrival of ``fclk`` at the FIFO's write
 side in the same way, with 1.0 ns of input and output delay outside the
-block. Sign-off run ``csu_top_signoff_25`` read that mean arrival as
-186.9 ps at SS, 129.8 ps at TT and 98.3 ps at FF (release 1.2: 189.3 ps at
+block. Sign-off run ``csu_top_signoff_26`` read that mean arrival as
+180.6 ps at SS, 125.6 ps at TT and 95.0 ps at FF (release 1.2: 189.3 ps at
 SS and 99.1 ps at FF), and the fabric's clocks follow it as in section 2.1.
 
 The constraints bound the asynchronous paths as follows. The path from
@@ -246,7 +249,7 @@ constraints are merged into the chip's.
 =====================
 
 The block's outline and layers are listed below, from the abstract of the
-layout of ``csu_top_signoff_25``. They are release 1.2's.
+layout of ``csu_top_signoff_26``. They are release 1.2's.
 
 ==================  =====================================================
 Item                Value
@@ -266,7 +269,7 @@ Tiles               Two rows of eight ``csu_tile`` (60.696 x 56.430 um),
 
 The tables below were printed by ``python3 scripts/pin_map.py --lef
 build/csu_top/final/csu_top.lef`` on the top's abstract, and are copied
-here as printed. The final DEF of the layout of ``csu_top_signoff_25``
+here as printed. The final DEF of the layout of ``csu_top_signoff_26``
 holds every one of the abstract's 633 pins, the 631 signal pins and the
 M9 straps of ``VDD`` and ``VSS``, at the same layer, place and size.
 Positions are pin centres in um from the southwest corner, x along the
@@ -337,7 +340,7 @@ Channel  Edge   Data                  Data x (um)         ch_valid x (um)
 
 The block has one supply, ``VDD`` and ``VSS``, and its pins are the M9
 straps of its own M8/M9 mesh. The chip connects its grid to every M9 strap.
-The straps of the layout of ``csu_top_signoff_25`` are listed below
+The straps of the layout of ``csu_top_signoff_26`` are listed below
 (centres across the strap, extent along it, in um).
 
 =====  =====  ==========  =====  =====  ================  ======  =======================
@@ -366,7 +369,7 @@ straps is not part of them.
 =========  ======  =====================================  ====================
 Level      Share   Measured, static, sustained workload   Run
 =========  ======  =====================================  ====================
-csu_top    2.5%    1.88% (13.2 mV, VDD)                   csu_top_signoff_25
+csu_top    2.5%    1.84% (12.9 mV, VDD)                   csu_top_signoff_26
 csu_tile   0.5%    0.36% (2.5 mV)                         csu_tile_signoff_5
 =========  ======  =====================================  ====================
 
@@ -376,10 +379,10 @@ the workload (73.2 mW for the 24 SRAMs), and on top of it the power that
 the specification states for it, 5 mW for each of the 12 ``fakeram_256x64``
 and 9 mW for each of the 12 ``fakeram_256x128`` (168 mW). Each tile counts
 with the power of the tile's own sign-off run on the tile's window run
-(8.864 mW, 141.8 mW for the sixteen). The top's own cells add 43.5 mW. The
-block's power in run ``csu_top_signoff_25`` is 426.5 mW, of which
+(8.864 mW, 141.8 mW for the sixteen). The top's own cells add 42.3 mW. The
+block's power in run ``csu_top_signoff_26`` is 425.4 mW, of which
 383.0 mW is the tiles and SRAMs (release 1.2: 425.8 mW, the top's own cells
-42.8 mW). The top's drop on ``VSS`` is 1.59% (11.1 mV).
+42.8 mW). The top's drop on ``VSS`` is 1.60% (11.2 mV).
 
 6. Keep-outs and blockages
 ==========================
@@ -499,7 +502,7 @@ and the chain's ``clk`` flops follow it. Chains 1 and 9 are the only chains
 that cross between clocks. The kit's scan flop has only an inverted output,
 so a chain inverts when it holds an odd number of flops. The tile's 1,598
 flops are even in number, so the top's own count sets the polarity. The
-chains of the layout of ``csu_top_signoff_25`` are listed below, from the
+chains of the layout of ``csu_top_signoff_26`` are listed below, from the
 top's stitching report (``build/csu_top/reports/scan_chains.txt``). The scan
 flush simulation shifted every one of them on the final netlists with these
 lengths and polarities, 2,504 or 2,505 bits a chain with no mismatch (run record
@@ -547,22 +550,20 @@ tile holds no SRAM, and its figures are not affected.
 Figure                                     How it rests on the SRAMs' view
 =========================================  ====================================================
 Top setup and hold slack at SS and FF      SRAM read and write paths use the typical arcs,
-(+25.5 ps, +6.3 ps in run                  derated 10%
-``csu_top_signoff_25``), and flat timing
+(+15.1 ps, +1.4 ps in run                  derated 10%
+``csu_top_signoff_26``), and flat timing
 Insertion and skew (section 2.2)           24 of the sinks are SRAM clock pins, loaded with
                                            the typical pin capacitance
 Drop and power (section 5)                 The SRAMs count their Liberty power and their
                                            stated power, 5 or 9 mW each
 =========================================  ====================================================
 
-The top's worst setup path at SS (+25.5 ps, from ``u_seq.slot[2]`` to
-the address pin ``addr_in[6]`` of the SRAM of
-``g_lane[2].u_lane.g_bank[2]``) ends at an SRAM pin, so its slack rests
-on the SRAM's typical setup arc and is an estimate; flat timing reads the
-same path and slack. Its worst hold path at FF (+6.3 ps, from
-``g_lane[1].u_lane.x_previous[12]`` to ``g_bank[0].wb_data[12]``) runs
-between the top's flops and passes no SRAM. Its worst output at SS, from
-a tile's scan output to ``scan_out[6]``, has +43.3 ps.
+The top's worst setup path at SS (+15.1 ps, from
+``g_lane[0].u_lane.pole_e4[15]`` to ``g_lane[0].u_lane.part_ii_low_e5[21]``)
+and its worst hold path at FF (+1.4 ps, from ``out_data[1][24]`` to the
+scan input of ``out_data[1][27]``) run between the top's flops and pass
+no SRAM; flat timing reads the same paths and slacks. Its worst output
+at SS, from a tile's scan output to ``scan_out[15]``, has +21.0 ps.
 
 No port path passes through an SRAM, so the port budgets and the port
 registers' latencies (section 2.1) rest on no SRAM arc. The channel and

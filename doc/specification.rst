@@ -428,10 +428,13 @@ the same length of wire. Each column has three taps on its node.
   root.
 
 Each of the 24 SRAM clock pins has a buffer of its own, timed to arrive about
-40 ps ahead of the registers that drive the SRAM's inputs, for their hold.
+40 ps ahead of the registers that drive the SRAM's inputs, for their hold,
+but no more than 50 ps ahead of the tiles' registers, for the skew.
 The clock stage balances the roots against the tiles' registers on placement
 estimates, with delay buffers ahead of early roots and late roots moved up to
-their tap. After routing, a clock ECO takes delay buffers out again from
+their tap. A root takes as many whole delay buffers (about 34.5 ps each at
+SS) as fit in the time it is early, so that none is pushed past the aim,
+since the insertion limit binds; an SRAM takes the number nearest its aim. After routing, a clock ECO takes delay buffers out again from
 ahead of clusters that extraction shows more than 15 ps after the tiles'
 latest register. A cluster that stays that late with no delay buffer left
 has its root moved up from its sub-tap to the tap, within the tap's twelve

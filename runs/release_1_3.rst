@@ -9,10 +9,13 @@ The tile is release 1.1's. This record gives the RTL comparison (1), the
 bench, model and vector changes (2), the tile (3), the top's runs (4), the
 worst paths (5), the sign-off runs (6), the project's checks on the final
 layouts (7), the before-and-after table (8), the hand-off and the change
-for integration (9) and the clean rebuild of commit da9b566 (10). Both
-levels are signed off there and every project check passes but one: the
-flat clock insertion at SS, 599.9 ps against the requirements' 595 ps
-(section 4.6). Release 1.3 is not declared while that stands.
+for integration (9) and the clean rebuilds (10). The clean rebuild of
+commit da9b566 signed off both levels but missed the flat clock insertion
+at SS (599.9 ps against the requirements' 595 ps, section 4.6); the clock
+stage's count of delay buffers was the cause (section 4.7). The clean
+rebuild of commit c5d86fd signs off both levels, passes every project
+check, flat timing at SS with 581.9 ps and 82.5 ps of skew among them, and
+is release 1.3.
 
 1. RTL
 ======
@@ -298,16 +301,95 @@ two spine sub-taps, a delay chain and a clock gate, and each load moved
 onto it (a new sub-tap's 107 um wire, a root moved up) makes its other
 clusters later. Version 3 is the best and stands at commit da9b566; its
 flat insertion at SS misses the requirements' 595 ps by about 5 ps and is
-pending (section 10). The cause lies in the tree's plan, one tap for
-too many loads in that part of the spine, so the next change belongs to
-the clock stage (a tap of its own for channel 12's output strip), not to
-the routed change round.
+pending (section 10). The cause looked to lie in the tree's plan, one tap
+for too many loads in that part of the spine; section 4.7 found it in the
+clock stage's count of delay buffers.
+
+4.7 The clock stage's count of delay buffers
+--------------------------------------------
+
+Version 3's latest cluster, ``u_pole_table.u_gate.u_icg_part_194`` (71
+registers, 599.8 ps in the flow and 599.9 ps in flat timing), hangs on a
+spine sub-tap of tap 23. It read 513.6 ps in the clock stage's third
+balance round, 20 ps early of the aim (533.8 ps, the tiles' registers),
+and took one delay buffer, which put it at 550.6 ps, 17 ps late. The
+stage counted one buffer for each 30 ps missing, rounded, and a BUFx4
+ahead of a root adds 33.7 to 35.0 ps at SS on placement estimates, so a
+root could land up to about 25 ps late; the rounds then only added
+buffers. At the end of the stage 69 of its 391 roots stood 15 to 25 ps
+after the aim. Extraction moves the tiles and clusters alike (tiles'
+latest register 537.3 ps estimated, 577.2 ps extracted), so those clusters
+stayed late: the routed change round took 145 delay buffers out in four
+passes, each followed by a detailed route, moved two roots up and gave
+one a sub-tap of its own, and each such change moved the other clusters on
+the same tap, ``part_194`` among them (608.4 ps before the first pass,
+which took out its one delay buffer).
+
+The rounds now count whole buffers, as many as fit in the time a root is
+early, so that no buffer pushes a root past the aim, and take out the
+buffer nearest a root that the buffers made a step (15 ps) or more late
+(``flow/csu_top/clock.tcl``). The insertion limit binds and the skew had
+20 ps of room. The SRAMs, the earliest sinks, are treated apart. Five
+plans were run from the same placement (release 1.3's ``3_place``,
+unchanged), each to the final DEF, and judged by the flow's reading and
+by flat timing on an extraction of the final DEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Plan
+     - Result
+   * - 1: a strip tap of its own for each output strip on the column's
+       node (the next step named in section 4.6)
+     - The nodes' loads went from six to ten BUFx24 inputs and the tile
+       clock pins came 6.6 ps later (mean 359.2 against 352.6 ps), so the
+       aim rose to 540.4 ps; the stage ended at 567.4 ps of insertion
+       (version 3: 558.5) and the routed round read 608.9 ps before its
+       first pass. Stopped there; not kept
+   * - 2: whole buffers for every root, SRAMs too
+     - Stage 543.4 ps. Routed round: one buffer out in each of two
+       passes, no root moved up, no strip sub-tap. Flow 583.6 ps, setup
+       +6.3 ps (SS), hold +6.5 ps (FF). Flat SS: insertion 583.6 ps,
+       skew 109.0 ps FAIL, the SRAM clock pins from 474.6 ps (they aim 40
+       ps ahead of source clusters that now came early); flat FF PASS.
+       Not kept
+   * - 3: as 2, SRAMs with the number of buffers nearest their aim
+     - Flow 582.7 ps, setup +2.1 ps (SS), hold +5.2 ps (FF); sign-off's
+       slack and clocks checks alone passed (setup +2.9 ps, port skew of
+       ``clk`` 30.4 ps of 47.05). Flat SS: insertion 582.7 ps, skew 98.7
+       ps, PASS by 1.3 ps. Not kept: no room on the skew
+   * - 4: as 3, an SRAM no more than 50 ps ahead of the aim (about where
+       the tiles' earliest registers come, 47 ps before it)
+     - Stage 543.0 ps, SRAM clock pins 4.8 to 46.4 ps ahead of their
+       source registers; 707 hold buffers at the stage (plan 2: 208).
+       Routed round: three buffers out, nothing else. Flow 581.9 ps,
+       setup +14.7 ps (SS), hold +1.4 ps (FF), 52,983 cells, 7,969.5 um2.
+       Flat SS: insertion 581.9 ps at ``out_data[2][28]``, skew 82.5 ps,
+       setup +15.1 ps, PASS; flat FF: insertion 393.1 ps, skew 72.1 ps,
+       hold +1.4 ps (``out_data[1][24]`` to ``out_data[1][27]``'s scan
+       input), PASS
+   * - 5: as 4, an SRAM loses a buffer only where that leaves it less
+       than a step early (commit c5d86fd)
+     - In plan 4 six SRAMs lost a buffer in the fourth round and took it
+       back in the fifth. The final DEF has plan 4's cells at plan 4's
+       places, with other names for the delay and hold buffers; the
+       flow's figures are plan 4's. Kept
+
+Plan 5 stands at commit c5d86fd. Against version 3 the flow's latest
+register came 18.0 ps earlier (581.9 against 599.9 ps), the tiles' latest
+register 8.9 ps earlier (568.3 against 577.2 ps, fewer delay buffers
+loading the taps), and the routed round had three buffers to take out
+instead of 129 and nothing to move. The top has 2,081 fewer cells. Its
+hold at FF is the thinnest figure, +1.4 ps on a scan shift path in the
+output strip of channel 1, within the limit; flat timing reads the same.
+Sections 5 to 10 give the clean rebuild of commit c5d86fd.
 
 5. Worst paths
 ==============
 
-The worst paths of sign-off run ``csu_top_signoff_25`` (the clean rebuild
-of commit da9b566, section 10), functional mode unless named:
+The worst paths of sign-off run ``csu_top_signoff_26`` (the clean rebuild
+of commit c5d86fd, section 10), functional mode unless named:
 
 .. list-table::
    :header-rows: 1
@@ -317,46 +399,53 @@ of commit da9b566, section 10), functional mode unless named:
      - Slack
      - Path
    * - Setup, SS
-     - +25.5 ps
-     - ``u_seq.slot[2]`` to the SRAM ``g_lane[2].u_lane.g_bank[2]``'s
-       ``addr_in[6]``
+     - +15.1 ps
+     - ``g_lane[0].u_lane.pole_e4[15]`` to
+       ``g_lane[0].u_lane.part_ii_low_e5[21]``
    * - Output setup, SS
-     - +43.3 ps
-     - ``u_tile_6/scan_out[1]`` to ``scan_out[6]``, a held scan output
+     - +21.0 ps
+     - ``u_tile_15/scan_out[1]`` to ``scan_out[15]``, a held scan output
        chain that met the 10 ps aim
    * - Hold, FF (both modes)
-     - +6.3 ps
-     - ``g_lane[1].u_lane.x_previous[12]`` to
-       ``g_lane[1].u_lane.g_bank[0].wb_data[12]``
+     - +1.4 ps
+     - ``out_data[1][24]`` to ``out_data[1][27]``'s scan input, in the
+       output strip of channel 1
    * - Hold, SS
-     - +25.6 ps
-     - ``gain_spine_we[13]`` to ``gain_tile_we[13]``
+     - +25.0 ps
+     - ``g_lane[1].u_lane.x_e4[30]`` to ``g_lane[1].u_lane.x_e4[3]``'s
+       scan input
    * - Setup, TT and FF
-     - +240.3 ps, +302.8 ps
+     - +263.5 ps, +319.0 ps
      - ``trig`` to ``trig_capture``
    * - Output hold, FF
-     - +49.3 ps
-     - ``out_data[15][9]`` to ``ch_data[489]``
+     - +46.9 ps
+     - ``out_data[5][13]`` to ``ch_data[173]``
    * - Setup, shift mode, SS
-     - +4,678 ps
+     - +4,680 ps
      - ``u_cmd_fifo.g_word[3].word_q[53]`` to ``scan_lockup_fclk_1``
    * - Clock port skew, SS (``clk``)
-     - 19.3 ps
+     - 34.1 ps
      - of 47.05 ps allowed (release 1.2: 17.7 ps)
    * - Clock slew at TT
-     - 35.5 ps
+     - 34.8 ps
      - limit 60 ps (release 1.2: 41.7 ps)
 
-Release 1.2 read +32.0 ps of setup at SS and +7.7 ps of hold at FF. Run
-``csu_top_signoff_24`` on the layout before the clock change of section
-4.6 read +23.7 ps and +6.3 ps, with the ``clk`` port registers' skew at
-40.7 ps.
+Release 1.2 read +32.0 ps of setup at SS and +7.7 ps of hold at FF; run
+``csu_top_signoff_25`` (commit da9b566) +25.5 ps and +6.3 ps, with the
+``clk`` port registers' skew at 19.3 ps. The top's clusters now come up to
+a delay step before the aim rather than after it, so the lanes' paths into
+them have less setup, and the port registers spread wider, within their
+bound. The hold of +1.4 ps at FF is the thinnest figure of the release:
+the routed change round's hold repair, which works on the ends that miss,
+took the top's worst hold at FF from -16.6 ps to +1.4 ps and stopped on
+this end; flat timing reads the same. It meets the limit and is listed as
+the release's weakest margin (README, section 4).
 
 6. Sign-off runs
 ================
 
-Run ``csu_top_signoff_25`` (``make -k signoff TOP_SIGNOFF_ARGS=--record``
-on a clean clone of da9b566, section 10): SIGNOFF PASS, 29 checks passed;
+Run ``csu_top_signoff_26`` (``make -k signoff TOP_SIGNOFF_ARGS=--record``
+on a clean clone of c5d86fd, section 10): SIGNOFF PASS, 29 checks passed;
 not applicable: frozen, antenna, rebuilt, faults, record. Excerpts:
 
 .. code-block:: text
@@ -374,8 +463,8 @@ not applicable: frozen, antenna, rebuilt, faults, record. Excerpts:
    PASS  lvs          7 of 7 items passed
    PASS  levels       1 of 1 items passed
    PASS  goals        3 of 3 items passed
-   figures: synth_cells=30756 cell_area_um2=8164 wire_length_um=8.0173e+05 power_mw=426.51
-            setup_slack_ns=0.02552 hold_slack_ns=0.00627 timed_endpoints=56044
+   figures: synth_cells=30756 cell_area_um2=7973 wire_length_um=7.682e+05 power_mw=425.38
+            setup_slack_ns=0.01508 hold_slack_ns=0.001412 timed_endpoints=56044
    SIGNOFF PASS csu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The mutants check caught 26 of 30 (5 proved equivalent) and 15 of 20 in
@@ -384,11 +473,12 @@ release 1.1's (4, 9, 20, 30, 95, 97, 101, 102, 107), among them 95, tile
 14's ``in_valid`` dropped from ``front_enable`` (survivor 92 of the plan
 review's DR-27, numbered as in an earlier draw), which needs a lone slot
 that the top never issues. Coverage was 99.30% of lines and 96.72% of
-branches. Static drop 1.88% (13.2 mV on VDD, at the clock trunk; VSS
-1.59%). The figures stand in ``runs/signoff.csv`` under ``csu_top``; runs
-``csu_top_signoff_23`` (section 4.3) and ``csu_top_signoff_24`` (section
-4.5) had written them first. The tile's run in the same rebuild passed 28
-checks with its record check, 15 of 15 figures equal to
+branches. Static drop 1.84% (12.9 mV on VDD, at the clock trunk; VSS
+1.60%). The figures stand in ``runs/signoff.csv`` under ``csu_top``,
+written over those of ``csu_top_signoff_25`` (commit da9b566, section
+4.6), which passed the same 29 checks with +25.5 ps of setup at SS, +6.3
+ps of hold at FF, 8,164.0 um2 and 426.51 mW. The tile's run in the same
+rebuild passed 28 checks with its record check, 15 of 15 figures equal to
 ``csu_tile_signoff_5``'s; the top's levels check read its report as PASS.
 
 7. Checks on the final layouts
@@ -404,16 +494,18 @@ rebuild (section 10), each a step of ``make -k signoff``:
    * - Check
      - Result
    * - Flat timing, SS
-     - FAIL: insertion 599.9 ps at ``u_pole_table.pole[5][0]`` (limit
-       595), skew 80.5 ps over 34,945 sinks (limit 100), setup +25.5 ps,
-       hold +20.4 ps, tile crossings +153.1 ps setup and +101.9 ps hold;
-       output registers' mean insertion 575.1 ps (559.2 to 591.1), worst
-       output 801.6 ps, trigger capture register 570.4 ps
+     - PASS: insertion 581.9 ps at ``out_data[2][28]`` (limit 595, 13.1
+       ps to spare against the 10 ps aim), skew 82.5 ps over 34,945 sinks
+       (limit 100; earliest the SRAM clock pin of
+       ``g_lane[2].u_lane.g_bank[1]`` at 499.5 ps), setup +15.1 ps, hold
+       +20.4 ps, tile crossings +99.9 ps setup and +113.0 ps hold; output
+       registers' mean insertion 548.2 ps (528.2 to 581.9), worst output
+       793.8 ps, trigger capture register 564.1 ps
    * - Flat timing, FF
-     - PASS: insertion 402.4 ps (limit 595), skew 72.4 ps, setup +324.5 ps,
-       hold +6.3 ps, tile crossings +494.9 ps setup and +9.2 ps hold; output
-       registers' mean insertion 379.3 ps (364.2 to 397.2), worst output
-       490.6 ps, trigger capture register 378.3 ps
+     - PASS: insertion 393.1 ps (limit 595), skew 72.1 ps, setup +334.7 ps,
+       hold +1.4 ps, tile crossings +472.1 ps setup and +19.4 ps hold;
+       output registers' mean insertion 361.4 ps (345.0 to 393.1), worst
+       output 487.8 ps, trigger capture register 372.7 ps
    * - Floorplan and scan targets (final DEF)
      - 36 of 36: chains of 2,248 to 2,249 flops (+0.0%), 10,405 scan flops
        once, 81 spare flops apart, every scan enable pin reached
@@ -429,72 +521,74 @@ rebuild (section 10), each a step of ``make -k signoff``:
      - RESET X PASS on the RTL with the tile's netlist, on the tile's
        netlist, and on the top's final netlist with the tiles'
    * - Spares
-     - Top: 81 groups, 729 cells, 86.21 um2 (1.06% of 8,164.0 um2), every
+     - Top: 81 groups, 729 cells, 86.21 um2 (1.08% of 7,973.0 um2), every
        group intact and free, 7 of 7 items; tile: 18 groups, 19.16 um2
        (0.97%), 7 of 7
    * - Slices, tile views, SLVT
      - Tile: 732 of 732 registers in their columns, views in the order of
-       the corners, SLVT 13.8%; top SLVT 2.3% (1,244 of 55,104)
+       the corners, SLVT 13.8%; top SLVT 2.4% (1,299 of 53,104)
    * - Clock correlation
      - 83 clock nets, flow against sign-off's extraction: 0.00 ps
 
 8. Before and after
 ===================
 
-Release 1.3's figures are those of the clean rebuild of da9b566 (sign-off
-run ``csu_top_signoff_25`` and the flat timing on its parasitics).
+Release 1.3's figures are those of the clean rebuild of c5d86fd (sign-off
+run ``csu_top_signoff_26`` and the flat timing on its parasitics); the
+rebuild of da9b566 (run ``csu_top_signoff_25``) stands beside them.
 
-==================================  ====================  ====================  ====================
-Figure                              Release 1.3           Release 1.2           Release 1.1
-==================================  ====================  ====================  ====================
-Synthesized cells (sign-off)        30,756                30,756                30,723
-Routed cells of the top             55,064                53,493                53,493
-Cell area of the top (sign-off)     8,164.0 um2           8,084.0 um2           8,084.0 um2
-Placed utilisation                  53.89%                53.79% (1.1's)        53.79%
-Setup at SS (func; shift)           +25.5 ps; +4,678 ps   +32.0 ps              +32.0 ps
-Hold at FF (both modes)             +6.3 ps               +7.7 ps               +7.7 ps
-Flat insertion, skew at SS          599.9, 80.5 ps        577.6, 67.2 ps        577.6, 67.2 ps
-Flat insertion, skew at FF          402.4, 72.4 ps        381.3, 58.2 ps        381.3, 58.2 ps
-Clock margin to 595 ps at SS        -4.9 ps (missed)      17.4 ps               17.4 ps
-Static IR drop                      1.88%                 1.66%                 1.66%
-Power (workload), own cells         426.513, 43.475 mW    425.764, 42.790 mW    425.761, 42.790 mW
-Spare cells of the top              729 free              726 free, 3 used      729 free
-Scan chains                         2,248 to 2,249        2,248 to 2,250        2,248 to 2,249
-SLVT share of the top               2.3% (1,244)          4.2% (2,227)          4.2% (2,227)
-Timed endpoints                     56,044                56,022                56,018
-Wire length (sign-off)              801,728 um            771,621 um            771,473 um
-==================================  ====================  ====================  ====================
+==================================  ====================  ====================  ====================  ====================
+Figure                              Release 1.3           da9b566 (not kept)    Release 1.2           Release 1.1
+==================================  ====================  ====================  ====================  ====================
+Synthesized cells (sign-off)        30,756                30,756                30,756                30,723
+Routed cells of the top             53,064                55,064                53,493                53,493
+Cell area of the top (sign-off)     7,973.0 um2           8,164.0 um2           8,084.0 um2           8,084.0 um2
+Placed utilisation                  53.89%                53.89%                53.79% (1.1's)        53.79%
+Setup at SS (func; shift)           +15.1 ps; +4,680 ps   +25.5 ps; +4,678 ps   +32.0 ps              +32.0 ps
+Hold at FF (both modes)             +1.4 ps               +6.3 ps               +7.7 ps               +7.7 ps
+Flat insertion, skew at SS          581.9, 82.5 ps        599.9, 80.5 ps        577.6, 67.2 ps        577.6, 67.2 ps
+Flat insertion, skew at FF          393.1, 72.1 ps        402.4, 72.4 ps        381.3, 58.2 ps        381.3, 58.2 ps
+Clock margin to 595 ps at SS        13.1 ps               -4.9 ps (missed)      17.4 ps               17.4 ps
+Static IR drop                      1.84%                 1.88%                 1.66%                 1.66%
+Power (workload), own cells         425.382, 42.334 mW    426.513, 43.475 mW    425.764, 42.790 mW    425.761, 42.790 mW
+Spare cells of the top              729 free              729 free              726 free, 3 used      729 free
+Scan chains                         2,248 to 2,249        2,248 to 2,249        2,248 to 2,250        2,248 to 2,249
+SLVT share of the top               2.4% (1,299)          2.3% (1,244)          4.2% (2,227)          4.2% (2,227)
+Timed endpoints                     56,044                56,044                56,022                56,018
+Wire length (sign-off)              768,197 um            801,728 um            771,621 um            771,473 um
+==================================  ====================  ====================  ====================  ====================
 
 Power is sign-off's at TT on the workload run; own cells by
 ``scripts/power_classes.py --own``, whose sums agree with sign-off's four
-power figures to 0.0000%. The top's cells shift by 2.9% and their area by
-1.0%, and its own power by 1.6%, more than the two-gate change; by class
-from the same script (release 1.3 against release 1.2's run
-``csu_top_trigger_edge_1``):
+power figures to 0.0000%. Against release 1.2 the top has 429 fewer cells
+(-0.8%), 111.0 um2 less cell area (-1.4%) and draws 0.456 mW less in its
+own cells (-1.1%); by class from the same script (release 1.3 against
+release 1.2's run ``csu_top_trigger_edge_1``):
 
 ==========================================  =========  ===========  ===========================
 Class                                       Cells      Power (mW)   Reading
 ==========================================  =========  ===========  ===========================
-Setup repair buffers (rebuffer, split)      +1,523     +0.258       global route's repair around
-                                                                    ``scan_out[15]``
-Setup repair, rebuilt logic (remap)         +627       +0.209
-Clock network                               -45        +0.309       longer tree wires
-Hold buffers                                +223       +0.032       after the clock change
-Registers and latches                       0          +0.104       switching of their nets
-Slew and capacitance repair (load_slew)     -746       -0.084
-Inverters, logic                            -1         -0.177
-Other classes                               -10        +0.034
-All own cells                               +1,571     +0.685
+Slew and capacitance repair (load_slew)     -350       -0.309       new placement's long nets
+Setup repair buffers (rebuffer, split)      +37        -0.222       smaller buffers
+Setup repair, rebuilt logic (remap)         +545       +0.154
+Registers and latches                       0          +0.080       switching of their nets
+Logic and inverters                         -4         -0.078
+Wire-length repair (max_length)             -31        -0.038
+Clock network                               -177       -0.033       fewer delay buffers
+Hold buffers                                -465       -0.027
+Clock gates                                 +11        +0.017       gate copies by cluster
+Other classes                               +5         +0.001
+All own cells                               -429       -0.456
 ==========================================  =========  ===========  ===========================
 
-Switching rose by 0.758 mW (18.860 against 18.102 mW), while internal
-power fell by 0.062 mW and leakage by 0.011 mW; sign-off's wire length
-rose by 3.9%. The new layout's placement, tree and repairs, not the
-trigger logic (one flop, two gates), move these figures: the global
-route's repair spent 1,244 buffers (release 1.1's: 486) on ends that it
-could not close, chiefly the scan output chain that the later stage sized
-(section 4.5), the tree's wires are longer, and the clock change of
-section 4.6 brought 223 more hold buffers.
+Switching rose by 0.047 mW (18.149 against 18.102 mW), internal power fell
+by 0.494 mW (24.143 against 24.637) and leakage by 0.010 mW. The new
+layout's placement, tree and repairs, not the trigger logic (one flop, two
+gates), move these figures. Against the rebuild of da9b566 the top has
+2,000 fewer cells and 191.0 um2 less cell area, and draws 1.141 mW less:
+the clock stage put 291 delay buffers in place of 567, the routed
+round took out 3 instead of 148, and fewer reroutes left less repair
+(sign-off's wire length 4.2% shorter).
 
 9. Hand-off and integration
 ===========================
@@ -522,27 +616,36 @@ rebuild the tile and the top. The top's final DEF that it rebuilt equals
 sign-off's copy of run ``csu_top_signoff_25`` byte for byte; nothing of the
 hand-off is recorded from it.
 
-10. Clean rebuild and release
-=============================
+10. Clean rebuilds and release
+==============================
 
 ``make -k signoff TOP_SIGNOFF_ARGS=--record`` on a clean clone of commit
-da9b566, beside the specification's lock, ran in 84.7 minutes (09:50 to
-11:15). Every step ran; each passed but one:
+c5d86fd, beside the specification's lock, ran in 70.4 minutes (12:49 to
+14:00). Every step ran and passed:
 
 .. code-block:: text
 
    SIGNOFF PASS csu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS csu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   FLAT SS FAIL: insertion_max_ps
-   make: *** [Makefile:370: signoff-flat-ss] Error 2
-   make: Target 'signoff' not remade because of errors.
+   FLAT SS PASS
+   FLAT FF PASS
+   SCAN FLUSH PASS: 16 of 16 chains
+   RESET X PASS
+   target check: 36 checks, 0 failed
+   PASS pin plan: 631 of 631 signal pins at their planned layer, place and size
+   FIGURE correlation nets 83 worst_arrival_difference_ps 0.00 bound_ps 3.0
 
 The tile's run checked its record, 15 of 15 figures equal to
 ``csu_tile_signoff_5``'s; the top's run recorded its figures as
-``csu_top_signoff_25``. Flat timing at SS on the sign-off parasitics read
-the same figures as the check of version 3 on an extraction of the same
-layout (section 4.6): 599.9 ps. The pending list holds the miss with its
-figure and cause (``top_flat_insertion``), and release 1.3 is not declared.
+``csu_top_signoff_26``. The top's final DEF of the rebuild equals, byte
+for byte, that of plan 5 (section 4.7), built from the same sources in
+another folder, and the flat timing on the sign-off parasitics read the
+figures of the check on an extraction of plan 4. Release 1.3 is declared
+on commit c5d86fd.
+
+The earlier clean rebuild, of commit da9b566, ran in 84.7 minutes (09:50
+to 11:15); every step passed but flat timing at SS (``FLAT SS FAIL:
+insertion_max_ps``, 599.9 ps), and release 1.3 was not declared on it.
 
 The lock holds only the two limits files: ``signoff run
 signoff/csu_top.toml --only lock`` passed, 2 of 2, on the trees of

@@ -135,3 +135,9 @@ csu_top_r13_clock_2,csu_top,routed change round (release 1.3: the same step befo
 csu_top_r13_clock_3,csu_top,final (release 1.3: the step last then two delay-buffer passes; flat SS on an extraction 599.9 ps FAIL; FF hold +6.3 ps; commit da9b566),25.5,0.0,6.3,,0,8160.4
 csu_top_r13_clock_4,csu_top,final (release 1.3: as 3 with a third pass and a second round of moves up; flat SS on an extraction 599.6 ps FAIL; FF hold -1.5 ps FAIL; not kept),22.3,0.0,6.5,,0,8159.8
 csu_top_signoff_25,csu_top,sign-off (release 1.3 at da9b566 on a clean clone: clock change version 3; flat SS insertion 599.9 ps FAIL; recorded),25.5,0.0,6.3,,0,8164.0
+csu_top_r13_plan_1,csu_top,routed change round (release 1.3: a strip tap of its own for each output strip; tile clock pins 6.6 ps later at the clock stage; 608.9 ps before the round's first pass; stopped),,,,,,
+csu_top_r13_plan_2,csu_top,final (release 1.3: whole delay buffers for every root; flat SS on an extraction 583.6 ps but skew 109.0 ps FAIL; FF PASS; not kept),6.3,0.0,6.5,,0,8040.7
+csu_top_r13_plan_3,csu_top,final (release 1.3: as 2 with SRAMs nearest their aim; flat SS on an extraction 582.7 ps and skew 98.7 ps PASS; not kept),2.1,0.0,5.2,,0,8043.6
+csu_top_r13_plan_4,csu_top,final (release 1.3: as 3 with SRAMs within 50 ps of the aim; flat SS on an extraction 581.9 ps and skew 82.5 ps PASS; FF PASS),14.7,0.0,1.4,,0,7969.5
+csu_top_r13_plan_5,csu_top,final (release 1.3: as 4 with the SRAM trim rule; plan 4's cells and places; commit c5d86fd; kept),14.7,0.0,1.4,,0,7969.5
+csu_top_signoff_26,csu_top,sign-off (release 1.3 at c5d86fd on a clean clone: delay buffers in whole steps; flat SS insertion 581.9 ps and skew 82.5 ps PASS; recorded),15.1,0.0,1.4,,0,7973.0
