@@ -593,28 +593,32 @@ round took out 3 instead of 148, and fewer reroutes left less repair
 9. Hand-off and integration
 ===========================
 
-``make handoff`` hands off release 1.3 only when flat timing passes at
-both corners: its port clock step (``make handoff-port-clock``,
-``scripts/port_clock_change.py``) refuses a flat run that did not end in
-PASS, and flat timing at SS fails on this layout. Release 1.3 is therefore
-not handed off. The change for an integrator, measured, stands in the
-integration notes, section 2.1 (from the clean rebuild's flat timing):
+``make handoff`` on the clean clone of c5d86fd, after its ``make -k
+signoff``, ran in 27.5 minutes (14:00 to 14:28) and rebuilt no layout stage. It
+wrote the top's GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, the
+standalone SDC of each mode and corner, the timing reports, the spare
+table, ``port_clock_change.csv`` and ``SIGNOFF.txt``, the tile of release
+1.1 with its views, slice plan and spare table, and a manifest of 54
+files. The timing session given only the hand-off folder agreed with the
+final layout in each mode and corner (``HANDOFF csu_top func SS PASS:
+1306 figures of 647 items agree within 1.0 ps``, and the same for the other
+five and for the tile's six). The port clock step read the flat timing of
+both corners, both ended in PASS on sign-off's parasitics, and wrote the
+change against release 1.2 (integration notes, section 2.1):
 
 ================================================  ======  ======  ======  ======
 Figure, from the ``clk`` pin                      SS 1.2  SS 1.3  FF 1.2  FF 1.3
 ================================================  ======  ======  ======  ======
-Block output registers, mean insertion (ps)       561.0   575.1   368.1   379.3
-Trigger capture register, insertion (ps)          554.1   570.4   367.0   378.3
-Worst output time (ps)                            786.0   801.6   466.4   490.6
+Block output registers, mean insertion (ps)       561.0   548.2   368.1   361.4
+Trigger capture register, insertion (ps)          554.1   564.1   367.0   372.7
+Worst output time (ps)                            786.0   793.8   466.4   487.8
 ================================================  ======  ======  ======  ======
 
 Pin places, layers and function are those of release 1.2; every mask of
-the top is new. A ``make handoff`` started on the clean clone after the
-rebuild was stopped: a second make run at the same time in the same build
-folder (drawing the picture) rewrote a source stamp, and make began to
-rebuild the tile and the top. The top's final DEF that it rebuilt equals
-sign-off's copy of run ``csu_top_signoff_25`` byte for byte; nothing of the
-hand-off is recorded from it.
+the top is new. On the layout of da9b566 the same step refused to write
+the table, since its flat timing at SS had failed; a ``make handoff``
+started on that clone was stopped when a second make run in the same
+build folder rewrote a source stamp, and nothing of it is recorded.
 
 10. Clean rebuilds and release
 ==============================
@@ -650,4 +654,4 @@ insertion_max_ps``, 599.9 ps), and release 1.3 was not declared on it.
 The lock holds only the two limits files: ``signoff run
 signoff/csu_top.toml --only lock`` passed, 2 of 2, on the trees of
 0ccdf23, d630d73 and 3b91919 (plan review, DR-28). CI (``.ci/run``) passed
-on a clean clone of da9b566 in 11.9 minutes.
+on clean clones of da9b566 (11.9 minutes) and c5d86fd (11.4 minutes).

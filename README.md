@@ -124,8 +124,7 @@ on both levels, and the trigger rule's own checks: the vectors made again
 by both rules (the edge rule's equal to `tests/cases`, the level rule's to
 release 1.1's), the differing cases failing on the level rule, and three
 mutants of the trigger logic, each caught. On a clean clone of commit
-da9b566 it passed in 11.9 minutes, and of 3d76b68 (release 1.3's records)
-in 11.0.
+c5d86fd (release 1.3) it passed in 11.4 minutes.
 
 Stages, each saving a database under `build/` (a link to a cache folder):
 
@@ -366,6 +365,6 @@ slices, SLVT, clock correlation on 83 nets at 0.00 ps, flat timing at SS
 and FF). `make handoff` on the same clone then handed release 1.3 off. The
 figures above are that rebuild's (run record "Release 1.3: the trigger
 rule in the RTL", sections 5 to 10); later commits add records only. CI
-(`.ci/run`) passed on a clean clone of c5d86fd in @CI@ minutes. Release
+(`.ci/run`) passed on a clean clone of c5d86fd in 11.4 minutes. Release
 1.2's clean rebuild of 3b91919 (146.9 minutes, no failing step) is in its
 run record, section 8.
