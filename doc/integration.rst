@@ -602,7 +602,7 @@ Section    Source
 Each level carries groups of spare cells for metal-only changes, as the
 block specification's section 9 plans them: the tile 18 groups (162 cells,
 19.16 um2, 0.97% of its cells' area), the top 81 groups (729 cells,
-86.21 um2, 1.06% of the 8,164.0 um2 of its 55,064 cells). A group is a
+86.21 um2, 1.08% of the 7,973.0 um2 of its 53,064 cells). A group is a
 tie-low cell, two inverters, NAND2, NOR2, AOI21, OAI21, AO22 and a scan
 flop, side by side in one row, every input on the group's tie net and every
 output open.
