@@ -349,13 +349,15 @@ by flat timing on an extraction of the final DEF:
        first pass. Stopped there; not kept
    * - 2: whole buffers for every root, SRAMs too
      - Stage 543.4 ps. Routed round: one buffer out in each of two
-       passes, no root moved up, no strip sub-tap. Flow 583.6 ps, setup
+       passes, two roots moved up, one strip root given its own sub-tap,
+       five more buffers out after it. Flow 583.6 ps, setup
        +6.3 ps (SS), hold +6.5 ps (FF). Flat SS: insertion 583.6 ps,
        skew 109.0 ps FAIL, the SRAM clock pins from 474.6 ps (they aim 40
        ps ahead of source clusters that now came early); flat FF PASS.
        Not kept
    * - 3: as 2, SRAMs with the number of buffers nearest their aim
-     - Flow 582.7 ps, setup +2.1 ps (SS), hold +5.2 ps (FF); sign-off's
+     - Routed round: one buffer out, one root moved up. Flow 582.7 ps,
+       setup +2.1 ps (SS), hold +5.2 ps (FF); sign-off's
        slack and clocks checks alone passed (setup +2.9 ps, port skew of
        ``clk`` 30.4 ps of 47.05). Flat SS: insertion 582.7 ps, skew 98.7
        ps, PASS by 1.3 ps. Not kept: no room on the skew
@@ -380,7 +382,8 @@ Plan 5 stands at commit c5d86fd. Against version 3 the flow's latest
 register came 18.0 ps earlier (581.9 against 599.9 ps), the tiles' latest
 register 8.9 ps earlier (568.3 against 577.2 ps, fewer delay buffers
 loading the taps), and the routed round had three buffers to take out
-instead of 129 and nothing to move. The top has 2,081 fewer cells. Its
+instead of 148 and nothing to move. The flow counts 2,000 fewer cells
+(52,983 against 54,983). Its
 hold at FF is the thinnest figure, +1.4 ps on a scan shift path in the
 output strip of channel 1, within the limit; flat timing reads the same.
 Sections 5 to 10 give the clean rebuild of commit c5d86fd.
