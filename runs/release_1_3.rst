@@ -329,7 +329,11 @@ The rounds now count whole buffers, as many as fit in the time a root is
 early, so that no buffer pushes a root past the aim, and take out the
 buffer nearest a root that the buffers made a step (15 ps) or more late
 (``flow/csu_top/clock.tcl``). The insertion limit binds and the skew had
-20 ps of room. The SRAMs, the earliest sinks, are treated apart. Five
+20 ps of room. A first form that rounded to the nearest count at 34.5 ps,
+run once with plan 1's taps and stopped once its clock stage had ended, left
+roots up to 17 ps late (``u_spine_gate.u_icg_part_56`` at 557.2 ps against
+an aim of 540.4 ps), since a buffer is wider than the 30 ps window of one
+step either side. The SRAMs, the earliest sinks, are treated apart. Five
 plans were run from the same placement (release 1.3's ``3_place``,
 unchanged), each to the final DEF, and judged by the flow's reading and
 by flat timing on an extraction of the final DEF:
