@@ -4,6 +4,7 @@
     "rtl/csu_pkg.sv",
     "rtl/csu_clock_gate.sv",
     "rtl/csu_reset_sync.sv",
+    "rtl/csu_reset_sync_async.sv",
     "rtl/csu_sync_bits.sv",
     "rtl/csu_cmd_fifo.sv",
     "rtl/csu_cmd_parse.sv",

@@ -329,6 +329,17 @@ class CsuModel:
         self._index = 0
         self._high_word = None
 
+    def flush_command(self):
+        """A reset that only fclk saw: the parser returns to header position.
+
+        The rest of the clk domain keeps its state, with whatever entries a cut
+        packet had already written; the words of the cut packet that were not
+        yet applied are lost.
+        """
+        self._parse_state = "header"
+        self._left = 0
+        self._high_word = None
+
     # -------------------------------------------------------------------------
     # Command parser (datasheet section 3)
     # -------------------------------------------------------------------------

@@ -327,6 +327,15 @@ class Run:
             self.shadow.reset()
         self.pending = []
 
+    def flush_command(self):
+        """A reset that only fclk saw: every parser returns to header position."""
+        if self.high_from is not None:
+            self.flush_high()
+        for branch in self.branches:
+            branch.flush_command()
+        if self.shadow is not None:
+            self.shadow.flush_command()
+
     def configure(self, words, margin=APPLY_MARGIN):
         """Send, wait until taken and applied, and apply in the model."""
         self.send(words)
@@ -1094,12 +1103,32 @@ def run_resets(rule=model.RULE_DEFAULT):
 
     Under the edge rule a last phase holds trig high through a reset.
     """
-    run = Run("resets", 110, 160, rule)
+    run = Run("resets", 110, 240 if rule == model.RULE_EDGE else 160, rule)
     rng = run.rng
-    run.phase(1)
-    run.power_up()
-    words, steering, pole_list, gain_list = full_config(rng)
-    run.configure(words + model.arm_packet(0, True))
+    if rule == model.RULE_EDGE:
+        # Power-up with fclk starting only after the release: the fclk side
+        # has seen no edge of the reset, and the first word, offered before
+        # fclk starts, must wait for the flush and not be lost.
+        run.phase(1, "power-up, fclk started after the release")
+        run.clocks(True, False)
+        run.reset_pin(0)
+        run.wait_clk(RESET_MIN_CYCLES)
+        run.reset_pin(1)
+        run.model_reset()
+        words, steering, pole_list, gain_list = full_config(rng)
+        run.send(words + model.arm_packet(0, True))
+        run.present()
+        run.wait_clk(40)
+        run.clocks(True, True)
+        run.drain()
+        run.first_take()
+        run.wait_clk(APPLY_MARGIN)
+        run.apply(words + model.arm_packet(0, True))
+    else:
+        run.phase(1)
+        run.power_up()
+        words, steering, pole_list, gain_list = full_config(rng)
+        run.configure(words + model.arm_packet(0, True))
     run.trigger(expect=True)
 
     # both clocks, mid-window and mid-packet; the next configuration waits at the pin
@@ -1196,10 +1225,10 @@ def run_resets(rule=model.RULE_DEFAULT):
     run.trigger(after=model.WINDOW, expect=True)
 
     # fclk domain alone, clk stopped two edges after a word was stored at FIFO
-    # index 0, so that the read side still shows it when clk restarts. The word
-    # held at the pin during the flush must not reach the parser. The shown word
-    # has no sync, because the read side still passes it on: it sees the flush
-    # only two edges after the restart.
+    # index 0, so that the read side shows it when clk restarts. Neither the
+    # shown word nor the word held at the pin during the flush may reach the
+    # parser before the flush ends. The shown word has no sync, as release 1.3
+    # passed it on.
     run.phase(7)
     run.settle()
     run.align(0)
@@ -1244,12 +1273,59 @@ def run_resets(rule=model.RULE_DEFAULT):
         run.set_trig(0)
         run.trigger(expect=True)
         run.settle()
+
+    # clk domain alone, fclk stopped, with the header of a GAIN packet offered
+    # before fclk restarts, so that the first fclk edge could take it. It
+    # must wait for the flush; taken and lost, the gains keep their reset
+    # value and every sample is zero.
+    if rule == model.RULE_EDGE:
+        run.phase(9, "clk alone: a word offered at the first fclk edge after the restart")
+        run.wait_clk(50)
+        run.clocks(True, False)
+        run.wait_clk(10)
+        run.reset_pin(0)
+        run.wait_clk(20)
+        run.reset_pin(1)
+        run.model_reset()
+        fixed = model.gain_packet(0, [(30, 3000, 3000)] * model.CHANNELS)
+        resend = fixed + steer_packets(steering) + model.arm_packet(0, True)
+        run.send(resend)
+        run.present()
+        run.wait_clk(100)
+        run.clocks(True, True)
+        run.drain()
+        run.first_take()
+        run.wait_clk(APPLY_MARGIN)
+        run.apply(resend)
+        run.trigger(expect=True)
+        run.settle()
+
+    # fclk domain alone, clk stopped while a GAIN packet waits for the running
+    # window to drain. The flush drops the packet before it is granted, so the
+    # block stays armed with its old gains and takes the next trigger.
+    if rule == model.RULE_EDGE:
+        run.phase(10, "fclk alone: a packet waiting for its grant is dropped, the block stays armed")
+        run.trigger(after=model.WINDOW, exact=False, expect=True)
+        run.wait_clk(300)
+        run.send(model.gain_packet(0, gains(rng)))
+        run.wait_clk(200)
+        run.clocks(False, True)
+        run.wait_fclk(4)
+        run.reset_pin(0)
+        run.wait_fclk(RESET_MIN_CYCLES)
+        run.reset_pin(1)
+        run.wait_fclk(20)
+        run.clocks(True, True)
+        run.flush_command()
+        run.settle()
+        run.trigger(after=model.WINDOW, exact=False, expect=True)
+        run.settle()
     run.write()
 
 
 def run_reset_phases(rule=model.RULE_DEFAULT):
     """Reset asserted at each phase of one word's transfer from fclk to clk."""
-    run = Run("reset_phases", 111, 120, rule)
+    run = Run("reset_phases", 111, 200 if rule == model.RULE_EDGE else 120, rule)
     rng = run.rng
     run.phase(1)
     run.power_up()
@@ -1284,7 +1360,93 @@ def run_reset_phases(rule=model.RULE_DEFAULT):
     run.reset_pin(0)
     run.wait_ps(int(RESET_NS * 1000))
     run.reset_pin(1)
+    if rule == model.RULE_EDGE:
+        fclk_alone_phases(run, words, steering)
     run.write()
+
+
+def fclk_alone_reset(run, resend, before=4, after=20):
+    """clk stopped: a minimum reset on fclk alone, `resend` held at the pin, clk restarted."""
+    run.clocks(False, True)
+    run.wait_fclk(before)
+    run.reset_pin(0)
+    run.wait_fclk(RESET_MIN_CYCLES)
+    run.send(resend)
+    run.reset_pin(1)
+    run.wait_fclk(after)
+    run.clocks(True, True)
+    run.drain()
+    run.first_take()
+    run.wait_clk(APPLY_MARGIN)
+
+
+def fclk_alone_phases(run, words, steering):
+    """Resets that only fclk sees, with words of a packet at each point of the crossing.
+
+    After each, no word taken before the reset is applied: the parser is at
+    header position and the host's whole packets are applied whole.
+    """
+    rng = run.rng
+    run.wait_clk(8)
+    run.model_reset()
+    run.configure(words + model.arm_packet(0, True))
+    run.trigger(expect=True)
+    run.settle()
+
+    # a STEER packet cut after its header and 25 of 80 payload words, all parsed
+    run.phase(30, "fclk alone: a STEER packet cut after 25 of 80 payload words")
+    cut = model.steer_packet(100, manifold(rng, 21000.0)[100:140])
+    run.mark_words()
+    run.send(cut[:26])
+    run.wait_words_after_mark(26)
+    run.wait_clk(300)
+    pole_list = poles(rng)
+    gain_list = gains(rng)
+    resend = (steer_packets(steering) + model.pole_packet(0, pole_list) + model.gain_packet(0, gain_list)
+              + model.arm_packet(0, True))
+    fclk_alone_reset(run, resend, before=5, after=50)
+    run.apply(cut[:26])
+    run.flush_command()
+    run.apply(resend)
+    run.trigger(expect=True)
+    run.settle()
+
+    # A POLE header of length 40 alone, and clk stopped k edges after the fclk
+    # edge that took it: not seen by the read side (0), in the first stage of
+    # the synchronizer (1), shown by the read side (2), in the parser's input
+    # register (3). The header must not be applied: applied, its packet takes
+    # the resent GAIN packet and part of the STEER packets.
+    for edges in range(4):
+        run.phase(31 + edges, f"fclk alone: clk stopped {edges} edges after a POLE header was taken")
+        run.mark_words()
+        run.send([model.header(model.OP_POLE, 0, 0, 40)])
+        run.wait_words_after_mark(1)
+        if edges:
+            run.wait_clk(edges)
+        resend = (model.gain_packet(0, gains(rng)) + steer_packets(steering) + model.pole_packet(0, poles(rng))
+                  + model.arm_packet(0, True))
+        fclk_alone_reset(run, resend)
+        run.flush_command()
+        run.apply(resend)
+        run.trigger(expect=True)
+        run.settle()
+
+    # A GAIN packet whose tenth payload word (channel 9) is in the parser's
+    # input register when clk stops, the nine before it written. Channel 9
+    # and the rest keep their gains; the host then sends only an ARM packet.
+    run.phase(35, "fclk alone: a GAIN payload word in the parser's input register is not written")
+    cut = model.gain_packet(0, gains(rng))
+    run.configure(cut[:10])
+    run.mark_words()
+    run.send(cut[10:11])
+    run.wait_words_after_mark(1)
+    run.wait_clk(3)
+    rearm = model.arm_packet(0, True)
+    fclk_alone_reset(run, rearm)
+    run.flush_command()
+    run.apply(rearm)
+    run.trigger(expect=True)
+    run.settle()
 
 
 def stream_config(rng, windows):

@@ -228,6 +228,30 @@ def test_seed_packet_from_start_lane():
     assert model.poles[0] == (3, 4)
 
 
+def test_command_flush_drops_cut_packet():
+    # A GAIN packet cut after two words: the written entries stay, the parser
+    # is at header position, so the next packet is read whole.
+    model = m.CsuModel()
+    model.push_words(m.arm_packet(0, False))
+    cut = m.gain_packet(0, [(1, 2, 3), (4, 5, 6), (7, 8, 9)])
+    model.push_words(cut[:3])
+    model.flush_command()
+    model.push_words(m.pole_packet(4, [(5, -6)]) + m.arm_packet(0, True))
+    assert model.gains[:3] == [(1, 2, 3), (4, 5, 6), (0, 0, 0)]
+    assert model.poles[4] == (5, -6)
+    assert model.armed and model.clear
+
+
+def test_command_flush_without_it_the_packet_takes_the_next_words():
+    # the same words without the flush: the POLE header and payload become
+    # the GAIN packet's last entry and the ARM header its next header
+    model = m.CsuModel()
+    cut = m.gain_packet(0, [(1, 2, 3), (4, 5, 6), (7, 8, 9)])
+    model.push_words(cut[:3] + m.pole_packet(4, [(5, -6)]))
+    assert model.poles[4] == (0, 0)
+    assert model.gains[2] == m.decode_gain(m.pole_packet(4, [(5, -6)])[0] & ((1 << 38) - 1))
+
+
 def test_config_packet_disarms():
     model = m.CsuModel()
     model.push_words(m.arm_packet(0, False))
@@ -621,6 +645,9 @@ def test_tile_vectors_current(name):
 CASES = gen_top_vectors.ROOT / "tests" / "cases"
 LEVEL_SUMS = Path(__file__).resolve().parent / "level_rule_vectors.sha256"
 EDGE_CASE_RUNS = ("triggers", "resets", "stream")
+# runs that hold the command port's cases of a reset that one domain alone
+# sees, which the level rule (releases 1.0 and 1.1) leaves out
+COMMAND_PORT_RUNS = ("resets", "reset_phases")
 DIFFERING = {("triggers", 2): "held past the hold-off",
              ("triggers", 6): "pulse held for 2,125 cycles",
              ("triggers", 7): "trig high when the ARM packet is granted",
@@ -702,7 +729,7 @@ def read_phases(folder, name):
     return phases
 
 
-@pytest.mark.parametrize("name", sorted(set(gen_top_vectors.RUNS) - set(EDGE_CASE_RUNS)))
+@pytest.mark.parametrize("name", sorted(set(gen_top_vectors.RUNS) - set(EDGE_CASE_RUNS) - set(COMMAND_PORT_RUNS)))
 def test_edge_rule_leaves_other_runs_alike(edge_cases, level_cases, name):
     # only the generator's line differs from the level rule's vectors
     for kind in ("script", "words", "expect"):
@@ -737,4 +764,18 @@ def test_edge_rule_window_counts(edge_cases):
     for name in EDGE_CASE_RUNS:
         trailer = (edge_cases / f"top_{name}_expect.hex").read_text().splitlines()[-1]
         counts[name] = int(trailer[-8:], 16) & 0xFFFF
-    assert counts == {"triggers": 11, "resets": 9, "stream": 24}
+    assert counts == {"triggers": 11, "resets": 12, "stream": 24}
+
+
+def test_edge_rule_extends_reset_phases(edge_cases, level_cases):
+    # The command port's cases follow the level rule's run: its entries,
+    # words and windows come first, unchanged, and every phase is alike.
+    for kind, head in (("script", 4), ("words", 2), ("expect", 2)):
+        level = (level_cases / f"top_reset_phases_{kind}.hex").read_text().splitlines()
+        edge = (edge_cases / f"top_reset_phases_{kind}.hex").read_text().splitlines()
+        body = level[head:-1]
+        assert len(edge) > len(level)
+        assert edge[head:head + len(body)] == body, kind
+    phases = read_phases(edge_cases, "reset_phases")
+    assert all(verdict == "alike" for verdict, _ in phases.values())
+    assert sorted(n for n in phases if n >= 30) == list(range(30, 36))

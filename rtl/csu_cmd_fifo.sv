@@ -5,16 +5,17 @@ module csu_cmd_fifo (
   // write side
   input  logic        fclk,        // fabric clock
   input  logic        rst_pin_n,   // reset pin, asynchronous, active low
-  input  logic        frst_n,      // reset synchronized to fclk
+  input  logic        frst_n,      // reset on fclk, asserted from the pin at once
   input  logic        cmd_valid,   // command word valid
   output logic        cmd_ready,   // command word accepted with valid
   input  logic [63:0] cmd_data,    // command word
   // read side
   input  logic        clk,         // compute clock
-  input  logic        rst_n,       // reset synchronized to clk
+  input  logic        rst_n,       // reset on clk, asserted from the pin at once
   output logic        rd_valid,    // rd_data holds the oldest word
   input  logic        rd_ready,    // oldest word taken with rd_valid
   output logic [63:0] rd_data,     // oldest word
+  output logic        rd_flush,    // read side in reset or flush
   // test
   input  logic        scan_en      // clock gate test enable
 );
@@ -59,8 +60,10 @@ module csu_cmd_fifo (
   // A reset of either side starts a four-phase handshake: the side raises its
   // flush request from its own reset until the other side acknowledges it. The
   // other side holds its pointers at zero while it sees the request and until
-  // its acknowledge has been seen to fall. This flushes both sides even when
-  // one clock was stopped for the whole reset.
+  // its acknowledge has been seen to fall. Both resets are asserted from the
+  // pin at once, so a side whose clock is stopped is already in reset when
+  // its clock restarts, refuses and gives no word, and requests the flush
+  // itself.
 
   // read pointer and read handshake into fclk
   csu_sync_bits #(
@@ -89,9 +92,10 @@ module csu_cmd_fifo (
   assign wr_push     = cmd_valid & ~wr_hold & ~wr_full;
   assign wr_bin_next = wr_bin + PTR_WIDTH'(1);
 
-  // The pin term lets cmd_ready fall at once. It is kept out of wr_push so that
-  // the raw pin reaches no register; a word taken in the two edges before
-  // frst_n falls is flushed before the read side can see it.
+  // frst_n falls with the pin, so cmd_ready stays low until both sides have
+  // ended their reset and the flush, also while clk is stopped. The pin term
+  // holds it low at the pin's level from the first instant, before any edge
+  // of the pin has cleared the synchronizer (at power-up, say).
   assign cmd_ready = rst_pin_n & ~wr_hold & ~wr_full;
 
   // write flush request
@@ -150,6 +154,7 @@ module csu_cmd_fifo (
   // ===========================================================================
 
   assign rd_hold     = ~rst_n | rd_req | rd_ack | wr_req_rsync | wr_ack_rsync;
+  assign rd_flush    = rd_hold;
   assign rd_empty    = (rd_gray == wr_gray_rsync);
   assign rd_valid    = ~rd_hold & ~rd_empty;
   assign rd_pop      = rd_valid & rd_ready;

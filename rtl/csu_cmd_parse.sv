@@ -12,6 +12,7 @@ module csu_cmd_parse
   input  logic                rd_valid,      // FIFO word valid
   output logic                rd_ready,      // FIFO word taken
   input  logic [63:0]         rd_data,       // FIFO word
+  input  logic                rd_flush,      // FIFO read side in reset or flush
   // sequencer handshake
   output logic                cfg_req,       // configuration packet waits or applies
   input  logic                cfg_grant,     // configuration granted
@@ -55,6 +56,7 @@ module csu_cmd_parse
   logic          word_take;
   logic          word_clk;
   logic          read_stop;
+  logic          parse_clear;
 
   // header fields of the word register
   logic          word_sync;
@@ -119,9 +121,15 @@ module csu_cmd_parse
     word <= rd_data;
   end
 
+  // A flush of the FIFO, which a reset of either domain starts, also empties
+  // the input register and returns the parser to header position, so that
+  // no word taken before the reset is applied after it. Packet fields need
+  // no clear, as the next header loads them.
+  assign parse_clear = ~rst_n | rd_flush;
+
   // word valid flag
   always_ff @(posedge clk) begin : word_flag
-    if (!rst_n) begin
+    if (parse_clear) begin
       word_valid <= 1'b0;
     end else if (word_load) begin
       word_valid <= 1'b1;
@@ -206,7 +214,7 @@ module csu_cmd_parse
 
   // state register
   always_ff @(posedge clk) begin : parse_state
-    if (!rst_n) begin
+    if (parse_clear) begin
       state <= ST_HEADER;
     end else begin
       state <= state_next;
@@ -214,8 +222,11 @@ module csu_cmd_parse
   end
 
   // The request covers the last write (ST_FINISH) and the arm pulse, so both
-  // land while the grant is high.
-  assign cfg_req = (state == ST_REQUEST) | (state == ST_PAYLOAD) | (state == ST_FINISH) | (state == ST_ARM);
+  // land while the grant is high. The flush drops it at once: rd_flush rises
+  // with the pin, so a packet that waited when clk stopped is not granted
+  // after the restart, and a running grant ends.
+  assign cfg_req = ((state == ST_REQUEST) | (state == ST_PAYLOAD) | (state == ST_FINISH) | (state == ST_ARM))
+                 & ~rd_flush;
 
   // ---------------------------------------------------------------------------
   // Packet registers
@@ -325,9 +336,10 @@ module csu_cmd_parse
     end
   end
 
-  // write strobes
+  // write strobes; a word in the input register when the flush begins is
+  // not written
   always_ff @(posedge clk) begin : write_strobes
-    if (!rst_n) begin
+    if (parse_clear) begin
       steer_write <= 1'b0;
       pole_write  <= 1'b0;
       seed_write  <= 1'b0;

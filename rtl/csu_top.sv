@@ -39,12 +39,14 @@ module csu_top
 
   // resets
   logic                       rst_clk_n;
+  logic                       rst_cmd_n;
   logic                       rst_fclk_n;
 
   // command FIFO to parser
   logic                       fifo_valid;
   logic                       fifo_ready;
   logic [63:0]                fifo_data;
+  logic                       fifo_flush;
 
   // parser to sequencer and tables
   logic                       cfg_req;
@@ -150,7 +152,16 @@ module csu_top
     .rst_sync_n (rst_clk_n)
   );
 
-  csu_reset_sync u_reset_sync_fclk (
+  // The command port's two sides enter reset from the pin at once, clock
+  // running or not, so that a reset seen by one domain alone still holds
+  // the other side of the port until its own clock has run it out of reset.
+  csu_reset_sync_async u_reset_async_cmd (
+    .clk        (clk),
+    .rst_pin_n  (rst_n),
+    .rst_sync_n (rst_cmd_n)
+  );
+
+  csu_reset_sync_async u_reset_async_fclk (
     .clk        (fclk),
     .rst_pin_n  (rst_n),
     .rst_sync_n (rst_fclk_n)
@@ -167,10 +178,11 @@ module csu_top
     .cmd_ready (cmd_ready),
     .cmd_data  (cmd_data),
     .clk       (clk),
-    .rst_n     (rst_clk_n),
+    .rst_n     (rst_cmd_n),
     .rd_valid  (fifo_valid),
     .rd_ready  (fifo_ready),
     .rd_data   (fifo_data),
+    .rd_flush  (fifo_flush),
     .scan_en   (scan_en)
   );
 
@@ -181,6 +193,7 @@ module csu_top
     .rd_valid    (fifo_valid),
     .rd_ready    (fifo_ready),
     .rd_data     (fifo_data),
+    .rd_flush    (fifo_flush),
     .cfg_req     (cfg_req),
     .cfg_grant   (cfg_grant),
     .arm_we      (arm_we),

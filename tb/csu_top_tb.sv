@@ -66,10 +66,12 @@ module csu_top_tb;
   // ---------------------------------------------------------------------------
   // Ports of the block
   // ---------------------------------------------------------------------------
-  // clocks and reset
+  // clocks and reset; rst_n starts high so that its first fall, the first
+  // step of every run, is an edge that the command port's asynchronous
+  // clears see in every simulator
   logic                      clk       = 1'b0;
   logic                      fclk      = 1'b0;
-  logic                      rst_n     = 1'b0;
+  logic                      rst_n     = 1'b1;
   // command stream
   logic                      cmd_valid = 1'b0;
   wire                       cmd_ready;

@@ -3,7 +3,7 @@
 # =============================================================================
 TOP        := $(BUILD)/csu_top
 TOP_FLOW   := flow/csu_top
-TOP_RTL    := rtl/csu_pkg.sv rtl/csu_clock_gate.sv rtl/csu_reset_sync.sv rtl/csu_sync_bits.sv \
+TOP_RTL    := rtl/csu_pkg.sv rtl/csu_clock_gate.sv rtl/csu_reset_sync.sv rtl/csu_reset_sync_async.sv rtl/csu_sync_bits.sv \
               rtl/csu_cmd_fifo.sv rtl/csu_cmd_parse.sv rtl/csu_seq.sv rtl/csu_pole_table.sv \
               rtl/csu_sram_state.sv rtl/csu_sram_steer.sv rtl/csu_lane.sv rtl/csu_steer.sv \
               rtl/csu_tile_gain.sv rtl/csu_tile.sv rtl/csu_top.sv
