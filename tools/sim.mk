@@ -134,10 +134,13 @@ top-scan-flush-fault: $(CELL_WRAPPERS)
 RESET_X := $(SIM_DIR)/reset_x
 
 # The fault copies: csu_top.sv whose ch_valid output registers lost their
-# reset, and csu_cmd_fifo.sv whose cmd_ready lost the reset pin term. Each
-# loses exactly one line or term.
+# reset; and csu_cmd_fifo.sv whose cmd_ready lost the reset pin term, with a
+# csu_top.sv whose write-side synchronizer lost its asynchronous clear (the
+# plain synchronizer in its place). cmd_ready falls with the pin through
+# either, so the second copy loses both, one term or line in each file.
 RESET_FAULT_VALID := s/^\s*out_valid\[k\]\s*<=\s*1.b0;\s*\n//
 RESET_FAULT_READY := s/^(\s*assign cmd_ready = )rst_pin_n & /$$1/
+RESET_FAULT_CLEAR := s/^(\s*)csu_reset_sync_async( u_reset_async_fclk \()/$$1csu_reset_sync$$2/
 
 .PHONY: reset-x-check reset-x-fault top-reset-x-check
 
@@ -170,7 +173,11 @@ reset-x-fault:
 	perl -pe '$(RESET_FAULT_READY) and $$n++; END { die "no cmd_ready term\n" unless $$n }' rtl/csu_cmd_fifo.sv \
 	  > $(RESET_FAULT)/ready/csu_cmd_fifo.sv
 	test $$(diff rtl/csu_cmd_fifo.sv $(RESET_FAULT)/ready/csu_cmd_fifo.sv | grep -c '^[<>]') -eq 2
-	printf '%s\n' -nospecify $(SEQ_MODEL) $(patsubst rtl/csu_cmd_fifo.sv,$(RESET_FAULT)/ready/csu_cmd_fifo.sv,$(RESET_RTL)) \
+	perl -pe '$(RESET_FAULT_CLEAR) and $$n++; END { die "no write-side synchronizer\n" unless $$n }' rtl/csu_top.sv \
+	  > $(RESET_FAULT)/ready/csu_top.sv
+	test $$(diff rtl/csu_top.sv $(RESET_FAULT)/ready/csu_top.sv | grep -c '^[<>]') -eq 2
+	printf '%s\n' -nospecify $(SEQ_MODEL) \
+	  $(patsubst rtl/csu_top.sv,$(RESET_FAULT)/ready/csu_top.sv,$(patsubst rtl/csu_cmd_fifo.sv,$(RESET_FAULT)/ready/csu_cmd_fifo.sv,$(RESET_RTL))) \
 	  $(SRAM_MODELS) tb/csu_reset_x_tb.sv > $(RESET_FAULT)/ready/files.f
 	$(call SIM_EXEC,$(RESET_FAULT)/ready,$(RESET_FAULT)/ready/files.f,csu_reset_x_tb,)
 	grep -E "^(ERROR|reset|RESET X|ch_valid|cmd_ready)" $(RESET_FAULT)/ready/sim.log || tail -20 $(RESET_FAULT)/ready/sim.log
