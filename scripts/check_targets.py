@@ -10,13 +10,17 @@ layers, macro orientations and the scan chains. Each check prints its figure
 and its limit. Exits 1 when a check fails and 2 when an input is missing or
 can't be read.
 
-Spare cells are the one exception to the scan plan. An instance named by the
-spare pattern (^spare_<group>_) is a spare, and a spare flop is a scan flop
-that is kept off the chains until an ECO uses it. Spare flops are not counted
-in "scan flops on a chain", and their SE pins are not counted in "scan
-enable". The check "spare flops off the chains" holds every one of them off
-every traced chain. "flops without scan" makes no exception, so a flop
-without a scan input fails it, spare or not.
+Spare cells and flops with an asynchronous clear are the two exceptions to
+the scan plan. An instance named by the spare pattern (^spare_<group>_) is a
+spare, and a spare flop is a scan flop that is kept off the chains until an
+ECO uses it. Spare flops are not counted in "scan flops on a chain", and
+their SE pins are not counted in "scan enable". The check "spare flops off
+the chains" holds every one of them off every traced chain. The kit has no
+scan flop with an asynchronous clear, so a flop that the level's setting
+scan_async_pattern names is kept out of "flops without scan"; the check
+"asynchronous flops off scan" holds each to a clear that the rst_n port
+reaches, and fails if the pattern names a scan flop or nothing. Every other
+flop without a scan input fails "flops without scan", spare or not.
 """
 import argparse
 import bisect
@@ -446,7 +450,7 @@ def read_tile_chains(path):
 BALANCE_LIMIT = 0.05
 
 
-def check_scan(results, layout, macros, chains, settings_chains, tile_master, tile_chains=None):
+def check_scan(results, layout, macros, chains, settings_chains, tile_master, tile_chains=None, async_pattern=None):
     netlist = Netlist(layout, macros)
     lengths = []
     if settings_chains is not None:
@@ -462,13 +466,26 @@ def check_scan(results, layout, macros, chains, settings_chains, tile_master, ti
     # spare flops are judged apart, by "spare flops off the chains"
     spare_flops = {i for i in all_scan_flops if SPARE.match(i)}
     scan_flops = all_scan_flops - spare_flops
-    plain_flops = sorted(i for i, c in components.items() if macros[c[0]]["class"] == "CORE"
-                         and "CLK" in macros[c[0]]["pins"] and "SI" not in macros[c[0]]["pins"]
-                         and not c[0].startswith("ICG") and not LOCKUP.match(c[0]))
+    unscanned = sorted(i for i, c in components.items() if macros[c[0]]["class"] == "CORE"
+                       and "CLK" in macros[c[0]]["pins"] and "SI" not in macros[c[0]]["pins"]
+                       and not c[0].startswith("ICG") and not LOCKUP.match(c[0]))
+    async_named = re.compile(async_pattern) if async_pattern else None
+    async_flops = [i for i in unscanned if async_named is not None and async_named.search(i)]
+    plain_flops = [i for i in unscanned if i not in async_flops]
     # no spare exception here: a spare flop is a scan flop too
     results.check("flops without scan", not plain_flops, str(len(plain_flops)), "0")
     for name in plain_flops[:5]:
         Results.note(f"{name} ({components[name][0]})")
+    if async_named is not None:
+        cleared = {inst for inst, pin in netlist.reach(netlist.net_of.get(("PIN", "rst_n")),
+                                                     lambda inst, pin: pin == "RESETN") if inst != "PIN"}
+        named_scan = sorted(i for i in all_scan_flops if async_named.search(i))
+        not_cleared = [i for i in async_flops if i not in cleared]
+        results.check("asynchronous flops off scan", async_flops and not not_cleared and not named_scan,
+                      f"{len(async_flops)} named, {len(async_flops) - len(not_cleared)} cleared from rst_n, "
+                      f"{len(named_scan)} scan flops named", "at least one, each cleared from rst_n, no scan flop")
+        for name in (not_cleared + named_scan)[:5]:
+            Results.note(f"{name} ({components[name][0]})")
 
     on_chain = {}
     tile_segments = {}
@@ -743,7 +760,8 @@ def main():
             check_pin_edges(results, layout, top_plan(layout, macros, args.tile))
             if not args.tile_chains:
                 raise InputFault("the top's chain balance needs the tile's chain report (--tile-chains)")
-            check_scan(results, layout, macros, args.chains, None, args.tile, read_tile_chains(args.tile_chains))
+            check_scan(results, layout, macros, args.chains, None, args.tile, read_tile_chains(args.tile_chains),
+                       settings.get("scan_async_pattern"))
     except InputFault as fault:
         print(f"FAIL target check can't run: {fault}")
         return 2

@@ -23,7 +23,13 @@ proc scan_net_of_port {block port} {
 # the scan_en port. The kit's scan flops have only QN, as the plain flops that
 # synthesis uses, so the function is unchanged and each chain stage inverts.
 # SRAMs and hardened blocks have sequential views but are not flops, and spare
-# flops stay off scan: they are left as they are.
+# flops stay off scan: they are left as they are. So are the flops that a
+# level's scan_async_pattern names: flops with an asynchronous clear, which
+# the kit has no scan flop for.
+proc scan_async_is {name} {
+    return [expr {[info exists ::scan_async_pattern] && [regexp $::scan_async_pattern $name]}]
+}
+
 proc scan_swap {rule_from rule_to enable_port} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
@@ -33,7 +39,7 @@ proc scan_swap {rule_from rule_to enable_port} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
-        if {[$master isBlock] || [spare_is [$inst getName]]} {
+        if {[$master isBlock] || [spare_is [$inst getName]] || [scan_async_is [$inst getName]]} {
             continue
         }
         if {![regexp $rule_from $name]} {
