@@ -399,20 +399,31 @@ The findings and their disposition are listed below.
        give ``cmd_*`` a 1.0 ns output delay, leaving -59 ps before any cell.
      - Medium
      - Closed by DR-15. The path is bounded to one fabric period (2.0 ns),
-       of which the 1.0 ns output delay lies outside the block. The write
-       side's own reset falls only after the second ``fclk`` edge that
-       follows the pin, so ``cmd_ready`` is low at the sender before that
-       side is in reset. The specification's limit ``max_delay_ns`` is one
+       of which the 1.0 ns output delay lies outside the block. The
+       specification's limit ``max_delay_ns`` is one
        cap for every bound, so the constraints' own 0.941 ns on the crossings and on the
        reset synchronizers is what guards them.
      - Sign-off's exceptions and slack checks at the top.
    * - P-3
-     - A word that the FIFO's read side already presented when ``clk``
-       stopped still reaches the parser after a reset that only ``fclk``
-       saw.
-     - Low
-     - Stated in the interface datasheet. The host resends whole packets.
-     - Bench ``resets`` (phase 7).
+     - A reset that one domain alone saw left the other side of the command
+       port acting on state from before it. With ``fclk`` stopped,
+       ``cmd_ready`` rose with the pin, and the first word taken when
+       ``fclk`` restarted was lost (a GAIN header: every sample zero).
+       With ``clk`` stopped, the parser kept its place in a cut packet, and
+       a header in the read side's synchronizer, on its output or in the
+       parser's input register reached the parser, so the resent whole
+       packets were misread.
+     - High
+     - The command port's two sides have reset synchronizers that the pin
+       clears at once, so a side whose clock is stopped is in reset until
+       its clock has run it out. The read side's reset and flush return
+       the parser to header position, empty its input register, clear its
+       write strobes and drop its configuration request at once, so that a
+       packet from before the reset is neither granted nor applied.
+     - Bench ``resets`` (phases 1, 9 and 10) and ``reset_phases`` (phases
+       30 to 35), each seen to fail on release 1.3's RTL, phase 1 in the
+       four-state simulator only. Phase 31 (``clk`` stopped before the
+       header reached the read side) passes on both RTLs.
    * - P-4
      - The tile synthesizes to about 9,300 cells against its 24,000 estimate,
        so the block is 167,000 cells against about 402,000 and the top's

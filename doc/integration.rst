@@ -398,9 +398,10 @@ has no placement or routing blockage.
 7. Reset
 ========
 
-``rst_n`` is asynchronous and active low. Its release is synchronized into
-each clock domain by a two-flop synchronizer (interface datasheet,
-section 2). The minimum length is set by the longest path that the reset
+``rst_n`` is asynchronous and active low. The command port's two sides enter
+reset at its fall, with or without their clock, and its release is
+synchronized into each clock domain by a two-flop synchronizer (interface
+datasheet, section 2). The minimum length is set by the longest path that the reset
 must clear in each domain, as listed below (block specification,
 section 7.3).
 
@@ -409,10 +410,10 @@ Domain                              Minimum low time         Longest path cleare
 ==================================  =======================  ==========================
 ``clk`` (compute)                   16 ``clk`` cycles        Synchronizer, three spine
                                     (15.1 ns)                copies, 7.5 ns
-``fclk`` (fabric)                   16 ``fclk`` cycles       Synchronizer, 8.9 ns
-                                    (32 ns at 500 MHz)
+``fclk`` (fabric)                   16 ``fclk`` cycles       Write side, cleared by
+                                    (32 ns at 500 MHz)       the pin, 4.9 ns
 Both, with both clocks running      32 ns (the longer)       Write-side flush of the
-                                                             command FIFO, 20.6 ns
+                                                             command FIFO, 16.6 ns
 ==================================  =======================  ==========================
 
 The reset sequence is as follows.
@@ -423,15 +424,19 @@ The reset sequence is as follows.
    the fall at the pin. ``ch_valid`` is low and ``ch_data`` zero from the
    sixth ``clk`` edge after the fall. A reset while one clock is stopped is
    held for 16 cycles of the running clock, and the FIFO's flush then
-   completes after the other clock restarts.
+   completes after the other clock restarts. It flushes the FIFO and returns
+   the parser to header position, and after one that only ``fclk`` saw the
+   ``clk`` domain keeps its configuration and arm state (interface
+   datasheet, section 2).
 3. Release ``rst_n``. ``cmd_ready`` stays low until both domains are out of
-   reset and the flush has ended, and then rises. The fabric waits for it
-   and needs no timer of its own.
+   reset and the flush has ended, also while the other clock is stopped,
+   and then rises. The fabric waits for it and needs no timer of its own.
+   After a reset that one domain alone saw, the host resends whole packets.
 4. Configure and arm the block (section 8). Triggers are ignored until it is
    armed.
 
 After reset the pole table, gains and arm register hold zero and each lane's
-seed its default. The state and steering memories are undefined until
+seed its default. The state and steering memories hold unknown values until
 written, or cleared by an ARM with clear-state.
 
 8. Command stream and trigger
@@ -447,8 +452,8 @@ opcodes are STEER (8'h01), POLE (8'h02), SEED (8'h03), GAIN (8'h04) and ARM
 (8'h05), with the payloads of the interface datasheet, section 3.2. A
 configuration packet waits until no window runs and the last sample has
 left, then disarms the block and is applied (interface datasheet,
-section 3.3). While it waits the FIFO fills, and ``cmd_ready`` falls once
-17 words have been taken.
+section 3.3). While it waits the parser reads nothing more, so the FIFO
+fills with the 16 words that follow the header and ``cmd_ready`` falls.
 
 A bring-up after reset therefore sends the steering table (STEER), the
 poles (POLE), the seeds if the defaults are not wanted (SEED), the channel
@@ -469,6 +474,7 @@ Release  Trigger                                           ``trig`` held high
          after a low sample at the edge before (rising
          edge)
 1.3      As 1.2 (rising edge)                              One window
+1.4      As 1.2 (rising edge)                              One window
 =======  ================================================  ============================
 
 Single-cycle pulses are taken alike by both rules, and pulses exactly
@@ -478,7 +484,7 @@ edge less than 1,408 cycles after the last trigger taken gives no window
 even if ``trig`` stays high past that point, and ``trig`` high when the ARM
 packet is granted, or held through a reset, gives no window until it falls
 and rises (interface datasheet, section 5). A trigger source for release
-1.2 or 1.3 therefore brings ``trig`` low for at least one ``clk`` edge
+1.2 to 1.4 therefore brings ``trig`` low for at least one ``clk`` edge
 between triggers and raises it once the hold-off has passed.
 
 9. Scan

@@ -82,41 +82,40 @@ allowed, and the spine never makes one. During reset ``ch_data`` and
 ``rst_n`` is asserted asynchronously and must be held low for at least 16
 cycles of each clock with both clocks running, which is 32 ns with ``fclk`` at
 500 MHz. The longest path that the reset must clear is the command FIFO's
-flush handshake (block specification, section 7.3). Its release is
-synchronized separately into each clock domain. During reset and until both
-domains are out of reset the following hold.
+flush handshake (block specification, section 7.3). The command port's two
+sides, the FIFO's write side on ``fclk`` and its read side with the parser on
+``clk``, enter reset at the fall of ``rst_n``, whether their clock runs or
+not. The rest of the ``clk`` domain enters it through a two-flop
+synchronizer. The release is synchronized separately into each clock domain.
+During reset and until both domains are out of reset the following hold.
 
 - ``cmd_ready`` is low. It falls combinationally with ``rst_n``, within
   1.0 ns at the block's pin, so that it is low at the fabric's register
-  within one ``fclk`` period of ``rst_n`` falling. The write side's own
-  reset comes through two synchronizer stages, so it is low only after the
-  second ``fclk`` edge that follows the fall, by which time ``cmd_ready`` is
-  low at the fabric. No word is therefore accepted while the logic behind the
-  port is in reset. A word that the fabric sees taken at the first ``fclk``
-  edge after the fall, before the low ``cmd_ready`` reaches it, is discarded
-  with the rest of the FIFO's contents.
+  within one ``fclk`` period of ``rst_n`` falling. No word is accepted while
+  the logic behind the port is in reset. A word that the fabric sees taken
+  at an ``fclk`` edge less than 1.0 ns after the fall, before the low
+  ``cmd_ready`` reaches it, is lost with the rest of the FIFO's contents.
 - ``ch_valid`` is low and ``ch_data`` is zero from the sixth ``clk`` edge
   after ``rst_n`` falls (two synchronizer stages, three stages of the
   reset's copies along the spine and the edge at which the registers act).
   A fall that comes too close before an edge to be sampled by it adds one
-  edge.
+  edge. Until then the outputs continue as in normal operation.
 - ``trig`` is ignored, and the block is disarmed.
 
 After reset the pole table, gains and arm register hold zero and each lane's
-noise seed holds its default (section 4.3). The state and steering memories are
-undefined until written or cleared by an arm with clear-state.
+noise seed holds its default (section 4.3). The state and steering memories
+hold unknown values until written, or cleared by an ARM with clear-state.
 
 A reset seen by one domain alone (its clock running while the other is
-stopped) flushes the command FIFO on both sides. The side in reset raises a
-flush request that stays up until the other side has acknowledged it. The other
-side holds its pointers at zero while it sees the request, and neither side
-takes or gives a word until both have ended. ``cmd_ready`` therefore stays low
-while ``clk`` is stopped after a reset that only ``fclk`` saw. A word that the
-read side already presented when ``clk`` stopped may still reach the parser
-after ``clk`` restarts, since the read side learns of the flush two edges
-later, so the host resends whole packets after such a reset. A packet cut by a
-reset is lost, and the parser then drops words until the next header (section
-3.1).
+stopped) flushes the command FIFO on both sides and returns the parser to
+header position, so that no word taken before it is applied after it. After
+a reset that only ``fclk`` saw, the ``clk`` domain keeps its tables, gains,
+seeds, patch states and arm state, with whatever entries a packet cut by the
+reset had already written. A configuration packet that was waiting for its
+grant is dropped and does not disarm the block. ``cmd_ready`` stays low
+until the flush has ended, also while the other clock is stopped. The host
+then resends whole packets. Words of a cut packet that it sends after the
+reset are dropped as words without sync in header position (section 3.1).
 
 3. Command stream
 =================
@@ -124,6 +123,7 @@ reset is lost, and the parser then drops words until the next header (section
 Commands are 64-bit words on a valid/ready stream. A word is transferred on a
 rising ``fclk`` edge at which ``cmd_valid`` and ``cmd_ready`` are both high.
 ``cmd_data`` must be stable while ``cmd_valid`` is high and ``cmd_ready`` low.
+``cmd_valid`` may fall before its word is taken.
 Words are parsed in order as packets, each a header word followed by a payload
 of ``length`` words.
 
@@ -148,16 +148,18 @@ Bits     Field       Description
 The opcodes and their payload words are listed below. An index starts at
 the low bits of ``param`` that the table needs (STEER 9:0, POLE 4:0, GAIN 3:0)
 and increases by one for each item, wrapping at the table size. The SEED lane
-index does not wrap. Payload words for lanes 3 and above are read and
-skipped.
+index is all 16 bits of ``param`` and does not wrap.
 
 ======  =======  ===================  =====================================================
 Code    Name     param                Payload word
 ======  =======  ===================  =====================================================
 8'h01   STEER    start index, 9:0     Two words per steering word: bits 127:64 first,
-                                      then 63:0. A trailing odd word is discarded
+                                      then 63:0, each coefficient 16-bit I and Q,
+                                      two's complement. A trailing odd word is
+                                      discarded
 8'h02   POLE     start angle, 4:0     c_I at 23:12, c_Q at 11:0 (Q1.11, two's complement)
-8'h03   SEED     start lane, 0 to 2   64-bit seed of the lane. Lanes 3 and up are skipped
+8'h03   SEED     start lane, all 16   64-bit seed of the lane. A lane of 3 or more, the
+                 bits                 start included, is read and skipped
 8'h04   GAIN     start channel, 3:0   shift at 37:32, gain_I at 31:16, gain_Q at 15:0
 8'h05   ARM      pulse count          Ignored. flags bit 16 is clear-state
 others  --       --                   The packet is skipped by its length, with no effect
@@ -182,17 +184,23 @@ packet is applied only while the block is disarmed and idle:
    reading the stream. Triggers are ignored from then on.
 2. The sequencer grants the request once no window is issuing and the last
    sample of the last window has left ``ch_valid``. The grant disarms the block.
-3. The payload is applied in order. An ARM packet arms the block when its
-   header has been granted.
+3. The payload is applied in order. An ARM packet arms the block once its
+   payload has been read.
 4. The parser then reads the next packet.
+
+With no window running and nothing ahead of it, a configuration packet is
+granted within 6 ``clk`` cycles of the ``fclk`` edge that took its header,
+and an ARM arms the block within 9 ``clk`` cycles of the ``fclk`` edge that
+took its last word. Each packet ahead of it in the FIFO adds at most 6 cycles
+and one for each of its payload words.
 
 A STEER, POLE, SEED or GAIN packet of length 0 therefore disarms the block
 and changes nothing else. An ARM packet replaces the pulse count and the
 clear-state flag, whatever its length. An
 unknown opcode is neither granted nor applied. Packets are applied in the order
-in which they were sent. While a packet waits for its grant, the FIFO fills and
-``cmd_ready`` falls. Up to 17 words are taken while a packet waits: 16 in the
-FIFO and one in the parser's input register.
+in which they were sent. While a packet waits for its grant the parser reads
+nothing more, so the FIFO fills with the 16 words that follow the header and
+``cmd_ready`` falls.
 
 4. Clutter generation
 =====================
@@ -218,6 +226,7 @@ Release  Trigger
 1.2      An edge at which ``trig`` is sampled high after a low sample at the
          edge before (rising edge), by a metal-only change
 1.3      The rising edge, as release 1.2, held in the RTL
+1.4      The rising edge, as release 1.3
 =======  ==================================================================
 
 A trigger is taken when:
@@ -239,7 +248,8 @@ rules differ only where ``trig`` is high at two edges in a row. Held high,
 ``trig`` starts a window every 1,408 cycles under the level rule, and one
 window under the rising-edge rule.
 
-A reset clears the register that captures ``trig``. Held high through a
+A reset ends the hold-off, so the first trigger after it needs no gap. A
+reset also clears the register that captures ``trig``. Held high through a
 reset, ``trig`` is therefore a rising edge at the first ``clk`` edge after
 the reset ends, which the disarmed block ignores.
 
@@ -306,7 +316,7 @@ the bin
     y = sum over a of A[k, b/16, a] * x'[b, a]
 
 with 40-bit I and Q, where A is the steering coefficient. With the channel's
-gain g (16-bit I and Q) and shift n (0 to 63) it then forms
+gain g (16-bit I and Q, two's complement) and shift n (0 to 63) it then forms
 
     v_I = y_I*g_I - y_Q*g_Q
     v_Q = y_I*g_Q + y_Q*g_I
@@ -349,15 +359,18 @@ Unknown opcode                          Skipped by its length
 Odd STEER length                        The last word is discarded
 Zero seed                               The lane's default seed is loaded
 Reset during a window                   Samples stop from the sixth ``clk`` edge
-                                        (section 2). The memories' contents are
-                                        undefined
+                                        (section 2). The state memory then holds
+                                        unknown values until written or cleared
+                                        (section 2)
 Result beyond 16 bits                   Saturated to -32768 or 32767
 ======================================  ==================================================
 
 6. Scan
 =======
 
-In shift mode (``scan_en`` = 1, both clocks at 100 MHz) every flop of the block
-is on one of the 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains
+In shift mode (``scan_en`` = 1, both clocks at 100 MHz, ``rst_n`` high) every
+flop of the block but the four of the command port's reset synchronizers
+(section 2) is on one of the 16 chains from ``scan_in[i]`` to
+``scan_out[i]``. The chains
 invert where the scan flops do, and the block specification lists each chain's
 length and polarity. With ``scan_en`` low, ``scan_out`` carries no function.

@@ -36,23 +36,24 @@ at 1.0625 GHz, and a window of 128 bins takes 1,408 cycles.
 
 The units of the top level are listed below with their clock.
 
-======================  =====  =======================================================
-Unit                    Clock  Function
-======================  =====  =======================================================
-``csu_reset_sync``      each   Two-flop synchronizer of ``rst_n`` release
-``csu_sync_bits``       each   Two-flop synchronizer of a static or Gray-coded bus
-``csu_clock_gate``      each   Wrapper of the kit's integrated clock gate
-``csu_cmd_fifo``        both   16 x 64 asynchronous FIFO, Gray pointers
-``csu_cmd_parse``       clk    Packet parser, configuration writes
-``csu_seq``             clk    Arm state, trigger acceptance, slot and bin counters
-``csu_pole_table``      clk    32 poles of 24 bits, three read ports (one per lane)
-``csu_lane``            clk    Noise generator, AR(1) update, four state banks
-``csu_steer``           clk    Four steering banks, one full copy of the table
-``csu_sram_state``      clk    Wrapper of ``fakeram_256x64``
-``csu_sram_steer``      clk    Wrapper of ``fakeram_256x128``
-``csu_tile``            clk    Channel tile (hardened)
-``csu_top``             both   Spine registers and integration
-======================  =====  =======================================================
+==========================  =====  =======================================================
+Unit                        Clock  Function
+==========================  =====  =======================================================
+``csu_reset_sync``          clk    Two-flop synchronizer of ``rst_n``
+``csu_reset_sync_async``    each   Two-flop synchronizer that ``rst_n`` clears at once
+``csu_sync_bits``           each   Two-flop synchronizer of a static or Gray-coded bus
+``csu_clock_gate``          each   Wrapper of the kit's integrated clock gate
+``csu_cmd_fifo``            both   16 x 64 asynchronous FIFO, Gray pointers
+``csu_cmd_parse``           clk    Packet parser, configuration writes
+``csu_seq``                 clk    Arm state, trigger acceptance, slot and bin counters
+``csu_pole_table``          clk    32 poles of 24 bits, three read ports (one per lane)
+``csu_lane``                clk    Noise generator, AR(1) update, four state banks
+``csu_steer``               clk    Four steering banks, one full copy of the table
+``csu_sram_state``          clk    Wrapper of ``fakeram_256x64``
+``csu_sram_steer``          clk    Wrapper of ``fakeram_256x128``
+``csu_tile``                clk    Channel tile (hardened)
+``csu_top``                 both   Spine registers and integration
+==========================  =====  =======================================================
 
 There are three instances each of ``csu_lane`` and ``csu_steer``, one per
 lane, so the block holds 12 state banks and 12 steering banks.
@@ -265,8 +266,13 @@ drives a long net. Every copy has the gate's enable and test enable.
 5. Scan chains
 ==============
 
-Every flop is an SDFH scan flop, swapped in after the floorplan and stitched
-by location after the first global placement. At the top each chain takes
+Every flop but four is an SDFH scan flop, swapped in after the floorplan and
+stitched by location after the first global placement. The four are the
+flops of the command port's two reset synchronizers, which clear from
+``rst_n`` at once (section 7.2). The kit has no scan flop with an
+asynchronous clear, so they stay off the chains. Their input is a constant
+one, and the tester holds ``rst_n`` high while shifting, so they hold the
+command port out of reset during shift, and a reset tests them. At the top each chain takes
 an equal share of the top's own flops, so that with its tile's flops every
 chain is within one flop of the others. The ``fclk`` flops of the command
 FIFO make two lead segments, north and south, on the two chains of the
@@ -473,10 +479,19 @@ Clock slew at registers, TT            60 ps      37.3 ps top, 27.1 ps tile
 ``fclk`` clocks only the write side of the command FIFO, beside the west
 pins. Its tree is the tree builder's, and each FIFO word's clock gate is
 copied once for each quarter of the word's 64 flops, amid them. ``rst_n``
-reaches one two-flop synchronizer for each clock (interface datasheet,
-section 2). The synchronized reset of ``clk`` is copied at the spine's
-centre, at the quarter points and beside each tile and output strip, so that
-every tile and its output registers leave reset at the same edge.
+reaches three two-flop synchronizers (interface datasheet, section 2). The
+one of the ``clk`` domain is released and asserted through its two flops,
+and its reset is copied at the spine's centre, at the quarter points and
+beside each tile and output strip, so that every tile and its output
+registers leave reset at the same edge. The command port has one
+synchronizer on each clock whose flops the pin clears at once and releases
+through them: on ``fclk`` for the FIFO's write side, on ``clk`` for its read
+side and the parser. A side whose clock is stopped is thus in reset from the
+pin's fall and stays in it for the first two edges of its clock after the
+release, so that it neither takes nor gives a word from before the reset.
+The read side's reset and flush also return the parser to header position
+and drop its configuration request at once, so that a packet from before the
+reset is neither granted nor applied.
 
 7.3 Reset length
 ----------------
@@ -496,25 +511,27 @@ Path                                       Edges                     Worst
 Reset of the ``clk`` domain through two    7 ``clk``                 7.5 ns
 synchronizer stages, three spine copies
 and the acting edge
-Reset of the ``fclk`` domain through two   4 ``fclk``                8.9 ns
-synchronizer stages and the acting edge
-Read-side flush request, its crossing to   7 ``clk``, 4 ``fclk``     17.4 ns
+Reset of the command port's ``fclk``       2 ``fclk``                4.9 ns
+side, cleared by the pin, and the acting
+edge
+Read-side flush request, its crossing to   5 ``clk``, 4 ``fclk``     15.5 ns
 ``fclk``, the acknowledge and its
 crossing back
-Write-side flush request, its crossing     7 ``fclk``, 4 ``clk``     20.6 ns
+Write-side flush request, its crossing     5 ``fclk``, 4 ``clk``     16.6 ns
 to ``clk``, the acknowledge and its
 crossing back
 =========================================  ========================  ========
 
-Each synchronizer's count includes one edge for the phase of the change. A request is set
-at the fourth edge of its own clock, it crosses in at most three edges of the
-other clock, the acknowledge register takes one more, and the acknowledge
-crosses back in at most three edges. The write-side flush is the longest, at
-about 20.6 ns, which is 10.3 fabric periods or 21.9 compute periods.
+Each count includes one edge for the phase of the change. The command port's
+synchronizers are cleared by the pin, so a side's request is set at the
+second edge of its own clock. It crosses in at most three edges of the other
+clock, the acknowledge register takes one more, and the acknowledge crosses
+back in at most three edges. The write-side flush is the longest, at about
+16.6 ns, which is 8.3 fabric periods or 17.6 compute periods.
 
 The specified minimum is 16 cycles of each clock with both clocks running.
 With ``fclk`` at 500 MHz that is 32 ns (34 ``clk`` cycles), which covers the
-write-side flush with about 11 ns to spare. Sixteen cycles of ``clk`` alone
+write-side flush with about 15 ns to spare. Sixteen cycles of ``clk`` alone
 (15.1 ns) would not cover it, so the fabric clock's count binds. A reset while
 one clock is stopped must be held for 16 cycles of the running clock, and the
 flush then completes after the other clock restarts.
