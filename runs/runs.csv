@@ -141,3 +141,9 @@ csu_top_r13_plan_3,csu_top,final (release 1.3: as 2 with SRAMs nearest their aim
 csu_top_r13_plan_4,csu_top,final (release 1.3: as 3 with SRAMs within 50 ps of the aim; flat SS on an extraction 581.9 ps and skew 82.5 ps PASS; FF PASS),14.7,0.0,1.4,,0,7969.5
 csu_top_r13_plan_5,csu_top,final (release 1.3: as 4 with the SRAM trim rule; plan 4's cells and places; commit c5d86fd; kept),14.7,0.0,1.4,,0,7969.5
 csu_top_signoff_26,csu_top,sign-off (release 1.3 at c5d86fd on a clean clone: delay buffers in whole steps; flat SS insertion 581.9 ps and skew 82.5 ps PASS; recorded),15.1,0.0,1.4,,0,7973.0
+csu_top_r14_place,csu_top,placement (release 1.4 trial at 573da51: command port reset synchronizers cleared by the pin; 53.72% after placement; 37 of 37 targets),2.0,0.0,29.2,,,6587.8
+csu_top_r14_clock,csu_top,clock tree (release 1.4 trial),7.8,0.0,5.5,,,8008.5
+csu_top_r14_grt,csu_top,global route (release 1.4 trial),23.2,0.0,5.3,0,,8104.0
+csu_top_r14_route,csu_top,detailed route (release 1.4 trial),28.0,0.0,-2.0,,0,8104.0
+csu_top_r14_final,csu_top,final (release 1.4 trial: routed change round; flat SS 581.9 ps insertion and 78.3 ps skew PASS; FF hold +6.3 ps PASS),19.8,0.0,6.4,,0,8148.5
+csu_top_r14_signoff,csu_top,sign-off (release 1.4 trial: 29 checks pass; record fails as the design changed (cell area 8152.1 against 7973; excepted endpoints 318 against 310); not recorded),19.7,0.0,4.6,,0,8152.1
