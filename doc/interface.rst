@@ -114,8 +114,9 @@ seeds, patch states and arm state, with whatever entries a packet cut by the
 reset had already written. A configuration packet that was waiting for its
 grant is dropped and does not disarm the block. ``cmd_ready`` stays low
 until the flush has ended, also while the other clock is stopped. The host
-then resends whole packets. Words of a cut packet that it sends after the
-reset are dropped as words without sync in header position (section 3.1).
+then resends whole packets. Words of a cut packet that the host still sends
+after the reset reach the parser in header position, which drops those
+without the sync field (section 3.1).
 
 3. Command stream
 =================

@@ -293,9 +293,9 @@ Level      Chains  Length and polarity
 csu_tile   2       799 flops each, inverting
 csu_top    16      650 or 651 of the top's own flops, then both chains
                    of the chain's tile (1,598 flops), 2,248 or 2,249 in
-                   all. Chains 1 and 9 carry 526 ``fclk`` flops first,
-                   then a lockup latch and 125 or 124 ``clk`` flops.
-                   Chains 0 to 3 invert, 4 to 15 do not
+                   all. Chains 1 and 9 carry 525 ``fclk`` flops first,
+                   then a lockup latch and 126 or 125 ``clk`` flops.
+                   Chains 0 to 2 invert, 3 to 15 do not
 =========  ======  =====================================================
 
 Top chain k runs from ``scan_in[k]`` through its share of the top's own
@@ -802,7 +802,7 @@ RTL against which sign-off proved release 1.2's ECO netlist, so that both
 releases have one function (run record "Release 1.3: the trigger rule in
 the RTL", section 2).
 
-In release 1.3 the history register is an ordinary scan flop of the top.
+From release 1.3 the history register is an ordinary scan flop of the top.
 Synthesis names it ``trig_history$_DFF_P_``, and the stitcher puts it on a
 chain by place like every other flop.
 
@@ -822,5 +822,5 @@ The ECO's patches, script, sign-off configuration (``csu_top_trigger_edge``)
 and make targets (``eco-*``) stay at that commit, where ``make -k signoff``
 rebuilds release 1.1 and applies the ECO. Its sign-off run is
 ``csu_top_trigger_edge_1``. The run record "Release 1.2: trigger on the
-rising edge" gives the cells, nets, paths and checks. In release 1.3 the
+rising edge" gives the cells, nets, paths and checks. From release 1.3 the
 81 spare groups of the top are all free again.

@@ -147,3 +147,4 @@ csu_top_r14_grt,csu_top,global route (release 1.4 trial),23.2,0.0,5.3,0,,8104.0
 csu_top_r14_route,csu_top,detailed route (release 1.4 trial),28.0,0.0,-2.0,,0,8104.0
 csu_top_r14_final,csu_top,final (release 1.4 trial: routed change round; flat SS 581.9 ps insertion and 78.3 ps skew PASS; FF hold +6.3 ps PASS),19.8,0.0,6.4,,0,8148.5
 csu_top_r14_signoff,csu_top,sign-off (release 1.4 trial: 29 checks pass; record fails as the design changed (cell area 8152.1 against 7973; excepted endpoints 318 against 310); not recorded),19.7,0.0,4.6,,0,8152.1
+csu_top_signoff_27,csu_top,sign-off (release 1.4 at e931374 on a clean clone: command port reset synchronizers cleared by the pin; flat SS insertion 581.9 ps and skew 78.3 ps PASS; final DEF equal to the trial's; recorded),19.7,0.0,4.6,,0,8152.1

@@ -9,28 +9,30 @@ channel every 11 cycles. It is built as sixteen placements of one channel tile
 (`csu_tile`) and a top (`csu_top`) that holds the command FIFO and parser, the
 sequencer, three patch-generator lanes and 24 SRAMs.
 
-**Status: release 1.3 at commit c5d86fd is the current release (1.2 at 3b91919, 1.1 at d630d73, 1.0 at 0ccdf23).**
-Release 1.3 carries release 1.2's function, a trigger only on a rising
-edge of `trig`, in the main line's RTL, bench and vectors: `rtl/csu_top.sv`
-is byte for byte the RTL that proved release 1.2's ECO netlist, and the top
-is built anew from synthesis to GDS on every layer, with its pins at
-release 1.1's places and all 81 spare groups free. The tile is release
-1.1's, rebuilt to the same DEF byte for byte. `make -k signoff` on a clean clone of
-c5d86fd gave SIGNOFF PASS for `csu_tile` (record check against
-`csu_tile_signoff_5`) and `csu_top` (run `csu_top_signoff_26`, recorded),
-in both modes at SS, TT and FF, and every project check passed, flat
-timing over both levels among them: latest clock insertion 581.9 ps at SS
-(limit 595, 13.1 ps to spare against the 10 ps aim), skew 82.5 ps (limit
-100). A first rebuild, at da9b566, missed the insertion (599.9 ps); the
-cause was the clock stage's count of delay buffers, which pushed clusters
-past their aim (run record "Release 1.3: the trigger rule in the RTL",
-sections 4.6 and 4.7). `make handoff` hands release 1.3 off. Two power
-aims of release 1.1 are still missed and pending; what is closed and open
-is listed in section 4, and the clean rebuild in section 5.
+**Status: release 1.4 at commit e931374 is the current release (1.3 at c5d86fd, 1.2 at 3b91919, 1.1 at d630d73, 1.0 at 0ccdf23).**
+Release 1.4 repairs the command port after a reset that one clock domain
+alone sees (its clock running while the other is stopped). In release 1.3
+such a reset could lose the first word taken when `fclk` restarted, and
+words and parser state from before it could take the packets that the host
+resent. Both sides of the port now enter reset at the fall of `rst_n`
+through synchronizers that the pin clears at once, and the FIFO's flush
+returns the parser to header position, so that no word taken before the
+reset is applied after it; the interface datasheet, section 2, states it.
+Nine new bench cases pass on 1.4's RTL, and eight of them fail on 1.3's (one in the four-state simulator only). The top
+is laid out again by release 1.3's flow from the changed RTL; the tile is
+release 1.1's, rebuilt to the same DEF byte for byte. `make -k signoff` on a
+clean clone of e931374 gave SIGNOFF PASS for `csu_tile` (record check
+against `csu_tile_signoff_5`) and `csu_top` (run `csu_top_signoff_27`,
+recorded), in both modes at SS, TT and FF, and every project check passed,
+flat timing over both levels among them: latest clock insertion 581.9 ps at
+SS (limit 595), skew 78.3 ps (limit 100). `make handoff` hands release 1.4
+off. Two power aims of release 1.1 are still missed and pending; what is
+closed and open is listed in section 4, and the clean rebuild in section 5.
 
 | Release | Commit | Sign-off runs (lock check passed in) | How to build it | Note |
 |---|---|---|---|---|
-| 1.3 | c5d86fd | `csu_tile_signoff_5` (tile of 1.1), `csu_top_signoff_26` | `make -k signoff`, then `make handoff` | trigger rule in the RTL, top rebuilt on every layer; release note and run record "Release 1.3: the trigger rule in the RTL" |
+| 1.4 | e931374 | `csu_tile_signoff_5` (tile of 1.1), `csu_top_signoff_27` | `make -k signoff`, then `make handoff` | command port after a reset of one domain alone, top laid out again; release note and run record "Release 1.4: the command port after a reset of one domain alone" |
+| 1.3 | c5d86fd | `csu_tile_signoff_5` (tile of 1.1), `csu_top_signoff_26` | at its commit: `make -k signoff`, `make handoff` | trigger rule in the RTL, top rebuilt on every layer; release note and run record "Release 1.3: the trigger rule in the RTL" |
 | 1.2 | 3b91919 | `csu_tile_signoff_5`, `csu_top_trigger_edge_1` | at its commit: `make -k signoff` (release 1.1, then the ECO), `make handoff` | metal-only ECO on 1.1's top; release note and run record "Release 1.2: trigger on the rising edge" |
 | 1.1 | d630d73 | `csu_tile_signoff_5`, `csu_top_signoff_22` | at its commit: `make -k signoff`, `make handoff` | release note and run record "Release 1.1: area and power recovery" |
 | 1.0 | 0ccdf23 | `csu_tile_signoff_4`, `csu_top_signoff_21` | at its commit: `make -k signoff`, `make handoff` | release note and run record "Release 1.0: clean rebuild and manifest" |
@@ -39,56 +41,58 @@ Each older release is built from its own commit, in a clone beside the
 specification's lock. Today the lock holds only the two limits files, which
 every release equals: `signoff run signoff/csu_top.toml --only lock` passes
 on the trees of 0ccdf23, d630d73 and 3b91919 (run record "Release 1.3",
-section 10). Once the lock also holds a later bench (before the speed work
-that follows 1.3), a rebuild of 1.0 to 1.2 from its commit fails the lock
-check alone, since its bench differs; each release's lock check passed in
-the sign-off runs named in the table.
+section 10). Once the lock also holds a later bench, a rebuild of an older release from
+its commit fails the lock check alone, since its bench differs; each
+release's lock check passed in the sign-off runs named in the table. No
+script or patch of an ECO is needed by release 1.4's layout; release 1.2's
+metal-only ECO of 1.1's top runs at commit 3b91919.
 
 ![Top level after routing](runs/csu_top_route.png)
 
 ## 1. Targets and measured results
 
-All figures are of the three-lane design (`LANES` = 3), release 1.3: the
-tile's RTL and layout of release 1.1, the top's RTL of commit 2af7f12
-(release 1.2's function) laid out by the flow of release 1.3 at commit
-c5d86fd. Where a
-figure of release 1.2 is useful it is given beside. `runs/runs.csv` holds
-every layout run, `runs/signoff.csv` the recorded figures of the sign-off
-runs (`csu_tile_signoff_5`, `csu_top_signoff_26`; release 1.2's
-`csu_top_trigger_edge_1` under its configuration's name), and the records
-in `runs/` hold the paths and the reasoning (chiefly "Release 1.3: the
-trigger rule in the RTL", "Release 1.2: trigger on the rising edge",
-"Release 1.1: area and power recovery" and "Closure on the frozen RTL").
+All figures are of the three-lane design (`LANES` = 3), release 1.4: the
+tile's RTL and layout of release 1.1, the top's RTL of commit 7b5c720 laid
+out by release 1.3's flow (with the scan swap's exception, commit ddebb17)
+in the clean rebuild of e931374. Where a figure of release 1.3 is
+useful it is given beside. `runs/runs.csv` holds every layout run,
+`runs/signoff.csv` the recorded figures of the sign-off runs
+(`csu_tile_signoff_5`, `csu_top_signoff_27`), and the records in `runs/`
+hold the paths and the reasoning (chiefly "Release 1.4: the command port
+after a reset of one domain alone", "Release 1.3: the trigger rule in the
+RTL", "Release 1.1: area and power recovery" and "Closure on the frozen
+RTL").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Trigger rule | a trigger on a rising edge of `trig` only (from release 1.2) | taken on rising edges only; a pulse held 2 us gives one window; the five cases that differ fail on the level rule | bench `triggers`, `resets`, `stream` of `csu_top_signoff_26`; `make trigger-rule-fault trigger-mutants` |
+| Reset of one domain alone | the specification says what it does; no port accepts a transfer while the logic behind it is in reset | flushes the FIFO and returns the parser to header position; `cmd_ready` low until the flush ends; nine cases pass, each but one failing on release 1.3's RTL | bench `resets` and `reset_phases` of `csu_top_signoff_27` |
+| Trigger rule | a trigger on a rising edge of `trig` only (from release 1.2) | taken on rising edges only; a pulse held 2 us gives one window; the five cases that differ fail on the level rule | bench `triggers`, `resets`, `stream` of `csu_top_signoff_27`; `make trigger-rule-fault trigger-mutants` |
 | Trigger to first sample | at most 48 cycles | 35 cycles | bench, every top run |
 | Sample interval per channel | at most 11 cycles | 11 cycles | bench, every top run |
-| Cells in all | about 402,000 (estimate) | 224,884 synthesized, 269,272 after routing (16 x 13,513 + 53,064, spares included); see below | csu_tile_signoff_5, csu_top_signoff_26 |
+| Cells in all | about 402,000 (estimate) | 224,893 synthesized, 270,416 after routing (16 x 13,513 + 54,208, spares included); see below | csu_tile_signoff_5, csu_top_signoff_27 |
 | Tile cells | about 24,000 (estimate); ceiling 24,000 | 12,133 synthesized, 13,513 after routing (162 spares) | csu_tile_signoff_5 |
-| Top own cells | about 18,000 (estimate); ceiling 56,000 | 30,756 synthesized, 53,064 after routing (729 spares); 1.2: 30,756 and 53,493 | csu_top_signoff_26 |
+| Top own cells | about 18,000 (estimate); ceiling 56,000 | 30,765 synthesized, 54,208 after routing (729 spares); 1.3: 30,756 and 53,064 | csu_top_signoff_27 |
 | Tile die area | goal at most 3,426 um2 | 3,425.1 um2 (60.696 x 56.430 um) | csu_tile_signoff_5 |
-| Top die area | goal at most 115,900 um2 | 115,737 um2 (525.312 x 220.320 um), as in 1.1 and 1.2; pins at 1.1's places (631 of 631) | csu_top_signoff_26, `make top-pin-check` |
+| Top die area | goal at most 115,900 um2 | 115,737 um2 (525.312 x 220.320 um), as in 1.1 to 1.3; pins at 1.1's places (631 of 631) | csu_top_signoff_27, `make top-pin-check` |
 | Tile setup / hold slack | no violation | +34.5 ps SS / +6.6 ps FF, both modes | csu_tile_signoff_5 |
-| Top setup / hold slack | no violation | +15.1 ps SS (a lane path; scan outputs +21.0 ps) / +1.4 ps FF (a scan shift path in an output strip), both modes; 1.2: +32.0 / +7.7 | csu_top_signoff_26 |
-| Insertion delay, skew | 595 ps, 100 ps | 581.9 ps, 82.5 ps at SS; 393.1 ps, 72.1 ps at FF (flat, both levels routed, 34,945 sinks); 1.2: 577.6, 67.2 and 381.3, 58.2 ps | flat timing on csu_top_signoff_26's parasitics |
-| Clock margin to 595 ps at SS | aim 10 ps or more | 13.1 ps (1.2: 17.4) | flat timing |
-| Clock slew at TT | at most 60 ps | tile 26.4 ps, top 34.8 ps | csu_tile_signoff_5, csu_top_signoff_26 |
-| Scan chains | longest within 5% of the mean | 2,248 to 2,249 flops, +0.0% | `make top-targets` on the final layout |
+| Top setup / hold slack | no violation | +19.7 ps SS (a tile crossing) / +4.6 ps FF (the removal check of `rst_n` at the command port's `clk` synchronizer in shift mode; registers +6.3 ps), both modes; 1.3: +15.1 / +1.4 | csu_top_signoff_27 |
+| Insertion delay, skew | 595 ps, 100 ps | 581.9 ps, 78.3 ps at SS; 381.2 ps, 56.1 ps at FF (flat, both levels routed, 34,947 sinks); 1.3: 581.9, 82.5 and 393.1, 72.1 ps | flat timing on csu_top_signoff_27's parasitics |
+| Clock margin to 595 ps at SS | aim 10 ps or more | 13.1 ps (1.3: 13.1) | flat timing |
+| Clock slew at TT | at most 60 ps | tile 26.4 ps, top 41.3 ps | csu_tile_signoff_5, csu_top_signoff_27 |
+| Scan chains | longest within 5% of the mean; full scan | 2,248 to 2,249 flops, +0.0%; every flop on a chain but the four of the command port's reset synchronizers, which clear asynchronously (no such scan flop in the kit) | `make top-targets` on the final layout |
 | Tile utilisation | 58% | 58.5% at the floorplan with the spares | `make tile-targets` |
-| Top utilisation | 52% at the start; project check 52% +- 2% after placement | 52.3% at the floorplan, 53.9% after placement (6,690.0 um2 of cells with the spares; 1.1: 53.8%) | `make top-targets`, `make top-checks` |
+| Top utilisation | 52% at the start; project check 52% +- 2% after placement | 52.3% at the floorplan, 53.7% after placement (1.3: 53.9%) | `make top-targets`, `make top-checks` |
 | Channels between tiles | at most 10 um | 4.104 um | `make top-targets` |
-| SLVT share | at most 28% per level | tile 13.8% (1,869 of 13,513), top 2.4% (1,299 of 53,104 with the macros) | final layouts, `scripts/layout_figures.py` |
+| SLVT share | at most 28% per level | tile 13.8% (1,869 of 13,513), top 2.7% (1,476 of 54,248 with the macros) | final layouts, `scripts/layout_figures.py` |
 | Bit-slice registers in their columns | all | 732 of 732, placed and routed | `make tile-final-checks` |
-| Spare cells | about 1% of each level's cell area | tile 18 groups, 19.16 um2 (0.97%); top 81 groups, 86.21 um2 (1.08%), all free | `make tile-spare-check top-spare-check` |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.36%, top 1.84% | csu_tile_signoff_5, csu_top_signoff_26 |
-| Top's own power, release 1.1 aim | at least 20% under 45.36 mW (36.29 mW) | 42.33 mW, 6.7% under; pending (section 4) | csu_top_signoff_26, `scripts/power_classes.py` |
+| Spare cells | about 1% of each level's cell area | tile 18 groups, 19.16 um2 (0.97%); top 81 groups, 86.21 um2 (1.06%), all free | `make tile-spare-check top-spare-check` |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.36%, top 1.77% | csu_tile_signoff_5, csu_top_signoff_27 |
+| Top's own power, release 1.1 aim | at least 20% under 45.36 mW (36.29 mW) | 42.93 mW, 5.4% under; pending (section 4) | csu_top_signoff_27, `scripts/power_classes.py` |
 | Tile power, release 1.1 aim | at least 5% under 9.077 mW (8.623 mW), window run | 8.864 mW, 2.3% under; pending (section 4) | csu_tile_signoff_5 |
-| Power, workload | no limit | tile 8.86 mW; block 425.4 mW (1.2: 425.8), of it 383.0 mW the tiles and the SRAMs (each SRAM at its Liberty power and its stated power) | csu_tile_signoff_5, csu_top_signoff_26 |
-| Flow clock against sign-off's | agree within a few ps | 0.00 ps on 83 clock nets | `make top-clock-correlation` on csu_top_signoff_26's parasitics |
+| Power, workload | no limit | tile 8.86 mW; block 425.9 mW (1.3: 425.4), of it 383.0 mW the tiles and the SRAMs (each SRAM at its Liberty power and its stated power) | csu_tile_signoff_5, csu_top_signoff_27 |
+| Flow clock against sign-off's | agree within a few ps | 0.00 ps on 85 clock nets | `make top-clock-correlation` on csu_top_signoff_27's parasitics |
 
-The block is about 269,000 cells against the requirements'
+The block is about 270,000 cells against the requirements'
 estimate of 402,000, and 225,000 at synthesis against the plan's corrected
 220,000. With `LANES` at 3, the top of the accepted range, the tile's function
 maps to about 12,000 cells, half of its estimate, and the tile is 16 of the
@@ -100,9 +104,9 @@ recovery", section 2).
 The port budgets count from the mean clock arrival at the block's own port
 registers, as sign-off counts them. That latency is stated for the
 neighbours in the integration notes, section 2, and it moves with each new
-layout of the top: in release 1.3 the output registers' mean insertion is
-548.2 ps at SS and 361.4 ps at FF (1.2: 561.0 and 368.1), the trigger
-capture register's 564.1 ps and 372.7 ps (1.2: 554.1 and 367.0).
+layout of the top: in release 1.4 the output registers' mean insertion is
+548.6 ps at SS and 361.7 ps at FF (1.3: 548.2 and 361.4), the trigger
+capture register's 552.2 ps and 365.2 ps (1.3: 564.1 and 372.7).
 
 ## 2. Build and test
 
@@ -124,7 +128,7 @@ on both levels, and the trigger rule's own checks: the vectors made again
 by both rules (the edge rule's equal to `tests/cases`, the level rule's to
 release 1.1's), the differing cases failing on the level rule, and three
 mutants of the trigger logic, each caught. On a clean clone of commit
-c5d86fd (release 1.3) it passed in 11.4 minutes.
+89fd343 (release 1.4's code and flow) it passed in 14.6 minutes.
 
 Stages, each saving a database under `build/` (a link to a cache folder):
 
@@ -147,12 +151,12 @@ Stages, each saving a database under `build/` (a link to a cache folder):
 | Sign-off | `make tile-signoff` | `make top-signoff` |
 | Trigger rule: vectors, rule fault, mutants | | `make vectors-same trigger-rule-fault trigger-mutants` (and each `-fault`) |
 
-`make -k signoff` rebuilds every level of release 1.3 from the checkout to
+`make -k signoff` rebuilds every level of release 1.4 from the checkout to
 GDS (the tile as release 1.1, the top from its RTL), runs the sign-off
 command at each level and then the project's own checks on the final
 layouts (scan flush, four-state reset, floorplan and scan targets, the
 floorplan check after placement, spare checks, flat timing at SS and FF),
-and names each step that fails. `make handoff` then hands off release 1.3,
+and names each step that fails. `make handoff` then hands off release 1.4,
 once its flat timing passes at both corners (it refuses a layout whose
 flat timing fails):
 the top's GDS, LEF, Liberty at three corners, netlist and SPEF per corner,
@@ -160,9 +164,9 @@ release 1.1's tile with its views, the standalone SDC of each mode and
 corner, the timing reports at SS and FF, the tile's slice plan, both
 levels' spare tables, a timing session given only the hand-off folder
 checked against the final layout (within 1 ps), the change for an
-integrator from release 1.2 (`csu_top/port_clock_change.csv`: the port
+integrator from release 1.3 (`csu_top/port_clock_change.csv`: the port
 registers' clock insertion and the worst output time at SS and FF, beside
-1.2's), and a manifest of every file with its SHA-256 (run record "Hand-off
+1.3's), and a manifest of every file with its SHA-256 (run record "Hand-off
 views and standalone timing").
 
 ## 3. Layout of the repository
@@ -178,24 +182,26 @@ views and standalone timing").
 | `tools/` | Tool-specific make includes (flow, simulation, flat timing, trigger checks), synthesis script, equivalence, tool notes |
 | `scripts/` | Project checks and hand-off: slices, slice plan, pin map, utilisation, SLVT share, targets, spares and spare table, flat timing, clock correlation, hand-off timing, port clock change, cells and power by class, repair buffers by net, rule fault |
 | `signoff/` | Sign-off configurations, the specification's limits, the pending list |
-| `doc/` | Interface datasheet, block specification, plan review, integration notes, release notes of 1.0 to 1.3 |
+| `doc/` | Interface datasheet, block specification, plan review, integration notes, release notes of 1.0 to 1.4 |
 | `runs/` | Run table, run records and layout pictures |
 
 ## 4. Closed and open
 
 Closed:
 
-- Interface datasheet (with the trigger rule of each release, section
-  4.1), block specification (with the slice plan, section 8, the spare
-  plan, section 9, and the trigger rule and release 1.2's ECO, section
-  10), plan review (DR-1 to DR-29, R-1 to R-5 and the project's own P-1 to
-  P-6) and integration notes, all at three lanes and on the final layouts
-  of release 1.3.
+- Interface datasheet (with what a reset of one domain alone does,
+  section 2, the configuration latency, section 3.3, and the trigger rule
+  of each release, section 4.1), block specification (with the reset
+  synchronizers and the reset length, section 7, the slice plan, section
+  8, the spare plan, section 9, and the trigger rule and release 1.2's
+  ECO, section 10), plan review (DR-1 to DR-29, R-1 to R-5 and the
+  project's own P-1 to P-6) and integration notes, all at three lanes and
+  on the final layouts of release 1.4.
 - RTL of both levels at full size with `LANES` = 3, and the reference model
-  with both trigger rules (113 tests pass, one skipped by design). The
-  top's RTL is release 1.2's patched copy byte for byte; the tile's RTL and
-  bench are unchanged since release 1.0 (`signoff lock` passes; the lock
-  holds the two limits files).
+  with both trigger rules and the command port's flush (115 tests pass,
+  one skipped by design). The tile's RTL and bench are unchanged since
+  release 1.0 (`signoff lock` passes; the lock holds the two limits
+  files).
 - Tile testbench (8 runs) and top testbench (12 runs) pass against the model
   bit for bit. The top's `stream` run covers triggers 1,408 and 1,407 cycles
   apart, the empty slot of lane 2, six windows back to back across every bank
@@ -203,23 +209,33 @@ Closed:
   mid-traffic and from the simulator's start state, with an access on the
   first edge after each; `triggers`, `resets` and `stream` hold the cases
   of the rising-edge rule, each of the five that differ from the level rule
-  failing on it. Coverage: tile 100% of lines and branches, top 99.3% and
-  96.7%. Mutants: tile 30 of 30 and 16 of 20 in control logic, top 26 of 30
-  and 15 of 20, the same nine survivors as release 1.1 (traced in run
-  records "Three lanes: first pass", section 4, and "Mutant survivors":
-  one equivalent, one timing-only, the rest clock-gate activity or inputs
-  that the top never gives a tile); three trigger mutants made by the
-  project, each caught.
+  failing on it; `resets` and `reset_phases` hold the nine cases of a reset
+  that one domain alone sees (run record "Release 1.4", section 3).
+  Coverage: tile 100% of lines and branches, top 99.3% and 96.8%. Mutants:
+  tile 30 of 30 and 16 of 20 in control logic, top 26 of 30 and 15 of 20,
+  nine survivors of the kinds traced for release 1.1 (run records "Three
+  lanes: first pass", section 4, and "Mutant survivors": one equivalent,
+  one timing-only, the rest clock-gate activity or inputs that the top
+  never gives a tile), none in the command port; three trigger mutants
+  made by the project, each caught.
 - `csu_tile`: SIGNOFF PASS in both modes at SS, TT and FF (run
   `csu_tile_signoff_5`, with its die-area goal and its power on the bench's
   window run, which the configuration names); slices checked after
   placement and routing; scan flush and four-state reset checks pass.
-- `csu_top`: SIGNOFF PASS (run `csu_top_signoff_26`, 29 checks, among
+- `csu_top`: SIGNOFF PASS (run `csu_top_signoff_27`, 29 checks, among
   them bench, coverage, mutants, gatesim, equiv, rtl, crossings, structure,
   slack, clocks, routing, drc, lvs, power, ir, electrical, sdc, constrained,
   exceptions, levels and goals) on release 1.1's outline within its
   die-area goal, with release 1.1's pin places, balanced scan chains and
   all 81 spare groups free.
+- Release 1.4 (run record "Release 1.4: the command port after a reset of
+  one domain alone"): both faults mended at their causes in the RTL, the
+  new cases seen to fail on release 1.3's RTL and to pass on 1.4's, the
+  scan swap and target check taking in the four asynchronous flops (the
+  check seen to fail on two bad settings), the four-state check's fault
+  copy made again, the top laid out again, the before-and-after table
+  against release 1.3 with the top's cells and power explained; release
+  note 1.4.
 - Release 1.3 (run record "Release 1.3: the trigger rule in the RTL"):
   the RTL comparison with release 1.2's patched copy; the bench with 1.2's
   changes and every earlier check; the model's default rule and the
@@ -235,24 +251,24 @@ Closed:
   power and cells explained; release note 1.3.
 - Project checks on the final layouts and netlists: scan flush through all
   16 chains of the top and both of the tile, four-state reset check, the
-  top's 36 floorplan and scan targets and the tile's 19, the floorplan check
+  top's 37 floorplan and scan targets and the tile's 19, the floorplan check
   after placement, the spare checks, flat timing over both levels at SS and
   FF, clock correlation, SLVT share, and every signal pin at its planned
   place.
-- Hand-off: `make handoff` of release 1.3 with standalone SDC per mode and
+- Hand-off: `make handoff` of release 1.4 with standalone SDC per mode and
   corner, its timing session agreeing with the final layout's, timing
   reports at SS and FF, the slice plan, the spare tables, the port clock
-  change against release 1.2 and the manifest.
+  change against release 1.3 and the manifest.
 
 Open, in `signoff/pending`:
 
-- The top's own power: 42.33 mW on the workload against the release 1.1
-  aim of at most 36.29 mW (20% under release 1.0's 45.36 mW); release 1.2
-  read 42.79 mW. Three changes were tried in release 1.1 (the placement's
+- The top's own power: 42.93 mW on the workload against the release
+  1.1 aim of at most 36.29 mW (20% under release 1.0's 45.36 mW); release
+  1.3 read 42.33 mW. Three changes were tried in release 1.1 (the placement's
   causes, flops bounded and repairs that price power from the tree on, and
   a routed repair that gives slack for area, which broke setup). The
-  registers and the clock network are 25.1 mW of it, set by the
-  RTL's clocking of 10,407 flops, and the tree stage's setup repair
+  registers and the clock network are 25.2 mW of it, set by the
+  RTL's clocking of 10,409 flops, and the tree stage's setup repair
   rebuffers the top for the clock gates' enables (about 8,000 buffers). The
   RTL changes that would reach the aim are proposals for a later release
   (run record "Release 1.1", section 6).
@@ -264,24 +280,23 @@ Open, in `signoff/pending`:
 
 Weaknesses:
 
-- The top's placed utilisation has 0.11 points (about 65 um2) to the
-  check's bound, and a two-gate change of the RTL moved it by 0.32 points
-  before the placement's repair was changed (run record "Release 1.3",
-  section 4.2): any change to the top's netlist or the tile's layout needs
-  `make top-checks` again.
-- The top's hold slack at FF is +1.4 ps (sign-off and flat timing), on a
-  scan shift path in the output strip of channel 1, against +7.7 ps in
-  release 1.2: the routed change round's hold repair works on the ends
-  that miss and stopped there. Its setup slack at SS is +15.1 ps against
-  +32.0 ps, since the clock stage now leaves clusters up to a delay step
-  before the aim rather than after it; the `clk` port registers spread
-  34.1 ps of the 47.05 ps allowed (1.2: 17.7).
+- The top's placed utilisation has 0.28 points (about 166 um2) to the
+  check's bound (53.72% against 54%): any change to the top's netlist or
+  the tile's layout needs `make top-checks` again.
+- The top's hold-side slack at FF is +4.6 ps in sign-off, the removal check
+  of `rst_n` at the command port's `clk` synchronizer in shift mode (the
+  tester holds `rst_n` high there); the worst register path holds with
+  +6.3 ps, which flat timing also reads: the routed change round's hold
+  repair works on the ends that miss and stops there. Its setup
+  slack at SS is +19.7 ps in sign-off, but flat timing reads +7.7 ps on a
+  tile crossing (`gain_tile_we[7]` to tile 7's configuration clock gate),
+  which sign-off times through the tile's Liberty view. The `clk` port
+  registers spread 25.9 ps of the 47.05 ps allowed at SS (1.3: 34.1).
 - The scan output chains are held as routed by the routed change round
   and sized afterwards only where they miss 10 ps on the flow's
-  extraction. In release 1.3's final layout none did (`scan_out[15]`
-  +21.0 ps in sign-off), but a new placement can leave one short: a trial
-  of the clock stage's change left `scan_out[7]` at -29.8 ps, which that
-  stage sized to +102.7 ps.
+  extraction. In release 1.4's final layout none did, but a new placement
+  can leave one short: a trial of release 1.3's clock stage left
+  `scan_out[7]` at -29.8 ps, which that stage sized to +102.7 ps.
 - The clock stage's delay step (34.5 ps a BUFx4 at SS) and the SRAMs' lead
   (at most 50 ps ahead of the aim) are measured on this top; a new
   placement or cell set needs them read again from the balance rounds'
@@ -291,6 +306,21 @@ Weaknesses:
   146.2 ps to one channel output), so sign-off reads the top's hold on the
   tile crossings better than flat timing does; only flat timing, a project
   check, guards them (run record "Release 1.3", section 4.6).
+- The four flops of the command port's reset synchronizers are off the
+  scan chains, as the kit has no scan flop with an asynchronous clear, so
+  scan patterns do not reach them; the bench's resets and the four-state
+  reset check exercise them.
+- The command port's clears act at the pin's fall, asynchronously to a
+  running clock, on the parser's and the FIFO's read side's registers, the
+  sequencer's grant and the write strobes. That a register which samples
+  them as they change resolves to a harmless value (cleared again by the
+  reset that follows, or a whole word of a cut packet written or not) is
+  argued in the run record ("Release 1.4", section 2), not simulated with
+  delays.
+- On release 1.3's RTL the power-up case with `fclk` started after the
+  release fails only in the four-state simulator (`cmd_ready` unknown);
+  Verilator, from zero and from 230 random starts, never started the five
+  `fclk` flops at the values that lose the word.
 - Sign-off's mutant check, which draws at random, draws no mutant of the
   trigger logic. The project's three trigger mutants (`make
   trigger-mutants`) stand for it, in the project's four-state simulator,
@@ -301,8 +331,10 @@ Weaknesses:
   generator without `--rule level`, so that the files stay release 1.1's
   byte for byte.
 - Cells that placement no longer adds come back behind the clock tree:
-  the routed top of release 1.3 has 7,973.0 um2 of cells against 8,260.5
-  in release 1.0.
+  the routed top of release 1.4 has 8,152.1 um2 of cells against 8,260.5
+  in release 1.0 and 7,973.0 in release 1.3. A nine-cell change of the
+  synthesized top moved its placement and gave the routed repairs 179 um2
+  more work (run record "Release 1.4", section 8).
 - The routed repair rounds judge their own changes on the layout tool's
   extraction inside each round, which reads the clock about 17 ps earlier
   than sign-off's; every report after them, and the clock change round,
@@ -323,10 +355,11 @@ Weaknesses:
 ## 4.1 RTL freeze
 
 The tile's RTL is frozen at commit 13b8ea2 (three lanes). The top's RTL
-changed once since, at commit 2af7f12 (release 1.3), to carry the
-rising-edge trigger rule that release 1.2 made as an ECO; the reason is the
-release's plan, and the file is byte for byte the RTL that proved release
-1.2's netlist. The die-area goal's figures from the floorplans: tile cell
+changed twice since: at commit 2af7f12 (release 1.3), to carry the
+rising-edge trigger rule that release 1.2 made as an ECO, the file byte for
+byte the RTL that proved release 1.2's netlist; and at commit 7b5c720
+(release 1.4), to mend the command port after a reset of one domain alone,
+for the two failing cases that the run record gives. The die-area goal's figures from the floorplans: tile cell
 area 1,839.0 um2 (each flop at its scan twin), top cell area 5,651.8 um2 of
 its own at 13b8ea2 and 25,280.6 um2 of SRAMs. The tile is 3,425.1 um2
 against at most 3,426; the top is 525.312 x 220.320 um (115,737 um2)
@@ -338,33 +371,33 @@ or a release plan, and are listed here.
 
 Figures above are from the runs named: the tile's layout of the flow at
 commit d630d73, which make rebuilds to the same DEF byte for byte, judged by
-`csu_tile_signoff_5`; the top's layout of release 1.3's flow at commit
-c5d86fd, judged and recorded by `csu_top_signoff_26` in the clean rebuild
-below. Flat timing ran on the parasitics of both sign-off runs (`make
-flat-timing`, SS and FF). Power by class comes from
+`csu_tile_signoff_5`; the top's layout of release 1.4 at commit
+e931374, judged and recorded by `csu_top_signoff_27` in the clean
+rebuild below. Flat timing ran on the parasitics of both sign-off runs
+(`make flat-timing`, SS and FF). Power by class comes from
 `scripts/power_classes.py` on sign-off's instance tables, cells by class
 from `scripts/cell_classes.py` on the DEFs. Figures for the top rest on the
 SRAMs' typical-only timing view (derated 10%), so they are estimates.
-Release 1.2's and 1.1's figures are in their release notes and run
-records; the two-lane design's runs (up to `csu_top_signoff_16`) and the
-first three-lane layouts (up to `csu_top_signoff_17`) stay in `runs/` as
-history. Runs `csu_top_signoff_23` (release 1.3's first layout, whose pins
-had moved), `csu_top_signoff_24` (before the routed clock change of
-section 4.6 of that run record) and `csu_top_signoff_25` (the clean
-rebuild of da9b566, whose flat insertion at SS missed) passed sign-off and
-were not kept.
+Release 1.3's figures beside them come from its clean rebuild
+(`csu_top_signoff_26`) and, for flat timing and the cells by class, from a
+rebuild of c5d86fd in this release (run record "Release 1.4", section 8);
+older releases' figures are in their release notes and run records. The
+two-lane design's runs (up to `csu_top_signoff_16`) and the first
+three-lane layouts (up to `csu_top_signoff_17`) stay in `runs/` as history.
 
 `make -k signoff TOP_SIGNOFF_ARGS=--record` on a clean clone of commit
-c5d86fd (70.4 minutes) ran every step with none failing: SIGNOFF PASS for
-`csu_tile` (28 checks, its record check finding 15 of 15 figures equal to
-`csu_tile_signoff_5`'s) and for `csu_top` (29 checks, recorded as
-`csu_top_signoff_26`), and every project check (scan flush, the
-four-state reset on the RTL and both netlists, the 36 floorplan and scan
+e931374 (101 minutes, beside other runs) ran every step with none failing:
+SIGNOFF PASS for `csu_tile` (28 checks, its record check finding 15 of 15
+figures equal to `csu_tile_signoff_5`'s) and for `csu_top` (29 checks,
+recorded as `csu_top_signoff_27`), and every project check (scan flush, the
+four-state reset on the RTL and both netlists, the 37 floorplan and scan
 targets, the floorplan check after placement, pins, spares at both levels,
-slices, SLVT, clock correlation on 83 nets at 0.00 ps, flat timing at SS
-and FF). `make handoff` on the same clone then handed release 1.3 off. The
-figures above are that rebuild's (run record "Release 1.3: the trigger
-rule in the RTL", sections 5 to 10); later commits add records only. CI
-(`.ci/run`) passed on a clean clone of c5d86fd in 11.4 minutes. Release
-1.2's clean rebuild of 3b91919 (146.9 minutes, no failing step) is in its
-run record, section 8.
+slices, SLVT, clock correlation on 85 nets at 0.00 ps, flat timing at SS
+and FF). Its final DEFs equal those of a trial layout in the working build
+byte for byte. `make handoff` on the same clone, brought to commit 89fd343
+(records only beyond e931374), then handed release 1.4 off. The figures
+above are that rebuild's (run record "Release 1.4: the command port after
+a reset of one domain alone", sections 5 to 8); later commits add records
+only. CI (`.ci/run`) passed on a clean clone of 89fd343 in 14.6 minutes.
+Release 1.3's clean rebuild of c5d86fd (70.4 minutes, no failing step) is
+in its run record, section 10.
