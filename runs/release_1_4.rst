@@ -266,7 +266,18 @@ Its final top and tile DEFs equal the trial's byte for byte (MD5
 ``2bd6deab...`` and ``5e80606e...``), and every figure of the two top
 reports is the same. ``make handoff`` then ran on the same clone, brought
 to commit 89fd343, which adds release 1.3's flat timing lines and records
-only (section 8).
+only (section 8). It took 33 minutes and wrote a manifest of 54 files; a
+timing session given only the hand-off folder agreed with the final layout
+within 1.0 ps in both modes and every corner at both levels (the worst
+difference 0.001 ps), and the port clock change against release 1.3 is the
+table of the integration notes, section 2.1:
+
+.. code-block:: text
+
+   HANDOFF csu_top func SS PASS: 1306 figures of 647 items agree within 1.0 ps
+   HANDOFF csu_top shift FF PASS: 1306 figures of 647 items agree within 1.0 ps
+   PASS port clock change: release 1.4 against 1.3, 6 figures
+   54 build/handoff/MANIFEST.txt
 
 The main figures of the top's run are listed below.
 
