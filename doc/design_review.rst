@@ -11,7 +11,10 @@ and the revised plan, and added DR-12 to DR-15; the plan of release 1.1
 (area and power recovery, spare cells) added DR-16 to DR-20, the plan of
 release 1.2 (trigger on the rising edge, as a metal-only ECO) added DR-21 to
 DR-24, and the plan of release 1.3 (the rule in the RTL, the top rebuilt on
-every layer) added DR-25 to DR-29. Each row below gives the failing case, its severity, the fix adopted
+every layer) added DR-25 to DR-29. A reading of release 1.4 (the command
+port after a reset of one domain alone), on the requirements, the datasheet,
+the specification, the RTL and the run record, added DR-30 to DR-32, of
+which DR-30 is open. Each row below gives the failing case, its severity, the fix adopted
 in the interface datasheet or the block specification, and the test or run
 that shows the fix holds. Bench runs are named by their ``+test`` argument.
 
@@ -452,6 +455,50 @@ The findings and their disposition are listed below.
        flops in two lead segments with a lockup latch each.
      - The target check's chain balance (within 5% of the mean) and the
        scan flush simulation of every chain.
+   * - DR-30
+     - After a reset of both domains, ``clk`` stops at the edge at which
+       the write side's flush request has left the read side's
+       synchronizer while the read side's acknowledge is still high. A
+       reset that only ``fclk`` then sees ends the write side's new request
+       on that stale acknowledge. At the restart the read side raises its
+       flush request and drops its acknowledge at one edge. If the write
+       side's synchronizers take the fall before the rise (150 ps of skew
+       on the crossing, within its 941 ps bound, or a first stage that
+       resolves late), ``cmd_ready`` is high for one ``fclk`` edge, and the
+       word taken there is discarded by the flush.
+     - Medium
+     - Open in release 1.4. Proposed: after its own reset the write side
+       holds until it has seen the read side's flush request, which every
+       reset raises and which stays up until the write side acknowledges
+       it; the flag is cleared by that request with priority over the
+       reset, so a request that ends within the reset does not leave it
+       set. Holding until the acknowledge is seen low deadlocks an ordinary
+       reset, and clearing the flag only after the reset deadlocks when the
+       request ends at the write side's release.
+     - A copy of the FIFO that delays the ``rd_req`` crossing by 150 ps
+       loses a word at restart offsets of 0.02 to 0.14 ns; with the
+       proposed change it loses none, and the twelve bench runs pass (run
+       record "Release 1.4", section 9). A project check on that copy, the
+       RTL change and its layout and sign-off are to follow.
+   * - DR-31
+     - A write or an arm that the parser had issued when ``clk`` stopped
+       completes at the first ``clk`` edge after a reset that only ``fclk``
+       saw: an ARM whose strobe was registered arms the block, and a
+       registered table write lands.
+     - Low
+     - Stated in the interface datasheet, section 2. Masking the strobes
+       at once would put the asynchronous clear on the tables' clock-gate
+       enables.
+     - A simulation of the ARM case in the reading; a bench case is to
+       follow with DR-30's change.
+   * - DR-32
+     - The datasheet's list of what holds in reset said that ``trig`` is
+       ignored and the block disarmed for every reset, while a reset that
+       only ``fclk`` sees keeps the block armed.
+     - Low
+     - The list gives the command port's behaviour for every reset and the
+       rest for a reset that the ``clk`` domain sees.
+     - Bench ``resets`` (phase 10).
 
 The three-lane reading also made smaller points, which were taken in. The
 beside-tile broadcast stage is kept, so that ``x_data`` and

@@ -87,7 +87,8 @@ sides, the FIFO's write side on ``fclk`` and its read side with the parser on
 ``clk``, enter reset at the fall of ``rst_n``, whether their clock runs or
 not. The rest of the ``clk`` domain enters it through a two-flop
 synchronizer. The release is synchronized separately into each clock domain.
-During reset and until both domains are out of reset the following hold.
+During reset and until both domains are out of reset ``cmd_ready`` is low.
+The other items below hold for a reset that the ``clk`` domain sees.
 
 - ``cmd_ready`` is low. It falls combinationally with ``rst_n``, within
   1.0 ns at the block's pin, so that it is low at the fabric's register
@@ -111,12 +112,17 @@ stopped) flushes the command FIFO on both sides and returns the parser to
 header position, so that no word taken before it is applied after it. After
 a reset that only ``fclk`` saw, the ``clk`` domain keeps its tables, gains,
 seeds, patch states and arm state, with whatever entries a packet cut by the
-reset had already written. A configuration packet that was waiting for its
-grant is dropped and does not disarm the block. ``cmd_ready`` stays low
+reset had already written. A write or an arm that the parser had issued
+when ``clk`` stopped completes at the first ``clk`` edge after the restart.
+A configuration packet that was waiting for its grant is dropped and does
+not disarm the block. ``cmd_ready`` stays low
 until the flush has ended, also while the other clock is stopped. The host
 then resends whole packets. Words of a cut packet that the host still sends
 after the reset reach the parser in header position, which drops those
-without the sync field (section 3.1).
+without the sync field (section 3.1). In release 1.4 one case breaks the rule on
+``cmd_ready``: a reset that only ``fclk`` sees, just after the flush of an
+earlier reset when ``clk`` stopped, can let one word be taken and lost at the
+restart (plan review, DR-30).
 
 3. Command stream
 =================

@@ -194,6 +194,13 @@ tile_power_aim      The tile draws 8.864 mW against the aim of 8.623 mW (5% unde
                     it, set by the RTL's clocking and the operands
 ==================  ==============================================================
 
+A reading of the release found one case in which the command port still
+loses a word (plan review, DR-30): a reset that only ``fclk`` sees, just
+after the flush of an earlier reset when ``clk`` stopped, lets the write side
+take a stale acknowledge, and at the restart one word can be taken and
+discarded. The interface datasheet, section 2, states it; the fix is
+proposed there and needs a change of the RTL and a new layout.
+
 The thinnest margins of the release are the removal check of ``rst_n`` at
 the command port's ``clk`` synchronizer in shift mode at FF (+4.6 ps) and,
 in flat timing, the setup of the tile crossing from ``gain_tile_we[7]`` at

@@ -77,7 +77,11 @@ With the pin clearing both sides' synchronizers, a side whose clock is
 stopped is in reset from the fall of ``rst_n`` and stays in it for the
 first two edges of its clock after the release. ``cmd_ready`` is low all
 that time, and each side sets its flush request itself, so neither side
-takes or gives a word until both flushes have ended. After a reset that only
+takes or gives a word until both flushes have ended, with one exception that
+a later reading found (plan review, DR-30): a stale acknowledge from an
+earlier flush, left when ``clk`` stopped, can end the write side's request
+early, and a skew between the read side's request and acknowledge at the
+restart then opens ``cmd_ready`` for one ``fclk`` edge. After a reset that only
 ``fclk`` saw, the rest of the ``clk`` domain keeps its tables, gains, seeds,
 patch states and arm state; a configuration packet that was waiting for its
 grant is dropped before it can disarm the block. The interface datasheet,
@@ -373,8 +377,52 @@ to a new placement. The top's own power grew by 0.60 mW (1.4%), by
 logic -0.19 mW, registers +0.25 mW, wire-length repair +0.13 mW, clock
 network -0.12 mW, the rest within 0.06 mW.
 
-9. What was not run
-===================
+9. What was not run, and what is open
+=====================================
+
+A reading of the release on the requirements, the datasheet, the
+specification, the RTL and this record found three points (plan review,
+DR-30 to DR-32). DR-30 is open: after a reset of both domains, ``clk``
+stopped at the edge at which ``wr_req_rsync`` has just fallen while
+``rd_ack`` is still high, then a reset that only ``fclk`` sees, clears the
+write side's new request on the stale ``rd_ack_wsync``. At the restart
+``rd_req`` rises and ``rd_ack`` falls at the first ``clk`` edge. In a copy of
+the FIFO with 150 ps of delay on the ``rd_req`` crossing (within its 941 ps
+bound), an ``fclk`` edge 0.02 to 0.14 ns after that ``clk`` edge saw both
+synchronized bits low, ``cmd_ready`` rose, a GAIN header was taken and the
+flush discarded it; the same happened with no delay when the first stage
+was made to resolve late. The port-level bench cannot show it, as it can
+neither delay a crossing nor force a synchronizer. The proposed fix, for
+``rtl/csu_cmd_fifo.sv``, is below: the write side holds after its own reset
+until it has seen the read side's flush request, which every reset raises
+and which stays up until the write side acknowledges it.
+
+.. code-block:: systemverilog
+
+   logic wr_wait;
+   always_ff @(posedge fclk) begin : wr_wait_flag
+     if (rd_req_wsync) begin
+       wr_wait <= 1'b0;
+     end else if (!frst_n) begin
+       wr_wait <= 1'b1;
+     end
+   end
+   assign wr_hold = ~frst_n | wr_wait | wr_req | wr_ack | rd_req_wsync | rd_ack_wsync;
+
+In the copy with the delayed ``rd_req`` crossing, the unchanged FIFO lost
+one word at restart offsets of 0.02 to 0.14 ns and none at -0.05, 0, 0.16
+and 0.3 ns; with the change it lost none at any of these ten offsets. With
+the change and no delay, all twelve bench runs passed in Verilator. The
+flag's request term takes priority over the reset, because an ordinary
+reset can end the read side's request at the very ``fclk`` edge at which the
+write side leaves reset, and a flag cleared only after the reset would then
+hold ``cmd_ready`` low for good. The change, the delayed-crossing check as a
+project check seen to fail on release 1.4's RTL, a mutant review of the new
+flag, and the top laid out and signed off again are the next work; none of
+it is in this release. DR-31 (a write or arm that the
+parser had issued when ``clk`` stopped completes after the restart) and
+DR-32 (the datasheet's reset list) are stated in the datasheet.
+
 
 - The clears' effect on a register that samples them as they change is
   argued (section 2), not simulated with delays.

@@ -26,8 +26,12 @@ against `csu_tile_signoff_5`) and `csu_top` (run `csu_top_signoff_27`,
 recorded), in both modes at SS, TT and FF, and every project check passed,
 flat timing over both levels among them: latest clock insertion 581.9 ps at
 SS (limit 595), skew 78.3 ps (limit 100). `make handoff` hands release 1.4
-off. Two power aims of release 1.1 are still missed and pending; what is
-closed and open is listed in section 4, and the clean rebuild in section 5.
+off. A reading of release 1.4 found one case still open (plan review,
+DR-30): a reset that only `fclk` sees just after an earlier flush, when
+`clk` stopped, can let the write side take a stale acknowledge and, at the
+restart, take and lose one word; its fix is proposed and not yet in the RTL.
+Two power aims of release 1.1 are still missed and pending; what is closed
+and open is listed in section 4, and the clean rebuild in section 5.
 
 | Release | Commit | Sign-off runs (lock check passed in) | How to build it | Note |
 |---|---|---|---|---|
@@ -65,7 +69,7 @@ RTL").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Reset of one domain alone | the specification says what it does; no port accepts a transfer while the logic behind it is in reset | flushes the FIFO and returns the parser to header position; `cmd_ready` low until the flush ends; nine cases pass, each but one failing on release 1.3's RTL | bench `resets` and `reset_phases` of `csu_top_signoff_27` |
+| Reset of one domain alone | the specification says what it does; no port accepts a transfer while the logic behind it is in reset | flushes the FIFO and returns the parser to header position; `cmd_ready` low until the flush ends; nine cases pass, each but one failing on release 1.3's RTL; one case open (plan review DR-30, a stale acknowledge after a `clk` stop) | bench `resets` and `reset_phases` of `csu_top_signoff_27` |
 | Trigger rule | a trigger on a rising edge of `trig` only (from release 1.2) | taken on rising edges only; a pulse held 2 us gives one window; the five cases that differ fail on the level rule | bench `triggers`, `resets`, `stream` of `csu_top_signoff_27`; `make trigger-rule-fault trigger-mutants` |
 | Trigger to first sample | at most 48 cycles | 35 cycles | bench, every top run |
 | Sample interval per channel | at most 11 cycles | 11 cycles | bench, every top run |
@@ -195,8 +199,9 @@ Closed:
   synchronizers and the reset length, section 7, the slice plan, section
   8, the spare plan, section 9, and the trigger rule and release 1.2's
   ECO, section 10), plan review (DR-1 to DR-29, R-1 to R-5 and the
-  project's own P-1 to P-6) and integration notes, all at three lanes and
-  on the final layouts of release 1.4.
+  project's own P-1 to P-6, DR-30 to DR-32 from the reading of release 1.4)
+  and integration notes, all at three lanes and on the final layouts of
+  release 1.4.
 - RTL of both levels at full size with `LANES` = 3, and the reference model
   with both trigger rules and the command port's flush (115 tests pass,
   one skipped by design). The tile's RTL and bench are unchanged since
@@ -229,7 +234,8 @@ Closed:
   die-area goal, with release 1.1's pin places, balanced scan chains and
   all 81 spare groups free.
 - Release 1.4 (run record "Release 1.4: the command port after a reset of
-  one domain alone"): both faults mended at their causes in the RTL, the
+  one domain alone"): both reported faults mended at their causes in the
+  RTL (a further case, DR-30, is open below), the
   new cases seen to fail on release 1.3's RTL and to pass on 1.4's, the
   scan swap and target check taking in the four asynchronous flops (the
   check seen to fail on two bad settings), the four-state check's fault
@@ -259,6 +265,22 @@ Closed:
   corner, its timing session agreeing with the final layout's, timing
   reports at SS and FF, the slice plan, the spare tables, the port clock
   change against release 1.3 and the manifest.
+
+Open:
+
+- Plan review DR-30 (found by a reading of release 1.4): after a reset of
+  both domains, `clk` stopped at the one edge at which the write side's
+  flush request has left the read side's synchronizer but the read side's
+  acknowledge is still high, then a reset that only `fclk` sees, ends the
+  write side's new request on that stale acknowledge. At the restart the
+  read side raises its request and drops its acknowledge at one edge; with
+  skew on the crossing or a late-resolving first stage, `cmd_ready` is high
+  for one `fclk` edge and the word taken is lost. The proposed fix (the
+  write side holds after its reset until it has seen the read side's
+  request) needs an RTL change, a check on a copy of the FIFO with a
+  delayed crossing bit, which the port-level bench cannot model, and the
+  top's layout and sign-off again. Release 1.4's datasheet states the
+  exception (section 2).
 
 Open, in `signoff/pending`:
 
@@ -306,6 +328,11 @@ Weaknesses:
   146.2 ps to one channel output), so sign-off reads the top's hold on the
   tile crossings better than flat timing does; only flat timing, a project
   check, guards them (run record "Release 1.3", section 4.6).
+- A write or an arm that the parser had issued when `clk` stopped completes
+  at the first `clk` edge after a reset that only `fclk` saw (plan review
+  DR-31, stated in the datasheet); the parser's strobes are not masked at
+  once, which would put the asynchronous clear on the tables' clock-gate
+  enables.
 - The four flops of the command port's reset synchronizers are off the
   scan chains, as the kit has no scan flop with an asynchronous clear, so
   scan patterns do not reach them; the bench's resets and the four-state
