@@ -10,8 +10,9 @@ that the host resent after it. The repair is in the RTL of the top, so the
 top is laid out again by release 1.3's flow; the tile is release 1.1's.
 This record gives the faults and their causes (1), the repair (2), the
 tests (3), the scan, constraint and check changes (4), the layout (5), the
-sign-off runs (6), the project's checks (7), the before-and-after table (8)
-and what was not run (9).
+sign-off runs (6), the project's checks (7), the before-and-after table (8),
+what was not run and what is open (9), and the configuration figures of the
+datasheet (10).
 
 1. Faults and causes
 ====================
@@ -430,3 +431,39 @@ DR-32 (the datasheet's reset list) are stated in the datasheet.
   simulator; no random start of the two-state simulator reached the
   failing values.
 - Scan patterns do not reach the four asynchronous flops.
+
+10. Configuration figures of the datasheet
+==========================================
+
+The figures that the interface datasheet, section 3.3, gives for the
+configuration latency and rate were measured on this release's RTL in
+Verilator with a throwaway bench, not part of the project, that looked
+inside the block: eight ``fclk`` phases against ``clk``, each with 0 to 7
+idle ``fclk`` cycles before the word, so that the gap from the ``fclk``
+edge to the next ``clk`` edge ran from 0.5 to 940.5 ps. Counts are ``clk``
+edges after the ``fclk`` edge that took the word.
+
+==================================================  ===========  ==========
+Figure                                              Measured     Datasheet
+==================================================  ===========  ==========
+Header of a GAIN packet to its grant, nothing       5            within 6
+ahead
+ARM of length 0 to the block armed                  8            within 9
+ARM with two payload words, last word to armed      6 to 7       within 9
+Parser cycles, header to next header, length 0      4            4
+Parser cycles, lengths 1 and 4, words queued        6 and 9      at most
+                                                                 6 + length
+Words taken while a packet waits for its grant      17 (header   header and
+                                                    and 16)      16
+==================================================  ===========  ==========
+
+The input register is empty while a packet waits; the header is held in the
+packet registers. A packet ahead of an ARM whose payload was still arriving
+at the port's rate took 10 to 11 cycles for length 4, one over the bound,
+because the parser then waits for words; the datasheet's bound is for
+packets already in the FIFO. A reset ends the hold-off, since the
+sequencer's issue state is the hold-off and a reset returns it to idle; 16
+tries of a trigger 287 to 290 cycles after the last one, across a reset and
+a new ARM, were all taken. A SEED packet's start lane is all 16 bits of
+``param``: starts of 3, 0x0100, 0x0101 and 0xFFFF wrote no seed.
+
