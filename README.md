@@ -18,8 +18,8 @@ resent. Both sides of the port now enter reset at the fall of `rst_n`
 through synchronizers that the pin clears at once, and the FIFO's flush
 returns the parser to header position, so that no word taken before the
 reset is applied after it; the interface datasheet, section 2, states it.
-Nine new bench cases pass on 1.4's RTL, and eight of them fail on 1.3's (one in the four-state simulator only). The top
-is laid out again by release 1.3's flow from the changed RTL; the tile is
+Nine new bench cases pass on 1.4's RTL, and eight of them fail on 1.3's
+(one in the four-state simulator only). The top is laid out again by release 1.3's flow from the changed RTL; the tile is
 release 1.1's, rebuilt to the same DEF byte for byte. `make -k signoff` on a
 clean clone of e931374 gave SIGNOFF PASS for `csu_tile` (record check
 against `csu_tile_signoff_5`) and `csu_top` (run `csu_top_signoff_27`,
