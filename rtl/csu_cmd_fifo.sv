@@ -164,9 +164,16 @@ module csu_cmd_fifo (
   // pointer shows it, two clk edges after it was stored.
   assign rd_data = words[rd_bin[ADDR_WIDTH-1:0]];
 
-  // read flush request
-  always_ff @(posedge clk) begin : rd_request
-    if (!rst_n) begin
+  // The pin sets the read flush request at once, also while clk is stopped,
+  // so that the write side holds from the first fclk edges of every reset
+  // until the read side has flushed. Raised only at the first clk edge after
+  // a restart, the request could reach fclk after the fall of an acknowledge
+  // left from before the stop, and the write side would take a word that the
+  // flush then drops.
+  always_ff @(posedge clk or negedge rst_pin_n) begin : rd_request
+    if (!rst_pin_n) begin
+      rd_req <= 1'b1;
+    end else if (!rst_n) begin
       rd_req <= 1'b1;
     end else if (wr_ack_rsync) begin
       rd_req <= 1'b0;

@@ -18,7 +18,7 @@ module csu_reset_sync_async (
   // The pin clears both flops at once, so that the domain is in reset from
   // the pin's fall even while its clock is stopped; the release passes
   // through both flops. The kit has no scan flop with an asynchronous clear,
-  // so these two are the block's only flops off the scan chains.
+  // so both stay off the scan chains.
   always_ff @(posedge clk or negedge rst_pin_n) begin : sync_stages
     if (!rst_pin_n) begin
       rst_meta_n <= 1'b0;

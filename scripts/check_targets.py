@@ -10,16 +10,16 @@ layers, macro orientations and the scan chains. Each check prints its figure
 and its limit. Exits 1 when a check fails and 2 when an input is missing or
 can't be read.
 
-Spare cells and flops with an asynchronous clear are the two exceptions to
+Spare cells and flops with an asynchronous clear or set are the two exceptions to
 the scan plan. An instance named by the spare pattern (^spare_<group>_) is a
 spare, and a spare flop is a scan flop that is kept off the chains until an
 ECO uses it. Spare flops are not counted in "scan flops on a chain", and
 their SE pins are not counted in "scan enable". The check "spare flops off
 the chains" holds every one of them off every traced chain. The kit has no
-scan flop with an asynchronous clear, so a flop that the level's setting
-scan_async_pattern names is kept out of "flops without scan"; the check
-"asynchronous flops off scan" holds each to a clear that the rst_n port
-reaches, and fails if the pattern names a scan flop or nothing. Every other
+scan flop with an asynchronous clear or set, so a flop that the level's
+setting scan_async_pattern names is kept out of "flops without scan"; the
+check "asynchronous flops off scan" holds each to a clear or set pin that the
+rst_n port reaches, and fails if the pattern names a scan flop or nothing. Every other
 flop without a scan input fails "flops without scan", spare or not.
 """
 import argparse
@@ -478,12 +478,12 @@ def check_scan(results, layout, macros, chains, settings_chains, tile_master, ti
         Results.note(f"{name} ({components[name][0]})")
     if async_named is not None:
         cleared = {inst for inst, pin in netlist.reach(netlist.net_of.get(("PIN", "rst_n")),
-                                                     lambda inst, pin: pin == "RESETN") if inst != "PIN"}
+                                                     lambda inst, pin: pin in ("RESETN", "SETN")) if inst != "PIN"}
         named_scan = sorted(i for i in all_scan_flops if async_named.search(i))
         not_cleared = [i for i in async_flops if i not in cleared]
         results.check("asynchronous flops off scan", async_flops and not not_cleared and not named_scan,
-                      f"{len(async_flops)} named, {len(async_flops) - len(not_cleared)} cleared from rst_n, "
-                      f"{len(named_scan)} scan flops named", "at least one, each cleared from rst_n, no scan flop")
+                      f"{len(async_flops)} named, {len(async_flops) - len(not_cleared)} cleared or set from rst_n, "
+                      f"{len(named_scan)} scan flops named", "at least one, each cleared or set from rst_n, no scan flop")
         for name in (not_cleared + named_scan)[:5]:
             Results.note(f"{name} ({components[name][0]})")
 

@@ -24,8 +24,8 @@ proc scan_net_of_port {block port} {
 # synthesis uses, so the function is unchanged and each chain stage inverts.
 # SRAMs and hardened blocks have sequential views but are not flops, and spare
 # flops stay off scan: they are left as they are. So are the flops that a
-# level's scan_async_pattern names: flops with an asynchronous clear, which
-# the kit has no scan flop for.
+# level's scan_async_pattern names: flops with an asynchronous clear or set,
+# which the kit has no scan flop for.
 proc scan_async_is {name} {
     return [expr {[info exists ::scan_async_pattern] && [regexp $::scan_async_pattern $name]}]
 }
