@@ -64,6 +64,14 @@ module csu_cmd_fifo (
   // pin at once, so a side whose clock is stopped is already in reset when
   // its clock restarts, refuses and gives no word, and requests the flush
   // itself.
+  //
+  // The pin also sets both flush requests at once, clock running or not. An
+  // acknowledge left over from before a clock stop (or a power-up value) can
+  // end one side's request early, but the other side's request stays high
+  // until that side's clock has run it out of reset, so each side holds
+  // until both have flushed. Set only by clock edges, a request could reach
+  // the other side after the fall of such an acknowledge, and a word taken
+  // (or a stale word given) in between was lost with the flush.
 
   // read pointer and read handshake into fclk
   csu_sync_bits #(
@@ -98,9 +106,11 @@ module csu_cmd_fifo (
   // of the pin has cleared the synchronizer (at power-up, say).
   assign cmd_ready = rst_pin_n & ~wr_hold & ~wr_full;
 
-  // write flush request
-  always_ff @(posedge fclk) begin : wr_request
-    if (!frst_n) begin
+  // write flush request, set by the pin
+  always_ff @(posedge fclk or negedge rst_pin_n) begin : wr_request
+    if (!rst_pin_n) begin
+      wr_req <= 1'b1;
+    end else if (!frst_n) begin
       wr_req <= 1'b1;
     end else if (rd_ack_wsync) begin
       wr_req <= 1'b0;
@@ -164,12 +174,7 @@ module csu_cmd_fifo (
   // pointer shows it, two clk edges after it was stored.
   assign rd_data = words[rd_bin[ADDR_WIDTH-1:0]];
 
-  // The pin sets the read flush request at once, also while clk is stopped,
-  // so that the write side holds from the first fclk edges of every reset
-  // until the read side has flushed. Raised only at the first clk edge after
-  // a restart, the request could reach fclk after the fall of an acknowledge
-  // left from before the stop, and the write side would take a word that the
-  // flush then drops.
+  // read flush request, set by the pin
   always_ff @(posedge clk or negedge rst_pin_n) begin : rd_request
     if (!rst_pin_n) begin
       rd_req <= 1'b1;
