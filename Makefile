@@ -345,9 +345,12 @@ FINAL_NETLISTS = TILE_SCAN_NETLIST=$(TILE_FINAL)/csu_tile.v TOP_SCAN_NETLIST=$(T
 
 SIGNOFF_STEPS = signoff-tile signoff-tile-checks signoff-top signoff-top-checks signoff-top-targets \
                 signoff-tile-flush signoff-top-flush signoff-reset signoff-top-reset signoff-flat-ss signoff-flat-ff \
-                signoff-tile-spares signoff-top-spares signoff-top-correlation signoff-top-slvt signoff-top-pins
+                signoff-tile-spares signoff-top-spares signoff-top-correlation signoff-top-slvt signoff-top-pins \
+                signoff-fifo-crossing
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: $(SIGNOFF_STEPS)
+signoff-fifo-crossing:
+	$(MAKE) fifo-crossing
 signoff-tile:
 	$(MAKE) tile-signoff
 signoff-tile-checks: signoff-tile
@@ -385,6 +388,7 @@ signoff-top-slvt: signoff-top
 ci:
 	$(MAKE) model-test
 	$(MAKE) function
+	$(MAKE) fifo-crossing
 	$(MAKE) ci-flow
 	$(MAKE) tile-equiv
 	$(MAKE) tile-targets
@@ -409,6 +413,42 @@ model-test:
 function:
 	$(SIGNOFF) run signoff/csu_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/csu_tile
 	$(SIGNOFF) run signoff/csu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/csu_top
+
+# -----------------------------------------------------------------------------
+# Command FIFO across clock stops, resets of one domain and crossing skew
+# -----------------------------------------------------------------------------
+# The FIFO with the command port's two reset synchronizers, where models that
+# add per-bit skew, metastable outcomes and late releases stand in for the
+# synchronizers (tb/models). Each seed fixes the skew of one run. The fault
+# target runs the check on two copies, each of which must fail: one whose
+# read flush request is set by clk edges alone, as in release 1.4, and one
+# whose write flush request is set by fclk edges alone.
+CROSSING_BUILD := $(BUILD)/crossing
+CROSSING_CPUS  ?= 0-3
+CROSSING_CHECK  = python3 scripts/fifo_crossing.py --cell-model $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                  --cpus $(CROSSING_CPUS)
+CROSSING_FAULTS       := read_request write_request
+CROSSING_FAULT_read_request  := /begin : rd_request/,/end$$/{s/ or negedge rst_pin_n//;s/if (!rst_pin_n) begin/if (1'b0) begin/}
+CROSSING_FAULT_write_request := /begin : wr_request/,/end$$/{s/ or negedge rst_pin_n//;s/if (!rst_pin_n) begin/if (1'b0) begin/}
+
+.PHONY: fifo-crossing fifo-crossing-fault
+fifo-crossing:
+	$(CROSSING_CHECK) --fifo rtl/csu_cmd_fifo.sv --folder $(CROSSING_BUILD)/main
+
+fifo-crossing-fault:
+	for fault in $(CROSSING_FAULTS); do \
+	  mkdir -p $(CROSSING_BUILD)/$$fault; \
+	  case $$fault in \
+	    read_request)  edit="$(CROSSING_FAULT_read_request)" ;; \
+	    write_request) edit="$(CROSSING_FAULT_write_request)" ;; \
+	  esac; \
+	  sed -e "$$edit" rtl/csu_cmd_fifo.sv > $(CROSSING_BUILD)/$$fault/csu_cmd_fifo.sv; \
+	  test "$$(diff rtl/csu_cmd_fifo.sv $(CROSSING_BUILD)/$$fault/csu_cmd_fifo.sv | grep -c '^[<>]')" = 4 \
+	    || { echo "the fault $$fault does not change exactly two lines of rtl/csu_cmd_fifo.sv"; exit 1; }; \
+	  echo "fault $$fault:"; \
+	  $(CROSSING_CHECK) --fifo $(CROSSING_BUILD)/$$fault/csu_cmd_fifo.sv --folder $(CROSSING_BUILD)/$$fault --expect-fail \
+	    || exit 1; \
+	done
 
 # The top is not placed in CI: its constraints are judged on the synthesized
 # netlist, with the tile taken from its RTL ports.
@@ -557,11 +597,11 @@ handoff-check-fault: $(HANDOFF_WORK)/csu_top_func_SS.layout.tsv
 	grep "^HANDOFF ERROR: missing view" $(HANDOFF_WORK)/fault/missing_view.log
 
 # Every file in the folder with its size and SHA-256, written last
-# The change from release 1.3 that the chip's neighbours follow: the port
+# The change from release 1.4 that the chip's neighbours follow: the port
 # registers' mean clock insertion and the worst output time from the clk
 # pin at SS and FF, from flat timing on sign-off's parasitics (make -k
-# signoff runs it), beside release 1.3's (runs/release_1_3_flat.txt).
-HANDOFF_PORT_CLOCK_BEFORE := runs/release_1_3_flat.txt
+# signoff runs it), beside release 1.4's (runs/release_1_4_flat.txt).
+HANDOFF_PORT_CLOCK_BEFORE := runs/release_1_4_flat.txt
 .PHONY: handoff-port-clock
 handoff-port-clock:
 	for corner in SS FF; do \
@@ -570,8 +610,8 @@ handoff-port-clock:
 	    || { echo "flat timing at $$corner did not read sign-off's parasitics"; exit 1; }; \
 	done
 	mkdir -p $(HANDOFF)/csu_top
-	python3 scripts/port_clock_change.py --before-name 1.3 --before $(HANDOFF_PORT_CLOCK_BEFORE) \
-	  --after-name 1.4 --after $(FLAT)/SS/flat_timing.log $(FLAT)/FF/flat_timing.log \
+	python3 scripts/port_clock_change.py --before-name 1.4 --before $(HANDOFF_PORT_CLOCK_BEFORE) \
+	  --after-name 1.5 --after $(FLAT)/SS/flat_timing.log $(FLAT)/FF/flat_timing.log \
 	  --csv $(HANDOFF)/csu_top/port_clock_change.csv
 
 handoff-manifest:
