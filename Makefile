@@ -428,8 +428,8 @@ CROSSING_CPUS  ?= 0-3
 CROSSING_CHECK  = python3 scripts/fifo_crossing.py --cell-model $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                   --cpus $(CROSSING_CPUS)
 CROSSING_FAULTS       := read_request write_request
-CROSSING_FAULT_read_request  := /begin : rd_request/,/end$$/{s/ or negedge rst_pin_n//;s/if (!rst_pin_n) begin/if (1'b0) begin/}
-CROSSING_FAULT_write_request := /begin : wr_request/,/end$$/{s/ or negedge rst_pin_n//;s/if (!rst_pin_n) begin/if (1'b0) begin/}
+CROSSING_FAULT_read_request  := s/ or negedge rst_n) begin : rd_request/) begin : rd_request/
+CROSSING_FAULT_write_request := s/ or negedge frst_n) begin : wr_request/) begin : wr_request/
 
 .PHONY: fifo-crossing fifo-crossing-fault
 fifo-crossing:
@@ -443,8 +443,8 @@ fifo-crossing-fault:
 	    write_request) edit="$(CROSSING_FAULT_write_request)" ;; \
 	  esac; \
 	  sed -e "$$edit" rtl/csu_cmd_fifo.sv > $(CROSSING_BUILD)/$$fault/csu_cmd_fifo.sv; \
-	  test "$$(diff rtl/csu_cmd_fifo.sv $(CROSSING_BUILD)/$$fault/csu_cmd_fifo.sv | grep -c '^[<>]')" = 4 \
-	    || { echo "the fault $$fault does not change exactly two lines of rtl/csu_cmd_fifo.sv"; exit 1; }; \
+	  test "$$(diff rtl/csu_cmd_fifo.sv $(CROSSING_BUILD)/$$fault/csu_cmd_fifo.sv | grep -c '^[<>]')" = 2 \
+	    || { echo "the fault $$fault does not change exactly one line of rtl/csu_cmd_fifo.sv"; exit 1; }; \
 	  echo "fault $$fault:"; \
 	  $(CROSSING_CHECK) --fifo $(CROSSING_BUILD)/$$fault/csu_cmd_fifo.sv --folder $(CROSSING_BUILD)/$$fault --expect-fail \
 	    || exit 1; \

@@ -65,7 +65,8 @@ module csu_cmd_fifo (
   // its clock restarts, refuses and gives no word, and requests the flush
   // itself.
   //
-  // The pin also sets both flush requests at once, clock running or not. An
+  // Each side's reset also sets its flush request at once, clock running or
+  // not, and releases it through the side's own synchronizer. An
   // acknowledge left over from before a clock stop (or a power-up value) can
   // end one side's request early, but the other side's request stays high
   // until that side's clock has run it out of reset, so each side holds
@@ -106,11 +107,9 @@ module csu_cmd_fifo (
   // of the pin has cleared the synchronizer (at power-up, say).
   assign cmd_ready = rst_pin_n & ~wr_hold & ~wr_full;
 
-  // write flush request, set by the pin
-  always_ff @(posedge fclk or negedge rst_pin_n) begin : wr_request
-    if (!rst_pin_n) begin
-      wr_req <= 1'b1;
-    end else if (!frst_n) begin
+  // write flush request, set by the reset at once
+  always_ff @(posedge fclk or negedge frst_n) begin : wr_request
+    if (!frst_n) begin
       wr_req <= 1'b1;
     end else if (rd_ack_wsync) begin
       wr_req <= 1'b0;
@@ -174,11 +173,9 @@ module csu_cmd_fifo (
   // pointer shows it, two clk edges after it was stored.
   assign rd_data = words[rd_bin[ADDR_WIDTH-1:0]];
 
-  // read flush request, set by the pin
-  always_ff @(posedge clk or negedge rst_pin_n) begin : rd_request
-    if (!rst_pin_n) begin
-      rd_req <= 1'b1;
-    end else if (!rst_n) begin
+  // read flush request, set by the reset at once
+  always_ff @(posedge clk or negedge rst_n) begin : rd_request
+    if (!rst_n) begin
       rd_req <= 1'b1;
     end else if (wr_ack_rsync) begin
       rd_req <= 1'b0;

@@ -19,7 +19,8 @@ the chains" holds every one of them off every traced chain. The kit has no
 scan flop with an asynchronous clear or set, so a flop that the level's
 setting scan_async_pattern names is kept out of "flops without scan"; the
 check "asynchronous flops off scan" holds each to a clear or set pin that the
-rst_n port reaches, and fails if the pattern names a scan flop or nothing. Every other
+rst_n port reaches, directly or through the output of a named flop that it
+clears, and fails if the pattern names a scan flop or nothing. Every other
 flop without a scan input fails "flops without scan", spare or not.
 """
 import argparse
@@ -477,8 +478,15 @@ def check_scan(results, layout, macros, chains, settings_chains, tile_master, ti
     for name in plain_flops[:5]:
         Results.note(f"{name} ({components[name][0]})")
     if async_named is not None:
-        cleared = {inst for inst, pin in netlist.reach(netlist.net_of.get(("PIN", "rst_n")),
-                                                     lambda inst, pin: pin in ("RESETN", "SETN")) if inst != "PIN"}
+        def set_or_clear(inst, pin):
+            return pin in ("RESETN", "SETN")
+        cleared = {inst for inst, pin in netlist.reach(netlist.net_of.get(("PIN", "rst_n")), set_or_clear)
+                   if inst != "PIN"}
+        # a reset synchronizer's output may set or clear further named flops
+        for source in sorted(i for i in async_flops if i in cleared):
+            for output in netlist.outputs(source):
+                cleared |= {inst for inst, pin in netlist.reach(netlist.net_of.get((source, output)), set_or_clear)
+                            if inst != "PIN"}
         named_scan = sorted(i for i in all_scan_flops if async_named.search(i))
         not_cleared = [i for i in async_flops if i not in cleared]
         results.check("asynchronous flops off scan", async_flops and not not_cleared and not named_scan,

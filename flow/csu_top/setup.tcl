@@ -117,9 +117,9 @@ set scan_rule_from {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$}
 set scan_rule_to   {SDFH\1}
 
 # The command port's two reset synchronizers clear from the pin at once, and
-# the pin sets the FIFO's two flush requests. The kit has no scan flop with an
-# asynchronous clear or set, so these six flops stay off the chains; the
-# tester holds rst_n high while shifting.
+# their outputs set the FIFO's two flush requests. The kit has no scan flop
+# with an asynchronous clear or set, so these six flops stay off the chains;
+# the tester holds rst_n high while shifting.
 set scan_async_pattern {^(u_reset_async_(cmd|fclk)\.|u_cmd_fifo\.(rd|wr)_req\$)}
 
 # -----------------------------------------------------------------------------

@@ -10,12 +10,15 @@ module csu_reset_sync_async (
   input  logic clk,         // clock of the receiving domain
   // reset
   input  logic rst_pin_n,   // reset pin, asynchronous, active low
-  output logic rst_sync_n   // reset for this domain, active low
+  output logic rst_sync_n = 1'b1  // reset for this domain, active low
 );
 
   localparam realtime RECOVERY_NS = 0.050;
 
-  logic    rst_meta_n;
+  // Both stages start high, so that the pin's first fall is an edge that
+  // this model and the flops that its output sets or clears all see, as
+  // the cells see the pin's low level from power-up.
+  logic    rst_meta_n   = 1'b1;
   realtime release_time = -1.0;
 
   // ---------------------------------------------------------------------------
