@@ -24,6 +24,14 @@ proc flow_tool_repair_routed_missed {setup_margin hold_margin rules} {
         -extract_args [list -ext_model_file $rules] -hold_args [list -hold_missed_only]
 }
 
+# Hold alone on the routed top, for the shift mode's ends that miss: no
+# design repair (under the shift mode's open clock gates it rebuilt 559
+# nets that the functional rounds had passed) and no move to faster layers.
+proc flow_tool_repair_routed_hold {hold_margin rules} {
+    repair_routed_timing -hold_margin $hold_margin -skip_design -skip_layers \
+        -extract_args [list -ext_model_file $rules] -hold_args [list -hold_missed_only]
+}
+
 # Sizing steps of at most 1.2 times a cell's area. laypnr's setup repair
 # sizes every cell together before detailed routing, for slack and area,
 # mostly on paths that meet (RSZ-9969): at the top's placement it took
