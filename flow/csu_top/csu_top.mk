@@ -161,10 +161,19 @@ $(TOP)/5_4_scan.odb: $(TOP)/5_3_eco.odb $(call src,$(TOP_FLOW)/scan_out_eco.tcl)
 	  || (grep -E "ERROR|Error" $(TOP)/5_4_scan.log | head; exit 1)
 	@grep "^FIGURE 5_4_scan" $(TOP)/5_4_scan.log
 
+# Hold of rst_n in shift mode, which the functional constraints of the
+# stages before do not time, repaired on extracted wires; on a layout where
+# it meets, the stage changes nothing.
+$(TOP)/5_5_reset.odb: $(TOP)/5_4_scan.odb $(call src,$(TOP_FLOW)/reset_hold_eco.tcl constraints/csu_top_shift.sdc tools/layout_hooks_top.tcl) $(TOP_STAGE_TCL)
+	$(TOP_CORNERS_ENV) ECO_FROM=5_4_scan ECO_TO=5_5_reset \
+	  $(call LAYOUT_RUN,$(TOP_FLOW)/reset_hold_eco.tcl,$(TOP)/5_5_reset.log) \
+	  || (grep -E "ERROR|Error" $(TOP)/5_5_reset.log | head; exit 1)
+	@grep "^FIGURE 5_5_reset" $(TOP)/5_5_reset.log
+
 # Final database with fill, and its sign-off copies in final/, from the last
 # routed stage.
 TOP_FINAL  := $(TOP)/final
-TOP_ROUTED ?= 5_4_scan
+TOP_ROUTED ?= 5_5_reset
 $(TOP_FINAL)/csu_top.def: $(TOP)/$(TOP_ROUTED).odb $(call src,$(TOP_FLOW)/final.tcl) $(TOP_STAGE_TCL)
 	$(TOP_CORNERS_ENV) FINAL_FROM=$(TOP_ROUTED) \
 	  $(call LAYOUT_RUN,$(TOP_FLOW)/final.tcl,$(TOP)/6_final.log) \
@@ -232,11 +241,12 @@ top-pin-check-fault: $(TOP_FINAL)/csu_top.def
 	! python3 scripts/pin_plan.py --check --def $(TOP)/reports/pin_fault.def --plan $(TOP_PIN_PLAN) > $(TOP)/reports/pin_fault.txt
 	grep "^FAIL pin " $(TOP)/reports/pin_fault.txt
 
-.PHONY: top-groute top-route top-route-eco top-scan-out top-final top-gds top-route-picture top-signoff
+.PHONY: top-groute top-route top-route-eco top-scan-out top-reset-hold top-final top-gds top-route-picture top-signoff
 top-groute:    $(TOP)/5_1_grt.odb
 top-route:     $(TOP)/5_2_route.odb
 top-route-eco: $(TOP)/5_3_eco.odb
 top-scan-out:  $(TOP)/5_4_scan.odb
+top-reset-hold: $(TOP)/5_5_reset.odb
 top-final:     $(TOP_FINAL)/csu_top.def
 top-gds:       $(TOP_FINAL)/csu_top.gds
 

@@ -9,6 +9,7 @@ foreach lib {common checks scan spares} {
 set design          csu_top
 set build_dir       [flow_env BUILD_DIR]
 set sdc_main        constraints/csu_top_func.sdc
+set sdc_shift       constraints/csu_top_shift.sdc
 set layout_dont_use [flow_env LAYOUT_DONT_USE]
 
 # -----------------------------------------------------------------------------
