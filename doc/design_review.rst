@@ -13,8 +13,9 @@ release 1.2 (trigger on the rising edge, as a metal-only ECO) added DR-21 to
 DR-24, and the plan of release 1.3 (the rule in the RTL, the top rebuilt on
 every layer) added DR-25 to DR-29. A reading of release 1.4 (the command
 port after a reset of one domain alone), on the requirements, the datasheet,
-the specification, the RTL and the run record, added DR-30 to DR-32, of
-which DR-30 is open. Each row below gives the failing case, its severity, the fix adopted
+the specification, the RTL and the run record, added DR-30 to DR-32, and
+the crossing check written for DR-30's repair in release 1.5 added DR-33.
+Each row below gives the failing case, its severity, the fix adopted
 in the interface datasheet or the block specification, and the test or run
 that shows the fix holds. Bench runs are named by their ``+test`` argument.
 
@@ -422,11 +423,14 @@ The findings and their disposition are listed below.
        its clock has run it out. The read side's reset and flush return
        the parser to header position, empty its input register, clear its
        write strobes and drop its configuration request at once, so that a
-       packet from before the reset is neither granted nor applied.
+       packet from before the reset is neither granted nor applied. The
+       reset also sets each of the FIFO's flush requests at once (DR-30,
+       DR-33).
      - Bench ``resets`` (phases 1, 9 and 10) and ``reset_phases`` (phases
        30 to 35), each seen to fail on release 1.3's RTL, phase 1 in the
        four-state simulator only. Phase 31 (``clk`` stopped before the
-       header reached the read side) passes on both RTLs.
+       header reached the read side) passes on both RTLs. ``make
+       fifo-crossing`` for the crossings' skew.
    * - P-4
      - The tile synthesizes to about 9,300 cells against its 24,000 estimate,
        so the block is 167,000 cells against about 402,000 and the top's
@@ -467,19 +471,23 @@ The findings and their disposition are listed below.
        resolves late), ``cmd_ready`` is high for one ``fclk`` edge, and the
        word taken there is discarded by the flush.
      - Medium
-     - Open in release 1.4. Proposed: after its own reset the write side
-       holds until it has seen the read side's flush request, which every
-       reset raises and which stays up until the write side acknowledges
-       it; the flag is cleared by that request with priority over the
-       reset, so a request that ends within the reset does not leave it
-       set. Holding until the acknowledge is seen low deadlocks an ordinary
-       reset, and clearing the flag only after the reset deadlocks when the
-       request ends at the write side's release.
-     - A copy of the FIFO that delays the ``rd_req`` crossing by 150 ps
-       loses a word at restart offsets of 0.02 to 0.14 ns; with the
-       proposed change it loses none, and the twelve bench runs pass (run
-       record "Release 1.4", section 9). A project check on that copy, the
-       RTL change and its layout and sign-off are to follow.
+     - The read side's reset, which the pin clears at once, sets the read
+       side's flush request at once, also while ``clk`` is stopped, and
+       releases it through the read side's synchronizer, so the write side
+       sees a request for every reset
+       and holds until the read side's clock has run it out of reset and
+       the request has been acknowledged. A stale acknowledge can still
+       end the write side's own request, but no longer opens the port.
+       Release 1.5. The write-side flag proposed in release 1.4 was
+       dropped: on it the crossing check left ``cmd_ready`` low for good
+       after a reset that only ``clk`` saw with ``fclk`` stopped four edges
+       after a release, and at power-up with ``fclk`` late (run record
+       "Release 1.5", section 3).
+     - ``make fifo-crossing``, with per-bit skew and metastable outcomes on
+       the crossings, passes; ``make fifo-crossing-fault`` sees it fail on
+       a copy whose read request is set by ``clk`` edges alone (release
+       1.4's form: the first word taken after a power-up with ``clk`` late
+       is lost, the same stale-acknowledge race).
    * - DR-31
      - A write or an arm that the parser had issued when ``clk`` stopped
        completes at the first ``clk`` edge after a reset that only ``fclk``
@@ -489,8 +497,8 @@ The findings and their disposition are listed below.
      - Stated in the interface datasheet, section 2. Masking the strobes
        at once would put the asynchronous clear on the tables' clock-gate
        enables.
-     - A simulation of the ARM case in the reading; a bench case is to
-       follow with DR-30's change.
+     - A simulation of the ARM case in the reading of release 1.4. No
+       bench case: the behaviour is stated, not changed.
    * - DR-32
      - The datasheet's list of what holds in reset said that ``trig`` is
        ignored and the block disarmed for every reset, while a reset that
@@ -499,6 +507,26 @@ The findings and their disposition are listed below.
      - The list gives the command port's behaviour for every reset and the
        rest for a reset that the ``clk`` domain sees.
      - Bench ``resets`` (phase 10).
+   * - DR-33
+     - At power-up with ``fclk`` starting late, the write side's
+       acknowledge holds its power-up value. If that is high, it ends the
+       read side's flush request once ``clk`` has run the read side out of
+       reset. When ``fclk`` starts, the acknowledge falls at the edge at
+       which the write side raises its request, and if the read side's
+       synchronizers take the fall first, the read side leaves its hold for
+       one ``clk`` edge and gives a word at the write pointer's power-up
+       value. The same holds after a stop of ``fclk`` that leaves the
+       acknowledge high.
+     - Medium
+     - The write side's reset sets its flush request at once as well, so the
+       read side holds from the pin's fall until the write side's clock has
+       run it out of reset (release 1.5).
+     - ``make fifo-crossing`` passes; ``make fifo-crossing-fault`` sees it
+       fail on a copy whose write request is set by ``fclk`` edges alone
+       (a word that was never taken is given at power-up with ``fclk``
+       late). A review of commit 837073c with models of its own (skew up
+       to the crossings' 941 ps bound) found the same case and no other
+       (run record "Release 1.5", section 3).
 
 The three-lane reading also made smaller points, which were taken in. The
 beside-tile broadcast stage is kept, so that ``x_data`` and

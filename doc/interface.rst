@@ -116,13 +116,12 @@ reset had already written. A write or an arm that the parser had issued
 when ``clk`` stopped completes at the first ``clk`` edge after the restart.
 A configuration packet that was waiting for its grant is dropped and does
 not disarm the block. ``cmd_ready`` stays low
-until the flush has ended, also while the other clock is stopped. The host
-then resends whole packets. Words of a cut packet that the host still sends
+until both sides have flushed, also while the other clock is stopped. A word
+taken once it has risen is kept, though the read side may hold it for a few
+``clk`` cycles more while its own end of the flush completes. The host then
+resends whole packets. Words of a cut packet that the host still sends
 after the reset reach the parser in header position, which drops those
-without the sync field (section 3.1). In release 1.4 one case breaks the rule on
-``cmd_ready``: a reset that only ``fclk`` sees, just after the flush of an
-earlier reset when ``clk`` stopped, can let one word be taken and lost at the
-restart (plan review, DR-30).
+without the sync field (section 3.1).
 
 3. Command stream
 =================
@@ -234,6 +233,7 @@ Release  Trigger
          edge before (rising edge), by a metal-only change
 1.3      The rising edge, as release 1.2, held in the RTL
 1.4      The rising edge, as release 1.3
+1.5      The rising edge, as release 1.3
 =======  ==================================================================
 
 A trigger is taken when:

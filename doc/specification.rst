@@ -266,13 +266,14 @@ drives a long net. Every copy has the gate's enable and test enable.
 5. Scan chains
 ==============
 
-Every flop but four is an SDFH scan flop, swapped in after the floorplan and
-stitched by location after the first global placement. The four are the
-flops of the command port's two reset synchronizers, which clear from
-``rst_n`` at once (section 7.2). The kit has no scan flop with an
-asynchronous clear, so they stay off the chains. Their input is a constant
-one, and the tester holds ``rst_n`` high while shifting, so they hold the
-command port out of reset during shift, and a reset tests them. At the top each chain takes
+Every flop but six is an SDFH scan flop, swapped in after the floorplan and
+stitched by location after the first global placement. The six are the
+four flops of the command port's two reset synchronizers, which clear from
+``rst_n`` at once, and the command FIFO's two flush requests, which it sets
+at once (section 7.2). The kit has no scan flop with an asynchronous clear
+or set, so they stay off the chains. The tester holds ``rst_n`` high while
+shifting, so the synchronizers hold the command port out of reset during
+shift, and a reset tests all six. At the top each chain takes
 an equal share of the top's own flops, so that with its tile's flops every
 chain is within one flop of the others. The ``fclk`` flops of the command
 FIFO make two lead segments, north and south, on the two chains of the
@@ -293,9 +294,9 @@ Level      Chains  Length and polarity
 csu_tile   2       799 flops each, inverting
 csu_top    16      650 or 651 of the top's own flops, then both chains
                    of the chain's tile (1,598 flops), 2,248 or 2,249 in
-                   all. Chains 1 and 9 carry 525 ``fclk`` flops first,
-                   then a lockup latch and 126 or 125 ``clk`` flops.
-                   Chains 0 to 2 invert, 3 to 15 do not
+                   all. Chains 1 and 9 carry 525 and 524 ``fclk`` flops
+                   first, then a lockup latch and 125 or 126 ``clk``
+                   flops. Chain 0 inverts, 1 to 15 do not
 =========  ======  =====================================================
 
 Top chain k runs from ``scan_in[k]`` through its share of the top's own
@@ -493,6 +494,17 @@ The read side's reset and flush also return the parser to header position
 and drop its configuration request at once, so that a packet from before the
 reset is neither granted nor applied.
 
+Each of these two resets also sets its side's flush request at once and
+releases it through its synchronizer. Each side then holds until the other
+side's clock has run that side out of reset and its request has been
+acknowledged. An acknowledge left from before a clock stop,
+or at its power-up value, can end one side's request early, but it cannot end
+the other's, so neither side takes or gives a word between the end of its
+own flush and the other side's. A request raised only by the edges of its
+own clock would reach the other side after a restart, perhaps after the fall
+of such an acknowledge, and the word taken or given in between would be lost
+or stale (plan review, DR-30 and DR-33).
+
 7.3 Reset length
 ----------------
 
@@ -514,27 +526,25 @@ and the acting edge
 Reset of the command port's ``fclk``       2 ``fclk``                4.9 ns
 side, cleared by the pin, and the acting
 edge
-Read-side flush request, its crossing to   5 ``clk``, 4 ``fclk``     15.5 ns
+Read-side flush request, its crossing to   3 ``clk``, 4 ``fclk``     13.6 ns
 ``fclk``, the acknowledge and its
 crossing back
-Write-side flush request, its crossing     5 ``fclk``, 4 ``clk``     16.6 ns
+Write-side flush request, its crossing     3 ``fclk``, 4 ``clk``     12.6 ns
 to ``clk``, the acknowledge and its
 crossing back
 =========================================  ========================  ========
 
 Each count includes one edge for the phase of the change. The command port's
-synchronizers are cleared by the pin, so a side's request is set at the
-second edge of its own clock. It crosses in at most three edges of the other
-clock, the acknowledge register takes one more, and the acknowledge crosses
-back in at most three edges. The write-side flush is the longest, at about
-16.6 ns, which is 8.3 fabric periods or 17.6 compute periods.
+resets set both flush requests at once. A request crosses in at most three edges of the
+other clock, the acknowledge register takes one more, and the acknowledge
+crosses back in at most three edges. The read-side flush is the longest, at
+about 13.6 ns, which is 6.8 fabric periods or 14.5 compute periods.
 
 The specified minimum is 16 cycles of each clock with both clocks running.
 With ``fclk`` at 500 MHz that is 32 ns (34 ``clk`` cycles), which covers the
-write-side flush with about 15 ns to spare. Sixteen cycles of ``clk`` alone
-(15.1 ns) would not cover it, so the fabric clock's count binds. A reset while
-one clock is stopped must be held for 16 cycles of the running clock, and the
-flush then completes after the other clock restarts.
+read-side flush with about 18 ns to spare. A reset while one clock is stopped
+must be held for 16 cycles of the running clock, and the flush then completes
+after the other clock restarts.
 
 8. Bit-slice plan
 =================

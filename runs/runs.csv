@@ -148,3 +148,6 @@ csu_top_r14_route,csu_top,detailed route (release 1.4 trial),28.0,0.0,-2.0,,0,81
 csu_top_r14_final,csu_top,final (release 1.4 trial: routed change round; flat SS 581.9 ps insertion and 78.3 ps skew PASS; FF hold +6.3 ps PASS),19.8,0.0,6.4,,0,8148.5
 csu_top_r14_signoff,csu_top,sign-off (release 1.4 trial: 29 checks pass; record fails as the design changed (cell area 8152.1 against 7973; excepted endpoints 318 against 310); not recorded),19.7,0.0,4.6,,0,8152.1
 csu_top_signoff_27,csu_top,sign-off (release 1.4 at e931374 on a clean clone: command port reset synchronizers cleared by the pin; flat SS insertion 581.9 ps and skew 78.3 ps PASS; final DEF equal to the trial's; recorded),19.7,0.0,4.6,,0,8152.1
+csu_top_r15_pin_sets,csu_top,sign-off (release 1.5 first form at 9af9c3b on a clean clone: flush requests set by the rst_n pin; final setup +9.2 ps SS and hold +8.3 ps FF; crossings FAIL (the raw reset reaches the two request flops); stopped there; WNS and hold of the flow's final stage),9.2,0.0,8.3,,,
+csu_top_r15_shift_hold,csu_top,sign-off (release 1.5 at 4dd913b on a clean clone: requests set by the synchronized resets; crossings and mutants PASS; slack FAIL in shift mode only (removal of rst_n at u_reset_async_cmd -40.6 ps FF; hold at u_reset_sync_clk -18.9 ps FF); stopped after the top's sign-off; WNS and hold of the flow's final stage),30.7,0.0,8.6,,0,7942.2
+csu_top_signoff_28,csu_top,sign-off (release 1.5 at e87215f on a clean clone: flush requests set by the synchronized resets; stage 5_5_reset added five hold buffers for rst_n in shift mode; every project check passes; flat SS insertion 577.2 ps and skew 75.2 ps PASS; recorded),31.1,0.0,8.6,,0,7946.2
