@@ -14,8 +14,8 @@ that side's flush request at once. The repair is in the top's RTL, so the
 top is laid out again by release 1.4's flow; the tile is release 1.1's.
 This record gives the faults (1), the repair (2), the crossing check (3),
 the bench (4), scan, constraints and checks (5), the layout and sign-off
-(6), the project's checks (7), the before-and-after table (8) and what was
-not run (9).
+(6), the project's checks (7), the before-and-after table (8), the hand-off
+(9) and what was not run (10).
 
 1. Faults and causes
 ====================
@@ -371,8 +371,27 @@ against setup repair buffers -0.27 mW and registers -0.16 mW. The SLVT
 share rose with the repair's choices on the new placement and stays far
 under its 28% limit.
 
-9. What was not run, and what is open
-=====================================
+9. Hand-off
+===========
+
+``make handoff`` on the release clone, brought to commit f11bab9 (records
+only beyond e87215f), ran in 39 minutes with none of its steps failing. Its
+standalone timing sessions, read from the hand-off folder alone, agreed with
+the final layouts within 0.001 ps in both modes at SS, TT and FF at both
+levels (12 sessions), and its manifest lists 51 files. The port clock change
+against release 1.4 is written as below.
+
+.. code-block:: text
+
+   Block output registers (ch_*), mean insertion   SS  548.6 -> 547.6  -1.0 ps
+   Block output registers (ch_*), mean insertion   FF  361.7 -> 360.8  -0.9 ps
+   Trigger capture register (trig), insertion      SS  552.2 -> 552.1  -0.1 ps
+   Trigger capture register (trig), insertion      FF  365.2 -> 363.2  -2.0 ps
+   Worst output time from the clk pin              SS  765.7 -> 794.1  +28.4 ps
+   Worst output time from the clk pin              FF  470.6 -> 479.8  +9.2 ps
+
+10. What was not run, and what is open
+======================================
 
 - The crossing check models the synchronizers, not the layout's delays: per
   bit delays of 30 to 630 ps, a 10 ps window of random resolution and a

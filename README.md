@@ -433,7 +433,7 @@ clock correlation on 86 nets at 0.00 ps, flat timing at SS and FF, the
 command FIFO's crossing check). `make handoff` on the same clone, brought
 to commit f11bab9 (records only beyond e87215f), then handed release 1.5
 off. The figures above are that rebuild's (run record "Release 1.5: the
-command FIFO's flush requests set by the reset", sections 6 to 8); later
+command FIFO's flush requests set by the reset", sections 6 to 9); later
 commits add records only. CI (`.ci/run`) passed on a clean clone of e87215f
 in 15.9 minutes. Release 1.4's clean rebuild of e931374 (101 minutes, no
 failing step) is in its run record, sections 5 to 7, and
