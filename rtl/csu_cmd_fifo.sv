@@ -17,7 +17,7 @@ module csu_cmd_fifo (
   output logic [63:0] rd_data,     // oldest word
   output logic        rd_flush,    // read side in reset or flush
   // test
-  input  logic        scan_en      // clock gate test enable
+  input  logic        scan_en      // clock gate test enable; holds the handshake's set and clear off
 );
 
   localparam int DEPTH      = 16;
@@ -29,6 +29,7 @@ module csu_cmd_fifo (
   logic [PTR_WIDTH-1:0]  wr_bin_next;
   logic [PTR_WIDTH-1:0]  wr_gray;
   logic [PTR_WIDTH-1:0]  rd_gray_wsync;
+  logic                  wr_clear_n;
   logic                  wr_req;
   logic                  wr_ack;
   logic                  rd_req_wsync;
@@ -45,6 +46,7 @@ module csu_cmd_fifo (
   logic [PTR_WIDTH-1:0]  rd_bin_next;
   logic [PTR_WIDTH-1:0]  rd_gray;
   logic [PTR_WIDTH-1:0]  wr_gray_rsync;
+  logic                  rd_clear_n;
   logic                  rd_req;
   logic                  rd_ack;
   logic                  wr_req_rsync;
@@ -65,14 +67,12 @@ module csu_cmd_fifo (
   // its clock restarts, refuses and gives no word, and requests the flush
   // itself.
   //
-  // Each side's reset also sets its flush request at once, clock running or
-  // not, and releases it through the side's own synchronizer. An
-  // acknowledge left over from before a clock stop (or a power-up value) can
-  // end one side's request early, but the other side's request stays high
-  // until that side's clock has run it out of reset, so each side holds
-  // until both have flushed. Set only by clock edges, a request could reach
-  // the other side after the fall of such an acknowledge, and a word taken
-  // (or a stale word given) in between was lost with the flush.
+  // Each side's reset also sets its flush request and clears its
+  // acknowledge at once, clock running or not, and its synchronizer releases
+  // both. Every register of the handshake thus holds a known value from the
+  // pin's fall, also while its clock is stopped, no acknowledge from before
+  // the reset (or from power-up) can end a request, and each side holds
+  // until both have flushed.
 
   // read pointer and read handshake into fclk
   csu_sync_bits #(
@@ -107,18 +107,27 @@ module csu_cmd_fifo (
   // of the pin has cleared the synchronizer (at power-up, say).
   assign cmd_ready = rst_pin_n & ~wr_hold & ~wr_full;
 
+  // The reset sets the request and clears the acknowledge at once. In scan
+  // shift the synchronizer's flops carry chain data, so scan_en holds both
+  // flops' set and clear off (rst_n is high while shifting).
+  assign wr_clear_n = frst_n | scan_en;
+
   // write flush request, set by the reset at once
-  always_ff @(posedge fclk or negedge frst_n) begin : wr_request
-    if (!frst_n) begin
+  always_ff @(posedge fclk or negedge wr_clear_n) begin : wr_request
+    if (!wr_clear_n) begin
       wr_req <= 1'b1;
     end else if (rd_ack_wsync) begin
       wr_req <= 1'b0;
     end
   end
 
-  // acknowledge of the read request
-  always_ff @(posedge fclk) begin : wr_acknowledge
-    wr_ack <= rd_req_wsync;
+  // acknowledge of the read request, cleared by the reset at once
+  always_ff @(posedge fclk or negedge wr_clear_n) begin : wr_acknowledge
+    if (!wr_clear_n) begin
+      wr_ack <= 1'b0;
+    end else begin
+      wr_ack <= rd_req_wsync;
+    end
   end
 
   // write pointer, binary and Gray
@@ -173,18 +182,26 @@ module csu_cmd_fifo (
   // pointer shows it, two clk edges after it was stored.
   assign rd_data = words[rd_bin[ADDR_WIDTH-1:0]];
 
+  // The reset sets the request and clears the acknowledge at once; scan_en
+  // holds both off in scan shift, as on the write side.
+  assign rd_clear_n = rst_n | scan_en;
+
   // read flush request, set by the reset at once
-  always_ff @(posedge clk or negedge rst_n) begin : rd_request
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rd_clear_n) begin : rd_request
+    if (!rd_clear_n) begin
       rd_req <= 1'b1;
     end else if (wr_ack_rsync) begin
       rd_req <= 1'b0;
     end
   end
 
-  // acknowledge of the write request
-  always_ff @(posedge clk) begin : rd_acknowledge
-    rd_ack <= wr_req_rsync;
+  // acknowledge of the write request, cleared by the reset at once
+  always_ff @(posedge clk or negedge rd_clear_n) begin : rd_acknowledge
+    if (!rd_clear_n) begin
+      rd_ack <= 1'b0;
+    end else begin
+      rd_ack <= wr_req_rsync;
+    end
   end
 
   // read pointer, binary and Gray

@@ -17,8 +17,9 @@ module csu_reset_sync_async (
 
   // The pin clears both flops at once, so that the domain is in reset from
   // the pin's fall even while its clock is stopped; the release passes
-  // through both flops. The kit has no scan flop with an asynchronous clear,
-  // so both stay off the scan chains.
+  // through both flops. The kit has no scan flop with an asynchronous clear:
+  // the layout puts a scan multiplexer in front of each flop, which puts it
+  // on a chain, and the tester holds rst_n high while shifting.
   always_ff @(posedge clk or negedge rst_pin_n) begin : sync_stages
     if (!rst_pin_n) begin
       rst_meta_n <= 1'b0;
