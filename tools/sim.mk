@@ -130,46 +130,58 @@ top-scan-flush-fault: $(CELL_WRAPPERS)
 # -----------------------------------------------------------------------------
 # The block's RTL, with the SRAM models and the kit's clock gate model, and
 # the tile's placed netlist, from all-X through a minimum reset and 200 cycles
-# after it (tb/csu_reset_x_tb.sv).
-RESET_X := $(SIM_DIR)/reset_x
+# after it (tb/csu_reset_x_tb.sv). The top, in its RTL and its netlist, also
+# runs a power-up with fclk and one with clk held low through the reset and
+# started 100 ns after it (+late). The RTL runs read the command port's
+# flush handshake as well (RESET_PROBES).
+RESET_X     := $(SIM_DIR)/reset_x
+RESET_LATES := none fclk clk
+
+# Run, one shell line; $(1) folder, $(2) list, $(3) plusargs. Judged by
+# RESET_PASSED once every run has printed its lines.
+RESET_RUN    = $(SIM_RUN) -f $(2) --top csu_reset_x_tb $(3) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit; \
+               grep -E "^(ERROR|reset|RESET X|ch_valid|cmd_ready|failed)" $(1)/sim.log || tail -20 $(1)/sim.log
+RESET_PASSED = test "$$(cat $(1)/exit)" = 0 && grep -q "^RESET X PASS" $(1)/sim.log
 
 # The fault copies: csu_top.sv whose ch_valid output registers lost their
-# reset; and csu_cmd_fifo.sv whose cmd_ready lost the reset pin term, with a
+# reset; csu_cmd_fifo.sv whose cmd_ready lost the reset pin term, with a
 # csu_top.sv whose write-side synchronizer lost its asynchronous clear (the
 # plain synchronizer in its place). cmd_ready falls with the pin through
-# either, so the second copy loses both, one term or line in each file.
+# either, so the second copy loses both, one term or line in each file. And
+# csu_cmd_fifo.sv whose two flush acknowledges lost their clear (release
+# 1.5's form), which a power-up with either clock late must show.
 RESET_FAULT_VALID := s/^\s*out_valid\[k\]\s*<=\s*1.b0;\s*\n//
 RESET_FAULT_READY := s/^(\s*assign cmd_ready = )rst_pin_n & /$$1/
 RESET_FAULT_CLEAR := s/^(\s*)csu_reset_sync_async( u_reset_async_fclk \()/$$1csu_reset_sync$$2/
+RESET_FAULT_ACK    = s/(always_ff \@\(posedge $(1)) or negedge $(2)(\) begin : $(3)\n)\s*if \(!$(2)\) begin\n\s*$(4) <= 1.b0;\n\s*end else begin\n(\s*)  ($(4) <= [a-z_]+;)\n\s*end\n/$$1$$2$$3$$4\n/
 
 .PHONY: reset-x-check reset-x-fault top-reset-x-check
 
 reset-x-check: $(CELL_WRAPPERS)
 	rm -rf $(RESET_X)
-	mkdir -p $(RESET_X)/rtl $(RESET_X)/tile/in
-	printf '%s\n' -nospecify $(SEQ_MODEL) $(RESET_RTL) $(SRAM_MODELS) tb/csu_reset_x_tb.sv > $(RESET_X)/rtl/files.f
-	$(call SIM_EXEC,$(RESET_X)/rtl,$(RESET_X)/rtl/files.f,csu_reset_x_tb,)
-	grep -E "^(ERROR|reset|RESET X|ch_valid|cmd_ready)" $(RESET_X)/rtl/sim.log || tail -20 $(RESET_X)/rtl/sim.log
+	mkdir -p $(RESET_X)/tile/in $(foreach late,$(RESET_LATES),$(RESET_X)/rtl_$(late))
+	printf '%s\n' -nospecify $(SEQ_MODEL) $(RESET_RTL) $(SRAM_MODELS) +define+RESET_PROBES tb/csu_reset_x_tb.sv \
+	  > $(RESET_X)/files.f
+	$(foreach late,$(RESET_LATES),$(call RESET_RUN,$(RESET_X)/rtl_$(late),$(RESET_X)/files.f,+late=$(late));)
 	test -f $(TILE_SCAN_NETLIST) || (echo "no tile netlist $(TILE_SCAN_NETLIST): make tile-place first"; exit 1)
 	cp $(TILE_SCAN_NETLIST) $(RESET_X)/tile/in/csu_tile.v
 	@echo "netlist under test: $(TILE_SCAN_NETLIST), $$(date -r $(TILE_SCAN_NETLIST) '+%F %T'), md5 $$(md5sum < $(RESET_X)/tile/in/csu_tile.v | cut -c1-12)"
 	$(call SIM_NETLIST_LIST,$(RESET_X)/tile/files.f,$(RESET_X)/tile/in/csu_tile.v,+define+RESET_LEVEL_TILE tb/csu_reset_x_tb.sv)
-	$(call SIM_EXEC,$(RESET_X)/tile,$(RESET_X)/tile/files.f,csu_reset_x_tb,)
-	grep -E "^(ERROR|reset|RESET X|ch_valid|cmd_ready)" $(RESET_X)/tile/sim.log || tail -20 $(RESET_X)/tile/sim.log
-	test "$$(cat $(RESET_X)/rtl/exit)" = 0 && grep -q "^RESET X PASS" $(RESET_X)/rtl/sim.log
-	test "$$(cat $(RESET_X)/tile/exit)" = 0 && grep -q "^RESET X PASS" $(RESET_X)/tile/sim.log
+	$(call RESET_RUN,$(RESET_X)/tile,$(RESET_X)/tile/files.f,)
+	$(foreach late,$(RESET_LATES),$(call RESET_PASSED,$(RESET_X)/rtl_$(late)) &&) true
+	$(call RESET_PASSED,$(RESET_X)/tile)
 
-# Each fault copy must fail the RTL run on the output it touches.
+# Each fault copy must fail the RTL run on the output or register it
+# touches.
 RESET_FAULT := $(RESET_X)_fault
 reset-x-fault:
 	rm -rf $(RESET_FAULT)
-	mkdir -p $(RESET_FAULT)/valid $(RESET_FAULT)/ready
+	mkdir -p $(RESET_FAULT)/valid $(RESET_FAULT)/ready $(RESET_FAULT)/ack_fclk $(RESET_FAULT)/ack_clk
 	perl -0pe '$(RESET_FAULT_VALID)m or die "no reset of out_valid\n"' rtl/csu_top.sv > $(RESET_FAULT)/valid/csu_top.sv
 	test $$(diff rtl/csu_top.sv $(RESET_FAULT)/valid/csu_top.sv | grep -c '^[<>]') -eq 1
 	printf '%s\n' -nospecify $(SEQ_MODEL) $(filter-out rtl/csu_top.sv,$(RESET_RTL)) $(RESET_FAULT)/valid/csu_top.sv \
 	  $(SRAM_MODELS) tb/csu_reset_x_tb.sv > $(RESET_FAULT)/valid/files.f
-	$(call SIM_EXEC,$(RESET_FAULT)/valid,$(RESET_FAULT)/valid/files.f,csu_reset_x_tb,)
-	grep -E "^(ERROR|reset|RESET X|ch_valid|cmd_ready)" $(RESET_FAULT)/valid/sim.log || tail -20 $(RESET_FAULT)/valid/sim.log
+	$(call RESET_RUN,$(RESET_FAULT)/valid,$(RESET_FAULT)/valid/files.f,)
 	perl -pe '$(RESET_FAULT_READY) and $$n++; END { die "no cmd_ready term\n" unless $$n }' rtl/csu_cmd_fifo.sv \
 	  > $(RESET_FAULT)/ready/csu_cmd_fifo.sv
 	test $$(diff rtl/csu_cmd_fifo.sv $(RESET_FAULT)/ready/csu_cmd_fifo.sv | grep -c '^[<>]') -eq 2
@@ -179,18 +191,30 @@ reset-x-fault:
 	printf '%s\n' -nospecify $(SEQ_MODEL) \
 	  $(patsubst rtl/csu_top.sv,$(RESET_FAULT)/ready/csu_top.sv,$(patsubst rtl/csu_cmd_fifo.sv,$(RESET_FAULT)/ready/csu_cmd_fifo.sv,$(RESET_RTL))) \
 	  $(SRAM_MODELS) tb/csu_reset_x_tb.sv > $(RESET_FAULT)/ready/files.f
-	$(call SIM_EXEC,$(RESET_FAULT)/ready,$(RESET_FAULT)/ready/files.f,csu_reset_x_tb,)
-	grep -E "^(ERROR|reset|RESET X|ch_valid|cmd_ready)" $(RESET_FAULT)/ready/sim.log || tail -20 $(RESET_FAULT)/ready/sim.log
+	$(call RESET_RUN,$(RESET_FAULT)/ready,$(RESET_FAULT)/ready/files.f,)
+	perl -0pe '$(call RESET_FAULT_ACK,fclk,wr_clear_n,wr_acknowledge,wr_ack) or die "no write acknowledge\n"; \
+	  $(call RESET_FAULT_ACK,clk,rd_clear_n,rd_acknowledge,rd_ack) or die "no read acknowledge\n"' \
+	  rtl/csu_cmd_fifo.sv > $(RESET_FAULT)/ack_fclk/csu_cmd_fifo.sv
+	test $$(diff rtl/csu_cmd_fifo.sv $(RESET_FAULT)/ack_fclk/csu_cmd_fifo.sv | grep -c '^[<>]') -eq 16
+	printf '%s\n' -nospecify $(SEQ_MODEL) \
+	  $(patsubst rtl/csu_cmd_fifo.sv,$(RESET_FAULT)/ack_fclk/csu_cmd_fifo.sv,$(RESET_RTL)) \
+	  $(SRAM_MODELS) +define+RESET_PROBES tb/csu_reset_x_tb.sv > $(RESET_FAULT)/ack_fclk/files.f
+	$(call RESET_RUN,$(RESET_FAULT)/ack_fclk,$(RESET_FAULT)/ack_fclk/files.f,+late=fclk)
+	$(call RESET_RUN,$(RESET_FAULT)/ack_clk,$(RESET_FAULT)/ack_fclk/files.f,+late=clk)
 	test "$$(cat $(RESET_FAULT)/valid/exit)" = 1 && grep -q "^RESET X FAIL" $(RESET_FAULT)/valid/sim.log \
 	  && grep -q "ch_valid\[[0-9]*\] in reset: expected 0, seen x" $(RESET_FAULT)/valid/sim.log
 	test "$$(cat $(RESET_FAULT)/ready/exit)" = 1 && grep -q "^RESET X FAIL" $(RESET_FAULT)/ready/sim.log \
 	  && grep -q "cmd_ready as rst_n falls: expected 0, seen" $(RESET_FAULT)/ready/sim.log
+	test "$$(cat $(RESET_FAULT)/ack_fclk/exit)" = 1 && grep -q "^RESET X FAIL" $(RESET_FAULT)/ack_fclk/sim.log \
+	  && grep -q "^failed: [0-9]* x u_cmd_fifo.wr_ack_rsync from the third clk edge$$" $(RESET_FAULT)/ack_fclk/sim.log
+	test "$$(cat $(RESET_FAULT)/ack_clk/exit)" = 1 && grep -q "^RESET X FAIL" $(RESET_FAULT)/ack_clk/sim.log \
+	  && grep -q "^failed: [0-9]* x u_cmd_fifo.rd_ack_wsync from the third fclk edge$$" $(RESET_FAULT)/ack_clk/sim.log
 
 # The same bench on the top's placed netlist as it stands, its tiles on the
-# tile's placed netlist.
+# tile's placed netlist, in each of the three power-ups.
 top-reset-x-check: $(CELL_WRAPPERS)
 	$(call SCAN_COPY_TOP,$(RESET_X)_top)
+	mkdir -p $(foreach late,$(RESET_LATES),$(RESET_X)_top/$(late))
 	$(call SIM_NETLIST_LIST,$(RESET_X)_top/files.f,$(RESET_X)_top/in/csu_tile.v $(RESET_X)_top/in/csu_top.v $(SRAM_MODELS),tb/csu_reset_x_tb.sv)
-	$(call SIM_EXEC,$(RESET_X)_top,$(RESET_X)_top/files.f,csu_reset_x_tb,)
-	grep -E "^(ERROR|reset|RESET X|ch_valid|cmd_ready)" $(RESET_X)_top/sim.log || tail -20 $(RESET_X)_top/sim.log
-	test "$$(cat $(RESET_X)_top/exit)" = 0 && grep -q "^RESET X PASS" $(RESET_X)_top/sim.log
+	$(foreach late,$(RESET_LATES),$(call RESET_RUN,$(RESET_X)_top/$(late),$(RESET_X)_top/files.f,+late=$(late));)
+	$(foreach late,$(RESET_LATES),$(call RESET_PASSED,$(RESET_X)_top/$(late)) &&) true
