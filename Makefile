@@ -420,16 +420,20 @@ function:
 # The FIFO with the command port's two reset synchronizers, where models that
 # add per-bit skew, metastable outcomes and late releases stand in for the
 # synchronizers (tb/models). Each seed fixes the skew of one run. The fault
-# target runs the check on two copies, each of which must fail: one whose
-# read flush request is set by clk edges alone, as in release 1.4, and one
-# whose write flush request is set by fclk edges alone.
+# target runs the check on two copies of release 1.4's handshake, whose
+# acknowledges have no clear and whose flush requests are raised by clock
+# edges alone, each of which must fail: one with the read request so, one
+# with the write request.
 CROSSING_BUILD := $(BUILD)/crossing
 CROSSING_CPUS  ?= 0-3
 CROSSING_CHECK  = python3 scripts/fifo_crossing.py --cell-model $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
                   --cpus $(CROSSING_CPUS)
-CROSSING_FAULTS       := read_request write_request
-CROSSING_FAULT_read_request  := s/ or negedge rst_n) begin : rd_request/) begin : rd_request/
-CROSSING_FAULT_write_request := s/ or negedge frst_n) begin : wr_request/) begin : wr_request/
+CROSSING_FAULTS := read_request write_request
+# an acknowledge without its clear; $(1) clock, $(2) clear, $(3) block, $(4) register
+CROSSING_ACK     = $$n += s/(always_ff \@\(posedge $(1)) or negedge $(2)(\) begin : $(3)\n)\s*if \(!$(2)\) begin\n\s*$(4) <= 1.b0;\n\s*end else begin\n(\s*)  ($(4) <= [a-z_]+;)\n\s*end\n/$$1$$2$$3$$4\n/;
+CROSSING_ACKS    = $(call CROSSING_ACK,fclk,wr_clear_n,wr_acknowledge,wr_ack) $(call CROSSING_ACK,clk,rd_clear_n,rd_acknowledge,rd_ack)
+CROSSING_FAULT_read_request  := $(CROSSING_ACKS) $$n += s/ or negedge rd_clear_n\) begin : rd_request/) begin : rd_request/;
+CROSSING_FAULT_write_request := $(CROSSING_ACKS) $$n += s/ or negedge wr_clear_n\) begin : wr_request/) begin : wr_request/;
 
 .PHONY: fifo-crossing fifo-crossing-fault
 fifo-crossing:
@@ -439,12 +443,13 @@ fifo-crossing-fault:
 	for fault in $(CROSSING_FAULTS); do \
 	  mkdir -p $(CROSSING_BUILD)/$$fault; \
 	  case $$fault in \
-	    read_request)  edit="$(CROSSING_FAULT_read_request)" ;; \
-	    write_request) edit="$(CROSSING_FAULT_write_request)" ;; \
+	    read_request)  edit='$(CROSSING_FAULT_read_request)' ;; \
+	    write_request) edit='$(CROSSING_FAULT_write_request)' ;; \
 	  esac; \
-	  sed -e "$$edit" rtl/csu_cmd_fifo.sv > $(CROSSING_BUILD)/$$fault/csu_cmd_fifo.sv; \
-	  test "$$(diff rtl/csu_cmd_fifo.sv $(CROSSING_BUILD)/$$fault/csu_cmd_fifo.sv | grep -c '^[<>]')" = 2 \
-	    || { echo "the fault $$fault does not change exactly one line of rtl/csu_cmd_fifo.sv"; exit 1; }; \
+	  perl -0pe "$$edit"' END { die "the fault changes $$n of 3 places\n" unless $$n == 3 }' \
+	    rtl/csu_cmd_fifo.sv > $(CROSSING_BUILD)/$$fault/csu_cmd_fifo.sv || exit 1; \
+	  test "$$(diff rtl/csu_cmd_fifo.sv $(CROSSING_BUILD)/$$fault/csu_cmd_fifo.sv | grep -c '^[<>]')" = 18 \
+	    || { echo "the fault $$fault does not change the 18 lines of three blocks"; exit 1; }; \
 	  echo "fault $$fault:"; \
 	  $(CROSSING_CHECK) --fifo $(CROSSING_BUILD)/$$fault/csu_cmd_fifo.sv --folder $(CROSSING_BUILD)/$$fault --expect-fail \
 	    || exit 1; \
