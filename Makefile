@@ -335,6 +335,31 @@ top-targets:
 	  --utilisation $(TOP_UTILISATION) --tolerance 0.02 > $(TOP)/reports/targets.txt; \
 	  status=$$?; cat $(TOP)/reports/targets.txt; exit $$status
 
+# The target check on copies of the top as it stands (TOP_TARGET_DEF): the
+# scan multiplexer of a synchronizer flop cut from scan_en's inverse must
+# fail "scan multiplexers" and "flops without scan"; that flop's output cut
+# from the chain must fail "scan flops on a chain".
+SCAN_MUX_FAULTS := $(TOP)/faults/scan_mux
+SCAN_MUX_FLOP   := u_reset_async_fclk.rst_meta_n$$_DFF_PN0_
+SCAN_MUX_CHECK   = $(TARGET_CHECK) top --def $(1) --floorplan-def $(TOP)/2_floorplan.def \
+  --setup $(TOP_FLOW)/setup.tcl --lef $(TOP_VIEW_LEFS) --chains $(TOP_CHAINS) \
+  --tile-chains $(TILE)/reports/scan_chains.txt --utilisation $(TOP_UTILISATION) --tolerance 0.02 > $(2); \
+  status=$$?; grep -E "^FAIL" $(2); \
+  test $$status -eq 1 || { echo "the target check gave exit $$status, not 1, on $(1)"; exit 1; }
+.PHONY: top-scan-mux-fault
+top-scan-mux-fault:
+	mkdir -p $(SCAN_MUX_FAULTS)
+	FLOP='$(SCAN_MUX_FLOP)' perl -pe '$$n += s/ \( \Q$$ENV{FLOP}\E_scan_mux B[12] \)//g; END { die "cut $$n of the 2 B pins\n" unless $$n == 2 }' \
+	  $(TOP_TARGET_DEF) > $(SCAN_MUX_FAULTS)/enable_cut.def
+	$(call SCAN_MUX_CHECK,$(SCAN_MUX_FAULTS)/enable_cut.def,$(SCAN_MUX_FAULTS)/enable_cut.txt)
+	grep -q '^FAIL scan multiplexers:' $(SCAN_MUX_FAULTS)/enable_cut.txt
+	grep -q '^FAIL flops without scan: 1 ' $(SCAN_MUX_FAULTS)/enable_cut.txt
+	FLOP='$(SCAN_MUX_FLOP)' perl -pe '$$n += s/ \( \Q$$ENV{FLOP}\E QN \)//g; END { die "cut $$n of the 1 QN pin\n" unless $$n == 1 }' \
+	  $(TOP_TARGET_DEF) > $(SCAN_MUX_FAULTS)/output_cut.def
+	$(call SCAN_MUX_CHECK,$(SCAN_MUX_FAULTS)/output_cut.def,$(SCAN_MUX_FAULTS)/output_cut.txt)
+	grep -q '^FAIL scan flops on a chain:' $(SCAN_MUX_FAULTS)/output_cut.txt
+	@echo "scan multiplexer fault: the target check failed on both copies in $(SCAN_MUX_FAULTS)"
+
 # -----------------------------------------------------------------------------
 # Sign-off of every level
 # -----------------------------------------------------------------------------

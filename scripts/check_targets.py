@@ -10,18 +10,18 @@ layers, macro orientations and the scan chains. Each check prints its figure
 and its limit. Exits 1 when a check fails and 2 when an input is missing or
 can't be read.
 
-Spare cells and flops with an asynchronous clear or set are the two exceptions to
-the scan plan. An instance named by the spare pattern (^spare_<group>_) is a
-spare, and a spare flop is a scan flop that is kept off the chains until an
-ECO uses it. Spare flops are not counted in "scan flops on a chain", and
-their SE pins are not counted in "scan enable". The check "spare flops off
-the chains" holds every one of them off every traced chain. The kit has no
-scan flop with an asynchronous clear or set, so a flop that the level's
-setting scan_async_pattern names is kept out of "flops without scan"; the
-check "asynchronous flops off scan" holds each to a clear or set pin that the
-rst_n port reaches, directly or through the output of a named flop that it
-clears, and fails if the pattern names a scan flop or nothing. Every other
-flop without a scan input fails "flops without scan", spare or not.
+Spare cells are the one exception to the scan plan. An instance named by
+the spare pattern (^spare_<group>_) is a spare, and a spare flop is a scan
+flop that is kept off the chains until an ECO uses it. Spare flops are not
+counted in "scan flops on a chain", and their SE pins are not counted in
+"scan enable". The check "spare flops off the chains" holds every one of
+them off every traced chain. A flop without a scan input counts as a scan
+flop when a scan multiplexer drives its D: an AO22 one of whose pairs has
+a pin that the scan_en port reaches through buffers alone, whose other
+pair has a pin that it reaches through one inverter more, and whose output
+drives that D and nothing else. A chain enters it at the first pair's
+other pin and leaves at the flop's output. Every
+other flop without a scan input fails "flops without scan", spare or not.
 """
 import argparse
 import bisect
@@ -33,6 +33,9 @@ import sys
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 LOCKUP = re.compile(r"^DLL")
+SCAN_MUX = re.compile(r"^AO22x")
+BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^INV")
 # Spare cells for metal-only changes; their flops stay off the chains
 SPARE = re.compile(r"^spare_\d+_")
 
@@ -381,31 +384,84 @@ class Netlist:
         return found
 
 
-def scan_element_exit(netlist, inst, pin):
-    """Where the chain leaves an element entered at pin, or None."""
+def scan_muxes(netlist):
+    """{flop: (multiplexer, chain pin)} for each flop behind a scan multiplexer.
+
+    The scan_en port's nets are followed through buffers and inverters, each
+    with its polarity. A multiplexer is an AO22 with one pin of one pair on
+    a true net and one pin of the other pair on an inverted one, and Y on
+    one flop's D alone; the true pair's other pin is the chain's. Timing
+    repair may swap a pair's pins, which are alike, so either pin may be
+    the chain's."""
+    layout = netlist.layout
+    start = layout["pins"].get("scan_en")
+    polarity = {}
+    todo = [(start["net"], True)] if start else []
+    while todo:
+        net, true = todo.pop()
+        if net is None or net in polarity:
+            continue
+        polarity[net] = true
+        for inst, pin in layout["nets"].get(net, []):
+            if inst == "PIN" or pin not in netlist.inputs(inst) or len(netlist.outputs(inst)) != 1:
+                continue
+            name = netlist.master_name(inst)
+            if BUFFER.match(name) or INVERTER.match(name):
+                todo.append((netlist.net_of.get((inst, netlist.outputs(inst)[0])),
+                             true if BUFFER.match(name) else not true))
+    muxes = {}
+    for inst, component in layout["components"].items():
+        if not SCAN_MUX.match(component[0]):
+            continue
+        chain = None
+        for first, second in ((("A1", "A2"), ("B1", "B2")), (("B1", "B2"), ("A1", "A2"))):
+            enable = [p for p in first if polarity.get(netlist.net_of.get((inst, p))) is True]
+            inverse = [p for p in second if polarity.get(netlist.net_of.get((inst, p))) is False]
+            if len(enable) == 1 and len(inverse) == 1:
+                chain = [p for p in first if p not in enable][0]
+        if chain is None:
+            continue
+        loads = [m for m in layout["nets"].get(netlist.net_of.get((inst, "Y")), []) if m != (inst, "Y")]
+        if len(loads) == 1 and loads[0][0] != "PIN" and loads[0][1] == "D" \
+                and "CLK" in netlist.master(loads[0][0])["pins"]:
+            muxes[loads[0][0]] = (inst, chain)
+    return muxes
+
+
+def scan_element_exit(netlist, inst, pin, mux_flops):
+    """Where the chain leaves an element entered at pin: (instance, pin), or None."""
     master = netlist.master(inst)
     if pin == "SI":
         outs = netlist.outputs(inst)
-        return outs[0] if len(outs) == 1 else None
+        return (inst, outs[0]) if len(outs) == 1 else None
+    if inst in mux_flops and pin == mux_flops[inst][1]:
+        flop = mux_flops[inst][0]
+        outs = netlist.outputs(flop)
+        return (flop, outs[0]) if len(outs) == 1 else None
     match = re.match(r"^scan_in\[(\d+)\]$", pin)
     if match and master["class"] == "BLOCK":
-        return f"scan_out[{match.group(1)}]"
+        return (inst, f"scan_out[{match.group(1)}]")
     if LOCKUP.match(netlist.master_name(inst)) and pin == "D":
-        return "Q"
+        return (inst, "Q")
     return None
 
 
-def is_chain_entry(netlist, inst, pin):
+def is_chain_entry(netlist, inst, pin, mux_flops):
     if pin == "SI":
+        return True
+    if inst in mux_flops and pin == mux_flops[inst][1]:
         return True
     if re.match(r"^scan_in\[\d+\]$", pin) and netlist.master(inst)["class"] == "BLOCK":
         return True
     return LOCKUP.match(netlist.master_name(inst)) is not None and pin == "D"
 
 
-def trace_chain(netlist, index, passed=None):
+def trace_chain(netlist, index, mux_flops, passed=None):
     """Elements of chain index from port scan_in[index]; (elements, end, fault).
 
+    An element is (instance, pin entered); a flop behind a multiplexer
+    stands as (flop, "D"). mux_flops maps each multiplexer to its flop and
+    its chain pin.
     passed, a set, collects every net that the chain runs on."""
     start = netlist.layout["pins"].get(f"scan_in[{index}]")
     if start is None:
@@ -414,7 +470,7 @@ def trace_chain(netlist, index, passed=None):
     elements = []
     seen = set()
     while True:
-        sinks = netlist.reach(net, lambda i, p: is_chain_entry(netlist, i, p), passed)
+        sinks = netlist.reach(net, lambda i, p: is_chain_entry(netlist, i, p, mux_flops), passed)
         links = [s for s in sinks if s[0] != "PIN" or re.match(r"^scan_out\[\d+\]$", s[1])]
         if len(links) != 1:
             names = ", ".join(f"{i}/{p}" for i, p in links[:4]) or "nothing"
@@ -425,11 +481,11 @@ def trace_chain(netlist, index, passed=None):
         if (inst, pin) in seen:
             return elements, None, f"loop at {inst}/{pin}"
         seen.add((inst, pin))
-        elements.append((inst, pin))
-        exit_pin = scan_element_exit(netlist, inst, pin)
-        net = netlist.net_of.get((inst, exit_pin)) if exit_pin else None
+        elements.append((mux_flops[inst][0], "D") if inst in mux_flops else (inst, pin))
+        exit_pin = scan_element_exit(netlist, inst, pin, mux_flops)
+        net = netlist.net_of.get(exit_pin) if exit_pin else None
         if net is None:
-            return elements, None, f"{inst}/{exit_pin} drives no net"
+            return elements, None, f"{inst}: the chain's way out drives no net"
 
 
 # Each tile chain's length from the tile's chain report: "chain length ..."
@@ -451,7 +507,7 @@ def read_tile_chains(path):
 BALANCE_LIMIT = 0.05
 
 
-def check_scan(results, layout, macros, chains, settings_chains, tile_master, tile_chains=None, async_pattern=None):
+def check_scan(results, layout, macros, chains, settings_chains, tile_master, tile_chains=None):
     netlist = Netlist(layout, macros)
     lengths = []
     if settings_chains is not None:
@@ -462,45 +518,38 @@ def check_scan(results, layout, macros, chains, settings_chains, tile_master, ti
                   f"{len(ports_in)} scan_in, {len(ports_out)} scan_out", f"{chains} each")
 
     components = layout["components"]
+    muxed = scan_muxes(netlist)
+    mux_flops = {m: (f, pin) for f, (m, pin) in muxed.items()}
     all_scan_flops = {i for i, c in components.items()
                       if "SI" in macros[c[0]]["pins"] and macros[c[0]]["class"] == "CORE"}
     # spare flops are judged apart, by "spare flops off the chains"
     spare_flops = {i for i in all_scan_flops if SPARE.match(i)}
-    scan_flops = all_scan_flops - spare_flops
+    scan_flops = (all_scan_flops - spare_flops) | set(muxed)
     unscanned = sorted(i for i, c in components.items() if macros[c[0]]["class"] == "CORE"
                        and "CLK" in macros[c[0]]["pins"] and "SI" not in macros[c[0]]["pins"]
-                       and not c[0].startswith("ICG") and not LOCKUP.match(c[0]))
-    async_named = re.compile(async_pattern) if async_pattern else None
-    async_flops = [i for i in unscanned if async_named is not None and async_named.search(i)]
-    plain_flops = [i for i in unscanned if i not in async_flops]
-    # no spare exception here: a spare flop is a scan flop too
-    results.check("flops without scan", not plain_flops, str(len(plain_flops)), "0")
-    for name in plain_flops[:5]:
+                       and not c[0].startswith("ICG") and not LOCKUP.match(c[0]) and i not in muxed)
+    # no exception here: a spare flop is a scan flop too
+    results.check("flops without scan", not unscanned, str(len(unscanned)), "0")
+    for name in unscanned[:5]:
         Results.note(f"{name} ({components[name][0]})")
-    if async_named is not None:
-        def set_or_clear(inst, pin):
-            return pin in ("RESETN", "SETN")
-        cleared = {inst for inst, pin in netlist.reach(netlist.net_of.get(("PIN", "rst_n")), set_or_clear)
-                   if inst != "PIN"}
-        # a reset synchronizer's output may set or clear further named flops
-        for source in sorted(i for i in async_flops if i in cleared):
-            for output in netlist.outputs(source):
-                cleared |= {inst for inst, pin in netlist.reach(netlist.net_of.get((source, output)), set_or_clear)
-                            if inst != "PIN"}
-        named_scan = sorted(i for i in all_scan_flops if async_named.search(i))
-        not_cleared = [i for i in async_flops if i not in cleared]
-        results.check("asynchronous flops off scan", async_flops and not not_cleared and not named_scan,
-                      f"{len(async_flops)} named, {len(async_flops) - len(not_cleared)} cleared or set from rst_n, "
-                      f"{len(named_scan)} scan flops named", "at least one, each cleared or set from rst_n, no scan flop")
-        for name in (not_cleared + named_scan)[:5]:
-            Results.note(f"{name} ({components[name][0]})")
+    # the flow names each multiplexer that it inserts <flop>_scan_mux
+    named = {i for i in components if i.endswith("_scan_mux")}
+    broken = sorted(named - {m for m, _ in muxed.values()})
+    with_si = sorted(f for f in muxed if "SI" in macros[components[f][0]]["pins"])
+    results.check("scan multiplexers", not broken and not with_si,
+                  f"{len(muxed)} flops behind one, {len(named)} named, {len(broken)} named without the structure, "
+                  f"{len(with_si)} in front of a scan flop", "every named one in front of a flop without a scan input")
+    for name in sorted(muxed)[:8]:
+        Results.note(f"{name} ({components[name][0]}) behind {muxed[name][0]}, chain at {muxed[name][1]}")
+    for name in broken[:5]:
+        Results.note(f"not a scan multiplexer: {name}")
 
     on_chain = {}
     tile_segments = {}
     chain_nets = set()
     for index in range(chains):
-        elements, end, fault = trace_chain(netlist, index, chain_nets)
-        flops = [i for i, p in elements if i in all_scan_flops]
+        elements, end, fault = trace_chain(netlist, index, mux_flops, chain_nets)
+        flops = [i for i, p in elements if i in all_scan_flops or i in muxed]
         blocks = [(i, p) for i, p in elements if components[i][0] == tile_master]
         lockups = [i for i, p in elements if LOCKUP.match(components[i][0])]
         for inst in flops:
@@ -768,8 +817,7 @@ def main():
             check_pin_edges(results, layout, top_plan(layout, macros, args.tile))
             if not args.tile_chains:
                 raise InputFault("the top's chain balance needs the tile's chain report (--tile-chains)")
-            check_scan(results, layout, macros, args.chains, None, args.tile, read_tile_chains(args.tile_chains),
-                       settings.get("scan_async_pattern"))
+            check_scan(results, layout, macros, args.chains, None, args.tile, read_tile_chains(args.tile_chains))
     except InputFault as fault:
         print(f"FAIL target check can't run: {fault}")
         return 2

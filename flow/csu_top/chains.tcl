@@ -6,7 +6,9 @@
 # Stitch after the first global placement
 # -----------------------------------------------------------------------------
 # Each chain snakes up and down strips of 5 um through its flops. A lockup
-# latch on fclk passes the last bit of an fclk segment to the clk flops.
+# latch on fclk passes the last bit of an fclk segment to the clk flops. A
+# flop with a scan multiplexer in front (scan.tcl) is an element like a scan
+# flop: the chain enters at the multiplexer (scan_input) and leaves at QN.
 
 # The clock port behind a register's clock pin, through clock gates
 proc clock_root {iterm} {
@@ -32,7 +34,7 @@ proc clock_root {iterm} {
 proc link_chain {block flops first_net} {
     set previous $first_net
     foreach inst $flops {
-        set si [$inst findITerm SI]
+        set si [scan_input $inst]
         if {[$si getNet] ne "NULL"} {
             $si disconnect
         }
@@ -102,7 +104,7 @@ proc top_scan_stitch {report} {
     set fabric {}
     set flops {}
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SI] eq "NULL" || [spare_is [$inst getName]]} {
+        if {[scan_input $inst] eq "NULL" || [spare_is [$inst getName]]} {
             continue
         }
         lassign [$inst getLocation] x y
@@ -235,13 +237,13 @@ proc chain_read {block chain} {
             error "chains: chain $chain has an undriven link [$net getName]"
         }
         set inst [$driver getInst]
-        if {[$inst findITerm SI] ne "NULL"} {
+        if {[scan_input $inst] ne "NULL"} {
             if {$in_lead} {
                 set lead [linsert $lead 0 $inst]
             } else {
                 set flops [linsert $flops 0 $inst]
             }
-            set next [[$inst findITerm SI] getNet]
+            set next [[scan_input $inst] getNet]
         } elseif {[string match "scan_lockup_fclk_*" [$inst getName]]} {
             set in_lead 1
             set next [[$inst findITerm D] getNet]
@@ -341,7 +343,7 @@ proc top_scan_order {report} {
         lassign [chain_read $block $chain] flops lead first
         set old {}
         foreach inst [concat $lead $flops] {
-            lappend old [[[$inst findITerm SI] getNet] getName]
+            lappend old [[[scan_input $inst] getNet] getName]
         }
         set tile_in [[$block findInst "u_tile_$chain"] findITerm "scan_in\[0\]"]
         lappend old [[$tile_in getNet] getName]

@@ -45,7 +45,7 @@ proc top_place_reset_sync {prefix} {
     while {[llength $nets]} {
         set nets [lassign $nets net]
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+            if {![$iterm isInputSignal] || [scan_input_pin $iterm]} {
                 continue
             }
             set inst [$iterm getInst]
@@ -95,7 +95,7 @@ proc top_place_near_loads {pattern} {
         set movers [list $inst]
         set readers {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+            if {[$iterm isInputSignal] && ![scan_input_pin $iterm]} {
                 lappend readers $iterm
             }
         }
@@ -111,7 +111,7 @@ proc top_place_near_loads {pattern} {
         set sy 0
         set count 0
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+            if {![$iterm isInputSignal] || [scan_input_pin $iterm]} {
                 continue
             }
             set load [$iterm getInst]

@@ -118,10 +118,13 @@ set scan_rule_from {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$}
 set scan_rule_to   {SDFH\1}
 
 # The command port's two reset synchronizers clear from the pin at once, and
-# their outputs set the FIFO's two flush requests. The kit has no scan flop
-# with an asynchronous clear or set, so these six flops stay off the chains;
-# the tester holds rst_n high while shifting.
-set scan_async_pattern {^(u_reset_async_(cmd|fclk)\.|u_cmd_fifo\.(rd|wr)_req\$)}
+# their outputs set the FIFO's two flush requests and clear its two
+# acknowledges. The kit has no scan flop with an asynchronous clear or set,
+# so these eight flops take a scan multiplexer in front of D (scan.tcl) and
+# go on the chains with the rest. The tester holds rst_n high while
+# shifting, and scan_en holds the requests' and acknowledges' set and clear
+# off (the block specification, section 6).
+set scan_async_pattern {^(u_reset_async_(cmd|fclk)\.|u_cmd_fifo\.(rd|wr)_(req|ack)\$)}
 
 # -----------------------------------------------------------------------------
 # Placement

@@ -23,23 +23,132 @@ proc scan_net_of_port {block port} {
 # the scan_en port. The kit's scan flops have only QN, as the plain flops that
 # synthesis uses, so the function is unchanged and each chain stage inverts.
 # SRAMs and hardened blocks have sequential views but are not flops, and spare
-# flops stay off scan: they are left as they are. So are the flops that a
-# level's scan_async_pattern names: flops with an asynchronous clear or set,
-# which the kit has no scan flop for.
+# flops stay off scan: they are left as they are.
+#
+# The kit has no scan flop with an asynchronous clear or set. Each flop that
+# a level's scan_async_pattern names keeps its master and takes a scan
+# multiplexer in front of D instead: an AO22 whose A1 takes the chain while
+# scan_en (A2) is high and whose B1 takes the function while scan_en's
+# inverse (B2) is, one inverter for all of them. The flop and its
+# multiplexer are one chain element: the chain enters at the multiplexer's
+# A1 and leaves at the flop's QN, which inverts as a scan flop's does.
+set scan_mux_master      AO22x1_ASAP7_75t_R
+set scan_inverter_master INVx1_ASAP7_75t_R
+set scan_mux_suffix      _scan_mux
+
 proc scan_async_is {name} {
     return [expr {[info exists ::scan_async_pattern] && [regexp $::scan_async_pattern $name]}]
+}
+
+# The scan multiplexer in front of a flop, or NULL
+proc scan_mux_of {inst} {
+    return [[ord::get_db_block] findInst "[$inst getName]$::scan_mux_suffix"]
+}
+
+# Whether a net carries scan_en, straight from the port or through buffers
+proc scan_net_is_enable {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} {
+                return 1
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# The chain's pin of a scan multiplexer: A1 as inserted, or A2 once timing
+# repair has swapped the pair's pins, which are alike
+proc scan_mux_input {mux} {
+    set a1 [$mux findITerm A1]
+    set a2 [$mux findITerm A2]
+    if {[$a1 getNet] ne "NULL" && [scan_net_is_enable [$a1 getNet]]} {
+        return $a2
+    }
+    return $a1
+}
+
+# Where a chain enters an element: a scan flop's SI or the chain's pin of
+# the multiplexer in front of a flop; NULL for any other instance
+proc scan_input {inst} {
+    set si [$inst findITerm SI]
+    if {$si ne "NULL"} {
+        return $si
+    }
+    set mux [scan_mux_of $inst]
+    if {$mux ne "NULL"} {
+        return [scan_mux_input $mux]
+    }
+    return NULL
+}
+
+# Whether a pin is a chain's way in to an element
+proc scan_input_pin {iterm} {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+        return 1
+    }
+    set inst [$iterm getInst]
+    if {![string match "*$::scan_mux_suffix" [$inst getName]]} {
+        return 0
+    }
+    return [expr {$pin eq [[[scan_mux_input $inst] getMTerm] getName]}]
+}
+
+# A multiplexer in front of D; A1, the chain's pin, is left for the stitch
+proc scan_mux_insert {block inst enable enable_n} {
+    set db [ord::get_db]
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+        error "scan: [$inst getName] has no connected D"
+    }
+    set function [$d getNet]
+    set mux [odb::dbInst_create $block [$db findMaster $::scan_mux_master] "[$inst getName]$::scan_mux_suffix"]
+    set muxed [odb::dbNet_create $block "[$inst getName]_scan_d"]
+    $d disconnect
+    $d connect $muxed
+    [$mux findITerm Y] connect $muxed
+    [$mux findITerm B1] connect $function
+    [$mux findITerm B2] connect $enable_n
+    [$mux findITerm A2] connect $enable
 }
 
 proc scan_swap {rule_from rule_to enable_port} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
     set enable [scan_net_of_port $block $enable_port]
+    set enable_n NULL
     set swapped 0
+    set muxed 0
     set left {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
-        if {[$master isBlock] || [spare_is [$inst getName]] || [scan_async_is [$inst getName]]} {
+        if {[$master isBlock] || [spare_is [$inst getName]]} {
+            continue
+        }
+        if {[scan_async_is [$inst getName]]} {
+            if {![$master isSequential] || [$inst findITerm SI] ne "NULL"} {
+                error "scan: scan_async_pattern names [$inst getName] ($name), not a flop without scan"
+            }
+            if {$enable_n eq "NULL"} {
+                set inverter [odb::dbInst_create $block [$db findMaster $::scan_inverter_master] scan_en_inverter]
+                set enable_n [odb::dbNet_create $block scan_en_n]
+                [$inverter findITerm A] connect $enable
+                [$inverter findITerm Y] connect $enable_n
+            }
+            scan_mux_insert $block $inst $enable $enable_n
+            incr muxed
             continue
         }
         if {![regexp $rule_from $name]} {
@@ -71,9 +180,12 @@ proc scan_swap {rule_from rule_to enable_port} {
     if {[llength $left]} {
         error "scan: [llength $left] flops have no scan twin, such as [lindex $left 0]"
     }
+    if {[info exists ::scan_async_pattern] && $muxed == 0} {
+        error "scan: scan_async_pattern names no flop"
+    }
     global_connect
-    puts "scan: $swapped flops swapped to scan flops"
-    return $swapped
+    puts "scan: $swapped flops swapped to scan flops, $muxed flops given a scan multiplexer"
+    return [expr {$swapped + $muxed}]
 }
 
 # -----------------------------------------------------------------------------
@@ -88,7 +200,7 @@ proc scan_stitch {chains strips in_port out_port report} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SI] eq "NULL" || [spare_is [$inst getName]]} {
+        if {[scan_input $inst] eq "NULL" || [spare_is [$inst getName]]} {
             continue
         }
         lassign [$inst getLocation] x y
@@ -128,7 +240,7 @@ proc scan_stitch {chains strips in_port out_port report} {
         set previous [scan_net_of_port $block "${in_port}\[$chain\]"]
         foreach flop $ordered {
             set inst [lindex $flop 2]
-            set si [$inst findITerm SI]
+            set si [scan_input $inst]
             if {[$si getNet] ne "NULL"} {
                 $si disconnect
             }
