@@ -140,10 +140,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks fclk]
 # bounded to one compute period from the pin so that each synchronizer sees
 # the release within the cycle that its first stage samples. The command
 # port's two synchronizers also clear from the pin at once, and their outputs
-# set the FIFO's two flush requests at once; the same bound holds these
-# clears and the paths from them into the FIFO's requests, the FIFO, the
-# parser and the sequencer's grant, which act on the reset while a clock is
-# stopped. The bound is the recovery check of the clears as well. rst_n also gates
+# set the FIFO's two flush requests and clear its two acknowledges at once,
+# through an OR with scan_en that this mode holds low; the same bound holds
+# these clears and the paths from them into the FIFO's handshake, the FIFO,
+# the parser and the sequencer's grant, which act on the reset while a clock
+# is stopped. The bound is the recovery check of the clears as well. rst_n also gates
 # cmd_ready combinationally, so that no word is taken while the logic behind
 # the port is in reset. That path is bounded to one fabric period, of which
 # the port's 1,000 ps output delay lies outside the block: cmd_ready is then

@@ -92,8 +92,16 @@ set_output_delay {*}$fabric -min 0    [get_ports cmd_ready]
 # Hold is not checked from fclk to the D pins of clk flops; setup keeps its
 # 10 ns. The chain's own step from fclk to clk, through the lockup latch to an
 # SI pin, stays timed in both checks. The scan target check holds the SE pin
-# of every scan flop on scan_en.
-set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+# of every scan flop on scan_en. The flops with an asynchronous clear or set
+# (DFFASRHQN) take the chain at D, through their scan multiplexer, so their D
+# pins keep the hold check: a chain step from the lockup latch into one of
+# them is timed like one into an SI pin.
+set clk_data_pins {}
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"] {
+    if {![string match DFFASRHQN* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend clk_data_pins $pin
+    }
+}
 set_false_path -hold -from [get_clocks fclk] -to $clk_data_pins
 
 # -----------------------------------------------------------------------------
