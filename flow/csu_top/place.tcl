@@ -40,9 +40,17 @@ top_scan_stitch [flow_report_file scan_chains.txt]
 # -----------------------------------------------------------------------------
 # Registers beside what they drive
 # -----------------------------------------------------------------------------
+# Each gain word register of the spine drives the same bit of all 16
+# tiles' gain registers, from the west end to the east, and is the top's
+# longest register-to-register wire. Left where wire length puts it, between
+# its source at the west end and its loads, one bit reached tile 8 through
+# 14 slew buffers and missed setup by 28.9 ps after the routed change round
+# (run record "Release 1.6", section 4); at the centre of its loads its
+# farthest load is half the block away.
 source [file join [file dirname [info script]] copies.tcl]
 top_place_reset_sync u_reset_sync_clk.
 top_place_near_loads {^g_steer_group.[0-9].\.group_(data|address)}
+top_place_near_loads {^gain_spine_data.[0-9]+.}
 
 global_placement -incremental -density $place_density
 
