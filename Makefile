@@ -627,11 +627,11 @@ handoff-check-fault: $(HANDOFF_WORK)/csu_top_func_SS.layout.tsv
 	grep "^HANDOFF ERROR: missing view" $(HANDOFF_WORK)/fault/missing_view.log
 
 # Every file in the folder with its size and SHA-256, written last
-# The change from release 1.4 that the chip's neighbours follow: the port
+# The change from release 1.5 that the chip's neighbours follow: the port
 # registers' mean clock insertion and the worst output time from the clk
 # pin at SS and FF, from flat timing on sign-off's parasitics (make -k
-# signoff runs it), beside release 1.4's (runs/release_1_4_flat.txt).
-HANDOFF_PORT_CLOCK_BEFORE := runs/release_1_4_flat.txt
+# signoff runs it), beside release 1.5's (runs/release_1_5_flat.txt).
+HANDOFF_PORT_CLOCK_BEFORE := runs/release_1_5_flat.txt
 .PHONY: handoff-port-clock
 handoff-port-clock:
 	for corner in SS FF; do \
@@ -640,8 +640,8 @@ handoff-port-clock:
 	    || { echo "flat timing at $$corner did not read sign-off's parasitics"; exit 1; }; \
 	done
 	mkdir -p $(HANDOFF)/csu_top
-	python3 scripts/port_clock_change.py --before-name 1.4 --before $(HANDOFF_PORT_CLOCK_BEFORE) \
-	  --after-name 1.5 --after $(FLAT)/SS/flat_timing.log $(FLAT)/FF/flat_timing.log \
+	python3 scripts/port_clock_change.py --before-name 1.5 --before $(HANDOFF_PORT_CLOCK_BEFORE) \
+	  --after-name 1.6 --after $(FLAT)/SS/flat_timing.log $(FLAT)/FF/flat_timing.log \
 	  --csv $(HANDOFF)/csu_top/port_clock_change.csv
 
 handoff-manifest:
