@@ -83,6 +83,7 @@ proc top_place_reset_sync {prefix} {
 proc top_place_near_loads {pattern} {
     set block [ord::get_db_block]
     set moved 0
+    set all_movers {}
     foreach inst [$block getInsts] {
         if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} {
             continue
@@ -133,10 +134,12 @@ proc top_place_near_loads {pattern} {
         foreach mover $movers {
             $mover setLocation [expr {$sx / $count}] [expr {$sy / $count}]
         }
+        lappend all_movers {*}$movers
         incr moved
     }
     if {$moved == 0} {
         error "fanout: no register matches $pattern"
     }
     puts "fanout: $moved registers of $pattern at the centre of their loads"
+    return $all_movers
 }

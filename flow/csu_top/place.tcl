@@ -42,17 +42,25 @@ top_scan_stitch [flow_report_file scan_chains.txt]
 # -----------------------------------------------------------------------------
 # Each gain word register of the spine drives the same bit of all 16
 # tiles' gain registers, from the west end to the east, and is the top's
-# longest register-to-register wire. Left where wire length puts it, between
-# its source at the west end and its loads, one bit reached tile 8 through
-# 14 slew buffers and missed setup by 28.9 ps after the routed change round
-# (run record "Release 1.6", section 4); at the centre of its loads its
-# farthest load is half the block away.
+# longest register-to-register wire. Placement by wire length leaves it
+# between its source at the west end and its loads, as far as 263 um from
+# its farthest load; the incremental placement pulls a register moved to
+# the centre back there. So the gain registers and their inverters are
+# held (FIRM) at the centre of their loads through the incremental
+# placement and legalized there with the rest (run record "Release 1.6",
+# section 5).
 source [file join [file dirname [info script]] copies.tcl]
 top_place_reset_sync u_reset_sync_clk.
 top_place_near_loads {^g_steer_group.[0-9].\.group_(data|address)}
-top_place_near_loads {^gain_spine_data.[0-9]+.}
+set gain_registers [top_place_near_loads {^gain_spine_data.[0-9]+.}]
+foreach inst $gain_registers {
+    $inst setPlacementStatus FIRM
+}
 
 global_placement -incremental -density $place_density
+foreach inst $gain_registers {
+    $inst setPlacementStatus PLACED
+}
 
 # -----------------------------------------------------------------------------
 # Port buffers, scan enable tree, repair
