@@ -5,7 +5,7 @@ Array clutter synthesizer: plan review
 The plan was reviewed before design work by reading it against the
 requirements: ordinary operation, limits, errors and mode changes, and the
 budgets. A second reading added the cases R-1 to R-5, and the rows P-1 to
-P-6 are the project's own findings from its runs. The change from two lanes
+P-7 are the project's own findings from its runs. The change from two lanes
 to three was reviewed in the same way before its layout, on the requirements
 and the revised plan, and added DR-12 to DR-15; the plan of release 1.1
 (area and power recovery, spare cells) added DR-16 to DR-20, the plan of
@@ -15,6 +15,9 @@ every layer) added DR-25 to DR-29. A reading of release 1.4 (the command
 port after a reset of one domain alone), on the requirements, the datasheet,
 the specification, the RTL and the run record, added DR-30 to DR-32, and
 the crossing check written for DR-30's repair in release 1.5 added DR-33.
+A four-state simulation of the netlist with one clock started after the
+reset added DR-34, and the requirement of full scan, read against releases
+1.4 and 1.5, added P-7 (release 1.6).
 Each row below gives the failing case, its severity, the fix adopted
 in the interface datasheet or the block specification, and the test or run
 that shows the fix holds. Bench runs are named by their ``+test`` argument.
@@ -485,9 +488,10 @@ The findings and their disposition are listed below.
        "Release 1.5", section 3).
      - ``make fifo-crossing``, with per-bit skew and metastable outcomes on
        the crossings, passes; ``make fifo-crossing-fault`` sees it fail on
-       a copy whose read request is set by ``clk`` edges alone (release
-       1.4's form: the first word taken after a power-up with ``clk`` late
-       is lost, the same stale-acknowledge race).
+       a copy with release 1.4's handshake on the read side (acknowledges
+       without a clear, the read request raised by ``clk`` edges alone: a
+       word taken after a power-up with ``clk`` late is lost, the same
+       stale-acknowledge race).
    * - DR-31
      - A write or an arm that the parser had issued when ``clk`` stopped
        completes at the first ``clk`` edge after a reset that only ``fclk``
@@ -522,11 +526,48 @@ The findings and their disposition are listed below.
        read side holds from the pin's fall until the write side's clock has
        run it out of reset (release 1.5).
      - ``make fifo-crossing`` passes; ``make fifo-crossing-fault`` sees it
-       fail on a copy whose write request is set by ``fclk`` edges alone
-       (a word that was never taken is given at power-up with ``fclk``
-       late). A review of commit 837073c with models of its own (skew up
-       to the crossings' 941 ps bound) found the same case and no other
-       (run record "Release 1.5", section 3).
+       fail on a copy with release 1.4's handshake on the write side
+       (acknowledges without a clear, the write request raised by
+       ``fclk`` edges alone: a word that was never taken is given at
+       power-up with ``fclk`` late). A review of commit 837073c with models
+       of its own (skew up to the crossings' 941 ps bound) found the same
+       case and no other (run record "Release 1.5", section 3).
+   * - DR-34
+     - At power-up with one clock starting only after the release, the
+       acknowledge on that clock keeps its power-up value while the other
+       side leaves reset. In a four-state simulation of the netlist the
+       running side's request then takes an unknown value from it, the
+       request and the acknowledge keep each other unknown through the
+       two synchronizers, and ``cmd_ready`` stays unknown for good once
+       the late clock runs. In silicon each flop holds 0 or 1 and the
+       handshake ends either way.
+     - Low
+     - Each side's reset clears its acknowledge at once, as it sets its
+       request, so every register of the handshake is known from the
+       pin's fall (release 1.6). The interface datasheet, section 2,
+       states the power-up with one clock late: ``cmd_ready`` known and
+       rising; with ``clk`` late the ``clk`` domain, ``ch_valid`` among
+       it, is not reset.
+     - ``make reset-x-check`` runs the RTL in three power-ups (both clocks,
+       ``fclk`` late, ``clk`` late), with the handshake's registers read as
+       well, and ``make top-reset-x-check`` runs the final top netlist in
+       the same three. ``make reset-x-fault`` sees the RTL fail on a copy
+       whose acknowledges have no clear; release 1.5's final netlists fail
+       with ``fclk`` late and with ``clk`` late (run record "Release 1.6",
+       section 2).
+   * - P-7
+     - Releases 1.4 and 1.5 kept six flops off the scan chains, those with
+       an asynchronous clear or set, for which the kit has no scan flop,
+       and the target check's "flops without scan" left them out.
+     - Medium
+     - Each flop with an asynchronous clear or set takes a scan
+       multiplexer in front of ``D`` and goes on a chain; ``scan_en`` holds
+       the handshake flops' set and clear off while the synchronizers'
+       flops shift (release 1.6, block specification section 5).
+     - The target check's "flops without scan" admits none and "scan
+       multiplexers" checks each one's structure; ``make
+       top-scan-mux-fault`` sees both fail on doctored copies; the scan
+       flush simulation shifts every chain of the final netlists.
 
 The three-lane reading also made smaller points, which were taken in. The
 beside-tile broadcast stage is kept, so that ``x_data`` and

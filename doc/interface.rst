@@ -123,6 +123,13 @@ resends whole packets. Words of a cut packet that the host still sends
 after the reset reach the parser in header position, which drops those
 without the sync field (section 3.1).
 
+A power-up in which one clock starts only after ``rst_n`` has risen is such
+a reset. ``cmd_ready`` is low from the fall of ``rst_n`` and has a known
+value throughout, in a four-state simulation too, and it rises once the late
+clock has run both sides through their flush. If the late clock is ``clk``,
+the ``clk`` domain has seen no reset: its state, ``ch_valid`` and
+``ch_data`` among it, stays unknown until a reset that ``clk`` sees.
+
 3. Command stream
 =================
 
@@ -234,6 +241,7 @@ Release  Trigger
 1.3      The rising edge, as release 1.2, held in the RTL
 1.4      The rising edge, as release 1.3
 1.5      The rising edge, as release 1.3
+1.6      The rising edge, as release 1.3
 =======  ==================================================================
 
 A trigger is taken when:
@@ -376,8 +384,7 @@ Result beyond 16 bits                   Saturated to -32768 or 32767
 =======
 
 In shift mode (``scan_en`` = 1, both clocks at 100 MHz, ``rst_n`` high) every
-flop of the block but the four of the command port's reset synchronizers
-(section 2) is on one of the 16 chains from ``scan_in[i]`` to
+flop of the block is on one of the 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``. The chains
 invert where the scan flops do, and the block specification lists each chain's
 length and polarity. With ``scan_en`` low, ``scan_out`` carries no function.

@@ -266,14 +266,21 @@ drives a long net. Every copy has the gate's enable and test enable.
 5. Scan chains
 ==============
 
-Every flop but six is an SDFH scan flop, swapped in after the floorplan and
-stitched by location after the first global placement. The six are the
-four flops of the command port's two reset synchronizers, which clear from
-``rst_n`` at once, and the command FIFO's two flush requests, which it sets
-at once (section 7.2). The kit has no scan flop with an asynchronous clear
-or set, so they stay off the chains. The tester holds ``rst_n`` high while
-shifting, so the synchronizers hold the command port out of reset during
-shift, and a reset tests all six. At the top each chain takes
+Every flop of the block is on a scan chain. Each plain flop is swapped for
+an SDFH scan flop after the floorplan. The kit has no scan flop with an
+asynchronous clear or set, so the eight flops that have one keep their
+master and take a scan multiplexer in front of ``D``: the four flops of the
+command port's two reset synchronizers, which clear from ``rst_n`` at once,
+and the command FIFO's two flush requests and two acknowledges, which the
+synchronizers' outputs set or clear at once (section 7.2). The multiplexer
+is an AO22 that passes the chain while ``scan_en`` is high and the function
+while it is low, one inverter of ``scan_en`` serving all eight; the chain
+enters at the multiplexer and leaves at the flop's inverted output, as at a
+scan flop. The tester holds ``rst_n`` high while shifting. The
+synchronizers' flops then carry chain data, so ``scan_en`` also holds the
+set and clear of the four handshake flops off (``frst_n | scan_en`` and
+``rst_n | scan_en`` in the FIFO). All flops are stitched by location after
+the first global placement. At the top each chain takes
 an equal share of the top's own flops, so that with its tile's flops every
 chain is within one flop of the others. The ``fclk`` flops of the command
 FIFO make two lead segments, north and south, on the two chains of the
@@ -294,9 +301,10 @@ Level      Chains  Length and polarity
 csu_tile   2       799 flops each, inverting
 csu_top    16      650 or 651 of the top's own flops, then both chains
                    of the chain's tile (1,598 flops), 2,248 or 2,249 in
-                   all. Chains 1 and 9 carry 525 and 524 ``fclk`` flops
-                   first, then a lockup latch and 125 or 126 ``clk``
-                   flops. Chain 0 inverts, 1 to 15 do not
+                   all. Chains 1 and 9 carry 526 ``fclk`` flops each
+                   first, then a lockup latch and 125 or 124 ``clk``
+                   flops. Chains 0 to 6 (651 top flops) invert, 7 to 15
+                   (650) do not
 =========  ======  =====================================================
 
 Top chain k runs from ``scan_in[k]`` through its share of the top's own
@@ -494,16 +502,15 @@ The read side's reset and flush also return the parser to header position
 and drop its configuration request at once, so that a packet from before the
 reset is neither granted nor applied.
 
-Each of these two resets also sets its side's flush request at once and
-releases it through its synchronizer. Each side then holds until the other
-side's clock has run that side out of reset and its request has been
-acknowledged. An acknowledge left from before a clock stop,
-or at its power-up value, can end one side's request early, but it cannot end
-the other's, so neither side takes or gives a word between the end of its
-own flush and the other side's. A request raised only by the edges of its
-own clock would reach the other side after a restart, perhaps after the fall
-of such an acknowledge, and the word taken or given in between would be lost
-or stale (plan review, DR-30 and DR-33).
+Each of these two resets also sets its side's flush request and clears its
+side's acknowledge at once, clock running or not, and its synchronizer
+releases both. Every register of the handshake thus holds a known value
+from the pin's fall, also at power-up with either clock stopped, and no
+acknowledge from before the reset can end a request. Each side then holds
+until the other side's clock has run that side out of reset and its
+request has been acknowledged, so neither side takes or gives a word
+between the end of its own flush and the other side's (plan review, DR-30,
+DR-33 and DR-34).
 
 7.3 Reset length
 ----------------
@@ -535,7 +542,8 @@ crossing back
 =========================================  ========================  ========
 
 Each count includes one edge for the phase of the change. The command port's
-resets set both flush requests at once. A request crosses in at most three edges of the
+resets set both flush requests and clear both acknowledges at once. A
+request crosses in at most three edges of the
 other clock, the acknowledge register takes one more, and the acknowledge
 crosses back in at most three edges. The read-side flush is the longest, at
 about 13.6 ns, which is 6.8 fabric periods or 14.5 compute periods.
