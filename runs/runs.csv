@@ -151,3 +151,5 @@ csu_top_signoff_27,csu_top,sign-off (release 1.4 at e931374 on a clean clone: co
 csu_top_r15_pin_sets,csu_top,sign-off (release 1.5 first form at 9af9c3b on a clean clone: flush requests set by the rst_n pin; final setup +9.2 ps SS and hold +8.3 ps FF; crossings FAIL (the raw reset reaches the two request flops); stopped there; WNS and hold of the flow's final stage),9.2,0.0,8.3,,,
 csu_top_r15_shift_hold,csu_top,sign-off (release 1.5 at 4dd913b on a clean clone: requests set by the synchronized resets; crossings and mutants PASS; slack FAIL in shift mode only (removal of rst_n at u_reset_async_cmd -40.6 ps FF; hold at u_reset_sync_clk -18.9 ps FF); stopped after the top's sign-off; WNS and hold of the flow's final stage),30.7,0.0,8.6,,0,7942.2
 csu_top_signoff_28,csu_top,sign-off (release 1.5 at e87215f on a clean clone: flush requests set by the synchronized resets; stage 5_5_reset added five hold buffers for rst_n in shift mode; every project check passes; flat SS insertion 577.2 ps and skew 75.2 ps PASS; recorded),31.1,0.0,8.6,,0,7946.2
+csu_top_r16_a,csu_top,flow to final (release 1.6 first layout at 244b305 in the working build: acknowledges cleared by the reset; eight flops behind scan multiplexers; gain_spine_data[22] to tile 8 -28.9 ps SS after the routed round; a sign-off run failed slack alone and was stopped; WNS and hold of the flow's final stage),-29.0,-49.7,6.7,,,7934.8
+csu_top_r16_b,csu_top,sign-off (46d91f9 on a clean clone: gain registers moved to their loads' centre but pulled back by the incremental placement; tile PASS; every top check that finished passed (slack 48 of 48); stopped before drc and mutants since the step did not hold; WNS and hold of the flow's final stage),33.8,0.0,8.3,,,8054.7
