@@ -153,3 +153,4 @@ csu_top_r15_shift_hold,csu_top,sign-off (release 1.5 at 4dd913b on a clean clone
 csu_top_signoff_28,csu_top,sign-off (release 1.5 at e87215f on a clean clone: flush requests set by the synchronized resets; stage 5_5_reset added five hold buffers for rst_n in shift mode; every project check passes; flat SS insertion 577.2 ps and skew 75.2 ps PASS; recorded),31.1,0.0,8.6,,0,7946.2
 csu_top_r16_a,csu_top,flow to final (release 1.6 first layout at 244b305 in the working build: acknowledges cleared by the reset; eight flops behind scan multiplexers; gain_spine_data[22] to tile 8 -28.9 ps SS after the routed round; a sign-off run failed slack alone and was stopped; WNS and hold of the flow's final stage),-29.0,-49.7,6.7,,,7934.8
 csu_top_r16_b,csu_top,sign-off (46d91f9 on a clean clone: gain registers moved to their loads' centre but pulled back by the incremental placement; tile PASS; every top check that finished passed (slack 48 of 48); stopped before drc and mutants since the step did not hold; WNS and hold of the flow's final stage),33.8,0.0,8.3,,,8054.7
+csu_top_signoff_29,csu_top,sign-off (release 1.6 at e3da490 on a clean clone: acknowledges cleared by the reset; every flop on a chain with eight behind scan multiplexers; gain registers held at their loads' centre; every project check passes; flat SS insertion 583.0 ps and skew 93.1 ps PASS; recorded),17.5,0.0,8.1,,0,8086.2
