@@ -9,28 +9,29 @@ channel every 11 cycles. It is built as sixteen placements of one channel tile
 (`csu_tile`) and a top (`csu_top`) that holds the command FIFO and parser, the
 sequencer, three patch-generator lanes and 24 SRAMs.
 
-**Status: release 1.5 at commit e87215f is the current release (1.4 at e931374, 1.3 at c5d86fd, 1.2 at 3b91919, 1.1 at d630d73, 1.0 at 0ccdf23).**
-Release 1.5 closes the last case in which the command port could lose or
-invent a word around a reset that one clock domain alone sees (plan review
-DR-30, and its mirror DR-33, found by the new crossing check): each side of
-the command FIFO now raises its flush request from the fall of `rst_n`,
-clock running or not, so that an acknowledge left over from a clock stop or
-from power-up can no longer open the port early. `make fifo-crossing`
-(clock stops, resets of one domain alone, per-bit skew and metastable
-outcomes on the crossings) passes on the new RTL and fails on each old form
-of the requests. The top is laid out again by release 1.4's flow with one
-stage added, which repairs the hold of `rst_n` in shift mode; the tile is
-release 1.1's, rebuilt to the same DEF byte for byte. `make -k signoff` on a
-clean clone of e87215f gave SIGNOFF PASS for `csu_tile` (record check
-against `csu_tile_signoff_5`) and `csu_top` (run `csu_top_signoff_28`,
-recorded), in both modes at SS, TT and FF, and every project check passed,
-flat timing over both levels among them: latest clock insertion 577.2 ps at
-SS (limit 595), skew 75.2 ps (limit 100). `make handoff` hands release 1.5
-off. Two power aims of release 1.1 are still missed and pending; what is
-closed and open is listed in section 4, and the clean rebuild in section 5.
+**Status: release 1.6 is signed off at commit e3da490 (make -k signoff on a clean clone); its hand-off and integration notes are open (section 4). Release 1.5 at e87215f is the last release handed off (1.4 at e931374, 1.3 at c5d86fd, 1.2 at 3b91919, 1.1 at d630d73, 1.0 at 0ccdf23).**
+Release 1.6 closes issue 34's design points. Each side of the command
+FIFO's reset now clears its flush acknowledge at once, as it sets its
+request, so every register of the handshake is known from the fall of
+`rst_n` and a four-state simulation of the netlist with either clock
+started after the reset sees `cmd_ready` rise (plan review DR-34). Every
+flop of the block is on a scan chain again: the eight with an asynchronous
+clear or set sit behind a scan multiplexer, and the target check admits no
+flop without scan (P-7). The four-state reset check runs three power-ups
+(both clocks, `fclk` late, `clk` late) on the RTL and on the final top
+netlist; it failed on release 1.5's netlists and passes now. `make -k
+signoff TOP_SIGNOFF_ARGS=--record` on a clean clone of e3da490 gave SIGNOFF
+PASS for `csu_tile` (record 15 of 15) and `csu_top` (run
+`csu_top_signoff_29`, recorded: setup +17.5 ps SS, hold +8.1 ps FF), and
+every project check passed: flat timing 583.0 ps latest insertion at SS
+(limit 595), skew 93.1 ps (limit 100). Run record "Release 1.6: the command
+port's acknowledges and full scan" holds the faults, the three layouts and
+the figures. The tables below section 1 still give release 1.5's figures
+where they are not named 1.6.
 
 | Release | Commit | Sign-off runs (lock check passed in) | How to build it | Note |
 |---|---|---|---|---|
+| 1.6 | e3da490 | `csu_tile_signoff_5` (tile of 1.1), `csu_top_signoff_29` | `make -k signoff`; hand-off open | acknowledges cleared by the reset, every flop on a chain; run record "Release 1.6: the command port's acknowledges and full scan" |
 | 1.5 | e87215f | `csu_tile_signoff_5` (tile of 1.1), `csu_top_signoff_28` | `make -k signoff`, then `make handoff` | the command FIFO's flush requests set by the reset, top laid out again; release note and run record "Release 1.5: the command FIFO's flush requests set by the reset" |
 | 1.4 | e931374 | `csu_tile_signoff_5` (tile of 1.1), `csu_top_signoff_27` | at its commit: `make -k signoff`, `make handoff` | command port after a reset of one domain alone, top laid out again; release note and run record "Release 1.4: the command port after a reset of one domain alone" |
 | 1.3 | c5d86fd | `csu_tile_signoff_5` (tile of 1.1), `csu_top_signoff_26` | at its commit: `make -k signoff`, `make handoff` | trigger rule in the RTL, top rebuilt on every layer; release note and run record "Release 1.3: the trigger rule in the RTL" |
@@ -80,7 +81,7 @@ power recovery" and "Closure on the frozen RTL").
 | Insertion delay, skew | 595 ps, 100 ps | 577.2 ps, 75.2 ps at SS; 384.3 ps, 63.0 ps at FF (flat, both levels routed, 34,947 sinks); 1.4: 581.9, 78.3 and 381.2, 56.1 ps | flat timing on csu_top_signoff_28's parasitics |
 | Clock margin to 595 ps at SS | aim 10 ps or more | 17.8 ps (1.4: 13.1) | flat timing |
 | Clock slew at TT | at most 60 ps | tile 26.4 ps, top 34.0 ps | csu_tile_signoff_5, csu_top_signoff_28 |
-| Scan chains | longest within 5% of the mean; full scan | 2,248 to 2,249 flops, +0.0%; every flop on a chain but six: the four of the command port's reset synchronizers, which the pin clears, and the FIFO's two flush requests, which their outputs set (no scan flop with an asynchronous clear or set in the kit) | `make top-targets` on the final layout |
+| Scan chains | longest within 5% of the mean; full scan | release 1.6: 2,248 to 2,249 flops, +0.0%; every flop on a chain (10,407 of 10,407 top flops, eight behind scan multiplexers) | `make top-targets` on the final layout of csu_top_signoff_29 |
 | Tile utilisation | 58% | 58.5% at the floorplan with the spares | `make tile-targets` |
 | Top utilisation | 52% at the start; project check 52% +- 2% after placement | 52.3% at the floorplan, 53.8% after placement (1.4: 53.7%) | `make top-targets`, `make top-checks` |
 | Channels between tiles | at most 10 um | 4.104 um | `make top-targets` |
@@ -280,9 +281,14 @@ Closed:
   reports at SS and FF, the slice plan, the spare tables, the port clock
   change against release 1.4 and the manifest.
 
+Open, release 1.6:
+
+- `make handoff` of release 1.6 has not completed; the integration notes
+  and the release note still describe release 1.5's layout figures.
+
 Open, in `signoff/pending`:
 
-- The top's own power: 43.40 mW on the workload against the release
+- The top's own power: 42.98 mW on the workload in release 1.6 (1.5: 43.40) against the release
   1.1 aim of at most 36.29 mW (20% under release 1.0's 45.36 mW); release
   1.4 read 42.93 mW. Three changes were tried in release 1.1 (the placement's
   causes, flops bounded and repairs that price power from the tree on, and
@@ -333,11 +339,15 @@ Weaknesses:
   DR-31, stated in the datasheet); the parser's strobes are not masked at
   once, which would put the asynchronous clear on the tables' clock-gate
   enables.
-- Six flops are off the scan chains, the four of the command port's reset
-  synchronizers and the FIFO's two flush requests, as the kit has no scan
-  flop with an asynchronous clear or set, so scan patterns do not reach
-  them; the bench's resets, the four-state reset check and the crossing
-  check exercise them.
+- After a power-up with `clk` held low through the reset, the `clk` domain
+  has seen no reset and keeps its unknown power-up state, `ch_valid` and
+  `ch_data` among it, until a reset that `clk` sees (datasheet section 2);
+  the four-state check reports this (6,368 of 6,368 samples unknown) and
+  does not check it. Making them known would change what a reset that only
+  `fclk` sees does.
+- Release 1.6's flat timing keeps 12.0 ps to the 595 ps insertion limit
+  and 6.9 ps to the 100 ps skew limit, and the `clk` port registers spread
+  35.6 of 47.05 ps: nearer their limits than release 1.5's.
 - The crossing check models each crossing bit with a fixed delay of 30 to
   630 ps, a 10 ps window of random resolution and a 50 ps window for the
   reset synchronizers' release, around the FIFO alone (the parser is not
