@@ -53,9 +53,9 @@ change from release 1.4 is as follows.
        ps, skew 75.2 ps against 100 ps (release 1.4: 581.9 and 78.3 ps;
        section 2.2)
    * - Scan chains
-     - Stitched anew (section 9); the four flops of the command port's
-       reset synchronizers and the FIFO's two flush requests are off the
-       chains; test patterns of release 1.4 do not fit
+     - Stitched anew (section 9); in release 1.5 six flops were off the
+       chains, from release 1.6 every flop is on one; test patterns of
+       release 1.4 do not fit
    * - Cells and power
      - 52,882 top cells, 7,946.2 um2, 426.3 mW (release 1.4: 54,208,
        8,152.1 um2, 425.9 mW; section 5)
@@ -496,8 +496,7 @@ between triggers and raises it once the hold-off has passed.
 9. Scan
 =======
 
-Every flop of the block, tiles included, but the four of the command port's
-reset synchronizers (block specification, section 5) is on one of 16 scan
+Every flop of the block, tiles included, is on one of 16 scan
 chains from ``scan_in[k]`` to ``scan_out[k]``, all on the west edge with
 ``scan_en``
 (section 4.1). Shift mode holds ``scan_en`` at 1 and runs both clocks at
@@ -515,11 +514,11 @@ chains 1 and 9. Each segment ends in its own lockup latch (``scan_lockup_fclk_1`
 and the chain's ``clk`` flops follow it. Chains 1 and 9 are the only chains
 that cross between clocks. The kit's scan flop has only an inverted output,
 so a chain inverts when it holds an odd number of flops. The tile's 1,598
-flops are even in number, so the top's own count sets the polarity. Six
-flops stay off the chains: the four of the command port's reset
-synchronizers and the command FIFO's two flush requests, which have an
-asynchronous clear or set that no scan flop of the kit has (block
-specification, section 5). The tester holds ``rst_n`` high while shifting.
+flops are even in number, so the top's own count sets the polarity. From
+release 1.6 the eight flops with an asynchronous clear or set (the command
+port's reset synchronizers and the FIFO's flush requests and acknowledges)
+are on the chains behind scan multiplexers (block specification, section
+5); in release 1.5 six of them were off the chains. The tester holds ``rst_n`` high while shifting.
 The chains of the layout of ``csu_top_signoff_28`` are listed below, from the
 top's stitching report (``build/csu_top/reports/scan_chains.txt``). The scan
 flush simulation shifted every one of them on the final netlists with these
