@@ -133,7 +133,8 @@ by both rules (the edge rule's equal to `tests/cases`, the level rule's to
 release 1.1's), the differing cases failing on the level rule, and three
 mutants of the trigger logic, each caught. On a clean clone of commit
 e87215f (release 1.5's code and flow) it passed in 15.9 minutes, beside
-the release run.
+the release run, and on a clean clone of 337c97f (release 1.6's code and
+flow) it passed beside the hand-off run.
 
 Stages, each saving a database under `build/` (a link to a cache folder):
 
