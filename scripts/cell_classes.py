@@ -31,6 +31,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 BUFFER = re.compile(r"^(BUF|HB)")
 CLOCK_NAME = re.compile(r"^(clkbuf_|clock_)")
 SPARE_NAME = re.compile(r"^spare_")
+SCAN_NAME = re.compile(r"(_scan_mux|^scan_en_inverter)$")
 SYNTH_LEAF = re.compile(r"^_\d+_$")
 TOOL_NAME = re.compile(r"^([A-Za-z_]*[A-Za-z])_?\d+$")
 
@@ -54,6 +55,7 @@ CLASSES = [
     ("register", "Registers and latches", True),
     ("clock_gate", "Clock gates", True),
     ("clock", "Clock network", True),
+    ("scan", "Scan multiplexers and their enable inverter", True),
     ("repair_slew", "Slew and capacitance repair (load_slew)", True),
     ("repair_fanout", "Fan-out repair (fanout)", True),
     ("repair_length", "Wire-length repair (max_length)", True),
@@ -116,6 +118,8 @@ def classify(name, master, clock_drivers, tile="csu_tile"):
         return "clock"
     if TIE.match(master):
         return "tie"
+    if SCAN_NAME.search(leaf):
+        return "scan"
     tool = TOOL_NAME.match(leaf)
     if tool and tool.group(1) in REPAIR_PREFIXES:
         return REPAIR_PREFIXES[tool.group(1)]
