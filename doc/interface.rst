@@ -81,13 +81,17 @@ allowed, and the spine never makes one. During reset ``ch_data`` and
 
 ``rst_n`` is asserted asynchronously and must be held low for at least 16
 cycles of each clock with both clocks running, which is 32 ns with ``fclk`` at
-500 MHz. The longest path that the reset must clear is the command FIFO's
-flush handshake (block specification, section 7.3). The command port's two
+500 MHz. That length covers every register that the reset clears, the
+longest being the ``clk`` domain's reset through its synchronizer and the
+spine's copies (block specification, section 7.3). The command FIFO's flush
+handshake runs after the release, and ``cmd_ready`` rises when it ends, at
+most 25.3 ns after the release with both clocks running. The command port's two
 sides, the FIFO's write side on ``fclk`` and its read side with the parser on
 ``clk``, enter reset at the fall of ``rst_n``, whether their clock runs or
 not. The rest of the ``clk`` domain enters it through a two-flop
 synchronizer. The release is synchronized separately into each clock domain.
-During reset and until both domains are out of reset ``cmd_ready`` is low.
+During reset, and after it until the flush handshake has ended, ``cmd_ready``
+is low.
 The other items below hold for a reset that the ``clk`` domain sees.
 
 - ``cmd_ready`` is low. It falls combinationally with ``rst_n``, within

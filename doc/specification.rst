@@ -515,14 +515,12 @@ DR-33 and DR-34).
 7.3 Reset length
 ----------------
 
-``rst_n`` must be held low until every register that it clears has taken it
-and each side of the command FIFO has had its flush request acknowledged by
-the other side. The flush cannot complete while ``rst_n`` is low, because a
-side holds its request for as long as it is in reset. The paths are listed
-below with their worst case. A change that comes too close before an edge is
-taken one edge later, and the pin and each crossing add up to one compute
-period of wire (0.941 ns), which the constraints bound. The fabric period is
-about 2.13 compute periods.
+``rst_n`` must be held low until every register that it clears has taken
+it. The paths are listed below with their worst case. Each count includes
+one edge for the phase of the change, since a change that comes too close
+before an edge is taken one edge later, and the pin adds one compute period
+of wire (0.941 ns), which the constraints bound. The fabric period is about
+2.13 compute periods. The ``clk`` domain's path is the longest.
 
 =========================================  ========================  ========
 Path                                       Edges                     Worst
@@ -533,26 +531,49 @@ and the acting edge
 Reset of the command port's ``fclk``       2 ``fclk``                4.9 ns
 side, cleared by the pin, and the acting
 edge
-Read-side flush request, its crossing to   3 ``clk``, 4 ``fclk``     13.6 ns
-``fclk``, the acknowledge and its
-crossing back
-Write-side flush request, its crossing     3 ``fclk``, 4 ``clk``     12.6 ns
-to ``clk``, the acknowledge and its
-crossing back
 =========================================  ========================  ========
 
-Each count includes one edge for the phase of the change. The command port's
-resets set both flush requests and clear both acknowledges at once. A
-request crosses in at most three edges of the
-other clock, the acknowledge register takes one more, and the acknowledge
-crosses back in at most three edges. The read-side flush is the longest, at
-about 13.6 ns, which is 6.8 fabric periods or 14.5 compute periods.
+The command FIFO's flush handshake runs after the release. Each side's
+reset sets its flush request and clears its acknowledge at once and holds
+them for as long as ``rst_n`` is low (section 7.2), so no request is
+acknowledged during the reset. Once released, each side acknowledges the
+other's request, each request ends when its acknowledge has crossed back,
+and each acknowledge ends when the end of the request has crossed to it.
+``cmd_ready`` stays low until the four registers of the handshake and their
+crossing copies on the ``fclk`` side are all low, and rises then. The time
+from the release to that rise is set by the later of the two chains below,
+counted as above, with one compute period of wire for the pin and for each
+crossing.
+
+=========================================  ========================  ========
+From the release to ``cmd_ready`` high     Edges                     Worst
+=========================================  ========================  ========
+Write side out of reset and its            8 ``fclk``, 4 ``clk``     22.6 ns
+acknowledge set, its crossing and the
+read request's end, that end's crossing
+and the acknowledge's end
+Read side out of reset and its             7 ``fclk``, 8 ``clk``     25.3 ns
+acknowledge set, its crossing and the
+write request's end, that end's crossing
+and the acknowledge's end, and its
+crossing back to the ``fclk`` side
+=========================================  ========================  ========
+
+A side leaves reset within three edges of its own clock after the release
+(two synchronizer stages and the phase), and its acknowledge is set at the
+next. A change crosses in at most three edges of the other clock, and the
+register that it ends takes one more. In the
+four-state reset check, with both clocks running (``fclk`` at 2.0 ns),
+``cmd_ready`` rose at the seventh ``fclk`` edge after the release, 12 to 14
+ns after it, on the RTL and on release 1.6's final netlists.
 
 The specified minimum is 16 cycles of each clock with both clocks running.
 With ``fclk`` at 500 MHz that is 32 ns (34 ``clk`` cycles), which covers the
-read-side flush with about 18 ns to spare. A reset while one clock is stopped
-must be held for 16 cycles of the running clock, and the flush then completes
-after the other clock restarts.
+reset paths with about 24 ns to spare. The fabric then waits for
+``cmd_ready`` (integration notes, section 7). A reset while one clock is
+stopped must be held for 16 cycles of the running clock; the flush then
+runs after the other clock has started and the release has reached both
+sides, and ``cmd_ready`` rises when it ends.
 
 8. Bit-slice plan
 =================
