@@ -15,50 +15,53 @@ interface datasheet.
 Figures that follow from the final layout (outline, pin positions, clock
 latencies, strap positions, chain lengths, drop) stand in tables that name
 the run that made them, and they will change when either level is laid out
-again (section 11). They describe release 1.5: the outline, pins, straps
+again (section 11). They describe release 1.6: the outline, pins, straps
 and scan chains are those of the top's layout of sign-off run
-``csu_top_signoff_28``, with the tile's layout of ``csu_tile_signoff_5``
+``csu_top_signoff_29``, with the tile's layout of ``csu_tile_signoff_5``
 (release 1.1), and the ``clk`` latencies of sections 2.1 and 2.2 come from
 flat timing over both of them.
 
-Release 1.5 has the command FIFO's flush requests set from the reset, so
-that no acknowledge left over from a clock stop or from power-up can open
-the command port early (section 7), in the RTL, and its top is laid out
+Release 1.6 has each side of the command FIFO clear its flush acknowledge
+at the fall of ``rst_n``, as it sets its flush request, so that every
+register of the handshake is known from the fall with or without its clock
+(section 7), and has every flop on a scan chain, those with an asynchronous
+clear or set behind a scan multiplexer (section 9). Its top is laid out
 again from that RTL, with every signal pin at release 1.1's place by the
 top's pin plan; the tile is release 1.1's, unchanged. For an integrator the
-change from release 1.4 is as follows.
+change from release 1.5 is as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Release 1.5 against release 1.4
+     - Release 1.6 against release 1.5
    * - Function
-     - Unchanged at the ports in normal operation. After a reset that one
-       domain alone sees, ``cmd_ready`` stays low until both sides have
-       flushed, with no case left in which a word is taken and lost or a
-       word is given that was never taken (interface datasheet, section 2)
+     - Unchanged at the ports. In a chip's four-state simulation of a
+       power-up with one clock started after the release, ``cmd_ready`` has
+       a known value throughout and rises once both clocks have run the
+       flush; with ``clk`` the late one, the ``clk`` domain's outputs stay
+       unknown until a reset that ``clk`` sees (interface datasheet,
+       section 2)
    * - Outline, pins and layers
      - Unchanged: outline, rows, tile placement, supply straps, and every
-       one of the 631 signal pins at release 1.1's to 1.4's place, layer
+       one of the 631 signal pins at release 1.1's to 1.5's place, layer
        and size (sections 3 to 5)
    * - Masks
      - Every mask of the top is new; the tile's are release 1.1's
    * - Port registers' clock
-     - Mean insertion and worst output times at SS and FF moved, 1.5
-       beside 1.4 in section 2.1; the ``fclk`` arrival moved (section 2.3)
+     - Mean insertion and worst output times at SS and FF moved, 1.6
+       beside 1.5 in section 2.1; the ``fclk`` arrival moved (section 2.3)
    * - Flat timing
-     - Passes at SS and FF: latest insertion 577.2 ps at SS against 595
-       ps, skew 75.2 ps against 100 ps (release 1.4: 581.9 and 78.3 ps;
+     - Passes at SS and FF: latest insertion 583.0 ps at SS against 595
+       ps, skew 93.1 ps against 100 ps (release 1.5: 577.2 and 75.2 ps;
        section 2.2)
    * - Scan chains
-     - Stitched anew (section 9); in release 1.5 six flops were off the
-       chains, from release 1.6 every flop is on one; test patterns of
-       release 1.4 do not fit
+     - Stitched anew, every flop on a chain, chains 0 to 6 inverting
+       (section 9); test patterns of release 1.5 do not fit
    * - Cells and power
-     - 52,882 top cells, 7,946.2 um2, 426.3 mW (release 1.4: 54,208,
-       8,152.1 um2, 425.9 mW; section 5)
+     - 53,965 top cells, 8,086.2 um2, 425.9 mW (release 1.5: 52,882,
+       7,946.2 um2, 426.3 mW; section 5)
    * - Spare cells
      - All 81 groups of the top free (section 12)
 
@@ -95,8 +98,8 @@ Spare table         ``csu_tile/spare_table.csv`` and
 The GDS of the top holds the SRAMs as instances of the kit's
 ``fakeram_256x64`` and ``fakeram_256x128``, whose layouts come from the kit.
 
-``make handoff`` hands off release 1.5; older releases are handed off from
-their own commits. The sources of release 1.5's hand-off are listed below.
+``make handoff`` hands off release 1.6; older releases are handed off from
+their own commits. The sources of release 1.6's hand-off are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -108,13 +111,13 @@ their own commits. The sources of release 1.5's hand-off are listed below.
      - The top's final layout (``build/csu_top/final``); the GDS holds
        release 1.1's tile GDS as the tiles' cell
    * - ``csu_top``: SPEF per corner, ``SIGNOFF.txt``
-     - Sign-off run ``csu_top_signoff_28`` of that layout
+     - Sign-off run ``csu_top_signoff_29`` of that layout
    * - ``csu_top``: SDC per mode and corner, timing reports at SS and FF
      - Sessions of the final DEF with that run's parasitics
        (``make handoff-timing``)
    * - ``csu_top``: ``port_clock_change.csv``
      - The port registers' mean clock insertion and worst output time at
-       SS and FF, release 1.5 beside release 1.4 (section 2.1), from flat
+       SS and FF, release 1.6 beside release 1.5 (section 2.1), from flat
        timing on sign-off's parasitics (``make handoff-port-clock``)
    * - ``csu_top``: ``spare_table.csv``
      - The top's spares (section 12)
@@ -138,13 +141,13 @@ must therefore arrive with the latency of those registers, measured from
 the ``clk`` pin. The latencies are listed below, from flat timing over both
 levels routed (``make flat-timing FLAT_CORNER=SS``, then ``FF``), with the
 5% derates of the constraints, on the parasitics of ``csu_tile_signoff_5``
-and ``csu_top_signoff_28``, beside release 1.4's (flat timing in its clean
-rebuild, run record "Release 1.4", section 7). They are stated figures for
+and ``csu_top_signoff_29``, beside release 1.5's (flat timing in its clean
+rebuild, run record "Release 1.5", section 7). They are stated figures for
 integration and not limits of the block. The top's new placement and clock
-tree moved them from release 1.4's, and sign-off, which counts from the
+tree moved them from release 1.5's, and sign-off, which counts from the
 block's own mean, does not see that, so the neighbours' clocks follow the
 figures of the release that the chip carries. The input delay of ``trig``
-and the output delay of ``ch_*`` are unchanged. Release 1.5's flat timing
+and the output delay of ``ch_*`` are unchanged. Release 1.6's flat timing
 passed at both corners (section 2.2).
 
 .. list-table::
@@ -156,37 +159,37 @@ passed at both corners (section 2.2).
      - SS
      - FF
    * - Block output registers (``ch_*``), mean insertion
+     - 1.6
+     - 551.3 ps (526.2 to 583.0)
+     - 364.8 ps (345.0 to 390.1)
+   * -
      - 1.5
      - 547.6 ps (530.6 to 573.2)
      - 360.8 ps (348.3 to 384.3)
-   * -
-     - 1.4
-     - 548.6 ps (523.4 to 571.5)
-     - 361.7 ps (344.5 to 381.2)
    * - Trigger capture register (``trig``), insertion
+     - 1.6
+     - 545.8 ps
+     - 361.3 ps
+   * -
      - 1.5
      - 552.1 ps
      - 363.2 ps
-   * -
-     - 1.4
-     - 552.2 ps
-     - 365.2 ps
    * - Worst output time
+     - 1.6
+     - 782.4 ps (``ch_valid[8]``)
+     - 473.0 ps (``ch_data[374]``)
+   * -
      - 1.5
      - 794.1 ps (``ch_data[104]``)
      - 479.8 ps (``ch_data[104]``)
-   * -
-     - 1.4
-     - 765.7 ps (``ch_data[40]``)
-     - 470.6 ps (``ch_data[333]``)
 
-From release 1.4 to 1.5 the output registers' mean moved by -1.0 ps at SS
-and -0.9 ps at FF, the trigger capture register by -0.1 ps and -2.0 ps,
-and the worst output by +28.4 ps and +9.2 ps. Release 1.5's worst output,
-``ch_data[104]``, is 568.9 ps of insertion and 225.2 ps from the
-register's clock pin to the port at SS (379.9 ps and 99.9 ps at FF).
-Sign-off run ``csu_top_signoff_28`` holds the ``clk`` port registers
-within 27.2 ps of their mean at SS, of the 47.05 ps allowed.
+From release 1.5 to 1.6 the output registers' mean moved by +3.7 ps at SS
+and +4.0 ps at FF, the trigger capture register by -6.3 ps and -1.9 ps,
+and the worst output by -11.7 ps and -6.8 ps. Release 1.6's worst output
+at SS, ``ch_valid[8]``, is 545.6 ps of insertion and 236.8 ps from the
+register's clock pin to the port; at FF, ``ch_data[374]``, 384.9 ps and
+88.1 ps. Sign-off run ``csu_top_signoff_29`` holds the ``clk`` port
+registers within 35.6 ps of their mean at SS, of the 47.05 ps allowed.
 ``port_clock_change.csv`` of the hand-off gives these figures with the
 change (section 1); ``make handoff-port-clock`` writes it only from flat
 timing that ended in PASS at both corners.
@@ -203,28 +206,29 @@ outline. The figures below are from the same flat timing as section 2.1.
 ================================  ============  ===================  ===================
 Figure                            Limit         SS                   FF
 ================================  ============  ===================  ===================
-Insertion, earliest sink          --            502.0 ps             321.3 ps
-Insertion, latest sink            595 ps        577.2 ps             384.3 ps
-Skew over all 34,947 sinks        100 ps        75.2 ps              63.0 ps
-Setup slack                       0 ps          +31.1 ps             +339.5 ps
+Insertion, earliest sink          --            489.9 ps             312.7 ps
+Insertion, latest sink            595 ps        583.0 ps             390.1 ps
+Skew over all 34,947 sinks        100 ps        93.1 ps              77.4 ps
+Setup slack                       0 ps          +17.5 ps             +337.3 ps
 Hold slack                        0 ps          +20.4 ps             +8.1 ps
 Verdict                                         FLAT SS PASS         FLAT FF PASS
 ================================  ============  ===================  ===================
 
-Release 1.5 meets the specification's insertion limit with 17.8 ps to
-spare at SS (the margin aim is 10 ps) and the skew limit with 24.8 ps.
-The latest sink at SS is the broadcast register ``bc_tile_x[6][1]``, at FF
-the block output register ``out_data[2][18]``; the earliest at SS is the
-SRAM clock pin of ``g_lane[1].u_lane.g_bank[1]``, at FF a tile's flop. The
-worst setup path at SS is a lane path (+31.1 ps), and sign-off reads the
-same. The tile crossings hold with +103.5 ps at SS and +12.7 ps at FF, and
-their worst setup is +95.2 ps at SS. Sign-off does not see the insertion:
-its clock checks bound the port registers' spread and the slew, not the
-latest insertion, and it times each tile by its timing view, not flat.
-Release 1.4's flat timing read a latest insertion of 581.9 ps at SS, skew
-78.3 ps, setup +7.7 ps (a tile crossing) and hold +6.3 ps at FF. Sign-off
-run ``csu_top_signoff_28`` reads a clock slew of 34.0 ps at TT (limit 60
-ps).
+Release 1.6 meets the specification's insertion limit with 12.0 ps to
+spare at SS (the margin aim is 10 ps) and the skew limit with 6.9 ps. The
+latest sink is a block output register at both corners (``out_data[5][20]``
+at SS, ``out_data[2][27]`` at FF), and the earliest is the SRAM clock pin of
+``g_lane[1].u_lane.g_bank[3]`` at both. The worst setup path at SS is a lane
+path (+17.5 ps), and sign-off reads the same. The worst hold at FF is a
+broadcast register of the spine's quarter points to the one beside tile 12
+(+8.1 ps), and sign-off reads the same. The tile crossings hold with +101.3
+ps at SS and +14.2 ps at FF, and their worst setup is +57.8 ps at SS.
+Sign-off does not see the insertion: its clock checks bound the port
+registers' spread and the slew, not the latest insertion, and it times each
+tile by its timing view, not flat. Release 1.5's flat timing read a latest
+insertion of 577.2 ps at SS, skew 75.2 ps, setup +31.1 ps (a lane path) and
+hold +8.1 ps at FF. Sign-off run ``csu_top_signoff_29`` reads a clock slew
+of 33.9 ps at TT (limit 60 ps).
 
 2.3 Fabric clock
 ----------------
@@ -233,9 +237,9 @@ ps).
 only the write side of the command FIFO. It is asynchronous to ``clk``. The
 command stream counts from the mean arrival of ``fclk`` at the FIFO's write
 side in the same way, with 1.0 ns of input and output delay outside the
-block. Sign-off run ``csu_top_signoff_28`` read that mean arrival as
-178.1 ps at SS, 123.5 ps at TT and 93.1 ps at FF (release 1.4: 196.6,
-136.9 and 103.3 ps), and the fabric's clocks follow it as in section 2.1.
+block. Sign-off run ``csu_top_signoff_29`` read that mean arrival as
+191.5 ps at SS, 133.3 ps at TT and 100.7 ps at FF (release 1.5: 178.1,
+123.5 and 93.1 ps), and the fabric's clocks follow it as in section 2.1.
 
 The constraints bound the asynchronous paths as follows. The path from
 ``rst_n`` to ``cmd_ready`` is bounded to one fabric period (2.0 ns), of which
@@ -243,7 +247,7 @@ the 1.0 ns output delay lies outside the block, so that ``cmd_ready`` is low
 at the fabric's register within one ``fclk`` period of the pin's fall. The
 command FIFO's crossings, the path from ``rst_n`` to the reset
 synchronizers, the clears of the command port's two synchronizers and the
-paths from them (to the FIFO's two flush requests among them) are bounded
+paths from them (to the FIFO's flush requests and acknowledges among them) are bounded
 to one compute period (0.941 ns). The
 specification's limit on a maximum-delay bound (``max_delay_ns``) is one cap
 for every bound, now 2.0 ns, so it does not guard the crossings. The
@@ -254,7 +258,7 @@ constraints are merged into the chip's.
 =====================
 
 The block's outline and layers are listed below, from the abstract of the
-layout of ``csu_top_signoff_28``. They are release 1.1's to 1.4's.
+layout of ``csu_top_signoff_29``. They are release 1.1's to 1.5's.
 
 ==================  =====================================================
 Item                Value
@@ -274,7 +278,7 @@ Tiles               Two rows of eight ``csu_tile`` (60.696 x 56.430 um),
 
 The tables below were printed by ``python3 scripts/pin_map.py --lef
 build/csu_top/final/csu_top.lef`` on the top's abstract, and are copied
-here as printed. The final DEF of the layout of ``csu_top_signoff_28``
+here as printed. The final DEF of the layout of ``csu_top_signoff_29``
 holds every one of the abstract's 633 pins, the 631 signal pins and the
 M9 straps of ``VDD`` and ``VSS``, at the same layer, place and size.
 Positions are pin centres in um from the southwest corner, x along the
@@ -286,8 +290,9 @@ The pins stand at release 1.1's places. The floorplan places every signal
 pin from the top's pin plan (``flow/csu_top/pin_plan.tsv``, written by
 ``scripts/pin_plan.py`` from release 1.1's final DEF), and ``make
 top-pin-check`` reads all 631 at their planned layer, place and size in the
-final DEF. Release 1.2's metal-only change kept every pin, so the chip's
-routes to the block are those of releases 1.1 and 1.2.
+final DEF. Release 1.2's metal-only change kept every pin, and each later
+layout placed them by the plan, so the chip's routes to the block are
+those of release 1.1 in every release since.
 
 4.1 Pins by edge
 ----------------
@@ -345,7 +350,7 @@ Channel  Edge   Data                  Data x (um)         ch_valid x (um)
 
 The block has one supply, ``VDD`` and ``VSS``, and its pins are the M9
 straps of its own M8/M9 mesh. The chip connects its grid to every M9 strap.
-The straps of the layout of ``csu_top_signoff_28`` are listed below
+The straps of the layout of ``csu_top_signoff_29`` are listed below
 (centres across the strap, extent along it, in um).
 
 =====  =====  ==========  =====  =====  ================  ======  =======================
@@ -363,7 +368,7 @@ them (section 4). The M8 straps are inside the block and are not pins, and
 are read from the final DEF's special nets. The chip connects to the M9
 straps only. Below the mesh, M7 straps cross the whole die and join the
 tiles' M6 supply pins, and M5 and M6 straps feed the spine and the SRAMs.
-The straps are release 1.1's to 1.4's, every one at the same place.
+The straps are release 1.1's to 1.5's, every one at the same place.
 
 The static drop limit of 3% per rail is shared out between the levels,
 because their drops add. Sign-off feeds each level over its supply pins on
@@ -374,7 +379,7 @@ straps is not part of them.
 =========  ======  =====================================  ====================
 Level      Share   Measured, static, sustained workload   Run
 =========  ======  =====================================  ====================
-csu_top    2.5%    1.53% (10.7 mV, VSS)                   csu_top_signoff_28
+csu_top    2.5%    1.60% (11.2 mV, VSS)                   csu_top_signoff_29
 csu_tile   0.5%    0.36% (2.5 mV)                         csu_tile_signoff_5
 =========  ======  =====================================  ====================
 
@@ -384,10 +389,10 @@ the workload (73.1 mW for the 24 SRAMs), and on top of it the power that
 the specification states for it, 5 mW for each of the 12 ``fakeram_256x64``
 and 9 mW for each of the 12 ``fakeram_256x128`` (168 mW). Each tile counts
 with the power of the tile's own sign-off run on the tile's window run
-(8.864 mW, 141.8 mW for the sixteen). The top's own cells add 43.4 mW. The
-block's power in run ``csu_top_signoff_28`` is 426.3 mW, of which
-382.9 mW is the tiles and SRAMs (release 1.4: 425.9 mW, the top's own cells
-42.9 mW). The top's drop on ``VDD`` is 1.51% (10.6 mV).
+(8.864 mW, 141.8 mW for the sixteen). The top's own cells add 43.0 mW. The
+block's power in run ``csu_top_signoff_29`` is 425.9 mW, of which
+382.9 mW is the tiles and SRAMs (release 1.5: 426.3 mW, the top's own cells
+43.4 mW). The top's drop on ``VDD`` is 1.51% (10.6 mV).
 
 6. Keep-outs and blockages
 ==========================
@@ -406,9 +411,9 @@ has no placement or routing blockage.
 ``rst_n`` is asynchronous and active low. The command port's two sides enter
 reset at its fall, with or without their clock, and its release is
 synchronized into each clock domain by a two-flop synchronizer (interface
-datasheet, section 2). The minimum length is set by the longest path that the reset
-must clear in each domain, as listed below (block specification,
-section 7.3).
+datasheet, section 2). The minimum length covers the longest path by which
+the reset reaches the registers that it clears in each domain, as listed
+below (block specification, section 7.3).
 
 ==================================  =======================  ==========================
 Domain                              Minimum low time         Longest path cleared
@@ -417,9 +422,15 @@ Domain                              Minimum low time         Longest path cleare
                                     (15.1 ns)                copies, 7.5 ns
 ``fclk`` (fabric)                   16 ``fclk`` cycles       Write side, cleared by
                                     (32 ns at 500 MHz)       the pin, 4.9 ns
-Both, with both clocks running      32 ns (the longer)       Read-side flush of the
-                                                             command FIFO, 13.6 ns
+Both, with both clocks running      32 ns (the longer)       The ``clk`` domain's,
+                                                             7.5 ns
 ==================================  =======================  ==========================
+
+The command FIFO's flush handshake runs after the release, since each side's
+reset holds its flush request set and its acknowledge clear for as long as
+``rst_n`` is low. ``cmd_ready`` rises when the handshake ends, at most 25.3
+ns after the release with both clocks running (block specification,
+section 7.3).
 
 The reset sequence is as follows.
 
@@ -428,13 +439,13 @@ The reset sequence is as follows.
    ``fclk`` at 500 MHz. ``cmd_ready`` falls combinationally within 1.0 ns of
    the fall at the pin. ``ch_valid`` is low and ``ch_data`` zero from the
    sixth ``clk`` edge after the fall. A reset while one clock is stopped is
-   held for 16 cycles of the running clock, and the FIFO's flush then
-   completes after the other clock restarts. It flushes the FIFO and returns
+   held for 16 cycles of the running clock, and the FIFO's flush then runs
+   once the other clock has started after the release. It flushes the FIFO and returns
    the parser to header position, and after one that only ``fclk`` saw the
    ``clk`` domain keeps its configuration and arm state (interface
    datasheet, section 2).
 3. Release ``rst_n``. ``cmd_ready`` stays low until both domains are out of
-   reset and both sides have flushed, also while the other clock is
+   reset and the flush handshake has ended, also while the other clock is
    stopped, and then rises. The fabric waits for it and needs no timer of its own.
    After a reset that one domain alone saw, the host resends whole packets.
 4. Configure and arm the block (section 8). Triggers are ignored until it is
@@ -481,6 +492,7 @@ Release  Trigger                                           ``trig`` held high
 1.3      As 1.2 (rising edge)                              One window
 1.4      As 1.2 (rising edge)                              One window
 1.5      As 1.2 (rising edge)                              One window
+1.6      As 1.2 (rising edge)                              One window
 =======  ================================================  ============================
 
 Single-cycle pulses are taken alike by both rules, and pulses exactly
@@ -490,7 +502,7 @@ edge less than 1,408 cycles after the last trigger taken gives no window
 even if ``trig`` stays high past that point, and ``trig`` high when the ARM
 packet is granted, or held through a reset, gives no window until it falls
 and rises (interface datasheet, section 5). A trigger source for release
-1.2 to 1.5 therefore brings ``trig`` low for at least one ``clk`` edge
+1.2 to 1.6 therefore brings ``trig`` low for at least one ``clk`` edge
 between triggers and raises it once the hold-off has passed.
 
 9. Scan
@@ -507,38 +519,42 @@ Every clock gate's test enable is ``scan_en``, so shifting clocks every
 flop.
 
 Chain k runs through an equal share of the top's own flops and then through
-both chains of tile k (799 flops each). The 1,049 ``fclk`` flops of the
-command FIFO are split in two lead segments of 525 and 524, at the start of
-chains 1 and 9. Each segment ends in its own lockup latch (``scan_lockup_fclk_1``,
+both chains of tile k (799 flops each). The 1,052 ``fclk`` flops of the
+command FIFO are split in two lead segments of 526, at the start of chains
+1 and 9. Each segment ends in its own lockup latch (``scan_lockup_fclk_1``,
 ``scan_lockup_fclk_9``), a latch that is transparent while ``fclk`` is low,
 and the chain's ``clk`` flops follow it. Chains 1 and 9 are the only chains
-that cross between clocks. The kit's scan flop has only an inverted output,
-so a chain inverts when it holds an odd number of flops. The tile's 1,598
-flops are even in number, so the top's own count sets the polarity. From
-release 1.6 the eight flops with an asynchronous clear or set (the command
-port's reset synchronizers and the FIFO's flush requests and acknowledges)
-are on the chains behind scan multiplexers (block specification, section
-5); in release 1.5 six of them were off the chains. The tester holds ``rst_n`` high while shifting.
-The chains of the layout of ``csu_top_signoff_28`` are listed below, from the
-top's stitching report (``build/csu_top/reports/scan_chains.txt``). The scan
-flush simulation shifted every one of them on the final netlists with these
-lengths and polarities, 2,504 or 2,505 bits a chain with no mismatch (run
-record "Release 1.5: the command FIFO's flush requests set by the reset",
-section 7).
+that cross between clocks. The eight flops with an asynchronous clear or
+set (the command port's reset synchronizers and the FIFO's flush requests
+and acknowledges) take the chain through a scan multiplexer in front of
+``D``, selected by ``scan_en`` (block specification, section 5); while
+``scan_en`` is high their clears and sets from the synchronizers are held
+off, and the tester holds ``rst_n`` high while shifting. The kit's scan
+flop has only an inverted output, and a flop behind a scan multiplexer
+inverts the same way, so a chain inverts when it holds an odd number of
+flops. The tile's 1,598 flops are even in number, so the top's own count
+sets the polarity.
+
+The chains of the layout of ``csu_top_signoff_29`` are listed below, from
+the top's stitching report (``build/csu_top/reports/scan_chains.txt``). The
+scan flush simulation shifted every one of them on the final netlists with
+these lengths and polarities, 2,504 or 2,505 bits a chain with no mismatch
+(run record "Release 1.6: the command port's acknowledges and full scan",
+section 8).
 
 =====  ==========  ==========  ======  =============
 Chain  Top, clk    Top, fclk   Total   Polarity
 =====  ==========  ==========  ======  =============
 0      651         0           2,249   inverting
-1      125         525         2,248   non-inverting
-2      650         0           2,248   non-inverting
-3      650         0           2,248   non-inverting
-4      650         0           2,248   non-inverting
-5      650         0           2,248   non-inverting
-6      650         0           2,248   non-inverting
+1      125         526         2,249   inverting
+2      651         0           2,249   inverting
+3      651         0           2,249   inverting
+4      651         0           2,249   inverting
+5      651         0           2,249   inverting
+6      651         0           2,249   inverting
 7      650         0           2,248   non-inverting
 8      650         0           2,248   non-inverting
-9      126         524         2,248   non-inverting
+9      124         526         2,248   non-inverting
 10     650         0           2,248   non-inverting
 11     650         0           2,248   non-inverting
 12     650         0           2,248   non-inverting
@@ -554,7 +570,7 @@ shift cycles.
 The history register of the trigger rule is an ordinary scan flop of the
 top, stitched by place like the others (block specification, section 10.1).
 Test patterns are made for the chains of the release that the chip
-carries; those of earlier releases do not fit release 1.5's chains.
+carries; those of another release do not fit.
 
 10. Estimates
 =============
@@ -568,22 +584,22 @@ tile holds no SRAM, and its figures are not affected.
 Figure                                     How it rests on the SRAMs' view
 =========================================  ====================================================
 Top setup and hold slack at SS and FF      SRAM read and write paths use the typical arcs,
-(+31.1 ps, +8.6 ps in run                  derated 10%
-``csu_top_signoff_28``), and flat timing
+(+17.5 ps, +8.1 ps in run                  derated 10%
+``csu_top_signoff_29``), and flat timing
 Insertion and skew (section 2.2)           24 of the sinks are SRAM clock pins, loaded with
                                            the typical pin capacitance
 Drop and power (section 5)                 The SRAMs count their Liberty power and their
                                            stated power, 5 or 9 mW each
 =========================================  ====================================================
 
-The top's worst setup path at SS (+31.1 ps, from ``g_lane[2].u_lane.x_e4[3]``
-to ``g_lane[2].u_lane.part_qq_low_e5[21]``) passes no SRAM. Its worst hold
-path at FF (+8.6 ps, from ``g_lane[0].u_lane.g_bank[2].wb_data[29]`` to the
-SRAM's write-data pin) ends at an SRAM pin, whose hold time is the typical
-view's, so that figure is an estimate. The weakest removal check, +10.5 ps
-at FF, is the release of the read flush request's set by the command
-port's ``clk`` synchronizer. Its worst output at SS, from a tile's scan
-output to ``scan_out[13]``, has +34.2 ps.
+The top's worst setup path at SS (+17.5 ps, from
+``g_lane[2].u_lane.pole_e4[7]`` to ``g_lane[2].u_lane.part_qq_high_e5[20]``)
+and its worst hold path at FF (+8.1 ps, from ``bc_quarter_x[3][16]`` to
+``bc_tile_x[12][16]``) pass no SRAM, though the slack of other paths that
+end at an SRAM pin rests on the typical view's setup and hold times. The
+weakest removal check, +35.1 ps at FF, is the release of the read
+acknowledge's clear by the command port's ``clk`` synchronizer. Its worst
+output at SS, from a tile's scan output to ``scan_out[14]``, has +57.8 ps.
 
 No port path passes through an SRAM, so the port budgets and the port
 registers' latencies (section 2.1) rest on no SRAM arc. The channel and
@@ -603,9 +619,9 @@ Section    Source
            ``build/flat/CORNER/flat_timing.log``, and the ``fclk`` arrival from
            the clocks check of the top's sign-off report. Flat timing reads the
            top's sign-off parasitics where they exist, and otherwise extracts the
-           top's final DEF with the same tool and rules as sign-off. Release 1.2's
-           figures of section 2.1 are its flat timing's lines, kept in the
-           repository as its runs printed them; ``make handoff-port-clock``
+           top's final DEF with the same tool and rules as sign-off. The earlier
+           release's figures of section 2.1 are its flat timing's lines, kept in
+           the repository as its runs printed them; ``make handoff-port-clock``
            tables both releases
 3, 4       ``python3 scripts/pin_map.py --lef build/csu_top/final/csu_top.lef``, and
            ``make top-pin-check`` for the pin plan
@@ -622,7 +638,7 @@ Section    Source
 Each level carries groups of spare cells for metal-only changes, as the
 block specification's section 9 plans them: the tile 18 groups (162 cells,
 19.16 um2, 0.97% of its cells' area), the top 81 groups (729 cells,
-86.21 um2, 1.06% of the 8,152.1 um2 of its 54,208 cells). A group is a
+86.21 um2, 1.07% of the 8,086.2 um2 of its 53,965 cells). A group is a
 tie-low cell, two inverters, NAND2, NOR2, AOI21, OAI21, AO22 and a scan
 flop, side by side in one row, every input on the group's tie net and every
 output open.
@@ -637,6 +653,6 @@ change that uses one renames it out of the spare pattern, and connects its
 scan pins onto a chain in the same metal change, as release 1.2's change
 did (block specification, section 10.2).
 
-In release 1.5 every group of both levels is whole and free, with every
+In release 1.6 every group of both levels is whole and free, with every
 input on its tie net (``make top-spare-check`` and ``make
 tile-spare-check``, 7 of 7 items each).
