@@ -351,9 +351,28 @@ skew and the port register spread are nearer their limits than in 1.5.
 10. Hand-off
 ============
 
-``make handoff`` was started on the release clone at commit c0de7e6 at the
-end of the session; its result is not in this record, and the hand-off of
-release 1.6 is open until it has run (README, section 4).
+``make handoff`` on the release clone, brought to commit 718f2ad (records,
+documents and the cell class script beyond e3da490; the hand-off folder
+and its work folder emptied first), ran in 30 minutes with none of its
+steps failing. Its standalone timing sessions, read from the hand-off
+folder alone, agreed with the final layouts within 0.01 ps in both modes at
+SS, TT and FF at both levels (12 sessions, 11,199 numbers; the check allows
+1.0 ps), and its manifest lists 51 files. The port clock change against
+release 1.5 is written as below.
+
+.. code-block:: text
+
+   Block output registers (ch_*), mean insertion   SS  547.6 -> 551.3  +3.7 ps
+   Block output registers (ch_*), mean insertion   FF  360.8 -> 364.8  +4.0 ps
+   Trigger capture register (trig), insertion      SS  552.1 -> 545.8  -6.3 ps
+   Trigger capture register (trig), insertion      FF  363.2 -> 361.3  -1.9 ps
+   Worst output time from the clk pin              SS  794.1 -> 782.4  -11.7 ps
+   Worst output time from the clk pin              FF  479.8 -> 473.0  -6.8 ps
+
+The worst output at SS is ``ch_valid[8]`` (insertion 545.6 ps, clock to
+port 236.8 ps), at FF ``ch_data[374]`` (384.9 and 88.1 ps). The layout
+picture of the top (``runs/csu_top_route.png``) was made by ``make
+top-route-picture`` on the same clone.
 
 11. What was not run, and what is open
 ======================================
@@ -377,5 +396,7 @@ release 1.6 is open until it has run (README, section 4).
   pattern exercises capture through them, as for every other flop.
 - Pending, unchanged in kind: ``top_power_aim`` (42.98 mW against 36.29
   mW) and ``tile_power_aim`` (8.864 mW against 8.623 mW).
-- The hand-off of release 1.6 (``make handoff``) has not completed in this
-  session.
+- ``scripts/power_classes.py`` and ``scripts/cell_classes.py`` stopped on
+  this layout at the scan swap's enable inverter, which no class took; the
+  scan multiplexers and the inverter now have a class of their own (9
+  cells, 1.09 um2). Neither script is a step of ``make -k signoff``.

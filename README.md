@@ -9,30 +9,24 @@ channel every 11 cycles. It is built as sixteen placements of one channel tile
 (`csu_tile`) and a top (`csu_top`) that holds the command FIFO and parser, the
 sequencer, three patch-generator lanes and 24 SRAMs.
 
-**Status: release 1.6 is signed off at commit e3da490 (make -k signoff on a clean clone); its hand-off and integration notes are open (section 4). Release 1.5 at e87215f is the last release handed off (1.4 at e931374, 1.3 at c5d86fd, 1.2 at 3b91919, 1.1 at d630d73, 1.0 at 0ccdf23).**
-Release 1.6 closes issue 34's design points. Each side of the command
-FIFO's reset now clears its flush acknowledge at once, as it sets its
-request, so every register of the handshake is known from the fall of
-`rst_n` and a four-state simulation of the netlist with either clock
-started after the reset sees `cmd_ready` rise (plan review DR-34). Every
-flop of the block is on a scan chain again: the eight with an asynchronous
-clear or set sit behind a scan multiplexer, and the target check admits no
-flop without scan (P-7). The four-state reset check runs three power-ups
-(both clocks, `fclk` late, `clk` late) on the RTL and on the final top
-netlist; it failed on release 1.5's netlists and passes now. `make -k
-signoff TOP_SIGNOFF_ARGS=--record` on a clean clone of e3da490 gave SIGNOFF
-PASS for `csu_tile` (record 15 of 15) and `csu_top` (run
-`csu_top_signoff_29`, recorded: setup +17.5 ps SS, hold +8.1 ps FF), and
-every project check passed: flat timing 583.0 ps latest insertion at SS
-(limit 595), skew 93.1 ps (limit 100). Run record "Release 1.6: the command
-port's acknowledges and full scan" holds the faults, the three layouts and
-the figures. The tables below section 1 still give release 1.5's figures
-where they are not named 1.6.
+**Status: release 1.6 is signed off at commit e3da490 (make -k signoff on a clean clone) and handed off (make handoff on the same clone, section 5). Earlier releases: 1.5 at e87215f, 1.4 at e931374, 1.3 at c5d86fd, 1.2 at 3b91919, 1.1 at d630d73, 1.0 at 0ccdf23.**
+
+Release 1.6 is the design as it stands. Every register of the command
+FIFO's flush handshake is known from the fall of `rst_n`, so that a
+four-state simulation of the netlist with either clock started after the
+reset sees `cmd_ready` rise (plan review DR-34), and every flop of the
+block is on a scan chain, the eight with an asynchronous clear or set
+behind a scan multiplexer (P-7). `make -k signoff
+TOP_SIGNOFF_ARGS=--record` on a clean clone of e3da490 gave SIGNOFF PASS
+for `csu_tile` (record 15 of 15) and `csu_top` (run `csu_top_signoff_29`,
+recorded), and every project check passed. The tables below give release
+1.6's figures; run record "Release 1.6: the command port's acknowledges
+and full scan" holds the runs, the paths and the reasoning.
 
 | Release | Commit | Sign-off runs (lock check passed in) | How to build it | Note |
 |---|---|---|---|---|
-| 1.6 | e3da490 | `csu_tile_signoff_5` (tile of 1.1), `csu_top_signoff_29` | `make -k signoff`; hand-off open | acknowledges cleared by the reset, every flop on a chain; run record "Release 1.6: the command port's acknowledges and full scan" |
-| 1.5 | e87215f | `csu_tile_signoff_5` (tile of 1.1), `csu_top_signoff_28` | `make -k signoff`, then `make handoff` | the command FIFO's flush requests set by the reset, top laid out again; release note and run record "Release 1.5: the command FIFO's flush requests set by the reset" |
+| 1.6 | e3da490 | `csu_tile_signoff_5` (tile of 1.1), `csu_top_signoff_29` | `make -k signoff`, then `make handoff` | acknowledges cleared by the reset, every flop on a chain, top laid out again; release note and run record "Release 1.6: the command port's acknowledges and full scan" |
+| 1.5 | e87215f | `csu_tile_signoff_5` (tile of 1.1), `csu_top_signoff_28` | at its commit: `make -k signoff`, `make handoff` | the command FIFO's flush requests set by the reset, top laid out again; release note and run record "Release 1.5: the command FIFO's flush requests set by the reset" |
 | 1.4 | e931374 | `csu_tile_signoff_5` (tile of 1.1), `csu_top_signoff_27` | at its commit: `make -k signoff`, `make handoff` | command port after a reset of one domain alone, top laid out again; release note and run record "Release 1.4: the command port after a reset of one domain alone" |
 | 1.3 | c5d86fd | `csu_tile_signoff_5` (tile of 1.1), `csu_top_signoff_26` | at its commit: `make -k signoff`, `make handoff` | trigger rule in the RTL, top rebuilt on every layer; release note and run record "Release 1.3: the trigger rule in the RTL" |
 | 1.2 | 3b91919 | `csu_tile_signoff_5`, `csu_top_trigger_edge_1` | at its commit: `make -k signoff` (release 1.1, then the ECO), `make handoff` | metal-only ECO on 1.1's top; release note and run record "Release 1.2: trigger on the rising edge" |
@@ -46,53 +40,56 @@ on the trees of 0ccdf23, d630d73 and 3b91919 (run record "Release 1.3",
 section 10). Once the lock also holds a later bench, a rebuild of an older release from
 its commit fails the lock check alone, since its bench differs; each
 release's lock check passed in the sign-off runs named in the table. No
-script or patch of an ECO is needed by release 1.5's layout; release 1.2's
-metal-only ECO of 1.1's top runs at commit 3b91919.
+script or patch of an ECO is needed by release 1.6's layout (that of
+`csu_top_signoff_29`); release 1.2's metal-only ECO of 1.1's top runs at
+commit 3b91919.
 
-![Top level after routing](runs/csu_top_route.png)
+![Top level after routing: release 1.6, the layout of csu_top_signoff_29](runs/csu_top_route.png)
 
 ## 1. Targets and measured results
 
-All figures are of the three-lane design (`LANES` = 3), release 1.5: the
-tile's RTL and layout of release 1.1, the top's RTL of commit 4dd913b laid
-out by release 1.4's flow with the stage `5_5_reset` (commit e87215f) in
-the clean rebuild of e87215f. Where a figure of release 1.4 is useful it is
-given beside. `runs/runs.csv` holds every layout run, `runs/signoff.csv`
-the recorded figures of the sign-off runs (`csu_tile_signoff_5`,
-`csu_top_signoff_28`), and the records in `runs/` hold the paths and the
-reasoning (chiefly "Release 1.5: the command FIFO's flush requests set by
-the reset", "Release 1.4: the command port after a reset of one domain
-alone", "Release 1.3: the trigger rule in the RTL", "Release 1.1: area and
-power recovery" and "Closure on the frozen RTL").
+All figures are of the three-lane design (`LANES` = 3), release 1.6: the
+tile's RTL and layout of release 1.1, the top's RTL of commit c0c83c2 laid
+out by the flow of commit e3da490 in the clean rebuild of e3da490. Where a
+figure of release 1.5 is useful it is given beside. `runs/runs.csv` holds
+every layout run, `runs/signoff.csv` the recorded figures of the sign-off
+runs (`csu_tile_signoff_5`, `csu_top_signoff_29`), and the records in
+`runs/` hold the paths and the reasoning (chiefly "Release 1.6: the
+command port's acknowledges and full scan", "Release 1.5: the command
+FIFO's flush requests set by the reset", "Release 1.4: the command port
+after a reset of one domain alone", "Release 1.3: the trigger rule in the
+RTL", "Release 1.1: area and power recovery" and "Closure on the frozen
+RTL").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Reset of one domain alone | the specification says what it does; no port accepts a transfer while the logic behind it is in reset | flushes the FIFO and returns the parser to header position; `cmd_ready` low until both sides have flushed; nine bench cases pass (each but one failing on release 1.3's RTL); the crossing check passes 8 full and 600 power-up seeds and fails on each old form of the flush requests | bench `resets` and `reset_phases` of `csu_top_signoff_28`; `make fifo-crossing` in the same rebuild |
-| Trigger rule | a trigger on a rising edge of `trig` only (from release 1.2) | taken on rising edges only; a pulse held 2 us gives one window; the five cases that differ fail on the level rule | bench `triggers`, `resets`, `stream` of `csu_top_signoff_28`; `make trigger-rule-fault trigger-mutants` |
+| Reset of one domain alone | the specification says what it does; no port accepts a transfer while the logic behind it is in reset | flushes the FIFO and returns the parser to header position; `cmd_ready` low until the flush handshake has ended; nine bench cases pass; the crossing check passes 8 full and 600 power-up seeds and fails on each of its two fault copies | bench `resets` and `reset_phases` of `csu_top_signoff_29`; `make fifo-crossing` in the same rebuild |
+| Four-state reset | no control output unknown after reset | both clocks through the reset, or `fclk` started 100 ns after it: `cmd_ready` low from the fall and known throughout, rising at the seventh `fclk` edge once both clocks run; `ch_valid` low from the sixth `clk` edge. `clk` started after the reset: `cmd_ready` the same; the `clk` domain has seen no reset, and `ch_valid` and `ch_data` stay unknown until one that it sees (interface datasheet, section 2) | `make reset-x-check top-reset-x-check` on the RTL and the final netlists of the same rebuild |
+| Trigger rule | a trigger on a rising edge of `trig` only (from release 1.2) | taken on rising edges only; a pulse held 2 us gives one window; the five cases that differ fail on the level rule | bench `triggers`, `resets`, `stream` of `csu_top_signoff_29`; `make trigger-rule-fault trigger-mutants` |
 | Trigger to first sample | at most 48 cycles | 35 cycles | bench, every top run |
 | Sample interval per channel | at most 11 cycles | 11 cycles | bench, every top run |
-| Cells in all | about 402,000 (estimate) | 224,878 synthesized, 269,090 after routing (16 x 13,513 + 52,882, spares included); see below | csu_tile_signoff_5, csu_top_signoff_28 |
+| Cells in all | about 402,000 (estimate) | 224,936 synthesized, 270,173 after routing (16 x 13,513 + 53,965, spares included); see below | csu_tile_signoff_5, csu_top_signoff_29 |
 | Tile cells | about 24,000 (estimate); ceiling 24,000 | 12,133 synthesized, 13,513 after routing (162 spares) | csu_tile_signoff_5 |
-| Top own cells | about 18,000 (estimate); ceiling 56,000 | 30,750 synthesized, 52,882 after routing (729 spares); 1.4: 30,765 and 54,208 | csu_top_signoff_28 |
+| Top own cells | about 18,000 (estimate); ceiling 56,000 | 30,808 synthesized, 53,965 after routing (729 spares); 1.5: 30,750 and 52,882 | csu_top_signoff_29 |
 | Tile die area | goal at most 3,426 um2 | 3,425.1 um2 (60.696 x 56.430 um) | csu_tile_signoff_5 |
-| Top die area | goal at most 115,900 um2 | 115,737 um2 (525.312 x 220.320 um), as in 1.1 to 1.4; pins at 1.1's places (631 of 631) | csu_top_signoff_28, `make top-pin-check` |
+| Top die area | goal at most 115,900 um2 | 115,737 um2 (525.312 x 220.320 um), as in 1.1 to 1.5; pins at 1.1's places (631 of 631) | csu_top_signoff_29, `make top-pin-check` |
 | Tile setup / hold slack | no violation | +34.5 ps SS / +6.6 ps FF, both modes | csu_tile_signoff_5 |
-| Top setup / hold slack | no violation | +31.1 ps SS (a lane path) / +8.6 ps FF (a write-data register to its SRAM; the weakest removal check, the release of the read flush request's set, +10.5 ps), both modes; 1.4: +19.7 / +4.6 | csu_top_signoff_28 |
-| Insertion delay, skew | 595 ps, 100 ps | 577.2 ps, 75.2 ps at SS; 384.3 ps, 63.0 ps at FF (flat, both levels routed, 34,947 sinks); 1.4: 581.9, 78.3 and 381.2, 56.1 ps | flat timing on csu_top_signoff_28's parasitics |
-| Clock margin to 595 ps at SS | aim 10 ps or more | 17.8 ps (1.4: 13.1) | flat timing |
-| Clock slew at TT | at most 60 ps | tile 26.4 ps, top 34.0 ps | csu_tile_signoff_5, csu_top_signoff_28 |
-| Scan chains | longest within 5% of the mean; full scan | release 1.6: 2,248 to 2,249 flops, +0.0%; every flop on a chain (10,407 of 10,407 top flops, eight behind scan multiplexers) | `make top-targets` on the final layout of csu_top_signoff_29 |
+| Top setup / hold slack | no violation | +17.5 ps SS (a lane path) / +8.1 ps FF (a broadcast register to the next; the weakest removal check +35.1 ps), both modes; 1.5: +31.1 / +8.6 | csu_top_signoff_29 |
+| Insertion delay, skew | 595 ps, 100 ps | 583.0 ps, 93.1 ps at SS; 390.1 ps, 77.4 ps at FF (flat, both levels routed, 34,947 sinks); 1.5: 577.2, 75.2 and 384.3, 63.0 ps | flat timing on csu_top_signoff_29's parasitics |
+| Clock margin to 595 ps at SS | aim 10 ps or more | 12.0 ps (1.5: 17.8) | flat timing |
+| Clock slew at TT | at most 60 ps | tile 26.4 ps, top 33.9 ps | csu_tile_signoff_5, csu_top_signoff_29 |
+| Scan chains | longest within 5% of the mean; full scan | 2,248 to 2,249 flops, +0.0%; every flop on a chain (10,407 of 10,407 top flops, eight behind scan multiplexers) | `make top-targets` on the final layout of csu_top_signoff_29 |
 | Tile utilisation | 58% | 58.5% at the floorplan with the spares | `make tile-targets` |
-| Top utilisation | 52% at the start; project check 52% +- 2% after placement | 52.3% at the floorplan, 53.8% after placement (1.4: 53.7%) | `make top-targets`, `make top-checks` |
+| Top utilisation | 52% at the start; project check 52% +- 2% after placement | 52.3% at the floorplan, 53.87% after placement (1.5: 53.81%) | `make top-targets`, `make top-checks` |
 | Channels between tiles | at most 10 um | 4.104 um | `make top-targets` |
-| SLVT share | at most 28% per level | tile 13.8% (1,869 of 13,513), top 4.5% (2,360 of 52,922 with the macros; 1.4: 2.7%) | final layouts, `scripts/layout_figures.py` |
+| SLVT share | at most 28% per level | tile 13.8% (1,869 of 13,513), top 2.4% (1,282 cells; 1.5: 4.5%) | final layouts, `scripts/layout_figures.py` |
 | Bit-slice registers in their columns | all | 732 of 732, placed and routed | `make tile-final-checks` |
-| Spare cells | about 1% of each level's cell area | tile 18 groups, 19.16 um2 (0.97%); top 81 groups, 86.21 um2 (1.08%), all free | `make tile-spare-check top-spare-check` |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.36%, top 1.53% (1.4: 1.77%) | csu_tile_signoff_5, csu_top_signoff_28 |
-| Top's own power, release 1.1 aim | at least 20% under 45.36 mW (36.29 mW) | 43.40 mW, 4.3% under (1.4: 42.93); pending (section 4) | csu_top_signoff_28, `scripts/power_classes.py` |
+| Spare cells | about 1% of each level's cell area | tile 18 groups, 19.16 um2 (0.97%); top 81 groups, 86.21 um2 (1.07%), all free | `make tile-spare-check top-spare-check` |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.36%, top 1.60% (1.5: 1.53%) | csu_tile_signoff_5, csu_top_signoff_29 |
+| Top's own power, release 1.1 aim | at least 20% under 45.36 mW (36.29 mW) | 42.98 mW, 5.2% under (1.5: 43.40); pending (section 4) | csu_top_signoff_29, `scripts/power_classes.py` |
 | Tile power, release 1.1 aim | at least 5% under 9.077 mW (8.623 mW), window run | 8.864 mW, 2.3% under; pending (section 4) | csu_tile_signoff_5 |
-| Power, workload | no limit | tile 8.86 mW; block 426.3 mW (1.4: 425.9), of it 382.9 mW the tiles and the SRAMs (each SRAM at its Liberty power and its stated power) | csu_tile_signoff_5, csu_top_signoff_28 |
-| Flow clock against sign-off's | agree within a few ps | 0.00 ps on 86 clock nets | `make top-clock-correlation` on csu_top_signoff_28's parasitics |
+| Power, workload | no limit | tile 8.86 mW; block 425.9 mW (1.5: 426.3), of it 382.9 mW the tiles and the SRAMs (each SRAM at its Liberty power and its stated power) | csu_tile_signoff_5, csu_top_signoff_29 |
+| Flow clock against sign-off's | agree within a few ps | 0.00 ps on 96 clock nets | `make top-clock-correlation` on csu_top_signoff_29's parasitics |
 
 The block is about 270,000 cells against the requirements'
 estimate of 402,000, and 225,000 at synthesis against the plan's corrected
@@ -106,9 +103,9 @@ recovery", section 2).
 The port budgets count from the mean clock arrival at the block's own port
 registers, as sign-off counts them. That latency is stated for the
 neighbours in the integration notes, section 2, and it moves with each new
-layout of the top: in release 1.5 the output registers' mean insertion is
-547.6 ps at SS and 360.8 ps at FF (1.4: 548.6 and 361.7), the trigger
-capture register's 552.1 ps and 363.2 ps (1.4: 552.2 and 365.2).
+layout of the top: in release 1.6 the output registers' mean insertion is
+551.3 ps at SS and 364.8 ps at FF (1.5: 547.6 and 360.8), the trigger
+capture register's 545.8 ps and 361.3 ps (1.5: 552.1 and 363.2).
 
 ## 2. Build and test
 
@@ -132,9 +129,7 @@ on both levels, and the trigger rule's own checks: the vectors made again
 by both rules (the edge rule's equal to `tests/cases`, the level rule's to
 release 1.1's), the differing cases failing on the level rule, and three
 mutants of the trigger logic, each caught. On a clean clone of commit
-e87215f (release 1.5's code and flow) it passed in 15.9 minutes, beside
-the release run, and on a clean clone of 337c97f (release 1.6's code and
-flow) it passed beside the hand-off run.
+337c97f (release 1.6's code and flow) it passed (section 5).
 
 Stages, each saving a database under `build/` (a link to a cache folder):
 
@@ -159,13 +154,13 @@ Stages, each saving a database under `build/` (a link to a cache folder):
 | Trigger rule: vectors, rule fault, mutants | | `make vectors-same trigger-rule-fault trigger-mutants` (and each `-fault`) |
 | Command FIFO crossing check | | `make fifo-crossing` (and `fifo-crossing-fault`) |
 
-`make -k signoff` rebuilds every level of release 1.5 from the checkout to
+`make -k signoff` rebuilds every level of release 1.6 from the checkout to
 GDS (the tile as release 1.1, the top from its RTL), runs the sign-off
 command at each level and then the project's own checks on the final
 layouts (scan flush, four-state reset, floorplan and scan targets, the
 floorplan check after placement, spare checks, flat timing at SS and FF)
 and the command FIFO's crossing check, and names each step that fails.
-`make handoff` then hands off release 1.5,
+`make handoff` then hands off release 1.6,
 once its flat timing passes at both corners (it refuses a layout whose
 flat timing fails):
 the top's GDS, LEF, Liberty at three corners, netlist and SPEF per corner,
@@ -173,9 +168,9 @@ release 1.1's tile with its views, the standalone SDC of each mode and
 corner, the timing reports at SS and FF, the tile's slice plan, both
 levels' spare tables, a timing session given only the hand-off folder
 checked against the final layout (within 1 ps), the change for an
-integrator from release 1.4 (`csu_top/port_clock_change.csv`: the port
+integrator from release 1.5 (`csu_top/port_clock_change.csv`: the port
 registers' clock insertion and the worst output time at SS and FF, beside
-1.4's), and a manifest of every file with its SHA-256 (run record "Hand-off
+1.5's), and a manifest of every file with its SHA-256 (run record "Hand-off
 views and standalone timing").
 
 ## 3. Layout of the repository
@@ -191,22 +186,25 @@ views and standalone timing").
 | `tools/` | Tool-specific make includes (flow, simulation, flat timing, trigger checks), synthesis script, equivalence, tool notes |
 | `scripts/` | Project checks and hand-off: the command FIFO's crossing check, slices, slice plan, pin map, utilisation, SLVT share, targets, spares and spare table, flat timing, clock correlation, hand-off timing, port clock change, cells and power by class, repair buffers by net, rule fault |
 | `signoff/` | Sign-off configurations, the specification's limits, the pending list |
-| `doc/` | Interface datasheet, block specification, plan review, integration notes, release notes of 1.0 to 1.5 |
+| `doc/` | Interface datasheet, block specification, plan review, integration notes, release notes of 1.0 to 1.6 |
 | `runs/` | Run table, run records and layout pictures |
 
 ## 4. Closed and open
 
 Closed:
 
-- Interface datasheet (with what a reset of one domain alone does,
-  section 2, the configuration latency, section 3.3, and the trigger rule
-  of each release, section 4.1), block specification (with the reset
-  synchronizers and the reset length, section 7, the slice plan, section
-  8, the spare plan, section 9, and the trigger rule and release 1.2's
-  ECO, section 10), plan review (DR-1 to DR-29, R-1 to R-5 and the
-  project's own P-1 to P-6, DR-30 to DR-32 from the reading of release 1.4,
-  DR-33 from release 1.5's crossing check) and integration notes, all at
-  three lanes and on the final layouts of release 1.5.
+- Interface datasheet (with the reset length and what a reset of one
+  domain alone or a power-up with one clock late does, section 2, the
+  configuration latency, section 3.3, and the trigger rule of each
+  release, section 4.1), block specification (with the scan multiplexers,
+  section 5, the reset synchronizers, the flush handshake and the reset
+  length, section 7, the slice plan, section 8, the spare plan, section 9,
+  and the trigger rule and release 1.2's ECO, section 10), plan review
+  (DR-1 to DR-29, R-1 to R-5 and the project's own P-1 to P-7, DR-30 to
+  DR-32 from the reading of release 1.4, DR-33 from release 1.5's crossing
+  check, DR-34 from a four-state simulation of a power-up with one clock
+  late) and integration notes, all at three lanes and on the final layouts
+  of release 1.6.
 - RTL of both levels at full size with `LANES` = 3, and the reference model
   with both trigger rules and the command port's flush (115 tests pass,
   one skipped by design). The tile's RTL and bench are unchanged since
@@ -222,83 +220,68 @@ Closed:
   failing on it; `resets` and `reset_phases` hold the nine cases of a reset
   that one domain alone sees (run record "Release 1.4", section 3). The
   command FIFO's crossing check (`make fifo-crossing`) passes 8 full and
-  600 power-up seeds (and 28 and 3,000 more), and fails, as it must, on a
-  copy with either flush request set by its clock's edges alone (run
-  record "Release 1.5", section 3). Coverage: tile 100% of lines and branches, top 99.3% and 96.8%. Mutants:
-  tile 30 of 30 and 16 of 20 in control logic, top 26 of 30 and 15 of 20,
-  nine survivors of the kinds traced for release 1.1 (run records "Three
-  lanes: first pass", section 4, and "Mutant survivors": one equivalent,
-  one timing-only, the rest clock-gate activity or inputs that the top
-  never gives a tile), none in the command port; three trigger mutants
-  made by the project, each caught.
+  600 power-up seeds (and 28 and 3,000 more), and fails, as it must, on
+  each of two copies that take release 1.4's handshake on one side (run
+  record "Release 1.6", section 3). The four-state reset check runs three
+  power-ups (both clocks, `fclk` late, `clk` late) on the RTL, with the
+  handshake registers checked from the pin's fall, and on the final top
+  netlist with the tile's netlist inside; it fails on a copy with the
+  acknowledges' clear removed (`make reset-x-fault`). Coverage: tile 100%
+  of lines and branches, top 99.3% and 96.8%. Mutants: tile 30 of 30 and
+  16 of 20 in control logic, top 26 of 30 and 15 of 20, nine survivors of
+  the kinds traced for release 1.1 (run records "Three lanes: first pass",
+  section 4, and "Mutant survivors": one equivalent, one timing-only, the
+  rest clock-gate activity or inputs that the top never gives a tile),
+  none in the command port; three trigger mutants made by the project,
+  each caught.
 - `csu_tile`: SIGNOFF PASS in both modes at SS, TT and FF (run
   `csu_tile_signoff_5`, with its die-area goal and its power on the bench's
   window run, which the configuration names); slices checked after
   placement and routing; scan flush and four-state reset checks pass.
-- `csu_top`: SIGNOFF PASS (run `csu_top_signoff_28`, 29 checks, among
+- `csu_top`: SIGNOFF PASS (run `csu_top_signoff_29`, 29 checks, among
   them bench, coverage, mutants, gatesim, equiv, rtl, crossings, structure,
   slack, clocks, routing, drc, lvs, power, ir, electrical, sdc, constrained,
   exceptions, levels and goals) on release 1.1's outline within its
-  die-area goal, with release 1.1's pin places, balanced scan chains and
-  all 81 spare groups free.
-- Release 1.5 (run record "Release 1.5: the command FIFO's flush requests
-  set by the reset"): DR-30 and DR-33 mended at their cause in the RTL, the
-  crossing check with its faults, a review of the first form apart from
-  this work (DR-33 and nothing else found), the target check taking in the
-  two set flops (seen to fail on three bad inputs), the sign-off crossings
-  failure of the first form and the shift-mode hold failure of the second
-  with their fixes, the top laid out again with the stage `5_5_reset`;
-  release note 1.5.
-- Release 1.4 (run record "Release 1.4: the command port after a reset of
-  one domain alone"): both reported faults mended at their causes in the
-  RTL (a further case, DR-30, closed in release 1.5), the
-  new cases seen to fail on release 1.3's RTL and to pass on 1.4's, the
-  scan swap and target check taking in the four asynchronous flops (the
-  check seen to fail on two bad settings), the four-state check's fault
-  copy made again, the top laid out again, the before-and-after table
-  against release 1.3 with the top's cells and power explained; release
-  note 1.4.
-- Release 1.3 (run record "Release 1.3: the trigger rule in the RTL"):
-  the RTL comparison with release 1.2's patched copy; the bench with 1.2's
-  changes and every earlier check; the model's default rule and the
-  vectors; the ECO's files off the main line; the top built anew with the
-  same scripts and plans, its pins at release 1.1's places from a checked
-  pin plan, and four changes at their causes (the placement no longer
-  closes ends past reach, which had put the utilisation over its bound; a
-  stage that sizes a held scan output chain that misses its aim once
-  routed; a sub-tap of its own for a late root in an output strip; the
-  clock stage's delay buffers in whole steps, never past the aim, which
-  brought the flat insertion at SS from 599.9 to 581.9 ps); the
-  before-and-after table against releases 1.2 and 1.1, with the top's own
-  power and cells explained; release note 1.3.
+  die-area goal, with release 1.1's pin places, balanced scan chains with
+  every flop on one, and all 81 spare groups free.
+- Release 1.6 (run record "Release 1.6: the command port's acknowledges
+  and full scan"): DR-34 mended at its cause in the RTL; the four-state
+  check's two new power-ups, seen to fail on release 1.5's final netlists
+  and on the fault copy; the crossing check's faults made again; the scan
+  swap's multiplexers with the target check's new item, seen to fail on
+  two doctored copies (`make top-scan-mux-fault`); the shift-mode hold
+  exception narrowed to the flops that take no chain at `D`; the spine's
+  gain registers held at their loads' centre in placement, for the setup
+  miss of the first layout; release note 1.6.
+- Releases 1.1 to 1.5: their changes, checks and before-and-after tables
+  are in their release notes and run records ("Release 1.5: the command
+  FIFO's flush requests set by the reset", "Release 1.4: the command port
+  after a reset of one domain alone", "Release 1.3: the trigger rule in
+  the RTL", "Release 1.2: trigger on the rising edge", "Release 1.1: area
+  and power recovery").
 - Project checks on the final layouts and netlists: scan flush through all
   16 chains of the top and both of the tile, four-state reset check, the
   top's 37 floorplan and scan targets and the tile's 19, the floorplan check
   after placement, the spare checks, flat timing over both levels at SS and
   FF, clock correlation, SLVT share, and every signal pin at its planned
   place.
-- Hand-off: `make handoff` of release 1.5 with standalone SDC per mode and
+- Hand-off: `make handoff` of release 1.6 with standalone SDC per mode and
   corner, its timing session agreeing with the final layout's, timing
   reports at SS and FF, the slice plan, the spare tables, the port clock
-  change against release 1.4 and the manifest.
-
-Open, release 1.6:
-
-- `make handoff` of release 1.6 has not completed; the integration notes
-  and the release note still describe release 1.5's layout figures.
+  change against release 1.5 and the manifest.
 
 Open, in `signoff/pending`:
 
-- The top's own power: 42.98 mW on the workload in release 1.6 (1.5: 43.40) against the release
-  1.1 aim of at most 36.29 mW (20% under release 1.0's 45.36 mW); release
-  1.4 read 42.93 mW. Three changes were tried in release 1.1 (the placement's
-  causes, flops bounded and repairs that price power from the tree on, and
-  a routed repair that gives slack for area, which broke setup). The
-  registers and the clock network are 25.1 mW of it, set by the
-  RTL's clocking of 10,409 flops, and the tree stage's setup repair
-  rebuffers the top for the clock gates' enables (about 8,000 buffers). The
-  RTL changes that would reach the aim are proposals for a later release
-  (run record "Release 1.1", section 6).
+- The top's own power: 42.98 mW on the workload in release 1.6 (1.5:
+  43.40) against the release 1.1 aim of at most 36.29 mW (20% under
+  release 1.0's 45.36 mW). Three changes were tried in release 1.1 (the
+  placement's causes, flops bounded and repairs that price power from the
+  tree on, and a routed repair that gives slack for area, which broke
+  setup). The registers and the clock network are 25.3 mW of it (59%), set
+  by the RTL's clocking of 10,407 flops, and the tree stage's setup repair
+  rebuffers the top for the clock gates' enables (8,871 buffers in release
+  1.6). The RTL changes that would reach the aim are proposals for a later
+  release (run record "Release 1.1", section 6).
 - The tile's power: 8.864 mW on the window run against the aim of at most
   8.623 mW (5% under 9.077 mW). Three changes were tried (repairs that
   price power, flops bounded, a stronger price); the registers and the
@@ -307,23 +290,22 @@ Open, in `signoff/pending`:
 
 Weaknesses:
 
-- The top's placed utilisation has 0.19 points (about 113 um2) to the
-  check's bound (53.81% against 54%): any change to the top's netlist or
-  the tile's layout needs `make top-checks` again.
-- The top's hold slack at FF is +8.6 ps in sign-off (a write-data register
-  to its SRAM), and the removal check at the release of the read flush
-  request's set +10.5 ps: the routed change round's hold repair works on
-  the ends that miss and stops there. Flat timing reads hold +8.1 ps inside
-  a tile and +12.7 ps on the tile crossings at FF, where sign-off times the
-  tile through its Liberty view. The `clk` port registers spread 27.2 ps of
-  the 47.05 ps allowed at SS (1.4: 25.9).
-- The hold of `rst_n` in shift mode is met by the stage `5_5_reset`, which
-  added five buffers on the routed top; release 1.4's layout met it by
-  +4.6 ps with no such stage, so a new placement can move it again, and
-  only that stage and sign-off's shift mode see it.
+- The top's placed utilisation has 0.13 points to the check's bound
+  (53.87% against 54%): any change to the top's netlist or the tile's
+  layout needs `make top-checks` again.
+- The top's hold slack at FF is +8.1 ps in sign-off and in flat timing (a
+  broadcast register at a quarter point to the one beside tile 12): the
+  routed change round's hold repair works on the ends that miss and stops
+  there. Flat timing reads +14.2 ps on the tile crossings at FF, where
+  sign-off times the tile through its Liberty view. The `clk` port
+  registers spread 35.6 ps of the 47.05 ps allowed at SS (1.5: 27.2).
+- The hold of `rst_n` in shift mode is guarded by the stage `5_5_reset`,
+  which repairs it on the routed top where it misses: release 1.5's layout
+  needed five buffers, release 1.6's none. A new placement can move it
+  again, and only that stage and sign-off's shift mode see it.
 - The scan output chains are held as routed by the routed change round
   and sized afterwards only where they miss 10 ps on the flow's
-  extraction. In release 1.5's final layout none did, but a new placement
+  extraction. In release 1.6's final layout none did, but a new placement
   can leave one short: a trial of release 1.3's clock stage left
   `scan_out[7]` at -29.8 ps, which that stage sized to +102.7 ps.
 - The clock stage's delay step (34.5 ps a BUFx4 at SS) and the SRAMs' lead
@@ -347,8 +329,8 @@ Weaknesses:
   does not check it. Making them known would change what a reset that only
   `fclk` sees does.
 - Release 1.6's flat timing keeps 12.0 ps to the 595 ps insertion limit
-  and 6.9 ps to the 100 ps skew limit, and the `clk` port registers spread
-  35.6 of 47.05 ps: nearer their limits than release 1.5's.
+  and 6.9 ps to the 100 ps skew limit: nearer their limits than release
+  1.5's (17.8 and 24.8 ps).
 - The crossing check models each crossing bit with a fixed delay of 30 to
   630 ps, a 10 ps window of random resolution and a 50 ps window for the
   reset synchronizers' release, around the FIFO alone (the parser is not
@@ -377,11 +359,11 @@ Weaknesses:
   generator without `--rule level`, so that the files stay release 1.1's
   byte for byte.
 - Cells that placement no longer adds come back behind the clock tree:
-  the routed top of release 1.5 has 7,946.2 um2 of cells against 8,260.5
-  in release 1.0 and 8,152.1 in release 1.4. Small changes of the
+  the routed top of release 1.6 has 8,086.2 um2 of cells against 8,260.5
+  in release 1.0 and 7,946.2 in release 1.5. Small changes of the
   synthesized top move its placement, and the routed repairs' work moves
   with it by some 200 um2 either way (run records "Release 1.4", section
-  8, and "Release 1.5", section 8).
+  8, "Release 1.5", section 8, and "Release 1.6", section 9).
 - The routed repair rounds judge their own changes on the layout tool's
   extraction inside each round, which reads the clock about 17 ps earlier
   than sign-off's; every report after them, and the clock change round,
@@ -402,13 +384,16 @@ Weaknesses:
 ## 4.1 RTL freeze
 
 The tile's RTL is frozen at commit 13b8ea2 (three lanes). The top's RTL
-changed three times since: at commit 2af7f12 (release 1.3), to carry the
+changed four times since: at commit 2af7f12 (release 1.3), to carry the
 rising-edge trigger rule that release 1.2 made as an ECO, the file byte for
 byte the RTL that proved release 1.2's netlist; at commit 7b5c720 (release
 1.4), to mend the command port after a reset of one domain alone, for the
 two failing cases that the run record gives; and at commits 837073c to
 4dd913b (release 1.5), to set the command FIFO's flush requests from the
-reset, for the cases DR-30 and DR-33 of the plan review. The die-area goal's figures from the floorplans: tile cell
+reset, for the cases DR-30 and DR-33 of the plan review; and at commit
+c0c83c2 (release 1.6), to clear the flush acknowledges from the reset and
+hold the handshake's set and clear off while `scan_en` is high, for DR-34
+and P-7. The die-area goal's figures from the floorplans: tile cell
 area 1,839.0 um2 (each flop at its scan twin), top cell area 5,651.8 um2 of
 its own at 13b8ea2 and 25,280.6 um2 of SRAMs. The tile is 3,425.1 um2
 against at most 3,426; the top is 525.312 x 220.320 um (115,737 um2)
@@ -420,33 +405,37 @@ or a release plan, and are listed here.
 
 Figures above are from the runs named: the tile's layout of the flow at
 commit d630d73, which make rebuilds to the same DEF byte for byte, judged by
-`csu_tile_signoff_5`; the top's layout of release 1.5 at commit e87215f,
-judged and recorded by `csu_top_signoff_28` in the clean rebuild below.
+`csu_tile_signoff_5`; the top's layout of release 1.6 at commit e3da490,
+judged and recorded by `csu_top_signoff_29` in the clean rebuild below.
 Flat timing ran on the parasitics of both sign-off runs (`make
 flat-timing`, SS and FF). Power by class comes from
 `scripts/power_classes.py` on sign-off's instance tables, cells by class
 from `scripts/cell_classes.py` on the DEFs. Figures for the top rest on the
 SRAMs' typical-only timing view (derated 10%), so they are estimates.
-Release 1.4's figures beside them come from its clean rebuild
-(`csu_top_signoff_27`, run record "Release 1.4"); older releases' figures
+Release 1.5's figures beside them come from its clean rebuild
+(`csu_top_signoff_28`, run record "Release 1.5"); older releases' figures
 are in their release notes and run records. The two-lane design's runs (up
 to `csu_top_signoff_16`) and the first three-lane layouts (up to
 `csu_top_signoff_17`) stay in `runs/` as history.
 
 `make -k signoff TOP_SIGNOFF_ARGS=--record` on a clean clone of commit
-e87215f (99 minutes) ran every step with none failing: SIGNOFF PASS for
+e3da490 (117 minutes) ran every step with none failing: SIGNOFF PASS for
 `csu_tile` (28 checks, its record check finding 15 of 15 figures equal to
 `csu_tile_signoff_5`'s) and for `csu_top` (29 checks, recorded as
-`csu_top_signoff_28`), and every project check (scan flush, the four-state
-reset on the RTL and both netlists, the 37 floorplan and scan targets, the
-floorplan check after placement, pins, spares at both levels, slices, SLVT,
-clock correlation on 86 nets at 0.00 ps, flat timing at SS and FF, the
-command FIFO's crossing check). `make handoff` on the same clone, brought
-to commit f11bab9 (records only beyond e87215f), then handed release 1.5
-off. The figures above are that rebuild's (run record "Release 1.5: the
-command FIFO's flush requests set by the reset", sections 6 to 9); later
-commits add records only. CI (`.ci/run`) passed on a clean clone of e87215f
-in 15.9 minutes. Release 1.4's clean rebuild of e931374 (101 minutes, no
-failing step) is in its run record, sections 5 to 7, and
-release 1.3's clean rebuild of c5d86fd (70.4 minutes, no failing step) is
-in its run record, section 10.
+`csu_top_signoff_29`), and every project check (scan flush, the four-state
+reset on the RTL and both netlists in three power-ups, the 37 floorplan
+and scan targets, the floorplan check after placement, pins, spares at
+both levels, slices, SLVT, clock correlation on 96 nets at 0.00 ps, flat
+timing at SS and FF, the command FIFO's crossing check). `make handoff` on the same clone,
+brought to commit 718f2ad (records, documents and the cell class script
+beyond e3da490), then handed release 1.6 off in 30 minutes: 12
+standalone timing sessions agreeing with the final layouts within 0.01 ps,
+the port clock change against release 1.5 and a manifest of 51 files.
+The figures above are that rebuild's (run record "Release 1.6: the command
+port's acknowledges and full scan", sections 7 to 10); later commits add
+records, documents and the class of the scan multiplexers in
+`scripts/cell_classes.py` only. CI (`.ci/run`) passed on a clean clone of
+337c97f, release 1.6's code and flow. Release 1.5's clean rebuild of
+e87215f (99 minutes, no failing step) is in its run record, sections 6 to
+9, and release 1.4's clean rebuild of e931374 (101 minutes) in its run
+record, sections 5 to 7.
