@@ -129,7 +129,8 @@ on both levels, and the trigger rule's own checks: the vectors made again
 by both rules (the edge rule's equal to `tests/cases`, the level rule's to
 release 1.1's), the differing cases failing on the level rule, and three
 mutants of the trigger logic, each caught. On a clean clone of commit
-337c97f (release 1.6's code and flow) it passed (section 5).
+e1b1f58 (release 1.6's code and flow, with its documents) it passed in
+14.8 minutes (section 5).
 
 Stages, each saving a database under `build/` (a link to a cache folder):
 
@@ -434,8 +435,8 @@ the port clock change against release 1.5 and a manifest of 51 files.
 The figures above are that rebuild's (run record "Release 1.6: the command
 port's acknowledges and full scan", sections 7 to 10); later commits add
 records, documents and the class of the scan multiplexers in
-`scripts/cell_classes.py` only. CI (`.ci/run`) passed on a clean clone of
-337c97f, release 1.6's code and flow. Release 1.5's clean rebuild of
+`scripts/cell_classes.py` only. CI (`.ci/run`, empty `HOME`) passed on a
+clean clone of e1b1f58 in 14.8 minutes. Release 1.5's clean rebuild of
 e87215f (99 minutes, no failing step) is in its run record, sections 6 to
 9, and release 1.4's clean rebuild of e931374 (101 minutes) in its run
 record, sections 5 to 7.
